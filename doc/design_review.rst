@@ -157,8 +157,11 @@ names the testbench run or the check that covers the case.
      - The release rule works per packet, so a closed packet drains one byte a
        slot whatever the next packet does. The credit thresholds of 10 and 16
        bytes keep the next word in time inside a packet. At packet boundaries
-       they do not, and the workload measures 468.31 MB/s against 469.5 (open,
-       run record *Bench: throughput of the sustained workload*).
+       the top returns the last credit as it accepts the end word, when the
+       lane reports room for it (6 unscanned bytes or fewer), which overlaps
+       the loops there. The workload measures 469.71 MB/s against 469.5, and
+       the worst latency stays at 156 cycles (run record *Bench: throughput of
+       the sustained workload*).
      - ``+test=hostnames``, ``+test=random``, ``+test=workload``
    * - 2.4
      - At the worst load, with long and short spans in both contexts, record
@@ -166,9 +169,9 @@ names the testbench run or the check that covers the case.
        fetch order did not follow the words' deadlines.
      - breaks the function
      - The lengths are known at decode, so every word has an exact deadline,
-       and each set serves the two contexts earliest deadline first. Open: the
-       span queues hold 4 entries, and the backlog case needs 8, so up to 4
-       spans of each context are dropped and counted as late there.
+       and each set serves the two contexts earliest deadline first. The span
+       queues hold 8 entries with a 3-bit span number, which is what the
+       backlog case needs at P = 40, so none of its spans is dropped.
      - ``+test=repeat``, ``+test=hostnames``; no run covers the backlog case
        yet
    * - 2.5

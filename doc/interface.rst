@@ -111,12 +111,15 @@ at most one credit outstanding. The block returns credits by tag as one-cycle
 pulses on ``ig_cr_valid`` with ``ig_cr_tag``, at most one a cycle. After the end
 word it returns one last credit with ``ig_cr_last`` set, which retires the
 packet. A packet of n words therefore gets exactly n - 1 credits and then one
-last credit, and no credit is ever returned for a tag that is not open.
+last credit, and no credit is ever returned for a tag that is not open. The last
+credit can be on ``ig_cr_valid`` as early as the cycle after the end word's
+transfer.
 
 The source keeps at most eight packets between their start word and their last
 credit. The throughput and latency figures hold for a source that presents each
-further word within 8 cycles of its credit. The lane's credit rule is given in
-*Rasalgethi-PSR specification*, section Credits and the context buffer.
+further word within 8 cycles of its credit. The credit rules of the lanes and
+the top are given in *Rasalgethi-PSR specification*, section Credits and the
+context buffer.
 
 Egress stream
 -------------
@@ -360,19 +363,23 @@ Port                                            Dir  Width Description
 ``fd_valid``, ``fd_context``                    in   1     one word for context
                                                            ``fd_context``
 ``fd_sop``, ``fd_eop``                          in   1     start word, end word
+``fd_last_sent``                                in   1     with ``fd_eop``: the top has
+                                                           returned the last credit
 ``fd_tag``                                      in   16    packet tag
 ``fd_offset``                                   in   16    start word: payload byte offset
 ``fd_bytes``                                    in   3     end word: valid bytes
 ``fd_data``                                     in   64    frame word
 ``cr_valid``, ``cr_context``, ``cr_last``       out  1     credit pulse
+``cr_room``                                     out  2     level, bit c: context c has
+                                                           room for an early last credit
 ``rq_valid``, ``rq_set``, ``rq_context``        out  1     fetch request pulse, set 0 text,
                                                            1 binary
 ``rq_record``                                   out  6     record number
 ``rq_word``                                     out  3     record word
-``rq_span``                                     out  2     span entry, echoed back
+``rq_span``                                     out  3     span entry, echoed back
 ``rp_valid``, ``rp_set``, ``rp_context``        in   1     record word response
 ``rp_word``                                     in   3     record word
-``rp_span``                                     in   2     span entry of the request
+``rp_span``                                     in   3     span entry of the request
 ``rp_data``                                     in   64    record word data
 ``ot_valid``, ``ot_sop``, ``ot_eop``            out  1     output word pulse
 ``ot_tag``                                      out  16    packet tag

@@ -270,17 +270,17 @@ operation this does not happen.
 Span queues
 ~~~~~~~~~~~
 
-A kept span waits in its set's span queue of its context, 4 entries
+A kept span waits in its set's span queue of its context, 8 entries
 (``SPAN_QUEUE_DEPTH``), from its decision until its last record word has been
-written. The 2-bit span number travels with the request and returns with the
-response. Back-to-back 4-byte spans in both contexts keep at most 3 entries of a
-context busy, since each stays R = 21 cycles and one arrives every 8 cycles.
+written. The 3-bit span number travels with the request, through the top's
+request FIFO, and returns with the response. Back-to-back 4-byte spans in both
+contexts keep at most 3 entries of a context busy, since each stays R = 21 cycles
+and one arrives every 8 cycles.
 
-In the backlog case above, up to 8 spans of one context wait at once (9 at
-P = 48). With 4 entries, a span that finds its queue full is dropped and counted
-as late, which in that case is 4 spans of each context while the backlog lasts.
-Every span that enters the queue meets its deadline. A queue of 8 entries, with
-a 3-bit span number, would hold the backlog case whole.
+In the backlog case above, up to 8 spans of one context wait at once, so at
+P = 40 the queues hold the case whole and every span meets its deadline. At
+P = 48 the case needs 9 entries. A span that finds its queue full is dropped and
+counted as late, and its bytes leave unchanged.
 
 Delay line and release rule
 ---------------------------
@@ -355,6 +355,15 @@ to. The lane sends:
   the delay line. Without the last condition a run of single-word packets behind
   a short tail could overfill the 4-word buffer.
 
+The top can return the last credit earlier, as it accepts the end word. Each lane
+reports a room level for each context on ``cr_room``, which is set while U(c) is
+6 bytes or fewer (``ROOM_THRESHOLD_BYTES``), the packet queue has room and no
+packet of the context is waiting for its first payload byte. When the top
+accepts the end word of an open packet and the room level of its context is
+set, it returns the last credit in the next cycle and forwards the end word with
+``fd_last_sent`` set. The lane then sends no last credit for that packet. In
+every other case the lane sends the last credit by the rule above.
+
 The top returns each credit by tag, one a cycle. The last credit retires the
 packet and frees its context. The source keeps at most eight packets between
 their start word and their last credit, so a context holds at most the tail of
@@ -410,12 +419,29 @@ flight is the fourth, so 4 words a context suffice. The shortest loop scans
 4 bytes before the word arrives, enough to retire a 1-byte word ahead of it, so
 short packets cannot stack a fifth.
 
-The derivation above does not hold at every packet boundary. The end word of a
-512-byte payload at offset 46, 54 or 62 carries 6 bytes and arrives with about
-2 bytes ahead of it, not 8, so the last credit, the start word and the second
-word's credit leave the context dry for about 6 cycles. The sustained workload
-measures 468.31 MB/s against the goal of 469.5 (run record *Bench: throughput of
-the sustained workload*). The goal is open until the credit rule is revised.
+The room level stands in for the last credit's rule before the end word has
+arrived, and its threshold of 6 keeps the same limits. The end word adds at most
+8 bytes, so the context holds at most 14 when it arrives, within the 16 of the
+lane's rule. The level is a register, and the top reads it directly from an inner
+lane and through one feedthrough stage from an outer one. From that register to
+the write of the next start word at least 4 cycles pass in an inner lane and 6
+in an outer one, in which the context scans at least 2 bytes. With a source that
+answers at once the start word therefore finds at most 6 + 8 - 2 = 12 bytes
+ahead, as with the lane's last credit, and with a source that answers in
+8 cycles at most 8. While the level is set no other packet has bytes in the
+context and a full word would exceed 6 bytes, so the context holds at most one
+partly scanned word. With the end word, the next start word and the word it asks
+for, that makes at most the 4 words of the buffer.
+
+At every packet boundary three loops follow each other: the credit for the end
+word, the last credit and the credit for the next packet's second word. The end
+word of a 512-byte payload at offset 46, 54 or 62 carries 6 bytes and arrives with
+about 2 bytes ahead of it, not 8, so with the lane's last credit alone the three
+loops left the context dry for about 6 cycles and the sustained workload
+measured 468.31 MB/s. The early last credit takes the end word's way through the
+lane and the lane's credit back to the top out of the middle loop, 4 cycles in an
+outer lane and 2 in an inner one. The workload then measures 469.71 MB/s against
+the goal of 469.5 (run record *Bench: throughput of the sustained workload*).
 
 Latency budget
 --------------

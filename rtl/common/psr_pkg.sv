@@ -11,9 +11,11 @@ package psr_pkg;
   // per-context buffers
   localparam int CONTEXT_WORDS = 4;
   localparam int PACKET_QUEUE_DEPTH = 4;
-  localparam int SPAN_QUEUE_DEPTH = 4;
+  localparam int SPAN_QUEUE_DEPTH = 8;
+  localparam int SPAN_BITS = $clog2(SPAN_QUEUE_DEPTH);
   localparam int CREDIT_THRESHOLD_BYTES = 10;
   localparam int LAST_CREDIT_THRESHOLD_BYTES = 16;
+  localparam int ROOM_THRESHOLD_BYTES = 6;
 
   // tables
   localparam int PATTERNS = 64;

@@ -29,13 +29,13 @@ module psr_lane_back
   output logic                           rq_context,
   output logic [5:0]                     rq_record,
   output logic [2:0]                     rq_word,
-  output logic [1:0]                     rq_span,
+  output logic [SPAN_BITS-1:0]           rq_span,
 
   input  logic                           rp_valid,
   input  logic                           rp_set,
   input  logic                           rp_context,
   input  logic [2:0]                     rp_word,
-  input  logic [1:0]                     rp_span,
+  input  logic [SPAN_BITS-1:0]           rp_span,
   input  logic [63:0]                    rp_data,
 
   output logic                           ot_valid,
@@ -109,7 +109,7 @@ module psr_lane_back
   // Record path outputs
   logic                     lookup_set;
   logic                     lookup_context;
-  logic [1:0]               lookup_span;
+  logic [SPAN_BITS-1:0]     lookup_span;
   logic [POSITION_BITS-1:0] lookup_start;
   logic [LENGTH_BITS-1:0]   lookup_length;
   logic [INDEX_BITS-1:0]    lookup_packet;

@@ -4,8 +4,7 @@ module psr_lane_back_record
 #(
   localparam int SLOT_BITS = $clog2(RING_BYTES),
   localparam int ROW_BITS = SLOT_BITS - 3,
-  localparam int INDEX_BITS = $clog2(PACKET_QUEUE_DEPTH),
-  localparam int SPAN_BITS = $clog2(SPAN_QUEUE_DEPTH)
+  localparam int INDEX_BITS = $clog2(PACKET_QUEUE_DEPTH)
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

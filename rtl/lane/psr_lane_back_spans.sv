@@ -2,8 +2,7 @@
 module psr_lane_back_spans
   import psr_pkg::*;
 #(
-  localparam int INDEX_BITS = $clog2(PACKET_QUEUE_DEPTH),
-  localparam int SPAN_BITS = $clog2(SPAN_QUEUE_DEPTH)
+  localparam int INDEX_BITS = $clog2(PACKET_QUEUE_DEPTH)
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

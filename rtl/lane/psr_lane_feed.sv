@@ -8,6 +8,7 @@ module psr_lane_feed (
   input  logic        fd_context,
   input  logic        fd_sop,
   input  logic        fd_eop,
+  input  logic        fd_last_sent,
   input  logic [15:0] fd_tag,
   input  logic [15:0] fd_offset,
   input  logic [2:0]  fd_bytes,
@@ -33,6 +34,7 @@ module psr_lane_feed (
   output logic        cr_valid,
   output logic        cr_context,
   output logic        cr_last,
+  output logic [1:0]  cr_room,
 
   output logic        busy
 );
@@ -52,6 +54,7 @@ module psr_lane_feed (
   logic [1:0] take;
   logic [1:0] due_normal;
   logic [1:0] due_last;
+  logic [1:0] room;
   logic [1:0] send;
   logic [1:0] send_last;
   logic [1:0] context_busy;
@@ -72,6 +75,7 @@ module psr_lane_feed (
       .write            (write[c]),
       .fd_sop           (fd_sop),
       .fd_eop           (fd_eop),
+      .fd_last_sent     (fd_last_sent),
       .fd_tag           (fd_tag),
       .fd_offset        (fd_offset),
       .fd_bytes         (fd_bytes),
@@ -91,6 +95,7 @@ module psr_lane_feed (
       .send_last        (send_last[c]),
       .due_normal       (due_normal[c]),
       .due_last         (due_last[c]),
+      .room             (room[c]),
       .busy             (context_busy[c])
     );
   end
@@ -131,10 +136,12 @@ module psr_lane_feed (
       cr_valid <= 1'b0;
       cr_context <= 1'b0;
       cr_last <= 1'b0;
+      cr_room <= 2'd0;
     end else begin
       cr_valid <= |send;
       cr_context <= send[1];
       cr_last <= |send_last;
+      cr_room <= room;
     end
   end
 

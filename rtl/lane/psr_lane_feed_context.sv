@@ -9,6 +9,7 @@ module psr_lane_feed_context
   input  logic        write,
   input  logic        fd_sop,
   input  logic        fd_eop,
+  input  logic        fd_last_sent,
   input  logic [15:0] fd_tag,
   input  logic [15:0] fd_offset,
   input  logic [2:0]  fd_bytes,
@@ -32,6 +33,7 @@ module psr_lane_feed_context
   input  logic        send_last,
   output logic        due_normal,
   output logic        due_last,
+  output logic        room,
   output logic        busy
 );
 
@@ -89,6 +91,8 @@ module psr_lane_feed_context
   logic       normal_within_taken;
   logic       last_within;
   logic       last_within_taken;
+  logic       room_within;
+  logic       room_within_taken;
 
   // decode the arriving word
   assign fd_start = fd_sop ? fd_offset[2:0] : 3'd0;
@@ -189,7 +193,7 @@ module psr_lane_feed_context
   // Judge the credits on the state after this edge, so that a credit leaves at the edge that
   // takes the word or byte making it due. This saves the lane one cycle of the credit loop.
   assign unscanned_next = unscanned_arrived - 6'(take);
-  assign ended_next = packet_ended | (write & fd_eop);
+  assign ended_next = packet_ended | (write & fd_eop & ~fd_last_sent);
   assign outstanding_next = outstanding & ~(write & ~fd_sop);
   assign pending_next = pending_first + 3'(write & fd_sop) - 3'(first_released);
 
@@ -210,10 +214,17 @@ module psr_lane_feed_context
   assign normal_within_taken = unscanned_arrived <= 6'(CREDIT_THRESHOLD_BYTES + 1);
   assign last_within = unscanned_arrived <= 6'(LAST_CREDIT_THRESHOLD_BYTES);
   assign last_within_taken = unscanned_arrived <= 6'(LAST_CREDIT_THRESHOLD_BYTES + 1);
+  assign room_within = unscanned_arrived <= 6'(ROOM_THRESHOLD_BYTES);
+  assign room_within_taken = unscanned_arrived <= 6'(ROOM_THRESHOLD_BYTES + 1);
 
   // find due credits
   assign due_normal = open_next & ~outstanding_next & (take ? normal_within_taken : normal_within);
   assign due_last = ended_next & (take ? last_within_taken : last_within) & ~pq_full & (pending_next == 3'd0);
+
+  // Report room for an end word still on its way. The top returns the last credit as it
+  // accepts the end word when this is set, and marks the word with fd_last_sent, so the
+  // context sends no last credit of its own for it.
+  assign room = (take ? room_within_taken : room_within) & ~pq_full & (pending_next == 3'd0);
 
   // track the packet and its credits
   always_ff @(posedge clk) begin

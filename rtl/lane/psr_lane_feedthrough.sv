@@ -1,5 +1,7 @@
 // Lane feedthrough registers
-module psr_lane_feedthrough (
+module psr_lane_feedthrough
+  import psr_pkg::*;
+(
   input  logic        traffic_clk,
   input  logic        clk,
   input  logic        rst_n,
@@ -9,6 +11,7 @@ module psr_lane_feedthrough (
   input  logic        fti_fd_context,
   input  logic        fti_fd_sop,
   input  logic        fti_fd_eop,
+  input  logic        fti_fd_last_sent,
   input  logic [15:0] fti_fd_tag,
   input  logic [15:0] fti_fd_offset,
   input  logic [2:0]  fti_fd_bytes,
@@ -17,6 +20,7 @@ module psr_lane_feedthrough (
   output logic        fto_fd_context,
   output logic        fto_fd_sop,
   output logic        fto_fd_eop,
+  output logic        fto_fd_last_sent,
   output logic [15:0] fto_fd_tag,
   output logic [15:0] fto_fd_offset,
   output logic [2:0]  fto_fd_bytes,
@@ -27,13 +31,13 @@ module psr_lane_feedthrough (
   input  logic        fti_rp_set,
   input  logic        fti_rp_context,
   input  logic [2:0]  fti_rp_word,
-  input  logic [1:0]  fti_rp_span,
+  input  logic [SPAN_BITS-1:0] fti_rp_span,
   input  logic [63:0] fti_rp_data,
   output logic        fto_rp_valid,
   output logic        fto_rp_set,
   output logic        fto_rp_context,
   output logic [2:0]  fto_rp_word,
-  output logic [1:0]  fto_rp_span,
+  output logic [SPAN_BITS-1:0] fto_rp_span,
   output logic [63:0] fto_rp_data,
 
   // register bus, inner to outer
@@ -50,9 +54,11 @@ module psr_lane_feedthrough (
   input  logic        fti_cr_valid,
   input  logic        fti_cr_context,
   input  logic        fti_cr_last,
+  input  logic [1:0]  fti_cr_room,
   output logic        fto_cr_valid,
   output logic        fto_cr_context,
   output logic        fto_cr_last,
+  output logic [1:0]  fto_cr_room,
 
   // fetch requests, outer to inner
   input  logic        fti_rq_valid,
@@ -60,13 +66,13 @@ module psr_lane_feedthrough (
   input  logic        fti_rq_context,
   input  logic [5:0]  fti_rq_record,
   input  logic [2:0]  fti_rq_word,
-  input  logic [1:0]  fti_rq_span,
+  input  logic [SPAN_BITS-1:0] fti_rq_span,
   output logic        fto_rq_valid,
   output logic        fto_rq_set,
   output logic        fto_rq_context,
   output logic [5:0]  fto_rq_record,
   output logic [2:0]  fto_rq_word,
-  output logic [1:0]  fto_rq_span,
+  output logic [SPAN_BITS-1:0] fto_rq_span,
 
   // output words, outer to inner
   input  logic        fti_ot_valid,
@@ -103,6 +109,7 @@ module psr_lane_feedthrough (
       fto_cr_valid <= 1'b0;
       fto_cr_context <= 1'b0;
       fto_cr_last <= 1'b0;
+      fto_cr_room <= 2'd0;
       fto_rq_valid <= 1'b0;
       fto_ot_valid <= 1'b0;
     end else begin
@@ -111,6 +118,7 @@ module psr_lane_feedthrough (
       fto_cr_valid <= fti_cr_valid;
       fto_cr_context <= fti_cr_context;
       fto_cr_last <= fti_cr_last;
+      fto_cr_room <= fti_cr_room;
       fto_rq_valid <= fti_rq_valid;
       fto_ot_valid <= fti_ot_valid;
     end
@@ -121,6 +129,7 @@ module psr_lane_feedthrough (
     fto_fd_context <= fti_fd_context;
     fto_fd_sop <= fti_fd_sop;
     fto_fd_eop <= fti_fd_eop;
+    fto_fd_last_sent <= fti_fd_last_sent;
     fto_fd_tag <= fti_fd_tag;
     fto_fd_offset <= fti_fd_offset;
     fto_fd_bytes <= fti_fd_bytes;

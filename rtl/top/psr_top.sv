@@ -69,6 +69,7 @@ module psr_top (
   logic             forward_context;
   logic             forward_sop;
   logic             forward_eop;
+  logic             forward_last_sent;
   logic [15:0]      forward_tag;
   logic [15:0]      forward_offset;
   logic [2:0]       forward_bytes;
@@ -81,6 +82,9 @@ module psr_top (
   logic [2:0]       credit_context;
   logic             credit_last;
   logic             credit_idle;
+  logic [7:0]       lane_room;
+  logic             early_valid;
+  logic [2:0]       early_context;
 
   // store and collector status
   logic             store_idle;
@@ -120,6 +124,7 @@ module psr_top (
   logic             fd_context;
   logic             fd_sop;
   logic             fd_eop;
+  logic             fd_last_sent;
   logic [15:0]      fd_tag;
   logic [15:0]      fd_offset;
   logic [2:0]       fd_bytes;
@@ -128,7 +133,7 @@ module psr_top (
   logic [1:0]       rp_set;
   logic [1:0]       rp_context;
   logic [1:0][2:0]  rp_word;
-  logic [1:0][1:0]  rp_span;
+  logic [1:0][psr_pkg::SPAN_BITS-1:0] rp_span;
   logic [1:0][63:0] rp_data;
   logic [3:0]       cf_valid;
   logic             cf_write;
@@ -139,12 +144,13 @@ module psr_top (
   logic [3:0]       lane_cr_valid;
   logic [3:0]       lane_cr_context;
   logic [3:0]       lane_cr_last;
+  logic [3:0][1:0]  lane_cr_room;
   logic [3:0]       lane_rq_valid;
   logic [3:0]       lane_rq_set;
   logic [3:0]       lane_rq_context;
   logic [3:0][5:0]  lane_rq_record;
   logic [3:0][2:0]  lane_rq_word;
-  logic [3:0][1:0]  lane_rq_span;
+  logic [3:0][psr_pkg::SPAN_BITS-1:0] lane_rq_span;
   logic [3:0]       lane_ot_valid;
   logic [3:0]       lane_ot_sop;
   logic [3:0]       lane_ot_eop;
@@ -162,6 +168,7 @@ module psr_top (
   logic [1:0]        outer_fd_context;
   logic [1:0]        outer_fd_sop;
   logic [1:0]        outer_fd_eop;
+  logic [1:0]        outer_fd_last_sent;
   logic [1:0][15:0]  outer_fd_tag;
   logic [1:0][15:0]  outer_fd_offset;
   logic [1:0][2:0]   outer_fd_bytes;
@@ -170,7 +177,7 @@ module psr_top (
   logic [1:0]        outer_rp_set;
   logic [1:0]        outer_rp_context;
   logic [1:0][2:0]   outer_rp_word;
-  logic [1:0][1:0]   outer_rp_span;
+  logic [1:0][psr_pkg::SPAN_BITS-1:0] outer_rp_span;
   logic [1:0][63:0]  outer_rp_data;
   logic [1:0]        outer_cf_valid;
   logic [1:0]        outer_cf_write;
@@ -179,12 +186,13 @@ module psr_top (
   logic [1:0]        outer_cr_valid;
   logic [1:0]        outer_cr_context;
   logic [1:0]        outer_cr_last;
+  logic [1:0][1:0]   outer_cr_room;
   logic [1:0]        outer_rq_valid;
   logic [1:0]        outer_rq_set;
   logic [1:0]        outer_rq_context;
   logic [1:0][5:0]   outer_rq_record;
   logic [1:0][2:0]   outer_rq_word;
-  logic [1:0][1:0]   outer_rq_span;
+  logic [1:0][psr_pkg::SPAN_BITS-1:0] outer_rq_span;
   logic [1:0]        outer_ot_valid;
   logic [1:0]        outer_ot_sop;
   logic [1:0]        outer_ot_eop;
@@ -216,81 +224,96 @@ module psr_top (
     .gated_clk   (lane_clk)
   );
 
+  // order the lanes' room levels by context
+  for (genvar lane = 0; lane < 4; lane++) begin : g_room
+    assign lane_room[lane] = lane_cr_room[lane][0];
+    assign lane_room[lane + 4] = lane_cr_room[lane][1];
+  end
+
   // ingress and distributor
   psr_top_ingress u_ingress (
-    .clk              (core_clk),
-    .rst_n            (core_reset_n),
-    .test_mode        (test_mode),
-    .hold             (hold),
-    .session_open     (session_open),
-    .session_stopping (stopping),
-    .ig_valid         (ig_valid),
-    .ig_sop           (ig_sop),
-    .ig_eop           (ig_eop),
-    .ig_tag           (ig_tag),
-    .ig_offset        (ig_offset),
-    .ig_bytes         (ig_bytes),
-    .ig_data          (ig_data),
-    .ig_ready         (ig_ready),
-    .credit_sent      (credit_sent),
-    .credit_context   (credit_context),
-    .credit_last      (credit_last),
-    .forward_valid    (forward_valid),
-    .forward_context  (forward_context),
-    .forward_sop      (forward_sop),
-    .forward_eop      (forward_eop),
-    .forward_tag      (forward_tag),
-    .forward_offset   (forward_offset),
-    .forward_bytes    (forward_bytes),
-    .forward_data     (forward_data),
-    .context_tag      (context_tag),
-    .contexts_free    (contexts_free),
-    .ingress_empty    (ingress_empty),
-    .clear_accepted   (clear_accepted),
-    .clear_refused    (clear_refused),
-    .clear_errors     (clear_errors),
-    .starts_accepted  (starts_accepted),
-    .starts_refused   (starts_refused),
-    .protocol_errors  (protocol_errors)
+    .clk               (core_clk),
+    .rst_n             (core_reset_n),
+    .test_mode         (test_mode),
+    .hold              (hold),
+    .session_open      (session_open),
+    .session_stopping  (stopping),
+    .ig_valid          (ig_valid),
+    .ig_sop            (ig_sop),
+    .ig_eop            (ig_eop),
+    .ig_tag            (ig_tag),
+    .ig_offset         (ig_offset),
+    .ig_bytes          (ig_bytes),
+    .ig_data           (ig_data),
+    .ig_ready          (ig_ready),
+    .credit_sent       (credit_sent),
+    .credit_context    (credit_context),
+    .credit_last       (credit_last),
+    .lane_room         (lane_room),
+    .early_valid       (early_valid),
+    .early_context     (early_context),
+    .forward_valid     (forward_valid),
+    .forward_context   (forward_context),
+    .forward_sop       (forward_sop),
+    .forward_eop       (forward_eop),
+    .forward_last_sent (forward_last_sent),
+    .forward_tag       (forward_tag),
+    .forward_offset    (forward_offset),
+    .forward_bytes     (forward_bytes),
+    .forward_data      (forward_data),
+    .context_tag       (context_tag),
+    .contexts_free     (contexts_free),
+    .ingress_empty     (ingress_empty),
+    .clear_accepted    (clear_accepted),
+    .clear_refused     (clear_refused),
+    .clear_errors      (clear_errors),
+    .starts_accepted   (starts_accepted),
+    .starts_refused    (starts_refused),
+    .protocol_errors   (protocol_errors)
   );
 
   psr_top_feed u_feed (
-    .lane_clk        (lane_clk),
-    .rst_n           (core_reset_n),
-    .forward_valid   (forward_valid),
-    .forward_context (forward_context),
-    .forward_sop     (forward_sop),
-    .forward_eop     (forward_eop),
-    .forward_tag     (forward_tag),
-    .forward_offset  (forward_offset),
-    .forward_bytes   (forward_bytes),
-    .forward_data    (forward_data),
-    .fd_valid        (fd_valid),
-    .fd_context      (fd_context),
-    .fd_sop          (fd_sop),
-    .fd_eop          (fd_eop),
-    .fd_tag          (fd_tag),
-    .fd_offset       (fd_offset),
-    .fd_bytes        (fd_bytes),
-    .fd_data         (fd_data),
-    .idle            (feed_idle)
+    .lane_clk          (lane_clk),
+    .rst_n             (core_reset_n),
+    .forward_valid     (forward_valid),
+    .forward_context   (forward_context),
+    .forward_sop       (forward_sop),
+    .forward_eop       (forward_eop),
+    .forward_last_sent (forward_last_sent),
+    .forward_tag       (forward_tag),
+    .forward_offset    (forward_offset),
+    .forward_bytes     (forward_bytes),
+    .forward_data      (forward_data),
+    .fd_valid          (fd_valid),
+    .fd_context        (fd_context),
+    .fd_sop            (fd_sop),
+    .fd_eop            (fd_eop),
+    .fd_last_sent      (fd_last_sent),
+    .fd_tag            (fd_tag),
+    .fd_offset         (fd_offset),
+    .fd_bytes          (fd_bytes),
+    .fd_data           (fd_data),
+    .idle              (feed_idle)
   );
 
   psr_top_credit u_credit (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .hold_delayed (hold_delayed),
-    .cr_valid     (lane_cr_valid),
-    .cr_context   (lane_cr_context),
-    .cr_last      (lane_cr_last),
-    .context_tag  (context_tag),
-    .ig_cr_valid  (ig_cr_valid),
-    .ig_cr_last   (ig_cr_last),
-    .ig_cr_tag    (ig_cr_tag),
-    .sent_valid   (credit_sent),
-    .sent_context (credit_context),
-    .sent_last    (credit_last),
-    .idle         (credit_idle)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .hold_delayed  (hold_delayed),
+    .cr_valid      (lane_cr_valid),
+    .cr_context    (lane_cr_context),
+    .cr_last       (lane_cr_last),
+    .early_valid   (early_valid),
+    .early_context (early_context),
+    .early_tag     (forward_tag),
+    .context_tag   (context_tag),
+    .ig_cr_valid   (ig_cr_valid),
+    .ig_cr_last    (ig_cr_last),
+    .ig_cr_tag     (ig_cr_tag),
+    .sent_valid    (credit_sent),
+    .sent_context  (credit_context),
+    .sent_last     (credit_last),
+    .idle          (credit_idle)
   );
 
   // replacement stores
@@ -442,6 +465,7 @@ module psr_top (
     .fd_context        (outer_fd_context[0]),
     .fd_sop            (outer_fd_sop[0]),
     .fd_eop            (outer_fd_eop[0]),
+    .fd_last_sent      (outer_fd_last_sent[0]),
     .fd_tag            (outer_fd_tag[0]),
     .fd_offset         (outer_fd_offset[0]),
     .fd_bytes          (outer_fd_bytes[0]),
@@ -459,6 +483,7 @@ module psr_top (
     .cr_valid          (outer_cr_valid[0]),
     .cr_context        (outer_cr_context[0]),
     .cr_last           (outer_cr_last[0]),
+    .cr_room           (outer_cr_room[0]),
     .rq_valid          (outer_rq_valid[0]),
     .rq_set            (outer_rq_set[0]),
     .rq_context        (outer_rq_context[0]),
@@ -480,6 +505,7 @@ module psr_top (
     .fti_fd_context    (1'd0),
     .fti_fd_sop        (1'd0),
     .fti_fd_eop        (1'd0),
+    .fti_fd_last_sent  (1'd0),
     .fti_fd_tag        (16'd0),
     .fti_fd_offset     (16'd0),
     .fti_fd_bytes      (3'd0),
@@ -488,7 +514,7 @@ module psr_top (
     .fti_rp_set        (1'd0),
     .fti_rp_context    (1'd0),
     .fti_rp_word       (3'd0),
-    .fti_rp_span       (2'd0),
+    .fti_rp_span       ('0),
     .fti_rp_data       (64'd0),
     .fti_cf_valid      (1'd0),
     .fti_cf_write      (1'd0),
@@ -498,6 +524,7 @@ module psr_top (
     .fto_fd_context    (),
     .fto_fd_sop        (),
     .fto_fd_eop        (),
+    .fto_fd_last_sent  (),
     .fto_fd_tag        (),
     .fto_fd_offset     (),
     .fto_fd_bytes      (),
@@ -515,12 +542,13 @@ module psr_top (
     .fti_cr_valid      (1'd0),
     .fti_cr_context    (1'd0),
     .fti_cr_last       (1'd0),
+    .fti_cr_room       (2'd0),
     .fti_rq_valid      (1'd0),
     .fti_rq_set        (1'd0),
     .fti_rq_context    (1'd0),
     .fti_rq_record     (6'd0),
     .fti_rq_word       (3'd0),
-    .fti_rq_span       (2'd0),
+    .fti_rq_span       ('0),
     .fti_ot_valid      (1'd0),
     .fti_ot_sop        (1'd0),
     .fti_ot_eop        (1'd0),
@@ -535,6 +563,7 @@ module psr_top (
     .fto_cr_valid      (),
     .fto_cr_context    (),
     .fto_cr_last       (),
+    .fto_cr_room       (),
     .fto_rq_valid      (),
     .fto_rq_set        (),
     .fto_rq_context    (),
@@ -568,6 +597,7 @@ module psr_top (
     .fd_context        (fd_context),
     .fd_sop            (fd_sop),
     .fd_eop            (fd_eop),
+    .fd_last_sent      (fd_last_sent),
     .fd_tag            (fd_tag),
     .fd_offset         (fd_offset),
     .fd_bytes          (fd_bytes),
@@ -585,6 +615,7 @@ module psr_top (
     .cr_valid          (lane_cr_valid[1]),
     .cr_context        (lane_cr_context[1]),
     .cr_last           (lane_cr_last[1]),
+    .cr_room           (lane_cr_room[1]),
     .rq_valid          (lane_rq_valid[1]),
     .rq_set            (lane_rq_set[1]),
     .rq_context        (lane_rq_context[1]),
@@ -606,6 +637,7 @@ module psr_top (
     .fti_fd_context    (fd_context),
     .fti_fd_sop        (fd_sop),
     .fti_fd_eop        (fd_eop),
+    .fti_fd_last_sent  (fd_last_sent),
     .fti_fd_tag        (fd_tag),
     .fti_fd_offset     (fd_offset),
     .fti_fd_bytes      (fd_bytes),
@@ -624,6 +656,7 @@ module psr_top (
     .fto_fd_context    (outer_fd_context[0]),
     .fto_fd_sop        (outer_fd_sop[0]),
     .fto_fd_eop        (outer_fd_eop[0]),
+    .fto_fd_last_sent  (outer_fd_last_sent[0]),
     .fto_fd_tag        (outer_fd_tag[0]),
     .fto_fd_offset     (outer_fd_offset[0]),
     .fto_fd_bytes      (outer_fd_bytes[0]),
@@ -641,6 +674,7 @@ module psr_top (
     .fti_cr_valid      (outer_cr_valid[0]),
     .fti_cr_context    (outer_cr_context[0]),
     .fti_cr_last       (outer_cr_last[0]),
+    .fti_cr_room       (outer_cr_room[0]),
     .fti_rq_valid      (outer_rq_valid[0]),
     .fti_rq_set        (outer_rq_set[0]),
     .fti_rq_context    (outer_rq_context[0]),
@@ -661,6 +695,7 @@ module psr_top (
     .fto_cr_valid      (lane_cr_valid[0]),
     .fto_cr_context    (lane_cr_context[0]),
     .fto_cr_last       (lane_cr_last[0]),
+    .fto_cr_room       (lane_cr_room[0]),
     .fto_rq_valid      (lane_rq_valid[0]),
     .fto_rq_set        (lane_rq_set[0]),
     .fto_rq_context    (lane_rq_context[0]),
@@ -694,6 +729,7 @@ module psr_top (
     .fd_context        (fd_context),
     .fd_sop            (fd_sop),
     .fd_eop            (fd_eop),
+    .fd_last_sent      (fd_last_sent),
     .fd_tag            (fd_tag),
     .fd_offset         (fd_offset),
     .fd_bytes          (fd_bytes),
@@ -711,6 +747,7 @@ module psr_top (
     .cr_valid          (lane_cr_valid[2]),
     .cr_context        (lane_cr_context[2]),
     .cr_last           (lane_cr_last[2]),
+    .cr_room           (lane_cr_room[2]),
     .rq_valid          (lane_rq_valid[2]),
     .rq_set            (lane_rq_set[2]),
     .rq_context        (lane_rq_context[2]),
@@ -732,6 +769,7 @@ module psr_top (
     .fti_fd_context    (fd_context),
     .fti_fd_sop        (fd_sop),
     .fti_fd_eop        (fd_eop),
+    .fti_fd_last_sent  (fd_last_sent),
     .fti_fd_tag        (fd_tag),
     .fti_fd_offset     (fd_offset),
     .fti_fd_bytes      (fd_bytes),
@@ -750,6 +788,7 @@ module psr_top (
     .fto_fd_context    (outer_fd_context[1]),
     .fto_fd_sop        (outer_fd_sop[1]),
     .fto_fd_eop        (outer_fd_eop[1]),
+    .fto_fd_last_sent  (outer_fd_last_sent[1]),
     .fto_fd_tag        (outer_fd_tag[1]),
     .fto_fd_offset     (outer_fd_offset[1]),
     .fto_fd_bytes      (outer_fd_bytes[1]),
@@ -767,6 +806,7 @@ module psr_top (
     .fti_cr_valid      (outer_cr_valid[1]),
     .fti_cr_context    (outer_cr_context[1]),
     .fti_cr_last       (outer_cr_last[1]),
+    .fti_cr_room       (outer_cr_room[1]),
     .fti_rq_valid      (outer_rq_valid[1]),
     .fti_rq_set        (outer_rq_set[1]),
     .fti_rq_context    (outer_rq_context[1]),
@@ -787,6 +827,7 @@ module psr_top (
     .fto_cr_valid      (lane_cr_valid[3]),
     .fto_cr_context    (lane_cr_context[3]),
     .fto_cr_last       (lane_cr_last[3]),
+    .fto_cr_room       (lane_cr_room[3]),
     .fto_rq_valid      (lane_rq_valid[3]),
     .fto_rq_set        (lane_rq_set[3]),
     .fto_rq_context    (lane_rq_context[3]),
@@ -820,6 +861,7 @@ module psr_top (
     .fd_context        (outer_fd_context[1]),
     .fd_sop            (outer_fd_sop[1]),
     .fd_eop            (outer_fd_eop[1]),
+    .fd_last_sent      (outer_fd_last_sent[1]),
     .fd_tag            (outer_fd_tag[1]),
     .fd_offset         (outer_fd_offset[1]),
     .fd_bytes          (outer_fd_bytes[1]),
@@ -837,6 +879,7 @@ module psr_top (
     .cr_valid          (outer_cr_valid[1]),
     .cr_context        (outer_cr_context[1]),
     .cr_last           (outer_cr_last[1]),
+    .cr_room           (outer_cr_room[1]),
     .rq_valid          (outer_rq_valid[1]),
     .rq_set            (outer_rq_set[1]),
     .rq_context        (outer_rq_context[1]),
@@ -858,6 +901,7 @@ module psr_top (
     .fti_fd_context    (1'd0),
     .fti_fd_sop        (1'd0),
     .fti_fd_eop        (1'd0),
+    .fti_fd_last_sent  (1'd0),
     .fti_fd_tag        (16'd0),
     .fti_fd_offset     (16'd0),
     .fti_fd_bytes      (3'd0),
@@ -866,7 +910,7 @@ module psr_top (
     .fti_rp_set        (1'd0),
     .fti_rp_context    (1'd0),
     .fti_rp_word       (3'd0),
-    .fti_rp_span       (2'd0),
+    .fti_rp_span       ('0),
     .fti_rp_data       (64'd0),
     .fti_cf_valid      (1'd0),
     .fti_cf_write      (1'd0),
@@ -876,6 +920,7 @@ module psr_top (
     .fto_fd_context    (),
     .fto_fd_sop        (),
     .fto_fd_eop        (),
+    .fto_fd_last_sent  (),
     .fto_fd_tag        (),
     .fto_fd_offset     (),
     .fto_fd_bytes      (),
@@ -893,12 +938,13 @@ module psr_top (
     .fti_cr_valid      (1'd0),
     .fti_cr_context    (1'd0),
     .fti_cr_last       (1'd0),
+    .fti_cr_room       (2'd0),
     .fti_rq_valid      (1'd0),
     .fti_rq_set        (1'd0),
     .fti_rq_context    (1'd0),
     .fti_rq_record     (6'd0),
     .fti_rq_word       (3'd0),
-    .fti_rq_span       (2'd0),
+    .fti_rq_span       ('0),
     .fti_ot_valid      (1'd0),
     .fti_ot_sop        (1'd0),
     .fti_ot_eop        (1'd0),
@@ -913,6 +959,7 @@ module psr_top (
     .fto_cr_valid      (),
     .fto_cr_context    (),
     .fto_cr_last       (),
+    .fto_cr_room       (),
     .fto_rq_valid      (),
     .fto_rq_set        (),
     .fto_rq_context    (),

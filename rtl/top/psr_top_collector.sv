@@ -89,9 +89,21 @@ module psr_top_collector
     assign nearly_full[lane] = count[lane] > HOLD_LEVEL;
   end
 
+  // Judge only once reset has acted, because a simulation from random register values
+  // starts in any state. The flag is for the checks alone and has no load in the netlist.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the hold headroom
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int lane = 0; lane < 4; lane++) begin
         assert (count[lane] <= HOLD_LEVEL + COUNT_BITS'(3));
       end

@@ -9,6 +9,11 @@ module psr_top_credit (
   input  logic [3:0]       cr_context,
   input  logic [3:0]       cr_last,
 
+  // last credits from the ingress
+  input  logic             early_valid,
+  input  logic [2:0]       early_context,
+  input  logic [15:0]      early_tag,
+
   // context map
   input  logic [7:0][15:0] context_tag,
 
@@ -40,6 +45,8 @@ module psr_top_credit (
   logic [1:0]       lane_pointer;
   logic [2:0]       arrival_context;
   logic [7:0]       arrival_mask;
+  logic [7:0]       early;
+  logic             early_direct;
   logic [3:0][15:0] arrival_tag;
   logic [15:0]      chosen_tag;
   logic             chosen_last;
@@ -100,11 +107,24 @@ module psr_top_credit (
     end
 
     chosen_context = arrival_context;
+    if (early_direct) begin
+      chosen_context = early_context;
+      chosen_tag = early_tag;
+      chosen_last = 1'b1;
+    end
     if (pending_found) begin
       chosen_context = pending_grant;
       chosen_tag = context_tag[pending_grant];
       chosen_last = pending_last[pending_grant];
     end
+  end
+
+  // send an early last credit straight through only when nothing else goes
+  assign early_direct = early_valid & ~pending_found & ~lane_found;
+
+  always_comb begin
+    early = 8'd0;
+    early[early_context] = early_valid & ~early_direct;
   end
 
   always_comb begin
@@ -121,7 +141,7 @@ module psr_top_credit (
       grant_pointer <= 3'd0;
       lane_pointer <= 2'd0;
     end else begin
-      pending <= (pending & ~pending_mask) | (arrive & ~arrival_mask);
+      pending <= (pending & ~pending_mask) | (arrive & ~arrival_mask) | early;
 
       if (pending_found) begin
         grant_pointer <= pending_grant + 3'd1;
@@ -137,6 +157,8 @@ module psr_top_credit (
     for (int i = 0; i < 8; i++) begin
       if (arrive[i]) begin
         pending_last[i] <= cr_last[i % 4];
+      end else if (early[i]) begin
+        pending_last[i] <= 1'b1;
       end
     end
   end
@@ -146,7 +168,7 @@ module psr_top_credit (
     if (!rst_n) begin
       credit_valid <= 1'b0;
     end else begin
-      credit_valid <= pending_found | lane_found;
+      credit_valid <= pending_found | lane_found | early_valid;
     end
   end
 
@@ -155,7 +177,7 @@ module psr_top_credit (
       sent_context <= 3'd0;
       sent_last <= 1'b0;
       ig_cr_tag <= 16'd0;
-    end else if (pending_found || lane_found) begin
+    end else if (pending_found || lane_found || early_valid) begin
       sent_context <= chosen_context;
       sent_last <= chosen_last;
       ig_cr_tag <= chosen_tag;
@@ -167,10 +189,23 @@ module psr_top_credit (
   assign sent_valid = credit_valid;
   assign idle = ~(|pending) & ~credit_valid;
 
+  // Judge only once reset has acted, because a simulation from random register values
+  // starts in any state. The flag is for the checks alone and has no load in the netlist.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check one credit per context at a time
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(|(arrive & pending)));
+      assert (!(early_valid && (arrive[early_context] || pending[early_context])));
     end
   end
 

@@ -8,6 +8,7 @@ module psr_top_feed (
   input  logic        forward_context,
   input  logic        forward_sop,
   input  logic        forward_eop,
+  input  logic        forward_last_sent,
   input  logic [15:0] forward_tag,
   input  logic [15:0] forward_offset,
   input  logic [2:0]  forward_bytes,
@@ -18,6 +19,7 @@ module psr_top_feed (
   output logic        fd_context,
   output logic        fd_sop,
   output logic        fd_eop,
+  output logic        fd_last_sent,
   output logic [15:0] fd_tag,
   output logic [15:0] fd_offset,
   output logic [2:0]  fd_bytes,
@@ -40,6 +42,7 @@ module psr_top_feed (
       fd_context <= forward_context;
       fd_sop <= forward_sop;
       fd_eop <= forward_eop;
+      fd_last_sent <= forward_last_sent;
       fd_tag <= forward_tag;
       fd_offset <= forward_offset;
       fd_bytes <= forward_bytes;

@@ -22,11 +22,17 @@ module psr_top_ingress (
   input  logic [2:0]       credit_context,
   input  logic             credit_last,
 
+  // room for an early last credit, by context
+  input  logic [7:0]       lane_room,
+  output logic             early_valid,
+  output logic [2:0]       early_context,
+
   // words for the lanes
   output logic [3:0]       forward_valid,
   output logic             forward_context,
   output logic             forward_sop,
   output logic             forward_eop,
+  output logic             forward_last_sent,
   output logic [15:0]      forward_tag,
   output logic [15:0]      forward_offset,
   output logic [2:0]       forward_bytes,
@@ -78,6 +84,7 @@ module psr_top_ingress (
   logic        start_accepted;
   logic        word_accepted;
   logic        word_error;
+  logic        early_last;
   logic [2:0]  target_context;
   logic        accept;
   logic        word_clk;
@@ -161,6 +168,12 @@ module psr_top_ingress (
   assign word_error = in_sop ? (~session_stopping & ~start_accepted) : ~hit_outstanding;
   assign target_context = in_sop ? free_context : hit_context;
 
+  // Return the last credit with the end word itself where its lane reports room, which
+  // saves the end word's trip through the lane and the lane's credit back to the top.
+  assign early_last = ~in_sop & in_eop & hit_outstanding & lane_room[hit_context];
+  assign early_valid = advance & early_last;
+  assign early_context = hit_context;
+
   // forward to the lane
   always_comb begin
     forward_valid = 4'd0;
@@ -172,6 +185,7 @@ module psr_top_ingress (
   assign forward_context = target_context[2];
   assign forward_sop = in_sop;
   assign forward_eop = in_eop;
+  assign forward_last_sent = early_last;
   assign forward_tag = in_tag;
   assign forward_offset = in_offset;
   assign forward_bytes = in_bytes;
@@ -247,9 +261,21 @@ module psr_top_ingress (
     end
   end
 
+  // Judge only once reset has acted, because a simulation from random register values
+  // starts in any state. The flag is for the checks alone and has no load in the netlist.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check credits against the map
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(credit_sent && !context_busy[credit_context]));
       assert (!(credit_sent && !credit_last && context_open[credit_context] == 1'b0));
     end

@@ -60,9 +60,21 @@ module psr_top_lane_buffer #(
 
   assign head = entry[read_pointer];
 
+  // Judge only once reset has acted, because a simulation from random register values
+  // starts in any state. The flag is for the checks alone and has no load in the netlist.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check overflow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == DEPTH[POINTER_BITS:0]));
       assert (!(pop && count == '0));
     end

@@ -1,6 +1,6 @@
 // Store request FIFO
 module psr_top_request_fifo #(
-  parameter int WIDTH = 12
+  parameter int WIDTH = 13
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -45,9 +45,21 @@ module psr_top_request_fifo #(
   assign head = entry[read_pointer];
   assign not_empty = count != 2'd0;
 
+  // Judge only once reset has acted, because a simulation from random register values
+  // starts in any state. The flag is for the checks alone and has no load in the netlist.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check depth
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == 2'd2));
       assert (!(pop && count == 2'd0));
     end

@@ -1,5 +1,7 @@
 // Replacement stores and slots
-module psr_top_store (
+module psr_top_store
+  import psr_pkg::*;
+(
   input  logic             lane_clk,
   input  logic             rst_n,
 
@@ -9,14 +11,14 @@ module psr_top_store (
   input  logic [3:0]       rq_context,
   input  logic [3:0][5:0]  rq_record,
   input  logic [3:0][2:0]  rq_word,
-  input  logic [3:0][1:0]  rq_span,
+  input  logic [3:0][SPAN_BITS-1:0] rq_span,
 
   // replies, one bus per side (side 0 lanes 0 and 1, side 1 lanes 2 and 3)
   output logic [3:0]       rp_valid,
   output logic [1:0]       rp_set,
   output logic [1:0]       rp_context,
   output logic [1:0][2:0]  rp_word,
-  output logic [1:0][1:0]  rp_span,
+  output logic [1:0][SPAN_BITS-1:0] rp_span,
   output logic [1:0][63:0] rp_data,
 
   // host access
@@ -30,14 +32,17 @@ module psr_top_store (
   output logic             idle
 );
 
+  localparam int REQUEST_BITS = 1 + 6 + 3 + SPAN_BITS;
+  localparam int REPLY_BITS = 1 + 3 + SPAN_BITS;
+
   logic [1:0]            slot;
   logic [1:0][3:0]       push;
   logic [1:0][3:0]       pop;
-  logic [3:0][11:0]      request;
-  logic [1:0][3:0][11:0] head;
+  logic [3:0][REQUEST_BITS-1:0] request;
+  logic [1:0][3:0][REQUEST_BITS-1:0] head;
   logic [1:0][3:0]       not_empty;
   logic [1:0][1:0]       serve_lane;
-  logic [1:0][11:0]      serve_head;
+  logic [1:0][REQUEST_BITS-1:0] serve_head;
   logic [1:0]            host_here;
   logic [1:0]            lane_read;
   logic [1:0]            sram_read;
@@ -51,11 +56,11 @@ module psr_top_store (
   logic [1:0]            access_valid;
   logic [1:0]            access_host;
   logic [1:0][1:0]       access_lane;
-  logic [1:0][5:0]       access_reply;
+  logic [1:0][REPLY_BITS-1:0] access_reply;
   logic [1:0]            read_valid;
   logic [1:0]            read_host;
   logic [1:0][1:0]       read_lane;
-  logic [1:0][5:0]       read_reply;
+  logic [1:0][REPLY_BITS-1:0] read_reply;
   logic [1:0][63:0]      read_data;
   logic [1:0]            use_binary;
 
@@ -76,7 +81,7 @@ module psr_top_store (
       assign push[set][lane] = rq_valid[lane] & (rq_set[lane] == set[0]);
 
       psr_top_request_fifo #(
-        .WIDTH (12)
+        .WIDTH (REQUEST_BITS)
       ) u_fifo (
         .clk       (lane_clk),
         .rst_n     (rst_n),
@@ -105,7 +110,7 @@ module psr_top_store (
 
     assign sram_read[set] = lane_read[set] | (host_here[set] & ~host_write);
     assign sram_write[set] = host_here[set] & host_write;
-    assign sram_address[set] = host_here[set] ? host_address[9:1] : serve_head[set][10:2];
+    assign sram_address[set] = host_here[set] ? host_address[9:1] : serve_head[set][SPAN_BITS+8:SPAN_BITS];
 
     psr_sram_512x64 u_sram (
       .clk        (lane_clk),
@@ -141,7 +146,7 @@ module psr_top_store (
   // the macro's clock-to-output leaves no room for logic in that cycle.
   always_ff @(posedge lane_clk) begin
     access_lane <= serve_lane;
-    access_reply <= {{serve_head[1][11], serve_head[1][4:0]}, {serve_head[0][11], serve_head[0][4:0]}};
+    access_reply <= {{serve_head[1][REQUEST_BITS-1], serve_head[1][SPAN_BITS+2:0]}, {serve_head[0][REQUEST_BITS-1], serve_head[0][SPAN_BITS+2:0]}};
     read_lane <= access_lane;
     read_reply <= access_reply;
     read_data <= sram_read_data;
@@ -152,9 +157,9 @@ module psr_top_store (
   for (genvar side = 0; side < 2; side++) begin : g_side
     assign use_binary[side] = read_valid[1] & (read_lane[1][1] == side[0]);
     assign rp_set[side] = use_binary[side];
-    assign rp_context[side] = use_binary[side] ? read_reply[1][5] : read_reply[0][5];
-    assign rp_word[side] = use_binary[side] ? read_reply[1][4:2] : read_reply[0][4:2];
-    assign rp_span[side] = use_binary[side] ? read_reply[1][1:0] : read_reply[0][1:0];
+    assign rp_context[side] = use_binary[side] ? read_reply[1][REPLY_BITS-1] : read_reply[0][REPLY_BITS-1];
+    assign rp_word[side] = use_binary[side] ? read_reply[1][SPAN_BITS+2:SPAN_BITS] : read_reply[0][SPAN_BITS+2:SPAN_BITS];
+    assign rp_span[side] = use_binary[side] ? read_reply[1][SPAN_BITS-1:0] : read_reply[0][SPAN_BITS-1:0];
     assign rp_data[side] = use_binary[side] ? read_data[1] : read_data[0];
   end
 
