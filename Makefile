@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 export NUM_THREADS
 export TMPDIR := /tmp
 
@@ -19,7 +19,16 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-# A stage runs again when the content of its inputs changes. Each stage's key file holds a
+# kit views
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_LEF := $(foreach name,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(name).lef)
+SRAM_GDS := $(foreach name,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(name).gds)
+
+# A stage runs again when the content of its inputs changes. The bench part of a design
+# description is not an input, so the design files alone are hashed. Each stage's key file holds a
 # hash of its inputs and is rewritten only when that hash changes, so make's date test on
 # the key stands for a content test.
 define stage_key
@@ -28,27 +37,36 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@F:.key=) changed"; fi
 endef
 
-.PHONY: all lane top lane-synth lane-floorplan lane-place lane-abstract top-synth top-floorplan top-place \
+.PHONY: all lane top lane-synth lane-floorplan lane-place lane-place-abstract lane-cts lane-route lane-eco lane-final lane-gds lane-abstract \
+	top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-abstract handoff signoff scan-shift scan-shift-broken \
 	check-lane check-top lane-route-trial top-route-trial early pictures ci vectors clean-lane clean-top FORCE
 
 all: lane top
 
 # lane stages
-lane: lane-place lane-abstract
+LANE_VIEWS = $(1)/psr_lane.lef $(1)/psr_lane_slow.lib $(1)/psr_lane_typ.lib $(1)/psr_lane_fast.lib
+
+lane: lane-gds lane-abstract
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-place: $(LANE)/3_place.odb
-lane-abstract: $(LANE)/psr_lane.lef $(LANE)/psr_lane_slow.lib $(LANE)/psr_lane_typ.lib $(LANE)/psr_lane_fast.lib
+lane-place-abstract: $(call LANE_VIEWS,$(LANE)/place_views)
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/5_route.odb
+lane-eco: $(LANE)/5_3_eco.odb
+lane-final: $(LANE)/6_final.odb
+lane-gds: $(LANE)/6_final.gds
+lane-abstract: $(call LANE_VIEWS,$(LANE))
 
 $(LANE)/1_synth.key: FORCE
-	$(call stage_key,designs/psr_lane.json $(call rtl_files,psr_lane) flow/synth.tcl flow/lib/kit.tcl flow/psr_lane/setup.tcl)
+	$(call stage_key,$(call rtl_files,psr_lane) flow/synth.tcl flow/lib/kit.tcl flow/psr_lane/setup.tcl)
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.key
 	DESIGN=psr_lane OUT=$(LANE) $(YOSYS) flow/synth.tcl > $(LANE)/logs/1_synth.log 2>&1 || (tail -20 $(LANE)/logs/1_synth.log; false)
 	@grep -A3 "Chip area" $(LANE)/reports/synth_stat.txt
 
 $(LANE)/2_floorplan.key: $(LANE)/1_synth.v FORCE
-	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/floorplan.tcl constraints/psr_lane/func.sdc designs/psr_lane.json)
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/floorplan.tcl constraints/psr_lane/func.sdc)
 
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.key
 	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/psr_lane/floorplan.tcl 2>&1 | tee $(LANE)/logs/2_floorplan.log | grep --line-buffered -E "^(floorplan|check|report|Error)"
@@ -59,41 +77,184 @@ $(LANE)/3_place.key: $(LANE)/2_floorplan.odb FORCE
 $(LANE)/3_place.odb: $(LANE)/3_place.key
 	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LANE)/logs/3_place.log | grep --line-buffered -E "^(place|scan|check|report|Error)"
 
+# Placed views serve a top placed ahead of the lane's routing (make ci).
+LANE_PLACE_VIEWS := $(LANE)/place_views
+
 $(LANE)/4_abstract.key: $(LANE)/3_place.odb FORCE
 	$(call stage_key,$< flow/lib/kit.tcl flow/psr_lane/setup.tcl flow/abstract.tcl constraints/psr_lane/func.sdc)
 
-$(LANE)/psr_lane.lef: $(LANE)/4_abstract.key
-	DESIGN=psr_lane OUT=$(LANE) VIEW=lef $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/4_abstract_lef.log 2>&1
+$(LANE_PLACE_VIEWS)/psr_lane.lef: $(LANE)/4_abstract.key
+	DESIGN=psr_lane OUT=$(LANE) STAGE=3_place VIEWS=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/4_abstract_lef.log 2>&1
 	@tail -1 $(LANE)/logs/4_abstract_lef.log
 
-$(LANE)/psr_lane_%.lib: $(LANE)/4_abstract.key
-	DESIGN=psr_lane OUT=$(LANE) VIEW=$* $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/4_abstract_$*.log 2>&1
+$(LANE_PLACE_VIEWS)/psr_lane_%.lib: $(LANE)/4_abstract.key
+	DESIGN=psr_lane OUT=$(LANE) STAGE=3_place VIEWS=$(@D) VIEW=$* $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/4_abstract_$*.log 2>&1
 	@tail -1 $(LANE)/logs/4_abstract_$*.log
 
+# clock tree, routing and the final layout
+$(LANE)/4_cts.key: $(LANE)/3_place.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/cts.tcl constraints/psr_lane/func.sdc)
+
+$(LANE)/4_cts.odb: $(LANE)/4_cts.key
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LANE)/logs/4_cts.log | grep --line-buffered -E "^(cts|check|report|Error)"
+
+$(LANE)/5_1_global.key: $(LANE)/4_cts.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/global_route.tcl constraints/psr_lane/func.sdc)
+
+$(LANE)/5_1_global.odb: $(LANE)/5_1_global.key
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LANE)/logs/5_1_global.log | grep --line-buffered -E "^(route|check|report|Error)"
+
+$(LANE)/5_route.key: $(LANE)/5_1_global.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/detail_route.tcl constraints/psr_lane/func.sdc)
+
+$(LANE)/5_route.odb: $(LANE)/5_route.key
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE)/logs/5_2_detail.log | grep --line-buffered -E "^(route|check|report|Error|\[ERROR)"
+
+$(LANE)/5_3_eco.key: $(LANE)/5_route.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/eco.tcl constraints/psr_lane/func.sdc)
+
+$(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.key
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/5_3_eco.log | grep --line-buffered -E "^(eco|check|report|Error|\[ERROR)"
+
+$(LANE)/6_final.key: $(LANE)/5_3_eco.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/finish.tcl constraints/psr_lane/func.sdc)
+
+$(LANE)/6_final.odb: $(LANE)/6_final.key
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE)/logs/6_final.log | grep --line-buffered -E "^(finish|check|report|Error)"
+
+$(LANE)/6_final.gds: $(LANE)/6_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(LANE)/6_final.def -rd design=psr_lane -rd lef_files="$(KIT_TECH_LEF) $(KIT_LEF) $(SRAM_LEF)" \
+		-rd gds_files="$(KIT_GDS) $(SRAM_GDS)" -rd out=$@ 2>&1 | tee $(LANE)/logs/6_gds.log | grep -E "^gds"
+
+# Write each timing view in a session of its own, from the routed lane and its extracted wires.
+$(LANE)/psr_lane.lef: $(LANE)/6_final.odb flow/abstract.tcl
+	DESIGN=psr_lane OUT=$(LANE) STAGE=6_final VIEWS=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/7_abstract_lef.log 2>&1
+	@tail -1 $(LANE)/logs/7_abstract_lef.log
+
+$(LANE)/psr_lane_%.lib: $(LANE)/6_final.odb flow/abstract.tcl
+	DESIGN=psr_lane OUT=$(LANE) STAGE=6_final VIEWS=$(@D) VIEW=$* $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/7_abstract_$*.log 2>&1
+	@tail -1 $(LANE)/logs/7_abstract_$*.log
+
 # top stages
-top: top-place
+# The top reads the routed lane's views. make ci places it on the placed lane's views instead.
+LANE_VIEWS_DIR ?= $(LANE)
+export LANE_VIEWS_DIR
+TOP_LANE_VIEWS = $(call LANE_VIEWS,$(LANE_VIEWS_DIR))
+
+top: top-gds top-abstract
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_3_eco.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+top-abstract: $(TOP)/psr_top.lef $(TOP)/psr_top_slow.lib $(TOP)/psr_top_typ.lib $(TOP)/psr_top_fast.lib
 
 $(TOP)/1_synth.key: FORCE
-	$(call stage_key,designs/psr_top.json $(call rtl_files,psr_top) flow/synth.tcl flow/lib/kit.tcl flow/psr_top/setup.tcl)
+	$(call stage_key,$(call rtl_files,psr_top) flow/synth.tcl flow/lib/kit.tcl flow/psr_top/setup.tcl)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.key
 	DESIGN=psr_top OUT=$(TOP) $(YOSYS) flow/synth.tcl > $(TOP)/logs/1_synth.log 2>&1 || (tail -20 $(TOP)/logs/1_synth.log; false)
 	@grep -A3 "Chip area" $(TOP)/reports/synth_stat.txt
 
-$(TOP)/2_floorplan.key: $(TOP)/1_synth.v $(LANE)/psr_lane.lef $(LANE)/psr_lane_slow.lib $(LANE)/psr_lane_typ.lib $(LANE)/psr_lane_fast.lib FORCE
-	$(call stage_key,$(filter-out FORCE,$^) $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/floorplan.tcl constraints/psr_top/func.sdc designs/psr_top.json)
+$(TOP)/2_floorplan.key: $(TOP)/1_synth.v $(TOP_LANE_VIEWS) FORCE
+	$(call stage_key,$(filter-out FORCE,$^) $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/floorplan.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key
 	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/psr_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log | grep --line-buffered -E "^(floorplan|check|report|Error)"
 
-$(TOP)/3_place.key: $(TOP)/2_floorplan.odb $(LANE)/psr_lane.lef $(LANE)/psr_lane_slow.lib $(LANE)/psr_lane_fast.lib FORCE
+$(TOP)/3_place.key: $(TOP)/2_floorplan.odb $(TOP_LANE_VIEWS) FORCE
 	$(call stage_key,$(filter-out FORCE,$^) $(FLOW_LIB) flow/psr_top/setup.tcl flow/place.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/3_place.odb: $(TOP)/3_place.key
 	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log | grep --line-buffered -E "^(place|scan|check|report|Error)"
+
+$(TOP)/4_cts.key: $(TOP)/3_place.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/cts.tcl constraints/psr_top/func.sdc)
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.key
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log | grep --line-buffered -E "^(cts|check|report|Error)"
+
+$(TOP)/5_1_global.key: $(TOP)/4_cts.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/global_route.tcl constraints/psr_top/func.sdc)
+
+$(TOP)/5_1_global.odb: $(TOP)/5_1_global.key
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global.log | grep --line-buffered -E "^(route|check|report|Error)"
+
+$(TOP)/5_route.key: $(TOP)/5_1_global.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/detail_route.tcl constraints/psr_top/func.sdc)
+
+$(TOP)/5_route.odb: $(TOP)/5_route.key
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_detail.log | grep --line-buffered -E "^(route|check|report|Error|\[ERROR)"
+
+$(TOP)/5_3_eco.key: $(TOP)/5_route.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/eco.tcl constraints/psr_top/func.sdc)
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.key
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log | grep --line-buffered -E "^(eco|check|report|Error|\[ERROR)"
+
+$(TOP)/6_final.key: $(TOP)/5_3_eco.odb FORCE
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/finish.tcl constraints/psr_top/func.sdc)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.key
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/6_final.log | grep --line-buffered -E "^(finish|check|report|Error)"
+
+# The lane's own GDS comes first, so that its cells and vias stand as routed there.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(TOP)/6_final.def -rd design=psr_top \
+		-rd lef_files="$(KIT_TECH_LEF) $(KIT_LEF) $(SRAM_LEF) $(LANE)/psr_lane.lef" \
+		-rd gds_files="$(LANE)/6_final.gds $(KIT_GDS) $(SRAM_GDS)" -rd out=$@ 2>&1 | tee $(TOP)/logs/6_gds.log | grep -E "^gds"
+
+$(TOP)/psr_top.lef: $(TOP)/6_final.odb flow/abstract.tcl
+	DESIGN=psr_top OUT=$(TOP) STAGE=6_final VIEWS=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl > $(TOP)/logs/7_abstract_lef.log 2>&1
+	@tail -1 $(TOP)/logs/7_abstract_lef.log
+
+$(TOP)/psr_top_%.lib: $(TOP)/6_final.odb flow/abstract.tcl
+	DESIGN=psr_top OUT=$(TOP) STAGE=6_final VIEWS=$(@D) VIEW=$* $(OPENROAD) flow/abstract.tcl > $(TOP)/logs/7_abstract_$*.log 2>&1
+	@tail -1 $(TOP)/logs/7_abstract_$*.log
+
+# Flush every scan chain of each routed level, and once through a broken chain, which must fail.
+scan-shift: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	python3 tests/scan/scan_shift.py $(LANE)/6_final.odb
+	python3 tests/scan/scan_shift.py $(TOP)/6_final.odb
+
+scan-shift-broken: $(LANE)/6_final.odb
+	! python3 tests/scan/scan_shift.py $(LANE)/6_final.odb --inject-break tie
+
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, parasitics and constraints
+HANDOFF := build/handoff
+
+handoff: lane top
+	@for level in psr_lane psr_top; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp build/$$level/6_final.gds build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+		cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+		for corner in slow typ fast; do cp build/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+		cp constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
+		echo "handoff: $$level in $(HANDOFF)/$$level"; \
+	done
+
+# Sign-off of every level from its GDS, then the project's own checks. Every step runs, and
+# the target fails at the end if any did.
+SIGNOFF_STEPS := \
+	"$(SIGNOFF) signoff/psr_lane.toml" \
+	"$(SIGNOFF) signoff/psr_top.toml" \
+	"checks/run_all.sh build/signoff/psr_lane build/signoff/psr_top" \
+	"$(MAKE) --no-print-directory scan-shift" \
+	"$(MAKE) --no-print-directory scan-shift-broken"
+
+signoff: handoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		start=$$(date +%s); \
+		if eval "$$step"; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+		echo "signoff: $$result in $$(( $$(date +%s) - start )) s: $$step"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # floorplan and scan targets of the placed levels
 check-lane: $(LANE)/3_place.odb
@@ -110,8 +271,6 @@ top-route-trial: $(TOP)/3_place.odb
 	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/route_trial.tcl 2>&1 | tee $(TOP)/logs/4_route_trial.log | grep --line-buffered -E "^(route|Total|Error)"
 
 # placement pictures, committed under runs
-KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SRAM_LEF := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef)
 
 pictures: runs/psr_lane_place.png runs/psr_top_place.png
 
@@ -135,9 +294,9 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory lane-place" \
 	"$(SIGNOFF) signoff/psr_lane.toml --early $(LANE)/3_place.odb" \
 	"$(MAKE) --no-print-directory check-lane" \
-	"$(MAKE) --no-print-directory top-place" \
+	"$(MAKE) --no-print-directory top-place LANE_VIEWS_DIR=$(LANE)/place_views" \
 	"$(SIGNOFF) signoff/psr_top.toml --early $(TOP)/3_place.odb" \
-	"$(MAKE) --no-print-directory check-top"
+	"$(MAKE) --no-print-directory check-top LANE_VIEWS_DIR=$(LANE)/place_views"
 
 ci:
 	@passed=0; failed=0; \

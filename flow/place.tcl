@@ -12,6 +12,7 @@ set_thread_count $::env(NUM_THREADS)
 read_kit [design_macros $design] $blocks
 read_db $out/2_floorplan.odb
 read_constraints constraints/$design/func.sdc
+set_repair_limits
 set_kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

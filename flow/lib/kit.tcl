@@ -20,6 +20,10 @@ set kit_tie_high {sg13g2_tiehi L_HI}
 set kit_tie_low {sg13g2_tielo L_LO}
 set kit_buffer {sg13g2_buf_1 A X}
 set kit_site CoreSite
+
+# Hold slews well under Liberty's 2.5 ns during repair, because the weak buffers that fanout
+# repair adds gave 0.5 to 0.8 ns slews that cost up to 1 ns once the wires were extracted.
+set kit_repair_slew 0.5
 set kit_row_height 3.78
 set kit_site_width 0.48
 
@@ -105,4 +109,10 @@ proc design_macros {design} {
 # Round a length up to a multiple of a grid
 proc snap_up {value grid} {
     return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Tighten the slew limit for repair, after every read of the constraints
+proc set_repair_limits {} {
+    global kit_repair_slew
+    set_max_transition $kit_repair_slew [current_design]
 }

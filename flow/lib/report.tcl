@@ -59,3 +59,30 @@ proc report_stage {out stage {region {}}} {
     puts "report: $stage [format {%d cells, %.0f um2, %.1f%% of the rows, WNS %.3f ns, TNS %.3f ns} \
         $cells $area $utilization [expr {min(0.0, $wns)}] $tns]"
 }
+
+# Write the clock tree's skew and the count of its buffers
+proc report_clock_tree {out stage} {
+    set reports $out/reports
+    file mkdir $reports
+    report_clock_skew -setup -digits 3 > $reports/${stage}_skew.txt
+    report_clock_skew -hold -digits 3 >> $reports/${stage}_skew.txt
+    set buffers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+            incr buffers
+        }
+    }
+    puts "report: $stage, $buffers clock buffers"
+}
+
+# Write the worst hold slack and the count of hold buffers
+proc report_hold {out stage} {
+    set reports $out/reports
+    set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set ths [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    set handle [open $reports/${stage}_summary.txt a]
+    puts $handle [format "hold_wns_ns %.3f" [expr {min(0.0, $whs)}]]
+    puts $handle [format "hold_tns_ns %.3f" $ths]
+    close $handle
+    puts [format "report: %s hold WNS %.3f ns, TNS %.3f ns" $stage [expr {min(0.0, $whs)}] $ths]
+}

@@ -6,8 +6,8 @@ set design psr_lane
 set synth_blackboxes {}
 
 # die and core
-set die_width 1337.76
-set die_height 1251.18
+set die_width 1373.76
+set die_height 1285.20
 set core_margin 2.5
 set target_utilization 0.52
 set utilization_tolerance 0.02

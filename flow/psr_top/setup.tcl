@@ -5,10 +5,10 @@ set design psr_top
 # synthesis
 set synth_blackboxes {psr_lane}
 
-# lane views, from the placed lane
-set lane_views build/psr_lane
+# lane views, from the routed lane unless the make run names others
+set lane_views [expr {[info exists ::env(LANE_VIEWS_DIR)] ? $::env(LANE_VIEWS_DIR) : "build/psr_lane"}]
 set blocks [list [dict create name psr_lane lef $lane_views/psr_lane.lef \
-    slow $lane_views/psr_lane_slow.lib fast $lane_views/psr_lane_fast.lib]]
+    slow $lane_views/psr_lane_slow.lib typ $lane_views/psr_lane_typ.lib fast $lane_views/psr_lane_fast.lib]]
 
 # strip
 set lane_gap 30.0

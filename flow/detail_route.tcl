@@ -1,0 +1,44 @@
+# Detailed routing
+
+source flow/lib/kit.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/$::env(DESIGN)/setup.tcl
+source flow/$::env(DESIGN)/backend.tcl
+set out $::env(OUT)
+set_thread_count $::env(NUM_THREADS)
+
+# read the global route
+read_kit [design_macros $design] $blocks
+read_db $out/5_1_global.odb
+set ::clock_tree_built 1
+read_constraints constraints/$design/func.sdc
+set_propagated_clock [all_clocks]
+set_kit_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# route in detail
+set start [clock seconds]
+detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "route: detailed route in [expr {[clock seconds] - $start}] s"
+write_db $out/5_2_routed.odb
+puts "route: wrote $out/5_2_routed.odb"
+
+# Repair antennas that detailed routing left, with room made by taking the fillers out, and
+# route the changed nets again.
+for {set round 1} {$round <= 2} {incr round} {
+    if {![check_antennas -report_file $out/reports/5_route_antenna_$round.rpt]} break
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
+    detailed_placement
+    filler_placement $fill_cells
+    global_connect
+    set start [clock seconds]
+    detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "route: antenna round $round, detailed route in [expr {[clock seconds] - $start}] s"
+}
+check_placement -verbose
+global_connect
+write_db $out/5_route.odb
+puts "route: wrote $out/5_route.odb"

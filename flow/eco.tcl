@@ -1,0 +1,125 @@
+# Timing ECO on the routed database
+
+source flow/lib/kit.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/$::env(DESIGN)/setup.tcl
+source flow/$::env(DESIGN)/backend.tcl
+set out $::env(OUT)
+set_thread_count $::env(NUM_THREADS)
+
+# read the routed database and constraints
+read_kit [design_macros $design] $blocks
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/$design/func.sdc
+set_repair_limits
+set_propagated_clock [all_clocks]
+set_kit_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Time on extracted wires, with the capacitance spread of the slow and fast corners.
+proc read_extracted {out} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::kit_platform/IHP_rcx_patterns.rules
+    write_spef $out/5_3_eco.spef
+    set handle [open $out/5_3_eco.spef]
+    set nominal [read $handle]
+    close $handle
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set handle [open $out/5_3_eco_$corner.spef w]
+        puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $handle
+        read_spef -corner $corner $out/5_3_eco_$corner.spef
+    }
+}
+read_extracted $out
+report_stage $out 5_3_before
+report_hold $out 5_3_before
+
+# The pins of each signal net, with their cells and places, to find the nets that repair touches
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend terms [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# Repair on the extracted wires. Only new and resized cells may move, so every other cell is
+# locked while they are legalized.
+set before [net_pins]
+set kept [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set kept [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+foreach port $case_ports {
+    unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+foreach port $case_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed, and route those nets again.
+set after [net_pins]
+set touched 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion.rpt
+filler_placement $fill_cells
+global_connect
+set start [clock seconds]
+detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco: detailed route in [expr {[clock seconds] - $start}] s"
+
+# Repair antennas on the rerouted nets, since a longer route can break the rule again.
+if {[check_antennas -report_file $out/reports/5_3_eco_antenna.rpt]} {
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
+    detailed_placement
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_placement -verbose
+global_connect
+write_db $out/5_3_eco.odb
+puts "eco: wrote $out/5_3_eco.odb"
+
+# report on extracted wires again
+read_extracted $out
+report_stage $out 5_3_eco
+report_hold $out 5_3_eco

@@ -1,0 +1,65 @@
+# Global routing
+
+source flow/lib/kit.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/lib/antenna.tcl
+source flow/$::env(DESIGN)/setup.tcl
+source flow/$::env(DESIGN)/backend.tcl
+set out $::env(OUT)
+set_thread_count $::env(NUM_THREADS)
+
+# read the tree and constraints
+read_kit [design_macros $design] $blocks
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/$design/func.sdc
+set_repair_limits
+set_propagated_clock [all_clocks]
+set_kit_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Protect the gates on nets that cross a partition's edge, because the lane's abstract carries
+# no antenna figures and the router's own check cannot see across it.
+protect_edge_gates
+detailed_placement
+global_connect
+
+# Take more off the lower layers, which the cells' pins crowd, so that detailed routing converges sooner.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+puts "route: global route in [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_stage $out 5_1_global
+report_hold $out 5_1_global
+
+# Repair what the routed estimate shows, rerouting only the nets that change.
+global_route -start_incremental
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $setup_margin
+foreach port $case_ports {
+    unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+foreach port $case_ports {
+    set_case_analysis 0 [get_ports $port]
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_2_congestion.rpt
+estimate_parasitics -global_routing
+report_stage $out 5_2_repaired
+report_hold $out 5_2_repaired
+
+# repair antennas by diodes
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Fill the rows before detailed routing, with plain fillers only, because the kit's decap cells break M1.b.
+filler_placement $fill_cells
+global_connect
+write_db $out/5_1_global.odb
+puts "route: wrote $out/5_1_global.odb"
