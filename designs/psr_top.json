@@ -83,7 +83,8 @@
       "+test=short +seed=17",
       "+test=errors +seed=18",
       "+test=stop +seed=19",
-      "+test=resets +seed=20"
+      "+test=resets +seed=20",
+      "+test=backlog +seed=21"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,6 +4,7 @@ import sys
 from pathlib import Path
 
 from psr_model import run_packet, Tables
+from psr_schedule import Span, schedule
 from psr_tables import (BINARY, TEXT, Identifiers, TableError, compile_tables, make_entry,
                         package_pattern_bytes)
 from psr_vectors import Packet, check_case, table_writes, write_case
@@ -58,6 +59,21 @@ def overlap_identifiers():
     identifiers.text.add("rstu", "RSTU", "text rstu")
     identifiers.text.add("klmnop", "KLMNOP", "text klmnop")
     identifiers.binary.add("mnop", "MNOP", "binary mnop")
+    identifiers.binary.add(b"\xff\xff\x00\x00", bytes(4), "binary zero sum")
+    return identifiers
+
+
+def backlog_identifiers():
+    identifiers = Identifiers()
+    identifiers.host("replay-node-0001.capture.lab.example.org", "rewrite-ndx-9931.capture.lab.example.org")
+    identifiers.host("gw01", "gw77")
+
+    # Draw the 40-byte block from 12 byte values, so that its classes fit a 5-bit width.
+    block = random.Random(40)
+    values = block.sample(range(0x80, 0x100), 12)
+    identifiers.binary.add(bytes(block.choice(values) for _ in range(40)),
+                           bytes(block.randrange(0x80, 0x100) for _ in range(40)), "binary 40-byte block")
+    identifiers.ipv4("192.0.2.7", "198.51.100.23", text=False)
     return identifiers
 
 
@@ -76,6 +92,7 @@ IDENTIFIER_SETS = (
     ("repeat", repeat_identifiers),
     ("overlap", overlap_identifiers),
     ("second", second_identifiers),
+    ("backlog", backlog_identifiers),
 )
 
 
@@ -192,6 +209,8 @@ class CaseBuilder:
         self.packets = []
         self.payloads = []
         self.next_tag = 0x0100 + 0x0100 * (seed % 0x40)
+        self.notes = []
+        self.problems = []
 
     def packet(self, payload, offset, garbage=False):
         payload = bytes(payload)
@@ -249,7 +268,7 @@ class CaseBuilder:
 
         path = directory / f"{self.name}.vec"
         write_case(path, self.pattern_bytes, writes, self.packets, counters)
-        problems = check_case(path, self.pattern_bytes)
+        problems = check_case(path, self.pattern_bytes) + self.problems
         if mismatches:
             problems.append(f"{mismatches} packets differ from the string reference or checksum")
         return {
@@ -258,6 +277,7 @@ class CaseBuilder:
             "payload": sum(len(payload) for payload in self.payloads),
             "writes": len(writes),
             "counters": counters,
+            "notes": self.notes,
             "problems": problems,
         }
 
@@ -367,6 +387,11 @@ def make_overlap(pattern_bytes):
             payload += piece + text_filler(rng, rng.randrange(2, 9))
         payload += text_filler(rng, rng.randrange(0, 40))
         case.packet(payload, offset)
+
+    # leave payloads that are all zero once replaced, whose adjustment is 0xFFFF and not 0
+    for index in range(4):
+        payload = bytearray(2 + 3 * index) + bytearray(b"\xff\xff\x00\x00") + bytearray(5 + 7 * index)
+        case.packet(payload, 40 + 5 * index)
     return case
 
 
@@ -465,8 +490,78 @@ def make_tables(pattern_bytes):
     return case
 
 
+def make_backlog(pattern_bytes):
+    case = CaseBuilder("backlog", backlog_identifiers(), 9, pattern_bytes)
+    rng = case.rng
+    patterns = [pattern_set.patterns for pattern_set in case.identifiers.sets()]
+    short_spans = 20
+    groups = 0
+
+    # Packets i and i + 4 of a group share a lane. In every lane both contexts carry a
+    # 40-byte span followed by back-to-back 4-byte spans of the same set, and the second
+    # context's spans end up to 3 bytes earlier, so that the bench meets the decodes one
+    # cycle apart in some group whatever the start words' spacing.
+    for number in (TEXT, BINARY):
+        for shift in range(4):
+            offset = (46, 54, 62)[groups % 3]
+            groups += 1
+            for context in range(2):
+                for lane in range(4):
+                    long_data, short_data = patterns[number][0].data, patterns[number][1].data
+                    if number == TEXT:
+                        long_data = mixed_case(rng, long_data)
+                    payload = text_filler(rng, 30 - (shift if context else 0)) + bytearray(long_data)
+                    for _ in range(short_spans):
+                        payload += mixed_case(rng, short_data) if number == TEXT else short_data
+                    payload += text_filler(rng, 12 + (shift if context else 0))
+                    case.packet(payload, offset)
+
+    # check the span queues against the fetch schedule
+    backlog_schedule(case, short_spans)
+    return case
+
+
+def backlog_schedule(case, short_spans):
+    """Run each lane's two packets through the fetch schedule of the specification.
+
+    The second context is placed so that its 40-byte span is decoded one cycle after the
+    first context's, the tightest case. Every context must need 8 queue entries, meet every
+    deadline with them, and drop spans with 4.
+    """
+    tables = Tables.from_writes(table_writes(case.image))
+    spans_of = []
+    for packet in case.packets:
+        result = run_packet(tables, packet.offset, packet.words, packet.end_bytes)
+        spans_of.append([match for match in result.matches if match.kept])
+    worst = None
+    for first in range(0, len(case.packets), 8):
+        for lane in range(4):
+            pair = (spans_of[first + lane], spans_of[first + lane + 4])
+            if any(len(spans) != short_spans + 1 or spans[0].length != case.pattern_bytes for spans in pair):
+                case.problems.append(f"packets {first + lane} and {first + lane + 4}: "
+                                     f"not one 40-byte span and {short_spans} short spans each")
+                continue
+            lag = pair[0][0].end - pair[1][0].end
+            spans = [Span(0, 2 * match.end, match.length) for match in pair[0]]
+            spans += [Span(1, 2 * (match.end + lag) + 1, match.length) for match in pair[1]]
+            most, _, late, margin = schedule(spans, case.pattern_bytes)
+            _, dropped_eight, late_eight, _ = schedule(spans, case.pattern_bytes, depth=8)
+            _, dropped_four, _, _ = schedule(spans, case.pattern_bytes, depth=4)
+            if most < 8 or late or dropped_eight or late_eight or not dropped_four:
+                case.problems.append(f"packets {first + lane} and {first + lane + 4}: {most} entries, "
+                                     f"{late} late words, {dropped_eight} dropped with 8 entries, "
+                                     f"{dropped_four} with 4")
+            figures = (most, margin, dropped_four)
+            worst = figures if worst is None else tuple(map(min, worst, figures))
+
+    # report the smallest figures over the lanes
+    if worst is not None:
+        case.notes.append(f"fetch schedule at R = 21: {worst[0]} span queue entries of a context, "
+                          f"smallest margin {worst[1]} cycles, {worst[2]} spans dropped with 4 entries")
+
+
 BUILDERS = (make_workload, make_random, make_hostnames, make_repeat, make_overlap, make_short,
-            make_parity, make_tables)
+            make_parity, make_tables, make_backlog)
 
 
 def main():
@@ -490,6 +585,8 @@ def main():
         verdict = "ok" if not report["problems"] else "FAIL"
         print(f"{report['name']:10} {report['packets']:7} {report['payload']:8} {report['writes']:6} "
               f"{text:5} {binary:6} {overlap:7} {parity:6}  {verdict}")
+        for note in report["notes"]:
+            print(f"  {note}")
         for problem in report["problems"]:
             print(f"  {problem}")
         failures += bool(report["problems"])

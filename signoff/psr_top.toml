@@ -82,3 +82,19 @@ reason = "held by the management side from the request until the acknowledge, an
 scheme = "qualified"
 from = ["core_err", "core_rdata"]
 reason = "held by the core side until the request falls, and taken by the management side once it has seen the synchronized acknowledge"
+
+# unused state codes
+[[coverage.exclude]]
+module = "psr_top_session"
+text = ["default: begin"]
+reason = "the session register is reset to STOPPED and moves only between its three codes, so no input leads to 2'b11"
+
+[[coverage.exclude]]
+module = "psr_top_control_core"
+text = ["default: begin"]
+reason = "the access state register is reset to IDLE and moves only between its six codes, so no input leads to 3'd6 or 3'd7"
+
+[[coverage.exclude]]
+module = "psr_top_control_mgmt"
+text = ["default: begin"]
+reason = "the management state register is reset to IDLE and moves only between its three codes, so no input leads to 2'b11"

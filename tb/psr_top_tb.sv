@@ -1568,6 +1568,26 @@ module psr_top_tb;
     report_latency();
   endtask
 
+  // Long spans followed by back-to-back short spans in both contexts of every lane. Each
+  // context then holds 8 spans in its queue, and none may be dropped or written late.
+  task automatic test_backlog();
+    longint late;
+    bring_up(case_override != "" ? case_override : "backlog", 40);
+    set_source(ANSWER_ALLOWANCE, ANSWER_ALLOWANCE, 0, 0, 1'b0);
+    group_size = CONTEXTS;
+    sink_ready_percent = 100;
+    start_session();
+    run_passes(passes > 0 ? passes : 1, "backlog");
+
+    // report the late count of each lane
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_counter(lane, COUNT_LATE, late);
+      note($sformatf("lane %0d: %0d late record words or full span queues", lane, late));
+    end
+    finish_session(0, 0);
+    report_latency();
+  endtask
+
   // A slow source leaves gaps inside the host names.
   task automatic test_hostnames();
     bring_up(case_override != "" ? case_override : "hostnames", 40);
@@ -2188,6 +2208,10 @@ module psr_top_tb;
     probe_ingress = 1'b0;
     check_after_core_reset("the core reset");
 
+    // reset the core while the first word of a session crosses to lane 0
+    for (int delay = 0; delay < 8; delay++)
+      reset_behind_first_word(delay);
+
     // reset the management side alone during traffic and control accesses
     start_session();
     traffic_running(200);
@@ -2249,6 +2273,28 @@ module psr_top_tb;
     report_latency();
   endtask
 
+  // Reset the core a number of cycles after the first start word of a session is accepted.
+  // The word goes to lane 0 context 0, which it reaches through the feedthrough of lane 1,
+  // so one of the delays meets it there at the edge where the lanes' reset acts.
+  task automatic reset_behind_first_word(input int delay);
+    longint accepted;
+    start_session();
+    accepted = accepted_words;
+    launch_pass();
+    reset_start_slots();
+    source_enable = 1'b1;
+    while (accepted_words == accepted)
+      @(posedge core_clk);
+    repeat (delay) @(posedge core_clk);
+    note($sformatf("core reset %0d cycles after the first start word", delay));
+    probe_ingress = 1'b1;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    access_after_reset("the core reset", 1'b1);
+    repeat (2) @(posedge core_clk);
+    probe_ingress = 1'b0;
+    check_after_core_reset("the core reset behind a start word");
+  endtask
+
   // Write back every table entry that a sweep changed.
   task automatic restore_tables();
     int restored;
@@ -2296,6 +2342,7 @@ module psr_top_tb;
       "tables": test_tables();
       "overlap": test_overlap();
       "repeat": test_repeat();
+      "backlog": test_backlog();
       "hostnames": test_hostnames();
       "short": test_short();
       "errors": test_errors();
