@@ -38,7 +38,7 @@ define stage_key
 endef
 
 .PHONY: all lane top lane-synth lane-floorplan lane-place lane-place-abstract lane-cts lane-route lane-eco lane-final lane-gds lane-abstract \
-	top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-abstract handoff signoff scan-shift scan-shift-broken \
+	top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-abstract handoff signoff scan-shift scan-shift-broken checks-negative \
 	check-lane check-top lane-route-trial top-route-trial early pictures ci vectors clean-lane clean-top FORCE
 
 all: lane top
@@ -223,6 +223,10 @@ scan-shift: $(LANE)/6_final.odb $(TOP)/6_final.odb
 scan-shift-broken: $(LANE)/6_final.odb
 	! python3 tests/scan/scan_shift.py $(LANE)/6_final.odb --inject-break tie
 
+# The project's own checks, each once on a planted fault, which must fail
+checks-negative:
+	checks/negative.sh build/signoff/psr_lane build/signoff/psr_top
+
 # Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, parasitics and constraints
 HANDOFF := build/handoff
 
@@ -289,8 +293,8 @@ early: $(LANE)/3_place.odb $(TOP)/3_place.odb
 
 # Run every CI step even after a failure, count them and fail at the end.
 CI_STEPS := \
-	"$(SIGNOFF) signoff/psr_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane" \
-	"$(SIGNOFF) signoff/psr_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top" \
+	"$(SIGNOFF) signoff/psr_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane" \
+	"$(SIGNOFF) signoff/psr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top" \
 	"$(MAKE) --no-print-directory lane-place" \
 	"$(SIGNOFF) signoff/psr_lane.toml --early $(LANE)/3_place.odb" \
 	"$(MAKE) --no-print-directory check-lane" \

@@ -17,6 +17,7 @@ options = technology.load_layout_options
 options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_blockages = False
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)

@@ -8,6 +8,18 @@ source flow/psr_top/setup.tcl
 set out $::env(OUT)
 set_thread_count $::env(NUM_THREADS)
 
+# write the stores' routing abstract
+set handle [open [macro_view $store lef]]
+set abstract [read $handle]
+close $handle
+if {![regsub {\n    LAYER Metal4 [^\n]*\n(      RECT [^\n]*\n)+} $abstract "\n" abstract]} {
+    error "no Metal4 obstruction in the abstract of $store"
+}
+file mkdir [file dirname $store_abstract]
+set handle [open $store_abstract w]
+puts -nonewline $handle $abstract
+close $handle
+
 # read netlist, lane views and constraints
 read_kit [design_macros $design] $blocks
 read_verilog $out/1_synth.v
@@ -53,7 +65,6 @@ foreach lane $lanes x $positions {
 }
 
 # Stand the replacement stores back to back on the region's centre line, pins facing the lanes.
-set store RM_IHPSG13_1P_512x64_c2_bm_bist
 set store_length [expr {[[[ord::get_db] findMaster $store] getWidth] / double($units)}]
 set store_depth [expr {[[[ord::get_db] findMaster $store] getHeight] / double($units)}]
 set centre [expr {round(($region_x + $region / 2) / $kit_site_width) * $kit_site_width}]
@@ -140,6 +151,14 @@ add_pdn_stripe -grid store -layer TopMetal1 -width $topmetal1_width -pitch $topm
 add_pdn_connect -grid store -layers {Metal4 TopMetal1}
 add_pdn_connect -grid store -layers {TopMetal1 TopMetal2}
 pdngen
+
+# Block Metal4 over each store for routing, in place of the obstruction left out of its
+# abstract. The grid's vias to the stores' Metal4 pins are already in.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach pattern [list $west_store_pattern $east_store_pattern] {
+    set box [[find_macro $pattern $store] getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
 # check and write
 check_macros

@@ -10,6 +10,15 @@ set lane_views [expr {[info exists ::env(LANE_VIEWS_DIR)] ? $::env(LANE_VIEWS_DI
 set blocks [list [dict create name psr_lane lef $lane_views/psr_lane.lef \
     slow $lane_views/psr_lane_slow.lib typ $lane_views/psr_lane_typ.lib fast $lane_views/psr_lane_fast.lib]]
 
+# Read the replacement stores through a run-time copy of their abstract without its Metal4
+# obstruction, because the global router takes that obstruction as blocking Metal5 over the
+# stores as well and routes the region's east-west wires round their ends. The floorplan
+# puts a Metal4 routing obstruction over each store in its place.
+set store RM_IHPSG13_1P_512x64_c2_bm_bist
+set store_abstract $::env(OUT)/${store}_route.lef
+lappend blocks [dict create name $store lef $store_abstract slow [macro_view $store lib slow] \
+    typ [macro_view $store lib typ] fast [macro_view $store lib fast]]
+
 # strip
 set lane_gap 30.0
 set core_margin 2.88
