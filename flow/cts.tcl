@@ -38,7 +38,7 @@ report_stage $out 4_2_tree
 
 # repair slew and setup
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_setup $setup_margin -repair_tns 100
 detailed_placement
 
 # Repair hold with the test controls free, so that the scan shift paths get hold buffers too.
@@ -54,7 +54,7 @@ detailed_placement
 
 # recover setup lost to hold buffers
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -19,22 +19,9 @@ set_kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Time on extracted wires, with the capacitance spread of the slow and fast corners.
-proc read_extracted {out} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::kit_platform/IHP_rcx_patterns.rules
-    write_spef $out/5_3_eco.spef
-    set handle [open $out/5_3_eco.spef]
-    set nominal [read $handle]
-    close $handle
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set handle [open $out/5_3_eco_$corner.spef w]
-        puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-        close $handle
-        read_spef -corner $corner $out/5_3_eco_$corner.spef
-    }
-}
-read_extracted $out
+# Time on extracted wires, extracted in a session of its own
+exec env STAGE=5_route openroad -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+read_spef_corners $out 5_route
 report_stage $out 5_3_before
 report_hold $out 5_3_before
 
@@ -63,7 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_setup $eco_setup_margin -repair_tns 100
 foreach port $case_ports {
     unset_case_analysis [get_ports $port]
 }
@@ -120,6 +107,7 @@ write_db $out/5_3_eco.odb
 puts "eco: wrote $out/5_3_eco.odb"
 
 # report on extracted wires again
-read_extracted $out
+exec env STAGE=5_3_eco openroad -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+read_spef_corners $out 5_3_eco
 report_stage $out 5_3_eco
 report_hold $out 5_3_eco

@@ -25,22 +25,9 @@ write_def $out/6_final.def
 write_verilog $out/6_final.v
 puts "finish: wrote $out/6_final.odb, .def and .v"
 
-# Extract with the kit's nominal rules and scale the capacitance by the spread of its other
-# rule sets for the slow and fast corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-write_spef $out/6_final.spef
-set handle [open $out/6_final.spef]
-set nominal [read $handle]
-close $handle
-foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
-    set handle [open $out/6_final_$corner.spef w]
-    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $handle
-}
-foreach corner $kit_corners {
-    read_spef -corner $corner $out/6_final_$corner.spef
-}
+# extract the parasitics of each corner
+write_spef_corners $out 6_final
+read_spef_corners $out 6_final
 
 # report on extracted wires
 report_stage $out 6_final

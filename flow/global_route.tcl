@@ -40,7 +40,7 @@ report_hold $out 5_1_global
 # Repair what the routed estimate shows, rerouting only the nets that change.
 global_route -start_incremental
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 foreach port $case_ports {
     unset_case_analysis [get_ports $port]
 }

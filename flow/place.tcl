@@ -47,7 +47,7 @@ foreach port $case_ports {
 report_stage $out 3_2_repaired
 
 # repair setup at the slow corner
-repair_timing -setup -setup_margin 0.0
+repair_setup 0.0
 report_stage $out 3_3_timing
 
 # legalize
@@ -56,7 +56,7 @@ detailed_placement
 # Repair setup again after legalization, because legalization moves cells by up to 210 um in
 # the top, which cost it 0.8 ns of slack.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_setup 0.0
 detailed_placement
 check_placement -verbose
 global_connect

@@ -116,3 +116,69 @@ proc set_repair_limits {} {
     global kit_repair_slew
     set_max_transition $kit_repair_slew [current_design]
 }
+
+# Extract with the kit's nominal rules and scale the capacitance by the spread of its other
+# rule sets for the slow and fast corners
+proc write_spef_corners {out stage} {
+    global kit_platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
+    write_spef $out/$stage.spef
+    set handle [open $out/$stage.spef]
+    set nominal [read $handle]
+    close $handle
+    foreach {corner scale} {slow 1.12 fast 0.88 typ 1} {
+        set handle [open $out/${stage}_$corner.spef w]
+        puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $handle
+    }
+}
+
+# Read a stage's parasitics for each corner loaded
+proc read_spef_corners {out stage} {
+    global kit_corners
+    foreach corner $kit_corners {
+        read_spef -corner $corner $out/${stage}_$corner.spef
+    }
+}
+
+# Buffers that repair strung in chains of its own cells
+proc rebuffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set chained 0
+        set input [[$inst findITerm A] getNet]
+        if {$input ne "NULL"} {
+            foreach term [$input getITerms] {
+                if {[$term isOutputSignal] && [string match rebuffer* [[$term getInst] getName]]} {
+                    set chained 1
+                }
+            }
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+            foreach term [$output getITerms] {
+                if {[$term isInputSignal] && [string match rebuffer* [[$term getInst] getName]]} {
+                    set chained 1
+                }
+            }
+        }
+        if {$chained} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# Repair setup, then take out the chains of buffers that repair strings on side paths and
+# repair again without buffering, because such a chain of 40 cells cost the lane 0.9 ns.
+proc repair_setup {margin args} {
+    repair_timing -setup -setup_margin $margin {*}$args
+    set names [rebuffer_chains]
+    if {[llength $names]} {
+        puts "repair: [llength $names] buffers in chains removed"
+        remove_buffers {*}$names
+        repair_timing -setup -setup_margin $margin -skip_buffering {*}$args
+    }
+}
