@@ -172,8 +172,7 @@ names the testbench run or the check that covers the case.
        and each set serves the two contexts earliest deadline first. The span
        queues hold 8 entries with a 3-bit span number, which is what the
        backlog case needs at P = 40, so none of its spans is dropped.
-     - ``+test=repeat``, ``+test=hostnames``; no run covers the backlog case
-       yet
+     - ``+test=backlog``, ``+test=repeat``, ``+test=hostnames``
    * - 2.5
      - An asynchronous core reset during a table load changes the registers that
        drive the SRAM between clock edges, so a write goes to a wrong address.

@@ -907,7 +907,12 @@ runs, all together within 40 seconds, are:
    * - ``+test=resets``
      - each reset alone in mid-traffic, an access in the first cycle after each
        reset, both resets at their minimum length, alone and together, in every
-       cycle of a control transfer and a table write
+       cycle of a control transfer and a table write, and core resets 0 to 7 cycles after
+       the first start word of a session
+   * - ``+test=backlog``
+     - in both contexts of every lane, a 40-byte span followed by twenty 4-byte
+       spans of the same set, so each span queue needs all 8 entries; no span
+       may be dropped or late
 
 Every run in which ``eg_ready`` stays high and the source presents each further
 word within 8 cycles of its credit prints ``FIGURE latency_cycles`` (its worst
