@@ -627,16 +627,21 @@ are counted apart.
      - Cell area
      - Row area
      - Utilization
-   * - lane at the floorplan (``make lane-floorplan``, 2026-12-25)
-     - 39,925
-     - 679,613 um2
-     - 1,295,044 um2
-     - 52.5%
-   * - lane placed (``make lane-place``, 2026-12-25)
-     - 46,147
-     - 734,362 um2
-     - 1,295,044 um2
-     - 56.7%
+   * - lane at the floorplan (``make lane-floorplan``, 2026-12-25, commit 621dc95)
+     - 42,142
+     - 720,050 um2
+     - 1,386,354 um2
+     - 51.9%
+   * - lane placed (``make lane-place``, 2026-12-25, commit 621dc95)
+     - 49,991
+     - 799,690 um2
+     - 1,386,354 um2
+     - 57.7%
+   * - lane with its clock tree (``make lane-cts``, 2026-12-25, commit 621dc95)
+     - 53,215
+     - 904,587 um2
+     - 1,386,354 um2
+     - 65.2%
    * - top's region at the floorplan (``make top-floorplan``, 2026-12-25)
      - 21,429
      - 456,017 um2
@@ -648,10 +653,12 @@ are counted apart.
      - 1,029,962 um2
      - 47.7%
 
-The lane's outline follows from its cell area. At 52%, 673,914 um2 of cells from
-the first synthesis need 1,296,000 um2 of rows, and a lane of 1337.76 x 1251.18 um
-has 1,295,044 um2 once its three SRAMs and their 10 um halos are cut out. The
-top's region is made 959.04 um wide by the same rule, for its 456,017 um2 of cells.
+The lane's outline follows from its cell area at the floorplan. The frozen RTL,
+with 8-entry span queues, gives 720,050 um2 of cells there, which need 1,384,712 um2
+of rows at 52%. A lane of 1373.76 x 1285.20 um has 1,386,354 um2 once its three
+SRAMs and their 10 um halos are cut out, so its aspect stays that of the first
+outline (1337.76 x 1251.18 um, 55.6% for this RTL). The top's region is made
+959.04 um wide by the same rule, for its own cells.
 The locked size check allows 1.5 times each level's cell figure (32,000 and 24,000)
 without buffers.
 
@@ -857,6 +864,112 @@ Clock gates are integrated gates with a test enable (``sg13g2_slgcp_1``) behind
 the ``psr_clock_gate`` wrapper. They gate the traffic branches for ``hold``, the
 delay lines' alternate cycles, the counters and the configuration registers.
 ``test_mode`` opens every gate in ``shift``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 78cb19a (room-based last credit, 8-entry span queues,
+assertions judged after reset). A later RTL change needs a reason from a report,
+a review or a failing test, and is recorded with it in the run records.
+
+The outline that 52% utilization at the floorplan gives for the frozen RTL is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Die width
+     - Die height
+     - Die area
+   * - lane
+     - 1373.76 um
+     - 1285.20 um
+     - 1,765,556 um2
+   * - top (strip)
+     - 6560.64 um
+     - 1307.88 um
+     - 8,580,530 um2
+
+Both configurations hold these areas as goals on ``die_area_um2``.
+
+Implementation flow
+-------------------
+
+Both levels go through the same stages, each of which saves its database under
+``build/<level>/`` and runs again only when the content of its inputs changes.
+Every tool runs with ``NUM_THREADS`` threads (8 for the recorded runs), because
+the router's result depends on the thread count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Stage
+     - Database
+     - What it does
+   * - synthesis
+     - ``1_synth.v``
+     - Yosys with read_slang, the lane as a black box at the top
+   * - floorplan
+     - ``2_floorplan.odb``
+     - outline, macros, pins, power grid, scan flops swapped in
+   * - placement
+     - ``3_place.odb``
+     - global placement, scan chains stitched by location, slew, fanout and
+       setup repair, legalization
+   * - clock tree
+     - ``4_cts.odb``
+     - tree built, constraints read again so that port budgets follow it, setup
+       and hold repair
+   * - global route
+     - ``5_1_global.odb``
+     - diodes at the partition edges, global route, repair on the routed
+       estimate, antenna repair, fill
+   * - detailed route
+     - ``5_route.odb``
+     - detailed route, then antenna rounds until none is left
+   * - timing ECO
+     - ``5_3_eco.odb``
+     - repair on the extracted wires, with only the touched nets routed again
+   * - final
+     - ``6_final.odb``, ``.v``, ``.spef``
+     - checks, netlist, parasitics of each corner, GDS, and for the lane its
+       LEF and Liberty at three corners
+
+Repair holds every slew to 0.5 ns, against the kit's limit of 2.5 ns, because
+the weak buffers that fanout repair adds gave slews of 0.5 to 0.8 ns whose delay
+grew by up to 1 ns once the wires were extracted. Setup is repaired with 0.2 ns of
+margin up to the global route and 0.05 ns in the ECO, and hold with 0.05 ns. Hold
+repair runs with ``scan_en`` and ``test_mode`` free, so the shift paths get their
+hold buffers in the same pass. Repair can string long chains of buffers on a side
+path and then fail on it, so each setup repair removes such chains and repairs again
+without buffering.
+
+The clock tree uses leaf clusters of at most 8 sinks, because the kit's fanout
+limit of 8 binds clock nets too. The global router takes 65% of Metal2, 50% of
+Metal3 and 15% of Metal4 and Metal5 off its capacity, which leaves the detailed
+router room on the lower layers. Only plain filler cells are used, because the
+kit's decap cells break M1.b.
+
+Parasitics are extracted with the kit's nominal rules, in a session of their own
+because extraction drops the router's patches. The slow corner scales the
+capacitance by 1.12 and the fast corner by 0.88, which is the spread of the kit's
+other rule sets. The lane's timing views are written one corner a session, from
+an SDC without the clock port's driving cell, because with several corners
+loaded the fast view gets the slow clock-to-output and hides hold misses at the
+top.
+
+At the top, the global router took the stores' Metal4 obstruction as blocking
+Metal5 over them as well, and routed the region's east-west nets round the stores'
+ends. The top therefore reads a run-time copy of the store abstract without that
+obstruction, and its floorplan puts a Metal4 routing obstruction over each store
+(run record *Top: routed-wire timing across the stores*).
+
+A lane's abstract carries no antenna figures, so a net that crosses its edge can
+break the rule in the GDS while each level's own check passes. The lane puts a
+diode beside the first gate of each input, and the top beside each gate that a
+lane drives.
 
 Verification plan
 -----------------

@@ -20,10 +20,20 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Time on extracted wires, extracted in a session of its own
+# Estimate placement parasitics first, so that the nets that repair changes are timed with
+# estimated wires rather than none.
 exec env STAGE=5_route openroad -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+estimate_parasitics -placement
 read_spef_corners $out 5_route
 report_stage $out 5_3_before
 report_hold $out 5_3_before
+
+# Leave a routed database that meets timing on its extracted wires as it is.
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    write_db $out/5_3_eco.odb
+    puts "eco: setup and hold met on extracted wires, nothing repaired; wrote $out/5_3_eco.odb"
+    exit
+}
 
 # The pins of each signal net, with their cells and places, to find the nets that repair touches
 proc net_pins {} {

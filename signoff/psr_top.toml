@@ -2,6 +2,9 @@
 include = "signoff/psr_top.limits.toml"
 design = "designs/psr_top.json"
 
+# The strip holds four lanes and is read flat, so every tool gets three times its time-out.
+patience = 3
+
 [vars]
 lane = "build/psr_lane"
 
@@ -18,8 +21,11 @@ sdc = ["constraints/psr_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/psr_top/shift.sdc"]
 
+# The stores were placed and routed with the flow's copy of their abstract, which has no
+# Metal4 obstruction; a routing obstruction in the floorplan stands in for it.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "build/psr_top/RM_IHPSG13_1P_512x64_c2_bm_bist_route.lef"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
@@ -98,3 +104,8 @@ reason = "the access state register is reset to IDLE and moves only between its 
 module = "psr_top_control_mgmt"
 text = ["default: begin"]
 reason = "the management state register is reset to IDLE and moves only between its three codes, so no input leads to 2'b11"
+
+# outline at the RTL freeze, from 52% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 8580530.0
