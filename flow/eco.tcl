@@ -20,10 +20,7 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Time on extracted wires, extracted in a session of its own
-# Estimate placement parasitics first, so that the nets that repair changes are timed with
-# estimated wires rather than none.
 exec env STAGE=5_route openroad -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
-estimate_parasitics -placement
 read_spef_corners $out 5_route
 report_stage $out 5_3_before
 report_hold $out 5_3_before
@@ -50,8 +47,10 @@ proc net_pins {} {
     return $pins
 }
 
-# Repair on the extracted wires. Only new and resized cells may move, so every other cell is
-# locked while they are legalized.
+# Repair setup on the extracted wires by sizing and pin swaps alone, because a net that repair
+# adds has no extracted wires and would be timed as if it had none. Hold is repaired only if
+# it fails. Only new and resized cells may move, so every other cell is locked while they
+# are legalized.
 set before [net_pins]
 set kept [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -59,14 +58,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design -match_cell_footprint
-repair_setup $eco_setup_margin -repair_tns 100
-foreach port $case_ports {
-    unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-foreach port $case_ports {
-    set_case_analysis 0 [get_ports $port]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+if {[sta::worst_slack_cmd min] < 0} {
+    foreach port $case_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+    foreach port $case_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
 }
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
