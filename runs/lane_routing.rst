@@ -74,3 +74,32 @@ ir, power, equiv, rtl, clocks, sdc, constrained and exceptions. It failed slack
 (above), electrical (five SRAM pins over their slew and capacitance limits) and
 structure (``ot_offset[15:13]``, now listed as constant), and gatesim on the
 collector's assertion from random starts, which the frozen RTL fixes.
+
+The frozen RTL's lane
+---------------------
+
+The lane of the frozen RTL (``make lane`` at f631659, 8 threads, build folder
+``build/psr_lane``) went through every stage with the settings above. The first
+ECO of this layout, with placement estimates read under the extracted
+parasitics, stopped with EST-0104; an earlier ECO without any estimate had timed
+the nets it added as wireless (+0.064 ns reported, -1.005 ns measured after
+routing). The ECO now sizes cells and swaps pins only.
+
+================================= ========== ========== ========= ==========
+stage                             WNS (ns)   TNS (ns)   hold (ns) area (um2)
+================================= ========== ========== ========= ==========
+floorplan (51.9% of the rows)     --         --         --        720,050
+placement                         0.000      0.000      --        799,690
+clock tree, repaired              0.000      0.000      0.000     904,587
+global route estimate             -0.243     -11.967    -0.122    907,766
+global route, repaired            0.000      0.000      0.000     910,473
+extracted, after detailed route   -0.377     -4.666     0.000     910,473
+extracted, after the ECO          0.000      0.000      0.000     910,767
+================================= ========== ========== ========= ==========
+
+Detailed routing ended with no violation in 946 s; one antenna round took the
+11 violations it left to none in 323 s. The ECO upsized 8 cells on the release
+path of delay line 1 and rerouted 22 nets in 296 s. The final lane has 53,982
+cells (fillers aside), 2,698 clock buffers and 584 edge diodes, and its timing
+views give a clock insertion of 2.52 ns at the slow corner and 1.20 ns at the
+fast one.

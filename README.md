@@ -56,7 +56,8 @@ commit given. Placement figures are on ideal clocks; nothing is routed yet.
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang,
 Verilator, Icarus Verilog, KLayout with its Python module, GNU make and
-Python 3.11 or later. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`,
+Python 3.11 or later. KLayout streams the GDS and runs the TopMetal2 spacing check.
+The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`,
 and the kit's platform files from `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 ## Building
@@ -66,17 +67,21 @@ want the results to outlive the checkout.
 
 | command | result |
 |---|---|
-| `make ci` | the test command (`bash .ci/run` installs what it needs and calls it): lock, design and bench checks of both levels, both flows to placement, `signoff run --early` and the floorplan and scan check |
-| `make lane` | lane synthesis, floorplan, placement and its abstract (LEF and Liberty at three corners) |
-| `make top` | top synthesis, floorplan and placement with the four lane instances |
+| `make ci` | the test command (`bash .ci/run` installs what it needs and calls it): lock, design, bench, coverage and mutant checks of both levels, both flows to placement, `signoff run --early` and the floorplan and scan check |
+| `make signoff` | every level from synthesis to GDS, the hand-off views, `signoff run` on the lane and then the top, the project's own checks (`checks/run_all.sh`) and the scan shift simulation, including its run on a broken chain |
+| `make lane`, `make top` | one level to GDS, with its LEF and Liberty at three corners |
+| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of both levels in `build/handoff/` |
+| `make lane-cts`, `lane-route`, `lane-eco`, ... | one stage of a level (see the Makefile) |
 | `make early` | `signoff run --early` on both placed levels |
-| `make lane-route-trial`, `make top-route-trial` | a trial global route of a placed level, with its congestion report |
+| `make scan-shift`, `make checks-negative` | the scan shift simulation; the own checks on planted faults |
 | `make pictures` | the layout pictures in runs/ |
 | `make vectors` | regenerates tests/cases/ from the reference model |
 
 Each stage keeps its database under `build/<level>/` and runs again only when
-the content of its inputs changes. `NUM_THREADS` (default 4) sets the thread
-count of every tool.
+the content of its inputs changes. `NUM_THREADS` (default 8) sets the thread
+count of every tool. The router's result depends on it, and the recorded runs
+used 8. `make ci` places both levels with 4 threads, and its placement has not
+been compared with that of the 8-thread runs.
 
 ## Open items
 
