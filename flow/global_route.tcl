@@ -41,12 +41,14 @@ report_hold $out 5_1_global
 global_route -start_incremental
 repair_design -match_cell_footprint
 repair_setup $setup_margin
-foreach port $case_ports {
-    unset_case_analysis [get_ports $port]
-}
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-foreach port $case_ports {
-    set_case_analysis 0 [get_ports $port]
+if {$route_hold_repair} {
+    foreach port $case_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+    foreach port $case_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_2_congestion.rpt

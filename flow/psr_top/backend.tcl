@@ -15,6 +15,11 @@ set setup_margin 0.2
 set hold_margin 0.05
 set eco_setup_margin 0.05
 
+# Leave hold to the ECO, because at the global route every hold buffer reroutes its nets
+# before the next is placed, and the top's 1,365 hold endpoints had not been repaired after
+# 35 minutes.
+set route_hold_repair 0
+
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
