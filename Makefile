@@ -276,7 +276,14 @@ top-route-trial: $(TOP)/3_place.odb
 
 # placement pictures, committed under runs
 
-pictures: runs/psr_lane_place.png runs/psr_top_place.png
+pictures: runs/psr_lane_place.png runs/psr_top_place.png runs/psr_lane_final.png runs/psr_top_final.png
+
+# routed levels, metal layers only, from their GDS
+runs/psr_lane_final.png: $(LANE)/6_final.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd png=$@ -rd pixels=700
+
+runs/psr_top_final.png: $(TOP)/6_final.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd png=$@ -rd pixels=2000
 
 runs/psr_lane_place.png: $(LANE)/3_place.odb flow/picture.py
 	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/write_def.tcl 2>&1 | grep -E "^(picture|Error)"

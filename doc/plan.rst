@@ -964,7 +964,7 @@ At the top, the global router took the stores' Metal4 obstruction as blocking
 Metal5 over them as well, and routed the region's east-west nets round the stores'
 ends. The top therefore reads a run-time copy of the store abstract without that
 obstruction, and its floorplan puts a Metal4 routing obstruction over each store
-(run record *Top: routed-wire timing across the stores*).
+(run record *Top placement: routed-wire timing across the replacement stores*).
 
 A lane's abstract carries no antenna figures, so a net that crosses its edge can
 break the rule in the GDS while each level's own check passes. The lane puts a

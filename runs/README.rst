@@ -1,23 +1,25 @@
 Runs
 ====
 
-Every flow run below stopped at placement with a trial global route. Setup is
-at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% derates and
-250 ps uncertainty, on ideal clocks; hold is at the fast corner on ideal clocks,
-before any hold repair. Detailed routing and DRC were not run, so the DRC column
-is empty. Area is standard-cell area. The commit is the one whose content the
-run used.
+Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
+-40 C), with scan flops, clock gates, 5% derates and 250 ps setup uncertainty.
+Runs up to lane-2 and top-2 stopped at placement with a trial global route, on
+ideal clocks and before hold repair. From lane-3 on the flow runs to GDS and the
+figures are on extracted wires. Area is standard-cell area, fillers aside. The
+commit is the one whose content the run used.
 
-======== ============ ========= ===== ============= ======== ========= ======== ========== ===== ==========
-run      date (UTC)   commit    level stage reached WNS (ns) TNS (ns)  hold (ns) overflow  DRC   area (um2)
-======== ============ ========= ===== ============= ======== ========= ======== ========== ===== ==========
-lane-1   12-25 07:25  6b4fd6e   lane  placement     -2.001   -45.545   -0.019   0          --    730,750
-top-1    12-25 07:47  6b4fd6e   top   placement     -0.029   -0.102    -0.043   105,386    --    491,561
-lane-t1  12-25 08:30  01284bf   lane  placement     -0.143   -1.580    --       --         --    --
-lane-t2  12-25 08:55  2a8c9c8   lane  placement     -0.138   -3.396    --       --         --    --
-lane-2   12-25 09:23  2dcdd4d   lane  placement     -0.098   -1.127    -0.031   0          --    734,362
-top-2    12-25 09:28  2dcdd4d   top   placement     0.000    0.000     -0.059   0          --    491,129
-======== ============ ========= ===== ============= ======== ========= ======== ========== ===== ==========
+======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
+run      date (UTC)   commit    level stage reached WNS (ns) TNS (ns)  hold (ns) overflow   DRC        area (um2)
+======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
+lane-1   12-25 07:25  6b4fd6e   lane  placement     -2.001   -45.545   -0.019    0          --         730,750
+top-1    12-25 07:47  6b4fd6e   top   placement     -0.029   -0.102    -0.043    105,386    --         491,561
+lane-t1  12-25 08:30  01284bf   lane  placement     -0.143   -1.580    --        --         --         --
+lane-t2  12-25 08:55  2a8c9c8   lane  placement     -0.138   -3.396    --        --         --         --
+lane-2   12-25 09:23  2dcdd4d   lane  placement     -0.098   -1.127    -0.031    0          --         734,362
+top-2    12-25 09:28  2dcdd4d   top   placement     0.000    0.000     -0.059    0          --         491,129
+lane-r1  12-25 11:25  a1464a1   lane  final         -1.047   -114.645  0.000     0          clean      --
+lane-3   12-25 12:49  f631659   lane  GDS           0.000    0.000     0.000     0          clean      910,767
+======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
 
@@ -31,8 +33,15 @@ Notes on the table:
 - top-2's slack with the trial route's wire estimate is -5.835 ns
   (*Top placement: global route congestion*, section Still open); lane-2's is
   -0.529 ns.
+- lane-r1 is the first routed lane, on the RTL of 2dcdd4d and the flow of
+  a1464a1 before its repair settings (*Lane: first routing and the repair
+  settings*). Its DRC is that of a ``signoff run`` on it.
+- lane-3 is the lane of the frozen RTL, ``make lane`` with 8 threads; its DRC and
+  the other checks are those of its whole sign-off run below. A clean clone of
+  f631659 reproduced its figures exactly through the global route.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
-  strip 6416.64 x 1273.86 um with the top's region at 52.0% (top-2).
+  1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
+  top's region at 52.0% (top-2).
 
 Bench and sign-off runs
 -----------------------
@@ -54,12 +63,15 @@ with exactly the figures of lane-2 and top-2.
 Records
 -------
 
-- *First synthesis and MAX_PATTERN_BYTES* (first_synthesis.rst)
-- *Bench: first byte released before it was written* (bench_release_rule.rst)
-- *Bench: throughput of the sustained workload* (throughput.rst)
-- *Mutants: the RTL as Yosys reads it* (mutants_yosys.rst)
-- *Lane placement: port budgets and the front's register paths* (lane_budgets.rst)
-- *Top placement: global route congestion* (top_congestion.rst)
+- *First synthesis and MAX_PATTERN_BYTES*
+- *Bench: first byte released before it was written*
+- *Bench: throughput of the sustained workload*
+- *Mutants: the RTL as Yosys reads it*
+- *Lane placement: port budgets and the front's register paths*
+- *Top placement: global route congestion*
+- *Top placement: routed-wire timing across the replacement stores*
+- *Bench: the backlog case and coverage*
+- *Lane: first routing and the repair settings*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and
