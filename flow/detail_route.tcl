@@ -20,7 +20,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 # route in detail
 set start [clock seconds]
-detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 puts "route: detailed route in [expr {[clock seconds] - $start}] s"
 write_db $out/5_2_routed.odb
 puts "route: wrote $out/5_2_routed.odb"
@@ -35,7 +35,7 @@ for {set round 1} {$round <= 2} {incr round} {
     filler_placement $fill_cells
     global_connect
     set start [clock seconds]
-    detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
     puts "route: antenna round $round, detailed route in [expr {[clock seconds] - $start}] s"
 }
 check_placement -verbose

@@ -99,7 +99,7 @@ global_route -end_incremental -congestion_report_file $out/reports/5_3_congestio
 filler_placement $fill_cells
 global_connect
 set start [clock seconds]
-detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 puts "eco: detailed route in [expr {[clock seconds] - $start}] s"
 
 # Repair antennas on the rerouted nets, since a longer route can break the rule again.
@@ -109,7 +109,7 @@ if {[check_antennas -report_file $out/reports/5_3_eco_antenna.rpt]} {
     detailed_placement
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 }
 check_placement -verbose
 global_connect

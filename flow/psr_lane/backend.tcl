@@ -14,6 +14,7 @@ set setup_margin 0.2
 set hold_margin 0.05
 set eco_setup_margin 0.05
 set route_hold_repair 1
+set route_end_iter 64
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -20,6 +20,10 @@ set eco_setup_margin 0.05
 # 35 minutes.
 set route_hold_repair 0
 
+# Stop detailed routing after 10 passes, because about 200 violations at the rotated stores'
+# pins, 132 of which lie off the routing grid, stayed through every later pass.
+set route_end_iter 10
+
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
