@@ -205,7 +205,7 @@ $(TOP)/6_final.odb: $(TOP)/6_final.key
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(TOP)/6_final.def -rd design=psr_top \
 		-rd lef_files="$(KIT_TECH_LEF) $(KIT_LEF) $(SRAM_LEF) $(LANE)/psr_lane.lef" \
-		-rd gds_files="$(LANE)/6_final.gds $(KIT_GDS) $(SRAM_GDS)" -rd out=$@ 2>&1 | tee $(TOP)/logs/6_gds.log | grep -E "^gds"
+		-rd gds_files="$(LANE)/6_final.gds $(KIT_GDS) $(SRAM_GDS)" -rd blocks=psr_lane -rd out=$@ 2>&1 | tee $(TOP)/logs/6_gds.log | grep -E "^gds"
 
 $(TOP)/psr_top.lef: $(TOP)/6_final.odb flow/abstract.tcl
 	DESIGN=psr_top OUT=$(TOP) STAGE=6_final VIEWS=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl > $(TOP)/logs/7_abstract_lef.log 2>&1

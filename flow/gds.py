@@ -3,6 +3,7 @@
 # klayout -zz -r flow/gds.py -rd def_file=... -rd design=... -rd lef_files="..." -rd gds_files="..." -rd out=...
 
 import os
+import re
 import sys
 
 import pya
@@ -36,6 +37,34 @@ streams.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_files.split():
     layout.read(path, streams)
     print(f"gds: merged {path}")
+
+# Place each hardened block where the DEF puts its outline. KLayout mirrors a block's
+# instance (FN, a lane at MY) about the block's origin without shifting it by the block's
+# width, which put the two mirrored lanes one lane width west of their places.
+blocks = globals().get("blocks", "").split()
+if blocks:
+    with open(def_file) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = {}
+    for name, master, x, y in re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+        if master in blocks:
+            places[name] = (float(x) / units, float(y) / units)
+    moved = 0
+    for instance in top.each_inst():
+        name = instance.property(1)
+        if instance.cell.name not in blocks:
+            continue
+        if name not in places:
+            sys.exit(f"gds: block instance {name} is not placed in {def_file}")
+        box = instance.dbbox()
+        dx = places[name][0] - box.left
+        dy = places[name][1] - box.bottom
+        if abs(dx) > 1e-6 or abs(dy) > 1e-6:
+            instance.transform(pya.DTrans(dx, dy))
+            moved += 1
+        print(f"gds: block {name} at {places[name][0]:.2f} {places[name][1]:.2f}")
+    print(f"gds: {moved} of {len(places)} block instances moved to their DEF places")
 
 # Check that the GDS files filled every cell under the top. Some of the SRAMs' own cells are
 # empty in the kit's GDS, so only a cell still marked a ghost counts as missing.

@@ -55,6 +55,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's own chains are added by the flow after synthesis"
 
+# A frame word offset is the 16-bit byte offset shifted right by 3, so the top three bits of
+# the egress offset are zero, as the interface specification gives.
+[[allow]]
+what = "constant_output"
+names = ["eg_offset[13]", "eg_offset[14]", "eg_offset[15]"]
+reason = "frame word offsets are byte offsets shifted right by 3, so bits 15:13 are zero"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -62,11 +69,6 @@ from = ["core_rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and passes a two-flop synchronizer in its own domain, assertion and release alike"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "mgmt_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizers' first stages take their scan input, so neither reset reaches a register"
 
 # control port handshake
 [[crossing]]

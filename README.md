@@ -10,36 +10,39 @@ can patch the L4 checksum. Four instances of one hardened lane partition
 distributes packets to the lanes, holds the two replacement stores, merges the
 lane output into the egress stream and owns the control port.
 
-![Placed top level](runs/psr_top_place.png)
+![Routed lane](runs/psr_lane_final.png)
 
-*Placed top level (run named in the table below): lanes 0 and 1, the top's
-region with its two replacement stores, lanes 2 and 3 (mirrored).*
+*Routed lane, metal layers (lane-3): the text and binary transition SRAMs at the
+west corners, the class map SRAM at the east, routing over the logic between.*
 
-**Status: not signed off.** Both levels are placed on the designed floorplan at
-full size. Clock tree, routing, GDS and the full sign-off are not run yet.
+**Status: not signed off.** The RTL is frozen (commit 78cb19a). The lane is
+routed to GDS and its whole sign-off run passes 26 checks and fails three, each
+listed in `signoff/pending`. The top is being routed; its sign-off is not run yet.
 
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst), on the
-commit given. Placement figures are on ideal clocks; nothing is routed yet.
+commit given. Sign-off figures are on wires extracted from the final layout.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| setup, core clock 117.5 MHz, slow corner | no negative slack at sign-off; at placement no worse than -0.43 ns | lane -0.098 ns, top 0.000 ns at placement; top -5.835 ns with the trial route's wires | lane-2, top-2, 2dcdd4d | placement target met, routed timing open |
-| hold, fast corner | no negative slack | lane -0.031 ns, top -0.059 ns before hold repair | lane-2, top-2, 2dcdd4d | open |
-| throughput | at least 469.5 MB/s | 468.31 MB/s | bench workload, 2a8c9c8 | open |
-| latency at 40-byte patterns | at most 160 cycles | 156 (worst run), 145 (workload) | bench, 2a8c9c8 | met in RTL simulation |
-| lane cells | 32,000 (size check 1.5 times, buffers aside) | 42,475 synthesized, of them 10,058 buffers | first synthesis, 6b4fd6e | within the size bar; check not run |
-| top cells of its own | 24,000 (size check 1.5 times) | 16,826 synthesized, of them 1,406 buffers | first synthesis, 6b4fd6e | within the size bar; check not run |
-| start utilization | 52% | lane 52.5%, top's region 52.0% | lane-2, top-2, 2dcdd4d | met (`make check-lane`, `make check-top`) |
-| outline and channels | 5:1 strip, gaps at most 40 um | 6416.64 x 1273.86 um (5.04:1), gaps 30.24 um | top-2, 2dcdd4d | met |
-| global route | no overflow | lane 0, top 0 (trial) | lane-2, top-2, 2dcdd4d | met at the trial route |
-| bench | every run passes | 11 of 11 | `signoff run --only bench`, 2a8c9c8 | met |
-| mutants | 85% of 30, 70% of 20 in control | lane passes; top 83.3% and 90% | 2a8c9c8 | top open, listed in signoff/pending |
-| coverage, gate simulation, equivalence, crossings | as `signoff help checks` | not run | | open |
-| static IR drop, 1.5% per level | | not run | | open |
-| flat timing of top and four lanes | clean setup and hold | not run | | open |
-| DRC and LVS | no marker | not run | | open |
+| lane setup, 117.5 MHz, slow corner | no negative slack | +0.028 ns (func), +18.6 ns (shift) | lane sign-off of lane-3, f631659 | met |
+| lane hold, fast corner | no negative slack | -0.012 ns on 9 feedthrough registers | lane sign-off of lane-3, f631659 | open, listed |
+| lane electrical | Liberty limits | class map SRAM read data pins at up to 95.9 fF against 64 fF | lane sign-off of lane-3, f631659 | open, listed |
+| lane clock-pin slew, typical corner | at most 150 ps | 187.1 ps at one register, the other 6,749 within | lane sign-off of lane-3, f631659 | open, listed |
+| lane DRC, LVS, routing, antenna | no marker | clean | lane sign-off of lane-3, f631659 | met |
+| lane static IR drop | at most 1.5% | 0.17% (2.07 mV) at 76.4 mW | lane sign-off of lane-3, f631659 | met |
+| lane gate simulation, equivalence, RTL match | as `signoff help checks` | pass | lane sign-off of lane-3, f631659 | met |
+| throughput | at least 469.5 MB/s | 469.71 MB/s | bench workload, 78cb19a | met |
+| latency at 40-byte patterns | at most 160 cycles | 156 (worst run), 144 (workload) | bench, 78cb19a | met |
+| bench | every run passes | 12 of 12 | lane sign-off, f631659 | met |
+| coverage | 90% of lines and branches | lane 100% and 99.08%, top 100% and 99.29% | `--only coverage`, e34e3cc | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 86.7% and 85%; top 83.3% and 90% | lane sign-off f631659; top e34e3cc | lane met, top open and listed |
+| lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,034 logic cells (46,043 synthesized), 53,982 placed | lane sign-off of lane-3, f631659 | within the size bar |
+| lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
+| strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659 | met |
+| top timing, DRC, LVS, IR drop | as the lane | not run yet | | open |
+| flat timing of top and four lanes | clean setup and hold | not run yet | | open |
 
 ## Documents
 
@@ -85,22 +88,22 @@ been compared with that of the 8-thread runs.
 
 ## Open items
 
-- Throughput: the credit rule loses about 6 cycles at each packet boundary
-  (*Bench: throughput of the sustained workload*). The fix changes the credit
-  interface and needs a design review.
-- The backlog case of the specification's section Span queues (a 40-byte match
-  in both contexts followed by back-to-back 4-byte matches) drops up to 4 spans
-  of each context as late, because the span queues hold 4 entries where 8 are
-  needed. No test covers the case yet.
+Each failing sign-off item stands in `signoff/pending` with its figure.
+
+- Lane hold at the fast corner: -0.012 ns on 9 feedthrough registers behind
+  `fti_cf_rdata`, which the flow's own extraction read as met.
+- Lane electrical: the class map SRAM's read data pins drive up to 95.9 fF
+  against its 64 fF limit. The timing ECO only sizes cells, so it cannot buffer
+  them.
+- Lane clock-pin slew: one register at 187.1 ps against 150 ps.
 - Mutants of the top: 25 of 30 caught against 26 needed; the survivors are
   explained in `signoff/pending`.
-- The top's paths across the replacement stores lengthen by about 5.8 ns with
-  routed wires (*Top placement: global route congestion*).
-- The lane is about twice the planned size (*First synthesis and
-  MAX_PATTERN_BYTES*), so the strip is 6416.64 um long instead of 4950 um.
-- Clock trees, hold repair, routing, GDS, the hand-off views, flat timing,
-  IR drop, DRC, LVS, coverage, the scan shift simulation and `make signoff`
-  are not built yet. RTL freeze has not been declared.
-- The collector's overflow assertion fires at time 0 in an RTL simulation that
-  starts from random register values, before reset acts; sign-off's RTL runs
-  start from zero and netlists carry no assertions.
+- The top's detailed route stops at about 200 violations at the two rotated
+  stores, whose pins lie off the routing grid (132 a store). The top's hold is
+  repaired only in its ECO, which the current top run leaves out for time.
+- The top's DC current check, run on the placed top, read the Metal1 rail where
+  the west tie column meets the service channel at 169% of its limit.
+- The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the
+  project's own TopMetal2 check measures without the deck's shielding.
+- `make signoff` from a clean clone: the lane reproduced exactly; the top and the
+  sign-off runs had not finished when this was written.
