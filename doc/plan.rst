@@ -642,23 +642,28 @@ are counted apart.
      - 904,587 um2
      - 1,386,354 um2
      - 65.2%
-   * - top's region at the floorplan (``make top-floorplan``, 2026-12-25)
-     - 21,429
-     - 456,017 um2
-     - 876,323 um2
-     - 52.0%
-   * - top placed, all rows (``make top-place``, 2026-12-25)
-     - 24,888
-     - 491,129 um2
-     - 1,029,962 um2
-     - 47.7%
+   * - top's region at the floorplan (``make top-floorplan``, 2026-12-25, commit f631659)
+     - 21,876
+     - 461,772 um2
+     - 908,263 um2
+     - 50.8%
+   * - top placed, all rows (``make top-place``, 2026-12-25, commit f631659)
+     - 28,095
+     - 534,923 um2
+     - 1,065,996 um2
+     - 50.2%
+   * - top with its clock tree, all rows (``make top-cts``, 2026-12-25, commit f631659)
+     - 32,035
+     - 661,991 um2
+     - 1,065,996 um2
+     - 62.1%
 
 The lane's outline follows from its cell area at the floorplan. The frozen RTL,
 with 8-entry span queues, gives 720,050 um2 of cells there, which need 1,384,712 um2
 of rows at 52%. A lane of 1373.76 x 1285.20 um has 1,386,354 um2 once its three
 SRAMs and their 10 um halos are cut out, so its aspect stays that of the first
-outline (1337.76 x 1251.18 um, 55.6% for this RTL). The top's region is made
-959.04 um wide by the same rule, for its own cells.
+outline (1337.76 x 1251.18 um, 55.6% for this RTL). The top's region stays
+959.04 um wide, which gives its own cells of the frozen RTL 50.8% of its rows.
 The locked size check allows 1.5 times each level's cell figure (32,000 and 24,000)
 without buffers.
 
@@ -669,29 +674,30 @@ From west to east the strip holds lane 0 (R0), lane 1 (R0), the top's region,
 lane 2 (MY) and lane 3 (MY), every lane at y = 0. The east lanes use the same
 abstract mirrored, so every lane's inner edge faces the top's region.
 
-.. list-table:: Strip outline (``make top-floorplan``, 2026-12-25)
+.. list-table:: Strip outline (``make top-floorplan``, 2026-12-25, commit f631659)
    :header-rows: 1
    :widths: 35 65
 
    * - Item
      - Size or place
    * - die
-     - 6416.64 x 1273.86 um (5.04:1)
+     - 6560.64 x 1307.88 um (5.02:1)
    * - lane
-     - 1337.76 x 1251.18 um, lower-left corners at x = 23.04, 1391.04, 3687.84
-       and 5055.84 um
+     - 1373.76 x 1285.20 um, lower-left corners at x = 23.04, 1427.04, 3759.84
+       and 5163.84 um
    * - top's region
-     - 959.04 um wide, x = 2728.80 to 3687.84 um
+     - 959.04 um wide, between lane 1 and lane 2
    * - gaps between neighbouring lanes
      - 30.24 um (at most 40)
    * - service channel
-     - 22.68 um along the north edge of the lanes
+     - along the north edge of the lanes
    * - tie columns
      - 10.08 um of rows at each end of the strip and in the middle of each gap
    * - end margin
      - 2.88 um of core margin and a tie column with its 10 um halo at each end
    * - replacement stores
-     - back to back on x = 3208.32 um, y = 234.36 to 1018.84 um, R270 and R90
+     - back to back at x = 3088.98 to 3471.66 um, y = 249.48 to 1033.96 um,
+       R270 and R90
 
 The service channel carries the clock, ``rst_n``, ``hold``, ``scan_en``,
 ``test_mode`` and the scan chains to the lanes' north-inner corners. Beside the
@@ -702,8 +708,8 @@ the lanes, and the trial global route still overflowed (table below).
 The traffic of lanes 0 and 3 crosses the gaps from one lane's inner edge to the
 next lane's outer edge in straight lines.
 
-The outer lanes' feedthrough inputs that face no further lane (361 in each of
-``u_lane0`` and ``u_lane3``) are tied off in the top, one tie cell to a pin. The
+The outer lanes' feedthrough inputs that face no further lane (in each of
+``u_lane0`` and ``u_lane3``, 366 with the frozen RTL) are tied off in the top, one tie cell to a pin. The
 tie columns hold these cells next to their pins: the end columns take the pins on
 the outer edges, the gap columns those on the inner edges. Without the columns
 the tie cells were placed in the service channel, their wires ran down the

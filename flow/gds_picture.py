@@ -26,7 +26,7 @@ while not layers.at_end():
     layers.next()
 view.zoom_fit()
 width = int(pixels)
-box = view.box()
+box = view.active_cellview().layout().top_cell().dbbox()
 height = max(200, int(width * box.height() / box.width()))
 view.save_image(png, width, height)
 print(f"picture: wrote {png}, {width} x {height} pixels")

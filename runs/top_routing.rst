@@ -37,10 +37,16 @@ Detailed routing
 ----------------
 
 The detailed route fell from 15,117 violations to about 200 in its first passes
-and then stayed there (231, 215, 207, 194 and 492 in passes 14 to 18). The two
-stores stand rotated (R270 and R90), and 132 pins of each lie off the routing grid
-(DRT-0418), while the lane's SRAMs, at R0 and MX, have none. The top's detailed
-route now stops after 10 passes.
+and then stayed there (231, 215, 207, 194 and 492 in passes 14 to 18). The
+sign-off run of top-3 shows what they are: 399 Metal5 shorts and 14 Metal5
+spacing faults with VDD, all over the two stores. The stores' abstract without
+its Metal4 obstruction lets Metal5 wires over the stores, where the grid's via
+stacks from the stores' Metal4 pins to TopMetal1 stand every 11 um, and the
+router cannot clear them. The stores stand rotated (R270 and R90), and 132 pins
+of each also lie off the routing grid (DRT-0418). The top's detailed route now
+stops after 10 passes. The next floorplan has to keep Metal5 off the via stacks,
+for example with Metal5 routing obstructions along each stack column, so that the
+channels between them stay open.
 
 This run (top-3) took the detailed route's database after its 10 passes, with
 414 violations left, and went on to the final stage without the antenna rounds

@@ -20,8 +20,8 @@ set eco_setup_margin 0.05
 # 35 minutes.
 set route_hold_repair 0
 
-# Stop detailed routing after 10 passes, because about 200 violations at the rotated stores'
-# pins, 132 of which lie off the routing grid, stayed through every later pass.
+# Stop detailed routing after 10 passes, because about 200 violations over the stores, Metal5
+# wires against the grid's via stacks there, stayed through every later pass.
 set route_end_iter 10
 
 # routing
