@@ -19,6 +19,7 @@ lane-2   12-25 09:23  2dcdd4d   lane  placement     -0.098   -1.127    -0.031   
 top-2    12-25 09:28  2dcdd4d   top   placement     0.000    0.000     -0.059    0          --         491,129
 lane-r1  12-25 11:25  a1464a1   lane  final         -1.047   -114.645  0.000     0          clean      --
 lane-3   12-25 12:49  f631659   lane  GDS           0.000    0.000     0.000     0          clean      910,767
+top-3    12-25 14:28  3ffe325   top   GDS           -1.347   -37.028   -0.313    0          21         683,593
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -39,6 +40,12 @@ Notes on the table:
 - lane-3 is the lane of the frozen RTL, ``make lane`` with 8 threads; its DRC and
   the other checks are those of its whole sign-off run below. A clean clone of
   f631659 reproduced its figures exactly through the global route.
+- top-3 is the top of the frozen RTL on lane-3's views. ``make top`` at f631659
+  ran its floorplan, placement and clock tree; the global route ran with the
+  scripts of 2ab874d and the detailed route with those of 3ffe325, outside make.
+  It took the detailed route's database after 10 passes (413 router violations),
+  without the antenna rounds and without the ECO, to leave time for its sign-off
+  run (*Top: first routing*). Its DRC column counts the sign-off deck's markers.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).
@@ -54,6 +61,15 @@ run                                                   date (UTC)   commit    res
 ``signoff run signoff/psr_top.toml --only mutants``   12-25 09:05  2a8c9c8   25 of 30 (bar 85%), 18 of 20 control (bar 70%): fail, listed in signoff/pending
 ``signoff run signoff/psr_lane.toml --only mutants``  12-25 09:13  2a8c9c8   pass, 2 of 2 items
 ===================================================== ============ ========= =====================================
+
+``signoff run signoff/psr_lane.toml --record`` on lane-3 (12-25 12:55 to 13:22,
+f631659): 26 checks pass, and slack (hold -0.012 ns), clocks (one pin at 187 ps)
+and electrical (class map SRAM read data at up to 95.9 fF) fail. With the three
+listed in signoff/pending, the same run again (15:00 to 15:22, 4e4de35) gave
+SIGNOFF OPEN and the same figures in runs/signoff.csv.
+``signoff run signoff/psr_top.toml --record`` on top-3 (12-25 14:37 to 14:53,
+7c02054): 21 checks pass, eight fail and are listed, mutants open. The verdict
+lines of both runs are kept beside this table.
 
 ``bash .ci/run`` in a fresh clone of ddfa252, with an empty HOME, passed all
 eight steps in 1,462 s (lock, design, bench and mutants at both levels 325 s and
@@ -72,6 +88,7 @@ Records
 - *Top placement: routed-wire timing across the replacement stores*
 - *Bench: the backlog case and coverage*
 - *Lane: first routing and the repair settings*
+- *Top: first routing*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and
