@@ -89,6 +89,7 @@ Records
 - *Bench: the backlog case and coverage*
 - *Lane: first routing and the repair settings*
 - *Top: first routing*
+- *Own checks on the first routed levels*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and

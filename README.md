@@ -50,7 +50,9 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 | top static IR drop | at most 1.5% | 0.50% (6.0 mV) at 325 mW with the four lanes | top sign-off of top-3 | met |
 | top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off of top-3 | met |
 | top cells of its own | 24,000 (size check 1.5 times) | 15,828 logic cells (17,280 synthesized), 35,542 placed | top sign-off of top-3 | within the size bar |
-| flat timing of top and four lanes | clean setup and hold | see run record *Own checks on the first routed levels* | | open |
+| flat timing of top and four lanes | clean setup and hold | setup -1.347 ns, hold -0.536 ns (slow) and -0.221 ns (fast) | `checks/run_all.sh` on lane-3 and top-3 | open |
+| lane port budgets per instance | each lane port within its budget | 470 of 508 | `checks/run_all.sh` on lane-3 and top-3 | open |
+| TopMetal2 spacing, DC current density, clock-pin slew | own checks | pass | `checks/run_all.sh` on lane-3 and top-3 | met |
 
 ## Documents
 
@@ -109,8 +111,10 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
 - The top's detailed route stops at about 200 violations at the two rotated
   stores, whose pins lie off the routing grid (132 a store). The top's hold is
   repaired only in its ECO, which the current top run leaves out for time.
-- The top's DC current check, run on the placed top, read the Metal1 rail where
-  the west tie column meets the service channel at 169% of its limit.
+- The top's region holds 74.5% of its rows after routing, over the own check's
+  bar of 70%.
+- The stricter antenna deck that `signoff help closing` gives for partitions was
+  not run on the top's GDS.
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the
   project's own TopMetal2 check measures without the deck's shielding.
 - `make signoff` from a clean clone: the lane reproduced exactly; the top and the
