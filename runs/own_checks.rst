@@ -3,7 +3,8 @@ Own checks on the first routed levels
 
 ``checks/run_all.sh build/signoff/psr_lane build/signoff/psr_top`` ran on the
 sign-off folders of lane-3 and top-3 (15:23 to 15:33 UTC, 30535fc). Three of its
-six checks fail. The PASS and FAIL lines are kept beside the run table.
+six checks fail. Its summary, every FAIL line and the floorplan items are kept beside the run
+table.
 
 ================================= ======== ==========================================================
 check                             result   figures
