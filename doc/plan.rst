@@ -972,6 +972,13 @@ ends. The top therefore reads a run-time copy of the store abstract without that
 obstruction, and its floorplan puts a Metal4 routing obstruction over each store
 (run record *Top placement: routed-wire timing across the replacement stores*).
 
+The top differs from the lane in two settings. Its hold is repaired in the ECO
+and not at the global route, because there each hold buffer waits for an
+incremental global route of its nets, and the top's 1,365 hold endpoints were not
+repaired after 35 minutes. Its detailed route stops after 10 passes, because the
+faults over the stores stayed through every later pass (run record *Top: first
+routing*).
+
 A lane's abstract carries no antenna figures, so a net that crosses its edge can
 break the rule in the GDS while each level's own check passes. The lane puts a
 diode beside the first gate of each input, and the top beside each gate that a
