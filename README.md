@@ -18,7 +18,7 @@ replacement stores, lanes 2 and 3 (mirrored).*
 **Status: not signed off.** The RTL is frozen (commit 78cb19a). Both levels are
 routed to GDS and have had a whole `signoff run`. The lane's run is SIGNOFF OPEN:
 26 checks pass and three are open. The top's is SIGNOFF FAIL: 21 pass and eight
-fail. Every failing item stands in
+fail. Every failing item, of sign-off and of the project's own checks, stands in
 `signoff/pending` with its figure, and the open items below say what comes next.
 
 ## Targets
@@ -43,16 +43,16 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 | lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,034 logic cells (46,043 synthesized), 53,982 placed | lane sign-off of lane-3, f631659 | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659 | met |
-| top setup, slow corner | no negative slack | -1.347 ns, collector to `eg_data` (74 endpoints) | top sign-off of top-3 | open, listed |
-| top hold | no negative slack | -0.313 ns, lane outputs to the collector (387 endpoints) | top sign-off of top-3 | open, listed |
-| top DRC, LVS, routing | no marker | 21 Metal5 spacing markers, 19 LVS shorts, 413 router violations, all over the stores | top sign-off of top-3 | open, listed |
-| top antenna | check_antennas clean | 19 nets | top sign-off of top-3 | open, listed |
-| top static IR drop | at most 1.5% | 0.50% (6.0 mV) at 325 mW with the four lanes | top sign-off of top-3 | met |
-| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off of top-3 | met |
-| top cells of its own | 24,000 (size check 1.5 times) | 15,828 logic cells (17,280 synthesized), 35,542 placed | top sign-off of top-3 | within the size bar |
-| flat timing of top and four lanes | clean setup and hold | setup -1.347 ns, hold -0.536 ns (slow) and -0.221 ns (fast) | `checks/run_all.sh` on lane-3 and top-3 | open |
-| lane port budgets per instance | each lane port within its budget | 470 of 508 | `checks/run_all.sh` on lane-3 and top-3 | open |
-| TopMetal2 spacing, DC current density, clock-pin slew | own checks | pass | `checks/run_all.sh` on lane-3 and top-3 | met |
+| top setup, slow corner | no negative slack | -1.347 ns, collector to `eg_data` (74 endpoints) | top sign-off of top-3, 7c02054 | open, listed |
+| top hold | no negative slack | -0.313 ns, lane outputs to the collector (387 endpoints) | top sign-off of top-3, 7c02054 | open, listed |
+| top DRC, LVS, routing | no marker | 21 Metal5 spacing markers, 19 LVS shorts, 413 router violations, all over the stores | top sign-off of top-3, 7c02054 | open, listed |
+| top antenna | check_antennas clean | 19 nets | top sign-off of top-3, 7c02054 | open, listed |
+| top static IR drop | at most 1.5% | 0.50% (6.0 mV) at 325 mW with the four lanes | top sign-off of top-3, 7c02054 | met |
+| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off of top-3, 7c02054 | met |
+| top cells of its own | 24,000 (size check 1.5 times) | 15,828 logic cells (17,280 synthesized), 35,542 placed | top sign-off of top-3, 7c02054 | within the size bar |
+| flat timing of top and four lanes | clean setup and hold | setup -1.347 ns, hold -0.536 ns (slow) and -0.221 ns (fast) | `checks/run_all.sh` on lane-3 and top-3, 30535fc | open |
+| lane port budgets per instance | each lane port within its budget | 470 of 508 | `checks/run_all.sh` on lane-3 and top-3, 30535fc | open |
+| TopMetal2 spacing, DC current density, clock-pin slew | own checks | pass | `checks/run_all.sh` on lane-3 and top-3, 30535fc | met |
 
 ## Documents
 
