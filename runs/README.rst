@@ -71,6 +71,12 @@ SIGNOFF OPEN and the same figures in runs/signoff.csv.
 7c02054): 21 checks pass, eight fail and are listed, mutants open. The verdict
 lines of both runs are kept beside this table.
 
+``tests/scan/scan_shift.py`` on the final databases of lane-3 and top-3 (15:50,
+72c6d7a): every chain passes (lane chains of 1,688, 1,688, 1,688 and 1,686 flops;
+top chains 16 to 19 of 1,640, 1,640, 1,638 and 95 flops, and the 16 scan bits
+through the lanes traced), and with one scan input tied low in the lane's chain 0
+the run fails as it must.
+
 ``bash .ci/run`` in a fresh clone of ddfa252, with an empty HOME, passed all
 eight steps in 1,462 s (lock, design, bench and mutants at both levels 325 s and
 667 s, lane to placement 182 s, top to placement 209 s) and placed both levels

@@ -52,6 +52,7 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 | top cells of its own | 24,000 (size check 1.5 times) | 15,828 logic cells (17,280 synthesized), 35,542 placed | top sign-off of top-3, 7c02054 | within the size bar |
 | flat timing of top and four lanes | clean setup and hold | setup -1.347 ns, hold -0.536 ns (slow) and -0.221 ns (fast) | `checks/run_all.sh` on lane-3 and top-3, 30535fc | open |
 | lane port budgets per instance | each lane port within its budget | 470 of 508 | `checks/run_all.sh` on lane-3 and top-3, 30535fc | open |
+| scan shift through every chain | own check | pass on both final databases; a broken chain fails | `tests/scan/scan_shift.py` on lane-3 and top-3, 72c6d7a | met |
 | TopMetal2 spacing, DC current density, clock-pin slew | own checks | pass | `checks/run_all.sh` on lane-3 and top-3, 30535fc | met |
 
 ## Documents
