@@ -63,3 +63,22 @@ The worst setup paths run from the collector's lane buffers (``read_pointer``)
 to ``eg_data``, across the region between its east and west halves, as at the
 trial route. Check_antennas found 19 nets over the rule. The top's own ECO, which
 repairs hold and sizes the setup paths on extracted wires, is the next step.
+
+ECO trial on top-3
+------------------
+
+The top's ECO (flow of 3ffe325) ran afterwards on a copy of top-3's routed
+database in ``build/top4``, followed by the final stage. It upsized 147 cells,
+added 293 hold buffers and rerouted 4,076 nets in 1,616 s, and one antenna round
+took the 55 nets that the reroute broke down to 4. On the flow's own extraction,
+which gave exactly the sign-off figures for lane-3 and top-3:
+
+================================ ========== ========== ========= =============
+extracted wires, slow/fast       WNS (ns)   TNS (ns)   hold (ns) antenna nets
+================================ ========== ========== ========= =============
+top-3, no ECO                    -1.347     -37.028    -0.313    19
+top-3 with its ECO               -0.557     -3.705     -0.034    4
+================================ ========== ========== ========= =============
+
+No sign-off run was made of this layout, and its routing still holds the faults
+over the stores, which the ECO does not touch.

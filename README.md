@@ -109,9 +109,14 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
 - Lane clock-pin slew: one register at 187.1 ps against 150 ps.
 - Mutants of the top: 25 of 30 caught against 26 needed; the survivors are
   explained in `signoff/pending`.
-- The top's detailed route stops at about 200 violations at the two rotated
-  stores, whose pins lie off the routing grid (132 a store). The top's hold is
-  repaired only in its ECO, which the current top run leaves out for time.
+- The top's routing holds 399 Metal5 shorts with the grid's via stacks over the
+  two stores, which the store abstract without its Metal4 obstruction lets
+  Metal5 wires reach; the next floorplan must keep Metal5 off the stacks. The
+  stores' pins also lie off the routing grid (132 a store).
+- The top's timing ECO was left out of top-3 for time. Run afterwards on a copy,
+  it took setup from -1.347 to -0.557 ns and hold from -0.313 to -0.034 ns on the
+  flow's extraction (run record *Top: first routing*); no sign-off run was made
+  of that layout.
 - The top's region holds 74.5% of its rows after routing, over the own check's
   bar of 70%.
 - The stricter antenna deck that `signoff help closing` gives for partitions was
