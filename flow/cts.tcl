@@ -25,6 +25,12 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets {*}$cts_extra_args
 detailed_placement
+
+# level's own tree edits
+if {[llength [info procs after_clock_tree]]} {
+    after_clock_tree
+    detailed_placement
+}
 report_clock_tree $out 4_1_tree
 
 # Read the constraints again with the tree built, so that port budgets count from the

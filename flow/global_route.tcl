@@ -39,6 +39,10 @@ report_hold $out 5_1_global
 
 # Repair what the routed estimate shows, rerouting only the nets that change.
 global_route -start_incremental
+if {[llength [info procs after_global_route]]} {
+    after_global_route
+    estimate_parasitics -global_routing
+}
 repair_design -match_cell_footprint
 repair_setup $setup_margin
 if {$route_hold_repair} {

@@ -38,10 +38,42 @@ proc macro_view {name kind {corner ""}} {
     }
     foreach folder [list $kit_sram/$kind $kit_platform/$kind] {
         if {[file exists $folder/$file]} {
+            if {$kind eq "lib" && [info exists ::macro_cap_scale]} {
+                return [scaled_cap_view $folder/$file $::macro_cap_scale]
+            }
             return $folder/$file
         }
     }
     error "no $kind view of $name"
+}
+
+# Write a run-time copy of a macro's Liberty view with every capacitance limit scaled, so that
+# repair buffers the macro's outputs with room for the extracted wires. An SRAM's read data
+# pins drove up to 2.2 times their limit once extracted where repair had met it on estimated
+# wires. Sign-off reads the kit's own view.
+proc scaled_cap_view {path scale} {
+    set copy $::env(OUT)/views/[file tail $path]
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set scaled 0
+    set out {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\s*max_capacitance\s*:\s*)([0-9.eE+-]+)(\s*;.*)$} $line -> head value tail]} {
+            set line "$head[format %.4f [expr {$value * $scale}]]$tail"
+            incr scaled
+        }
+        lappend out $line
+    }
+    if {!$scaled} {
+        error "no capacitance limit in $path"
+    }
+    file mkdir [file dirname $copy]
+    set handle [open $copy.tmp w]
+    puts -nonewline $handle [join $out "\n"]
+    close $handle
+    file rename -force $copy.tmp $copy
+    return $copy
 }
 
 # Read technology, cells, macros and the given corners

@@ -34,3 +34,104 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc protect_edge_gates {} {
     protect_block_loads
 }
+
+# Delay each clock gate whose registers are clocked ahead of the ungated registers, because the
+# tree builder hangs the gates on the lanes' branch and balances their own trees apart. In the
+# first routed top the egress gate's registers were clocked 0.45 ns ahead on average, and the
+# collector's paths into them missed setup by up to 0.56 ns after the ECO.
+set gate_delay_cell sg13g2_buf_4
+set gate_delay_tolerance 0.06
+set gate_delay_limit 16
+
+proc gated_sinks {pin} {
+    set sinks {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            lappend sinks {*}[gated_sinks [get_pins [get_full_name $cell]/X]]
+        } else {
+            lappend sinks $load
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+proc balance_clock_gates {parasitics} {
+    global gate_delay_cell gate_delay_tolerance gate_delay_limit
+    set_propagated_clock [all_clocks]
+    estimate_parasitics $parasitics
+
+    # find every gate's registers
+    set gated {}
+    set gates [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"]
+    foreach gate $gates {
+        set name [get_full_name $gate]
+        dict set gated $name [gated_sinks [get_pins $name/GCLK]]
+    }
+    set gated_names {}
+    foreach name [dict keys $gated] {
+        foreach pin [dict get $gated $name] {
+            dict set gated_names [get_full_name $pin] 1
+        }
+    }
+    set free {}
+    set core {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+        dict set core [get_full_name $pin] 1
+        if {![dict exists $gated_names [get_full_name $pin]]} {
+            lappend free $pin
+        }
+    }
+    set target [mean_arrival $free]
+    puts [format "balance: %d ungated registers of core_clk at %.3f ns on average" [llength $free] $target]
+
+    # delay the early gates
+    foreach name [dict keys $gated] {
+        set sinks {}
+        foreach pin [dict get $gated $name] {
+            if {[dict exists $core [get_full_name $pin]]} {
+                lappend sinks $pin
+            }
+        }
+        if {![llength $sinks]} {
+            continue
+        }
+        set clock_pin [get_pins $name/CLK]
+        set before [mean_arrival $sinks]
+        set after $before
+        set added 0
+        set location [[sta::sta_to_db_inst [get_cells $name]] getLocation]
+        while {$target - $after > $gate_delay_tolerance && $added < $gate_delay_limit} {
+            incr ::gate_delay_count
+            set count $::gate_delay_count
+            insert_buffer -buffer_cell $gate_delay_cell -load_pins [list $clock_pin] \
+                -buffer_name gate_delay_$count -net_name gate_delay_net_$count \
+                -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+            estimate_parasitics $parasitics
+            set after [mean_arrival $sinks]
+            incr added
+        }
+        puts [format "balance: %-50s %3d registers at %.3f ns, %2d delay buffers, now %.3f ns" $name [llength $sinks] $before $added $after]
+    }
+}
+
+# Balance the gates once on the tree's estimate and again on the global route's, because the
+# tree's estimate had the egress gate's registers only 0.16 ns ahead.
+set gate_delay_count 0
+
+proc after_clock_tree {} {
+    balance_clock_gates -placement
+}
+
+proc after_global_route {} {
+    set ::gate_delay_count [llength [get_cells -quiet gate_delay_*]]
+    balance_clock_gates -global_routing
+}

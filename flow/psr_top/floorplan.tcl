@@ -148,16 +148,55 @@ add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
 # The upright stores have their Metal4 supply pins lying across, so TopMetal1 straps cross them.
 define_pdn_grid -macro -name store -cells $store -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
 add_pdn_stripe -grid store -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $store_topmetal1_offset
-add_pdn_connect -grid store -layers {Metal4 TopMetal1}
+# Keep each via stack to one row of cuts, because a stack as tall as the supply pin blocks
+# half of the Metal5 tracks that cross the stores.
+add_pdn_connect -grid store -layers {Metal4 TopMetal1} -max_rows 1
 add_pdn_connect -grid store -layers {TopMetal1 TopMetal2}
 pdngen
 
 # Block Metal4 over each store for routing, in place of the obstruction left out of its
 # abstract. The grid's vias to the stores' Metal4 pins are already in.
+set block [ord::get_db_block]
 set metal4 [[ord::get_db_tech] findLayer Metal4]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set store_boxes {}
 foreach pattern [list $west_store_pattern $east_store_pattern] {
     set box [[find_macro $pattern $store] getBBox]
-    odb::dbObstruction_create [ord::get_db_block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lappend store_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Block Metal5 across each store along every row of the grid's via stacks. Over a store a
+# wire has only Metal5 and cannot change track, so the global router must see only the
+# tracks that are free from end to end.
+set rows {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] || [set via [$shape getTechVia]] eq "NULL" && [set via [$shape getBlockVia]] eq "NULL"} {
+                continue
+            }
+            if {[[$via getBottomLayer] getName] ne "Metal4" || [[$via getTopLayer] getName] ne "Metal5"} {
+                continue
+            }
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            foreach box $store_boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    dict set rows [list $x0 $x1 [$shape yMin] [$shape yMax]] 1
+                }
+            }
+        }
+    }
+}
+foreach row [dict keys $rows] {
+    lassign $row x0 x1 y0 y1
+    odb::dbObstruction_create $block $metal5 $x0 $y0 $x1 $y1
+}
+puts "floorplan: [dict size $rows] Metal5 blockages along the stores' via rows"
+if {![dict size $rows]} {
+    error "no via rows found over the stores"
 }
 
 # check and write

@@ -10,6 +10,10 @@ set lane_views [expr {[info exists ::env(LANE_VIEWS_DIR)] ? $::env(LANE_VIEWS_DI
 set blocks [list [dict create name psr_lane lef $lane_views/psr_lane.lef \
     slow $lane_views/psr_lane_slow.lib typ $lane_views/psr_lane_typ.lib fast $lane_views/psr_lane_fast.lib]]
 
+# Repair the stores' read data to half their load limit, because the extracted wires came
+# out at up to 3.5 times the limit where repair had met it on estimates.
+set ::macro_cap_scale 0.5
+
 # Read the replacement stores through a run-time copy of their abstract without its Metal4
 # obstruction, because the global router takes that obstruction as blocking Metal5 over the
 # stores as well and routes the region's east-west wires round their ends. The floorplan
