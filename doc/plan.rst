@@ -972,12 +972,32 @@ ends. The top therefore reads a run-time copy of the store abstract without that
 obstruction, and its floorplan puts a Metal4 routing obstruction over each store
 (run record *Top placement: routed-wire timing across the replacement stores*).
 
+Over a store a signal has only Metal5, which cannot change track there, and the
+grid's via stacks down to the stores' Metal4 supply pins break many of its tracks.
+Each stack is therefore one cut row tall, and the floorplan blocks Metal5 across
+the store along every row of stacks, so that the global router counts only the
+tracks that cross the store whole.
+
+The SRAMs' read data drove up to 3.5 times their 64 fF limit once extracted, where
+repair had met the limit on estimated wires. The flow therefore reads run-time
+copies of the SRAM views with half the capacitance limit, and sign-off reads the
+kit's own.
+
+The top's clock gates hang on the lanes' branch of the tree, and the tree builder
+balances each gate's own tree apart. Before repair, a stage hook after the tree,
+after the global route and in the ECO on the extracted wires puts buffers ahead of
+each gate whose registers are clocked earlier than the ungated ones, to within
+60 ps of their mean. Where the
+tree builder leaves a leaf buffer far from its registers (across a store, for
+example), the registers more than 80 um away get a buffer of their own, because
+their clock pins slewed at up to 410 ps at the typical corner against 150.
+
 The top differs from the lane in two settings. Its hold is repaired in the ECO
 and not at the global route, because there each hold buffer waits for an
 incremental global route of its nets, and the top's 1,365 hold endpoints were not
-repaired after 35 minutes. Its detailed route stops after 10 passes, because the
-faults over the stores stayed through every later pass (run record *Top: first
-routing*).
+repaired after 35 minutes. Its setup is repaired with 0.4 ns of margin up to the
+global route, because the collector's paths to the egress registers lost 0.5 ns
+of data path from the global route's estimate to extraction.
 
 A lane's abstract carries no antenna figures, so a net that crosses its edge can
 break the rule in the GDS while each level's own check passes. The lane puts a

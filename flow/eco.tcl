@@ -25,8 +25,35 @@ read_spef_corners $out 5_route
 report_stage $out 5_3_before
 report_hold $out 5_3_before
 
+# How much later than the mean of its registers the port budgets' reference register is
+# clocked at the fast corner. The reference is picked near the mean at every corner loaded,
+# while sign-off times one corner at a time and picks it near that corner's mean, so input
+# hold reads this much better here than there.
+proc reference_lead {clock corner} {
+    set mean [mean_clock_arrival $clock $corner]
+    set lead 0.0
+    foreach key [array names ::clock_arrival::chosen $clock,*] {
+        set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+        set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock $corner]]
+        set lead [expr {max($lead, $arrival - $mean)}]
+    }
+    return $lead
+}
+
+# A level may ask for hold repair on the extracted wires below a margin of its own, on top of
+# the reference's lead.
+if {[info exists eco_hold_margin]} {
+    set lead [reference_lead $eco_hold_clock fast]
+    set hold_floor [expr {$eco_hold_margin + $lead}]
+    set eco_repair_hold_margin $hold_floor
+    puts [format "eco: input reference %.3f ns late at the fast corner, hold repaired below %.3f ns" $lead $hold_floor]
+} else {
+    set hold_floor 0.0
+    set eco_repair_hold_margin $hold_margin
+}
+
 # Leave a routed database that meets timing on its extracted wires as it is.
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $hold_floor} {
     write_db $out/5_3_eco.odb
     puts "eco: setup and hold met on extracted wires, nothing repaired; wrote $out/5_3_eco.odb"
     exit
@@ -49,8 +76,8 @@ proc net_pins {} {
 
 # Repair setup on the extracted wires by sizing and pin swaps alone, because a net that repair
 # adds has no extracted wires and would be timed as if it had none. Hold is repaired only if
-# it fails. Only new and resized cells may move, so every other cell is locked while they
-# are legalized.
+# it fails or falls below the level's own margin. Only new and resized cells may move, so every
+# other cell is locked while they are legalized.
 set before [net_pins]
 set kept [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -58,12 +85,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Buffer an input that meets logic with no buffer between, as a scan input can be left by
+# the chain stitching once no repair happens to buffer it.
+if {[info exists eco_buffer_inputs] && $eco_buffer_inputs} {
+    set block [ord::get_db_block]
+    foreach port [all_inputs -no_clocks] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach term [$net getITerms] {
+            set master [[$term getInst] getMaster]
+            if {![$term isInputSignal] || [$master getType] eq "CORE_ANTENNACELL"} continue
+            if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
+                lappend loads [$term getName]
+            }
+        }
+        if {![llength $loads]} continue
+        set name [string map {[ _ ] {}} [get_full_name $port]]
+        set box [$bterm getBBox]
+        set units [expr {double([$block getDbUnitsPerMicron])}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]] \
+            -buffer_name ${name}_buffer -net_name ${name}_buffered
+        puts "eco: [get_full_name $port] buffered ahead of [llength $loads] loads"
+    }
+}
+if {[llength [info procs before_eco_repair]]} {
+    before_eco_repair
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-if {[sta::worst_slack_cmd min] < 0} {
+if {[sta::worst_slack_cmd min] < $hold_floor} {
     foreach port $case_ports {
         unset_case_analysis [get_ports $port]
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+    repair_timing -hold -hold_margin $eco_repair_hold_margin -max_buffer_percent 10
     foreach port $case_ports {
         set_case_analysis 0 [get_ports $port]
     }

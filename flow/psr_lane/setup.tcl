@@ -20,6 +20,9 @@ set binary_table_pattern *binary*
 set class_map_pattern *class*
 set class_map_orientation R0
 set class_map_inset 80.0
+# Repair the SRAM outputs against half their capacitance limit, because the class map's read
+# data nets measured up to 1.7 times their placement estimate once extracted.
+set macro_cap_scale 0.5
 
 # edge pins
 set edge_pin_layer Metal3

@@ -10,8 +10,10 @@ set cts_buffer_distance 100
 set cts_extra_args {}
 
 # repair margins
-# Repair setup with margin, because slack fell by 0.7 ns from the global route's estimate to extraction.
-set setup_margin 0.2
+# Repair setup at the tree and the global route with more margin than the lane, because the
+# collector's paths to the egress registers lost 0.5 ns of data path from the global route's
+# estimate to extraction in top-5.
+set setup_margin 0.4
 set hold_margin 0.05
 set eco_setup_margin 0.05
 
@@ -20,9 +22,7 @@ set eco_setup_margin 0.05
 # 35 minutes.
 set route_hold_repair 0
 
-# Stop detailed routing after 10 passes, because about 200 violations over the stores, Metal5
-# wires against the grid's via stacks there, stayed through every later pass.
-set route_end_iter 10
+set route_end_iter 64
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -67,7 +67,9 @@ proc mean_arrival {pins} {
 proc balance_clock_gates {parasitics} {
     global gate_delay_cell gate_delay_tolerance gate_delay_limit
     set_propagated_clock [all_clocks]
-    estimate_parasitics $parasitics
+    if {$parasitics ne "extracted"} {
+        estimate_parasitics $parasitics
+    }
 
     # find every gate's registers
     set gated {}
@@ -115,12 +117,78 @@ proc balance_clock_gates {parasitics} {
             insert_buffer -buffer_cell $gate_delay_cell -load_pins [list $clock_pin] \
                 -buffer_name gate_delay_$count -net_name gate_delay_net_$count \
                 -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
-            estimate_parasitics $parasitics
+            if {$parasitics ne "extracted"} {
+                estimate_parasitics $parasitics
+            }
             set after [mean_arrival $sinks]
             incr added
         }
         puts [format "balance: %-50s %3d registers at %.3f ns, %2d delay buffers, now %.3f ns" $name [llength $sinks] $before $added $after]
     }
+}
+
+# Give far clock sinks a buffer of their own, because the tree builder leaves some leaf
+# buffers on the far side of the stores from their registers, whose clock pins then slewed at
+# up to 410 ps at the typical corner against 150.
+set clock_split_cell sg13g2_buf_8
+set clock_split_slew 0.12
+set clock_split_distance 80.0
+
+proc split_far_clock_loads {} {
+    global clock_split_cell clock_split_slew clock_split_distance
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set nets {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $clock_split_slew} {
+            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    set count 0
+    foreach name [dict keys $nets] {
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        set far {}
+        set places {}
+        set sum_x 0
+        set sum_y 0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+            if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 > $clock_split_distance} {
+                lappend far $load
+                lappend places [list $x $y]
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+
+        # place the buffer at the far sink nearest their centre, which is never inside a macro
+        set centre_x [expr {$sum_x / [llength $far]}]
+        set centre_y [expr {$sum_y / [llength $far]}]
+        set best {}
+        foreach place $places {
+            lassign $place x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $x $y]
+            }
+        }
+        incr count
+        set location [list [expr {[lindex $best 1] / 1000.0}] [expr {[lindex $best 2] / 1000.0}]]
+        insert_buffer -buffer_cell $clock_split_cell -load_pins $far -location $location \
+            -buffer_name clock_split_$count -net_name clock_split_net_$count
+    }
+
+    # Tell the timer that the clock network changed, or it keeps the old slews and arrivals.
+    sta::network_changed
+    puts "balance: [dict size $nets] clock nets with a sink over [expr {$clock_split_slew * 1000}] ps, $count split"
 }
 
 # Balance the gates once on the tree's estimate and again on the global route's, because the
@@ -129,9 +197,18 @@ set gate_delay_count 0
 
 proc after_clock_tree {} {
     balance_clock_gates -placement
+    split_far_clock_loads
 }
 
 proc after_global_route {} {
     set ::gate_delay_count [llength [get_cells -quiet gate_delay_*]]
     balance_clock_gates -global_routing
+}
+
+# Balance them a third time on the extracted wires, because in top-5 the egress gate's
+# registers, balanced on the global route's estimate, were 0.45 ns early once extracted. A new
+# buffer's own short wires are left out of that timing.
+proc before_eco_repair {} {
+    set ::gate_delay_count [llength [get_cells -quiet gate_delay_*]]
+    balance_clock_gates extracted
 }
