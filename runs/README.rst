@@ -20,6 +20,7 @@ top-2    12-25 09:28  2dcdd4d   top   placement     0.000    0.000     -0.059   
 lane-r1  12-25 11:25  a1464a1   lane  final         -1.047   -114.645  0.000     0          clean      --
 lane-3   12-25 12:49  f631659   lane  GDS           0.000    0.000     0.000     0          clean      910,767
 top-3    12-25 14:28  3ffe325   top   GDS           -1.347   -37.028   -0.313    0          21         683,593
+lane-4   12-25 18:09  499ea8c   lane  GDS           0.000    0.000     0.000     0          clean      912,763
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -46,6 +47,9 @@ Notes on the table:
   It took the detailed route's database after 10 passes (413 router violations),
   without the antenna rounds and without the ECO, to leave time for its sign-off
   run (*Top: first routing*). Its DRC column counts the sign-off deck's markers.
+- lane-4 is lane-3's netlist with the lane's three open items closed in the flow,
+  run with 4 threads in passes (*Lane: closing the three open items*); its DRC
+  and the other checks are those of its sign-off run below.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).
@@ -67,6 +71,9 @@ f631659): 26 checks pass, and slack (hold -0.012 ns), clocks (one pin at 187 ps)
 and electrical (class map SRAM read data at up to 95.9 fF) fail. With the three
 listed in signoff/pending, the same run again (15:00 to 15:22, 4e4de35) gave
 SIGNOFF OPEN and the same figures in runs/signoff.csv.
+``signoff run signoff/psr_lane.toml --record -j 4`` on lane-4 (12-25 18:44 to
+19:25, 499ea8c): SIGNOFF PASS, 29 checks pass; setup +0.064 ns, hold +0.052 ns,
+76.37 mW. Its verdict lines replace lane-3's beside this table.
 ``signoff run signoff/psr_top.toml --record`` on top-3 (12-25 14:37 to 14:53,
 7c02054): 21 checks pass, eight fail and are listed, mutants open. The verdict
 lines of both runs are kept beside this table.
