@@ -946,7 +946,12 @@ the router's result depends on the thread count.
 Repair holds every slew to 0.5 ns, against the kit's limit of 2.5 ns, because
 the weak buffers that fanout repair adds gave slews of 0.5 to 0.8 ns whose delay
 grew by up to 1 ns once the wires were extracted. Setup is repaired with 0.2 ns of
-margin up to the global route and 0.05 ns in the ECO, and hold with 0.05 ns. Hold
+margin up to the global route and 0.05 ns in the ECO. The lane repairs hold with
+0.08 ns up to the global route, and in the ECO below 0.03 ns plus the lead of the
+input budgets' reference register at the fast corner. The flow picks that register
+near the mean clock arrival of both corners at once, while sign-off times the fast
+corner alone, and in lane-3 the difference cost 16 ps of input hold. The top
+repairs hold with 0.05 ns. Hold
 repair runs with ``scan_en`` and ``test_mode`` free, so the shift paths get their
 hold buffers in the same pass. Repair can string long chains of buffers on a side
 path and then fail on it, so each setup repair removes such chains and repairs again
@@ -982,6 +987,10 @@ The SRAMs' read data drove up to 3.5 times their 64 fF limit once extracted, whe
 repair had met the limit on estimated wires. The flow therefore reads run-time
 copies of the SRAM views with half the capacitance limit, and sign-off reads the
 kit's own.
+
+In the lane, a register clock pin more than 150 um from its tree driver gets a
+buffer at the pin, because the tree builder hung one register 627 um from its
+branch and its clock pin slewed at 187 ps.
 
 The top's clock gates hang on the lanes' branch of the tree, and the tree builder
 balances each gate's own tree apart. Before repair, a stage hook after the tree,

@@ -21,6 +21,10 @@ lane-r1  12-25 11:25  a1464a1   lane  final         -1.047   -114.645  0.000    
 lane-3   12-25 12:49  f631659   lane  GDS           0.000    0.000     0.000     0          clean      910,767
 top-3    12-25 14:28  3ffe325   top   GDS           -1.347   -37.028   -0.313    0          21         683,593
 lane-4   12-25 18:09  499ea8c   lane  GDS           0.000    0.000     0.000     0          clean      912,763
+lane-c1  12-25 17:03  8489ff2   lane  GDS           0.000    0.000     0.000     0          clean      910,767
+top-c1   12-25 18:36  8489ff2   top   GDS           -0.429   -4.542    -0.040    0          13         695,002
+top-5    12-25 17:09  b75870d   top   ECO           -1.001   -21.886   -0.313    0          --         682,185
+top-6    12-25 19:28  499ea8c   top   GDS           -1.351   -20.287   -0.329    0          clean      689,050
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -50,6 +54,17 @@ Notes on the table:
 - lane-4 is lane-3's netlist with the lane's three open items closed in the flow,
   run with 4 threads in passes (*Lane: closing the three open items*); its DRC
   and the other checks are those of its sign-off run below.
+- lane-c1 and top-c1 are ``make signoff NUM_THREADS=8`` in a fresh clone of
+  8489ff2 with an empty build folder. lane-c1 repeated lane-3's figures exactly.
+  top-c1 is top-3's flow with its ECO and antenna rounds run by make; its DRC
+  column counts the sign-off deck's markers (Metal5 over the stores, as top-3).
+- top-5 ran the new store grid and clock gate balance on lane-3's views with 4
+  threads and was stopped in its ECO; its figures are those before the ECO.
+- top-6 ran on lane-4's views with 8 threads. Its ECO had not finished its
+  detailed route by the end of the session, so its figures and sign-off are those
+  of the routed database before the ECO, taken through the final stage as
+  ``build/top6n`` and copied to ``build/psr_top`` (*Top: the stores' Metal5
+  tracks, clock gates and the second routing*).
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).
@@ -74,6 +89,18 @@ SIGNOFF OPEN and the same figures in runs/signoff.csv.
 ``signoff run signoff/psr_lane.toml --record -j 4`` on lane-4 (12-25 18:44 to
 19:25, 499ea8c): SIGNOFF PASS, 29 checks pass; setup +0.064 ns, hold +0.052 ns,
 76.37 mW. Its verdict lines replace lane-3's beside this table.
+``signoff run signoff/psr_top.toml --record -j 6`` on top-6 before its ECO
+(12-25 19:59 to 20:21, 499ea8c): SIGNOFF OPEN, 26 checks pass, routing, DRC, LVS
+and antenna clean; setup -1.351 ns, hold -0.329 ns, listed. Its verdict lines
+replace top-3's beside this table, and ``runs/own_checks_top6.txt`` keeps the own
+checks' summary on lane-4 and top-6.
+``make signoff NUM_THREADS=8`` in a fresh clone of 8489ff2 with an empty build
+folder (16:24 to 19:27) reached GDS and a verdict at both levels: lane SIGNOFF
+OPEN with lane-3's three listed items, top SIGNOFF FAIL (its figures differ from
+top-3's recorded ones, since make ran the ECO; setup -0.429 ns, hold -0.040 ns,
+543 router violations), own checks FAIL on flat timing, port budgets and the
+region's utilization, scan shift and its broken-chain run as expected
+(``runs/clean_clone_signoff.txt``).
 ``signoff run signoff/psr_top.toml --record`` on top-3 (12-25 14:37 to 14:53,
 7c02054): 21 checks pass, eight fail and are listed, mutants open. The verdict
 lines of both runs are kept beside this table.
