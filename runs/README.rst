@@ -60,8 +60,8 @@ Notes on the table:
   column counts the sign-off deck's markers (Metal5 over the stores, as top-3).
 - top-5 ran the new store grid and clock gate balance on lane-3's views with 4
   threads and was stopped in its ECO; its figures are those before the ECO.
-- top-6 ran on lane-4's views with 8 threads. Its ECO had not finished its
-  detailed route by the end of the session, so its figures and sign-off are those
+- top-6 ran on lane-4's views with 8 threads. Its ECO was stopped in its
+  detailed route (782 violations in the twelfth pass), so its figures and sign-off are those
   of the routed database before the ECO, taken through the final stage as
   ``build/top6n`` and copied to ``build/psr_top`` (*Top: the stores' Metal5
   tracks, clock gates and the second routing*).

@@ -67,9 +67,9 @@ Sign-off of top-6
 -----------------
 
 Top-6's timing ECO (sizing, 551 hold buffers, 6 gate balance buffers, 1,313 nets
-routed again) had 27,487 violations in its first detailed-route pass and 987
-after ten, at 3 to 8 minutes a pass, and had not converged when the session
-ended. The trial ECO on top-3 had likewise stopped at 537 after its ten passes.
+routed again) had 27,487 violations in its first detailed-route pass, 987 after
+ten and 782 in its twelfth, which alone took 16 minutes. It was stopped there,
+about 80 minutes into the route, to leave time for sign-off. The trial ECO on top-3 had likewise stopped at 537 after its ten passes.
 The routed database before the ECO was therefore taken through the final stage
 (``build/top6n``, copied to ``build/psr_top``) and signed off with
 ``signoff run signoff/psr_top.toml --record -j 6`` (19:59 to 20:21).

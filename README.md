@@ -107,8 +107,8 @@ been compared with that of the 8-thread runs.
 
 Each failing sign-off item stands in `signoff/pending` with its figure.
 
-- The top's timing ECO on top-6 had not finished its detailed route after 75
-  minutes (987 violations after 10 passes), so top-6 was signed off from its
+- The top's timing ECO on top-6 was stopped in its detailed route after about
+  80 minutes, at 782 violations in its twelfth pass, so top-6 was signed off from its
   routed database before the ECO: setup -1.351 ns into the egress registers,
   hold -0.329 ns. The same ECO on top-3's flow (top-c1) reached -0.429 and
   -0.040 ns. The worst setup path runs through a repair buffer chain in which a
