@@ -115,6 +115,10 @@ the run fails as it must.
 eight steps in 1,462 s (lock, design, bench and mutants at both levels 325 s and
 667 s, lane to placement 182 s, top to placement 209 s) and placed both levels
 with exactly the figures of lane-2 and top-2.
+``bash .ci/run`` in a fresh clone of 6c1ce65, with an empty HOME (20:27 to 20:53),
+passed all eight steps in 1,595 s (lock, design, bench, coverage and mutants 346 s
+and 622 s, lane to placement 342 s, top to placement on the placed lane's views
+229 s, both floorplan targets 15 of 15 and 18 of 18).
 
 Records
 -------
