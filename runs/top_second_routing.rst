@@ -96,5 +96,12 @@ region holds 75.0% of its rows against the check's 70%; TopMetal2 spacing, DC
 current density and clock-pin slew pass. The scan shift simulation passes on
 both final databases.
 
-Not done: the ECO of top-6 and its sign-off, and the stricter antenna deck on the
-top's GDS.
+The stricter antenna deck that ``signoff help closing`` gives (the kit's deck,
+with a driver that only a higher metal joins no longer counted as a diode) ran by
+hand on top-6's GDS in 16 minutes (21:10). It marks four gates: one at the facing
+edge of lane 1 (1430.5, 780) and its mirror in lane 2 (5130.0, 780) at a
+cumulative ratio of 282.6, one inside the west store's outline (3133, 658) at
+233.7, and one in the region (3020.5, 1097) at 200.8, against 200. The page
+allows up to 220 to stand, so three remain misses.
+
+Not done: the ECO of top-6 and its sign-off.

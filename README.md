@@ -126,8 +126,11 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
   6.97 ns outside against 2.76).
 - The top's region holds 75.0% of its rows after routing, over the own check's
   bar of 70%.
-- The stricter antenna deck that `signoff help closing` gives for partitions was
-  not run on the top's GDS.
+- The stricter antenna deck that `signoff help closing` gives for partitions,
+  run once by hand on top-6's GDS, marks four gates over the ratio of 200: a gate
+  at the facing edge of lane 1 and its mirror in lane 2 at 282.6, one inside the
+  west store's outline at 233.7, and one in the region at 200.8. The deck is not
+  part of `make signoff`.
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the
   project's own TopMetal2 check measures without the deck's shielding.
 - The chain stitching leaves a scan input unbuffered where no repair buffers it;
