@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 52% utilization at the floorplan, 1373.76 x 1285.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 1765556.4

@@ -57,7 +57,3 @@ what = "constant_output"
 names = ["ot_offset[13]", "ot_offset[14]", "ot_offset[15]"]
 reason = "frame word offsets are byte offsets shifted right by 3, so bits 15:13 are zero"
 
-# outline at the RTL freeze, from 52% utilization at the floorplan
-[[goal]]
-figure = "die_area_um2"
-max = 1765556.4

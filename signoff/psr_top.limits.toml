@@ -83,6 +83,12 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# outline at RTL freeze: 5:1 strip, 52% utilization in the lanes and the top's region
+# at the floorplan, 6560.64 x 1307.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 8580530.0
+
 # four lanes at one payload byte per cycle each: 470 MB/s at 117.5 MHz
 [[goal]]
 figure = "bench_throughput_mbyte_s"

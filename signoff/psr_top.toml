@@ -107,7 +107,3 @@ module = "psr_top_control_mgmt"
 text = ["default: begin"]
 reason = "the management state register is reset to IDLE and moves only between its three codes, so no input leads to 2'b11"
 
-# outline at the RTL freeze, from 52% utilization at the floorplan
-[[goal]]
-figure = "die_area_um2"
-max = 8580530.0
