@@ -8,9 +8,15 @@ NUM_THREADS ?= 8
 export NUM_THREADS
 export TMPDIR := /tmp
 
+# Each level runs at a fixed thread count, because the placer and routers give the same result
+# only at the same count. The signed-off lane was built at 4 and the top at 8.
+LANE_THREADS := 4
+TOP_THREADS := 8
+
 LANE := build/psr_lane
 TOP := build/psr_top
-OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
+OPENROAD_LANE := NUM_THREADS=$(LANE_THREADS) openroad -no_init -threads $(LANE_THREADS) -exit
+OPENROAD_TOP := NUM_THREADS=$(TOP_THREADS) openroad -no_init -threads $(TOP_THREADS) -exit
 YOSYS := yosys -c
 SIGNOFF := signoff run -j $(NUM_THREADS)
 
@@ -69,13 +75,13 @@ $(LANE)/2_floorplan.key: $(LANE)/1_synth.v FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/floorplan.tcl constraints/psr_lane/func.sdc)
 
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.key
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/psr_lane/floorplan.tcl 2>&1 | tee $(LANE)/logs/2_floorplan.log | grep --line-buffered -E "^(floorplan|check|report|Error)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/psr_lane/floorplan.tcl 2>&1 | tee $(LANE)/logs/2_floorplan.log | grep --line-buffered -E "^(floorplan|check|report|Error)"
 
 $(LANE)/3_place.key: $(LANE)/2_floorplan.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/place.tcl constraints/psr_lane/func.sdc)
 
 $(LANE)/3_place.odb: $(LANE)/3_place.key
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LANE)/logs/3_place.log | grep --line-buffered -E "^(place|scan|check|report|Error)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/place.tcl 2>&1 | tee $(LANE)/logs/3_place.log | grep --line-buffered -E "^(place|scan|check|report|Error)"
 
 # Placed views serve a top placed ahead of the lane's routing (make ci).
 LANE_PLACE_VIEWS := $(LANE)/place_views
@@ -84,11 +90,11 @@ $(LANE)/4_abstract.key: $(LANE)/3_place.odb FORCE
 	$(call stage_key,$< flow/lib/kit.tcl flow/psr_lane/setup.tcl flow/abstract.tcl constraints/psr_lane/func.sdc)
 
 $(LANE_PLACE_VIEWS)/psr_lane.lef: $(LANE)/4_abstract.key
-	DESIGN=psr_lane OUT=$(LANE) STAGE=3_place VIEWS=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/4_abstract_lef.log 2>&1
+	DESIGN=psr_lane OUT=$(LANE) STAGE=3_place VIEWS=$(@D) VIEW=lef $(OPENROAD_LANE) flow/abstract.tcl > $(LANE)/logs/4_abstract_lef.log 2>&1
 	@tail -1 $(LANE)/logs/4_abstract_lef.log
 
 $(LANE_PLACE_VIEWS)/psr_lane_%.lib: $(LANE)/4_abstract.key
-	DESIGN=psr_lane OUT=$(LANE) STAGE=3_place VIEWS=$(@D) VIEW=$* $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/4_abstract_$*.log 2>&1
+	DESIGN=psr_lane OUT=$(LANE) STAGE=3_place VIEWS=$(@D) VIEW=$* $(OPENROAD_LANE) flow/abstract.tcl > $(LANE)/logs/4_abstract_$*.log 2>&1
 	@tail -1 $(LANE)/logs/4_abstract_$*.log
 
 # clock tree, routing and the final layout
@@ -96,31 +102,31 @@ $(LANE)/4_cts.key: $(LANE)/3_place.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/cts.tcl constraints/psr_lane/func.sdc)
 
 $(LANE)/4_cts.odb: $(LANE)/4_cts.key
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LANE)/logs/4_cts.log | grep --line-buffered -E "^(cts|check|report|Error)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/cts.tcl 2>&1 | tee $(LANE)/logs/4_cts.log | grep --line-buffered -E "^(cts|check|report|Error)"
 
 $(LANE)/5_1_global.key: $(LANE)/4_cts.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/global_route.tcl constraints/psr_lane/func.sdc)
 
 $(LANE)/5_1_global.odb: $(LANE)/5_1_global.key
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LANE)/logs/5_1_global.log | grep --line-buffered -E "^(route|check|report|Error)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/global_route.tcl 2>&1 | tee $(LANE)/logs/5_1_global.log | grep --line-buffered -E "^(route|check|report|Error)"
 
 $(LANE)/5_route.key: $(LANE)/5_1_global.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/detail_route.tcl constraints/psr_lane/func.sdc)
 
 $(LANE)/5_route.odb: $(LANE)/5_route.key
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE)/logs/5_2_detail.log | grep --line-buffered -E "^(route|check|report|Error|\[ERROR)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/detail_route.tcl 2>&1 | tee $(LANE)/logs/5_2_detail.log | grep --line-buffered -E "^(route|check|report|Error|\[ERROR)"
 
 $(LANE)/5_3_eco.key: $(LANE)/5_route.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/eco.tcl constraints/psr_lane/func.sdc)
 
 $(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.key
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE)/logs/5_3_eco.log | grep --line-buffered -E "^(eco|check|report|Error|\[ERROR)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/eco.tcl 2>&1 | tee $(LANE)/logs/5_3_eco.log | grep --line-buffered -E "^(eco|check|report|Error|\[ERROR)"
 
 $(LANE)/6_final.key: $(LANE)/5_3_eco.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/finish.tcl constraints/psr_lane/func.sdc)
 
 $(LANE)/6_final.odb: $(LANE)/6_final.key
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE)/logs/6_final.log | grep --line-buffered -E "^(finish|check|report|Error)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/finish.tcl 2>&1 | tee $(LANE)/logs/6_final.log | grep --line-buffered -E "^(finish|check|report|Error)"
 
 $(LANE)/6_final.gds: $(LANE)/6_final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(LANE)/6_final.def -rd design=psr_lane -rd lef_files="$(KIT_TECH_LEF) $(KIT_LEF) $(SRAM_LEF)" \
@@ -128,11 +134,11 @@ $(LANE)/6_final.gds: $(LANE)/6_final.odb flow/gds.py
 
 # Write each timing view in a session of its own, from the routed lane and its extracted wires.
 $(LANE)/psr_lane.lef: $(LANE)/6_final.odb flow/abstract.tcl
-	DESIGN=psr_lane OUT=$(LANE) STAGE=6_final VIEWS=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/7_abstract_lef.log 2>&1
+	DESIGN=psr_lane OUT=$(LANE) STAGE=6_final VIEWS=$(@D) VIEW=lef $(OPENROAD_LANE) flow/abstract.tcl > $(LANE)/logs/7_abstract_lef.log 2>&1
 	@tail -1 $(LANE)/logs/7_abstract_lef.log
 
 $(LANE)/psr_lane_%.lib: $(LANE)/6_final.odb flow/abstract.tcl
-	DESIGN=psr_lane OUT=$(LANE) STAGE=6_final VIEWS=$(@D) VIEW=$* $(OPENROAD) flow/abstract.tcl > $(LANE)/logs/7_abstract_$*.log 2>&1
+	DESIGN=psr_lane OUT=$(LANE) STAGE=6_final VIEWS=$(@D) VIEW=$* $(OPENROAD_LANE) flow/abstract.tcl > $(LANE)/logs/7_abstract_$*.log 2>&1
 	@tail -1 $(LANE)/logs/7_abstract_$*.log
 
 # top stages
@@ -163,43 +169,43 @@ $(TOP)/2_floorplan.key: $(TOP)/1_synth.v $(TOP_LANE_VIEWS) FORCE
 	$(call stage_key,$(filter-out FORCE,$^) $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/floorplan.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/psr_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log | grep --line-buffered -E "^(floorplan|check|report|Error)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/psr_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log | grep --line-buffered -E "^(floorplan|check|report|Error)"
 
 $(TOP)/3_place.key: $(TOP)/2_floorplan.odb $(TOP_LANE_VIEWS) FORCE
 	$(call stage_key,$(filter-out FORCE,$^) $(FLOW_LIB) flow/psr_top/setup.tcl flow/place.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/3_place.odb: $(TOP)/3_place.key
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log | grep --line-buffered -E "^(place|scan|check|report|Error)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log | grep --line-buffered -E "^(place|scan|check|report|Error)"
 
 $(TOP)/4_cts.key: $(TOP)/3_place.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/cts.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.key
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log | grep --line-buffered -E "^(cts|check|report|Error)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/cts.tcl 2>&1 | tee $(TOP)/logs/4_cts.log | grep --line-buffered -E "^(cts|check|report|Error)"
 
 $(TOP)/5_1_global.key: $(TOP)/4_cts.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/global_route.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/5_1_global.odb: $(TOP)/5_1_global.key
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global.log | grep --line-buffered -E "^(route|check|report|Error)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global.log | grep --line-buffered -E "^(route|check|report|Error)"
 
 $(TOP)/5_route.key: $(TOP)/5_1_global.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/detail_route.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.key
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_detail.log | grep --line-buffered -E "^(route|check|report|Error|\[ERROR)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_detail.log | grep --line-buffered -E "^(route|check|report|Error|\[ERROR)"
 
 $(TOP)/5_3_eco.key: $(TOP)/5_route.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/eco.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.key
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log | grep --line-buffered -E "^(eco|check|report|Error|\[ERROR)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log | grep --line-buffered -E "^(eco|check|report|Error|\[ERROR)"
 
 $(TOP)/6_final.key: $(TOP)/5_3_eco.odb FORCE
 	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/finish.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.key
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/6_final.log | grep --line-buffered -E "^(finish|check|report|Error)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/finish.tcl 2>&1 | tee $(TOP)/logs/6_final.log | grep --line-buffered -E "^(finish|check|report|Error)"
 
 # The lane's own GDS comes first, so that its cells and vias stand as routed there.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.py
@@ -208,11 +214,11 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.py
 		-rd gds_files="$(LANE)/6_final.gds $(KIT_GDS) $(SRAM_GDS)" -rd blocks=psr_lane -rd out=$@ 2>&1 | tee $(TOP)/logs/6_gds.log | grep -E "^gds"
 
 $(TOP)/psr_top.lef: $(TOP)/6_final.odb flow/abstract.tcl
-	DESIGN=psr_top OUT=$(TOP) STAGE=6_final VIEWS=$(@D) VIEW=lef $(OPENROAD) flow/abstract.tcl > $(TOP)/logs/7_abstract_lef.log 2>&1
+	DESIGN=psr_top OUT=$(TOP) STAGE=6_final VIEWS=$(@D) VIEW=lef $(OPENROAD_TOP) flow/abstract.tcl > $(TOP)/logs/7_abstract_lef.log 2>&1
 	@tail -1 $(TOP)/logs/7_abstract_lef.log
 
 $(TOP)/psr_top_%.lib: $(TOP)/6_final.odb flow/abstract.tcl
-	DESIGN=psr_top OUT=$(TOP) STAGE=6_final VIEWS=$(@D) VIEW=$* $(OPENROAD) flow/abstract.tcl > $(TOP)/logs/7_abstract_$*.log 2>&1
+	DESIGN=psr_top OUT=$(TOP) STAGE=6_final VIEWS=$(@D) VIEW=$* $(OPENROAD_TOP) flow/abstract.tcl > $(TOP)/logs/7_abstract_$*.log 2>&1
 	@tail -1 $(TOP)/logs/7_abstract_$*.log
 
 # Flush every scan chain of each routed level, and once through a broken chain, which must fail.
@@ -262,17 +268,17 @@ signoff: handoff
 
 # floorplan and scan targets of the placed levels
 check-lane: $(LANE)/3_place.odb
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LANE)/logs/check_floorplan.log | grep --line-buffered -E "^(target|Error)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/check_floorplan.tcl 2>&1 | tee $(LANE)/logs/check_floorplan.log | grep --line-buffered -E "^(target|Error)"
 
 check-top: $(TOP)/3_place.odb
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log | grep --line-buffered -E "^(target|Error)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log | grep --line-buffered -E "^(target|Error)"
 
 # Route each placed level globally, with the detailed router's layer adjustments, to judge congestion.
 lane-route-trial: $(LANE)/3_place.odb
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/route_trial.tcl 2>&1 | tee $(LANE)/logs/4_route_trial.log | grep --line-buffered -E "^(route|Total|Error)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/route_trial.tcl 2>&1 | tee $(LANE)/logs/4_route_trial.log | grep --line-buffered -E "^(route|Total|Error)"
 
 top-route-trial: $(TOP)/3_place.odb
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/route_trial.tcl 2>&1 | tee $(TOP)/logs/4_route_trial.log | grep --line-buffered -E "^(route|Total|Error)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/route_trial.tcl 2>&1 | tee $(TOP)/logs/4_route_trial.log | grep --line-buffered -E "^(route|Total|Error)"
 
 # placement pictures, committed under runs
 
@@ -286,11 +292,11 @@ runs/psr_top_final.png: $(TOP)/6_final.gds flow/gds_picture.py
 	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd png=$@ -rd pixels=2000
 
 runs/psr_lane_place.png: $(LANE)/3_place.odb flow/picture.py
-	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD) flow/write_def.tcl 2>&1 | grep -E "^(picture|Error)"
+	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/write_def.tcl 2>&1 | grep -E "^(picture|Error)"
 	klayout -zz -r flow/picture.py -rd def_file=$(LANE)/3_place.def -rd lef_files="$(KIT_LEF) $(SRAM_LEF)" -rd png=$@ -rd pixels=1000
 
 runs/psr_top_place.png: $(TOP)/3_place.odb flow/picture.py
-	DESIGN=psr_top OUT=$(TOP) $(OPENROAD) flow/write_def.tcl 2>&1 | grep -E "^(picture|Error)"
+	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/write_def.tcl 2>&1 | grep -E "^(picture|Error)"
 	klayout -zz -r flow/picture.py -rd def_file=$(TOP)/3_place.def -rd lef_files="$(KIT_LEF) $(SRAM_LEF) $(LANE)/psr_lane.lef" -rd png=$@ -rd pixels=2400
 
 # constraints and taps of every level before routing

@@ -20,6 +20,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # Build the tree with leaf clusters of 8 at most, because the kit's fanout limit of 8 binds
 # clock nets too.
 repair_clock_inverters
+if {[llength [info procs before_clock_tree]]} {
+    before_clock_tree
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
