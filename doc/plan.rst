@@ -805,11 +805,29 @@ port keeps 16 ns outside.
 Clocking
 --------
 
-``core_clk`` enters in the north middle third and runs along the service channel
-to each lane's clock pin at its north-inner corner, with a local tree for the
-top's registers and both stores. The top's tree is balanced against the
-insertion delay that the lane's timing views give. ``mgmt_clk`` has its own small
-tree in the control unit.
+``core_clk`` enters at the middle of the north edge. Two trunks of
+``sg13g2_buf_16`` repeaters, one every 200 um, run west and east from the port
+along the service channel, and each lane's clock pin at its north-inner corner
+is fed from a tap of its own. The tree builder builds the top's tree from the
+same port for the top's registers, clock gates and both stores, with the lanes
+left out.
+
+A lane's registers are clocked later than its clock pin by the lane's own tree,
+which its timing view gives as a clock tree path (2.14 ns early and 2.49 ns late
+at the slow corner, 0.97 and 1.19 ns at the fast corner). The lane's registers
+are taken to be clocked at the pin's arrival plus the midpoint of the two. After
+the tree is built, the taps of the nearer lanes are delayed to the latest lane,
+and the root of the top's tree is delayed until the mean clock arrival at the
+top's registers equals that of the lanes' registers. The balance is made again
+on the global route's wires and on the extracted wires in the ECO, always by
+adding ``sg13g2_buf_8`` stages at a lane's pin or at the root.
+
+The tree builder cannot be left to do this. With the lanes' pins among its
+sinks, it clocked the lanes' pins 0.74 ns apart and the top's registers 1.1 ns
+after the lanes' registers (run record *Top timing closure: the clock between
+the levels*).
+
+``mgmt_clk`` has its own small tree in the control unit.
 
 ``hold`` is a single-cycle path from the top's ``hold`` register to the enable of
 every traffic clock gate, across up to half the strip. It is buffered along the

@@ -1,7 +1,7 @@
 # Top clock tree and routing settings
 
-# Clock tree. The lanes' clock pins are sinks whose views carry their insertion delay, so the
-# tree builder balances the top's registers against the lanes' own registers.
+# Clock tree. The tree builder clocks the top's registers, gates and stores. The lanes are fed
+# apart from it, see below.
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
@@ -16,6 +16,17 @@ set cts_extra_args {}
 set setup_margin 0.4
 set hold_margin 0.05
 set eco_setup_margin 0.05
+
+# Keep the weakest buffer out of repair, because in top-6 two sg13g2_buf_1 wire repeaters drove
+# 96 and 152 fF once extracted and cost the worst setup path 1.3 ns against the global route's
+# estimate. Leave one load of fanout room on every net for the antenna diode that repair may add.
+lappend kit_dont_use sg13g2_buf_1
+
+proc set_repair_limits {} {
+    global kit_repair_slew
+    set_max_transition $kit_repair_slew [current_design]
+    set_max_fanout 7 [current_design]
+}
 
 # Leave hold to the ECO, because at the global route every hold buffer reroutes its nets
 # before the next is placed, and the top's 1,365 hold endpoints had not been repaired after
@@ -43,6 +54,13 @@ set gate_delay_cell sg13g2_buf_4
 set gate_delay_tolerance 0.06
 set gate_delay_limit 16
 
+# Clock the egress registers later than the rest, because the collector's paths into them run
+# from the lanes' buffer counts through the lane choice and the 8-entry multiplexers to the
+# south edge, and missed setup by up to 0.93 ns in top-7 with the egress gate balanced.
+# The egress registers' own outputs go straight to the ports, whose budget leaves them over
+# 4 ns.
+set gate_skew [dict create u_collector.u_egress_gate.u_cell 0.7]
+
 proc gated_sinks {pin} {
     set sinks {}
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
@@ -65,7 +83,7 @@ proc mean_arrival {pins} {
 }
 
 proc balance_clock_gates {parasitics} {
-    global gate_delay_cell gate_delay_tolerance gate_delay_limit
+    global gate_delay_cell gate_delay_tolerance gate_delay_limit gate_skew
     set_propagated_clock [all_clocks]
     if {$parasitics ne "extracted"} {
         estimate_parasitics $parasitics
@@ -111,7 +129,8 @@ proc balance_clock_gates {parasitics} {
         set after $before
         set added 0
         set location [[sta::sta_to_db_inst [get_cells $name]] getLocation]
-        while {$target - $after > $gate_delay_tolerance && $added < $gate_delay_limit} {
+        set goal [expr {$target + ([dict exists $gate_skew $name] ? [dict get $gate_skew $name] : 0.0)}]
+        while {$goal - $after > $gate_delay_tolerance && $added < $gate_delay_limit} {
             incr ::gate_delay_count
             set count $::gate_delay_count
             insert_buffer -buffer_cell $gate_delay_cell -load_pins [list $clock_pin] \
@@ -186,9 +205,258 @@ proc split_far_clock_loads {} {
             -buffer_name clock_split_$count -net_name clock_split_net_$count
     }
 
-    # Tell the timer that the clock network changed, or it keeps the old slews and arrivals.
-    sta::network_changed
     puts "balance: [dict size $nets] clock nets with a sink over [expr {$clock_split_slew * 1000}] ps, $count split"
+}
+
+# Lane clock feed
+# In top-6 the tree builder hung the lanes' clock pins on the top's tree with their views'
+# insertion delay, left their pins 0.74 ns apart and clocked the top's registers 1.1 ns after
+# the lanes' registers, which failed hold on 1,095 endpoints. So the lanes leave the tree, and
+# each half of the strip gets a trunk of its own along the service channel, with a tap at each
+# lane's clock pin. The taps are then delayed to the latest lane, and the top's tree root to
+# the lanes' mean register arrival, which is the pin's arrival plus the midpoint of the view's
+# clock tree paths.
+set lane_feed_cell sg13g2_buf_16
+set lane_feed_spacing 200.0
+set lane_feed_offset 8.0
+set lane_pad_cell sg13g2_buf_8
+set lane_pad_step 0.12
+set lane_balance_tolerance 0.06
+
+proc before_clock_tree {} {
+    global lanes
+    foreach lane $lanes {
+        disconnect_pin core_clk [lindex $lane 0]/core_clk
+    }
+
+    # Swap the placement's weakest buffers up a size, before they are timed with the tree.
+    set swapped 0
+    foreach inst [get_cells -quiet * -filter "ref_name == sg13g2_buf_1"] {
+        replace_cell $inst sg13g2_buf_2
+        incr swapped
+    }
+    puts "cts: [llength $lanes] lane clock pins off the tree, $swapped sg13g2_buf_1 made sg13g2_buf_2"
+}
+
+proc add_clock_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    connect_pin $input $name/A
+    connect_pin ${name}_net $name/X
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    return ${name}_net
+}
+
+proc build_lane_feed {} {
+    global lanes lane_feed_cell lane_feed_spacing lane_feed_offset
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set port [$block findBTerm core_clk]
+    set source [[$port getNet] getName]
+    set box [$port getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+
+    # sort the lane pins by side and by distance from the port
+    array set pins {west {} east {}}
+    foreach lane $lanes {
+        set name [lindex $lane 0]
+        set term [[$block findInst $name] findITerm core_clk]
+        lassign [$term getAvgXY] found x y
+        set x [expr {$x / $units}]
+        set y [expr {$y / $units}]
+        set side [expr {$x < $port_x ? "west" : "east"}]
+        lappend pins($side) [list [expr {abs($x - $port_x)}] $name $term $x $y]
+    }
+
+    # run a trunk out from the port along the channel, and tap it at each lane's pin
+    set count 0
+    foreach side {west east} {
+        set step [expr {$side eq "west" ? -$lane_feed_spacing : $lane_feed_spacing}]
+        set at $port_x
+        set net $source
+        set first 1
+        foreach pin [lsort -real -index 0 $pins($side)] {
+            lassign $pin distance name term x y
+            set channel_y [expr {$y + $lane_feed_offset}]
+            if {$first} {
+                set net [add_clock_buffer $lane_feed_cell lane_feed_[incr count] $net $at $channel_y]
+                set first 0
+            }
+            while {abs($x - $at) > $lane_feed_spacing} {
+                set at [expr {$at + $step}]
+                set net [add_clock_buffer $lane_feed_cell lane_feed_[incr count] $net $at $channel_y]
+            }
+            set tap [add_clock_buffer $lane_feed_cell lane_feed_[incr count] $net $x $channel_y]
+            connect_pin $tap $name/core_clk
+            puts [format "cts: %s fed from the %s trunk at x %.1f um" $name $side $x]
+        }
+    }
+}
+
+# The midpoint of the lane view's clock tree paths at a corner
+proc lane_insertion {corner} {
+    set path [dict get [lindex $::blocks 0] $corner]
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\)} $text -> low] ||
+        ![regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $text -> high]} {
+        error "no clock tree paths in $path"
+    }
+    return [expr {($low + $high) / 2.0}]
+}
+
+# The mean clock arrival at the top's own registers, midway between early and late, as the
+# port budgets take it
+proc top_register_mean {corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master eq "psr_lane" || [string match RM_* $master]} continue
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $times core_clk $corner]} continue
+        set total [expr {$total + [dict get $times core_clk $corner]}]
+        incr count
+    }
+    return [sta::time_sta_ui [expr {$total / $count}]]
+}
+
+proc lane_pin_arrival {name corner} {
+    set pin [lindex [get_pins $name/core_clk] 0]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+proc report_lane_balance {corner} {
+    global lanes
+    set top [top_register_mean $corner]
+    set insertion [lane_insertion $corner]
+    set line [format "balance: %s top registers %.3f ns, lane registers" $corner $top]
+    foreach lane $lanes {
+        set name [lindex $lane 0]
+        append line [format " %.3f" [expr {[lane_pin_arrival $name $corner] + $insertion}]]
+    }
+    puts $line
+}
+
+proc balance_lanes {parasitics} {
+    global lanes lane_pad_cell lane_pad_step lane_balance_tolerance
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set insertion [lane_insertion slow]
+    for {set round 0} {$round < 6} {incr round} {
+        if {$parasitics ne "extracted"} {
+            estimate_parasitics $parasitics
+        }
+        set top [top_register_mean slow]
+        set target $top
+        foreach lane $lanes {
+            set name [lindex $lane 0]
+            set arrival($name) [expr {[lane_pin_arrival $name slow] + $insertion}]
+            set target [expr {max($target, $arrival($name))}]
+        }
+
+        # delay the early lanes at their pins
+        set added 0
+        foreach lane $lanes {
+            set name [lindex $lane 0]
+            set short [expr {$target - $arrival($name)}]
+            if {$short <= $lane_balance_tolerance} continue
+            set term [[$block findInst $name] findITerm core_clk]
+            lassign [$term getAvgXY] found x y
+            for {set pad 0} {$pad < max(1, round($short / $lane_pad_step))} {incr pad} {
+                incr ::lane_pad_count
+                insert_buffer -buffer_cell $lane_pad_cell -load_pins [list [get_pins $name/core_clk]] \
+                    -buffer_name lane_pad_$::lane_pad_count -net_name lane_pad_net_$::lane_pad_count \
+                    -location [list [expr {$x / $units}] [expr {$y / $units + 8.0}]]
+                incr added
+            }
+        }
+
+        # delay the top's tree at its root
+        set short [expr {$target - $top}]
+        if {$short > $lane_balance_tolerance} {
+            set roots {}
+            foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
+                if {![string match lane_feed_* [get_full_name $pin]]} {
+                    lappend roots $pin
+                }
+            }
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $roots 0]]] getLocation] x y
+            for {set pad 0} {$pad < max(1, round($short / $lane_pad_step))} {incr pad} {
+                incr ::lane_pad_count
+                insert_buffer -buffer_cell $lane_pad_cell -load_pins $roots \
+                    -buffer_name root_delay_$::lane_pad_count -net_name root_delay_net_$::lane_pad_count \
+                    -location [list [expr {$x / $units}] [expr {$y / $units}]]
+                incr added
+            }
+        }
+        puts [format "balance: round %d, top registers %.3f ns, latest lane %.3f ns, %d delay buffers added" \
+            $round $top $target $added]
+        if {!$added} break
+    }
+    report_lane_balance slow
+    report_lane_balance fast
+}
+set lane_pad_count 0
+
+# Stores' tie cells
+# Put each tie cell that holds a store input beside its pin, because global placement left the
+# west store's BIST ties on the far side of the east store, and their 450 um wires slewed at up
+# to 1.29 ns against the store's limit of 0.6 ns.
+set tie_reach 14.0
+
+proc place_store_ties {} {
+    global tie_reach
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+            foreach other [[$term getNet] getITerms] {
+                set tie [$other getInst]
+                if {[[$tie getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+                lassign [$term getAvgXY] found x y
+                set reach [expr {round($tie_reach * $units)}]
+                if {$x <= [$box xMin]} {
+                    set x [expr {$x - $reach}]
+                } elseif {$x >= [$box xMax]} {
+                    set x [expr {$x + $reach}]
+                } elseif {$y <= [$box yMin]} {
+                    set y [expr {$y - $reach}]
+                } else {
+                    set y [expr {$y + $reach}]
+                }
+                $tie setLocation $x $y
+                incr moved
+            }
+        }
+    }
+    puts "cts: $moved store tie cells beside their pins"
+}
+
+# Give the gates that the lanes drive their diodes again after repair, because repair buffers
+# put between a lane's output and its gates took 14 diodes to one buffer's net in top-6, whose
+# fanout then read 29 against a limit of 8.
+proc reprotect_block_loads {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match edge_diode_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "route: $removed edge diodes taken off"
+    protect_block_loads
 }
 
 # Balance the gates once on the tree's estimate and again on the global route's, because the
@@ -196,13 +464,20 @@ proc split_far_clock_loads {} {
 set gate_delay_count 0
 
 proc after_clock_tree {} {
+    build_lane_feed
     balance_clock_gates -placement
+    balance_lanes -placement
     split_far_clock_loads
+    place_store_ties
 }
 
 proc after_global_route {} {
     set ::gate_delay_count [llength [get_cells -quiet gate_delay_*]]
+    set ::lane_pad_count [llength [get_cells -quiet {lane_pad_* root_delay_*}]]
     balance_clock_gates -global_routing
+    balance_lanes -global_routing
+    repair_design -match_cell_footprint
+    reprotect_block_loads
 }
 
 # Balance them a third time on the extracted wires, because in top-5 the egress gate's
@@ -210,5 +485,12 @@ proc after_global_route {} {
 # buffer's own short wires are left out of that timing.
 proc before_eco_repair {} {
     set ::gate_delay_count [llength [get_cells -quiet gate_delay_*]]
+    set ::lane_pad_count [llength [get_cells -quiet {lane_pad_* root_delay_*}]]
     balance_clock_gates extracted
+    balance_lanes extracted
+
+    # Buffer the nets that the router took far round, because in top-7 one net of 272 um
+    # between the collector and the egress logic was routed round the west store's pins, and
+    # its driver slewed at 2.3 ns.
+    repair_design -match_cell_footprint
 }
