@@ -427,6 +427,24 @@ def make_short(pattern_bytes):
     return case
 
 
+def make_counters(pattern_bytes):
+    case = CaseBuilder("counters", standard_identifiers(), 10, pattern_bytes)
+    rng = case.rng
+    snippets = all_snippets(case.identifiers)
+    short = [(number, pattern) for number, pattern in snippets
+             if len(case.identifiers.sets()[number].patterns[pattern].data) <= 8]
+
+    # give every single-word packet one identifier, at a start that leaves it whole
+    for index in range(32):
+        data = render(rng, case.identifiers, *short[index % len(short)])
+        lead = rng.randrange(0, 9 - len(data))
+        payload = binary_filler(rng, 8 - lead)
+        start = rng.randrange(len(payload) - len(data) + 1)
+        payload[start:start + len(data)] = data
+        case.packet(payload, 8 * rng.randrange(4, 12) + lead, garbage=index % 3 == 0)
+    return case
+
+
 def make_parity(pattern_bytes):
     identifiers = standard_identifiers()
     case = CaseBuilder("parity", identifiers, 7, pattern_bytes)
@@ -561,7 +579,7 @@ def backlog_schedule(case, short_spans):
 
 
 BUILDERS = (make_workload, make_random, make_hostnames, make_repeat, make_overlap, make_short,
-            make_parity, make_tables, make_backlog)
+            make_counters, make_parity, make_tables, make_backlog)
 
 
 def main():

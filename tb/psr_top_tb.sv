@@ -13,6 +13,8 @@ module psr_top_tb;
   localparam int STALL_TIMEOUT = 40000;
   localparam int ERRORS_SHOWN = 40;
   localparam int ERRORS_FATAL = 400;
+  localparam longint COUNTER_CARRY = 65536;
+  localparam int CARRY_MARGIN = 1000;
   localparam real CORE_MHZ = 117.5;
   localparam real MGMT_PERIOD = 20.0;
 
@@ -202,6 +204,12 @@ module psr_top_tb;
   logic [15:0] tag_base = 16'h0000;
   logic [15:0] tag_step = 16'h9e37;
 
+  // context assignment, index lane + 4 x context
+  int context_flight[CONTEXTS];
+  int context_pointer = 0;
+  int flight_context[$];
+  int contexts_to_free[$];
+
   // source settings
   bit source_enable = 1'b0;
   int launch_queue[$];
@@ -257,7 +265,8 @@ module psr_top_tb;
   longint count_starts = 0;
   longint count_egress_words = 0;
   longint count_packets_done = 0;
-  longint count_passes = 0;
+  longint expected_count[LANE_COUNTER_KINDS];
+  int clear_rotation = 0;
 
   // traffic totals
   longint accepted_words = 0;
@@ -490,6 +499,26 @@ module psr_top_tb;
     note($sformatf("case %s: %0d writes, %0d packets, %0d words, %0d payload bytes, counts %0d/%0d/%0d/%0d",
                    name, write_address.size(), packets, ingress_data.size(), case_payload_bytes,
                    expected_text, expected_binary, expected_overlap, expected_parity));
+  endtask
+
+  // Load another case that runs on the tables already loaded.
+  task automatic switch_case(input string name);
+    logic [15:0] loaded_address[$];
+    logic [31:0] loaded_value[$];
+    string loaded_name;
+    loaded_address = write_address;
+    loaded_value = write_value;
+    loaded_name = case_name;
+    load_case(name);
+    if (write_address.size() != loaded_address.size()) begin
+      error($sformatf("case %s has %0d table writes, %s had %0d", name, write_address.size(), loaded_name, loaded_address.size()));
+      return;
+    end
+    foreach (write_address[i])
+      if (write_address[i] != loaded_address[i] || write_value[i] != loaded_value[i]) begin
+        error($sformatf("case %s needs other tables than %s (write %0d)", name, loaded_name, i));
+        return;
+      end
   endtask
 
   // control port driver
@@ -755,11 +784,18 @@ module psr_top_tb;
     end
   endtask
 
-  // Write zero to every counter and restart the bench's own totals.
+  // Write zero to every counter and restart the bench's own totals. The last clear of a lane
+  // is its last access before the traffic, so each lane ends on another counter, and the
+  // order turns with the seed and with every call.
   task automatic clear_counters();
-    for (int lane = 0; lane < LANES; lane++)
-      for (int kind = 0; kind < LANE_COUNTER_KINDS; kind++)
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int step = 1; step <= LANE_COUNTER_KINDS; step++) begin
+        int kind;
+        kind = (lane + clear_rotation + step) % LANE_COUNTER_KINDS;
         write_register(lane_address(lane, LANE_COUNTERS + 13'(2 * kind)), 32'h0);
+      end
+    end
+    clear_rotation++;
     write_register(TOP_STARTS, 32'h0);
     write_register(TOP_REFUSED, 32'h0);
     write_register(TOP_PROTOCOL, 32'h0);
@@ -771,7 +807,16 @@ module psr_top_tb;
     count_starts = 0;
     count_egress_words = 0;
     count_packets_done = 0;
-    count_passes = 0;
+    foreach (expected_count[kind])
+      expected_count[kind] = 0;
+  endfunction
+
+  // Add the lane counts of whole passes of the loaded case.
+  function automatic void expect_passes(input int count);
+    expected_count[COUNT_TEXT] += count * expected_text;
+    expected_count[COUNT_BINARY] += count * expected_binary;
+    expected_count[COUNT_OVERLAP] += count * expected_overlap;
+    expected_count[COUNT_PARITY] += count * expected_parity;
   endfunction
 
   // Compare every counter with the vectors and with the bench's own totals.
@@ -793,14 +838,14 @@ module psr_top_tb;
     note($sformatf("lane counters: text %0d binary %0d overlap %0d late %0d parity %0d packets %0d",
                    sum[COUNT_TEXT], sum[COUNT_BINARY], sum[COUNT_OVERLAP], sum[COUNT_LATE],
                    sum[COUNT_PARITY], sum[COUNT_PACKETS]));
-    if (sum[COUNT_TEXT] != expected_text * count_passes)
-      error($sformatf("text matches kept %0d, expected %0d", sum[COUNT_TEXT], expected_text * count_passes));
-    if (sum[COUNT_BINARY] != expected_binary * count_passes)
-      error($sformatf("binary matches kept %0d, expected %0d", sum[COUNT_BINARY], expected_binary * count_passes));
-    if (sum[COUNT_OVERLAP] != expected_overlap * count_passes)
-      error($sformatf("overlap drops %0d, expected %0d", sum[COUNT_OVERLAP], expected_overlap * count_passes));
-    if (sum[COUNT_PARITY] != expected_parity * count_passes)
-      error($sformatf("parity errors %0d, expected %0d", sum[COUNT_PARITY], expected_parity * count_passes));
+    if (sum[COUNT_TEXT] != expected_count[COUNT_TEXT])
+      error($sformatf("text matches kept %0d, expected %0d", sum[COUNT_TEXT], expected_count[COUNT_TEXT]));
+    if (sum[COUNT_BINARY] != expected_count[COUNT_BINARY])
+      error($sformatf("binary matches kept %0d, expected %0d", sum[COUNT_BINARY], expected_count[COUNT_BINARY]));
+    if (sum[COUNT_OVERLAP] != expected_count[COUNT_OVERLAP])
+      error($sformatf("overlap drops %0d, expected %0d", sum[COUNT_OVERLAP], expected_count[COUNT_OVERLAP]));
+    if (sum[COUNT_PARITY] != expected_count[COUNT_PARITY])
+      error($sformatf("parity errors %0d, expected %0d", sum[COUNT_PARITY], expected_count[COUNT_PARITY]));
     if (sum[COUNT_LATE] != 0)
       error($sformatf("late record words or full span queues: %0d", sum[COUNT_LATE]));
     if (sum[COUNT_PACKETS] != count_packets_done)
@@ -933,6 +978,7 @@ module psr_top_tb;
     flight_done.push_back(1'b0);
     flight_word_base.push_back(word_accept.size());
     flight_offset.push_back(packet_offset[packet] + 16'(8 * $urandom_range(shift_words_max)));
+    flight_context.push_back(-1);
     for (int k = 0; k < packet_words[packet]; k++) begin
       word_accept.push_back(-1);
       word_credit.push_back(-1);
@@ -976,6 +1022,7 @@ module psr_top_tb;
     inject_bytes.delete();
     inject_data.delete();
     open_count = 0;
+    free_contexts();
     port_busy = 1'b0;
     source_enable = 1'b0;
     no_credit_pending = 1'b0;
@@ -984,6 +1031,36 @@ module psr_top_tb;
     forget_totals();
     if (aborted > 0)
       note($sformatf("core reset aborts %0d packets", aborted));
+  endfunction
+
+  function automatic void free_contexts();
+    foreach (context_flight[index])
+      context_flight[index] = -1;
+    context_pointer = 0;
+    contexts_to_free.delete();
+  endfunction
+
+  // Give a start word the first free context at or after the pointer.
+  function automatic void assign_context(input int flight);
+    for (int step = 0; step < CONTEXTS; step++) begin
+      int index;
+      index = (context_pointer + step) % CONTEXTS;
+      if (context_flight[index] < 0) begin
+        context_flight[index] = flight;
+        flight_context[flight] = index;
+        context_pointer = (index + 1) % CONTEXTS;
+        return;
+      end
+    end
+    error($sformatf("start word of tag %h accepted while every context holds a packet", flight_tag[flight]));
+  endfunction
+
+  // A context is free from the cycle after its last credit, so a start word at that edge misses it.
+  function automatic void release_contexts();
+    foreach (contexts_to_free[i])
+      if (flight_context[contexts_to_free[i]] >= 0)
+        context_flight[flight_context[contexts_to_free[i]]] = -1;
+    contexts_to_free.delete();
   endfunction
 
   function automatic bit flights_pending();
@@ -1011,6 +1088,7 @@ module psr_top_tb;
         return;
       end
       flight_retired[flight] = 1'b1;
+      contexts_to_free.push_back(flight);
       open_count--;
       start_slot.push_back(core_cycle + answer_delay() + $urandom_range(start_gap_max, start_gap_min));
       finish_flight(flight);
@@ -1052,6 +1130,7 @@ module psr_top_tb;
     flight_next[flight] = word + 1;
     if (word == 0) begin
       flight_started[flight] = 1'b1;
+      assign_context(flight);
       count_starts++;
       starts_accepted++;
     end else begin
@@ -1320,6 +1399,7 @@ module psr_top_tb;
       take_credit(ig_cr_tag, ig_cr_last);
     if (ig_valid && ig_ready)
       take_accept();
+    release_contexts();
 
     // check the egress handshake
     if (egress_waiting && !eg_valid)
@@ -1428,7 +1508,7 @@ module psr_top_tb;
   task automatic run_passes(input int count, input string what);
     for (int pass = 0; pass < count; pass++)
       launch_pass();
-    count_passes += count;
+    expect_passes(count);
     reset_start_slots();
     source_enable = 1'b1;
     wait_traffic(what);
@@ -1534,6 +1614,7 @@ module psr_top_tb;
 
     // let every context drain and idle, then run a pass through three contexts with a fast source
     repeat (600) @(posedge core_clk);
+    check_lanes_idle("with every packet delivered");
     max_open = 3;
     set_source(1, 4, 0, 2, 1'b1);
     run_passes(1, "random in three contexts");
@@ -1599,17 +1680,98 @@ module psr_top_tb;
     report_latency();
   endtask
 
-  // Single-word packets queue behind long ones; every byte must meet the latency bound.
+  // Single-word packets queue behind long ones; every byte must meet the latency bound. Then
+  // single-word packets alone carry every lane's packet counter into its high half.
   task automatic test_short();
+    bit carry;
+    carry = case_override == "";
     bring_up(case_override != "" ? case_override : "short", 40);
     set_source(ANSWER_ALLOWANCE, ANSWER_ALLOWANCE, 0, 0, 1'b0);
     sink_ready_percent = 100;
     start_session();
     run_passes(passes > 0 ? passes : 2, "short");
+    if (carry) begin
+      switch_case("counters");
+      run_counter_carry();
+    end
     finish_session(0, 0);
+    if (carry)
+      check_carried();
     if (worst_latency > 80 + 2 * case_pattern_bytes)
       error($sformatf("worst byte latency %0d cycles exceeds the bound of %0d", worst_latency, 80 + 2 * case_pattern_bytes));
     report_latency();
+  endtask
+
+  // Send the counters case until every lane should have completed over 2^16 packets.
+  task automatic run_counter_carry();
+    int carry_passes;
+    carry_passes = int'((LANES * (COUNTER_CARRY + CARRY_MARGIN) + packet_words.size() - 1) / packet_words.size());
+    void'($value$plusargs("carry_passes=%d", carry_passes));
+    note($sformatf("sending %0d passes of %s, %0d packets", carry_passes, case_name, carry_passes * packet_words.size()));
+    for (int pass = 0; pass < carry_passes; pass++)
+      launch_pass();
+    expect_passes(carry_passes);
+    set_source(1, 1, 0, 0, 1'b0);
+    reset_start_slots();
+    source_enable = 1'b1;
+    fork
+      wait_traffic("counter carry");
+      poll_packet_counters();
+    join
+  endtask
+
+  // Read every lane's packet counter, low half first, while traffic runs. The values must never
+  // fall, and a second read of a high half must return the half latched by the low read even
+  // when the counter has carried since.
+  task automatic poll_packet_counters();
+    logic [12:0] low_address;
+    logic [12:0] high_address;
+    logic [31:0] low;
+    logic [31:0] high[LANES];
+    logic [31:0] again;
+    longint seen[LANES];
+    longint value;
+    longint total;
+    int rounds;
+    low_address = LANE_COUNTERS + 13'(2 * COUNT_PACKETS);
+    high_address = low_address + 13'd1;
+    foreach (seen[lane])
+      seen[lane] = 0;
+    rounds = 0;
+    while (flights_pending()) begin
+      total = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_register(lane_address(lane, low_address), low);
+        read_register(lane_address(lane, high_address), high[lane]);
+        value = longint'({high[lane][15:0], low[15:0]});
+        if (value < seen[lane])
+          error($sformatf("lane %0d packet counter reads %0d after %0d", lane, value, seen[lane]));
+        seen[lane] = value;
+        total += value;
+      end
+      if (total > count_starts)
+        error($sformatf("lanes count %0d completed packets against %0d start words", total, count_starts));
+
+      // read the high halves again
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_register(lane_address(lane, high_address), again);
+        if (again != high[lane])
+          error($sformatf("lane %0d packet counter high half reads %h, latched %h", lane, again, high[lane]));
+      end
+      rounds++;
+    end
+    note($sformatf("packet counters polled %0d times in every lane", rounds));
+  endtask
+
+  // Each lane must have counted past 2^16, or the run did not test the carry.
+  task automatic check_carried();
+    longint value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_counter(lane, COUNT_PACKETS, value);
+      note($sformatf("lane %0d completed %0d packets", lane, value));
+      if (value < COUNTER_CARRY)
+        error($sformatf("lane %0d completed only %0d packets, too few to carry its packet counter", lane, value));
+    end
   endtask
 
   // Random egress backpressure, one long stall with control accesses, and a sweep of short stalls.
@@ -1630,7 +1792,7 @@ module psr_top_tb;
 
     // stall the egress for a long time with the source still sending
     launch_pass();
-    count_passes++;
+    expect_passes(1);
     reset_start_slots();
     source_enable = 1'b1;
     sink_ready_percent = 100;
@@ -1650,7 +1812,7 @@ module psr_top_tb;
     expect_refusal(1'b1, UNIT_ALL_LANES | LANE_CLASS, 32'h0);
     note($sformatf("refused table write answered in %0d management cycles during the stall", control_mgmt_cycles));
     expect_refusal(1'b1, UNIT_TEXT_STORE, 32'h0);
-    check_some_lane_busy();
+    check_lanes_busy(stall_begin - 32);
     if (accepted_words + credits_seen + egress_seen != previous)
       error("traffic moved on a port while hold was asserted");
     repeat (2500) @(posedge core_clk);
@@ -1663,7 +1825,7 @@ module psr_top_tb;
 
     // sweep short stalls against credit, counter and egress events
     launch_pass();
-    count_passes++;
+    expect_passes(1);
     reset_start_slots();
     source_enable = 1'b1;
     sink_ready_percent = 100;
@@ -1688,16 +1850,47 @@ module psr_top_tb;
     report_latency();
   endtask
 
-  task automatic check_some_lane_busy();
+  // A lane whose context holds a packet that has not sent its end word must report busy.
+  // Start words accepted after settled are left out, since they may not have reached a lane.
+  task automatic check_lanes_busy(input longint settled);
     logic [31:0] data;
+    bit holding[LANES];
     int busy;
+    int checked;
+    foreach (holding[lane])
+      holding[lane] = 1'b0;
+    foreach (active_flights[i]) begin
+      int flight;
+      flight = active_flights[i];
+      if (flight_context[flight] < 0 || flight_end_sent[flight])
+        continue;
+      if (word_accept[flight_word_base[flight]] < settled)
+        holding[flight_context[flight] % LANES] = 1'b1;
+    end
+
+    // read every lane's status
     busy = 0;
+    checked = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       read_register(lane_address(lane, LANE_STATUS), data);
       busy += int'(data[0]);
+      checked += int'(holding[lane]);
+      if (holding[lane] && !data[0])
+        error($sformatf("lane %0d reports idle while one of its contexts holds an open packet", lane));
     end
     if (busy == 0)
       error("no lane reports busy while packets are held in the block");
+    note($sformatf("%0d lanes report busy, %0d of them known to hold an open packet", busy, checked));
+  endtask
+
+  // Once every packet has left the egress port, no lane holds anything that keeps it busy.
+  task automatic check_lanes_idle(input string what);
+    logic [31:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(lane_address(lane, LANE_STATUS), data);
+      if (data[0])
+        error($sformatf("lane %0d still reports busy %s", lane, what));
+    end
   endtask
 
   // Broadcast and per-lane loads, read-back of every table kind, and the refusals of the address map.
@@ -1832,7 +2025,7 @@ module psr_top_tb;
     // fill every context with packets of the case
     for (int pass = 0; pass < 2; pass++)
       launch_pass();
-    count_passes += 2;
+    expect_passes(2);
     reset_start_slots();
     source_enable = 1'b1;
     while (open_count != max_open || port_busy)
@@ -2019,11 +2212,54 @@ module psr_top_tb;
       error($sformatf("protocol errors %0d, expected 1 for the further word", data));
 
     // restart and send the whole case
+    check_counter_access();
     clear_counters();
     start_session();
     run_passes(1, "after the restart");
     finish_session(0, 0);
     report_latency();
+  endtask
+
+  // Writes to a high half are ignored, a write to a low half clears that counter, and a write
+  // to unit 4 clears it in every lane.
+  task automatic check_counter_access();
+    longint earlier[LANES][LANE_COUNTER_KINDS];
+    longint value;
+    longint expected;
+    int lone_lane;
+    int lone_kind;
+    int broadcast_kind;
+    lone_lane = $urandom_range(LANES - 1);
+    lone_kind = COUNT_PACKETS;
+    broadcast_kind = COUNT_TEXT;
+
+    // read every counter, then write every high half
+    for (int lane = 0; lane < LANES; lane++)
+      for (int kind = 0; kind < LANE_COUNTER_KINDS; kind++)
+        read_lane_counter(lane, kind, earlier[lane][kind]);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int kind = 0; kind < LANE_COUNTER_KINDS; kind++)
+        write_register(lane_address(lane, LANE_COUNTERS + 13'(2 * kind + 1)), 32'hffff);
+
+    // clear one counter of one lane, and one counter of all lanes
+    write_register(lane_address(lone_lane, LANE_COUNTERS + 13'(2 * lone_kind)), 32'h0);
+    write_register(UNIT_ALL_LANES | (LANE_COUNTERS + 13'(2 * broadcast_kind)), 32'h0);
+
+    // compare every counter
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 0; kind < LANE_COUNTER_KINDS; kind++) begin
+        expected = earlier[lane][kind];
+        if (kind == broadcast_kind || (lane == lone_lane && kind == lone_kind))
+          expected = 0;
+        read_lane_counter(lane, kind, value);
+        if (value != expected)
+          error($sformatf("lane %0d counter %0d reads %0d after the clears, expected %0d (was %0d)",
+                          lane, kind, value, expected, earlier[lane][kind]));
+      end
+    end
+    note($sformatf("counter writes checked: lane %0d packets %0d and text matches %0d/%0d/%0d/%0d cleared",
+                   lone_lane, earlier[lone_lane][lone_kind], earlier[0][broadcast_kind], earlier[1][broadcast_kind],
+                   earlier[2][broadcast_kind], earlier[3][broadcast_kind]));
   endtask
 
   // reset tests
@@ -2333,6 +2569,8 @@ module psr_top_tb;
     void'($value$plusargs("passes=%d", passes));
     void'($urandom(seed));
     tag_base = 16'($urandom);
+    clear_rotation = seed;
+    free_contexts();
     note($sformatf("seed %0d, core clock %0.3f ns, vectors in %s", seed, core_period, vector_folder));
 
     case (test_name)
@@ -2356,8 +2594,11 @@ module psr_top_tb;
 
   // Stop a run that hangs.
   initial begin : watchdog
+    string name;
     int limit_us;
-    limit_us = 3000;
+    name = "";
+    void'($value$plusargs("test=%s", name));
+    limit_us = (name == "short") ? 15000 : 3000;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(1000.0 * real'(limit_us));
     if (limit_us > 0) begin
