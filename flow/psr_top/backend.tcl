@@ -17,6 +17,10 @@ set setup_margin 0.4
 set hold_margin 0.05
 set eco_setup_margin 0.05
 
+# Buffer in the ECO every input that meets logic unbuffered, as the chain stitching left
+# scan_in[19].
+set eco_buffer_inputs 1
+
 # Keep the weakest buffer out of repair, because in top-6 two sg13g2_buf_1 wire repeaters drove
 # 96 and 152 fF once extracted and cost the worst setup path 1.3 ns against the global route's
 # estimate. Leave one load of fanout room on every net for the antenna diode that repair may add.
@@ -56,10 +60,11 @@ set gate_delay_limit 16
 
 # Clock the egress registers later than the rest, because the collector's paths into them run
 # from the lanes' buffer counts through the lane choice and the 8-entry multiplexers to the
-# south edge, and missed setup by up to 0.93 ns in top-7 with the egress gate balanced.
-# The egress registers' own outputs go straight to the ports, whose budget leaves them over
-# 4 ns.
-set gate_skew [dict create u_collector.u_egress_gate.u_cell 0.7]
+# south edge, about 9 ns at the slow corner. They missed setup by up to 0.93 ns in top-7 with
+# the egress gate balanced, and by 1.34 ns in top-8 with it 0.7 ns late, before the wire model
+# below was corrected. The egress registers' own outputs go straight to the ports, with 3.8 ns
+# to spare in top-7.
+set gate_skew [dict create u_collector.u_egress_gate.u_cell 1.3]
 
 proc gated_sinks {pin} {
     set sinks {}
