@@ -1010,21 +1010,50 @@ In the lane, a register clock pin more than 150 um from its tree driver gets a
 buffer at the pin, because the tree builder hung one register 627 um from its
 branch and its clock pin slewed at 187 ps.
 
-The top's clock gates hang on the lanes' branch of the tree, and the tree builder
-balances each gate's own tree apart. Before repair, a stage hook after the tree,
-after the global route and in the ECO on the extracted wires puts buffers ahead of
-each gate whose registers are clocked earlier than the ungated ones, to within
-60 ps of their mean. Where the
-tree builder leaves a leaf buffer far from its registers (across a store, for
-example), the registers more than 80 um away get a buffer of their own, because
-their clock pins slewed at up to 410 ps at the typical corner against 150.
+The top's clock gates are balanced apart by the tree builder, each with its own
+tree. Before repair, a stage hook after the tree, after the global route and in
+the ECO on the extracted wires puts buffers ahead of each gate whose registers
+are clocked earlier than the ungated ones, to within 60 ps of their mean. The
+egress gate is held 0.7 ns later than that mean on purpose, because the
+collector's paths from the lanes' buffer counts through the lane choice and the
+multiplexers to the egress registers take about 9 ns at the slow corner, while
+the egress registers drive only the ports. Sign-off holds port registers within
+0.5 ns of their mean, which this skew exceeds (see the open items in the README).
+Where the tree builder leaves a leaf buffer far from its registers (across a
+store, for example), the registers more than 80 um away get a buffer of their
+own, because their clock pins slewed at up to 410 ps at the typical corner
+against 150.
+
+Both levels estimate their wires with the platform's layer figures. For Metal5
+these give 0.086 fF/um, where the kit's extraction gives the top's routed wires
+0.181 fF/um (a fit over top-7's 13,432 nets longer than 50 um: Metal2 0.159,
+Metal3 0.166 and Metal4 0.184 fF/um at the nominal rules). Long nets run 40% on
+Metal5, so the top's long paths read up to 1.4 ns better at the global route than
+once extracted. A run with the fitted figures and the egress registers 1.3 ns
+late (top-9) agreed with extraction within 0.15 ns at the global route. Its hold
+work grew (1,284 buffers at the tree and 479 in the ECO, against 934 and 139 in
+top-7), two of its nets were routed 6.9 and 3.2 mm long between pins less than
+500 um apart, and its ECO's detailed route was stopped at 220 violations. The
+flow therefore keeps the platform's figures for now (run record *Top timing
+closure: the clock between the levels*).
+
+The top keeps ``sg13g2_buf_1`` out of repair and swaps the placement's copies for
+``sg13g2_buf_2`` before the tree, because two such buffers drove 96 and 152 fF
+once extracted and cost the worst path 1.3 ns. Repair leaves one load of fanout
+room on each net for an antenna diode. Each tie cell that holds a store input is
+put beside its pin, because global placement left the west store's BIST ties on
+the far side of the east store. After repair at the global route, the diodes
+beside the gates that the lanes drive are placed again, so that a repair buffer
+between a lane and its gates does not collect them.
 
 The top differs from the lane in two settings. Its hold is repaired in the ECO
 and not at the global route, because there each hold buffer waits for an
 incremental global route of its nets, and the top's 1,365 hold endpoints were not
 repaired after 35 minutes. Its setup is repaired with 0.4 ns of margin up to the
 global route, because the collector's paths to the egress registers lost 0.5 ns
-of data path from the global route's estimate to extraction.
+of data path from the global route's estimate to extraction. In the ECO the top
+also repairs slew and fanout on the extracted wires, with buffering, because the
+router can take a net far round the west store's pins.
 
 A lane's abstract carries no antenna figures, so a net that crosses its edge can
 break the rule in the GDS while each level's own check passes. The lane puts a

@@ -60,11 +60,10 @@ set gate_delay_limit 16
 
 # Clock the egress registers later than the rest, because the collector's paths into them run
 # from the lanes' buffer counts through the lane choice and the 8-entry multiplexers to the
-# south edge, about 9 ns at the slow corner. They missed setup by up to 0.93 ns in top-7 with
-# the egress gate balanced, and by 1.34 ns in top-8 with it 0.7 ns late, before the wire model
-# below was corrected. The egress registers' own outputs go straight to the ports, with 3.8 ns
-# to spare in top-7.
-set gate_skew [dict create u_collector.u_egress_gate.u_cell 1.3]
+# south edge, about 9 ns at the slow corner, and missed setup by up to 0.93 ns in top-7 with
+# the egress gate balanced. The egress registers drive only the ports, whose budget left them
+# 3.8 ns in top-7, but sign-off holds port registers within 0.5 ns of their mean.
+set gate_skew [dict create u_collector.u_egress_gate.u_cell 0.7]
 
 proc gated_sinks {pin} {
     set sinks {}

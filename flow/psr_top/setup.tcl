@@ -76,24 +76,3 @@ set case_ports {scan_en test_mode}
 set place_density 0.60
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-
-# Wire capacitance
-# Take the wire capacitance of Metal2 to Metal5 from the kit's extraction, scaled as each
-# corner's extraction is, because the platform gives Metal5 0.086 fF/um where the top's routed
-# wires came out at 0.181. Long nets run 40% on Metal5, and in top-7 the collector's paths to
-# the egress registers read 1.4 ns better at the global route than once extracted. The values
-# are a least-squares fit of top-7's extracted net capacitance, at the nominal rules, to each
-# routed net's length on each layer, over its 13,432 nets longer than 50 um.
-set wire_capacitance {Metal2 1.588e-4 Metal3 1.664e-4 Metal4 1.844e-4 Metal5 1.814e-4}
-set extraction_scale {slow 1.12 fast 0.88 typ 1.0}
-
-proc set_kit_rc {} {
-    global kit_platform wire_capacitance extraction_scale
-    source $kit_platform/setRC.tcl
-    foreach corner [sta::scenes] {
-        set scale [dict get $extraction_scale $corner]
-        foreach {layer capacitance} $wire_capacitance {
-            set_layer_rc -layer $layer -capacitance [expr {$capacitance * $scale}] -corner $corner
-        }
-    }
-}
