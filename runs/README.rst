@@ -25,6 +25,10 @@ lane-c1  12-25 17:03  8489ff2   lane  GDS           0.000    0.000     0.000    
 top-c1   12-25 18:36  8489ff2   top   GDS           -0.429   -4.542    -0.040    0          13         695,002
 top-5    12-25 17:09  b75870d   top   ECO           -1.001   -21.886   -0.313    0          --         682,185
 top-6    12-25 19:28  499ea8c   top   GDS           -1.351   -20.287   -0.329    0          clean      689,050
+lane-c2  12-25 22:15  dcc3974   lane  GDS           0.000    0.000     0.000     0          --         912,763
+top-7    12-25 22:15  7241bb0   top   ECO           -1.711   -47.814   0.000     0          --         --
+top-8    12-25 23:30  7241bb0   top   GDS           -0.875   -15.256   -0.035    0          clean      700,200
+top-9    12-26 00:21  ff619ff   top   ECO           -1.318   -31.779   -1.630    0          --         --
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -65,6 +69,18 @@ Notes on the table:
   of the routed database before the ECO, taken through the final stage as
   ``build/top6n`` and copied to ``build/psr_top`` (*Top: the stores' Metal5
   tracks, clock gates and the second routing*).
+- lane-c2 is ``make lane`` in a fresh clone of dcc3974 with an empty build folder,
+  4 threads as the Makefile now pins for the lane. Its netlist, LEF and Liberty
+  views are identical to lane-4's, byte for byte.
+- top-7, top-8 and top-9 are the runs of *Top timing closure: the clock between
+  the levels*, all on lane-4's views at 8 threads and on the same netlist.
+  top-7 ran the working tree that became 7241bb0 before the egress skew, the
+  balance's step rule and the ECO's slew repair were added; its figures are
+  after its ECO. top-8 ran 7241bb0 to its routed database; its ECO also read
+  the input buffering and fitted wire figures of ff619ff, and its final stage
+  ran at ff619ff. top-9 is ``make top`` of ff619ff in the clean clone, stopped in
+  its ECO; its figures are those before the ECO. A fresh ``make top`` of 781e2fc (12-26 01:37)
+  in the same clone repeated top-8's figures exactly through the global route.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).
@@ -134,6 +150,9 @@ Records
 - *Lane: first routing and the repair settings*
 - *Top: first routing*
 - *Own checks on the first routed levels*
+- *Lane: closing the three open items*
+- *Top: the stores' Metal5 tracks, clock gates and the second routing*
+- *Top timing closure: the clock between the levels*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and

@@ -12,17 +12,17 @@ lane output into the egress stream and owns the control port.
 
 ![Routed top level](runs/psr_top_final.png)
 
-*Routed strip, metal layers (top-6 on lane-4): lanes 0 and 1, the top's region with
+*Routed strip, metal layers (top-8 on lane-4): lanes 0 and 1, the top's region with
 its two replacement stores, lanes 2 and 3 (mirrored).*
 
 **Status: the lane is signed off, the top is not.** The RTL is frozen (commit
-78cb19a). The lane's whole `signoff run` (lane-4) is SIGNOFF PASS with 29 checks.
-The top's (top-6) routes, passes DRC, LVS and antenna, and is SIGNOFF OPEN: its
-timing, electrical items, two clock pins and the mutant score are open and listed
-in `signoff/pending`. Its timing is that before the ECO, which did not finish in
-the session.
-`make signoff` has run from a clean clone of 8489ff2 to GDS and a verdict at both
-levels (runs lane-c1 and top-c1).
+78cb19a). The lane's whole `signoff run` is SIGNOFF PASS (lane-4, and again with
+the current bench). The top (top-8) routes, passes DRC, LVS, antenna, the
+electrical limits, clock-pin slew and the mutant score, and is SIGNOFF OPEN on
+three listed items: setup into the egress registers (-0.875 ns), hold on 29 scan
+data inputs (-0.035 ns) and the skew of the egress registers, which are clocked
+0.7 ns late on purpose (0.74 ns against 0.5). A fresh clone of dcc3974 rebuilt
+the lane with exactly lane-4's views and netlist (lane-c2).
 
 ## Targets
 
@@ -38,24 +38,25 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 | lane DRC, LVS, routing, antenna | no marker | clean | lane sign-off of lane-4, 499ea8c | met |
 | lane static IR drop | at most 1.5% | 0.17% at 76.37 mW | lane sign-off of lane-4, 499ea8c | met |
 | lane gate simulation, equivalence, RTL match | as `signoff help checks` | pass | lane sign-off of lane-4, 499ea8c | met |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane sign-off of lane-4, 499ea8c | met |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (29 with lane-4's first run) | lane sign-off of lane-4 with the current bench, ff619ff | met |
 | throughput | at least 469.5 MB/s | 469.71 MB/s | bench workload, 78cb19a | met |
 | latency at 40-byte patterns | at most 160 cycles | 156 (worst run), 144 (workload) | bench, 78cb19a | met |
-| bench | every run passes | 12 of 12 | lane sign-off of lane-4, 499ea8c | met |
-| coverage | 90% of lines and branches | lane 100% and 99.08%, top 100% and 99.29% | `--only coverage`, e34e3cc | met |
-| mutants | 85% of 30, 70% of 20 in control | lane pass; top 83.3% and 90% | lane sign-off of lane-4, 499ea8c; top e34e3cc | lane met, top open and listed |
+| bench | every run passes | 12 of 12 at both levels | sign-offs of lane-4 (ff619ff) and top-8 (781e2fc) | met |
+| coverage | 90% of lines and branches | lane 100% and 99.08%, top 100% and 99.29% | sign-offs of lane-4 (ff619ff) and top-8 (781e2fc) | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 86.7% and 85%; top 86.7% and 90% | sign-offs of lane-4 (ff619ff) and top-8 (781e2fc) | met |
 | lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,034 logic cells (46,043 synthesized), 54,146 placed | lane sign-off of lane-4, 499ea8c | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659 | met |
-| top setup, slow corner | no negative slack | -1.351 ns, collector to `eg_data` (60 endpoints), before the ECO | top sign-off of top-6, 499ea8c | open, listed |
-| top hold | no negative slack | -0.329 ns (slow), -0.264 ns (fast), before the ECO | top sign-off of top-6, 499ea8c | open, listed |
-| top DRC, LVS, routing, antenna | no marker | clean | top sign-off of top-6, 499ea8c | met |
-| top electrical | Liberty limits | store BIST inputs slew up to 1.29 ns, one buffer drives 15 loads, `scan_in[19]` unbuffered; store read data within | top sign-off of top-6, 499ea8c | open, listed |
-| top clock-pin slew, typical corner | at most 150 ps | 827 ps at one register, 2 of 5,013 over | top sign-off of top-6, 499ea8c | open, listed |
-| top static IR drop | at most 1.5% | 0.50% at 325 mW with the four lanes | top sign-off of top-6, 499ea8c | met |
-| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off of top-6, 499ea8c | met |
-| top cells of its own | 24,000 (size check 1.5 times) | 15,828 logic cells (17,280 synthesized) | top sign-off of top-6, 499ea8c | within the size bar |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN | top sign-off of top-6, 499ea8c | open |
+| top setup, slow corner | no negative slack | -0.875 ns, collector to the egress registers (49 endpoints) | top sign-off of top-8, 781e2fc | open, listed |
+| top hold | no negative slack | -0.035 ns (fast, 29 scan data inputs), -0.016 ns (typical, 1); slow passes | top sign-off of top-8, 781e2fc | open, listed |
+| top DRC, LVS, routing, antenna | no marker | clean | top sign-off of top-8, 781e2fc | met |
+| top electrical | Liberty limits | within | top sign-off of top-8, 781e2fc | met |
+| top clock-pin slew, typical corner | at most 150 ps | within | top sign-off of top-8, 781e2fc | met |
+| top port-register skew | at most 0.5 ns from the mean | 0.74 ns at the egress registers, clocked 0.7 ns late on purpose | top sign-off of top-8, 781e2fc | open, listed |
+| top static IR drop | at most 1.5% | 0.20% at 325 mW with the four lanes | top sign-off of top-8, 781e2fc | met |
+| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off of top-8, 781e2fc | met |
+| top cells of its own | 24,000 (size check 1.5 times) | 15,828 logic cells (17,280 synthesized) | top sign-off of top-8, 781e2fc | within the size bar |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, slack and clocks open | top sign-off of top-8, 781e2fc | open |
 | flat timing of top and four lanes | clean setup and hold | setup -1.351 ns, hold -0.302 ns (slow) and -0.264 ns (fast) | `checks/run_all.sh` on lane-4 and top-6 | open, listed |
 | lane port budgets per instance | each lane port within its budget | 468 of 508 | `checks/run_all.sh` on lane-4 and top-6 | open, listed |
 | scan shift through every chain | own check | pass on lane-4 and top-6; a broken chain fails (in lane-c1) | `tests/scan/scan_shift.py`, 499ea8c and 8489ff2 | met |
@@ -98,42 +99,53 @@ want the results to outlive the checkout.
 | `make vectors` | regenerates tests/cases/ from the reference model |
 
 Each stage keeps its database under `build/<level>/` and runs again only when
-the content of its inputs changes. `NUM_THREADS` (default 8) sets the thread
-count of every tool. The router's result depends on it. The recorded runs used
-8, except lane-4, which used 4 (`make lane NUM_THREADS=4`). `make ci` places both levels with 4 threads, and its placement has not
-been compared with that of the 8-thread runs.
+the content of its inputs changes. The Makefile pins the thread count of each
+level, because the placer and routers give the same result only at the same
+count: 4 for the lane (as lane-4 ran) and 8 for the top. `NUM_THREADS` (default
+8) sets only the sign-off runs' parallel jobs.
 
 ## Open items
 
 Each failing sign-off item stands in `signoff/pending` with its figure.
 
-- The top's timing ECO on top-6 was stopped in its detailed route after about
-  80 minutes, at 782 violations in its twelfth pass, so top-6 was signed off from its
-  routed database before the ECO: setup -1.351 ns into the egress registers,
-  hold -0.329 ns. The same ECO on top-3's flow (top-c1) reached -0.429 and
-  -0.040 ns. The worst setup path runs through a repair buffer chain in which a
-  `sg13g2_buf_1` drives 152 fF of wire, which sizing in the ECO can mend.
-- The top's clock pins: one register 443 um from its leaf buffer across the
-  stores slews at 827 ps. The split of far clock sinks acts on estimated slew
-  and left it alone.
-- The top's electrical items: the west store's BIST inputs slew up to 1.29 ns,
-  one repair buffer drives 15 loads, and `scan_in[19]` meets logic unbuffered
-  (the lane's ECO buffers such inputs; the top does not ask it to).
-- Mutants of the top: 25 of 30 caught against 26 needed; the survivors are
-  explained in `signoff/pending`.
-- Flat timing and the lane port budgets follow the top's timing (468 of 508
-  ports within budget; the replacement data into lanes 1 and 2 take up to
-  6.97 ns outside against 2.76).
-- The top's region holds 75.0% of its rows after routing, over the own check's
+- The collector's paths into the egress registers miss setup by up to 0.875 ns
+  (top-8, 49 endpoints). They run from a lane buffer's count or read pointer
+  through the round-robin lane choice, the grant's fan-out to 114 multiplexers
+  and the 8-entry and 4-lane multiplexers to the south edge, about 9 ns at the
+  slow corner. The egress gate is clocked 0.7 ns late to give them time, which
+  breaks sign-off's rule that port registers stay within 0.5 ns of their mean
+  (0.74 ns). A pipeline stage in the collector, with the grant taken one cycle
+  earlier, is the fix the paths call for; it changes the frozen RTL and has not
+  been made.
+- Hold misses by up to 0.035 ns on 29 scan data inputs between the collector's
+  entries, which the ECO's hold repair, timed on estimated wires for its new
+  buffers, left behind.
+- The platform's wire figures give Metal5 less than half the capacitance that
+  extraction gives the routed top, so its global route reads long paths up to
+  1.4 ns too well. A run with fitted figures (top-9) did not converge and the
+  flow keeps the platform's figures (run record *Top timing closure: the clock
+  between the levels*).
+- Some nets beside the stores are routed far round: 272 um between pins became
+  0.47 pF in top-7, and top-9 routed a clock net 6.9 mm and a read pointer
+  3.2 mm between pins less than 500 um apart. The cause was not found.
+- Flat timing follows the top's own sign-off (setup -0.875 ns, hold -0.035 ns
+  at the fast corner; hold at the slow corner passes).
+- Lane port budgets: 476 of 508 lane ports within budget. The replacement data
+  into lane 1 take up to 6.02 ns outside against 2.76, the register bus into
+  lanes 1 and 2 up to 4.56 ns, and the scan inputs, which are timed against the
+  functional budget in `func` although `scan_en` is 0 there, up to 5.07 ns. How
+  scan ports are budgeted in each mode is not yet stated in the specification.
+- The top's region holds 76.2% of its rows after routing, over the own check's
   bar of 70%.
-- The stricter antenna deck that `signoff help closing` gives for partitions,
-  run once by hand on top-6's GDS, marks four gates over the ratio of 200: a gate
-  at the facing edge of lane 1 and its mirror in lane 2 at 282.6, one inside the
-  west store's outline at 233.7, and one in the region at 200.8. The deck is not
-  part of `make signoff`.
+- The stricter antenna deck that `signoff help closing` gives for partitions was
+  run by hand on top-6's GDS only (four gates over the ratio of 200); it has not
+  been run on top-8 and is not part of `make signoff`.
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the
   project's own TopMetal2 check measures without the deck's shielding.
-- The chain stitching leaves a scan input unbuffered where no repair buffers it;
-  the lane's ECO now buffers such inputs.
-- Lane-4 ran with 4 threads and top-6 with 8. `make signoff` uses one thread
-  count for both, and no clean clone has yet run the commit of lane-4 and top-6.
+- No clean clone has yet run `make signoff` on the current commit. A fresh clone
+  rebuilt the lane at dcc3974 with lane-4's views and netlist byte for byte
+  (lane-c2), and the top at 781e2fc repeated top-8 exactly through the global
+  route (top-10, not finished when this was written).
+- Four of the top's 30 drawn mutants and two control mutants survive; their
+  reasons are in the run record *Mutants: the RTL as Yosys reads it* and were
+  read again for this bench.
