@@ -121,6 +121,18 @@ region's utilization, scan shift and its broken-chain run as expected
 7c02054): 21 checks pass, eight fail and are listed, mutants open. The verdict
 lines of both runs are kept beside this table.
 
+``signoff run signoff/psr_top.toml --record -j 6`` on top-8 (12-26 01:45 to
+02:09, 781e2fc): SIGNOFF OPEN, 28 checks pass, routing, DRC, LVS, antenna,
+electrical limits and clock-pin slew clean; setup -0.875 ns, hold -0.035 ns and
+the egress registers' skew (0.74 ns against 0.5) listed. A run before the pending
+list was brought up to date (01:17 to 01:40) gave the same figures.
+``signoff run signoff/psr_lane.toml -j 4`` on lane-4 with the bench of 0b272ab
+(12-26 01:26 to 02:06, ff619ff): SIGNOFF PASS, 30 checks, the recorded figures
+unchanged. The verdict lines of both replace the earlier ones beside this
+table. ``checks/run_all.sh`` on both (02:09 to 02:20, 781e2fc) is kept in
+``runs/own_checks_top8.txt``, and ``tests/scan/scan_shift.py`` on top-8's final
+database (02:09, 781e2fc) passed every chain.
+
 ``tests/scan/scan_shift.py`` on the final databases of lane-3 and top-3 (15:50,
 72c6d7a): every chain passes (lane chains of 1,688, 1,688, 1,688 and 1,686 flops;
 top chains 16 to 19 of 1,640, 1,640, 1,638 and 95 flops, and the 16 scan bits

@@ -57,10 +57,12 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 | top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off of top-8, 781e2fc | met |
 | top cells of its own | 24,000 (size check 1.5 times) | 15,828 logic cells (17,280 synthesized) | top sign-off of top-8, 781e2fc | within the size bar |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, slack and clocks open | top sign-off of top-8, 781e2fc | open |
-| flat timing of top and four lanes | clean setup and hold | setup -1.351 ns, hold -0.302 ns (slow) and -0.264 ns (fast) | `checks/run_all.sh` on lane-4 and top-6 | open, listed |
-| lane port budgets per instance | each lane port within its budget | 468 of 508 | `checks/run_all.sh` on lane-4 and top-6 | open, listed |
-| scan shift through every chain | own check | pass on lane-4 and top-6; a broken chain fails (in lane-c1) | `tests/scan/scan_shift.py`, 499ea8c and 8489ff2 | met |
-| TopMetal2 spacing, DC current density, clock-pin slew | own checks | pass | `checks/run_all.sh` on lane-4 and top-6 | met |
+| flat timing of top and four lanes | clean setup and hold | setup -0.875 ns, hold -0.035 ns (fast); slow hold passes | `checks/run_all.sh` on lane-4 and top-8, 781e2fc | open, listed |
+| lane port budgets per instance | each lane port within its budget | 476 of 508 | `checks/run_all.sh` on lane-4 and top-8, 781e2fc | open, listed |
+| lane and top registers facing each other | at most 0.5 ns apart | within (lane 3: +0.001 ns, was -0.531 ns in top-6) | `checks/run_all.sh` on lane-4 and top-8, 781e2fc | met |
+| top region utilization after routing | at most 70% | 76.2% | `checks/run_all.sh` on lane-4 and top-8, 781e2fc | open, listed |
+| scan shift through every chain | own check | pass on lane-4 and top-8; a broken chain fails (in lane-c1) | `tests/scan/scan_shift.py`, 499ea8c, 781e2fc and 8489ff2 | met |
+| TopMetal2 spacing, DC current density, clock-pin slew | own checks | pass | `checks/run_all.sh` on lane-4 and top-8, 781e2fc | met |
 
 ## Documents
 
