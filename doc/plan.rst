@@ -1085,13 +1085,15 @@ runs, all together within 40 seconds, are:
      - all eight contexts busy with back-to-back 512-byte payloads at offsets 46,
        54 and 62, source answering in 8 cycles, throughput, activity for power
    * - ``+test=random``
-     - interleaved packets of random length and offset, random credit delays
+     - interleaved packets of random length and offset, random credit delays;
+       every lane idle once all packets have left
    * - ``+test=backpressure``
      - random ``eg_ready``, a long egress stall with a counter read and a refused
        table write, stalls starting in each cycle around a credit, an event and
-       a word
+       a word; every lane with an open packet busy during the stall
    * - ``+test=tables``
-     - broadcast and per-lane loads, read-back of every table, ``ctl_err`` cases
+     - broadcast and per-lane loads, read-back of every table, ``ctl_err`` cases,
+       counter clears in a rotating lane order
    * - ``+test=overlap``
      - overlapping text and binary matches in every slot phase of every lane
    * - ``+test=repeat``
@@ -1100,12 +1102,16 @@ runs, all together within 40 seconds, are:
    * - ``+test=hostnames``
      - 40-byte host names with a slow source leaving gaps inside them
    * - ``+test=short``
-     - single-word packets behind long ones in every context, latency in bound
+     - single-word packets behind long ones in every context, latency in bound;
+       then single-word packets until every lane's packet counter passes 65,536,
+       read under traffic (never decreasing, latched high half, totals), and a
+       table change that needs other tables reported as an error
    * - ``+test=errors``
      - each stream check and the parity case, with counters
    * - ``+test=stop``
      - stop with packets in flight, table writes before and after stopped, a
-       start word after the stop request
+       start word after the stop request; counter writes (high half ignored, low
+       half clears one lane, unit 4 clears all four)
    * - ``+test=resets``
      - each reset alone in mid-traffic, an access in the first cycle after each
        reset, both resets at their minimum length, alone and together, in every
