@@ -27,8 +27,9 @@ top-5    12-25 17:09  b75870d   top   ECO           -1.001   -21.886   -0.313   
 top-6    12-25 19:28  499ea8c   top   GDS           -1.351   -20.287   -0.329    0          clean      689,050
 lane-c2  12-25 22:15  dcc3974   lane  GDS           0.000    0.000     0.000     0          --         912,763
 top-7    12-25 22:15  7241bb0   top   ECO           -1.711   -47.814   0.000     0          --         --
-top-8    12-25 23:30  7241bb0   top   GDS           -0.875   -15.256   -0.035    0          clean      700,200
+top-8    12-25 23:30  7241bb0   top   GDS           -0.875   -15.377   -0.035    0          clean      700,200
 top-9    12-26 00:21  ff619ff   top   ECO           -1.318   -31.779   -1.630    0          --         --
+top-10   12-26 01:37  781e2fc   top   GDS           -0.875   -15.377   -0.035    0          --         --
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -79,8 +80,10 @@ Notes on the table:
   after its ECO. top-8 ran 7241bb0 to its routed database; its ECO also read
   the input buffering and fitted wire figures of ff619ff, and its final stage
   ran at ff619ff. top-9 is ``make top`` of ff619ff in the clean clone, stopped in
-  its ECO; its figures are those before the ECO. A fresh ``make top`` of 781e2fc (12-26 01:37)
-  in the same clone repeated top-8's figures exactly through the global route.
+  its ECO; its figures are those before the ECO. top-10 is ``make top`` of 781e2fc in the same
+  clone: it repeated top-8's figures at every stage, the ECO's and the final
+  slack included (top-8's ECO had read the fitted wire figures for its new nets
+  only, which made no difference).
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).

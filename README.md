@@ -21,8 +21,9 @@ the current bench). The top (top-8) routes, passes DRC, LVS, antenna, the
 electrical limits, clock-pin slew and the mutant score, and is SIGNOFF OPEN on
 three listed items: setup into the egress registers (-0.875 ns), hold on 29 scan
 data inputs (-0.035 ns) and the skew of the egress registers, which are clocked
-0.7 ns late on purpose (0.74 ns against 0.5). A fresh clone of dcc3974 rebuilt
-the lane with exactly lane-4's views and netlist (lane-c2).
+0.7 ns late on purpose (0.74 ns against 0.5). A fresh clone rebuilt the lane with
+exactly lane-4's views and netlist (lane-c2) and the top with top-8's figures
+(top-10).
 
 ## Targets
 
@@ -144,10 +145,11 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
   been run on top-8 and is not part of `make signoff`.
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the
   project's own TopMetal2 check measures without the deck's shielding.
-- No clean clone has yet run `make signoff` on the current commit. A fresh clone
-  rebuilt the lane at dcc3974 with lane-4's views and netlist byte for byte
-  (lane-c2), and the top at 781e2fc repeated top-8 exactly through the global
-  route (top-10, not finished when this was written).
+- A fresh clone rebuilt the lane at dcc3974 with lane-4's views and netlist
+  byte for byte (lane-c2), and the top by `make top` at 781e2fc with top-8's
+  figures at every stage, final slack included (top-10). `make signoff` in that
+  clone at 068bafc, which found every stage up to date, had not finished when
+  this was written.
 - Four of the top's 30 drawn mutants and two control mutants survive; their
   reasons are in the run record *Mutants: the RTL as Yosys reads it* and were
   read again for this bench.
