@@ -140,9 +140,11 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
   scan ports are budgeted in each mode is not yet stated in the specification.
 - The top's region holds 76.2% of its rows after routing, over the own check's
   bar of 70%.
-- The stricter antenna deck that `signoff help closing` gives for partitions was
-  run by hand on top-6's GDS only (four gates over the ratio of 200); it has not
-  been run on top-8 and is not part of `make signoff`.
+- The stricter antenna deck that `signoff help closing` gives for partitions,
+  run by hand on top-8's GDS, marks three gates over the ratio of 200, all over
+  the 220 that may stand: a gate just inside lane 1's west edge and its mirror
+  inside lane 2's east edge at 282.6 (as in top-6), and one in the region west of
+  the west store at 265.9. The deck is not part of `make signoff`.
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the
   project's own TopMetal2 check measures without the deck's shielding.
 - A fresh clone rebuilt the lane at dcc3974 with lane-4's views and netlist
