@@ -151,6 +151,11 @@ passed all eight steps in 1,595 s (lock, design, bench, coverage and mutants 346
 and 622 s, lane to placement 342 s, top to placement on the placed lane's views
 229 s, both floorplan targets 15 of 15 and 18 of 18).
 
+``bash .ci/run`` in a fresh clone of fec2716, with an empty HOME (12-26 02:15 to
+02:48), passed all eight steps in 1,981 s (lock, design, bench, coverage and
+mutants 528 s and 760 s, lane to placement at 4 threads 369 s, top to placement
+at 8 threads on the placed lane's views 258 s, both floorplan targets).
+
 Records
 -------
 
