@@ -151,6 +151,14 @@ passed all eight steps in 1,595 s (lock, design, bench, coverage and mutants 346
 and 622 s, lane to placement 342 s, top to placement on the placed lane's views
 229 s, both floorplan targets 15 of 15 and 18 of 18).
 
+``make signoff`` in the fresh clone at 068bafc (12-26 02:36 to 03:35), where
+lane-c2 and top-10 had been built, found every stage up to date and ran the
+hand-off and the sign-off steps: lane SIGNOFF PASS (29 checks; the lock check
+has no locked copy to compare with there), top SIGNOFF OPEN (28 checks pass,
+slack and clocks open and listed, the recorded figures of top-8 matched), own
+checks FAIL on flat timing, port budgets and the region's utilization as on
+top-8, scan shift passes and the broken chain fails as it must
+(``runs/clean_clone_signoff.txt``).
 ``bash .ci/run`` in a fresh clone of fec2716, with an empty HOME (12-26 02:15 to
 02:48), passed all eight steps in 1,981 s (lock, design, bench, coverage and
 mutants 528 s and 760 s, lane to placement at 4 threads 369 s, top to placement

@@ -147,11 +147,12 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
   the west store at 265.9. The deck is not part of `make signoff`.
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the
   project's own TopMetal2 check measures without the deck's shielding.
-- A fresh clone rebuilt the lane at dcc3974 with lane-4's views and netlist
-  byte for byte (lane-c2), and the top by `make top` at 781e2fc with top-8's
-  figures at every stage, final slack included (top-10). `make signoff` in that
-  clone at 068bafc, which found every stage up to date, had not finished when
-  this was written.
+- `make signoff` has not run in one go from an empty build folder at one commit.
+  A fresh clone rebuilt the lane at dcc3974 with lane-4's views and netlist byte
+  for byte (lane-c2) and the top by `make top` at 781e2fc with top-8's figures at
+  every stage (top-10); `make signoff` there at 068bafc found every stage up to
+  date and gave lane SIGNOFF PASS, top SIGNOFF OPEN, own checks FAIL on the three
+  listed items, scan shift as expected (`runs/clean_clone_signoff.txt`).
 - Four of the top's 30 drawn mutants and two control mutants survive; their
   reasons are in the run record *Mutants: the RTL as Yosys reads it* and were
   read again for this bench.
