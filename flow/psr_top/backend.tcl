@@ -58,12 +58,11 @@ set gate_delay_cell sg13g2_buf_4
 set gate_delay_tolerance 0.06
 set gate_delay_limit 16
 
-# Clock the egress registers later than the rest, because the collector's paths into them run
-# from the lanes' buffer counts through the lane choice and the 8-entry multiplexers to the
-# south edge, about 9 ns at the slow corner, and missed setup by up to 0.93 ns in top-7 with
-# the egress gate balanced. The egress registers drive only the ports, whose budget left them
-# 3.8 ns in top-7, but sign-off holds port registers within 0.5 ns of their mean.
-set gate_skew [dict create u_collector.u_egress_gate.u_cell 0.7]
+# Clock every gate's registers with the rest. The egress gate was held 0.7 ns late while the
+# collector's grant was decided from the buffer counts in the same cycle as the egress load,
+# which broke sign-off's rule that port registers stay within 0.5 ns of their mean; the grant
+# is now registered. A gate named here is clocked that much later than its target.
+set gate_skew [dict create]
 
 proc gated_sinks {pin} {
     set sinks {}
@@ -497,4 +496,9 @@ proc before_eco_repair {} {
     # between the collector and the egress logic was routed round the west store's pins, and
     # its driver slewed at 2.3 ns.
     repair_design -match_cell_footprint
+
+    # Repair hold with more margin than at the tree, because the new buffers are timed on
+    # estimated wires. Top-8's ECO repaired to 0.05 ns and left -0.035 ns on 29 scan data
+    # inputs once routed and extracted.
+    set ::eco_repair_hold_margin 0.15
 }

@@ -46,12 +46,14 @@ module psr_top_collector
   logic [3:0][COUNT_BITS-1:0] count;
   logic [3:0]                 not_empty;
   logic [3:0]                 nearly_full;
-  logic [7:0]                 ready_twice;
-  logic [3:0]                 ready_rotated;
-  logic [1:0]                 grant_step;
   logic                       grant_found;
   logic [1:0]                 grant;
   logic [1:0]                 grant_pointer;
+  logic                       take;
+  logic [3:0]                 kept_not_empty;
+  logic [3:0]                 taken_not_empty;
+  logic [2:0]                 kept_grant;
+  logic [2:0]                 taken_grant;
   logic                       load;
   logic                       egress_valid;
   logic                       egress_clk;
@@ -121,43 +123,70 @@ module psr_top_collector
     end
   end
 
-  // pick a lane round robin
-  assign ready_twice = {not_empty, not_empty};
-  assign ready_rotated = ready_twice[{1'b0, grant_pointer} +: 4];
+  // Pick a lane round robin. The result is {found, lane}: the first lane at or after the
+  // pointer whose buffer holds a word; with none, the pointer itself and found low.
+  function automatic logic [2:0] arbitrate(input logic [3:0] ready, input logic [1:0] pointer);
+    logic [7:0] ready_twice;
+    logic [3:0] ready_rotated;
 
-  always_comb begin
-    grant_step = 2'd0;
-    grant_found = 1'b0;
+    ready_twice = {ready, ready};
+    ready_rotated = ready_twice[{1'b0, pointer} +: 4];
+    arbitrate = {1'b0, pointer};
     for (int k = 3; k >= 0; k--) begin
       if (ready_rotated[k]) begin
-        grant_step = k[1:0];
-        grant_found = 1'b1;
+        arbitrate = {1'b1, pointer + 2'(k)};
       end
     end
-  end
+  endfunction
 
-  assign grant = grant_pointer + grant_step;
+  // The grant is registered: each cycle the arbiter decides from the buffers' next fill state
+  // and the next pointer, so that the registered grant equals the decision the buffers' present
+  // state calls for, and the paths into the egress registers start at a register instead of at
+  // the buffer counts. Both outcomes of this cycle's transfer are decided ahead, and the late
+  // eg_ready picks one of them at the end.
   assign load = ~egress_valid | eg_ready;
-  assign chosen = entry_head[grant];
+  assign take = load & grant_found;
 
-  always_comb begin
-    pop = 4'd0;
-    pop[grant] = load & grant_found;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_next
+    assign kept_not_empty[lane] = push[lane] | not_empty[lane];
+    assign taken_not_empty[lane] = push[lane] | (grant == 2'(lane) ? count[lane] > COUNT_BITS'(1) : not_empty[lane]);
   end
+
+  assign kept_grant = arbitrate(kept_not_empty, grant_pointer);
+  assign taken_grant = arbitrate(taken_not_empty, grant + 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pointer <= 2'd0;
-    end else if (load && grant_found) begin
+      grant_found <= 1'b0;
+      grant <= 2'd0;
+    end else if (take) begin
       grant_pointer <= grant + 2'd1;
+      {grant_found, grant} <= taken_grant;
+    end else begin
+      {grant_found, grant} <= kept_grant;
     end
+  end
+
+  // check that the registered grant is the decision of the buffers' present state
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert ({grant_found, grant} == arbitrate(not_empty, grant_pointer));
+    end
+  end
+
+  assign chosen = entry_head[grant];
+
+  always_comb begin
+    pop = 4'd0;
+    pop[grant] = take;
   end
 
   // Clock the egress word through a gate so that eg_ready, which arrives late
   // in the cycle, drives one enable pin instead of every register bit.
   psr_clock_gate u_egress_gate (
     .clk         (clk),
-    .enable      ((load & grant_found) | ~rst_n),
+    .enable      (take | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (egress_clk)
   );
