@@ -480,6 +480,17 @@ merges them round-robin into the egress register, one word a cycle. The lanes
 produce at most 0.5 words a cycle together (4 bytes a cycle), so with an egress
 that is always ready the buffers stay nearly empty.
 
+The lane choice is a register. Each cycle the arbiter decides the next cycle's
+lane from the buffers' next fill state and the next pointer, once for the case
+that the egress register takes a word and once for the case that it does not,
+and ``eg_ready`` picks one of the two at the end of the cycle. The registered
+choice is therefore exactly the one that the buffers' present state calls for,
+and the egress stream is the same cycle for cycle as with a choice made from the
+buffer counts in the same cycle. The top's design asserts this equality in
+simulation. The change moved 3.6 ns of logic (buffer count, lane choice) out of
+the paths into the egress registers, which had missed setup by 0.875 ns at the
+slow corner in top-8 with the egress registers clocked 0.7 ns late.
+
 ``hold`` is a register in the top on an ungated branch. It is set while any
 buffer holds more than COLLECTOR_DEPTH - HOLD_THRESHOLD words, with
 ``HOLD_THRESHOLD`` = 4. It drives the enable of a clock gate on the traffic branch
@@ -1013,12 +1024,13 @@ branch and its clock pin slewed at 187 ps.
 The top's clock gates are balanced apart by the tree builder, each with its own
 tree. Before repair, a stage hook after the tree, after the global route and in
 the ECO on the extracted wires puts buffers ahead of each gate whose registers
-are clocked earlier than the ungated ones, to within 60 ps of their mean. The
-egress gate is held 0.7 ns later than that mean on purpose, because the
+are clocked earlier than the ungated ones, to within 60 ps of their mean. Up to
+top-8 the egress gate was held 0.7 ns later than that mean, because the
 collector's paths from the lanes' buffer counts through the lane choice and the
-multiplexers to the egress registers take about 9 ns at the slow corner, while
-the egress registers drive only the ports. Sign-off holds port registers within
-0.5 ns of their mean, which this skew exceeds (see the open items in the README).
+multiplexers to the egress registers took about 9 ns at the slow corner. That
+broke sign-off's rule that port registers stay within 0.5 ns of their mean. With
+the lane choice registered (see Collector and hold), the egress gate is balanced
+like the others.
 Where the tree builder leaves a leaf buffer far from its registers (across a
 store, for example), the registers more than 80 um away get a buffer of their
 own, because their clock pins slewed at up to 410 ps at the typical corner
@@ -1049,7 +1061,10 @@ between a lane and its gates does not collect them.
 The top differs from the lane in two settings. Its hold is repaired in the ECO
 and not at the global route, because there each hold buffer waits for an
 incremental global route of its nets, and the top's 1,365 hold endpoints were not
-repaired after 35 minutes. Its setup is repaired with 0.4 ns of margin up to the
+repaired after 35 minutes. The ECO repairs hold to 0.15 ns, because its new
+buffers are timed on estimated wires, and top-8's repair to 0.05 ns left
+-0.035 ns on 29 scan data inputs once routed and extracted. Its setup is
+repaired with 0.4 ns of margin up to the
 global route, because the collector's paths to the egress registers lost 0.5 ns
 of data path from the global route's estimate to extraction. In the ECO the top
 also repairs slew and fanout on the extracted wires, with buffering, because the
