@@ -10,6 +10,15 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 
+
+# Stop with a message and status 1, because KLayout prints nothing and exits with 0 on
+# sys.exit with a message.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.stderr.flush()
+    os._exit(1)
+
+
 # Read the DEF with every LEF given by absolute path, because the technology's own LEF paths
 # count from the DEF's folder and a miss there drops the vias with only a warning.
 technology = pya.Technology()
@@ -23,7 +32,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: {def_file} holds no cell {design}")
+    fail(f"gds: {def_file} holds no cell {design}")
 print(f"gds: read {def_file}")
 
 # Empty every cell that the GDS files give, and mark it a ghost so that the first GDS that
@@ -56,7 +65,7 @@ if blocks:
         if instance.cell.name not in blocks:
             continue
         if name not in places:
-            sys.exit(f"gds: block instance {name} is not placed in {def_file}")
+            fail(f"gds: block instance {name} is not placed in {def_file}")
         box = instance.dbbox()
         dx = places[name][0] - box.left
         dy = places[name][1] - box.bottom
@@ -80,6 +89,6 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
 if errors:
-    sys.exit(f"gds: {errors} errors, nothing written")
+    fail(f"gds: {errors} errors, nothing written")
 result.write(out)
 print(f"gds: wrote {out} with {result.cells()} cells")

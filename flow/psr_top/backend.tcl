@@ -40,7 +40,9 @@ set route_hold_repair 0
 set route_end_iter 64
 
 # routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal4 keeps 10% back, where 15% left two gcells over capacity beside the west store in top-11
+# with Metal4 at 43% of its capacity overall.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

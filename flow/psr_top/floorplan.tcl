@@ -199,6 +199,33 @@ if {![dict size $rows]} {
     error "no via rows found over the stores"
 }
 
+# Block the signal layers along each lane's south edge below its abstract's obstruction,
+# because in top-11 the global route ran a net along that strip under lane 2 and repair put
+# two buffers there that no row could take (DPL-0036).
+set strip_layers {}
+foreach name {Metal2 Metal3 Metal4 Metal5} {
+    lappend strip_layers [[ord::get_db_tech] findLayer $name]
+}
+set strips 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "psr_lane"} continue
+    set covered {}
+    foreach obstruction [$master getObstructions] {
+        if {[$obstruction getTechLayer] in $strip_layers} {
+            lappend covered [$obstruction yMin]
+        }
+    }
+    set strip [tcl::mathfunc::min {*}$covered]
+    if {$strip <= 0} continue
+    set box [$inst getBBox]
+    foreach layer $strip_layers {
+        odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $strip}]
+    }
+    incr strips
+}
+puts "floorplan: signal layers blocked along the south edge of $strips lanes"
+
 # check and write
 check_macros
 check_supplies floorplan
