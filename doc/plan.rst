@@ -778,21 +778,28 @@ room in the service channel, and the ends of the strip carry no pins.
    * - top, south, 794.9 um centred on the region
      - 139
      - 5.76 um on Metal4: egress, ``scan_out``
-   * - lane, inner edge, 653.5 um centred on the middle band
-     - 718
-     - 1.68 um on Metal3 in seven groups 8.4 um apart: own interface 359, each
+   * - lane, inner edge, 661.9 um centred on the middle band
+     - 728
+     - 1.68 um on Metal3 in seven groups 8.4 um apart: own interface 364, each
        with its feedthrough twin 0.84 um below
    * - lane, outer edge
-     - 359
+     - 364
      - Metal3, each twin at the height of its own pin
    * - lane, north-inner corner
      - 15
      - 4.8 um on Metal4: clock, reset, ``hold``, ``lane_id``, scan, test
 
-Port budgets count from the mean clock arrival at the lane's registers. A lane's
-inputs feed logic ahead of their first register (the feed into the credit and
-buffer logic takes about 4.3 ns), while every output leaves a register, so the
-budgets are split unevenly:
+Port budgets count from the mean clock arrival at the lane's registers. Most of
+a lane's inputs feed logic ahead of their first register (the feed into the
+credit and buffer logic takes about 4.3 ns), while every output leaves a
+register, so the budgets are split unevenly. The replacement data and the
+register bus are the exception. The lane takes each of them into a register at
+the pin, while the top drives them from the store's read registers and from its
+control registers across its region, which took up to 6.02 ns (``rp_data`` of
+lane 1's feedthrough) and 4.56 ns (``cf_wdata``) in top-8. A register between
+the store and the lanes would instead add a cycle to the fetch round trip R,
+which must stay within 21 cycles (see `Deadlines and fetch order`_), so these
+ports get the time outside:
 
 .. list-table:: Lane port budgets in ``func``
    :header-rows: 1
@@ -801,17 +808,85 @@ budgets are split unevenly:
    * - Ports
      - Outside
      - Inside
-   * - every input, ``rst_n`` and the feedthrough included
+   * - every other input, ``rst_n`` and the feedthrough included
      - 2.76 ns
      - 5.5 ns
+   * - ``rp_`` data (``rp_set``, ``rp_context``, ``rp_word``, ``rp_span``,
+       ``rp_data``), their feedthrough twins, and the feedthrough twins of
+       ``cf_write``, ``cf_addr`` and ``cf_wdata``
+     - 6.26 ns
+     - 2.0 ns
+   * - ``rp_valid``, ``fti_rp_valid``, ``fti_cf_valid``, ``cf_write``,
+       ``cf_addr`` and ``cf_wdata`` (a reset gate, the busy flag, the counter
+       decode or an enable multiplexer ahead of the register)
+     - 5.26 ns
+     - 3.0 ns
    * - every output, the feedthrough included
      - 5.5 ns
      - 2.76 ns
 
 A link between neighbouring lanes then takes at most 2.76 + 5.5 = 8.26 ns, the
-period less the setup uncertainty. The top must drive a lane input from a
-register within 2.76 ns, and it has 5.5 ns after a lane output. In ``shift`` every
-port keeps 16 ns outside.
+period less the setup uncertainty, and the links of the ports above take less,
+since an outer lane's ``rp_`` and ``cf_`` inputs are driven from its neighbour's
+feedthrough registers. The top must drive a lane input from a register within
+2.76 ns (6.26 or 5.26 ns for the ports above), and it has 5.5 ns after a lane
+output. The lane's flow closes the lane with the functional constraints alone,
+which give every input 5.5 ns inside, and the lane's sign-off adds the split of
+the table above (the lane's budget constraints). Lane-4 uses 1.7 ns inside for
+``rp_data``, 3.0 ns for ``rp_valid`` (into the busy flag) and 2.4 ns for
+``cf_addr``. A lane closed by the flow with the split in its constraints (lane-5)
+ended 0.014 ns short of setup on a delay-line path of its own after the ECO, so
+the flow keeps the functional constraints.
+
+Scan port budgets
+~~~~~~~~~~~~~~~~~
+
+A lane's scan ports are budgeted in the mode in which the chains carry data. The
+top has no register between its own scan pins and a lane's. Each lane's
+``scan_in`` is driven from the top's ``scan_in`` pin through buffers along the
+service channel, and each lane's ``scan_out`` drives the top's ``scan_out`` pin
+in the same way.
+
+.. list-table:: Lane scan port budgets
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``scan_in[3:0]``
+     - none, the chains carry no data
+     - 20 ns outside, 19.75 ns inside
+   * - ``scan_out[3:0]``
+     - none, the chains carry no data
+     - 20 ns outside, 19.75 ns inside
+   * - ``scan_en``, ``test_mode``
+     - held at 0, no timed path
+     - held at 1, no timed path
+
+In ``func``, ``scan_en`` is 0 and every scan flop captures from its functional
+input. The timer still times ``scan_in`` into the scan input of the first flop of
+each chain, because the flop's setup check there does not depend on ``scan_en``,
+and it times ``scan_out`` from the last flop. No flop captures the one and
+nothing takes the other, so no result depends on their time outside the lane
+and the functional budget does not apply to it. The lane's functional
+constraints give these ports 2.76 and 5.5 ns only so that every port is
+constrained. Note that the top gives its own scan pins 3.8 ns in and 3.4 ns out
+in ``func``, like the ingress and egress pins, so a lane's ``scan_in`` sees more
+than 2.76 ns outside by construction.
+
+In ``shift``, ``scan_en`` and ``test_mode`` are 1 and the shift clock has a
+40 ns period. The lane's shift constraints give every port 16 ns outside, 40% of
+the period, as the top gives its own pins. The time outside a lane's scan port
+contains the top's 16 ns outside its pin and the top's buffers and wire between
+the two pins, which took 0.30 to 1.27 ns in top-8. The lane's scan ports
+therefore get 20 ns outside, which leaves 40 - 0.25 - 20 = 19.75 ns inside. The
+lane's chains use about 1.8 ns of it from ``scan_in`` and 1.4 ns to ``scan_out``
+at the slow corner (lane-4).
+
+``scan_en`` and ``test_mode`` are constant in both modes, so the delays that the
+constraints set on them time nothing. The design has no capture mode, so the
+change of ``scan_en`` between shifting and capture is not timed.
 
 Clocking
 --------

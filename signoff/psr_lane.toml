@@ -9,7 +9,7 @@ gds = "build/psr_lane/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/psr_lane/func.sdc"]
+sdc = ["constraints/psr_lane/func.sdc", "constraints/psr_lane/budgets.sdc"]
 
 [[mode]]
 name = "shift"
@@ -33,12 +33,157 @@ output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Replacement data and register bus: each enters a register at the pin, so the data keep
+# 2.0 ns inside, and the valid bits, the bus address (counter decode) and the bus data and
+# write (enable multiplexer) 3.0 ns.
+[[timing.port]]
+name = "rp_valid"
+modes = ["func"]
+input_ns = [0.0, 5.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rp_set"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rp_context"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rp_word*"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rp_span*"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rp_data*"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_rp_valid"
+modes = ["func"]
+input_ns = [0.0, 5.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_rp_set"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_rp_context"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_rp_word*"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_rp_span*"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_rp_data*"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cf_write"
+modes = ["func"]
+input_ns = [0.0, 5.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cf_addr*"
+modes = ["func"]
+input_ns = [0.0, 5.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cf_wdata*"
+modes = ["func"]
+input_ns = [0.0, 5.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_cf_valid"
+modes = ["func"]
+input_ns = [0.0, 5.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_cf_write"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_cf_addr*"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fti_cf_wdata*"
+modes = ["func"]
+input_ns = [0.0, 6.26]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # scan shift: every port at 40% of the shift period, as at the top
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan data in shift: the top's 16 ns outside its own pins and its buffers to the lane's pins
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -26,3 +26,8 @@ set_input_delay {*}$core -max 16.0 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0.0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 16.0 [all_outputs]
 set_output_delay {*}$core -min 0.0 [all_outputs]
+
+# Give the scan data 20 ns outside, because the top passes its own scan pins, which keep 16 ns
+# outside the strip, to the lanes' through buffers alone.
+set_input_delay {*}$core -max 20.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 20.0 [get_ports scan_out*]
