@@ -18,7 +18,9 @@ TOP := build/psr_top
 OPENROAD_LANE := NUM_THREADS=$(LANE_THREADS) openroad -no_init -threads $(LANE_THREADS) -exit
 OPENROAD_TOP := NUM_THREADS=$(TOP_THREADS) openroad -no_init -threads $(TOP_THREADS) -exit
 YOSYS := yosys -c
-SIGNOFF := signoff run -j $(NUM_THREADS)
+# RECORD=--record renews runs/signoff.csv from the sign-off runs of `make signoff`.
+RECORD ?=
+SIGNOFF := signoff run -j $(NUM_THREADS) $(RECORD)
 
 # RTL file lists, from the design descriptions
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -44,7 +46,7 @@ define stage_key
 endef
 
 .PHONY: all lane top lane-synth lane-floorplan lane-place lane-place-abstract lane-cts lane-route lane-eco lane-final lane-gds lane-abstract \
-	top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-abstract handoff signoff scan-shift scan-shift-broken checks-negative \
+	top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-abstract handoff signoff lane-signoff scan-shift scan-shift-broken checks-negative \
 	check-lane check-top lane-route-trial top-route-trial early pictures ci vectors clean-lane clean-top FORCE
 
 all: lane top
@@ -233,30 +235,37 @@ scan-shift-broken: $(LANE)/6_final.odb
 checks-negative:
 	checks/negative.sh build/signoff/psr_lane build/signoff/psr_top
 
-# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, parasitics and constraints
+# Hand-off kit: the views of both levels, the lane's port budgets and the flat timing reports
 HANDOFF := build/handoff
 
 handoff: lane top
-	@for level in psr_lane psr_top; do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp build/$$level/6_final.gds build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-		cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-		for corner in slow typ fast; do cp build/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
-		cp constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
-		echo "handoff: $$level in $(HANDOFF)/$$level"; \
-	done
+	flow/handoff.sh $(LANE) $(TOP) $(HANDOFF)
 
-# Sign-off of every level from its GDS, then the project's own checks. Every step runs, and
-# the target fails at the end if any did.
+# Sign-off of every level from its GDS, then the project's own checks. The lane's sign-off runs
+# beside the top's build, at 4 jobs so that it and the top's 8 threads fit the machine. Every step
+# runs, and the target fails at the end if any did.
+LANE_SIGNOFF := signoff run -j 4 $(RECORD) signoff/psr_lane.toml
+
+lane-signoff: lane
+	@mkdir -p build/signoff; start=$$(date +%s); \
+	if $(LANE_SIGNOFF) > build/signoff/psr_lane.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "signoff: $$result in $$(( $$(date +%s) - start )) s: $(LANE_SIGNOFF)" > build/signoff/psr_lane.result
+
 SIGNOFF_STEPS := \
-	"$(SIGNOFF) signoff/psr_lane.toml" \
 	"$(SIGNOFF) signoff/psr_top.toml" \
 	"checks/run_all.sh build/signoff/psr_lane build/signoff/psr_top" \
 	"$(MAKE) --no-print-directory scan-shift" \
-	"$(MAKE) --no-print-directory scan-shift-broken"
+	"$(MAKE) --no-print-directory scan-shift-broken" \
+	"bash tests/xcheck.sh"
 
-signoff: handoff
+signoff:
+	@rm -f build/signoff/psr_lane.result
+	@$(MAKE) --no-print-directory -j2 lane-signoff handoff
 	@passed=0; failed=0; \
+	echo "signoff: $(LANE_SIGNOFF), beside the top's build"; \
+	tail -n 40 build/signoff/psr_lane.log; \
+	if grep -q "^signoff: passed" build/signoff/psr_lane.result; then passed=1; else failed=1; fi; \
+	cat build/signoff/psr_lane.result; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		start=$$(date +%s); \
@@ -304,24 +313,57 @@ early: $(LANE)/3_place.odb $(TOP)/3_place.odb
 	$(SIGNOFF) signoff/psr_lane.toml --early $(LANE)/3_place.odb
 	$(SIGNOFF) signoff/psr_top.toml --early $(TOP)/3_place.odb
 
-# Run every CI step even after a failure, count them and fail at the end.
+# CI steps, each as NAME|STEPS IT FOLLOWS|COMMAND. A step starts once the steps that it follows have
+# ended, so the benches of both levels run beside the flow. Every step runs even after a failure,
+# and the target fails at the end if any did.
+# The top's placement follows the lane's floorplan check, not only its placement, because two makes
+# at once would both rewrite the lane's stage keys and can remove one under the other.
 CI_STEPS := \
-	"$(SIGNOFF) signoff/psr_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane" \
-	"$(SIGNOFF) signoff/psr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top" \
-	"$(MAKE) --no-print-directory lane-place" \
-	"$(SIGNOFF) signoff/psr_lane.toml --early $(LANE)/3_place.odb" \
-	"$(MAKE) --no-print-directory check-lane" \
-	"$(MAKE) --no-print-directory top-place LANE_VIEWS_DIR=$(LANE)/place_views" \
-	"$(SIGNOFF) signoff/psr_top.toml --early $(TOP)/3_place.odb" \
-	"$(MAKE) --no-print-directory check-top LANE_VIEWS_DIR=$(LANE)/place_views"
+	"lane_bench||$(SIGNOFF) signoff/psr_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane" \
+	"top_bench||$(SIGNOFF) signoff/psr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top" \
+	"lane_place||$(MAKE) --no-print-directory lane-place" \
+	"lane_early|lane_place|$(SIGNOFF) signoff/psr_lane.toml --early $(LANE)/3_place.odb" \
+	"lane_floorplan|lane_place|$(MAKE) --no-print-directory check-lane" \
+	"top_place|lane_floorplan|$(MAKE) --no-print-directory top-place LANE_VIEWS_DIR=$(LANE)/place_views" \
+	"top_early|top_place|$(SIGNOFF) signoff/psr_top.toml --early $(TOP)/3_place.odb" \
+	"top_floorplan|top_place|$(MAKE) --no-print-directory check-top LANE_VIEWS_DIR=$(LANE)/place_views"
+CI_LOGS := build/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "ci: $$step"; \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.result; \
+	trap 'kill $$(jobs -p) 2> /dev/null' INT TERM; \
+	run_step() { \
+		echo "ci: $$1: $$2"; \
 		start=$$(date +%s); \
-		if eval "$$step"; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
-		echo "ci: $$result in $$(( $$(date +%s) - start )) s: $$step"; \
+		if eval "$$2" 2>&1 | tee $(CI_LOGS)/$$1.log | sed -u "s/^/$$1: /"; then result=passed; else result=FAILED; fi; \
+		echo "ci: $$result in $$(( $$(date +%s) - start )) s: $$1: $$2" | tee $(CI_LOGS)/$$1.result; \
+	}; \
+	names=(); follows=(); commands=(); \
+	for step in $(CI_STEPS); do \
+		names+=("$${step%%|*}"); rest=$${step#*|}; follows+=("$${rest%%|*}"); commands+=("$${rest#*|}"); \
+	done; \
+	begin=$$(date +%s); \
+	waiting=("$${!names[@]}"); \
+	while [ $${#waiting[@]} -gt 0 ]; do \
+		running=$$(jobs -pr); \
+		still=(); \
+		for index in "$${waiting[@]}"; do \
+			ready=1; \
+			for before in $${follows[$$index]//,/ }; do [ -f $(CI_LOGS)/$$before.result ] || ready=0; done; \
+			if [ $$ready -eq 1 ]; then run_step "$${names[$$index]}" "$${commands[$$index]}" & else still+=("$$index"); fi; \
+		done; \
+		if [ $${#still[@]} -gt 0 ] && [ $${#still[@]} -eq $${#waiting[@]} ] && [ -z "$$running" ]; then \
+			for index in "$${still[@]}"; do echo "ci: $${names[$$index]} follows a step that is not listed"; done; break; \
+		fi; \
+		waiting=("$${still[@]}"); \
+		[ $${#waiting[@]} -eq 0 ] || sleep 2; \
+	done; \
+	wait; \
+	echo "ci: summary after $$(( $$(date +%s) - begin )) s"; \
+	passed=0; failed=0; \
+	for name in "$${names[@]}"; do \
+		if grep -q "^ci: passed " $(CI_LOGS)/$$name.result 2> /dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		cat $(CI_LOGS)/$$name.result 2> /dev/null || echo "ci: FAILED, no result: $$name"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

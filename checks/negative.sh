@@ -19,6 +19,51 @@ export TMPDIR=/tmp
 checks/fixtures/broken_level.sh "$lane" $broken || exit 1
 python3 checks/fixtures/topmetal2_lines.py build/checks/fixtures/topmetal2_lines.gds || exit 1
 
+# Draw four gates of 0.13 um2 under Metal1 straps 0.5 um wide, so that a strap is 0.26 um long for
+# each unit of ratio: 250 and 210 without a diode, 300 with a diode that only Metal2 joins, and 300
+# with a diode under its own strap. The first and third must fail.
+python3 - build/checks/fixtures/antenna_gates.gds <<'FIXTURE' || exit 1
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("antenna_gates")
+layers = {name: layout.layer(number, 0) for name, number in
+          [("Activ", 1), ("GatPoly", 5), ("Cont", 6), ("Metal1", 8), ("Via1", 19), ("Metal2", 10)]}
+
+
+def box(layer, x0, y0, x1, y1):
+    top.shapes(layers[layer]).insert(db.DBox(x0, y0, x1, y1))
+
+
+def gate(x, ratio):
+    box("Activ", x, 0, x + 1, 1)
+    box("GatPoly", x + 0.435, -0.2, x + 0.565, 1.5)
+    box("GatPoly", x + 0.39, 1.5, x + 0.61, 1.8)
+    box("Cont", x + 0.42, 1.57, x + 0.58, 1.73)
+    box("Metal1", x + 0.25, 1.4, x + 0.75, 1.4 + ratio * 0.26)
+
+
+def diode(x, y):
+    box("Activ", x, y, x + 1, y + 1)
+    box("Cont", x + 0.42, y + 0.42, x + 0.58, y + 0.58)
+
+
+gate(0, 250)
+gate(40, 210)
+gate(80, 300)
+diode(83, 0)
+box("Metal1", 83.2, 0.2, 83.8, 2.4)
+box("Via1", 80.405, 2.005, 80.595, 2.195)
+box("Via1", 83.405, 2.005, 83.595, 2.195)
+box("Metal2", 80.3, 1.9, 83.7, 2.3)
+gate(120, 300)
+diode(120, 10)
+layout.write(sys.argv[1])
+print(f"negative: wrote {sys.argv[1]}")
+FIXTURE
+
 # Each run must fail; the expected line shows that it failed for the planted reason.
 cases=(
     "flat_timing|missing .*parasitics|python3 checks/flat_timing.py $broken $top $flat_options --modes func --corners slow --out $out/flat_timing"
@@ -28,6 +73,7 @@ cases=(
     "current_density|unparsed line|python3 checks/current_density.py $broken --nets VDD --out $out/current_density"
     "current_density_margin|FAIL current/.*/Metal1|python3 checks/current_density.py $lane --current-scale 10 --out $out/current_density_margin"
     "clock_slew|FAIL slew/func/typ|python3 checks/clock_slew.py $lane $top $flat_options --modes func --corners typ --limit 0.001 --out $out/clock_slew"
+    "antenna_strict|FAIL antenna/fixtures/antenna_gates.gds: 2 gates over 220 or marked otherwise, worst ratio 300.0, 1 between|python3 checks/antenna_strict.py build/checks/fixtures/antenna_gates.gds --out $out/antenna_strict"
 )
 
 missed=0

@@ -41,6 +41,7 @@ steps=(
     "topmetal2_spacing|python3 checks/topmetal2_spacing.py $(gds_of signoff/psr_lane.toml) $(gds_of signoff/psr_top.toml) --markers build/checks/topmetal2_spacing"
     "current_density|python3 checks/current_density.py $lane $top"
     "clock_slew|python3 checks/clock_slew.py $lane $top ${flat_options[*]-}"
+    "antenna_strict|python3 checks/antenna_strict.py $(gds_of signoff/psr_lane.toml) $(gds_of signoff/psr_top.toml)"
 )
 
 failed=0
