@@ -1,0 +1,1006 @@
+================================
+Rasalgethi-PSR integration notes
+================================
+
+Rasalgethi-PSR is a 5:1 strip that you place between the replay store on its
+north side and the transmit scheduler on its south side. Packets arrive from the
+replay store on the ingress stream, their L4 payloads are rewritten, and the
+words leave for the transmit scheduler on the egress stream. The strip contains
+four placements of the hardened lane partition ``psr_lane`` and the top level
+``psr_top`` with its two replacement stores. You see only the pins of
+``psr_top``. What the ports carry and the registers behind them are given in
+*Rasalgethi-PSR interface*, and the design in *Rasalgethi-PSR specification*.
+
+The lane is signed off and the top is not. The last routed layout of the top,
+top-8, is SIGNOFF OPEN on setup and hold inside the collector and on the clock
+skew of the egress registers (see `Open items`_). Every figure below names the
+run that gave it, and the tables name where it was read, so that each figure can
+be replaced when a later run is signed off. The runs are listed in the table of runs
+(*Runs*).
+
+.. list-table:: Runs and folders that the figures come from
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Content
+     - Folder
+   * - lane-4
+     - routed lane, SIGNOFF PASS
+     - sign-off folder ``build/signoff/lane_final``
+   * - lane-c2
+     - lane-4 rebuilt in a fresh clone, with identical netlist and views
+     - layout and logs in ``build/psr_lane``
+   * - top-8
+     - routed top on lane-4's views, SIGNOFF OPEN
+     - sign-off folder ``build/signoff/psr_top``, layout and logs in
+       ``build/top8``
+   * - own checks
+     - ``checks/run_all.sh`` on lane-4 and top-8
+     - ``build/checks``
+
+Figures of the layout (outline, pins, supply straps and the shapes near the
+edges) were read from top-8's final database and lane-c2's with OpenROAD,
+without writing to either.
+
+Outline and placement
+---------------------
+
+The origin is the south-west corner of the strip. The lanes stand on the south
+edge, and the service channel, which carries the clock, resets, ``hold`` and the
+scan signals to the lanes, runs along their north edges.
+
+.. list-table:: Outline (top-8, ``build/top8``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Size or place
+   * - die
+     - 6560.64 x 1307.88 um (5.02:1)
+   * - core
+     - x = 2.88 to 6557.76 um, full height
+   * - lanes, 1373.76 x 1285.20 um each
+     - ``u_lane0`` at x = 23.04 um (R0), ``u_lane1`` at 1427.04 um (R0),
+       ``u_lane2`` at 3759.84 um (MY), ``u_lane3`` at 5163.84 um (MY), all at
+       y = 0
+   * - gaps between neighbouring lanes
+     - 30.24 um
+   * - top's region
+     - x = 2800.80 to 3759.84 um
+   * - replacement stores
+     - x = 3088.98 to 3471.66 um, y = 249.48 to 1033.96 um, west store R270,
+       east store R90
+   * - service channel
+     - y = 1285.20 to 1307.88 um, above the lanes
+   * - each end
+     - 2.88 um outside the core, then a tie column of 10.08 um with its 10 um
+       halo before lane 0 and after lane 3
+
+Ends
+~~~~
+
+The east and west ends abut other blocks and carry no pins. The 2.88 um between
+each end and the core are empty. The TopMetal2 supply straps and the Metal1
+rails stop at the core edge, the tie columns' Metal2 supply straps lie 5.42 um
+from each end, and the nearest signal wire runs 4.80 um from the west end and
+3.84 um from the east end (centre lines, top-8).
+
+Keep-outs
+~~~~~~~~~
+
+The strip uses every metal layer. Signals run on Metal1 to Metal5 over the whole
+outline, TopMetal1 carries supply straps in the top's region, in the service
+channel and in every lane, and TopMetal2 carries the supply straps from end to
+end. Route nothing of the chip across the strip.
+
+On the north and south edges the VSS rail of the outermost row lies on the die
+edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-8,
+``build/top8``). Keep your shapes clear of this band by the kit's spacing rules.
+
+.. list-table:: VSS shapes beyond the die edge (top-8, ``build/top8``)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layer
+     - Beyond the edge
+     - Where
+   * - Metal1
+     - 0.22 um
+     - the outermost VSS rail, along the whole north edge and outside the
+       lanes on the south edge
+   * - Metal2
+     - 0.22 um
+     - the VSS straps of the four tie columns, both edges
+   * - Via1
+     - 0.22 um
+     - the tie columns' straps and the via stacks below
+   * - Via2 to Via4
+     - 0.145 um
+     - the via stacks from the rail to TopMetal1, 82 along the north edge
+       (x = 32.2 to 6533.8 um) and 8 along the south edge (x = 2829.4 to
+       3736.6 um)
+   * - Metal5
+     - 0.31 um
+     - the same stacks
+   * - TopVia1, TopMetal1
+     - 0.63 um
+     - the same stacks
+
+No abstract of the top was written from top-8. ``make top-abstract`` writes one
+from the final database with every layer that the block uses blocked over the
+whole outline, and these shapes lie outside that outline.
+
+Pins
+----
+
+Every signal pin of ``psr_top`` is on Metal4, 0.2 um wide and 1.0 um deep, at
+the die edge. Within a bus the bits run from bit 0 in the west to the highest
+bit in the east.
+
+.. list-table:: Signal pins by edge (top-8, ``build/top8``)
+   :header-rows: 1
+   :widths: 12 8 10 10 26 34
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch
+     - Pin centres
+     - Content
+   * - north
+     - 231
+     - Metal4
+     - 3.36 um
+     - x = 2893.92 to 3666.72 um
+     - control port, clocks, resets, ``test_mode``, ``scan_en``,
+       ``scan_in``, ingress stream
+   * - south
+     - 139
+     - Metal4
+     - 5.76 um
+     - x = 2882.88 to 3677.76 um
+     - egress stream, ``scan_out``
+   * - east, west
+     - 0
+     -
+     -
+     -
+     - the ends abut other blocks
+
+Both rows of pins are centred on the top's region (x = 3280.32 um) and lie in
+the middle third of their edge.
+
+.. list-table:: Pin groups from west to east (top-8, ``build/top8``)
+   :header-rows: 1
+   :widths: 12 30 10 24 24
+
+   * - Edge
+     - Group
+     - Pins
+     - First centre (x, um)
+     - Last centre (x, um)
+   * - north
+     - ``ctl_ack``
+     - 1
+     - 2893.92
+     -
+   * - north
+     - ``ctl_addr[15:0]``
+     - 16
+     - 2897.28
+     - 2947.68
+   * - north
+     - ``ctl_err``
+     - 1
+     - 2951.04
+     -
+   * - north
+     - ``ctl_rdata[31:0]``
+     - 32
+     - 2954.40
+     - 3058.56
+   * - north
+     - ``ctl_req``
+     - 1
+     - 3061.92
+     -
+   * - north
+     - ``ctl_wdata[31:0]``
+     - 32
+     - 3065.28
+     - 3169.44
+   * - north
+     - ``ctl_we``
+     - 1
+     - 3172.80
+     -
+   * - north
+     - ``mgmt_clk``, ``mgmt_rst_n``, ``core_clk``, ``core_rst_n``,
+       ``test_mode``, ``scan_en``
+     - 6
+     - 3176.16
+     - 3192.96
+   * - north
+     - ``scan_in[19:0]``
+     - 20
+     - 3196.32
+     - 3260.16
+   * - north
+     - ``ig_bytes[2:0]``
+     - 3
+     - 3263.52
+     - 3270.24
+   * - north
+     - ``ig_cr_last``
+     - 1
+     - 3273.60
+     -
+   * - north
+     - ``ig_cr_tag[15:0]``
+     - 16
+     - 3276.96
+     - 3327.36
+   * - north
+     - ``ig_cr_valid``
+     - 1
+     - 3330.72
+     -
+   * - north
+     - ``ig_data[63:0]``
+     - 64
+     - 3334.08
+     - 3545.76
+   * - north
+     - ``ig_eop``
+     - 1
+     - 3549.12
+     -
+   * - north
+     - ``ig_offset[15:0]``
+     - 16
+     - 3552.48
+     - 3602.88
+   * - north
+     - ``ig_ready``, ``ig_sop``
+     - 2
+     - 3606.24
+     - 3609.60
+   * - north
+     - ``ig_tag[15:0]``
+     - 16
+     - 3612.96
+     - 3663.36
+   * - north
+     - ``ig_valid``
+     - 1
+     - 3666.72
+     -
+   * - south
+     - ``eg_bytes[2:0]``
+     - 3
+     - 2882.88
+     - 2894.40
+   * - south
+     - ``eg_csum[15:0]``
+     - 16
+     - 2900.16
+     - 2986.56
+   * - south
+     - ``eg_data[63:0]``
+     - 64
+     - 2992.32
+     - 3355.20
+   * - south
+     - ``eg_eop``
+     - 1
+     - 3360.96
+     -
+   * - south
+     - ``eg_offset[15:0]``
+     - 16
+     - 3366.72
+     - 3453.12
+   * - south
+     - ``eg_ready``, ``eg_sop``
+     - 2
+     - 3458.88
+     - 3464.64
+   * - south
+     - ``eg_tag[15:0]``
+     - 16
+     - 3470.40
+     - 3556.80
+   * - south
+     - ``eg_valid``
+     - 1
+     - 3562.56
+     -
+   * - south
+     - ``scan_out[19:0]``
+     - 20
+     - 3568.32
+     - 3677.76
+
+Every signal pin meets a buffer inside the strip before any logic (top-8,
+``build/signoff/psr_top``), except ``eg_offset[15:13]``, which are driven by
+tie-low cells. ``ig_ready``,
+``ig_cr_valid``, ``ig_cr_last`` and ``eg_valid`` are formed from registers by a
+few gates, and all but ``ig_cr_last`` include the synchronized core reset, so
+they fall at the first edge of a core reset. Every other output leaves a
+register.
+
+Supply
+------
+
+The strip takes VDD and VSS on TopMetal2 only. Its supply pins are 26 pairs of
+straps that run east to west across the core, VSS below VDD in each pair. Inside
+the strip the straps are joined to TopMetal1 straps (2.2 um wide at a 75.6 um
+pitch) in the top's region and service channel, and to the lanes' supply pins,
+which are 18 VDD and 18 VSS TopMetal1 straps of 2.2 um at a 75.6 um pitch over
+the height of each lane's core (lane-c2).
+
+.. list-table:: Supply pins (top-8, ``build/top8``)
+   :header-rows: 1
+   :widths: 10 10 14 12 24 12 18
+
+   * - Net
+     - Straps
+     - Layer
+     - Width
+     - First strap (y)
+     - Pitch
+     - Extent (x)
+   * - VSS
+     - 26
+     - TopMetal2
+     - 4.0 um
+     - 30.93 to 34.93 um
+     - 50.4 um
+     - 2.88 to 6557.76 um
+   * - VDD
+     - 26
+     - TopMetal2
+     - 4.0 um
+     - 37.93 to 41.93 um
+     - 50.4 um
+     - 2.88 to 6557.76 um
+
+Because the straps run the whole length of the strip and TopMetal2 is the kit's
+top metal, you reach them at the east and west ends, where they stop 2.88 um
+inside the outline. Continue them at their heights through the abutting blocks,
+or join them to your grid there. How the chip feeds them is not yet given in the
+specification. The straps are 4 um wide, so the kit's TM2.bR rule does not apply
+between them. Where one of your TopMetal2 lines is wider than 5 um and runs
+beside a strap for more than 50 um, keep 5 um between them.
+
+Current and IR drop
+~~~~~~~~~~~~~~~~~~~
+
+The sustained workload of the testbench (all eight contexts busy) gives the
+power below at the typical corner (1.20 V, 25 C). Both rails carry the same
+current.
+
+.. list-table:: Supply current of the workload
+   :header-rows: 1
+   :widths: 36 16 18 30
+
+   * - Part
+     - Power
+     - Current per rail
+     - Run and folder
+   * - whole strip
+     - 325.4 mW
+     - 271.2 mA
+     - top-8, ``build/signoff/psr_top``
+   * - each lane, within that
+     - 76.37 mW
+     - 63.6 mA
+     - lane-4, ``build/signoff/lane_final``
+   * - the top's own cells and stores
+     - 19.9 mW
+     - 16.6 mA
+     - top-8 less four lanes
+   * - each TopMetal2 strap, on average
+     -
+     - 10.4 mA
+     - top-8, 271.2 mA over 26 straps
+
+The current at the slow and fast corners, and any dynamic current, were not
+measured.
+
+The specification shares the 3% static IR drop of each rail between the levels,
+1.5% inside a lane and 1.5% in the top. The drops measured are far smaller. The
+table adds the worst point of each level, which lie in different places, so the
+sum is an upper bound.
+
+.. list-table:: Static IR drop at 1.20 V (lane-4, ``build/signoff/lane_final``, and top-8, ``build/signoff/psr_top``)
+   :header-rows: 1
+   :widths: 10 20 20 24 26
+
+   * - Rail
+     - Inside a lane
+     - In the top
+     - Strip, sum
+     - Left of 3% (36 mV)
+   * - VDD
+     - 0.118% (1.42 mV)
+     - 0.198% (2.37 mV)
+     - 0.316% (3.79 mV)
+     - 2.684% (32.2 mV)
+   * - VSS
+     - 0.172% (2.06 mV)
+     - 0.178% (2.14 mV)
+     - 0.350% (4.20 mV)
+     - 2.650% (31.8 mV)
+
+The top's analysis holds every TopMetal2 strap at the supply over its whole
+length, as the lane's analysis holds its TopMetal1 pins. The drop along the straps
+from the points where you feed them is therefore not in these figures and was
+not measured. A hand estimate with the sign-off's TopMetal2 resistance
+(0.0145 ohm per square, 23.8 ohm along one strap) and the average strap current
+spread in proportion to the lanes' and the top's power gives 28.5 mV (2.38%) at
+the middle of the strip when you feed both ends, and 124 mV when you feed one
+end. Fed from both ends, the straps alone take most of what the table leaves.
+
+DC current limits
+~~~~~~~~~~~~~~~~~
+
+The project's own current-density check holds every supply shape of both levels
+to the technology LEF's DC limits (Metal1 1 mA/um, Metal2 to Metal5 2 mA/um, Via1 to
+Via4 0.4 mA a cut, TopVia1 1.4 mA a cut, TopMetal1 15 mA/um, TopVia2 10 mA a cut,
+TopMetal2 16 mA/um), with the currents of the sign-off's IR analysis. All 40 of
+its items pass.
+
+.. list-table:: Highest share of the DC limit (own checks on lane-4 and top-8, ``build/checks``)
+   :header-rows: 1
+   :widths: 10 10 18 16 16 30
+
+   * - Level
+     - Rail
+     - Layer
+     - Current
+     - Limit
+     - Share
+   * - top
+     - VSS
+     - Metal1
+     - 0.108 mA
+     - 0.44 mA
+     - 24.5%
+   * - top
+     - VDD
+     - Metal1
+     - 0.086 mA
+     - 0.44 mA
+     - 19.6%
+   * - top
+     - both
+     - TopVia2
+     - 1.11 mA
+     - 20 mA
+     - 5.6%
+   * - top
+     - VDD
+     - TopMetal1
+     - 1.24 mA
+     - 33 mA
+     - 3.8%
+   * - top
+     - both
+     - TopMetal2
+     - 0 mA
+     - 64 mA
+     - 0%, because the analysis feeds the straps as pins
+   * - lane
+     - VDD
+     - Metal1
+     - 0.080 mA
+     - 0.44 mA
+     - 18.1%
+   * - lane
+     - VSS
+     - Metal1
+     - 0.075 mA
+     - 0.44 mA
+     - 17.1%
+   * - lane
+     - VSS
+     - Via1 to Via4
+     - 0.067 mA
+     - 1.2 mA
+     - 5.6%
+
+The current in the TopMetal2 straps under your feed was not measured. A strap
+4 um wide may carry 64 mA, and the average strap carries 10.4 mA in all.
+
+Clocks
+------
+
+``core_clk`` enters on the north edge at x = 3182.88 um and ``mgmt_clk`` at
+x = 3176.16 um (top-8). From the ``core_clk`` pin, two trunks of
+``sg13g2_buf_16`` repeaters run west and east along the service channel to each
+lane's clock pin at its north-inner corner, and the top's own tree starts at the
+same pin. The flow delays the nearer lanes' taps and the root of the top's tree
+until the lanes' registers and the top's registers are clocked together
+(*Rasalgethi-PSR specification*, section Clocking). ``mgmt_clk`` has a small
+tree of its own in the control unit. The ``core_clk`` pin drives three buffers,
+the heads of the two trunks and the root of the top's tree. The 114 egress
+registers are clocked about 0.7 ns after the others on purpose, which is one of
+the open items.
+
+.. list-table:: Clock arrival after the edge at the pin (ns)
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Item
+     - Slow, 1.08 V, 125 C
+     - Typical, 1.20 V, 25 C
+     - Fast, 1.32 V, -40 C
+     - Run and folder
+   * - ``core_clk`` to the top's 4,918 registers, mean (the reference of the
+       port budgets)
+     - 4.213
+     - 2.703
+     - 1.881
+     - top-8, ``build/signoff/psr_top``
+   * - same, earliest to latest
+     - 4.046 to 4.954
+     - 2.555 to 3.166
+     - 1.769 to 2.192
+     - top-8, ``build/signoff/psr_top``
+   * - same without the egress registers
+     - 4.046 to 4.584
+     - 2.555 to 2.983
+     - 1.769 to 2.101
+     - top-8, ``build/signoff/psr_top``
+   * - egress registers
+     - 4.936 to 4.954
+     - 3.153 to 3.166
+     - 2.180 to 2.192
+     - top-8, ``build/signoff/psr_top``
+   * - port registers of the top, largest distance from their mean
+     - 0.741
+     - 0.463
+     - 0.311
+     - top-8, ``build/signoff/psr_top``
+   * - the lanes' clock pins
+     - 1.839 to 1.892
+     - not measured
+     - 0.802 to 0.826
+     - own checks, ``build/checks``
+   * - the lanes' port registers, mean of each lane
+     - 4.161 to 4.212
+     - not measured
+     - 1.866 to 1.888
+     - own checks, ``build/checks``
+   * - spread of a lane's port registers
+     - 0.330
+     - not measured
+     - 0.216
+     - own checks, ``build/checks``
+   * - ``mgmt_clk`` to its 95 registers, mean
+     - 0.433
+     - 0.274
+     - 0.187
+     - top-8, ``build/signoff/psr_top``
+   * - same, earliest to latest
+     - 0.429 to 0.438
+     - 0.272 to 0.279
+     - 0.184 to 0.190
+     - top-8, ``build/signoff/psr_top``
+
+At the typical corner the worst clock-pin slew is 142.4 ps in the top (top-8)
+and 91.5 ps in a lane (lane-4), against 150 ps. The own clock-slew check finds
+no clock pin over its Liberty limit at any corner (worst 376 ps against 1,000 ps
+at the slow corner, on a clock gate output in the collector).
+
+Your clocks must deliver the following.
+
+- ``core_clk`` at 8.51 ns (117.5 MHz) and ``mgmt_clk`` at 20 ns (50 MHz), with no
+  phase relation between them. In scan shift both run at 40 ns (25 MHz).
+- A waveform of 50% duty cycle, which is what the constraints assume. Pulse
+  width checks pass with 3.68 ns to spare at the slow corner (top-8).
+- Jitter within the uncertainty that the block was timed with, 250 ps for setup
+  and 50 ps for hold on each clock.
+- An edge at your interface registers when the block's reference registers see
+  theirs. The port budgets count from the mean arrival at the top's registers,
+  4.213 ns (slow), 2.703 ns (typical) and 1.881 ns (fast) after the edge at the
+  ``core_clk`` pin, and 0.433, 0.274 and 0.187 ns after the edge at the
+  ``mgmt_clk`` pin. If your registers are clocked earlier or later than that,
+  the difference comes off the setup budget in one direction and off the hold
+  margin in the other.
+- Both clocks running while either reset is asserted (see `Resets`_).
+
+Port timing
+-----------
+
+The constraints give every port a budget outside the block, counted from the
+reference edge above. For an input it is the latest time after that edge at
+which the data may arrive at the pin. For an output it is the time that your
+logic needs after the pin before your register's edge. The minimum is 0 for
+every port, so an input must not change before the reference edge. The slack
+columns show what the block leaves inside (top-8, ``build/signoff/psr_top``,
+functional mode, worst port of each group named).
+
+.. list-table:: Port budgets and slack in functional mode
+   :header-rows: 1
+   :widths: 28 11 7 12 21 21
+
+   * - Ports
+     - Clock
+     - Dir
+     - Budget, max and min
+     - Setup slack, slow
+     - Hold slack, fast
+   * - ingress words (``ig_valid``, ``ig_sop``, ``ig_eop``, ``ig_tag``,
+       ``ig_offset``, ``ig_bytes``, ``ig_data``)
+     - ``core_clk``
+     - in
+     - 3.8 ns, 0
+     - 2.199 ns (``ig_offset[15]``)
+     - 0.101 ns (``ig_data[39]``)
+   * - ingress ready and credits (``ig_ready``, ``ig_cr_valid``,
+       ``ig_cr_last``, ``ig_cr_tag``)
+     - ``core_clk``
+     - out
+     - 3.4 ns, 0
+     - 1.340 ns (``ig_ready``)
+     - 0.289 ns (``ig_cr_valid``)
+   * - egress words (``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_tag``,
+       ``eg_offset``, ``eg_bytes``, ``eg_data``, ``eg_csum``)
+     - ``core_clk``
+     - out
+     - 3.4 ns, 0
+     - 2.419 ns (``eg_valid``), 3.267 ns on the others
+     - 0.418 ns (``eg_data[32]``)
+   * - egress ready (``eg_ready``)
+     - ``core_clk``
+     - in
+     - 3.8 ns, 0
+     - 0.020 ns
+     - 0.251 ns
+   * - control requests (``ctl_req``, ``ctl_we``, ``ctl_addr``,
+       ``ctl_wdata``)
+     - ``mgmt_clk``
+     - in
+     - 9.0 ns, 0
+     - 6.681 ns (``ctl_req``)
+     - 0.136 ns (``ctl_addr[13]``)
+   * - control answers (``ctl_ack``, ``ctl_err``, ``ctl_rdata``)
+     - ``mgmt_clk``
+     - out
+     - 9.0 ns, 0
+     - 10.061 ns (``ctl_rdata[19]``)
+     - 0.149 ns (``ctl_rdata[27]``)
+   * - ``scan_in[18:0]``, ``scan_en``, ``test_mode``, and ``scan_in[19]`` on
+       ``mgmt_clk`` at 9.0 ns
+     - ``core_clk``
+     - in
+     - 3.8 ns, 0
+     - 1.643 ns (``scan_in[15]``)
+     - 0.092 ns (``scan_in[19]``)
+   * - ``scan_out[18:0]``, and ``scan_out[19]`` on ``mgmt_clk`` at 9.0 ns
+     - ``core_clk``
+     - out
+     - 3.4 ns, 0
+     - 2.196 ns (``scan_out[18]``)
+     - 0.200 ns (``scan_out[16]``)
+   * - ``core_rst_n``, ``mgmt_rst_n``
+     - own clock
+     - in
+     - 8.51 ns to the first synchronizer stage, hold not checked
+     - 8.053 ns, 8.037 ns
+     - not checked
+
+Note that ``eg_ready`` leaves 20 ps at the slow corner, so its 3.8 ns must be
+met exactly. ``scan_en`` and ``test_mode`` are held constant in each mode, so
+their timing is not exercised (see `Scan and test`_).
+
+The budgets rest on these assumptions, which your own timing must match or
+replace.
+
+.. list-table:: Constraints of the top (functional and shift modes)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - input drivers
+     - ``sg13g2_buf_4`` on every input, the clock pins included
+   * - output loads
+     - 10 fF on every output, and a heavier load was not timed
+   * - on-chip variation
+     - timing derates of 0.95 (early) and 1.05 (late)
+   * - clock uncertainty
+     - 0.25 ns for setup, 0.05 ns for hold, both clocks
+   * - corners
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C),
+       with wires extracted at the kit's nominal rules and their capacitance
+       scaled by 1.12 (slow) and 0.88 (fast)
+   * - crossings between ``core_clk`` and ``mgmt_clk``
+     - inside the block only, bounded at 8.51 ns, hold not checked
+   * - scan shift mode
+     - every port 16 ns in and out on 40 ns clocks
+
+Resets
+------
+
+Both resets are active low and may be asserted and released at any time. Each
+passes a two-flop synchronizer in its own domain on assertion and on release,
+and the lanes take the core reset one register later. Every flop takes its reset
+synchronously (all 5,013 scan flops of the top and 6,750 of each lane have their
+asynchronous reset input tied off, top-8 and lane-4), so a reset acts only while
+its clock runs. The tables (SRAM contents, pattern lengths and class widths)
+keep their contents through either reset.
+
+.. list-table:: Resets (*Rasalgethi-PSR specification*, section Resets)
+   :header-rows: 1
+   :widths: 14 20 18 48
+
+   * - Pin
+     - Minimum length
+     - Clocks that must run
+     - What it does alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles (136 ns)
+     - ``core_clk``, and ``mgmt_clk`` so that the management side sees the
+       reset
+     - Aborts every packet and empties every context, buffer and FIFO. Returns
+       the session to STOPPED, clears the counters, lowers ``hold``,
+       ``ig_ready``, ``ig_cr_valid`` and ``eg_valid``, and loses any credit not
+       yet sent. The control port keeps running and answers accesses with
+       ``ctl_err``.
+   * - ``mgmt_rst_n``
+     - 8 ``mgmt_clk`` cycles (160 ns)
+     - ``mgmt_clk``
+     - Leaves the core and its traffic running. Resets the management side and
+       the crossing's request and acknowledge. An access that had already
+       crossed completes whole in the core.
+
+The resets need no order. The testbench applies them at their minimum lengths,
+alone and together, from a random start state and in every cycle of a transfer
+between the clocks. After power-up, hold both resets for at least their minimum
+lengths with both clocks running, because no register has a defined value
+before. After you release them, observe the following.
+
+- An access that starts within 5 ``mgmt_clk`` cycles after the release of
+  ``core_rst_n`` is answered with ``ctl_err`` and has no effect.
+- Hold ``ctl_req`` low while ``mgmt_rst_n`` is asserted, and after a management
+  reset start a new access only once ``ctl_ack`` is low.
+- The session is STOPPED after a core reset, and ``ig_ready`` stays low until
+  you start it.
+- CONFIG, the pattern lengths and every table have no reset value, so load them
+  before the first session.
+
+Operation
+---------
+
+Session and table loading
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tables are loaded only while the session is stopped, so a packet never meets a
+change of its tables. To load new tables you stop the replay store at packet
+boundaries, so that every open packet has sent its end word, and write 0 to
+SESSION. Once STATUS reports the session stopped, you write the tables,
+broadcast to all lanes or to one lane, and write 1 to SESSION to start again. A
+start word that arrives after the stop request is refused and counted, and a
+table access before the session is stopped is answered with ``ctl_err``. A full
+load with broadcast lane writes takes 6,529 accesses. The time of one access is
+not fixed, because every access crosses into ``core_clk`` and back, and the time
+of a full load was not measured. The states are given in
+*Rasalgethi-PSR specification*, section Session, and the registers, addresses
+and table formats in *Rasalgethi-PSR interface*, sections Control port, Address
+map and Table formats.
+
+Back-pressure and ``hold``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hold`` is not a pin. When the transmit scheduler holds ``eg_ready`` low, the
+collector's buffers fill (8 words a lane), and once any buffer holds more than 4
+words the top asserts ``hold``. It freezes the lanes' traffic and lowers
+``ig_ready`` until the buffers drain. While it is asserted, credits already
+taken are still sent once each, the words in the collector keep leaving as
+``eg_ready`` allows, and the control port answers as usual. STATUS shows
+``hold``. The block waits out a stall of any length, and the latency bound does
+not count it (*Rasalgethi-PSR specification*, section Collector and hold).
+
+Scan and test
+-------------
+
+The design has full scan with muxed scan flops, and each bit of ``scan_in`` and
+``scan_out`` carries one chain. Chains are separated by clock domain, and none
+ends on the first stage of a synchronizer. ``scan_in[15:0]`` and
+``scan_out[15:0]`` run straight from the top's pins to the lanes' chains, with no
+flop of the top between (top-8, scan shift simulation).
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 22 14 24 20
+
+   * - ``scan_in``, ``scan_out`` bit
+     - Chain
+     - Clock
+     - Flops
+     - Run and folder
+   * - 0 to 3
+     - ``u_lane0``, chains 0 to 3
+     - ``core_clk``
+     - 1,688, 1,688, 1,688, 1,686
+     - lane-c2, ``build/psr_lane/logs``
+   * - 4 to 7
+     - ``u_lane1``, chains 0 to 3
+     - ``core_clk``
+     - as lane 0
+     - lane-c2, ``build/psr_lane/logs``
+   * - 8 to 11
+     - ``u_lane2``, chains 0 to 3
+     - ``core_clk``
+     - as lane 0
+     - lane-c2, ``build/psr_lane/logs``
+   * - 12 to 15
+     - ``u_lane3``, chains 0 to 3
+     - ``core_clk``
+     - as lane 0
+     - lane-c2, ``build/psr_lane/logs``
+   * - 16
+     - top
+     - ``core_clk``
+     - 1,640
+     - top-8, ``build/top8/logs``
+   * - 17
+     - top
+     - ``core_clk``
+     - 1,640
+     - top-8, ``build/top8/logs``
+   * - 18
+     - top
+     - ``core_clk``
+     - 1,638
+     - top-8, ``build/top8/logs``
+   * - 19
+     - top
+     - ``mgmt_clk``
+     - 95
+     - top-8, ``build/top8/logs``
+
+The longest chain has 1,688 flops, so a full load takes 1,688 shift cycles,
+67.5 us at 25 MHz. To shift, set ``scan_en`` and ``test_mode`` to 1 and run both
+clocks at 40 ns (25 MHz). ``test_mode`` opens every clock gate, including the
+gates that ``hold`` drives, and ``scan_en`` selects the scan input of every
+flop. In functional mode both must be 0.
+
+In shift mode every port has 16 ns in and out. Top-8 leaves at least 19.310 ns
+of setup slack at the ports at the slow corner (``eg_ready``) and 0.092 ns of
+hold slack at the fast corner (``scan_in[19]``). Inside, 29 scan inputs between
+the collector's buffer entries miss hold by up to 0.035 ns at the fast corner and
+0.016 ns at the typical corner (an open item), so shifting at those corners is
+not yet clean.
+
+A simulation shifts a pattern through every chain of the final layouts. It
+passes on lane-4 and on top-8, where chains 16 to 19 are simulated and chains 0
+to 15 are traced into the lanes, and it fails as it must on a lane with a broken
+chain. No test patterns were generated, so fault coverage was not measured, and
+the constraints define only the functional and shift modes. A change of
+``scan_en`` or ``test_mode`` while the clocks run, and capture at speed, were
+not timed.
+
+The SRAMs are not in any chain, and their BIST port is tied inactive in every one
+of the 14, so no BIST controller of the chip can reach them.
+
+.. list-table:: SRAM inputs tied in the wrappers ``psr_sram_256x16`` and ``psr_sram_512x64``
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Pin
+     - Tied to
+     - Effect
+   * - ``A_DLY``
+     - 1
+     - delay selection, as the specification gives
+   * - ``A_BIST_EN``
+     - 0
+     - the functional inputs are selected
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+     - BIST port idle
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0 on every bit
+     - BIST port idle
+
+You can test the SRAMs only through the control port while the session is
+stopped, by writing and reading back every table. The specification defines no
+other memory test.
+
+What rests on an estimate
+-------------------------
+
+These figures rest on a model rather than on the layout measured at every
+corner, and you should treat them as estimates.
+
+- The top's timing uses the lane's Liberty views in place of the lanes. The
+  project's own flat timing check of the top with four lanes (lane-4 and top-8)
+  finds the same worst setup and hold, and puts the lanes' registers 2.335 ns
+  after their clock pins at the slow corner, where the lane's view alone gives
+  2.692 ns.
+- Power and supply current are at the typical corner only, with the SRAMs'
+  typical views, and with activity from a simulation without cell delays, so
+  glitch power is left out. Each lane counts with the 76.37 mW of its own run,
+  not with its activity in the strip.
+- The IR drop is static, with every supply pin held ideal, and the drop along
+  the TopMetal2 straps is a hand estimate.
+- Extraction uses the kit's nominal rules only. The slow and fast corners scale
+  their capacitance by 1.12 and 0.88.
+- At the fast corner the SRAM views are characterized at -55 C, while the
+  standard cells are at -40 C.
+- Sign-off checks DRC and LVS with the SRAMs as the kit's black boxes, and the
+  top's with the lanes as black boxes, each checked in its own run. Metal
+  density was not checked at either level.
+
+Open items
+----------
+
+These items stand open on top-8 and lane-4. The first six are listed with their
+figures in the project's pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Item
+     - Figure and run
+     - What it means for you
+   * - setup into the egress registers
+     - -0.875 ns at the slow corner on 49 endpoints, all egress registers, from
+       a lane buffer's count through the collector's lane choice (top-8)
+     - the egress stream does not yet meet 117.5 MHz at the slow corner
+   * - hold on scan inputs in the collector
+     - -0.035 ns (fast) and -0.016 ns (typical) on 29 endpoints (top-8)
+     - scan shift is not yet clean at those corners
+   * - skew of the egress registers
+     - 0.74 ns after the mean of the port registers against 0.5 ns, because
+       the egress gate is clocked 0.7 ns late on purpose (top-8)
+     - the egress slack above already includes it
+   * - flat timing of the top with four lanes
+     - setup -0.875 ns, hold -0.035 ns at the fast corner, the same paths
+       (own checks on lane-4 and top-8)
+     - as above
+   * - lane port budgets
+     - 476 of 508 lane ports within budget (own checks on lane-4 and top-8)
+     - none at the pins of ``psr_top``
+   * - utilization of the top's region
+     - 76.2% of its rows after routing, against 70% (own checks)
+     - none at the pins
+   * - stricter antenna deck
+     - run by hand on top-8's GDS, three gates over the ratio of 200 and over
+       the 220 that may stand (282.6 inside lane 1's west edge and its mirror in
+       lane 2, 265.9 west of the west store)
+     - your antenna check may mark them
+   * - TopMetal2 spacing rule
+     - the kit deck's TM2.bR found nothing on a fixture that breaks it, so the
+       project's own check stands in (pass on lane-4 and top-8)
+     - your DRC deck may not catch TM2.bR at the ends either
+   * - one complete ``make signoff``
+     - not yet run in one go from an empty build folder at one commit
+     - none
+   * - wire model and long detours
+     - the platform's Metal5 capacitance is half of what extraction gives, and
+       some nets beside the stores were routed far round (cause not found)
+     - none
+   * - surviving mutants
+     - four of the top's 30 drawn mutants and two control mutants survive
+     - none
+   * - abstract and timing views of the top
+     - not made from top-8
+     - take them from the hand-off of the signed-off run
+   * - feed of the TopMetal2 straps
+     - not given in the specification, and the drop along the straps was not
+       measured (hand estimate 28.5 mV with both ends fed)
+     - agree the feed and include the straps in your IR analysis
+   * - VSS shapes beyond the north and south edges
+     - up to 0.63 um (top-8)
+     - keep clear of them
+   * - four-state check after reset
+     - no recorded run on the frozen RTL, so that no control output is
+       unknown after reset has not been shown
+     - apply both resets at their minimum lengths before you use the ports
