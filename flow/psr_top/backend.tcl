@@ -499,8 +499,9 @@ proc before_eco_repair {} {
     # its driver slewed at 2.3 ns.
     repair_design -match_cell_footprint
 
-    # Repair hold with more margin than at the tree, because the new buffers are timed on
-    # estimated wires. Top-8's ECO repaired to 0.05 ns and left -0.035 ns on 29 scan data
-    # inputs once routed and extracted.
-    set ::eco_repair_hold_margin 0.15
+    # Repair hold with a little more margin than at the tree, because the new buffers are timed
+    # on estimated wires. Top-8's ECO repaired to 0.05 ns and left -0.035 ns on 29 scan data
+    # inputs once routed and extracted. At 0.15 ns top-12's ECO found 2,972 endpoints to
+    # repair, and the legalizer could not place 26 of its buffers among the locked cells.
+    set ::eco_repair_hold_margin 0.07
 }

@@ -58,7 +58,22 @@ module psr_top_lane_buffer #(
     assign entry[i] = stored;
   end
 
-  assign head = entry[read_pointer];
+  // Keep the head in a register, so that the egress path starts at a register instead of at
+  // the read pointer and the entry multiplexer. The next head is the entry behind the head
+  // when a word leaves, or the word being written when it becomes the head at once.
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic                    head_from_push;
+
+  assign read_pointer_next = pop ? read_pointer + 1'b1 : read_pointer;
+  assign head_from_push = push && write_pointer == read_pointer_next;
+
+  always_ff @(posedge clk) begin
+    if (head_from_push) begin
+      head <= push_data;
+    end else if (pop) begin
+      head <= entry[read_pointer + 1'b1];
+    end
+  end
 
   // Judge only once reset has acted, because a simulation from random register values
   // starts in any state. The flag is for the checks alone and has no load in the netlist.
@@ -72,11 +87,12 @@ module psr_top_lane_buffer #(
     end
   end
 
-  // check overflow
+  // check overflow and the head register
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == DEPTH[POINTER_BITS:0]));
       assert (!(pop && count == '0));
+      assert (count == '0 || head == entry[read_pointer]);
     end
   end
 
