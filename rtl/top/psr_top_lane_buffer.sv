@@ -60,19 +60,21 @@ module psr_top_lane_buffer #(
 
   // Keep the head in a register, so that the egress path starts at a register instead of at
   // the read pointer and the entry multiplexer. The next head is the entry behind the head
-  // when a word leaves, or the word being written when it becomes the head at once.
-  logic [POINTER_BITS-1:0] read_pointer_next;
-  logic                    head_from_push;
+  // when a word leaves, or the word being written when it becomes the head at once. Both
+  // outcomes are formed from registers, and pop, which follows eg_ready late in the cycle,
+  // picks one of them at the end.
+  logic                    push_at_head;
+  logic                    push_behind_head;
+  logic [WIDTH-1:0]        head_kept;
+  logic [WIDTH-1:0]        head_taken;
 
-  assign read_pointer_next = pop ? read_pointer + 1'b1 : read_pointer;
-  assign head_from_push = push && write_pointer == read_pointer_next;
+  assign push_at_head = push && write_pointer == read_pointer;
+  assign push_behind_head = push && write_pointer == read_pointer + 1'b1;
+  assign head_kept = push_at_head ? push_data : head;
+  assign head_taken = push_behind_head ? push_data : entry[read_pointer + 1'b1];
 
   always_ff @(posedge clk) begin
-    if (head_from_push) begin
-      head <= push_data;
-    end else if (pop) begin
-      head <= entry[read_pointer + 1'b1];
-    end
+    head <= pop ? head_taken : head_kept;
   end
 
   // Judge only once reset has acted, because a simulation from random register values
