@@ -79,8 +79,9 @@ STOPPED and while ``hold`` is asserted. In every other cycle it is high.
 A start word goes to the first free context at or after a rotating pointer, in
 the order lane 0 context 0, lane 1 context 0, lane 2 context 0, lane 3 context 0,
 lane 0 context 1, and so on to lane 3 context 1. The pointer starts at lane 0
-context 0 after reset and moves past the chosen context. A context is free once
-the last credit of its previous packet has been sent.
+context 0 after reset and moves past the chosen context. A context is free from
+the edge at which the last credit of its previous packet is sampled on
+``ig_cr_valid``, so a start word that transfers at that edge can take it.
 
 Stream checks
 ~~~~~~~~~~~~~
@@ -132,7 +133,11 @@ Each packet leaves as exactly the words it entered, in order within the packet.
 The words keep their frame word offsets and leading bytes, the payload bytes
 carry the replacements, ``eg_sop`` marks the first word and ``eg_eop`` the last,
 and ``eg_bytes`` equals the end word's ``ig_bytes``. Bytes of the end word above
-``eg_bytes`` are 0. Words of different packets may interleave in any order.
+``eg_bytes`` are 0.
+
+The packets of one context leave in the order in which their start words were
+accepted, and every word of a packet leaves before the first word of the next.
+Words of packets in different contexts may interleave in any order.
 
 Control port
 ------------
@@ -158,10 +163,14 @@ An access is answered with ``ctl_err`` and has no effect when it:
   7) while the session is not STOPPED,
 - addresses a store half at 1024 or above,
 - addresses a top register that is not listed,
-- starts while the core is in reset, or within 5 ``mgmt_clk`` cycles after
-  ``core_rst_n`` is released.
+- is taken while the core is in reset.
 
-An access that starts later than that is performed.
+The block takes an access at the first ``mgmt_clk`` edge that samples ``ctl_req``
+high once the management side is out of reset and the previous access has
+finished in the core. It sees the core's reset through a two-flop synchronizer,
+so after ``core_rst_n`` is released an access taken at the first or second
+``mgmt_clk`` edge is still refused, one taken at the third edge may be refused or
+performed, and one taken at the fourth edge or later is performed.
 
 A write to a read-only top register (ID, STATUS, PATTERN_BYTES) is answered with
 ``ctl_err``. Writes to read-only lane registers and to unlisted lane addresses
@@ -256,12 +265,11 @@ Counters
 
 Every counter is 32 bits wide, counts each event once and wraps at 2^32. A core
 reset clears the counters. An access takes effect in the core cycle in which it
-is performed after crossing. An event in the cycle of a read is counted, and the
-read returns the value before it. A clear wins over an event in the same
-cycle, so the counter then holds 0. Reading a lane counter's low half
-latches its high half from the same value, and the next read of the high half
-returns the latched half (0 after reset). A write to unit 4 clears the counter in
-all four lanes.
+is performed after crossing, and a top counter takes its event at the core edge
+after the port transfer that causes it. Reading a lane counter's low half latches
+its high half from the same value, and the next read of the high half returns
+the latched half (0 after reset). A write to unit 4 clears the counter in all
+four lanes.
 
 Table formats
 -------------
@@ -341,9 +349,19 @@ new L4 checksum as ``~(~HC + adjustment)`` in ones'-complement arithmetic
 Resets
 ------
 
-What a reset of each domain alone does at the ports, and each reset's minimum
-length, are given in *Rasalgethi-PSR specification*, section Resets. The
-outcome of a control access that meets a reset is given below.
+What a reset of each domain alone does, and each reset's minimum length, are
+given in *Rasalgethi-PSR specification*, section Resets. Each reset pin passes a
+two-flop synchronizer in its own domain, which fixes when the ports follow it:
+
+- ``ig_ready``, ``ig_cr_valid`` and ``eg_valid`` are low after the second
+  ``core_clk`` edge that samples ``core_rst_n`` low. After the release they stay
+  low until a session is started and traffic flows again.
+- ``ctl_ack`` is low after the third ``mgmt_clk`` edge that samples ``mgmt_rst_n``
+  low. After the release the block takes a new access from the third
+  ``mgmt_clk`` edge on.
+
+The outcome of a control access that meets a reset is given in
+`Where requests meet`_.
 
 Ports of psr_lane
 -----------------
@@ -422,62 +440,123 @@ transfer takes place, and the register bus keeps working.
 Where requests meet
 -------------------
 
+The table gives the outcome wherever two requests can meet on one address or
+resource, and the bench run that checks it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 26 56 18
 
    * - Requests
      - Outcome
-   * - a text and a binary match on overlapping bytes
-     - The match with the earlier last byte is kept, the text match on the same
-       last byte. The other is dropped and counted as an overlap.
-   * - a match overlapping a kept span of either set
-     - Dropped and counted as an overlap.
+     - Checked by
+   * - two control accesses
+     - The port carries one access at a time. The block takes an access only
+       once the previous one has finished in the core, so accesses never
+       overlap, and each sees the effect of every earlier one.
+     - ``+test=tables``
+   * - a broadcast write (unit 4) and a lane write to the same entry
+     - They never overlap, so the later one wins in every lane it reaches. A
+       broadcast reaches lanes 1 and 2 one core cycle before lanes 0 and 3, and
+       ``ctl_ack`` follows once all four have written.
+     - ``+test=tables``
+   * - a table access and a change of the session state
+     - The access is judged against the session state of the core cycle in
+       which it is decoded. In any state but STOPPED it is answered with
+       ``ctl_err`` and changes nothing.
+     - ``+test=tables``, ``+test=stop``
+   * - a table write and a lane reading that table
+     - Cannot meet. Tables are written only while STOPPED, which the session
+       reaches only after every lane has been idle for 4 cycles, and no word is
+       taken while STOPPED.
+     - ``+test=tables``, ``+test=stop``
+   * - a store access and a lane fetch
+     - Cannot meet. Store accesses are taken only while STOPPED, when no fetch
+       is queued.
+     - ``+test=tables``, ``+test=stop``
    * - two lanes' fetches in one slot
-     - Cannot happen, because each store serves one lane a cycle in fixed slots.
-       A lane's text and binary responses are 2 cycles apart.
-   * - a table write and a scan read
-     - Cannot meet. Table access is allowed only while STOPPED, when no packet is
-       open, and is answered with ``ctl_err`` otherwise.
-   * - a control access and a core reset
-     - Answered with ``ctl_err`` if it is pending or starts while the core is in
-       reset or shortly after (see `Control port`_). An access that had crossed
-       is performed whole or not at all, and no other table entry changes.
-   * - a control access and a management reset
-     - The host drops ``ctl_req``. An access that had crossed completes whole in
-       the core without an acknowledge. The next access waits until the crossing
-       is idle.
-   * - ``hold`` and the ingress stream
-     - ``ig_ready`` is low, so no word transfers.
-   * - ``hold`` and credits
-     - Credits already taken into the top are still sent, each once.
-   * - ``hold`` and the egress stream
-     - Words in the collector keep leaving, which is how ``hold`` ends.
-   * - ``hold`` and the control port
-     - Unaffected. Counter reads and refused table writes are answered.
-   * - ``hold`` and the lane traffic ports
-     - No transfer. A word, credit or event produced at the edge where ``hold``
-       takes effect is taken once.
+     - Cannot happen. In each cycle the text store serves lane (slot mod 4) and
+       the binary store lane ((slot + 2) mod 4), and each request waits in its
+       own lane's queue for its slot. The two responses of a cycle go to lanes
+       on opposite sides, so a lane receives at most one response a cycle, and
+       its text and binary responses are 2 cycles apart.
+     - ``+test=overlap``, ``+test=backlog``
+   * - a SESSION write of 1 and the end of STOPPING in the same cycle
+     - The write wins, and the session goes to RUNNING.
+     -
    * - a stop request and a start word
-     - The SESSION write takes effect at one core edge. A start word that
-       transfers at that edge is accepted, and one that transfers later is
-       refused and counted.
+     - The SESSION write of 0 takes effect at one core edge. A start word that
+       transfers before that edge is accepted, and one that transfers at it or
+       later is refused and counted. That edge lies between the rise of
+       ``ctl_req`` and the rise of ``ctl_ack``, and no start word is accepted
+       after one has been refused.
+     - ``+test=stop``
+   * - a further word and its credit
+     - The word may transfer at the edge that samples its credit on
+       ``ig_cr_valid``, and not before.
+     - ``+test=errors``
+   * - a start word and the last credit that frees a context
+     - The context and the retired packet's tag are free from the edge that
+       samples the last credit on ``ig_cr_valid``. A start word that transfers
+       at that edge can take the context, and one that transfers earlier cannot.
+     - ``+test=errors``
    * - two credits due in one cycle
      - One leaves per cycle, the order is free, and none is lost or repeated. A
        due credit waits for at most one credit of each other context.
-   * - a counter read and a counter event
-     - The event counts and the read returns the value before it.
-   * - a counter clear and a counter event
-     - The clear wins and the counter holds 0.
-   * - two contexts' output words in one cycle
+     - every run
+   * - words of different packets on the egress
+     - As given in `Egress stream`_: in order within a packet and within a
+       context, in any order between contexts.
+     - every run
+   * - two contexts' output words in one lane
      - The lane sends one word a cycle, and the order between the contexts is
        free.
-   * - the four lanes' output words in one cycle
-     - The collector sends one word a cycle, and the order between packets is
-       free.
-   * - a start word and the last credit of the same context
-     - The context is free from the cycle after its last credit is on
-       ``ig_cr_valid``. A start word before that goes to another context.
+     - every run
+   * - a counter read and a counter event
+     - The event counts and the read returns the value before it.
+     -
+   * - a counter clear and a counter event
+     - The clear wins and the counter holds 0.
+     -
+   * - a write to a counter's high half and a counter event
+     - The write is ignored and the event counts.
+     - ``+test=stop``
+   * - ``hold`` and the ingress stream
+     - ``ig_ready`` is low, so no word transfers.
+     - ``+test=backpressure``
+   * - ``hold`` and credits
+     - Credits already taken into the top are still sent, each once.
+     - ``+test=backpressure``
+   * - ``hold`` and the egress stream
+     - Words in the collector keep leaving, which is how ``hold`` ends.
+     - ``+test=backpressure``
+   * - ``hold`` and the control port
+     - Unaffected. Counter reads and refused table writes are answered.
+     - ``+test=backpressure``
+   * - ``hold`` and the lane traffic ports
+     - No transfer. A word, credit or event produced at the edge where ``hold``
+       takes effect is taken once.
+     - ``+test=backpressure``
+   * - a control access and a core reset
+     - Answered with ``ctl_err`` if the core is in reset, as the management side
+       sees it, when the access is taken or while it waits for its acknowledge
+       (see `Control port`_ for the edges after the release). An access that had
+       crossed is performed whole or not at all, and no other table entry
+       changes.
+     - ``+test=resets``
+   * - a control access and a management reset
+     - The host drops ``ctl_req``. An access that had crossed completes whole in
+       the core without an acknowledge. An access requested in the first cycle
+       after the release is taken once the management side has left reset and
+       the core has finished, and is performed.
+     - ``+test=resets``
+   * - a text and a binary match on overlapping bytes
+     - The match with the earlier last byte is kept, the text match on the same
+       last byte. The other is dropped and counted as an overlap.
+     - ``+test=overlap``
+   * - a match overlapping a kept span of either set
+     - Dropped and counted as an overlap.
+     - ``+test=overlap``
 
 Rules for verification
 ----------------------

@@ -589,8 +589,12 @@ Reset           Minimum length                   What it must cover
                                                  1 edge to act (4 cycles), with a margin of 4
 =============== ================================ ==================================================
 
-The testbench applies each reset at this length, alone and together, from a
-random start state and in every cycle of a transfer between the clocks.
+The testbench applies each reset at this length alone and both together, in
+mid-traffic and in every cycle of a transfer between the clocks. Its resets run
+starts from random register values with a fixed seed, and resets the core alone
+and then the management side alone from them. The core's reset is held from the
+start, because the RTL's assertions would judge a core that runs from random
+values. The four-state simulation starts both domains from unknown values.
 
 Memories
 --------
@@ -1182,8 +1186,9 @@ runs, all together within 40 seconds, are:
        table write, stalls starting in each cycle around a credit, an event and
        a word; every lane with an open packet busy during the stall
    * - ``+test=tables``
-     - broadcast and per-lane loads, read-back of every table, ``ctl_err`` cases,
-       counter clears in a rotating lane order
+     - broadcast and per-lane loads, read-back of every table, a broadcast write
+       over a lane write, ``ctl_err`` cases, counter clears in a rotating lane
+       order
    * - ``+test=overlap``
      - overlapping text and binary matches in every slot phase of every lane
    * - ``+test=repeat``
@@ -1197,16 +1202,34 @@ runs, all together within 40 seconds, are:
        read under traffic (never decreasing, latched high half, totals), and a
        table change that needs other tables reported as an error
    * - ``+test=errors``
-     - each stream check and the parity case, with counters
+     - each stream check and the parity case, with counters, and a start word
+       at the edge of the last credit that frees the only context for it
    * - ``+test=stop``
      - stop with packets in flight, table writes before and after stopped, a
        start word after the stop request; counter writes (high half ignored, low
        half clears one lane, unit 4 clears all four)
    * - ``+test=resets``
-     - each reset alone in mid-traffic, an access in the first cycle after each
-       reset, both resets at their minimum length, alone and together, in every
-       cycle of a control transfer and a table write, and core resets 0 to 7 cycles after
-       the first start word of a session
+     - these tests, each reported by name with PASS or FAIL:
+
+       - core reset alone at minimum length from a random start state
+       - management reset alone at minimum length from a random start state
+       - core reset alone in mid-traffic
+       - core reset alone at minimum length
+       - access in the first cycle after a core reset
+       - core reset 0 to 7 cycles after the first start word of a session
+       - management reset alone in mid-traffic
+       - management reset alone at minimum length
+       - access in the first cycle after a management reset
+       - both resets together at minimum length
+       - core reset at minimum length in each cycle of a table write
+       - core reset at minimum length in each cycle of a store write
+       - core reset at minimum length in each cycle of a table read
+       - management reset at minimum length in each cycle of a table write
+       - management reset at minimum length in each cycle of a store write
+       - management reset at minimum length in each cycle of a table read
+       - both resets at minimum length in each cycle of a table write
+       - both resets at minimum length in each cycle of a store write
+       - both resets at minimum length in each cycle of a table read
    * - ``+test=backlog``
      - in both contexts of every lane, a 40-byte span followed by twenty 4-byte
        spans of the same set, so each span queue needs all 8 entries; no span

@@ -8,7 +8,11 @@ module psr_top_tb;
   localparam int LANES = 4;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int MGMT_RESET_CYCLES = 8;
-  localparam int RESET_ACTS_CYCLES = 4;
+
+  // A reset pin passes two synchronizer stages, so the core's ports are low from the third
+  // core edge with core_rst_n low, and ctl_ack, a register behind them, from the fourth.
+  localparam int CORE_PORTS_LOW_AGE = 3;
+  localparam int MGMT_ACK_LOW_AGE = 4;
   localparam int CONTROL_TIMEOUT = 4000;
   localparam int STALL_TIMEOUT = 40000;
   localparam int ERRORS_SHOWN = 40;
@@ -209,6 +213,8 @@ module psr_top_tb;
   int context_pointer = 0;
   int flight_context[$];
   int contexts_to_free[$];
+  int context_last_flight[CONTEXTS];
+  int flight_previous[$];
 
   // source settings
   bit source_enable = 1'b0;
@@ -246,6 +252,12 @@ module psr_top_tb;
   int injected_accepted = 0;
   int no_credit_flight = -1;
   bit no_credit_pending = 1'b0;
+
+  // a start word sent in the cycle of a last credit, with every context taken
+  bit start_on_last_credit = 1'b0;
+  int credit_start_flight = -1;
+  longint last_credit_cycle = -1;
+  bit start_met_credit = 1'b0;
 
   // sink settings
   int sink_ready_percent = 100;
@@ -289,8 +301,17 @@ module psr_top_tb;
   longint worst_raw_latency = 0;
   bit egress_stalled_run = 1'b0;
 
-  // reset test state
-  bit mgmt_reset_done = 1'b0;
+  // Named reset tests. Each domain's ports are judged only once a reset has acted there,
+  // because until then they show the simulator's start state.
+  string reset_test = "";
+  int reset_test_errors = 0;
+  bit reset_met_access = 1'b0;
+  bit core_judged = 1'b0;
+  bit mgmt_judged = 1'b0;
+
+  // Never written and without an initial value, so it holds what the simulator gave every
+  // register at the start: zeros, ones or random bits.
+  logic [63:0] start_state;
 
   // control port statistics
   int control_mgmt_cycles = 0;
@@ -879,21 +900,35 @@ module psr_top_tb;
     mgmt_rst_n = 1'b1;
   endtask
 
-  // Assert the core reset between edges, hold it for cycles core edges and release it.
-  task automatic pulse_core_reset(input int cycles);
+  function automatic real core_reset_minimum();
+    return core_period * real'(CORE_RESET_CYCLES);
+  endfunction
+
+  function automatic real mgmt_reset_minimum();
+    return MGMT_PERIOD * real'(MGMT_RESET_CYCLES);
+  endfunction
+
+  // A length from the minimum up to four times it.
+  function automatic real reset_length(input real minimum);
+    return minimum * (1.0 + real'($urandom_range(300)) / 100.0);
+  endfunction
+
+  // Assert the core reset within the next core period, clear of the edge it is called at, and
+  // hold it for length ns. At the minimum length the pin is low across exactly 16 core edges.
+  task automatic pulse_core_reset(input real length);
     #(core_period * real'($urandom_range(5, 95)) / 100.0);
     core_rst_n = 1'b0;
     ingress_allowed = 1'b0;
-    repeat (cycles) @(posedge core_clk);
-    #(core_period * real'($urandom_range(10, 90)) / 100.0);
+    reset_met_access = control_busy;
+    #(length);
     core_rst_n = 1'b1;
   endtask
 
-  task automatic pulse_mgmt_reset(input int cycles);
+  task automatic pulse_mgmt_reset(input real length);
     #(MGMT_PERIOD * real'($urandom_range(5, 95)) / 100.0);
     mgmt_rst_n = 1'b0;
-    repeat (cycles) @(posedge mgmt_clk);
-    #(MGMT_PERIOD * real'($urandom_range(10, 90)) / 100.0);
+    reset_met_access = control_busy;
+    #(length);
     mgmt_rst_n = 1'b1;
   endtask
 
@@ -903,19 +938,43 @@ module psr_top_tb;
     core_rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
     ingress_allowed = 1'b0;
+    reset_met_access = control_busy;
     fork
       begin
-        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-        #(core_period * real'($urandom_range(10, 90)) / 100.0);
+        #(core_reset_minimum());
         core_rst_n = 1'b1;
       end
       begin
-        repeat (MGMT_RESET_CYCLES) @(posedge mgmt_clk);
-        #(MGMT_PERIOD * real'($urandom_range(10, 90)) / 100.0);
+        #(mgmt_reset_minimum());
         mgmt_rst_n = 1'b1;
       end
     join
   endtask
+
+  // Print the name of a required reset test as it starts, and its verdict as it ends.
+  function automatic void reset_test_begin(input string name);
+    reset_test = name;
+    reset_test_errors = error_count;
+    note($sformatf("reset test: %s", name));
+  endfunction
+
+  function automatic void reset_test_end();
+    if (error_count == reset_test_errors)
+      note($sformatf("reset test: %s: PASS", reset_test));
+    else
+      note($sformatf("reset test: %s: FAIL (%0d errors)", reset_test, error_count - reset_test_errors));
+    reset_test = "";
+  endfunction
+
+  // A run from a start of zeros tests nothing here, so it fails.
+  function automatic void check_start_state();
+    if (start_state == '0)
+      error("every register started at 0, so this run has no random start state (it needs +verilator+rand+reset+2)");
+    else if (&start_state)
+      note("every register started at 1");
+    else
+      note($sformatf("registers started at random values (%h)", start_state));
+  endfunction
 
   // Bring the block out of power-up reset, check its identity and load a case.
   task automatic bring_up(input string name, input int core_cycles);
@@ -979,6 +1038,7 @@ module psr_top_tb;
     flight_word_base.push_back(word_accept.size());
     flight_offset.push_back(packet_offset[packet] + 16'(8 * $urandom_range(shift_words_max)));
     flight_context.push_back(-1);
+    flight_previous.push_back(-1);
     for (int k = 0; k < packet_words[packet]; k++) begin
       word_accept.push_back(-1);
       word_credit.push_back(-1);
@@ -1034,28 +1094,34 @@ module psr_top_tb;
   endfunction
 
   function automatic void free_contexts();
-    foreach (context_flight[index])
+    foreach (context_flight[index]) begin
       context_flight[index] = -1;
+      context_last_flight[index] = -1;
+    end
     context_pointer = 0;
     contexts_to_free.delete();
   endfunction
 
   // Give a start word the first free context at or after the pointer.
   function automatic void assign_context(input int flight);
-    for (int step = 0; step < CONTEXTS; step++) begin
-      int index;
-      index = (context_pointer + step) % CONTEXTS;
-      if (context_flight[index] < 0) begin
-        context_flight[index] = flight;
-        flight_context[flight] = index;
-        context_pointer = (index + 1) % CONTEXTS;
-        return;
-      end
+    int index;
+    index = -1;
+    for (int step = CONTEXTS - 1; step >= 0; step--)
+      if (context_flight[(context_pointer + step) % CONTEXTS] < 0)
+        index = (context_pointer + step) % CONTEXTS;
+    if (index < 0) begin
+      error($sformatf("start word of tag %h accepted while every context holds a packet", flight_tag[flight]));
+      return;
     end
-    error($sformatf("start word of tag %h accepted while every context holds a packet", flight_tag[flight]));
+    context_flight[index] = flight;
+    flight_context[flight] = index;
+    flight_previous[flight] = context_last_flight[index];
+    context_last_flight[index] = flight;
+    context_pointer = (index + 1) % CONTEXTS;
   endfunction
 
-  // A context is free from the cycle after its last credit, so a start word at that edge misses it.
+  // The top frees a context at the edge where its last credit leaves ig_cr_valid, so a start
+  // word that transfers at that same edge can take it.
   function automatic void release_contexts();
     foreach (contexts_to_free[i])
       if (flight_context[contexts_to_free[i]] >= 0)
@@ -1088,6 +1154,7 @@ module psr_top_tb;
         return;
       end
       flight_retired[flight] = 1'b1;
+      last_credit_cycle = core_cycle;
       contexts_to_free.push_back(flight);
       open_count--;
       start_slot.push_back(core_cycle + answer_delay() + $urandom_range(start_gap_max, start_gap_min));
@@ -1130,6 +1197,8 @@ module psr_top_tb;
     flight_next[flight] = word + 1;
     if (word == 0) begin
       flight_started[flight] = 1'b1;
+      if (flight == credit_start_flight && core_cycle == last_credit_cycle)
+        start_met_credit = 1'b1;
       assign_context(flight);
       count_starts++;
       starts_accepted++;
@@ -1219,6 +1288,11 @@ module psr_top_tb;
       error($sformatf("tag %h: word %0d left before it was accepted", eg_tag, word));
       return;
     end
+
+    // packets of one context leave in order
+    if (flight_previous[flight] >= 0 && !flight_done[flight_previous[flight]])
+      error($sformatf("tag %h word %0d left before tag %h, which held its context before it, had left whole",
+                      eg_tag, word, flight_tag[flight_previous[flight]]));
     bytes = (word == last_word) ? ingress_bytes[first + word] : 3'd0;
     csum = (word == last_word) ? packet_csum[packet] : 16'h0;
     if (eg_sop != (word == 0) || eg_eop != (word == last_word))
@@ -1316,12 +1390,22 @@ module psr_top_tb;
       if (chosen < 0 || (random_pick ? ($urandom_range(candidates - 1) == 0) : (start_slot[0] < chosen_time)))
         chosen = -2;
     end
+
+    // Start a packet in the cycle of a last credit with every context taken, when asked. It
+    // takes no start slot, since the context it needs is not free yet.
+    if (start_on_last_credit && ig_cr_valid && ig_cr_last && open_count == max_open && launch_queue.size() != 0) begin
+      start_on_last_credit = 1'b0;
+      chosen = -3;
+    end
     if (chosen == -1)
       return;
 
     // open a new packet
-    if (chosen == -2) begin
-      void'(start_slot.pop_front());
+    if (chosen < -1) begin
+      if (chosen == -2)
+        void'(start_slot.pop_front());
+      else
+        credit_start_flight = flight_packet.size();
       group_started++;
       chosen = new_flight(launch_queue.pop_front());
     end
@@ -1370,7 +1454,8 @@ module psr_top_tb;
       if (core_reset_age == 0)
         abort_traffic();
       core_reset_age++;
-      if (core_reset_age > RESET_ACTS_CYCLES) begin
+      if (core_reset_age >= CORE_PORTS_LOW_AGE) begin
+        core_judged = 1'b1;
         if (ig_ready)
           error("ig_ready high during core reset");
         if (eg_valid)
@@ -1383,9 +1468,11 @@ module psr_top_tb;
       egress_waiting = 1'b0;
       return;
     end
-    if (core_reset_age > 0 && core_reset_age <= RESET_ACTS_CYCLES)
+    if (core_reset_age > 0 && core_reset_age < CORE_PORTS_LOW_AGE)
       note("core reset shorter than its acting time");
     core_reset_age = 0;
+    if (!core_judged)
+      return;
 
     // check ready against the session state
     if (ig_ready && !ingress_allowed)
@@ -1397,9 +1484,9 @@ module psr_top_tb;
     // one was sent while that credit was still outstanding, and must show as a second one.
     if (ig_cr_valid)
       take_credit(ig_cr_tag, ig_cr_last);
+    release_contexts();
     if (ig_valid && ig_ready)
       take_accept();
-    release_contexts();
 
     // check the egress handshake
     if (egress_waiting && !eg_valid)
@@ -1479,14 +1566,19 @@ module psr_top_tb;
       @(posedge mgmt_clk);
       if (!mgmt_rst_n) begin
         mgmt_reset_age++;
-        if (mgmt_reset_age > RESET_ACTS_CYCLES && ctl_ack)
-          error("ctl_ack high during management reset");
+        if (mgmt_reset_age >= MGMT_ACK_LOW_AGE) begin
+          mgmt_judged = 1'b1;
+          if (ctl_ack)
+            error("ctl_ack high during management reset");
+        end
       end else begin
         mgmt_reset_age = 0;
       end
 
-      // check the answer holds while ctl_ack is high
-      if (mgmt_rst_n && ctl_ack && ack_seen && {ctl_err, ctl_rdata} != answer_held)
+      // check that ctl_ack answers a request and that the answer holds while it is high
+      if (mgmt_judged && mgmt_rst_n && ctl_ack && !ack_seen && !ctl_req)
+        error("ctl_ack rose without ctl_req");
+      if (mgmt_judged && mgmt_rst_n && ctl_ack && ack_seen && {ctl_err, ctl_rdata} != answer_held)
         error("ctl_err or ctl_rdata changed while ctl_ack was high");
       ack_seen = mgmt_rst_n && ctl_ack;
       answer_held = {ctl_err, ctl_rdata};
@@ -1920,6 +2012,21 @@ module psr_top_tb;
       check_lane_kinds(lane);
     end
 
+    // write one lane, then all four: the broadcast overwrites the lane's entry
+    begin
+      logic [12:0] entry;
+      logic [31:0] old_value;
+      entry = LANE_BINARY_LENGTH + 13'($urandom_range(63));
+      read_register(lane_address(0, entry), old_value);
+      write_register(lane_address($urandom_range(LANES - 1), entry), 32'h2a);
+      write_register(UNIT_ALL_LANES | entry, 32'h15);
+      record_write(UNIT_ALL_LANES | entry, 32'h15);
+      for (int lane = 0; lane < LANES; lane++)
+        check_entry(lane, entry);
+      write_register(UNIT_ALL_LANES | entry, old_value);
+      record_write(UNIT_ALL_LANES | entry, old_value);
+    end
+
     // check the refusals while stopped
     expect_refusal(1'b0, UNIT_ALL_LANES | LANE_CONFIG, 32'h0);
     expect_refusal(1'b0, UNIT_TOP | 16'h004, 32'h0);
@@ -2069,6 +2176,24 @@ module psr_top_tb;
     queue_injected(1'b1, 1'b1, fresh_tag(), 16'h0036, 3'd5, 64'h0);
     protocol++;
     expect_protocol(protocol, "single-word packet with no payload byte");
+
+    // Send a start word in the cycle of a last credit while every context is taken. It
+    // transfers at the edge that frees the context, and must take it.
+    launch_pass();
+    expect_passes(1);
+    for (int tries = 0; tries < 20 && !start_met_credit && flights_pending(); tries++) begin
+      while (open_count != max_open && flights_pending())
+        @(posedge core_clk);
+      start_on_last_credit = 1'b1;
+      while (start_on_last_credit && flights_pending())
+        @(posedge core_clk);
+      repeat (2) @(posedge core_clk);
+    end
+    start_on_last_credit = 1'b0;
+    if (start_met_credit)
+      note("start word taken at the edge of the last credit that freed its context");
+    else
+      error("no start word met the edge of a last credit with every context taken");
 
     wait_traffic("errors");
     if (injected_accepted != 5)
@@ -2264,62 +2389,163 @@ module psr_top_tb;
 
   // reset tests
 
-  // Access the block right after a reset: it must answer, and either refuse or give the right data.
-  task automatic access_after_reset(input string what, input bit refusal_allowed);
+  // Check that a core reset left nothing behind: session stopped, every counter at 0, every lane
+  // idle and, once loaded, the tables as written.
+  task automatic check_after_core_reset(input bit tables);
     logic [31:0] data;
-    bit refused;
-    bit answered;
-    control(1'b0, TOP_ID, 32'h0, data, refused, answered);
-    if (!answered)
-      error($sformatf("access right after %s not answered", what));
-    else if (refused && !refusal_allowed)
-      error($sformatf("access right after %s refused", what));
-    else if (!refused && data != DEVICE_ID)
-      error($sformatf("access right after %s read ID %h", what, data));
-    else
-      note($sformatf("access right after %s %s", what, refused ? "refused" : "answered"));
-  endtask
-
-  // Read the ID over and over through a management reset. The access after the reset must be answered.
-  task automatic access_until_reset_done();
-    logic [31:0] data;
-    bit refused;
-    bit answered;
-    bit started_late;
-    int cut;
-    cut = 0;
-    forever begin
-      started_late = mgmt_reset_done;
-      control(1'b0, TOP_ID, 32'h0, data, refused, answered);
-      if (!answered) begin
-        cut++;
-        continue;
-      end
-      if (refused || data != DEVICE_ID)
-        error($sformatf("ID read around a management reset gives %h, ctl_err %0d", data, refused));
-      if (started_late) begin
-        note($sformatf("access right after the management reset answered (%0d accesses cut short)", cut));
-        return;
-      end
-    end
-  endtask
-
-  // Check that a core reset left nothing behind: stopped, counters clear, tables kept.
-  task automatic check_after_core_reset(input string what);
     longint value;
+    expect_register(TOP_STATUS, 32'h7, 32'h2);
+    for (int index = 0; index < 4; index++) begin
+      read_register(TOP_STARTS + 16'(index), data);
+      if (data != 0)
+        error($sformatf("top counter %h reads %0d after a core reset", TOP_STARTS + 16'(index), data));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 0; kind < LANE_COUNTER_KINDS; kind++) begin
+        read_lane_counter(lane, kind, value);
+        if (value != 0)
+          error($sformatf("lane %0d counter %0d reads %0d after a core reset", lane, kind, value));
+      end
+      read_register(lane_address(lane, LANE_STATUS), data);
+      if (data[0])
+        error($sformatf("lane %0d reports busy after a core reset", lane));
+    end
+    if (tables)
+      check_lane_kinds($urandom_range(LANES - 1));
+  endtask
+
+  // Present a start word on the ingress in the first core cycles after a core reset, when the
+  // session is stopped and ig_ready must stay low.
+  task automatic probe_after_core_reset();
+    probe_ingress = 1'b1;
+    repeat (2) @(posedge core_clk);
+    probe_ingress = 1'b0;
+  endtask
+
+  // Release the resets that have been asserted since the start, each after its minimum number
+  // of edges.
+  task automatic release_after_minimum(input int kind);
+    fork
+      begin
+        if (kind != 1) begin
+          repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+          #(core_period * real'($urandom_range(5, 95)) / 100.0);
+          core_rst_n = 1'b1;
+        end
+      end
+      begin
+        if (kind != 0) begin
+          repeat (MGMT_RESET_CYCLES) @(posedge mgmt_clk);
+          #(MGMT_PERIOD * real'($urandom_range(5, 95)) / 100.0);
+          mgmt_rst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // One reset of the block. kind is 0 for the core reset, 1 for the management reset and 2 for
+  // both, length the time the pin is held (both take their minimum, and 0 stands for a reset
+  // asserted since the start). The reset follows traffic cycles of traffic, or a session's first
+  // start word by behind_start cycles, and meets a control access if in_flight is set. The next
+  // access starts wait_edges mgmt_clk edges after the release, where -1 leaves it out together
+  // with the checks that need the control port.
+  task automatic reset_episode(input int kind, input real length, input int traffic, input int behind_start,
+                               input bit in_flight, input int wait_edges, input bit tables);
     logic [31:0] data;
-    repeat (4) @(posedge core_clk);
-    expect_register(TOP_STATUS, 32'h3, 32'h2);
-    read_register(TOP_STARTS, data);
-    if (data != 0)
-      error($sformatf("start word counter %0d after %s", data, what));
-    read_register(TOP_EGRESS_WORDS, data);
-    if (data != 0)
-      error($sformatf("egress word counter %0d after %s", data, what));
-    read_lane_counter($urandom_range(LANES - 1), COUNT_PACKETS, value);
-    if (value != 0)
-      error($sformatf("lane packet counter %0d after %s", value, what));
-    check_lane_kinds($urandom_range(LANES - 1));
+    bit refused;
+    bit answered;
+    longint accepted;
+    int taken_edge;
+
+    // start traffic, or a session whose first start word the reset follows
+    if (traffic > 0 || behind_start >= 0)
+      start_session();
+    if (traffic > 0)
+      traffic_running(traffic);
+    if (behind_start >= 0) begin
+      accepted = accepted_words;
+      launch_pass();
+      reset_start_slots();
+      source_enable = 1'b1;
+      while (accepted_words == accepted)
+        @(posedge core_clk);
+      repeat (behind_start) @(posedge core_clk);
+      note($sformatf("core reset %0d cycles after the first start word", behind_start));
+    end
+
+    // reset, with a control access in flight if asked
+    refused = 1'b0;
+    answered = 1'b0;
+    fork
+      begin
+        if (in_flight)
+          control(1'b0, TOP_ID, 32'h0, data, refused, answered);
+      end
+      begin
+        if (in_flight) begin
+          while (!control_busy)
+            @(posedge mgmt_clk);
+          repeat ($urandom_range(4)) @(posedge mgmt_clk);
+        end
+        if (length == 0.0)
+          release_after_minimum(kind);
+        else if (kind == 0)
+          pulse_core_reset(length);
+        else if (kind == 1)
+          pulse_mgmt_reset(length);
+        else
+          pulse_both_resets();
+      end
+    join
+    if (in_flight && !reset_met_access)
+      error("the reset missed the control access it was meant to meet");
+    else if (in_flight)
+      note($sformatf("the reset met a control access, which was %s", !answered ? "cut short" : refused ? "refused" : "performed"));
+    if (in_flight && answered && !refused && data != DEVICE_ID)
+      error($sformatf("access met by the reset read ID %h", data));
+
+    // probe the ingress and access the control port after the release
+    fork
+      begin
+        if (kind != 1)
+          probe_after_core_reset();
+      end
+      begin
+        if (wait_edges >= 0) begin
+          repeat (wait_edges) @(posedge mgmt_clk);
+          control(1'b0, TOP_ID, 32'h0, data, refused, answered);
+        end
+      end
+    join
+
+    // The block takes the access at the edge after ctl_req rises and sees the core's reset
+    // through a synchronizer, so after a core reset an access taken at the first or second
+    // mgmt_clk edge is refused, one at the third goes either way and later ones are performed.
+    taken_edge = wait_edges + 2;
+    if (wait_edges < 0)
+      taken_edge = 0;
+    else if (!answered)
+      error("the access after the reset was not answered");
+    else if (!refused && data != DEVICE_ID)
+      error($sformatf("the access after the reset read ID %h", data));
+    else if (kind == 1 && refused)
+      error("the access after a management reset was refused");
+    else if (kind == 0 && refused && taken_edge > 3)
+      error($sformatf("an access taken at mgmt edge %0d after a core reset was refused", taken_edge));
+    else if (kind == 0 && !refused && taken_edge < 3)
+      error($sformatf("an access taken at mgmt edge %0d after a core reset was performed", taken_edge));
+    else if (kind != 1)
+      note($sformatf("access taken at mgmt edge %0d after the release %s", taken_edge, refused ? "refused" : "performed"));
+
+    // check what the reset left
+    if (kind == 1 && traffic > 0) begin
+      wait_traffic("traffic through a management reset");
+      expect_register(TOP_STATUS, 32'h7, 32'h1);
+      stop_session();
+    end else if (wait_edges >= 0) begin
+      repeat (6) @(posedge mgmt_clk);
+      check_after_core_reset(tables);
+    end
   endtask
 
   // Start traffic of the loaded case and let it run for a while.
@@ -2340,7 +2566,8 @@ module psr_top_tb;
     table_model[table_key(unit, address)] = data & table_mask(unit, address);
   endtask
 
-  // Table writes, stores and reads hit by resets in each cycle of their transfer.
+  // Table writes, stores and reads hit by resets at their minimum length in each cycle of their
+  // transfer.
   task automatic reset_sweep(input int access_kind, input int reset_kind, input int cycles);
     logic [15:0] target;
     logic [31:0] previous;
@@ -2390,11 +2617,11 @@ module psr_top_tb;
             @(posedge core_clk);
           if (reset_kind == 1) begin
             repeat (k / 2) @(posedge mgmt_clk);
-            pulse_mgmt_reset(MGMT_RESET_CYCLES);
+            pulse_mgmt_reset(mgmt_reset_minimum());
           end else begin
             repeat (k) @(posedge core_clk);
             if (reset_kind == 0)
-              pulse_core_reset(CORE_RESET_CYCLES);
+              pulse_core_reset(core_reset_minimum());
             else
               pulse_both_resets();
           end
@@ -2426,55 +2653,114 @@ module psr_top_tb;
     end
   endtask
 
+  // The steps of the reset tests in order, each a test's name and its episode. The first two
+  // steps reset the core and then the management side from the simulator's start state, before
+  // the tables are loaded, or with +power_up=together both at once.
+  localparam int RESET_STEPS = 24;
+  localparam int FIRST_LOADED_STEP = 2;
+
+  function automatic void reset_step(input int step, input bit together, output string name, output int kind,
+                                     output real length, output int traffic, output int behind_start,
+                                     output bit in_flight, output int wait_edges);
+    kind = 0;
+    length = core_reset_minimum();
+    traffic = 100 + $urandom_range(600);
+    behind_start = -1;
+    in_flight = 1'b0;
+    wait_edges = $urandom_range(3);
+    if (step == 0) begin
+      name = together ? "both resets together at minimum length from a random start state" :
+                        "core reset alone at minimum length from a random start state";
+      kind = together ? 2 : 0;
+      length = 0.0;
+      traffic = 0;
+      wait_edges = together ? 0 : -1;
+    end else if (step == 1) begin
+      name = together ? "" : "management reset alone at minimum length from a random start state";
+      kind = 1;
+      length = mgmt_reset_minimum();
+      traffic = 0;
+      wait_edges = 0;
+    end else if (step == 2) begin
+      name = "core reset alone in mid-traffic";
+      length = reset_length(core_reset_minimum());
+    end else if (step == 3) begin
+      name = "core reset alone at minimum length";
+      in_flight = 1'b1;
+    end else if (step < 8) begin
+      name = "access in the first cycle after a core reset";
+      wait_edges = step - 4;
+    end else if (step < 16) begin
+      name = "core reset 0 to 7 cycles after the first start word of a session";
+      traffic = 0;
+      behind_start = step - 8;
+    end else if (step == 16) begin
+      name = "management reset alone in mid-traffic";
+      kind = 1;
+      length = reset_length(mgmt_reset_minimum());
+      in_flight = 1'b1;
+      wait_edges = 0;
+    end else if (step == 17) begin
+      name = "management reset alone at minimum length";
+      kind = 1;
+      length = mgmt_reset_minimum();
+      in_flight = 1'b1;
+      wait_edges = 0;
+    end else if (step < 22) begin
+      name = "access in the first cycle after a management reset";
+      kind = 1;
+      length = mgmt_reset_minimum();
+      in_flight = step[0];
+      wait_edges = 0;
+    end else begin
+      name = "both resets together at minimum length";
+      kind = 2;
+      in_flight = step[0];
+      wait_edges = 0;
+    end
+  endfunction
+
   task automatic test_resets();
-    logic [31:0] data;
+    string power_up;
+    string name;
+    int kind;
+    real length;
+    int traffic;
+    int behind_start;
+    bit in_flight;
+    int wait_edges;
     longint duration;
-    bring_up(case_override != "" ? case_override : "short", CORE_RESET_CYCLES);
+
+    // Hold the core reset from the start, alone or with the management reset. The core never
+    // runs from its start state, because the assertions in the RTL would judge it.
+    power_up = "alone";
+    void'($value$plusargs("power_up=%s", power_up));
+    core_rst_n = 1'b0;
+    mgmt_rst_n = power_up == "together" ? 1'b0 : 1'b1;
     sink_ready_percent = 100;
     set_source(1, 10, 0, 6, 1'b1);
 
-    // reset the core alone in mid-traffic
-    start_session();
-    traffic_running(300 + $urandom_range(200));
-    note("core reset in mid-traffic");
-    probe_ingress = 1'b1;
-    pulse_core_reset(CORE_RESET_CYCLES);
-    access_after_reset("the core reset", 1'b1);
-    repeat (2) @(posedge core_clk);
-    probe_ingress = 1'b0;
-    check_after_core_reset("the core reset");
-
-    // reset the core while the first word of a session crosses to lane 0
-    for (int delay = 0; delay < 8; delay++)
-      reset_behind_first_word(delay);
-
-    // reset the management side alone during traffic and control accesses
-    start_session();
-    traffic_running(200);
-    note("management reset in mid-traffic");
-    mgmt_reset_done = 1'b0;
-    fork
-      begin
-        access_until_reset_done();
+    // run the steps, loading the tables once the block is out of reset
+    for (int step = 0; step < RESET_STEPS; step++) begin
+      reset_step(step, power_up == "together", name, kind, length, traffic, behind_start, in_flight, wait_edges);
+      if (reset_test != "" && name != reset_test)
+        reset_test_end();
+      if (step == FIRST_LOADED_STEP) begin
+        note("out of reset");
+        check_identity();
+        load_case(case_override != "" ? case_override : "short");
+        load_tables();
       end
-      begin
-        repeat ($urandom_range(40, 10)) @(posedge mgmt_clk);
-        pulse_mgmt_reset(MGMT_RESET_CYCLES);
-        mgmt_reset_done = 1'b1;
+      if (name == "")
+        continue;
+      if (name != reset_test) begin
+        reset_test_begin(name);
+        if (step < FIRST_LOADED_STEP)
+          check_start_state();
       end
-    join
-    wait_traffic("traffic through a management reset");
-    stop_session();
-
-    // reset both together from a random point in the traffic
-    start_session();
-    traffic_running(100 + $urandom_range(600));
-    note("both resets together in mid-traffic");
-    probe_ingress = 1'b1;
-    pulse_both_resets();
-    access_after_reset("both resets", 1'b1);
-    probe_ingress = 1'b0;
-    check_after_core_reset("both resets");
+      reset_episode(kind, length, traffic, behind_start, in_flight, wait_edges, step >= FIRST_LOADED_STEP);
+    end
+    reset_test_end();
 
     // measure a control transfer
     write_register(lane_address(0, LANE_TEXT_ENTRY + 13'd31), 32'h0);
@@ -2487,10 +2773,11 @@ module psr_top_tb;
       for (int access_kind = 0; access_kind < 3; access_kind++) begin
         string reset_text;
         string access_text;
-        reset_text = (reset_kind == 0) ? "the core reset" : (reset_kind == 1) ? "the management reset" : "both resets";
+        reset_text = (reset_kind == 0) ? "core reset" : (reset_kind == 1) ? "management reset" : "both resets";
         access_text = (access_kind == 0) ? "a table write" : (access_kind == 1) ? "a store write" : "a table read";
-        note({"sweeping ", reset_text, " over ", access_text});
+        reset_test_begin($sformatf("%s at minimum length in each cycle of %s", reset_text, access_text));
         reset_sweep(access_kind, reset_kind, int'(duration) + 3);
+        reset_test_end();
       end
     end
 
@@ -2507,28 +2794,6 @@ module psr_top_tb;
     run_passes(1, "after the resets");
     finish_session(0, 0);
     report_latency();
-  endtask
-
-  // Reset the core a number of cycles after the first start word of a session is accepted.
-  // The word goes to lane 0 context 0, which it reaches through the feedthrough of lane 1,
-  // so one of the delays meets it there at the edge where the lanes' reset acts.
-  task automatic reset_behind_first_word(input int delay);
-    longint accepted;
-    start_session();
-    accepted = accepted_words;
-    launch_pass();
-    reset_start_slots();
-    source_enable = 1'b1;
-    while (accepted_words == accepted)
-      @(posedge core_clk);
-    repeat (delay) @(posedge core_clk);
-    note($sformatf("core reset %0d cycles after the first start word", delay));
-    probe_ingress = 1'b1;
-    pulse_core_reset(CORE_RESET_CYCLES);
-    access_after_reset("the core reset", 1'b1);
-    repeat (2) @(posedge core_clk);
-    probe_ingress = 1'b0;
-    check_after_core_reset("the core reset behind a start word");
   endtask
 
   // Write back every table entry that a sweep changed.
@@ -2590,6 +2855,12 @@ module psr_top_tb;
     endcase
     note($sformatf("%0d packets done, %0d egress words checked", flights_done, egress_seen));
     finish_run();
+  end
+
+  // Report a reset test that a fatal error cut short.
+  final begin
+    if (reset_test != "")
+      $display("[%0d] %s: reset test: %s: FAIL (the run ended inside it)", core_cycle, test_name, reset_test);
   end
 
   // Stop a run that hangs.

@@ -88,8 +88,10 @@ module psr_xcheck_tb;
 
   // check state
   integer unknown_count = 0;
+  integer failure_count = 0;
   integer core_cycle = 0;
   integer credits = 0;
+  integer last_credits = 0;
   integer egress_words = 0;
   reg core_checked = 1'b0;
   reg mgmt_checked = 1'b0;
@@ -111,15 +113,31 @@ module psr_xcheck_tb;
       $display("XCHECK %0.1f ns: %0s is unknown", $realtime, name);
   endtask
 
-  // check the core-side outputs on both edges
+  task automatic report_failure(input [8*60-1:0] what);
+    failure_count = failure_count + 1;
+    $display("XCHECK %0.1f ns: %0s", $realtime, what);
+  endtask
+
+  // Check the core-side outputs on both edges: the control outputs always, and the fields that
+  // go with a valid while it is high.
   always @(core_clk) begin
     if (core_checked) begin
       if (is_unknown(ig_ready))
         report_unknown("ig_ready");
       if (is_unknown(ig_cr_valid))
         report_unknown("ig_cr_valid");
+      if (is_unknown(ig_cr_last))
+        report_unknown("ig_cr_last");
       if (is_unknown(eg_valid))
         report_unknown("eg_valid");
+      if (is_unknown(eg_sop))
+        report_unknown("eg_sop");
+      if (is_unknown(eg_eop))
+        report_unknown("eg_eop");
+      if (ig_cr_valid === 1'b1 && ^ig_cr_tag === 1'bx)
+        report_unknown("ig_cr_tag");
+      if (eg_valid === 1'b1 && ^{eg_tag, eg_offset, eg_bytes, eg_csum, eg_data} === 1'bx)
+        report_unknown("eg_ word");
     end
   end
 
@@ -130,6 +148,8 @@ module psr_xcheck_tb;
         report_unknown("ctl_ack");
       if (is_unknown(ctl_err))
         report_unknown("ctl_err");
+      if (ctl_ack === 1'b1 && ^ctl_rdata === 1'bx)
+        report_unknown("ctl_rdata");
     end
   end
 
@@ -138,6 +158,8 @@ module psr_xcheck_tb;
     core_cycle = core_cycle + 1;
     if (ig_cr_valid === 1'b1)
       credits = credits + 1;
+    if (ig_cr_valid === 1'b1 && ig_cr_last === 1'b1)
+      last_credits = last_credits + 1;
     if (eg_valid === 1'b1 && eg_ready === 1'b1)
       egress_words = egress_words + 1;
   end
@@ -161,6 +183,8 @@ module psr_xcheck_tb;
       waited = waited + 1;
     end
     read_data = ctl_rdata;
+    if (ctl_err !== 1'b0)
+      read_data = 32'hffff_ffff;
     #5;
     ctl_req = 1'b0;
     while (ctl_ack !== 1'b0 && waited < 800) begin
@@ -168,7 +192,16 @@ module psr_xcheck_tb;
       waited = waited + 1;
     end
     if (waited >= 400)
-      $display("XCHECK note: access to %h not answered in time", address);
+      report_failure("an access was not answered in time");
+  endtask
+
+  // Read a register and compare it with what it must hold.
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    control(1'b0, address, 32'h0, data);
+    $display("XCHECK %h reads %h", address, data);
+    if (data !== value)
+      report_failure("a register read gave the wrong value");
   endtask
 
   // Send one packet of zero payload bytes, each further word after its credit.
@@ -203,25 +236,44 @@ module psr_xcheck_tb;
     end
   endtask
 
+  task automatic wait_egress(input integer words);
+    integer waited;
+    waited = 0;
+    while (egress_words < words && waited < 2000) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    $display("XCHECK %0d egress words, %0d credits, %0d of them last", egress_words, credits, last_credits);
+    if (egress_words != words)
+      report_failure("the packets did not all leave");
+  endtask
+
   initial begin : main
     logic [31:0] data;
-    integer waited;
 
-    // hold both resets for their minimum length, then check from there on
-    repeat (16) @(posedge core_clk);
-    core_checked = 1'b1;
-    repeat (8) @(posedge mgmt_clk);
-    mgmt_checked = 1'b1;
-    $display("XCHECK resets acted at %0.1f ns", $realtime);
-    #2.1;
-    mgmt_rst_n = 1'b1;
-    #3.7;
-    core_rst_n = 1'b1;
+    // Hold both resets for their minimum length from the unknown start. A reset acts once its
+    // synchronizer has passed it on, from the third core edge and the fourth mgmt edge.
+    fork
+      begin
+        repeat (3) @(posedge core_clk);
+        core_checked = 1'b1;
+        repeat (13) @(posedge core_clk);
+        #3.7;
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge mgmt_clk);
+        mgmt_checked = 1'b1;
+        repeat (4) @(posedge mgmt_clk);
+        #2.1;
+        mgmt_rst_n = 1'b1;
+      end
+    join
+    $display("XCHECK resets released at %0.1f ns", $realtime);
     repeat (10) @(posedge core_clk);
 
     // load the few table entries that zero bytes reach
-    control(1'b0, 16'hA000, 32'h0, data);
-    $display("XCHECK ID reads %h", data);
+    expect_read(16'hA000, 32'h5053_5201);
     control(1'b1, 16'h9180, 32'h11, data);
     control(1'b1, 16'h9000, 32'h0, data);
     control(1'b1, 16'h8000, 32'h0, data);
@@ -232,31 +284,65 @@ module psr_xcheck_tb;
     send_packet(16'h0101, 3);
     send_packet(16'h0202, 2);
     send_packet(16'h0303, 1);
-    waited = 0;
-    while (egress_words < 6 && waited < 2000) begin
-      @(posedge core_clk);
-      waited = waited + 1;
-    end
-    $display("XCHECK %0d egress words, %0d credits", egress_words, credits);
+    wait_egress(6);
+    if (credits != 6 || last_credits != 3)
+      report_failure("the credits do not match the packets");
 
-    // read a counter and stop
-    control(1'b0, 16'hA013, 32'h0, data);
+    // reset the management side alone while a packet passes
+    $display("XCHECK management reset alone");
+    fork
+      send_packet(16'h0404, 2);
+      begin
+        repeat (3) @(posedge core_clk);
+        #1.1;
+        mgmt_rst_n = 1'b0;
+        repeat (8) @(posedge mgmt_clk);
+        #4.4;
+        mgmt_rst_n = 1'b1;
+      end
+    join
+    wait_egress(8);
+    expect_read(16'hA013, 32'd8);
+
+    // stop, then reset both domains together
     control(1'b1, 16'hA001, 32'h0, data);
-    control(1'b0, 16'hA002, 32'h0, data);
+    repeat (20) @(posedge mgmt_clk);
+    expect_read(16'hA002, 32'h2);
+    $display("XCHECK both resets together");
+    #1.3;
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    fork
+      begin
+        repeat (16) @(posedge core_clk);
+        #2.2;
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge mgmt_clk);
+        #3.1;
+        mgmt_rst_n = 1'b1;
+      end
+    join
+    repeat (6) @(posedge mgmt_clk);
+    expect_read(16'hA013, 32'd0);
 
     // reset the core alone and access it once more
+    $display("XCHECK core reset alone");
+    control(1'b1, 16'hA001, 32'h1, data);
     #1.3;
     core_rst_n = 1'b0;
     repeat (16) @(posedge core_clk);
     #2.2;
     core_rst_n = 1'b1;
-    control(1'b0, 16'hA002, 32'h0, data);
+    repeat (6) @(posedge mgmt_clk);
+    expect_read(16'hA002, 32'h2);
     repeat (40) @(posedge core_clk);
 
-    if (unknown_count == 0)
+    if (unknown_count == 0 && failure_count == 0)
       $display("XCHECK PASS");
     else
-      $display("XCHECK FAIL (%0d unknown samples)", unknown_count);
+      $display("XCHECK FAIL (%0d unknown samples, %0d other failures)", unknown_count, failure_count);
     $finish;
   end
 
