@@ -59,22 +59,28 @@ module psr_top_lane_buffer #(
   end
 
   // Keep the head in a register, so that the egress path starts at a register instead of at
-  // the read pointer and the entry multiplexer. The next head is the entry behind the head
-  // when a word leaves, or the word being written when it becomes the head at once. Both
-  // outcomes are formed from registers, and pop, which follows eg_ready late in the cycle,
-  // picks one of them at the end.
-  logic                    push_at_head;
-  logic                    push_behind_head;
-  logic [WIDTH-1:0]        head_kept;
-  logic [WIDTH-1:0]        head_taken;
+  // the read pointer and the entry multiplexer. The head takes the word being written when
+  // the buffer is empty, and otherwise the entry behind it when a word leaves. Its clock is
+  // gated like the entries' so that pop, which follows eg_ready late in the cycle, drives one
+  // enable pin instead of every head bit.
+  logic             empty;
+  logic             head_load;
+  logic             head_clk;
+  logic [WIDTH-1:0] head_next;
 
-  assign push_at_head = push && write_pointer == read_pointer;
-  assign push_behind_head = push && write_pointer == read_pointer + 1'b1;
-  assign head_kept = push_at_head ? push_data : head;
-  assign head_taken = push_behind_head ? push_data : entry[read_pointer + 1'b1];
+  assign empty = count == '0;
+  assign head_load = pop || (push && empty);
+  assign head_next = empty || (push && write_pointer == read_pointer + 1'b1) ? push_data : entry[read_pointer + 1'b1];
 
-  always_ff @(posedge clk) begin
-    head <= pop ? head_taken : head_kept;
+  psr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_next;
   end
 
   // Judge only once reset has acted, because a simulation from random register values
