@@ -71,7 +71,7 @@
       "+test=short +seed=17",
       "+test=errors +seed=18",
       "+test=stop +seed=19",
-      "+test=resets +seed=20",
+      "+test=resets +seed=20 +verilator+rand+reset+2 +verilator+seed+20",
       "+test=backlog +seed=21"
     ],
     "instance": "dut.u_lane1"
