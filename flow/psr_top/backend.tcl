@@ -60,11 +60,16 @@ set gate_delay_cell sg13g2_buf_4
 set gate_delay_tolerance 0.06
 set gate_delay_limit 16
 
-# Clock every gate's registers with the rest. The egress gate was held 0.7 ns late while the
-# collector's grant was decided from the buffer counts in the same cycle as the egress load,
-# which broke sign-off's rule that port registers stay within 0.5 ns of their mean; the grant
-# is now registered. A gate named here is clocked that much later than its target.
+# Clock every gate's registers with the rest, but the collector's head registers 0.7 ns later.
+# A gate named here is clocked that much later than its target. The head gates' enable follows
+# eg_ready, which arrives 3.8 ns into the cycle, and in top-14 it missed setup at the gates by
+# up to 0.348 ns after the tree's repair; the head registers feed only the 4-lane multiplexer
+# into the egress registers. The egress gate was held 0.7 ns late up to top-8, which broke
+# sign-off's rule that port registers stay within 0.5 ns of their mean.
 set gate_skew [dict create]
+foreach lane {0 1 2 3} {
+    dict set gate_skew "u_collector.g_lane\[$lane\].u_buffer.u_head_gate.u_cell" 0.7
+}
 
 proc gated_sinks {pin} {
     set sinks {}
