@@ -10,7 +10,7 @@ psr_lane,exceptions,4
 psr_lane,hold_slack_ns,0.052136
 psr_lane,period_ns,8.51
 psr_lane,power_mw,76.3728
-psr_lane,setup_slack_ns,0.063976
+psr_lane,setup_slack_ns,0.01258
 psr_lane,synth_cells,46043
 psr_lane,timed_endpoints,28660
 psr_lane,wire_length_um,3.15059e+06
