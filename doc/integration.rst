@@ -11,8 +11,10 @@ four placements of the hardened lane partition ``psr_lane`` and the top level
 ``psr_top``. What the ports carry and the registers behind them are given in
 *Rasalgethi-PSR interface*, and the design in *Rasalgethi-PSR specification*.
 
-The lane is signed off and the top is not. The last routed layout of the top,
-top-8, is SIGNOFF OPEN on setup and hold inside the collector and on the clock
+The lane is signed off and the top is not. The top's RTL was changed after
+top-8 (the collector's lane choice and each buffer's head are now registers,
+with the same egress stream cycle for cycle), and no top of that RTL has been
+routed yet. The last routed layout of the top, top-8, is SIGNOFF OPEN on setup and hold inside the collector and on the clock
 skew of the egress registers (see `Open items`_). Every figure below names the
 run that gave it, and the tables name where it was read, so that each figure can
 be replaced when a later run is signed off. The runs are listed in the table of runs
@@ -764,8 +766,10 @@ between the clocks. After power-up, hold both resets for at least their minimum
 lengths with both clocks running, because no register has a defined value
 before. After you release them, observe the following.
 
-- An access that starts within 5 ``mgmt_clk`` cycles after the release of
-  ``core_rst_n`` is answered with ``ctl_err`` and has no effect.
+- After the release of ``core_rst_n``, an access taken at the first or second
+  ``mgmt_clk`` edge is refused with ``ctl_err`` and has no effect, one taken at
+  the third edge may be refused or performed, and one taken at the fourth edge
+  or later is performed (*Rasalgethi-PSR interface*, section Control port).
 - Hold ``ctl_req`` low while ``mgmt_rst_n`` is asserted, and after a management
   reset start a new access only once ``ctl_ack`` is low.
 - The session is STOPPED after a core reset, and ``ig_ready`` stays low until
@@ -911,6 +915,64 @@ of the 14, so no BIST controller of the chip can reach them.
 You can test the SRAMs only through the control port while the session is
 stopped, by writing and reading back every table. The specification defines no
 other memory test.
+
+The hand-off kit
+----------------
+
+``make handoff`` writes the kit under ``build/handoff/`` with
+``flow/handoff.sh``, and ``MANIFEST.txt`` there lists every file with its size
+and SHA-256. The sizes below are from the script run on lane-c2 and top-8
+(``bash flow/handoff.sh build/psr_lane build/top8 OUT`` at a1ac2fd, 172 s); a run
+of ``make handoff`` from a fresh clone, which builds both levels first, has not
+been made.
+
+.. list-table:: Hand-off kit (lane-c2, top-8)
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Files
+     - Content
+     - Size
+   * - ``psr_lane/psr_lane.gds``, ``psr_lane.lef``, ``psr_lane.v``
+     - lane layout, the abstract that all four slots use, netlist
+     - 57.5 MB, 179 kB, 8.9 MB
+   * - ``psr_lane/psr_lane_{slow,typ,fast}.lib``
+     - lane timing views, each written in a session of its own without a driving
+       cell on the clock
+     - 883 kB each
+   * - ``psr_lane/psr_lane_{slow,typ,fast}.spef``
+     - lane parasitics at each corner
+     - 53.2 MB each
+   * - ``psr_lane/psr_lane_{func,budgets,shift}.sdc``
+     - lane constraints: functional, the sign-off budget split, scan shift
+     - 2.7, 1.0 and 1.2 kB
+   * - ``psr_top/psr_top.gds``, ``psr_top.v``
+     - strip layout with the four lanes merged, top netlist
+     - 99.3 MB, 6.8 MB
+   * - ``psr_top/psr_top_{slow,typ,fast}.spef``
+     - top parasitics at each corner
+     - 38.2 MB each
+   * - ``psr_top/psr_top_{func,shift}.sdc``
+     - top constraints of each mode
+     - 4.4 and 3.3 kB
+   * - ``budgets/psr_lane_budgets.csv`` and the lane's SDC copies
+     - every lane port's budget, outside and inside, by mode
+     - 142 kB
+   * - ``budgets/port_budgets/``
+     - the port-budget check's figures for each instance
+     - 0.99 MB
+   * - ``flat_timing/MODE_CORNER/``
+     - setup and hold of the top with four lanes at the slow and fast corners in
+       ``func`` and ``shift``: every violating endpoint and the worst paths
+     - 0.55 to 0.70 MB a folder
+   * - ``logs/``, ``MANIFEST.txt``
+     - session logs, the list of files
+     - 52 kB
+
+The SDC files source ``/opt/signoff/sdc.tcl`` for the mean-arrival reference of
+the port delays, so your timer needs that procedure or an equivalent. The three
+SPEF files of a level are one extraction with its capacitance scaled by 1.12, 1
+and 0.88.
 
 What rests on an estimate
 -------------------------

@@ -30,6 +30,13 @@ top-7    12-25 22:15  7241bb0   top   ECO           -1.711   -47.814   0.000    
 top-8    12-25 23:30  7241bb0   top   GDS           -0.875   -15.377   -0.035    0          clean      700,200
 top-9    12-26 00:21  ff619ff   top   ECO           -1.318   -31.779   -1.630    0          --         --
 top-10   12-26 01:37  781e2fc   top   GDS           -0.875   -15.377   -0.035    0          --         --
+top-11   12-26 04:14  db20fc4   top   global route  0.000    0.000     0.000     2          --         686,794
+top-11b  12-26 04:58  a60d44a   top   global route  0.000    0.000     -0.059    0          --         693,315
+lane-5   12-26 04:45  162c246   lane  GDS           -0.014   -0.025    0.000     0          --         --
+top-12   12-26 05:40  a60d44a   top   ECO           -0.689   -3.083    -0.053    0          --         694,543
+top-13   12-26 06:49  86d1b71   top   clock tree    -0.932   -100.973  0.000     --         --         747,223
+top-14   12-26 07:08  cb97390   top   global route  -0.348   -0.613    0.000     --         --         730,281
+top-15   12-26 07:27  48742fa   top   global route  0.000    0.000     0.000     @@         --         749,331
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -84,6 +91,20 @@ Notes on the table:
   clone: it repeated top-8's figures at every stage, the ECO's and the final
   slack included (top-8's ECO had read the fitted wire figures for its new nets
   only, which made no difference).
+- top-11 to top-15 and lane-5 are the runs of *Top closure: the collector's grant
+  and head registers*, all at 8 threads (the lane at 4) on lane-c2's views.
+  Their figures are those of the last stage reached: top-11 and top-14 after
+  the clock tree (top-11's global route failed with an overflow of 2, top-14 was
+  stopped in its global route once top-15 was under way), top-11b at the global
+  route before repair (run outside make, on top-11's tree, with the Metal4
+  adjustment of a60d44a, stopped by ``DPL-0036`` in repair), top-12 on the
+  extracted wires before its ECO (stopped by ``DPL-0036`` in the ECO), top-13
+  after the tree's repair (stopped), top-15 @@. Area is the cell
+  area of that stage, fillers aside. Top-15 is ``make top`` from top-14's
+  placement (the same netlist and placement inputs), with the head gates' skew
+  of 48742fa. lane-5 is the lane closed with the budget split in its functional
+  constraints (the working tree of 162c246); its figures are after its final
+  stage, and it is not used.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).
@@ -164,6 +185,27 @@ top-8, scan shift passes and the broken chain fails as it must
 mutants 528 s and 760 s, lane to placement at 4 threads 369 s, top to placement
 at 8 threads on the placed lane's views 258 s, both floorplan targets).
 
+``signoff run signoff/psr_top.toml --only lock,design,bench,coverage,mutants``
+at cb97390 (12-26 07:48 to 08:05): bench 16 of 16 items (469.71 MB/s, latency
+144), coverage 100% lines and 99.29% branches, mutants 86.7% (26 of 30) and 90%
+(18 of 20). The same bench with each new register broken on purpose in a copy
+(the grant's next pointer at 86d1b71's RTL, the head's next entry in the first
+head version of 4710d9a) failed every run on the assertion that checks that
+register; the gated head of cb97390 was not broken on purpose.
+``signoff run --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
+on lane-c2 with the lane's budget split (12-26 05:45, 162c246's tree): all pass,
+setup +0.013 ns.
+``signoff run -j 4 --record signoff/psr_lane.toml`` on lane-c2 (12-26 07:28 to
+08:08, 9e24b9e): SIGNOFF PASS, 29 checks; setup +0.013 ns, hold +0.052 ns,
+76.37 mW (``runs/signoff_psr_lane.txt``). A run at 48742fa's tree before the
+lane's design description took the random start for its resets run failed its
+bench on that run and was stopped.
+``checks/port_budgets.py`` on that lane run and top-8's (12-26 08:00, 48742fa):
+504 of 508 (``runs/port_budgets_split.txt``).
+``make signoff RECORD=--record`` in a fresh clone of 72f1555 (12-26 06:00) was
+stopped at 06:35, in the lane's antenna round, once top-12 showed that its top's
+ECO would fail.
+
 Records
 -------
 
@@ -181,6 +223,7 @@ Records
 - *Lane: closing the three open items*
 - *Top: the stores' Metal5 tracks, clock gates and the second routing*
 - *Top timing closure: the clock between the levels*
+- *Top closure: the collector's grant and head registers*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and
