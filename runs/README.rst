@@ -206,6 +206,12 @@ bench on that run and was stopped.
 stopped at 06:35, in the lane's antenna round, once top-12 showed that its top's
 ECO would fail.
 
+``bash .ci/run`` in a fresh clone of 3befaca, with an empty HOME (12-26 08:12 to
+08:26): eight of eight steps pass in 832 s with the steps side by side (both
+benches 562 s and 832 s beside the flows; lane to placement 413 s, top to
+placement 284 s; both floorplan targets, 15 of 15 and 18 of 18, and both early
+checks).
+
 Records
 -------
 
