@@ -36,7 +36,7 @@ lane-5   12-26 04:45  162c246   lane  GDS           -0.014   -0.025    0.000    
 top-12   12-26 05:40  a60d44a   top   ECO           -0.689   -3.083    -0.053    0          --         694,543
 top-13   12-26 06:49  86d1b71   top   clock tree    -0.932   -100.973  0.000     --         --         747,223
 top-14   12-26 07:08  cb97390   top   global route  -0.348   -0.613    0.000     --         --         730,281
-top-15   12-26 07:27  48742fa   top   global route  0.000    0.000     0.000     @@         --         749,331
+top-15   12-26 07:27  48742fa   top   global route  0.000    0.000     0.000     --         --         749,331
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -99,7 +99,7 @@ Notes on the table:
   route before repair (run outside make, on top-11's tree, with the Metal4
   adjustment of a60d44a, stopped by ``DPL-0036`` in repair), top-12 on the
   extracted wires before its ECO (stopped by ``DPL-0036`` in the ECO), top-13
-  after the tree's repair (stopped), top-15 @@. Area is the cell
+  after the tree's repair (stopped), top-15 after the tree's repair (its global route did not converge and was stopped) Area is the cell
   area of that stage, fillers aside. Top-15 is ``make top`` from top-14's
   placement (the same netlist and placement inputs), with the head gates' skew
   of 48742fa. lane-5 is the lane closed with the budget split in its functional

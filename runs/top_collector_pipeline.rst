@@ -74,13 +74,27 @@ fed from registers through the 4-lane multiplexer alone.
   registers' mean, as the balance held the egress gate up to top-8 (the head
   registers feed only the 4-lane multiplexer). It met setup and hold after the
   tree's repair (WNS 0.000 ns) at 70.3% of the rows, against 64.4% in top-12.
-  @@TOP15@@
+  Its global route did not converge. From 07:30 it ran three rounds of 100
+  extra iterations, and a probe on the same tree with rounds of 10 ran 13 more
+  (08:42 to 08:58); each round ended by dropping the non-default rule of
+  another collector clock net::
 
-The head registers add 456 flops. The top's region starts at 54.5% at the
-floorplan in top-13 against the 52% of the plan (50.9% in top-12), so the
-floorplan check of ``make ci`` fails its utilization target, within 2 points of
-52%, with the locked outline. A buffer of 7 entries behind the head register
-would keep 8 words and the area of top-12; it has not been written.
+      [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_3_0_u_collector.g_lane\[3\].u_buffer.g_entry\[2\].u_gate.gated_clk
+      [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_collector.g_lane\[1\].u_buffer.head_clk
+
+  Eighteen nets lost their rule: the entries' gated clocks of lanes 0, 1 and 3,
+  the head clocks of lanes 1 and 2, one net of the lane-side clock's tree and one
+  root delay net. The congestion is therefore in the collector's buffers, whose
+  cells and clock nets the head registers and the hold buffers of their 0.7 ns
+  skew made denser (1,178 more cells after the tree than top-14). The run was
+  stopped at 08:43 and no congestion map was written.
+
+The head registers add 456 flops. The top's region starts at 54.5% of its rows
+at the floorplan in top-13 and 53.9% in top-14 and top-15, against the 52% of
+the plan (50.9% in top-12). The floorplan check of ``make ci`` allows 2 points:
+CI of 4710d9a failed it at 54.2%, and CI of 3befaca passed. A buffer of 7
+entries behind the head register would keep 8 words and the area of top-12; it
+has not been written.
 
 Lane budget split (lane-5)
 --------------------------
@@ -110,7 +124,7 @@ top-11, after the tree           0.000        0.000        64.4%      global rou
 top-12, extracted before the ECO -0.689       -0.053       65.2% (GR) ECO, DPL-0036
 top-13, after the tree           -0.932       0.000        70.1%      stopped
 top-14, after the tree           -0.348       0.000        68.5%      stopped in global route
-top-15, after the tree           0.000        0.000        70.3%      @@TOP15S@@
+top-15, after the tree           0.000        0.000        70.3%      global route, stopped
 ================================ ============ ============ ========== =========================
 
 The rows column is the share of the region's rows that cells take at that stage.

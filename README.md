@@ -151,7 +151,12 @@ cause. The top's rows there are those of top-8, the last signed top.
   repeaters under a lane (its south strip blocked), 2,961 ECO hold buffers at a
   margin of 0.15 ns (now 0.07 ns), the late `eg_ready` into 456 head bits (a
   clock gate per head), and the gates' enables (the head gates clocked 0.7 ns
-  late). @@TOP15@@
+  late). Top-15, with all of these, met setup and hold after its tree's repair
+  at 70.3% of the rows, but its global route did not converge: it ran round
+  after round of extra iterations for over an hour, each round ending by
+  dropping the non-default rule of another collector clock net (the entries'
+  gated clocks of lanes 0, 1 and 3, the head clocks of lanes 1 and 2), and was
+  stopped.
 - The head registers add 456 flops: the top's region starts at 53.9% of its rows
   (52% planned, 50.9% before them) and holds 70.3% after the tree in top-15
   against 64.4% in top-12. A buffer of 7 entries behind the head register would
