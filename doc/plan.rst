@@ -491,6 +491,17 @@ simulation. The change moved 3.6 ns of logic (buffer count, lane choice) out of
 the paths into the egress registers, which had missed setup by 0.875 ns at the
 slow corner in top-8 with the egress registers clocked 0.7 ns late.
 
+Each buffer's head is a register as well, so that the egress register is fed
+from registers through the 4-lane multiplexer alone. The head register takes
+the word being written when the buffer is empty, or when the word is written
+just behind the head as the head leaves, and otherwise the entry behind the
+head when a word leaves. Its clock passes a gate whose enable is the buffer's
+pop or a write into an empty buffer, because ``pop`` follows ``eg_ready``, which
+arrives 3.8 ns into the cycle, and a gate takes it on one pin instead of 114
+multiplexers. The top's design asserts that the head register equals the entry
+at the read pointer whenever the buffer holds a word. The head registers add
+456 flops to the top (53.9% of the region's rows at the floorplan).
+
 ``hold`` is a register in the top on an ungated branch. It is set while any
 buffer holds more than COLLECTOR_DEPTH - HOLD_THRESHOLD words, with
 ``HOLD_THRESHOLD`` = 4. It drives the enable of a clock gate on the traffic branch
@@ -1109,7 +1120,10 @@ collector's paths from the lanes' buffer counts through the lane choice and the
 multiplexers to the egress registers took about 9 ns at the slow corner. That
 broke sign-off's rule that port registers stay within 0.5 ns of their mean. With
 the lane choice registered (see Collector and hold), the egress gate is balanced
-like the others.
+like the others. The four head gates of the collector are held 0.7 ns late
+instead, because their enables follow ``eg_ready`` and missed setup at the gates
+by 0.348 ns after the tree in top-14; the head registers feed only the 4-lane
+multiplexer.
 Where the tree builder leaves a leaf buffer far from its registers (across a
 store, for example), the registers more than 80 um away get a buffer of their
 own, because their clock pins slewed at up to 410 ps at the typical corner
