@@ -13,12 +13,31 @@ module psr_top_lane_buffer #(
   output logic [$clog2(DEPTH):0] count
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  // The oldest word is held in the head register and the others in DEPTH - 1 entries,
+  // so the buffer holds DEPTH words.
+  localparam int ENTRIES = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(DEPTH) + 1;
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(ENTRIES - 1);
 
-  logic [WIDTH-1:0]        entry [DEPTH];
+  logic [WIDTH-1:0]        entry [ENTRIES];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [DEPTH-1:0]        entry_clk;
+  logic [ENTRIES-1:0]      entry_clk;
+  logic                    empty;
+  logic                    single;
+  logic                    entry_write;
+  logic                    entry_keep;
+  logic                    entry_read;
+
+  assign empty = count == '0;
+  assign single = count == COUNT_BITS'(1);
+
+  // A word goes into the entries unless the buffer is empty. It stays there unless the
+  // only word leaves in the same cycle, when it becomes the head at once.
+  assign entry_write = push && !empty;
+  assign entry_keep = entry_write && !(single && pop);
+  assign entry_read = pop && !empty && !single;
 
   // pointers and count
   always_ff @(posedge clk) begin
@@ -27,24 +46,25 @@ module psr_top_lane_buffer #(
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+      if (entry_keep) begin
+        write_pointer <= write_pointer == LAST ? '0 : write_pointer + 1'b1;
       end
 
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+      if (entry_read) begin
+        read_pointer <= read_pointer == LAST ? '0 : read_pointer + 1'b1;
       end
 
-      count <= count + {{POINTER_BITS{1'b0}}, push} - {{POINTER_BITS{1'b0}}, pop};
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
   // Gate each entry's clock with its write, because an enable mux on every
-  // entry bit would cost as much as the entry itself.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  // entry bit would cost as much as the entry itself. The write does not wait for
+  // pop: a word that becomes the head at once leaves a copy in a free entry.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     psr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == i[POINTER_BITS-1:0]),
+      .enable      (entry_write && write_pointer == i[POINTER_BITS-1:0]),
       .test_enable (test_mode),
       .gated_clk   (entry_clk[i])
     );
@@ -58,19 +78,16 @@ module psr_top_lane_buffer #(
     assign entry[i] = stored;
   end
 
-  // Keep the head in a register, so that the egress path starts at a register instead of at
-  // the read pointer and the entry multiplexer. The head takes the word being written when
-  // the buffer is empty, and otherwise the entry behind it when a word leaves. Its clock is
-  // gated like the entries' so that pop, which follows eg_ready late in the cycle, drives one
-  // enable pin instead of every head bit.
-  logic             empty;
+  // Keep the head in a register, so that the egress path starts at a register. The head
+  // takes the word being written when the buffer is empty or holds one word, and otherwise
+  // the oldest entry when a word leaves. Its clock is gated so that pop, which follows
+  // eg_ready late in the cycle, drives one enable pin instead of every head bit.
   logic             head_load;
   logic             head_clk;
   logic [WIDTH-1:0] head_next;
 
-  assign empty = count == '0;
   assign head_load = pop || (push && empty);
-  assign head_next = empty || (push && write_pointer == read_pointer + 1'b1) ? push_data : entry[read_pointer + 1'b1];
+  assign head_next = empty || single ? push_data : entry[read_pointer];
 
   psr_clock_gate u_head_gate (
     .clk         (clk),
@@ -95,12 +112,35 @@ module psr_top_lane_buffer #(
     end
   end
 
-  // check overflow and the head register
+  // Keep a reference copy of the words for the checks alone, and compare the head with it.
+  logic [WIDTH-1:0]        reference [DEPTH];
+  logic [$clog2(DEPTH)-1:0] reference_read;
+  logic [$clog2(DEPTH)-1:0] reference_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference_read <= '0;
+      reference_write <= '0;
+    end else begin
+      if (push) begin
+        reference[reference_write] <= push_data;
+        reference_write <= reference_write + 1'b1;
+      end
+
+      if (pop) begin
+        reference_read <= reference_read + 1'b1;
+      end
+    end
+  end
+
+  // check overflow, the entries in use and the head
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(push && !pop && count == DEPTH[POINTER_BITS:0]));
+      assert (!(push && !pop && count == DEPTH[COUNT_BITS-1:0]));
       assert (!(pop && count == '0));
-      assert (count == '0 || head == entry[read_pointer]);
+      assert ((write_pointer + (write_pointer < read_pointer ? POINTER_BITS'(ENTRIES) : '0) - read_pointer)
+              == (count <= COUNT_BITS'(1) || count == DEPTH[COUNT_BITS-1:0] ? '0 : POINTER_BITS'(count - COUNT_BITS'(1))));
+      assert (count == '0 || head == reference[reference_read]);
     end
   end
 
