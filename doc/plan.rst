@@ -491,16 +491,18 @@ simulation. The change moved 3.6 ns of logic (buffer count, lane choice) out of
 the paths into the egress registers, which had missed setup by 0.875 ns at the
 slow corner in top-8 with the egress registers clocked 0.7 ns late.
 
-Each buffer's head is a register as well, so that the egress register is fed
-from registers through the 4-lane multiplexer alone. The head register takes
-the word being written when the buffer is empty, or when the word is written
-just behind the head as the head leaves, and otherwise the entry behind the
-head when a word leaves. Its clock passes a gate whose enable is the buffer's
-pop or a write into an empty buffer, because ``pop`` follows ``eg_ready``, which
-arrives 3.8 ns into the cycle, and a gate takes it on one pin instead of 114
-multiplexers. The top's design asserts that the head register equals the entry
-at the read pointer whenever the buffer holds a word. The head registers add
-456 flops to the top (53.9% of the region's rows at the floorplan).
+Each buffer's oldest word is held in a head register, so that the egress
+register is fed from registers through the 4-lane multiplexer alone, and the
+other words in 7 entries, so that the buffer still holds 8 words. A word is
+written into the entries whenever the buffer is not empty, and it stays there
+unless the only word leaves in the same cycle. The head register takes the word
+being written when the buffer is empty or holds one word, and otherwise the
+oldest entry when a word leaves. Its clock passes a gate whose enable is the
+buffer's pop or a write into an empty buffer, because ``pop`` follows
+``eg_ready``, which arrives 3.8 ns into the cycle, and a gate takes it on one pin
+instead of 114 multiplexers. The top's design keeps a reference copy of the
+words for its checks alone and asserts that the head register holds the oldest
+of them. The region starts at 51.2% of its rows (top-16).
 
 ``hold`` is a register in the top on an ungated branch. It is set while any
 buffer holds more than COLLECTOR_DEPTH - HOLD_THRESHOLD words, with
