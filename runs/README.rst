@@ -37,6 +37,7 @@ top-12   12-26 05:40  a60d44a   top   ECO           -0.689   -3.083    -0.053   
 top-13   12-26 06:49  86d1b71   top   clock tree    -0.932   -100.973  0.000     --         --         747,223
 top-14   12-26 07:08  cb97390   top   global route  -0.348   -0.613    0.000     --         --         730,281
 top-15   12-26 07:27  48742fa   top   global route  0.000    0.000     0.000     --         --         749,331
+top-16   12-26 09:05  23f7f87   top   global route  0.000    0.000     0.000     --         --         698,007
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -91,7 +92,7 @@ Notes on the table:
   clone: it repeated top-8's figures at every stage, the ECO's and the final
   slack included (top-8's ECO had read the fitted wire figures for its new nets
   only, which made no difference).
-- top-11 to top-15 and lane-5 are the runs of *Top closure: the collector's grant
+- top-11 to top-16 and lane-5 are the runs of *Top closure: the collector's grant
   and head registers*, all at 8 threads (the lane at 4) on lane-c2's views.
   Their figures are those of the last stage reached: top-11 and top-14 after
   the clock tree (top-11's global route failed with an overflow of 2, top-14 was
@@ -99,7 +100,7 @@ Notes on the table:
   route before repair (run outside make, on top-11's tree, with the Metal4
   adjustment of a60d44a, stopped by ``DPL-0036`` in repair), top-12 on the
   extracted wires before its ECO (stopped by ``DPL-0036`` in the ECO), top-13
-  after the tree's repair (stopped), top-15 after the tree's repair (its global route did not converge and was stopped) Area is the cell
+  after the tree's repair (stopped), top-15 and top-16 after the tree's repair (their global routes did not converge and were stopped) Area is the cell
   area of that stage, fillers aside. Top-15 is ``make top`` from top-14's
   placement (the same netlist and placement inputs), with the head gates' skew
   of 48742fa. lane-5 is the lane closed with the budget split in its functional

@@ -50,7 +50,7 @@ raised to 0.15 ns.
   the locked cells (``DPL-0036``). It was stopped there. The margin is now
   0.07 ns (top-8's ECO inserted 108 buffers at 0.05 ns).
 
-Head registers (top-13, top-14)
+Head registers (top-13 to top-16)
 -------------------------------
 
 Each lane buffer keeps its head in a register, so that the egress registers are
@@ -89,12 +89,21 @@ fed from registers through the 4-lane multiplexer alone.
   skew made denser (1,178 more cells after the tree than top-14). The run was
   stopped at 08:43 and no congestion map was written.
 
-The head registers add 456 flops. The top's region starts at 54.5% of its rows
-at the floorplan in top-13 and 53.9% in top-14 and top-15, against the 52% of
-the plan (50.9% in top-12). The floorplan check of ``make ci`` allows 2 points:
-CI of 4710d9a failed it at 54.2%, and CI of 3befaca passed. A buffer of 7
-entries behind the head register would keep 8 words and the area of top-12; it
-has not been written.
+The head registers first came beside the eight entries, 456 flops more. The
+top's region started at 54.5% of its rows at the floorplan in top-13 and 53.9%
+in top-14 and top-15, against the 52% of the plan (50.9% in top-12). The
+floorplan check of ``make ci`` allows 2 points: CI of 4710d9a failed it at
+54.2%, and CI of 3befaca passed.
+
+- Top-16 (23f7f87) keeps the oldest word in the head register and the other
+  seven in seven entries, so the buffer holds 8 words with top-12's storage
+  (660,414 um2 synthesized against 674,857). The region starts at 51.2% of its
+  rows, and after the tree's repair setup and hold were met at 65.5% (top-15:
+  70.3%). Its global route still ran rounds of extra iterations (three rounds,
+  09:05 to 09:23), each ending by dropping the non-default rule of a collector
+  entry's gated clock (lanes 0 and 1), and it was stopped so that this session's
+  results could be recorded. Top-12's global route, at 64.4% after the tree and
+  without the head gates and their skew, had needed none.
 
 Lane budget split (lane-5)
 --------------------------
@@ -125,6 +134,7 @@ top-12, extracted before the ECO -0.689       -0.053       65.2% (GR) ECO, DPL-0
 top-13, after the tree           -0.932       0.000        70.1%      stopped
 top-14, after the tree           -0.348       0.000        68.5%      stopped in global route
 top-15, after the tree           0.000        0.000        70.3%      global route, stopped
+top-16, after the tree           0.000        0.000        65.5%      global route, stopped
 ================================ ============ ============ ========== =========================
 
 The rows column is the share of the region's rows that cells take at that stage.
@@ -137,9 +147,11 @@ cb97390 (16 of 16 items, 100% lines and 99.29% branches, mutants 86.7% and 90%).
 Still open
 ----------
 
-- A top of the current RTL routed to the end and signed off. If the global route
-  stays congested at 70% of the rows, the buffer of 7 entries behind the head
-  register (8 words, top-12's area) is the next change.
+- A top of the current RTL routed to the end and signed off. The global route of
+  top-16 loops in the collector's gated clock nets. What to read first is the
+  congestion map of a route allowed to end with overflow, then the clock nets'
+  non-default rule in the collector, the hold buffers that the head gates' 0.7 ns
+  skew brings, and the collector's placement density.
 - ``cf_done`` of lanes 1 and 2 into the top's control logic (5.70 to 6.04 ns
   outside against 5.5 in top-8).
 - The clean-clone ``make signoff`` of one commit.

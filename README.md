@@ -23,7 +23,7 @@ run table). The top's RTL was changed after the freeze, on the reports of top-8:
 the collector's lane choice and each lane buffer's head are now registers, with
 the egress stream the same cycle for cycle (the bench gives the same figures, and
 assertions check each new register). No top with this RTL has yet been routed to
-the end: top-11 to top-15 stopped at the global route, in the ECO or after the
+the end: top-11 to top-16 stopped at the global route, in the ECO or after the
 clock tree, and each stop led to a fix in the flow or the RTL (run record *Top
 closure: the collector's grant and head registers*). The last routed and signed
 top is therefore top-8, of the RTL before the change (781e2fc): SIGNOFF OPEN on
@@ -143,7 +143,7 @@ Each failing sign-off item stands in `signoff/pending` with its figure and
 cause. The top's rows there are those of top-8, the last signed top.
 
 - No top of the current RTL is routed. The collector's lane choice (db20fc4) and
-  each lane buffer's head (cb97390) are now registers, which takes the 9.2 ns of
+  each lane buffer's head (cb97390, 23f7f87) are now registers, which takes the 9.2 ns of
   top-8's egress paths down to a register, the 4-lane multiplexer and the
   egress register, and lets the egress gate be balanced (port-register skew).
   Top-11 to top-15 each stopped on a new cause, and each cause has its fix in the
@@ -157,10 +157,11 @@ cause. The top's rows there are those of top-8, the last signed top.
   dropping the non-default rule of another collector clock net (the entries'
   gated clocks of lanes 0, 1 and 3, the head clocks of lanes 1 and 2), and was
   stopped.
-- The head registers add 456 flops: the top's region starts at 53.9% of its rows
-  (52% planned, 50.9% before them) and holds 70.3% after the tree in top-15
-  against 64.4% in top-12. A buffer of 7 entries behind the head register would
-  keep 8 words with top-12's area; it has not been written.
+- Top-16 (23f7f87) holds a buffer's oldest word in the head register and the
+  other seven in seven entries, which brings the region back to 51.2% of its
+  rows at the floorplan (53.9% with the head beside eight entries) and 65.5%
+  after the tree, with setup and hold met there. Its global route still looped
+  in the collector's gated clock nets and was stopped to record this session.
 - Top-8 (the RTL before the change) is SIGNOFF OPEN on setup (-0.875 ns, the
   egress paths), hold (-0.035 ns on 29 scan data inputs) and the egress
   registers' skew (0.74 ns against 0.5). Flat timing follows it.
