@@ -90,7 +90,7 @@ give (32,000 a lane, 24,000 for the top), buffers and ties aside.
 | level | planned cells | logic cells (buffers and ties aside) | synthesized cells | run, commit |
 |---|---|---|---|---|
 | lane | 16,000 | 35,034 | 46,043 | lane sign-off of lane-c2, 9e24b9e |
-| top, own logic | 12,000 | 15,828 (top-8, before the collector change) | 17,280 (top-8); 17,647 at cb97390 with 5,472 flops | top sign-off of top-8, 781e2fc; synthesis of top-15 |
+| top, own logic | 12,000 | 15,828 (top-8, before the collector change) | 17,280 (top-8); 17,688 at 23f7f87 with 5,016 flops | top sign-off of top-8, 781e2fc; synthesis of top-16 |
 | strip | 76,000 | about 156,000 (4 x 35,034 + 15,828) | | |
 
 ## Documents
