@@ -213,6 +213,10 @@ benches 562 s and 832 s beside the flows; lane to placement 413 s, top to
 placement 284 s; both floorplan targets, 15 of 15 and 18 of 18, and both early
 checks).
 
+``signoff run signoff/psr_top.toml --only lock,design,bench,coverage,mutants``
+at 23f7f87 (12-26 09:24 to 09:33): bench 16 of 16, coverage 100% lines and
+99.30% branches, mutants 86.7% (26 of 30) and 90% (18 of 20).
+
 Records
 -------
 

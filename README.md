@@ -47,11 +47,11 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 | lane static IR drop | at most 1.5% | 0.17% at 76.37 mW | lane sign-off of lane-c2, 9e24b9e | met |
 | lane gate simulation, equivalence, RTL match | as `signoff help checks` | pass | lane sign-off of lane-c2, 9e24b9e | met |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record renewed by this run) | lane sign-off of lane-c2, 9e24b9e | met |
-| throughput | at least 469.5 MB/s | 469.71 MB/s | bench workload, cb97390 (and 78cb19a) | met |
-| latency at 40-byte patterns | at most 160 cycles | 156 (worst run), 144 (workload) | bench, cb97390 (and 78cb19a) | met |
-| bench | every run passes | 12 of 12 runs (16 items) at both levels, 19 named reset tests | lane sign-off of lane-c2 (9e24b9e); top bench, coverage and mutants at cb97390 | met |
-| coverage | 90% of lines and branches | lane 100% and 99.08%, top 100% and 99.29% | lane sign-off of lane-c2 (9e24b9e); top at cb97390 | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 86.7% and 85%; top 86.7% and 90% | lane sign-off of lane-c2 (9e24b9e); top at cb97390 | met |
+| throughput | at least 469.5 MB/s | 469.71 MB/s | bench workload, 23f7f87 (and 78cb19a) | met |
+| latency at 40-byte patterns | at most 160 cycles | 156 (worst run), 144 (workload) | bench, 23f7f87 (and 78cb19a) | met |
+| bench | every run passes | 12 of 12 runs (16 items) at both levels, 19 named reset tests | lane sign-off of lane-c2 (9e24b9e); top bench, coverage and mutants at 23f7f87 | met |
+| coverage | 90% of lines and branches | lane 100% and 99.08%, top 100% and 99.30% | lane sign-off of lane-c2 (9e24b9e); top at 23f7f87 | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 86.7% and 85%; top 86.7% and 90% | lane sign-off of lane-c2 (9e24b9e); top at 23f7f87 | met |
 | lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,034 logic cells (46,043 synthesized), 54,146 placed | lane sign-off of lane-c2, 9e24b9e | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659 | met |
@@ -135,7 +135,7 @@ Each stage keeps its database under `build/<level>/` and runs again only when
 the content of its inputs changes. The Makefile pins the thread count of each
 level, because the placer and routers give the same result only at the same
 count: 4 for the lane (as lane-4 ran) and 8 for the top. `NUM_THREADS` (default
-8) sets only the sign-off runs' parallel jobs.
+8) sets only the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs with 4 jobs beside the top's build.
 
 ## Open items
 
