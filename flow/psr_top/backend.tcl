@@ -7,7 +7,12 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_buffer_distance 100
-set cts_extra_args {}
+# No non-default rule on the top's clock nets. The tree builder gives the upper half of every
+# tree double spacing, and the collector has 33 gated trees of 114 registers each beside the
+# stores. Top-16's global route dropped those rules one net at a time, rerunning its 100 rounds
+# of overflow repair after each, and had not ended after an hour; with the rules cleared the
+# same placement routed without overflow in 28 rounds (2 min 35 s).
+set cts_extra_args {-apply_ndr none}
 
 # repair margins
 # Repair setup at the tree and the global route with more margin than the lane, because the
