@@ -12,7 +12,14 @@ set cts_buffer_distance 100
 # stores. Top-16's global route dropped those rules one net at a time, rerunning its 100 rounds
 # of overflow repair after each, and had not ended after an hour; with the rules cleared the
 # same placement routed without overflow in 28 rounds (2 min 35 s).
-set cts_extra_args {-apply_ndr none}
+#
+# Small buffers inside the trees. Left to itself the tree builder put sg13g2_buf_16 at every level
+# of every tree (1,919 of them, 87,046 um2 in top-16), though a leaf of the collector's gated trees
+# drives four registers. Top-17 (large buffers) grew to 65.5%
+# of the rows after the tree and its global route's repair then rerouted for over 40 minutes;
+# top-18 (sg13g2_buf_8 between levels, sg13g2_buf_4 at the leaves) stood at 62.0% after the tree
+# with the same skew, and routed in 30 s with -0.043 ns before repair (top-17: -1.278 ns).
+set cts_extra_args {-apply_ndr none -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8}
 
 # repair margins
 # Repair setup at the tree and the global route with more margin than the lane, because the
