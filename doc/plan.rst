@@ -504,6 +504,18 @@ instead of 114 multiplexers. The top's design keeps a reference copy of the
 words for its checks alone and asserts that the head register holds the oldest
 of them. The region starts at 51.2% of its rows (top-16).
 
+The head's multiplexer takes its selects from registers: the read pointer is
+kept once more one-hot (``read_select``, rotated with the pointer), and a
+register ``direct`` holds whether the buffer will hold at most one word in the
+next cycle, so that the head takes the word being written. Each select drives the
+114 bits' AND-OR through a buffer tree alone, with no decoder of the pointer or
+the count ahead of the fan-out. Top-18, which decoded the binary pointer, missed
+setup into the head registers by 0.439 ns on its extracted wires before the ECO
+(0.679 ns after it), on paths of 15 buffers and gates from ``read_pointer`` to
+``head``. The top's design asserts that ``read_select`` is the one-hot form of
+the pointer and that ``direct`` is set exactly when the buffer is empty or holds
+one word, and the bench gives the same figures in every run.
+
 ``hold`` is a register in the top on an ungated branch. It is set while any
 buffer holds more than COLLECTOR_DEPTH - HOLD_THRESHOLD words, with
 ``HOLD_THRESHOLD`` = 4. It drives the enable of a clock gate on the traffic branch

@@ -29,6 +29,9 @@ module psr_top_lane_buffer #(
   logic                    entry_write;
   logic                    entry_keep;
   logic                    entry_read;
+  logic [ENTRIES-1:0]      read_select;
+  logic                    direct;
+  logic [COUNT_BITS-1:0]   count_next;
 
   assign empty = count == '0;
   assign single = count == COUNT_BITS'(1);
@@ -39,12 +42,18 @@ module psr_top_lane_buffer #(
   assign entry_keep = entry_write && !(single && pop);
   assign entry_read = pop && !empty && !single;
 
-  // pointers and count
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
+  // Pointers and count. The head's multiplexer takes its selects from registers: the read
+  // pointer one-hot in read_select, and in direct whether the buffer holds at most one word,
+  // so that no decoder of the pointer or the count stands in front of the 114 bits' fan-out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_select <= ENTRIES'(1);
       count <= '0;
+      direct <= 1'b1;
     end else begin
       if (entry_keep) begin
         write_pointer <= write_pointer == LAST ? '0 : write_pointer + 1'b1;
@@ -52,9 +61,11 @@ module psr_top_lane_buffer #(
 
       if (entry_read) begin
         read_pointer <= read_pointer == LAST ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
 
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= count_next;
+      direct <= count_next <= COUNT_BITS'(1);
     end
   end
 
@@ -87,7 +98,16 @@ module psr_top_lane_buffer #(
   logic [WIDTH-1:0] head_next;
 
   assign head_load = pop || (push && empty);
-  assign head_next = empty || single ? push_data : entry[read_pointer];
+  logic [WIDTH-1:0] oldest;
+
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      oldest |= entry[i] & {WIDTH{read_select[i]}};
+    end
+  end
+
+  assign head_next = direct ? push_data : oldest;
 
   psr_clock_gate u_head_gate (
     .clk         (clk),
@@ -141,6 +161,8 @@ module psr_top_lane_buffer #(
       assert ((write_pointer + (write_pointer < read_pointer ? POINTER_BITS'(ENTRIES) : '0) - read_pointer)
               == (count <= COUNT_BITS'(1) || count == DEPTH[COUNT_BITS-1:0] ? '0 : POINTER_BITS'(count - COUNT_BITS'(1))));
       assert (count == '0 || head == reference[reference_read]);
+      assert (read_select == ENTRIES'(1) << read_pointer);
+      assert (direct == (empty || single));
     end
   end
 
