@@ -84,7 +84,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set kept [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
+# A level may let the incremental reroutes end with overflow and leave it to the detailed
+# router (route_incremental_args in its backend settings); the report below counts it.
+if {![info exists route_incremental_args]} {
+    set route_incremental_args {}
+}
+global_route -start_incremental {*}$route_incremental_args
 
 # Buffer an input that meets logic with no buffer between, as a scan input can be left by
 # the chain stitching once no repair happens to buffer it.
@@ -151,7 +156,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion.rpt
+global_route -end_incremental {*}$route_incremental_args -congestion_report_file $out/reports/5_3_congestion.rpt
+report_overflow $out/reports/5_3_congestion.rpt
 filler_placement $fill_cells
 global_connect
 set start [clock seconds]

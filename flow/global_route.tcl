@@ -38,7 +38,12 @@ report_stage $out 5_1_global
 report_hold $out 5_1_global
 
 # Repair what the routed estimate shows, rerouting only the nets that change.
-global_route -start_incremental
+# A level may let the incremental reroutes end with overflow and leave it to the detailed
+# router (route_incremental_args in its backend settings); the report below counts it.
+if {![info exists route_incremental_args]} {
+    set route_incremental_args {}
+}
+global_route -start_incremental {*}$route_incremental_args
 if {[llength [info procs after_global_route]]} {
     after_global_route
     estimate_parasitics -global_routing
@@ -54,8 +59,12 @@ if {$route_hold_repair} {
         set_case_analysis 0 [get_ports $port]
     }
 }
+if {[llength [info procs after_route_repair]]} {
+    after_route_repair
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_2_congestion.rpt
+global_route -end_incremental {*}$route_incremental_args -congestion_report_file $out/reports/5_2_congestion.rpt
+report_overflow $out/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing
 report_stage $out 5_2_repaired
 report_hold $out 5_2_repaired

@@ -86,3 +86,22 @@ proc report_hold {out stage} {
     close $handle
     puts [format "report: %s hold WNS %.3f ns, TNS %.3f ns" $stage [expr {min(0.0, $whs)}] $ths]
 }
+
+# Sum the overflow that the global router's congestion report lists. The router writes the
+# report only where congestion is left, so a missing report is said as such.
+proc report_overflow {file} {
+    if {![file exists $file]} {
+        puts "route: the router wrote no congestion report ([file tail $file])"
+        return
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set total 0
+    set cells 0
+    foreach {match overflow} [regexp -all -inline {overflow:(\d+)} $text] {
+        incr total $overflow
+        incr cells
+    }
+    puts "route: congestion report [file tail $file] lists overflow $total in $cells gcells"
+}

@@ -55,6 +55,13 @@ set route_end_iter 64
 # Metal4 keeps 10% back, where 15% left two gcells over capacity beside the west store in top-11
 # with Metal4 at 43% of its capacity overall.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15}
+
+# Let the incremental reroutes after repair end with overflow, for the detailed router to resolve.
+# Top-19's first global route ended without overflow, but the reroute after its repair stopped
+# with GRT-0232 on the nets that the repair and the gate balancing had touched beside the stores.
+# Allowed to end with overflow, that reroute takes the router's 50 rounds at most (6 minutes in
+# top-19; top-17's, not allowed to, was still in its rounds after 40).
+set route_incremental_args {-allow_congestion}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -499,6 +506,12 @@ proc after_global_route {} {
     balance_clock_gates -global_routing
     balance_lanes -global_routing
     repair_design -match_cell_footprint
+}
+
+# Give the gates that the lanes drive their diodes again once the route's repair is done,
+# because in top-19 repair_design stopped with ODB-1200 on a diode load that had been taken off
+# and made again before it.
+proc after_route_repair {} {
     reprotect_block_loads
 }
 
