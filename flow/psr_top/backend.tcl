@@ -53,14 +53,18 @@ set route_end_iter 64
 
 # routing
 # Metal4 keeps 10% back, where 15% left two gcells over capacity beside the west store in top-11
-# with Metal4 at 43% of its capacity overall.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15}
+# with Metal4 at 43% of its capacity overall. Metal2 and Metal3 keep 50% and 40% back. With 65%
+# and 50% (the lane's figures) every reroute after top-19's repair ran the router's overflow rounds
+# for minutes, single-threaded, in the collector beside the stores, and ended with overflow that
+# the detailed router refused (DRT-0352, congested guides). With 50% and 40% (top-20a) the first
+# route needed 8 rounds (20 s) and no reroute after it found overflow.
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.10 Metal5 0.15}
 
-# Let the incremental reroutes after repair end with overflow, for the detailed router to resolve.
-# Top-19's first global route ended without overflow, but the reroute after its repair stopped
-# with GRT-0232 on the nets that the repair and the gate balancing had touched beside the stores.
-# Allowed to end with overflow, that reroute takes the router's 50 rounds at most (6 minutes in
-# top-19; top-17's, not allowed to, was still in its rounds after 40).
+# Let the incremental reroutes after repair end with overflow rather than stop. Top-19's reroute
+# after its repair stopped with GRT-0232 on the nets that the repair and the gate balancing had
+# touched beside the stores; allowed to end with overflow, it takes the router's 50 rounds at most
+# (6 minutes in top-19; top-17's, not allowed to, was still in its rounds after 40). The detailed
+# router still refuses guides left congested (DRT-0352), so overflow left there stops the run.
 set route_incremental_args {-allow_congestion}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
