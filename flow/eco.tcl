@@ -164,6 +164,32 @@ set start [clock seconds]
 detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 puts "eco: detailed route in [expr {[clock seconds] - $start}] s"
 
+# Where the reroute of the touched nets ends with violations, a level may take the wires off
+# every signal net and route it all again from its guides (eco_full_reroute in its backend
+# settings), as 'signoff help closing' advises where the router stalls beside untouched nets.
+proc drc_markers {file} {
+    if {![file exists $file]} {
+        error "eco: the detailed router wrote no violation report ($file)"
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+set markers [drc_markers $out/reports/5_3_eco_drc.rpt]
+puts "eco: $markers violations left by the reroute of the touched nets"
+if {$markers > 0 && [info exists eco_full_reroute] && $eco_full_reroute} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    set start [clock seconds]
+    detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+    puts "eco: wires taken off $cleared nets and routed again from their guides in [expr {[clock seconds] - $start}] s, [drc_markers $out/reports/5_3_eco_drc.rpt] violations left"
+}
+
 # Repair antennas on the rerouted nets, since a longer route can break the rule again.
 if {[check_antennas -report_file $out/reports/5_3_eco_antenna.rpt]} {
     remove_fillers

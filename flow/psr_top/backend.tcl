@@ -66,6 +66,12 @@ set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.10 Metal5 0.15}
 # (6 minutes in top-19; top-17's, not allowed to, was still in its rounds after 40). The detailed
 # router still refuses guides left congested (DRT-0352), so overflow left there stops the run.
 set route_incremental_args {-allow_congestion}
+
+# Route the whole top again from its guides where the ECO's reroute of the touched nets ends
+# with violations: top-20a's ECO rerouted 787 nets (259 hold buffers, 38 repair buffers and 58
+# resized cells) and its detailed route still had 100 to 240 violations from its 30th to its
+# 58th iteration, while the whole top had routed clean from its guides in 754 s.
+set eco_full_reroute 1
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
