@@ -38,6 +38,11 @@ top-13   12-26 06:49  86d1b71   top   clock tree    -0.932   -100.973  0.000    
 top-14   12-26 07:08  cb97390   top   global route  -0.348   -0.613    0.000     --         --         730,281
 top-15   12-26 07:27  48742fa   top   global route  0.000    0.000     0.000     --         --         749,331
 top-16   12-26 09:05  23f7f87   top   global route  0.000    0.000     0.000     --         --         698,007
+top-17   12-26 10:06  2f0922f   top   global route  -1.278   -28.637   -0.207    0          --         704,419
+top-18   12-26 10:29  d072432   top   ECO           -0.679   -5.688    0.000     0          clean      669,073
+top-19   12-26 11:12  82f7f93   top   global route  0.000    0.000     -0.171    GRT-0115   --         665,932
+top-20a  12-26 12:04  0ed2e70   top   ECO           0.000    0.000     -0.076    0          --         665,462
+top-20b  12-26 12:04  0ed2e70   top   detail route  0.000    0.000     -0.009    0          --         665,683
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -106,6 +111,19 @@ Notes on the table:
   of 48742fa. lane-5 is the lane closed with the budget split in its functional
   constraints (the working tree of 162c246); its figures are after its final
   stage, and it is not used.
+- top-17 to top-20b are the runs of *Clock trees, the head's selects and the
+  router's layers*, at 8 threads on lane-c2's views, each from the database of
+  an earlier run: top-17 and top-18 from top-16's placement, top-20a and top-20b
+  from top-19's tree. top-17's figures are at its global route before repair
+  (its reroute after the repair was stopped after 40 minutes); top-18's after
+  its ECO on extracted wires, with its area after the global route's repair;
+  top-19's after the global route's repair (run three times on the working
+  tree that became df8fdce, 82f7f93; its last detailed route stopped with
+  DRT-0352), its overflow column the router's warning that the last reroute
+  ended congested; top-20a's on the extracted wires before its ECO, whose
+  detailed route did not converge (100 to 240 violations up to its 58th
+  iteration) and was stopped; top-20b's after the global route's repair,
+  stopped in its detailed route. Area is after the global route's repair.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).

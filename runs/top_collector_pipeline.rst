@@ -105,6 +105,96 @@ floorplan check of ``make ci`` allows 2 points: CI of 4710d9a failed it at
   results could be recorded. Top-12's global route, at 64.4% after the tree and
   without the head gates and their skew, had needed none.
 
+Clock trees, the head's selects and the router's layers (top-17 to top-20a)
+---------------------------------------------------------------------------
+
+Top-16's global route was read again from its database after the tree. A probe
+script ran the same global route with ten rounds of overflow repair and the
+congestion report on (``-allow_congestion``): the tree builder's non-default rule
+(double spacing on the upper half of every clock tree, the builder's default) was
+on 2,341 clock nets, and the router, finding overflow, dropped the rule of one
+collector clock net at a time and ran its rounds again after each: 18 nets in
+the 8 minutes before the probe was stopped. With every rule cleared before the
+route, the same placement routed without overflow in 28 rounds (2 min 35 s). The overflow that ten rounds left
+(240, mostly vertical on Metal2 and Metal4) lay between lane 1's east edge and
+the west store, 400 to 550 um up, where lane 0's and lane 1's collector buffers
+take the lanes' output words.
+
+The cell density there, counted in 40 x 50 um bins, was 60 to 80% after
+placement and 95 to 110% after the tree. Of the 158,000 um2 that the tree and
+its repair added to the cells (539,996 um2 placed, 698,007 after the tree),
+87,046 um2 were 1,919 tree buffers, all
+``sg13g2_buf_16``: the builder split each of the collector's 33 gated clocks
+(114 registers each) into five levels down to four registers a leaf, and put its
+largest buffer at every level. 1,462 hold buffers came next (24,057 um2), more
+than half of them on the paths into the head registers, whose gates are clocked
+0.7 ns late.
+
+- Top-17 (2f0922f, no non-default rule, top-16's placement): the global route
+  ended without overflow in 141 s, at -1.278 ns before its repair (a read pointer
+  of lane 1's buffer through a fan-out tree whose buffer drove 557 fF), but the
+  incremental route after the repair was still in its overflow rounds 40 minutes
+  later, single-threaded, and the run was stopped.
+- Top-18 (d072432, top-16's placement): tree buffers ``sg13g2_buf_8`` between
+  levels and ``sg13g2_buf_4`` at the leaves. After the tree and its repair the
+  cells take 62.0% of the rows (top-17: 65.5%), 660,928 um2 against 698,007,
+  with the same skew (2.747 ns setup skew between the lane clock pins and the
+  stores' data registers, against 2.799) and setup and hold met. The global
+  route ended without overflow in 30 s (10 rounds), at -0.043 ns before its
+  repair; after the repair setup was met and hold was -0.119 ns, left to the ECO.
+
+Top-18's detailed route converged in 575 s, and 203 s more for its antenna
+round. On the extracted wires before
+its ECO it missed setup by 0.439 ns on 18 endpoints, all head registers (17 of
+lane 0's buffer), and hold by 0.089 ns. Every failing path ran from a buffer's
+``read_pointer`` through 15 buffers and gates to ``head``: the synthesized
+7-to-1 multiplexer decoded the binary pointer, and each decoded select fanned
+out to 114 bits behind fan-out limits of 8, with a hold delay cell of 0.73 ns
+on the pointer's output, because the head registers are clocked 0.7 ns late.
+The ECO repaired hold (met) and left setup at -0.679 ns.
+
+- Top-19 (df8fdce, the RTL change *Select a collector buffer's oldest word
+  with registered selects*): the read pointer is kept once more one-hot and a
+  register says whether the buffer will hold at most one word, so the head's
+  AND-OR takes its selects from registers. Synthesized top 648,471 um2
+  (was 660,414). After the tree -0.033 ns (a store's read data, a register of the
+  replacement read pipeline), after the global route 0.000 ns, hold -0.171 ns.
+  Its reroute after the repair then stopped with GRT-0232 (congestion too high)
+  on the nets that the repair and the gate balancing touched; with
+  ``-allow_congestion`` on the incremental reroutes the next attempt stopped
+  in ``repair_design`` with ODB-1200, on an edge diode that the gate balancing
+  hook had taken off and made again before the repair. The diodes are now made
+  again after the repair (82f7f93). The third attempt passed the stage: setup
+  met after the repair (0.000 ns, 62.5% of the rows), hold -0.171 ns left to the
+  ECO, and the final reroute ended with some overflow (GRT-0115; the router
+  writes no congestion report for an incremental reroute, so the amount is not
+  known). Each incremental reroute of this stage (after the repair, and in each
+  round of the antenna repair) took minutes in the router's overflow rounds,
+  single-threaded, and the detailed route then stopped at its start with
+  DRT-0352: it does not route guides that the global router left congested.
+
+- Top-20a (0ed2e70, top-19's tree): the global router keeps 50% of Metal2 and
+  40% of Metal3 back instead of 65% and 50%. The first route needed 8 rounds
+  (20 s), no reroute after it found overflow, and after the stage's repair setup
+  and hold were met at 62.4% of the rows. A run with 40% and 30% (top-20b) gave
+  the same at the global route and was stopped in its detailed route, which
+  started from more violations (11,727 against 8,294 after the first iteration).
+  Top-20a's detailed route converged in 754 s. On its extracted wires before the
+  ECO, setup was met and hold missed by 0.076 ns (TNS -0.088 ns). The ECO's
+  repair (gate and lane balance, slew repair on the extracted wires: 38 buffers
+  and 58 resized cells; hold below the 0.07 ns margin: 259 buffers on 186
+  endpoints) touched 787 nets, and the reroute of those nets still had 100 to
+  240 violations from its 30th to its 58th iteration. It was stopped. The ECO
+  now routes the whole top again from its guides where the reroute of the
+  touched nets leaves violations (f8220d8).
+
+Clean-clone runs of ``make signoff RECORD=--record`` were started at 2f0922f
+(10:20), d072432 (10:46), df8fdce (11:29), 82f7f93 (11:51) and 0ed2e70
+(12:20), and each was stopped, in its lane's flow, once the run above showed
+that its top would stop or miss: the lane's flow had not changed, and the top's
+stages of each clone would have repeated the run above exactly, at the same
+thread count and from the same inputs.
+
 Lane budget split (lane-5)
 --------------------------
 
@@ -135,6 +225,10 @@ top-13, after the tree           -0.932       0.000        70.1%      stopped
 top-14, after the tree           -0.348       0.000        68.5%      stopped in global route
 top-15, after the tree           0.000        0.000        70.3%      global route, stopped
 top-16, after the tree           0.000        0.000        65.5%      global route, stopped
+top-17, global route             -1.278       -0.207       66.1%      reroute after repair, stopped
+top-18, after the ECO            -0.679       0.000        62.8% (GR) ECO done, setup missed
+top-19, after the route's repair 0.000        -0.171       62.5%      detailed route, DRT-0352
+top-20a, before the ECO          0.000        -0.076       62.4% (GR) ECO reroute, stopped
 ================================ ============ ============ ========== =========================
 
 The rows column is the share of the region's rows that cells take at that stage.
