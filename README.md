@@ -19,18 +19,19 @@ before the collector change described below.*
 **Status: the lane is signed off, the top is not.** The lane (lane-4's layout,
 rebuilt byte for byte as lane-c2) is SIGNOFF PASS with the current bench, the
 random-start reset tests and the lane's budget split (run lane-c2/9e24b9e in the
-run table). The top's RTL was changed after the freeze, on the reports of top-8:
-the collector's lane choice and each lane buffer's head are now registers, with
-the egress stream the same cycle for cycle (the bench gives the same figures, and
-assertions check each new register). No top with this RTL has yet been routed to
-the end: top-11 to top-16 stopped at the global route, in the ECO or after the
-clock tree, and each stop led to a fix in the flow or the RTL (run record *Top
-closure: the collector's grant and head registers*). The last routed and signed
-top is therefore top-8, of the RTL before the change (781e2fc): SIGNOFF OPEN on
-setup (-0.875 ns), hold (-0.035 ns) and the skew of the egress registers
-(0.74 ns against 0.5). `make signoff` from a clean clone of one commit has not
-run to a verdict: the one started at 72f1555 was stopped once top-12 showed that
-its top's ECO would fail.
+run table). The top's RTL was changed after the freeze, on the reports of top-8
+and top-18: the collector's lane choice, each lane buffer's head and the head's
+selects are now registers, with the egress stream the same cycle for cycle (the
+bench gives the same figures in every run, and assertions check each new
+register). Top-20a, of the current RTL, met setup on its extracted wires before
+its ECO and missed hold by 0.076 ns; its ECO's reroute did not converge, and the
+ECO now routes the whole top again from its guides where that happens (run
+record *Top closure: the collector's grant and head registers*). No top of the
+current RTL has yet been routed to the end, so the last routed and signed top is
+top-8, of the RTL before the change (781e2fc): SIGNOFF OPEN on setup
+(-0.875 ns), hold (-0.035 ns) and the skew of the egress registers (0.74 ns
+against 0.5). `make signoff` from a clean clone of one commit has not yet run to
+a verdict.
 
 ## Targets
 
@@ -47,8 +48,8 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 | lane static IR drop | at most 1.5% | 0.17% at 76.37 mW | lane sign-off of lane-c2, 9e24b9e | met |
 | lane gate simulation, equivalence, RTL match | as `signoff help checks` | pass | lane sign-off of lane-c2, 9e24b9e | met |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record renewed by this run) | lane sign-off of lane-c2, 9e24b9e | met |
-| throughput | at least 469.5 MB/s | 469.71 MB/s | bench workload, 23f7f87 (and 78cb19a) | met |
-| latency at 40-byte patterns | at most 160 cycles | 156 (worst run), 144 (workload) | bench, 23f7f87 (and 78cb19a) | met |
+| throughput | at least 469.5 MB/s | 469.71 MB/s | bench workload, df8fdce (and 23f7f87) | met |
+| latency at 40-byte patterns | at most 160 cycles | 158 (worst run: resets, with a reset in mid-traffic), 156 (overlap), 144 (workload) | top bench, df8fdce (the same in every run at 23f7f87) | met |
 | bench | every run passes | 12 of 12 runs (16 items) at both levels, 19 named reset tests | lane sign-off of lane-c2 (9e24b9e); top bench, coverage and mutants at 23f7f87 | met |
 | coverage | 90% of lines and branches | lane 100% and 99.08%, top 100% and 99.30% | lane sign-off of lane-c2 (9e24b9e); top at 23f7f87 | met |
 | mutants | 85% of 30, 70% of 20 in control | lane 86.7% and 85%; top 86.7% and 90% | lane sign-off of lane-c2 (9e24b9e); top at 23f7f87 | met |
@@ -90,7 +91,7 @@ give (32,000 a lane, 24,000 for the top), buffers and ties aside.
 | level | planned cells | logic cells (buffers and ties aside) | synthesized cells | run, commit |
 |---|---|---|---|---|
 | lane | 16,000 | 35,034 | 46,043 | lane sign-off of lane-c2, 9e24b9e |
-| top, own logic | 12,000 | 15,828 (top-8, before the collector change) | 17,280 (top-8); 17,688 at 23f7f87 with 5,016 flops | top sign-off of top-8, 781e2fc; synthesis of top-16 |
+| top, own logic | 12,000 | 15,828 (top-8, before the collector change) | 17,280 (top-8); 16,102 with 5,036 flops at df8fdce (17,688 at 23f7f87) | top sign-off of top-8, 781e2fc; synthesis of top-19 |
 | strip | 76,000 | about 156,000 (4 x 35,034 + 15,828) | | |
 
 ## Documents
