@@ -536,8 +536,12 @@ proc before_eco_repair {} {
 
     # Buffer the nets that the router took far round, because in top-7 one net of 272 um
     # between the collector and the egress logic was routed round the west store's pins, and
-    # its driver slewed at 2.3 ns.
+    # its driver slewed at 2.3 ns. Repair here only slews over 1.5 ns (the Liberty limit is
+    # 2.5 ns), not the 0.5 ns of the earlier stages: at 0.5 ns top-20a's ECO buffered 253
+    # nets, and the reroute of its 787 touched nets left 108 Metal5 shorts over the stores.
+    set_max_transition 1.5 [current_design]
     repair_design -match_cell_footprint
+    set_max_transition $::kit_repair_slew [current_design]
 
     # Repair hold with a little more margin than at the tree, because the new buffers are timed
     # on estimated wires. Top-8's ECO repaired to 0.05 ns and left -0.035 ns on 29 scan data
