@@ -539,9 +539,14 @@ proc before_eco_repair {} {
     # its driver slewed at 2.3 ns. Repair here only slews over 1.5 ns (the Liberty limit is
     # 2.5 ns), not the 0.5 ns of the earlier stages: at 0.5 ns top-20a's ECO buffered 253
     # nets, and the reroute of its 787 touched nets left 108 Metal5 shorts over the stores.
+    # Fan-out is repaired only over the kit's limit of 8, not the earlier stages' 7: in top-20d
+    # the ECO split a buffer of 8 loads on the control state's fan-out with a sg13g2_buf_2 that
+    # drove 239 fF, and the register read data missed setup by 0.357 ns.
     set_max_transition 1.5 [current_design]
+    set_max_fanout 8 [current_design]
     repair_design -match_cell_footprint
     set_max_transition $::kit_repair_slew [current_design]
+    set_max_fanout 7 [current_design]
 
     # Repair hold with a little more margin than at the tree, because the new buffers are timed
     # on estimated wires. Top-8's ECO repaired to 0.05 ns and left -0.035 ns on 29 scan data
