@@ -43,6 +43,9 @@ top-18   12-26 10:29  d072432   top   ECO           -0.679   -5.688    0.000    
 top-19   12-26 11:12  82f7f93   top   global route  0.000    0.000     -0.171    GRT-0115   --         665,932
 top-20a  12-26 12:04  0ed2e70   top   ECO           0.000    0.000     -0.076    0          --         665,462
 top-20b  12-26 12:04  0ed2e70   top   detail route  0.000    0.000     -0.009    0          --         665,683
+top-20c  12-26 13:19  f8220d8   top   ECO           --       --        --        0          --         --
+top-20d  12-26 13:40  14d218d   top   final         -0.357   -2.177    0.000     0          clean      665,462
+top-20e  12-26 13:52  1151956   top   final         0.000    0.000     0.000     0          clean      665,462
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -123,7 +126,12 @@ Notes on the table:
   ended congested; top-20a's on the extracted wires before its ECO, whose
   detailed route did not converge (100 to 240 violations up to its 58th
   iteration) and was stopped; top-20b's after the global route's repair,
-  stopped in its detailed route. Area is after the global route's repair.
+  stopped in its detailed route. top-20c, top-20d and top-20e ran only the ECO
+  and the final stage on top-20a's routed database: top-20c with the global
+  route's layer adjustments in the ECO (stopped, the same 108 violations as
+  top-20a after the first reroute), top-20d and top-20e with the figures after
+  their final stage on extracted wires at the flow's corners; their DRC column
+  is the ECO's router report. Area is after the global route's repair.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).

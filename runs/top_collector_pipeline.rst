@@ -186,14 +186,34 @@ The ECO repaired hold (met) and left setup at -0.679 ns.
   endpoints) touched 787 nets, and the reroute of those nets still had 100 to
   240 violations from its 30th to its 58th iteration. It was stopped. The ECO
   now routes the whole top again from its guides where the reroute of the
-  touched nets leaves violations (f8220d8).
+  touched nets leaves violations (f8220d8). On top-20a that full reroute
+  (34,201 nets, 1,114 s) still left 128 violations, all Metal5 shorts over the
+  stores, and the antenna round after it stopped with DRT-0352. Giving the ECO's
+  reroutes the global route's layer adjustments (top-20c) left the same 108
+  violations after the first reroute, so that was not the cause.
+- Top-20d (14d218d, from top-20a's routed database): the ECO repairs only slews
+  over 1.5 ns (Liberty's limit 2.5 ns) instead of the earlier stages' 0.5 ns. It
+  touched 565 nets, its reroute converged in 223 s with no violation, and hold
+  was met on the extracted wires, but setup missed by 0.357 ns on 8 register
+  read data bits (``core_rdata``). The ECO's repair had split a buffer of 8 loads
+  (the flow's fan-out limit is 7) on the control state's fan-out with a
+  ``sg13g2_buf_2`` that drove 239 fF::
+
+      before the ECO   fanout12984/X (sg13g2_buf_4)  8 loads  0.210 pF  0.471 ns
+      after the ECO    fanout15136/X (sg13g2_buf_2)  7 loads  0.239 pF  0.736 ns
+
+- Top-20e (1151956, from top-20a's routed database): the ECO repairs fan-out
+  only over the kit's limit of 8. It touched 555 nets, its reroute converged in
+  219 s with no violation, and after the final stage setup and hold were met on
+  the extracted wires (WNS 0.000 ns, hold 0.000 ns at the flow's corners).
 
 Clean-clone runs of ``make signoff RECORD=--record`` were started at 2f0922f
-(10:20), d072432 (10:46), df8fdce (11:29), 82f7f93 (11:51) and 0ed2e70
-(12:20), and each was stopped, in its lane's flow, once the run above showed
-that its top would stop or miss: the lane's flow had not changed, and the top's
-stages of each clone would have repeated the run above exactly, at the same
-thread count and from the same inputs.
+(10:20), d072432 (10:46), df8fdce (11:29), 82f7f93 (11:51), 0ed2e70 (12:20),
+f8220d8 (12:46) and 14d218d (13:39), and each was stopped in its lane's flow once
+the run above showed that its top would stop or miss: the lane's flow had not
+changed, and the top's stages of each clone would have repeated the run above
+exactly, at the same thread count and from the same inputs. The one started at
+1151956 (14:03) is the run that the README reports.
 
 Lane budget split (lane-5)
 --------------------------
@@ -229,6 +249,8 @@ top-17, global route             -1.278       -0.207       66.1%      reroute af
 top-18, after the ECO            -0.679       0.000        62.8% (GR) ECO done, setup missed
 top-19, after the route's repair 0.000        -0.171       62.5%      detailed route, DRT-0352
 top-20a, before the ECO          0.000        -0.076       62.4% (GR) ECO reroute, stopped
+top-20d, after the ECO           -0.357       0.000        62.4% (GR) final
+top-20e, after the ECO           0.000        0.000        62.4% (GR) final
 ================================ ============ ============ ========== =========================
 
 The rows column is the share of the region's rows that cells take at that stage.
