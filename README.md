@@ -23,15 +23,15 @@ run table). The top's RTL was changed after the freeze, on the reports of top-8
 and top-18: the collector's lane choice, each lane buffer's head and the head's
 selects are now registers, with the egress stream the same cycle for cycle (the
 bench gives the same figures in every run, and assertions check each new
-register). Top-20a, of the current RTL, met setup on its extracted wires before
-its ECO and missed hold by 0.076 ns; its ECO's reroute did not converge, and the
-ECO now routes the whole top again from its guides where that happens (run
-record *Top closure: the collector's grant and head registers*). No top of the
-current RTL has yet been routed to the end, so the last routed and signed top is
-top-8, of the RTL before the change (781e2fc): SIGNOFF OPEN on setup
-(-0.875 ns), hold (-0.035 ns) and the skew of the egress registers (0.74 ns
-against 0.5). `make signoff` from a clean clone of one commit has not yet run to
-a verdict.
+register). Top-20e, of the current RTL and flow, met setup and hold on its
+extracted wires after its ECO, with no router violation (run record *Top
+closure: the collector's grant and head registers*), and a sign-off run of it
+on lane-c2's views passed setup, hold, electrical, routing and the other checks
+that had reported when this README was written. The last top with a complete
+sign-off run is still top-8, of the RTL before the change (781e2fc): SIGNOFF
+OPEN on setup (-0.875 ns), hold (-0.035 ns) and the skew of the egress registers
+(0.74 ns against 0.5). `make signoff` from a clean clone of one commit has not
+yet run to a verdict.
 
 ## Targets
 
