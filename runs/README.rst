@@ -46,6 +46,8 @@ top-20b  12-26 12:04  0ed2e70   top   detail route  0.000    0.000     -0.009   
 top-20c  12-26 13:19  f8220d8   top   ECO           --       --        --        0          --         --
 top-20d  12-26 13:40  14d218d   top   final         -0.357   -2.177    0.000     0          clean      665,462
 top-20e  12-26 13:52  1151956   top   final         0.000    0.000     0.000     0          clean      665,462
+lane-c3  12-26 14:21  0bcdf35   lane  GDS           0.013    0.000     0.052     0          clean      912,763
+top-21   12-26 14:21  0bcdf35   top   GDS           0.041    0.000     0.067     0          clean      670,557
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -132,6 +134,12 @@ Notes on the table:
   top-20a after the first reroute), top-20d and top-20e with the figures after
   their final stage on extracted wires at the flow's corners; their DRC column
   is the ECO's router report. Area is after the global route's repair.
+- lane-c3 and top-21 are ``make signoff RECORD=--record`` in a fresh clone of
+  0bcdf35 with an empty build folder (14:21 to about 17:00 UTC), the lane at 4
+  threads and the top at 8. lane-c3's final DEF is byte for byte lane-c2's, and
+  top-21's netlist and stage reports repeat top-19's synthesis and top-20e's
+  ECO (555 nets rerouted, no violation). Their figures are those of their
+  sign-off runs (SIGNOFF PASS at both levels); area is the sign-off's cell area.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).

@@ -251,24 +251,28 @@ top-19, after the route's repair 0.000        -0.171       62.5%      detailed r
 top-20a, before the ECO          0.000        -0.076       62.4% (GR) ECO reroute, stopped
 top-20d, after the ECO           -0.357       0.000        62.4% (GR) final
 top-20e, after the ECO           0.000        0.000        62.4% (GR) final
+top-21, sign-off (clean clone)   +0.041       +0.067       72.9%      SIGNOFF PASS
 ================================ ============ ============ ========== =========================
 
 The rows column is the share of the region's rows that cells take at that stage.
 
-What was not run: no top of the changed RTL reached its detailed route's end
-with the final RTL, so none has a sign-off run, flat timing, port-budget figures
-or a scan shift simulation. The top's bench, coverage and mutant checks ran on
-cb97390 (16 of 16 items, 100% lines and 99.29% branches, mutants 86.7% and 90%).
+The clean-clone ``make signoff RECORD=--record`` of 0bcdf35 (lane-c3, top-21)
+gave SIGNOFF PASS at both levels: the top's sign-off passed 29 checks, with
+setup +0.041 ns (slow corner) and hold +0.067 ns (fast corner), port-register
+skew 0.354 ns, clock-pin slew 132.2 ps and no DRC marker. Its own checks
+failed on flat timing (setup -0.021 ns on lane 2's ``fto_cf_done`` into the
+register read data, 0.062 ns worse than the top alone; hold -0.011 ns on 58
+egress registers to their ports at the fast corner, 0.078 ns worse than the top
+alone), on the port budgets (500 of 508: ``cf_done`` and ``cr_valid`` of lanes 1
+and 2 and their twins, 5.77 to 6.27 ns outside against 5.5) and on the region's
+utilization after routing (72.9% against 70%, top-8: 76.2%).
 
 Still open
 ----------
 
-- A top of the current RTL routed to the end and signed off. The global route of
-  top-16 loops in the collector's gated clock nets. What to read first is the
-  congestion map of a route allowed to end with overflow, then the clock nets'
-  non-default rule in the collector, the hold buffers that the head gates' 0.7 ns
-  skew brings, and the collector's placement density.
-- ``cf_done`` of lanes 1 and 2 into the top's control logic (5.70 to 6.04 ns
-  outside against 5.5 in top-8).
-- The clean-clone ``make signoff`` of one commit.
-
+- Flat timing of the top with its four lanes: the two setup endpoints follow the
+  same control path as the port budgets below; the hold miss at the ports was
+  not read further.
+- ``cf_done`` and ``cr_valid`` of lanes 1 and 2 into the top's control logic.
+- The top region's utilization after routing, 72.9% against 70%.
+- The thread count is pinned per level, not once for every level.
