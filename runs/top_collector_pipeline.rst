@@ -271,8 +271,11 @@ Still open
 ----------
 
 - Flat timing of the top with its four lanes: the two setup endpoints follow the
-  same control path as the port budgets below; the hold miss at the ports was
-  not read further.
+  same control path as the port budgets below. The hold miss at the egress
+  ports comes from the flat run's reference clock for the ports, taken among the
+  lanes' registers too: at the fast corner the lanes are clocked about 0.1 ns
+  after the top's registers (ECO balance: top 1.726 ns, lanes 1.814 to
+  1.837 ns), because the lane balance is struck at the slow corner.
 - ``cf_done`` and ``cr_valid`` of lanes 1 and 2 into the top's control logic.
 - The top region's utilization after routing, 72.9% against 70%.
 - The thread count is pinned per level, not once for every level.
