@@ -11,14 +11,16 @@ four placements of the hardened lane partition ``psr_lane`` and the top level
 ``psr_top``. What the ports carry and the registers behind them are given in
 *Rasalgethi-PSR interface*, and the design in *Rasalgethi-PSR specification*.
 
-The lane is signed off and the top is not. The top's RTL was changed after
-top-8 (the collector's lane choice and each buffer's head are now registers,
-with the same egress stream cycle for cycle), and no top of that RTL has been
-routed yet. The last routed layout of the top, top-8, is SIGNOFF OPEN on setup and hold inside the collector and on the clock
-skew of the egress registers (see `Open items`_). Every figure below names the
-run that gave it, and the tables name where it was read, so that each figure can
-be replaced when a later run is signed off. The runs are listed in the table of runs
-(*Runs*).
+The lane and the top are signed off. ``make signoff`` ran from a clean clone
+with an empty build folder, built both levels at one commit and made the hand-off
+kit, and its sign-off gives SIGNOFF PASS for the lane (lane-c3, 28 checks) and
+for the top (top-21, 29 checks). The top is of the current RTL, in which the
+collector's lane choice and each buffer's head and its selects are registers,
+with the same egress stream cycle for cycle. Three of the project's own checks
+of the pair still fail, on the flat timing of the top with four lanes, the lane
+port budgets and the utilization of the top's region (see `Open items`_). Every figure below names the run
+that gave it, and the tables name where it was read. The runs are listed in the
+table of runs (*Runs*).
 
 .. list-table:: Runs and folders that the figures come from
    :header-rows: 1
@@ -33,17 +35,34 @@ be replaced when a later run is signed off. The runs are listed in the table of 
    * - lane-c2
      - lane-4 rebuilt in a fresh clone, with identical netlist and views
      - layout and logs in ``build/psr_lane``
+   * - lane-c3
+     - the clean-clone run of 1151956, lane: ``make signoff`` from a clean
+       clone, whose lane is lane-c2 byte for byte (the same final DEF and
+       abstract)
+     - sign-off folder ``build/signoff/psr_lane`` and layout in
+       ``build/psr_lane`` of the clean clone
+   * - top-21
+     - the clean-clone run of 1151956, top: the current RTL and flow, routed on
+       lane-c3's views, with the same final DEF as top-20e
+     - sign-off folder ``build/signoff/psr_top``, layout and logs in
+       ``build/psr_top``, hand-off kit in ``build/handoff`` of the clean clone
    * - top-8
-     - routed top on lane-4's views, SIGNOFF OPEN
+     - routed top of the RTL before the collector change, on lane-4's views,
+       SIGNOFF OPEN
      - sign-off folder ``build/signoff/psr_top``, layout and logs in
        ``build/top8``
    * - own checks
-     - ``checks/run_all.sh`` on lane-4 and top-8
-     - ``build/checks``
+     - ``checks/run_all.sh`` on lane-c3 and top-21
+     - ``build/checks`` of the clean clone
 
-Figures of the layout (outline, pins, supply straps and the shapes near the
-edges) were read from top-8's final database and lane-c2's with OpenROAD,
-without writing to either.
+The clean clone was made of 0bcdf35, which has the RTL and flow of 1151956 and
+differs from it only in run records. Figures of the layout (outline, pins,
+supply straps, signal wires near the ends and the shapes near the edges) were
+read from top-21's final DEF and lane-c2's, without writing to either. Top-21's
+outline, pins and supply wiring are the same as top-8's, line for line in the
+DEF. Lane-c3 gives the same lane figures as lane-4 and lane-c2 where they were
+compared (power, IR drop, clock-pin slew and scan chains), so the lane's rows
+keep their names.
 
 Outline and placement
 ---------------------
@@ -52,7 +71,7 @@ The origin is the south-west corner of the strip. The lanes stand on the south
 edge, and the service channel, which carries the clock, resets, ``hold`` and the
 scan signals to the lanes, runs along their north edges.
 
-.. list-table:: Outline (top-8, ``build/top8``)
+.. list-table:: Outline (top-21, ``build/psr_top``)
    :header-rows: 1
    :widths: 30 70
 
@@ -86,7 +105,7 @@ The east and west ends abut other blocks and carry no pins. The 2.88 um between
 each end and the core are empty. The TopMetal2 supply straps and the Metal1
 rails stop at the core edge, the tie columns' Metal2 supply straps lie 5.42 um
 from each end, and the nearest signal wire runs 4.80 um from the west end and
-3.84 um from the east end (centre lines, top-8).
+3.84 um from the east end (centre lines, top-21).
 
 Keep-outs
 ~~~~~~~~~
@@ -97,10 +116,10 @@ channel and in every lane, and TopMetal2 carries the supply straps from end to
 end. Route nothing of the chip across the strip.
 
 On the north and south edges the VSS rail of the outermost row lies on the die
-edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-8,
-``build/top8``). Keep your shapes clear of this band by the kit's spacing rules.
+edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-21,
+``build/psr_top``). Keep your shapes clear of this band by the kit's spacing rules.
 
-.. list-table:: VSS shapes beyond the die edge (top-8, ``build/top8``)
+.. list-table:: VSS shapes beyond the die edge (top-21, ``build/psr_top``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -129,9 +148,11 @@ edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-8,
      - 0.63 um
      - the same stacks
 
-No abstract of the top was written from top-8. ``make top-abstract`` writes one
-from the final database with every layer that the block uses blocked over the
-whole outline, and these shapes lie outside that outline.
+``make top-abstract`` writes the top's abstract (``psr_top.lef``) and its
+Liberty views from the final database. In top-21's abstract every layer from
+Metal1 to TopMetal2 is blocked from x = 2.88 to 6557.76 um and from y = -0.63 to
+1308.51 um, so the blockage covers these shapes. The abstract and the views lie
+in ``build/psr_top`` and are not part of the hand-off kit.
 
 Pins
 ----
@@ -140,7 +161,7 @@ Every signal pin of ``psr_top`` is on Metal4, 0.2 um wide and 1.0 um deep, at
 the die edge. Within a bus the bits run from bit 0 in the west to the highest
 bit in the east.
 
-.. list-table:: Signal pins by edge (top-8, ``build/top8``)
+.. list-table:: Signal pins by edge (top-21, ``build/psr_top``)
    :header-rows: 1
    :widths: 12 8 10 10 26 34
 
@@ -173,7 +194,7 @@ bit in the east.
 Both rows of pins are centred on the top's region (x = 3280.32 um) and lie in
 the middle third of their edge.
 
-.. list-table:: Pin groups from west to east (top-8, ``build/top8``)
+.. list-table:: Pin groups from west to east (top-21, ``build/psr_top``)
    :header-rows: 1
    :widths: 12 30 10 24 24
 
@@ -324,7 +345,7 @@ the middle third of their edge.
      - 3568.32
      - 3677.76
 
-Every signal pin meets a buffer inside the strip before any logic (top-8,
+Every signal pin meets a buffer inside the strip before any logic (top-21,
 ``build/signoff/psr_top``), except ``eg_offset[15:13]``, which are driven by
 tie-low cells. ``ig_ready``,
 ``ig_cr_valid``, ``ig_cr_last`` and ``eg_valid`` are formed from registers by a
@@ -342,7 +363,7 @@ pitch) in the top's region and service channel, and to the lanes' supply pins,
 which are 18 VDD and 18 VSS TopMetal1 straps of 2.2 um at a 75.6 um pitch over
 the height of each lane's core (lane-c2).
 
-.. list-table:: Supply pins (top-8, ``build/top8``)
+.. list-table:: Supply pins (top-21, ``build/psr_top``)
    :header-rows: 1
    :widths: 10 10 14 12 24 12 18
 
@@ -392,21 +413,21 @@ current.
      - Current per rail
      - Run and folder
    * - whole strip
-     - 325.4 mW
-     - 271.2 mA
-     - top-8, ``build/signoff/psr_top``
+     - 321.2 mW
+     - 267.7 mA
+     - top-21, ``build/signoff/psr_top``
    * - each lane, within that
      - 76.37 mW
      - 63.6 mA
      - lane-4, ``build/signoff/lane_final``
    * - the top's own cells and stores
-     - 19.9 mW
-     - 16.6 mA
-     - top-8 less four lanes
+     - 15.7 mW
+     - 13.1 mA
+     - top-21 less four lanes
    * - each TopMetal2 strap, on average
      -
-     - 10.4 mA
-     - top-8, 271.2 mA over 26 straps
+     - 10.3 mA
+     - top-21, 267.7 mA over 26 straps
 
 The current at the slow and fast corners, and any dynamic current, were not
 measured.
@@ -416,7 +437,7 @@ The specification shares the 3% static IR drop of each rail between the levels,
 table adds the worst point of each level, which lie in different places, so the
 sum is an upper bound.
 
-.. list-table:: Static IR drop at 1.20 V (lane-4, ``build/signoff/lane_final``, and top-8, ``build/signoff/psr_top``)
+.. list-table:: Static IR drop at 1.20 V (lane-4, ``build/signoff/lane_final``, and top-21, ``build/signoff/psr_top``)
    :header-rows: 1
    :widths: 10 20 20 24 26
 
@@ -427,23 +448,23 @@ sum is an upper bound.
      - Left of 3% (36 mV)
    * - VDD
      - 0.118% (1.42 mV)
-     - 0.198% (2.37 mV)
-     - 0.316% (3.79 mV)
-     - 2.684% (32.2 mV)
+     - 0.248% (2.98 mV)
+     - 0.367% (4.40 mV)
+     - 2.633% (31.6 mV)
    * - VSS
      - 0.172% (2.06 mV)
-     - 0.178% (2.14 mV)
-     - 0.350% (4.20 mV)
-     - 2.650% (31.8 mV)
+     - 0.246% (2.95 mV)
+     - 0.418% (5.01 mV)
+     - 2.582% (31.0 mV)
 
 The top's analysis holds every TopMetal2 strap at the supply over its whole
 length, as the lane's analysis holds its TopMetal1 pins. The drop along the straps
 from the points where you feed them is therefore not in these figures and was
 not measured. A hand estimate with the sign-off's TopMetal2 resistance
 (0.0145 ohm per square, 23.8 ohm along one strap) and the average strap current
-spread in proportion to the lanes' and the top's power gives 28.5 mV (2.38%) at
-the middle of the strip when you feed both ends, and 124 mV when you feed one
-end. Fed from both ends, the straps alone take most of what the table leaves.
+spread in proportion to the lanes' and the top's power (top-21) gives 27.8 mV
+(2.32%) at the middle of the strip when you feed both ends, and 122 mV when you
+feed one end. Fed from both ends, the straps alone take most of what the table leaves.
 
 DC current limits
 ~~~~~~~~~~~~~~~~~
@@ -454,7 +475,7 @@ Via4 0.4 mA a cut, TopVia1 1.4 mA a cut, TopMetal1 15 mA/um, TopVia2 10 mA a cut
 TopMetal2 16 mA/um), with the currents of the sign-off's IR analysis. All 40 of
 its items pass.
 
-.. list-table:: Highest share of the DC limit (own checks on lane-4 and top-8, ``build/checks``)
+.. list-table:: Highest share of the DC limit (own checks on lane-c3 and top-21, ``build/checks``)
    :header-rows: 1
    :widths: 10 10 18 16 16 30
 
@@ -467,15 +488,15 @@ its items pass.
    * - top
      - VSS
      - Metal1
-     - 0.108 mA
+     - 0.151 mA
      - 0.44 mA
-     - 24.5%
+     - 34.3%
    * - top
      - VDD
      - Metal1
-     - 0.086 mA
+     - 0.094 mA
      - 0.44 mA
-     - 19.6%
+     - 21.3%
    * - top
      - both
      - TopVia2
@@ -514,22 +535,24 @@ its items pass.
      - 5.6%
 
 The current in the TopMetal2 straps under your feed was not measured. A strap
-4 um wide may carry 64 mA, and the average strap carries 10.4 mA in all.
+4 um wide may carry 64 mA, and the average strap carries 10.3 mA in all.
 
 Clocks
 ------
 
 ``core_clk`` enters on the north edge at x = 3182.88 um and ``mgmt_clk`` at
-x = 3176.16 um (top-8). From the ``core_clk`` pin, two trunks of
+x = 3176.16 um (top-21). From the ``core_clk`` pin, two trunks of
 ``sg13g2_buf_16`` repeaters run west and east along the service channel to each
 lane's clock pin at its north-inner corner, and the top's own tree starts at the
 same pin. The flow delays the nearer lanes' taps and the root of the top's tree
 until the lanes' registers and the top's registers are clocked together
 (*Rasalgethi-PSR specification*, section Clocking). ``mgmt_clk`` has a small
 tree of its own in the control unit. The ``core_clk`` pin drives three buffers,
-the heads of the two trunks and the root of the top's tree. The 114 egress
-registers are clocked about 0.7 ns after the others on purpose, which is one of
-the open items.
+the heads of the two trunks and the root of the top's tree. The collector's 456
+head registers (114 a lane buffer) are clocked later than the others on purpose,
+because their clock gates take an enable that follows ``eg_ready``, and the flow
+clocks those gates 0.7 ns late. The head registers feed only the multiplexer
+into the egress registers, and no port register is among them.
 
 .. list-table:: Clock arrival after the edge at the pin (ns)
    :header-rows: 1
@@ -540,76 +563,82 @@ the open items.
      - Typical, 1.20 V, 25 C
      - Fast, 1.32 V, -40 C
      - Run and folder
-   * - ``core_clk`` to the top's 4,918 registers, mean (the reference of the
+   * - ``core_clk`` to the top's 4,941 registers, mean (the reference of the
        port budgets)
-     - 4.213
-     - 2.703
-     - 1.881
-     - top-8, ``build/signoff/psr_top``
+     - 4.030
+     - 2.550
+     - 1.738
+     - top-21, ``build/signoff/psr_top``
    * - same, earliest to latest
-     - 4.046 to 4.954
-     - 2.555 to 3.166
-     - 1.769 to 2.192
-     - top-8, ``build/signoff/psr_top``
-   * - same without the egress registers
-     - 4.046 to 4.584
-     - 2.555 to 2.983
-     - 1.769 to 2.101
-     - top-8, ``build/signoff/psr_top``
-   * - egress registers
-     - 4.936 to 4.954
-     - 3.153 to 3.166
-     - 2.180 to 2.192
-     - top-8, ``build/signoff/psr_top``
+     - 3.661 to 4.771
+     - 2.287 to 3.035
+     - 1.561 to 2.085
+     - top-21, ``build/signoff/psr_top``
+   * - same without the head registers
+     - 3.661 to 4.131
+     - 2.287 to 2.620
+     - 1.561 to 1.781
+     - top-21, ``build/signoff/psr_top``
+   * - the collector's 456 head registers
+     - 4.466 to 4.771
+     - 2.825 to 3.035
+     - 1.932 to 2.085
+     - top-21, ``build/signoff/psr_top``
+   * - the 114 egress registers
+     - 3.886 to 3.902
+     - 2.470 to 2.479
+     - 1.683 to 1.691
+     - top-21, ``build/signoff/psr_top``
    * - port registers of the top, largest distance from their mean
-     - 0.741
-     - 0.463
-     - 0.311
-     - top-8, ``build/signoff/psr_top``
+     - 0.354
+     - 0.255
+     - 0.173
+     - top-21, ``build/signoff/psr_top``
    * - the lanes' clock pins
-     - 1.839 to 1.892
+     - 1.761 to 1.806
      - not measured
-     - 0.802 to 0.826
-     - own checks, ``build/checks``
+     - 0.760 to 0.785
+     - own checks on lane-c3 and top-21, ``build/checks``
    * - the lanes' port registers, mean of each lane
-     - 4.161 to 4.212
+     - 4.087 to 4.130
      - not measured
-     - 1.866 to 1.888
-     - own checks, ``build/checks``
+     - 1.825 to 1.849
+     - own checks on lane-c3 and top-21, ``build/checks``
    * - spread of a lane's port registers
-     - 0.330
+     - 0.330 to 0.331
      - not measured
      - 0.216
-     - own checks, ``build/checks``
+     - own checks on lane-c3 and top-21, ``build/checks``
    * - ``mgmt_clk`` to its 95 registers, mean
-     - 0.433
-     - 0.274
-     - 0.187
-     - top-8, ``build/signoff/psr_top``
+     - 0.485
+     - 0.303
+     - 0.201
+     - top-21, ``build/signoff/psr_top``
    * - same, earliest to latest
-     - 0.429 to 0.438
-     - 0.272 to 0.279
-     - 0.184 to 0.190
-     - top-8, ``build/signoff/psr_top``
+     - 0.479 to 0.492
+     - 0.299 to 0.306
+     - 0.198 to 0.204
+     - top-21, ``build/signoff/psr_top``
 
-At the typical corner the worst clock-pin slew is 142.4 ps in the top (top-8)
+At the typical corner the worst clock-pin slew is 132.2 ps in the top (top-21)
 and 91.5 ps in a lane (lane-4), against 150 ps. The own clock-slew check finds
-no clock pin over its Liberty limit at any corner (worst 376 ps against 1,000 ps
-at the slow corner, on a clock gate output in the collector).
+no clock pin over its Liberty limit at any corner on lane-c3 and top-21 (worst
+153 ps against 595 ps at the slow corner, on the clock pin of the class-map SRAM
+in ``u_lane1``).
 
 Your clocks must deliver the following.
 
 - ``core_clk`` at 8.51 ns (117.5 MHz) and ``mgmt_clk`` at 20 ns (50 MHz), with no
   phase relation between them. In scan shift both run at 40 ns (25 MHz).
 - A waveform of 50% duty cycle, which is what the constraints assume. Pulse
-  width checks pass with 3.68 ns to spare at the slow corner (top-8).
+  width checks pass with 3.73 ns to spare at the slow corner (top-21).
 - Jitter within the uncertainty that the block was timed with, 250 ps for setup
   and 50 ps for hold on each clock.
 - An edge at your interface registers when the block's reference registers see
   theirs. The port budgets count from the mean arrival at the top's registers,
-  4.213 ns (slow), 2.703 ns (typical) and 1.881 ns (fast) after the edge at the
-  ``core_clk`` pin, and 0.433, 0.274 and 0.187 ns after the edge at the
-  ``mgmt_clk`` pin. If your registers are clocked earlier or later than that,
+  4.030 ns (slow), 2.550 ns (typical) and 1.738 ns (fast) after the edge at the
+  ``core_clk`` pin, and 0.485, 0.303 and 0.201 ns after the edge at the
+  ``mgmt_clk`` pin (top-21). If your registers are clocked earlier or later than that,
   the difference comes off the setup budget in one direction and off the hold
   margin in the other.
 - Both clocks running while either reset is asserted (see `Resets`_).
@@ -622,7 +651,7 @@ reference edge above. For an input it is the latest time after that edge at
 which the data may arrive at the pin. For an output it is the time that your
 logic needs after the pin before your register's edge. The minimum is 0 for
 every port, so an input must not change before the reference edge. The slack
-columns show what the block leaves inside (top-8, ``build/signoff/psr_top``,
+columns show what the block leaves inside (top-21, ``build/signoff/psr_top``,
 functional mode, worst port of each group named).
 
 .. list-table:: Port budgets and slack in functional mode
@@ -640,63 +669,63 @@ functional mode, worst port of each group named).
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 2.199 ns (``ig_offset[15]``)
-     - 0.101 ns (``ig_data[39]``)
+     - 2.467 ns (``ig_valid``)
+     - 0.124 ns (``ig_data[24]``)
    * - ingress ready and credits (``ig_ready``, ``ig_cr_valid``,
        ``ig_cr_last``, ``ig_cr_tag``)
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 1.340 ns (``ig_ready``)
-     - 0.289 ns (``ig_cr_valid``)
+     - 0.500 ns (``ig_ready``)
+     - 0.182 ns (``ig_cr_valid``)
    * - egress words (``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_tag``,
        ``eg_offset``, ``eg_bytes``, ``eg_data``, ``eg_csum``)
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 2.419 ns (``eg_valid``), 3.267 ns on the others
-     - 0.418 ns (``eg_data[32]``)
+     - 1.631 ns (``eg_valid``), 4.399 ns on the others
+     - 0.078 ns (``eg_data[59]``)
    * - egress ready (``eg_ready``)
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 0.020 ns
-     - 0.251 ns
+     - 0.123 ns
+     - 0.218 ns
    * - control requests (``ctl_req``, ``ctl_we``, ``ctl_addr``,
        ``ctl_wdata``)
      - ``mgmt_clk``
      - in
      - 9.0 ns, 0
-     - 6.681 ns (``ctl_req``)
-     - 0.136 ns (``ctl_addr[13]``)
+     - 6.731 ns (``ctl_req``)
+     - 0.125 ns (``ctl_wdata[31]``)
    * - control answers (``ctl_ack``, ``ctl_err``, ``ctl_rdata``)
      - ``mgmt_clk``
      - out
      - 9.0 ns, 0
-     - 10.061 ns (``ctl_rdata[19]``)
-     - 0.149 ns (``ctl_rdata[27]``)
+     - 10.101 ns (``ctl_rdata[13]``)
+     - 0.148 ns (``ctl_rdata[28]``)
    * - ``scan_in[18:0]``, ``scan_en``, ``test_mode``, and ``scan_in[19]`` on
        ``mgmt_clk`` at 9.0 ns
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 1.643 ns (``scan_in[15]``)
-     - 0.092 ns (``scan_in[19]``)
+     - 1.805 ns (``scan_in[15]``)
+     - 0.094 ns (``scan_in[19]``)
    * - ``scan_out[18:0]``, and ``scan_out[19]`` on ``mgmt_clk`` at 9.0 ns
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 2.196 ns (``scan_out[18]``)
-     - 0.200 ns (``scan_out[16]``)
+     - 2.005 ns (``scan_out[1]``)
+     - 0.242 ns (``scan_out[16]``)
    * - ``core_rst_n``, ``mgmt_rst_n``
      - own clock
      - in
      - 8.51 ns to the first synchronizer stage, hold not checked
-     - 8.053 ns, 8.037 ns
+     - 8.058 ns, 8.043 ns
      - not checked
 
-Note that ``eg_ready`` leaves 20 ps at the slow corner, so its 3.8 ns must be
-met exactly. ``scan_en`` and ``test_mode`` are held constant in each mode, so
+Note that ``eg_ready`` leaves 123 ps at the slow corner, so its 3.8 ns must be
+met closely. ``scan_en`` and ``test_mode`` are held constant in each mode, so
 their timing is not exercised (see `Scan and test`_).
 
 The budgets rest on these assumptions, which your own timing must match or
@@ -731,8 +760,8 @@ Resets
 Both resets are active low and may be asserted and released at any time. Each
 passes a two-flop synchronizer in its own domain on assertion and on release,
 and the lanes take the core reset one register later. Every flop takes its reset
-synchronously (all 5,013 scan flops of the top and 6,750 of each lane have their
-asynchronous reset input tied off, top-8 and lane-4), so a reset acts only while
+synchronously (all 5,036 scan flops of the top and 6,750 of each lane have their
+asynchronous reset input tied high, top-21 and lane-4), so a reset acts only while
 its clock runs. The tables (SRAM contents, pattern lengths and class widths)
 keep their contents through either reset.
 
@@ -850,23 +879,23 @@ flop of the top between (top-8, scan shift simulation).
    * - 16
      - top
      - ``core_clk``
-     - 1,640
-     - top-8, ``build/top8/logs``
+     - 1,647
+     - top-21, ``build/psr_top/logs``
    * - 17
      - top
      - ``core_clk``
-     - 1,640
-     - top-8, ``build/top8/logs``
+     - 1,647
+     - top-21, ``build/psr_top/logs``
    * - 18
      - top
      - ``core_clk``
-     - 1,638
-     - top-8, ``build/top8/logs``
+     - 1,647
+     - top-21, ``build/psr_top/logs``
    * - 19
      - top
      - ``mgmt_clk``
      - 95
-     - top-8, ``build/top8/logs``
+     - top-21, ``build/psr_top/logs``
 
 The longest chain has 1,688 flops, so a full load takes 1,688 shift cycles,
 67.5 us at 25 MHz. To shift, set ``scan_en`` and ``test_mode`` to 1 and run both
@@ -874,18 +903,20 @@ clocks at 40 ns (25 MHz). ``test_mode`` opens every clock gate, including the
 gates that ``hold`` drives, and ``scan_en`` selects the scan input of every
 flop. In functional mode both must be 0.
 
-In shift mode every port has 16 ns in and out. Top-8 leaves at least 19.310 ns
-of setup slack at the ports at the slow corner (``eg_ready``) and 0.092 ns of
-hold slack at the fast corner (``scan_in[19]``). Inside, 29 scan inputs between
-the collector's buffer entries miss hold by up to 0.035 ns at the fast corner and
-0.016 ns at the typical corner (an open item), so shifting at those corners is
-not yet clean.
+In shift mode every port has 16 ns in and out. Top-21 leaves at least 19.390 ns
+of setup slack at the ports at the slow corner (``ig_ready``) and 0.078 ns of
+hold slack at the fast corner (``eg_data[59]``). Inside the top, shift meets
+hold at every corner, with 0.067 ns at the fast corner and 0.094 ns at the
+typical corner. The flat run with the four lanes finds 58 egress outputs
+0.011 ns short of hold at the fast corner in shift as in functional mode (an
+open item).
 
 A simulation shifts a pattern through every chain of the final layouts. It
 passes on lane-4 and on top-8, where chains 16 to 19 are simulated and chains 0
 to 15 are traced into the lanes, and it fails as it must on a lane with a broken
-chain. No test patterns were generated, so fault coverage was not measured, and
-the constraints define only the functional and shift modes. A change of
+chain. ``make signoff`` runs it on top-21 as well, and that result is not yet
+recorded here. No test patterns were generated, so fault coverage was not
+measured, and the constraints define only the functional and shift modes. A change of
 ``scan_en`` or ``test_mode`` while the clocks run, and capture at speed, were
 not timed.
 
@@ -921,12 +952,11 @@ The hand-off kit
 
 ``make handoff`` writes the kit under ``build/handoff/`` with
 ``flow/handoff.sh``, and ``MANIFEST.txt`` there lists every file with its size
-and SHA-256. The sizes below are from the script run on lane-c2 and top-8
-(``bash flow/handoff.sh build/psr_lane build/top8 OUT`` at a1ac2fd, 172 s); a run
-of ``make handoff`` from a fresh clone, which builds both levels first, has not
-been made.
+and SHA-256. The kit below was made by ``make signoff`` from a clean clone,
+which built both levels first and then ran ``flow/handoff.sh`` on lane-c3 and
+top-21 (168 s). Its manifest lists 55 files, 449 MB in all.
 
-.. list-table:: Hand-off kit (lane-c2, top-8)
+.. list-table:: Hand-off kit (lane-c3, top-21, sizes from ``MANIFEST.txt``)
    :header-rows: 1
    :widths: 40 40 20
 
@@ -948,26 +978,42 @@ been made.
      - 2.7, 1.0 and 1.2 kB
    * - ``psr_top/psr_top.gds``, ``psr_top.v``
      - strip layout with the four lanes merged, top netlist
-     - 99.3 MB, 6.8 MB
+     - 97.9 MB, 6.8 MB
    * - ``psr_top/psr_top_{slow,typ,fast}.spef``
      - top parasitics at each corner
-     - 38.2 MB each
+     - 37.2 MB each
    * - ``psr_top/psr_top_{func,shift}.sdc``
      - top constraints of each mode
      - 4.4 and 3.3 kB
-   * - ``budgets/psr_lane_budgets.csv`` and the lane's SDC copies
+   * - ``budgets/psr_lane_budgets.csv``
      - every lane port's budget, outside and inside, by mode
      - 142 kB
+   * - ``budgets/psr_lane_{func,budgets,shift}.sdc``
+     - copies of the lane's constraints
+     - 2.7, 1.0 and 1.2 kB
    * - ``budgets/port_budgets/``
-     - the port-budget check's figures for each instance
+     - the port-budget check's figures for each instance (``ports.tsv``), its
+       log and the timer's logs
      - 0.99 MB
    * - ``flat_timing/MODE_CORNER/``
      - setup and hold of the top with four lanes at the slow and fast corners in
        ``func`` and ``shift``: every violating endpoint and the worst paths
-     - 0.55 to 0.70 MB a folder
-   * - ``logs/``, ``MANIFEST.txt``
-     - session logs, the list of files
-     - 52 kB
+     - 0.59 to 0.61 MB a folder
+   * - ``flat_timing/summary.tsv``
+     - worst and total slack and failing endpoints of each mode and corner
+     - 402 bytes
+   * - ``logs/``
+     - session logs
+     - 51 kB
+   * - ``MANIFEST.txt``
+     - the list of files
+     - 6.3 kB
+
+The kit's own checks report on top-21 with lane-c3: flat timing misses setup by
+0.021 ns at the slow corner (2 endpoints, ``core_rdata[17]`` and
+``core_rdata[22]``) and hold by 0.011 ns at the fast corner (58 endpoints, all
+egress outputs), and 500 of the 508 lane port groups are within their budgets.
+The top's abstract and Liberty views are not in the kit (see `Keep-outs`_).
 
 The SDC files source ``/opt/signoff/sdc.tcl`` for the mean-arrival reference of
 the port delays, so your timer needs that procedure or an equivalent. The three
@@ -981,10 +1027,10 @@ These figures rest on a model rather than on the layout measured at every
 corner, and you should treat them as estimates.
 
 - The top's timing uses the lane's Liberty views in place of the lanes. The
-  project's own flat timing check of the top with four lanes (lane-4 and top-8)
-  finds the same worst setup and hold, and puts the lanes' registers 2.335 ns
-  after their clock pins at the slow corner, where the lane's view alone gives
-  2.692 ns.
+  project's own flat timing check of the top with four lanes (lane-c3 and
+  top-21) finds setup 0.062 ns and hold 0.078 ns worse than the top alone, and
+  puts the lanes' registers 2.337 to 2.340 ns after their clock pins at the slow
+  corner, where the lane's view alone gives 2.692 ns.
 - Power and supply current are at the typical corner only, with the SRAMs'
   typical views, and with activity from a simulation without cell delays, so
   glitch power is left out. Each lane counts with the 76.37 mW of its own run,
@@ -1002,8 +1048,8 @@ corner, and you should treat them as estimates.
 Open items
 ----------
 
-These items stand open on top-8 and lane-4. The first six are listed with their
-figures in the project's pending list.
+These items stand open on top-21 and lane-c3. The first four are listed with
+their figures in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -1012,55 +1058,62 @@ figures in the project's pending list.
    * - Item
      - Figure and run
      - What it means for you
-   * - setup into the egress registers
-     - -0.875 ns at the slow corner on 49 endpoints, all egress registers, from
-       a lane buffer's count through the collector's lane choice (top-8)
-     - the egress stream does not yet meet 117.5 MHz at the slow corner
-   * - hold on scan inputs in the collector
-     - -0.035 ns (fast) and -0.016 ns (typical) on 29 endpoints (top-8)
-     - scan shift is not yet clean at those corners
-   * - skew of the egress registers
-     - 0.74 ns after the mean of the port registers against 0.5 ns, because
-       the egress gate is clocked 0.7 ns late on purpose (top-8)
-     - the egress slack above already includes it
    * - flat timing of the top with four lanes
-     - setup -0.875 ns, hold -0.035 ns at the fast corner, the same paths
-       (own checks on lane-4 and top-8)
-     - as above
+     - setup -0.021 ns at the slow corner on 2 endpoints (``core_rdata[17]``
+       and ``core_rdata[22]``, from ``fto_cf_done`` of ``u_lane2``), hold
+       -0.011 ns at the fast corner on 58 egress outputs in both modes, where
+       the top alone meets both (own checks on lane-c3 and top-21). The flat
+       run takes the ports' reference among the lanes' registers too, and at
+       the fast corner the lanes are clocked about 0.1 ns after the top's
+       registers.
+     - with the reference of the budgets (the top's registers) the egress
+       outputs meet hold, with 0.078 ns to spare
    * - lane port budgets
-     - 476 of 508 lane ports within budget (own checks on lane-4 and top-8)
+     - 500 of 508 lane ports within budget; ``cf_done`` and ``cr_valid`` of
+       lanes 1 and 2 and their feedthrough twins take 5.77 to 6.27 ns outside
+       against 5.5 (own checks on lane-c3 and top-21)
      - none at the pins of ``psr_top``
    * - utilization of the top's region
-     - 76.2% of its rows after routing, against 70% (own checks)
+     - 72.9% of its rows after routing, against 70% (own checks on top-21)
      - none at the pins
    * - stricter antenna deck
-     - run by hand on top-8's GDS, three gates over the ratio of 200 and over
-       the 220 that may stand (282.6 inside lane 1's west edge and its mirror in
-       lane 2, 265.9 west of the west store)
+     - run on top-8's GDS, three gates over the ratio of 200 and over the 220
+       that may stand (282.6 inside lane 1's west edge and its mirror in lane 2,
+       265.9 west of the west store); the deck's run on top-21 is not yet
+       recorded
      - your antenna check may mark them
    * - TopMetal2 spacing rule
      - the kit deck's TM2.bR found nothing on a fixture that breaks it, so the
-       project's own check stands in (pass on lane-4 and top-8)
+       project's own check stands in (pass on lane-c3 and top-21)
      - your DRC deck may not catch TM2.bR at the ends either
-   * - one complete ``make signoff``
-     - not yet run in one go from an empty build folder at one commit
+   * - ``make signoff`` as a whole
+     - the sign-off of both levels passes, and the step
+       ``checks/run_all.sh`` fails on the three own checks above (flat timing,
+       port budgets, utilization), so the target fails; the results of its
+       later steps (stricter antenna deck, scan shift simulation, four-state
+       check) are not yet recorded
+     - none
+   * - release run
+     - ``signoff run --release`` was not run on top-21 or lane-c3
      - none
    * - wire model and long detours
      - the platform's Metal5 capacitance is half of what extraction gives, and
        some nets beside the stores were routed far round (cause not found)
      - none
    * - surviving mutants
-     - four of the top's 30 drawn mutants and two control mutants survive
+     - four of the top's 30 drawn mutants and two of its 20 control mutants
+       survive (top-21)
      - none
    * - abstract and timing views of the top
-     - not made from top-8
-     - take them from the hand-off of the signed-off run
+     - written by top-21's flow in ``build/psr_top`` but not part of the
+       hand-off kit
+     - take them from that folder or run ``make top-abstract``
    * - feed of the TopMetal2 straps
      - not given in the specification, and the drop along the straps was not
-       measured (hand estimate 28.5 mV with both ends fed)
+       measured (hand estimate 27.8 mV with both ends fed)
      - agree the feed and include the straps in your IR analysis
    * - VSS shapes beyond the north and south edges
-     - up to 0.63 um (top-8)
+     - up to 0.63 um (top-21)
      - keep clear of them
    * - four-state check after reset
      - no recorded run on the frozen RTL, so that no control output is
