@@ -16,8 +16,8 @@ lane output into the egress stream and owns the control port.
 lanes 0 and 1, the top's region with its two replacement stores, lanes 2 and 3
 (mirrored).*
 
-**Status: both levels are SIGNOFF PASS; three of the project's own checks
-still fail.** One `make signoff RECORD=--record` from a clean clone of 0bcdf35,
+**Release 1.0. Status: both levels are SIGNOFF PASS; three of the project's own
+checks still fail.** One `make signoff RECORD=--record` from a clean clone of 0bcdf35,
 with an empty build folder, built both levels from the RTL and gave SIGNOFF PASS
 at the lane and at the top (lane-c3 and top-21 in the run table). The project's
 own checks ran after it: flat timing of the top with its four lanes (setup
@@ -143,7 +143,7 @@ Each failing item stands in `signoff/pending` with its figure and cause. The sig
 - The floorplan figures after routing (the region's utilization bar of 70%): 20 of 21 items pass in the clean-clone run of 0bcdf35; the failing items and their figures are in `signoff/pending` and runs/own_checks_top21.txt.
 - The stricter antenna deck (ratio 220): the check had not reported when this README was written, so it counts as not met.
 - The thread count is pinned per level (4 for the lane, 8 for the top), not once for every level; the lane has not been closed at 8.
-- `signoff run --release` has not been run on the final run, so release 1.0 carries no release-bar verdict.
+- `signoff run --release` gave SIGNOFF PASS on the lane (runs/release_psr_lane.txt). The top's release run was started beside the clean run's own checks and stopped, because its layout checks and the own antenna deck together would have come close to the machine's 47 GB, so the top has no release-bar verdict.
 - The design has no capture mode, so the switch of `scan_en` between shifting and capture is not timed, and no test patterns were generated.
 - The lane's Liberty views are written with the functional constraints' 5% derates in force; if the arcs carry them, the top derates the lane's arcs a second time (pessimistic, not checked).
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the project's own TopMetal2 check measures without the deck's shielding.
