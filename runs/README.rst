@@ -135,7 +135,7 @@ Notes on the table:
   their final stage on extracted wires at the flow's corners; their DRC column
   is the ECO's router report. Area is after the global route's repair.
 - lane-c3 and top-21 are ``make signoff RECORD=--record`` in a fresh clone of
-  0bcdf35 with an empty build folder (14:21 to about 17:00 UTC), the lane at 4
+  0bcdf35 with an empty build folder (14:21 to 17:10 UTC), the lane at 4
   threads and the top at 8. lane-c3's final DEF is byte for byte lane-c2's, and
   top-21's netlist and stage reports repeat top-19's synthesis and top-20e's
   ECO (555 nets rerouted, no violation). Their figures are those of their

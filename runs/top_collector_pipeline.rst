@@ -264,8 +264,12 @@ failed on flat timing (setup -0.021 ns on lane 2's ``fto_cf_done`` into the
 register read data, 0.062 ns worse than the top alone; hold -0.011 ns on 58
 egress registers to their ports at the fast corner, 0.078 ns worse than the top
 alone), on the port budgets (500 of 508: ``cf_done`` and ``cr_valid`` of lanes 1
-and 2 and their twins, 5.77 to 6.27 ns outside against 5.5) and on the region's
-utilization after routing (72.9% against 70%, top-8: 76.2%).
+and 2 and their twins, 5.77 to 6.27 ns outside against 5.5), on the region's
+utilization after routing (72.9% against 70%, top-8: 76.2%) and on the stricter
+antenna deck (two gates at 282.6 just inside lanes 1 and 2, as in top-8). The
+scan shift simulation of both levels, its run on a broken chain and the
+four-state check passed. The whole run took 169 minutes, and make exited with
+status 2 because the own checks failed.
 
 Still open
 ----------
@@ -278,4 +282,5 @@ Still open
   1.837 ns), because the lane balance is struck at the slow corner.
 - ``cf_done`` and ``cr_valid`` of lanes 1 and 2 into the top's control logic.
 - The top region's utilization after routing, 72.9% against 70%.
+- The stricter antenna deck's two gates at 282.6 inside lanes 1 and 2.
 - The thread count is pinned per level, not once for every level.

@@ -16,13 +16,15 @@ lane output into the egress stream and owns the control port.
 lanes 0 and 1, the top's region with its two replacement stores, lanes 2 and 3
 (mirrored).*
 
-**Release 1.0. Status: both levels are SIGNOFF PASS; three of the project's own
+**Release 1.0. Status: both levels are SIGNOFF PASS; four of the project's own
 checks still fail.** One `make signoff RECORD=--record` from a clean clone of 0bcdf35,
 with an empty build folder, built both levels from the RTL and gave SIGNOFF PASS
 at the lane and at the top (lane-c3 and top-21 in the run table). The project's
 own checks ran after it: flat timing of the top with its four lanes (setup
--0.021 ns, hold -0.011 ns), the lane port budgets (500 of 508) and the top
-region's utilization after routing (72.9% against 70%) fail, so the design does
+-0.021 ns, hold -0.011 ns), the lane port budgets (500 of 508), the top
+region's utilization after routing (72.9% against 70%) and the stricter antenna
+deck (two gates at a ratio of 282.6 against 220) fail, while the scan shift
+simulation, the four-state check and the other own checks pass, so the design does
 not yet meet every bar that this project sets itself (see Open items). The lane is lane-c2's layout, rebuilt byte for byte. The top's
 RTL was changed after the freeze, on the reports of top-8 and top-18: the
 collector's lane choice, each lane buffer's head and the head's selects are now
@@ -67,9 +69,9 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 | TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, clean-clone run of 0bcdf35 | met |
 | DC current density | own check | PASS, 40 of 40 items | `checks/run_all.sh`, clean-clone run of 0bcdf35 | met |
 | clock-pin slew, flat | own check | PASS, 6 of 6 items | `checks/run_all.sh`, clean-clone run of 0bcdf35 | met |
-| stricter antenna deck | no gate over the ratio of 220 | still running when this README was written, so not met | `checks/run_all.sh`, clean-clone run of 0bcdf35 | open, listed |
-| scan shift through every chain | own check | FAILED or not run; a broken chain not shown to fail | `make scan-shift`, clean-clone run of 0bcdf35 | open |
-| four-state check | no control output unknown after reset | not run | `tests/xcheck.sh`, clean-clone run of 0bcdf35 | open |
+| stricter antenna deck | no gate over the ratio of 220 | 1 of 4 items pass: the lane has none over 200; the top has two gates at 282.6 (from Metal4 on), 3.57 um inside lane 1's west edge and lane 2's east edge | `checks/run_all.sh`, clean-clone run of 0bcdf35 | open, listed |
+| scan shift through every chain | own check | every chain of both levels passes; a chain broken on purpose fails as it must | `make scan-shift`, clean-clone run of 0bcdf35 | met |
+| four-state check | no control output unknown after reset | pass | `tests/xcheck.sh`, clean-clone run of 0bcdf35 | met |
 
 ## Size
 
@@ -141,7 +143,7 @@ Each failing item stands in `signoff/pending` with its figure and cause. The sig
 - Flat timing of the top with all four lanes (both corners, both modes): 17 of 20 items pass in the clean-clone run of 0bcdf35; the failing items and their figures are in `signoff/pending` and runs/own_checks_top21.txt.
 - Lane port budgets in every slot: 500 of 508 items pass in the clean-clone run of 0bcdf35; the failing items and their figures are in `signoff/pending` and runs/own_checks_top21.txt.
 - The floorplan figures after routing (the region's utilization bar of 70%): 20 of 21 items pass in the clean-clone run of 0bcdf35; the failing items and their figures are in `signoff/pending` and runs/own_checks_top21.txt.
-- The stricter antenna deck (ratio 220): the check had not reported when this README was written, so it counts as not met.
+- The stricter antenna deck (ratio 220): 1 of 4 items pass in the clean-clone run of 0bcdf35. Two gates inside lanes 1 and 2, 3.57 um from the edges where lane 0 meets lane 1 and lane 3 meets lane 2, reach 282.6 from Metal4 on, as in top-8; the lane alone has none over 200. No fix was tried this time.
 - The thread count is pinned per level (4 for the lane, 8 for the top), not once for every level; the lane has not been closed at 8.
 - `signoff run --release` gave SIGNOFF PASS on the lane (runs/release_psr_lane.txt). The top's release run was started beside the clean run's own checks and stopped, because its layout checks and the own antenna deck together would have come close to the machine's 47 GB, so the top has no release-bar verdict.
 - The design has no capture mode, so the switch of `scan_en` between shifting and capture is not timed, and no test patterns were generated.
