@@ -1077,10 +1077,9 @@ their figures in the project's pending list.
      - 72.9% of its rows after routing, against 70% (own checks on top-21)
      - none at the pins
    * - stricter antenna deck
-     - run on top-8's GDS, three gates over the ratio of 200 and over the 220
-       that may stand (282.6 inside lane 1's west edge and its mirror in lane 2,
-       265.9 west of the west store); the deck's run on top-21 is not yet
-       recorded
+     - run on top-21's GDS in the clean-clone run, two gates over the 220 that
+       may stand (282.6 from Metal4 on, 3.57 um inside lane 1's west edge and its
+       mirror inside lane 2's east edge); the lane alone has none over 200
      - your antenna check may mark them
    * - TopMetal2 spacing rule
      - the kit deck's TM2.bR found nothing on a fixture that breaks it, so the
@@ -1088,13 +1087,14 @@ their figures in the project's pending list.
      - your DRC deck may not catch TM2.bR at the ends either
    * - ``make signoff`` as a whole
      - the sign-off of both levels passes, and the step
-       ``checks/run_all.sh`` fails on the three own checks above (flat timing,
-       port budgets, utilization), so the target fails; the results of its
-       later steps (stricter antenna deck, scan shift simulation, four-state
-       check) are not yet recorded
+       ``checks/run_all.sh`` fails on four own checks (flat timing, port
+       budgets, utilization, the stricter antenna deck), so the target fails;
+       the scan shift simulation, its run on a broken chain and the four-state
+       check pass
      - none
    * - release run
-     - ``signoff run --release`` was not run on top-21 or lane-c3
+     - ``signoff run --release`` gave SIGNOFF PASS on lane-c3; it was not run
+       to a verdict on top-21
      - none
    * - wire model and long detours
      - the platform's Metal5 capacitance is half of what extraction gives, and
@@ -1116,6 +1116,6 @@ their figures in the project's pending list.
      - up to 0.63 um (top-21)
      - keep clear of them
    * - four-state check after reset
-     - no recorded run on the frozen RTL, so that no control output is
-       unknown after reset has not been shown
+     - ``tests/xcheck.sh`` passed in the clean-clone run of 0bcdf35 (no control
+       output unknown after reset, in RTL simulation)
      - apply both resets at their minimum lengths before you use the ports
