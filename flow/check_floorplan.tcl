@@ -3,15 +3,22 @@
 source flow/lib/kit.tcl
 source flow/lib/floorplan.tcl
 source flow/$::env(DESIGN)/setup.tcl
+if {[file exists flow/$::env(DESIGN)/waivers.tcl]} {
+    source flow/$::env(DESIGN)/waivers.tcl
+}
 set out $::env(OUT)
 
 # Record one target's result
 set passed 0
 set failed 0
+set waived 0
 proc target {name ok detail} {
     if {$ok} {
         incr ::passed
         puts "target: $name ok, $detail"
+    } elseif {[info exists ::waivers] && [dict exists $::waivers $name]} {
+        incr ::waived
+        puts "target: $name WAIVED, $detail: [dict get $::waivers $name]"
     } else {
         incr ::failed
         puts "target: $name MISS, $detail"
@@ -371,7 +378,7 @@ if {$design eq "psr_lane"} {
     top_targets
 }
 
-puts "target: $passed passed, $failed failed"
+puts "target: $passed passed, $failed failed, $waived waived"
 if {$failed} {
     exit 1
 }
