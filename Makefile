@@ -8,15 +8,14 @@ NUM_THREADS ?= 8
 export NUM_THREADS
 export TMPDIR := /tmp
 
-# Each level runs at a fixed thread count, because the placer and routers give the same result
-# only at the same count. The signed-off lane was built at 4 and the top at 8.
-LANE_THREADS := 4
-TOP_THREADS := 8
+# Every level and stage runs at one fixed thread count, because the placer and routers give the
+# same result only at the same count. The count is part of every stage's key.
+FLOW_THREADS := 8
 
 LANE := build/psr_lane
 TOP := build/psr_top
-OPENROAD_LANE := NUM_THREADS=$(LANE_THREADS) openroad -no_init -threads $(LANE_THREADS) -exit
-OPENROAD_TOP := NUM_THREADS=$(TOP_THREADS) openroad -no_init -threads $(TOP_THREADS) -exit
+OPENROAD_LANE := NUM_THREADS=$(FLOW_THREADS) openroad -no_init -threads $(FLOW_THREADS) -exit
+OPENROAD_TOP := NUM_THREADS=$(FLOW_THREADS) openroad -no_init -threads $(FLOW_THREADS) -exit
 YOSYS := yosys -c
 # RECORD=--record renews runs/signoff.csv from the sign-off runs of `make signoff`.
 RECORD ?=
@@ -41,7 +40,7 @@ SRAM_GDS := $(foreach name,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/
 # the key stands for a content test.
 define stage_key
 	@mkdir -p $(@D)/logs
-	@sha256sum $(1) | sha256sum | cut -d' ' -f1 > $@.new
+	@(sha256sum $(1); echo "threads $(FLOW_THREADS)") | sha256sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@F:.key=) changed"; fi
 endef
 

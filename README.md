@@ -131,10 +131,13 @@ want the results to outlive the checkout.
 | `make vectors` | regenerates tests/cases/ from the reference model |
 
 Each stage keeps its database under `build/<level>/` and runs again only when
-the content of its inputs changes. The Makefile pins the thread count of each
-level, because the placer and routers give the same result only at the same
-count: 4 for the lane (as lane-4 ran) and 8 for the top. `NUM_THREADS` (default
-8) sets only the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs with 4 jobs beside the top's build.
+the content of its inputs or the thread count changes. The Makefile pins one
+thread count, 8, for every level and stage, because the placer and routers give
+the same result only at the same count. The lane built at 8 threads gave a
+final DEF and views byte for byte those of lane-c3 (built at 4), and its
+sign-off passed (lane-d1 in the run table). `NUM_THREADS` (default 8) sets only
+the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs with
+4 jobs beside the top's build.
 
 ## Open items
 
@@ -144,7 +147,6 @@ Each failing item stands in `signoff/pending` with its figure and cause. The sig
 - Lane port budgets in every slot: 500 of 508 items pass in the clean-clone run of 0bcdf35; the failing items and their figures are in `signoff/pending` and runs/own_checks_top21.txt.
 - The floorplan figures after routing (the region's utilization bar of 70%): 20 of 21 items pass in the clean-clone run of 0bcdf35; the failing items and their figures are in `signoff/pending` and runs/own_checks_top21.txt.
 - The stricter antenna deck (ratio 220): 1 of 4 items pass in the clean-clone run of 0bcdf35. Two gates inside lanes 1 and 2, 3.57 um from the edges where lane 0 meets lane 1 and lane 3 meets lane 2, reach 282.6 from Metal4 on, as in top-8; the lane alone has none over 200. No fix was tried this time.
-- The thread count is pinned per level (4 for the lane, 8 for the top), not once for every level; the lane has not been closed at 8.
 - `signoff run --release` gave SIGNOFF PASS on the lane (runs/release_psr_lane.txt). The top's release run was started beside the clean run's own checks and stopped, because its layout checks and the own antenna deck together would have come close to the machine's 47 GB, so the top has no release-bar verdict.
 - The design has no capture mode, so the switch of `scan_en` between shifting and capture is not timed, and no test patterns were generated.
 - The lane's Liberty views are written with the functional constraints' 5% derates in force; if the arcs carry them, the top derates the lane's arcs a second time (pessimistic, not checked).
