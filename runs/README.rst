@@ -48,6 +48,7 @@ top-20d  12-26 13:40  14d218d   top   final         -0.357   -2.177    0.000    
 top-20e  12-26 13:52  1151956   top   final         0.000    0.000     0.000     0          clean      665,462
 lane-c3  12-26 14:21  0bcdf35   lane  GDS           0.013    0.000     0.052     0          clean      912,763
 top-21   12-26 14:21  0bcdf35   top   GDS           0.041    0.000     0.067     0          clean      670,557
+lane-d1  12-26 17:47  e6696db   lane  GDS           0.013    0.000     0.052     0          clean      912,763
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -140,6 +141,11 @@ Notes on the table:
   top-21's netlist and stage reports repeat top-19's synthesis and top-20e's
   ECO (555 nets rerouted, no violation). Their figures are those of their
   sign-off runs (SIGNOFF PASS at both levels); area is the sign-off's cell area.
+- lane-d1 is ``make lane`` in a fresh clone of e6696db's working tree (one thread
+  count, 8, for every level) with an empty build folder, 17:47 to 18:22 UTC. Its
+  final DEF, LEF and Liberty views are byte for byte lane-c3's (built at 4
+  threads), and its ``signoff run -j 6`` gave SIGNOFF PASS (29 checks, the
+  figures of lane-c3); area is the sign-off's cell area.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).
