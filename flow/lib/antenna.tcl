@@ -40,7 +40,8 @@ proc protect_block_loads {} {
         }
         if {!$driven} continue
         foreach term [$net getITerms] {
-            if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+            set master [[$term getInst] getMaster]
+            if {![$term isInputSignal] || [$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
             add_diode $term "edge_diode_[incr count]"
         }
     }

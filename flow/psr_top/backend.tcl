@@ -42,6 +42,74 @@ proc set_repair_limits {} {
     global kit_repair_slew
     set_max_transition $kit_repair_slew [current_design]
     set_max_fanout 7 [current_design]
+    constrain_lane_outputs
+    constrain_output_hold
+}
+
+# Hold the top's paths from the lanes' outputs to the 5.5 ns that the lane's port budgets leave
+# outside, less 0.5 ns for a capturing register clocked ahead of the lane's mean, the skew that
+# sign-off allows at port registers. The top is otherwise timed against the lanes' views, whose
+# outputs come earlier than their budgets, and in top-21 the paths from cf_done and cr_valid of
+# lanes 1 and 2 to the register read data and the credit return took up to 6.27 ns outside
+# in the flat run. Each limit runs from the lane's clock pin through one output, and is that
+# output's time in the view plus the limit, because a limit from the output pin itself would
+# stop OpenSTA timing any other path through that pin (hold, and the scan outputs). The limits
+# are the flow's own and are left out of the constraints.
+set lane_output_limit 5.0
+
+proc constrain_lane_outputs {} {
+    global lane_output_limit
+    set limits {}
+    set untimed 0
+
+    # Update timing first, because reading a pin's arrival crashes the timer before that.
+    sta::worst_slack_cmd max
+    foreach lane [get_cells -filter "ref_name == psr_lane"] {
+        set name [get_full_name $lane]
+        set clock [get_pins $name/core_clk]
+        set launch [get_property $clock arrival_max_rise]
+        if {![string is double -strict $launch] || abs($launch) >= 1e6} {
+            puts "limits: $name has no clock arrival, its outputs are left to the constraints"
+            continue
+        }
+        foreach pin [get_pins $name/*] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[get_property $pin direction] ne "output" || $net eq "" || $net eq "NULL"} continue
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set master [get_property [get_cells -of_objects $load] ref_name]
+                if {[string match sg13g2_* $master] && $master ne $::antenna_diode} {
+                    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+                    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                        lappend limits $clock $pin [expr {$arrival - $launch + $lane_output_limit}]
+                    } else {
+                        incr untimed
+                    }
+                    break
+                }
+            }
+        }
+    }
+    foreach {clock pin limit} $limits {
+        set_max_delay $limit -ignore_clock_latency -from $clock -through $pin -to [get_clocks core_clk]
+    }
+    puts [format "limits: %d lane outputs held to %.2f ns outside, %d with no arrival" [expr {[llength $limits] / 3}] $lane_output_limit $untimed]
+}
+
+# Repair the interface outputs on core_clk to 0.1 ns more hold than the constraints ask, once
+# the tree is built. The lanes are balanced to the top at the slow corner and come about
+# 0.09 ns later at the fast one, and the flat run, whose ports' reference register is taken
+# among the lanes' registers too, read top-21's egress ports 0.089 ns worse than the top alone
+# (-0.011 ns against +0.078 ns).
+set output_hold_extra 0.1
+
+proc constrain_output_hold {} {
+    global output_hold_extra
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return
+    }
+    set ports [get_ports {ig_ready ig_cr_valid ig_cr_last ig_cr_tag* eg_valid eg_sop eg_eop eg_tag* eg_offset* eg_bytes* eg_data* eg_csum*}]
+    set_output_delay {*}[at_mean_arrival core_clk] -min $output_hold_extra $ports
+    puts [format "limits: %d outputs held %.2f ns past the reference" [llength $ports] $output_hold_extra]
 }
 
 # Leave hold to the ECO, because at the global route every hold buffer reroutes its nets
@@ -79,6 +147,38 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # pins are not in the lane's view. The lanes protect their own inputs.
 proc protect_edge_gates {} {
     protect_block_loads
+    protect_lane_links
+}
+
+# Give each net between neighbouring lanes a diode in the gap, joined below Metal4. A lane's
+# own diode on an input can reach its gate only through Metal5, and in top-21 the stricter
+# antenna deck read 282.6 on the hold buffer behind fti_cf_rdata[2] in lanes 1 and 2, to which
+# lane 0's or lane 3's output wiring on Metal3 and Metal4 was joined and the lane's diode was not.
+proc protect_lane_links {} {
+    global antenna_diode
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    set count 0
+    foreach net [$block getNets] {
+        set terms [$net getITerms]
+        if {[llength $terms] != 2 || [llength [$net getBTerms]]} continue
+        set lanes 1
+        foreach term $terms {
+            if {![[[$term getInst] getMaster] isBlock]} {
+                set lanes 0
+            }
+        }
+        if {!$lanes} continue
+        foreach term $terms {
+            if {![$term isInputSignal]} continue
+            set box [$term getBBox]
+            set diode [odb::dbInst_create $block $master "link_diode_[incr count]"]
+            [$diode findITerm A] connect $net
+            $diode setLocation [$box xMin] [$box yMin]
+            $diode setPlacementStatus PLACED
+        }
+    }
+    puts "route: $count diodes on the nets between neighbouring lanes"
 }
 
 # Delay each clock gate whose registers are clocked ahead of the ungated registers, because the
@@ -187,7 +287,9 @@ proc balance_clock_gates {parasitics} {
 
 # Give far clock sinks a buffer of their own, because the tree builder leaves some leaf
 # buffers on the far side of the stores from their registers, whose clock pins then slewed at
-# up to 410 ps at the typical corner against 150.
+# up to 410 ps at the typical corner against 150. The stores' clock pins are left alone: their
+# Liberty limit is 595 ps, and a buffer there delays the read data, which cost the stores'
+# read paths 0.08 ns in top-22.
 set clock_split_cell sg13g2_buf_8
 set clock_split_slew 0.12
 set clock_split_distance 80.0
@@ -198,6 +300,7 @@ proc split_far_clock_loads {} {
     estimate_parasitics -placement
     set nets {}
     foreach pin [all_registers -clock_pins] {
+        if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         if {[get_property $pin slew_max] > $clock_split_slew} {
             dict set nets [get_full_name [get_nets -of_objects $pin]] 1
         }
@@ -502,7 +605,42 @@ proc reprotect_block_loads {} {
 # tree's estimate had the egress gate's registers only 0.16 ns ahead.
 set gate_delay_count 0
 
+# Size the trees' last buffers to their registers, and the collector's gated roots to their
+# two branches. The tree builder gave every leaf of the collector's gated trees, four
+# registers each (some three and a dummy load), a sg13g2_buf_16: 832 of them in top-21,
+# 37,800 um2 of the region's 662,416 um2 of cells, which stood at 72.9% of its rows. A
+# sg13g2_buf_4 takes a leaf of four loads and a sg13g2_buf_8 one of up to eight.
+proc resize_tree_buffers {} {
+    set leaves 0
+    set roots 0
+    foreach cell [get_cells -quiet clkbuf_* -filter "ref_name == sg13g2_buf_16"] {
+        set name [get_full_name $cell]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+        if {![llength $loads]} continue
+        set registers 1
+        foreach load $loads {
+            set load_cell [get_cells -of_objects $load]
+            set register [expr {[get_property $load is_register_clock] && [string match sg13g2_* [get_property $load_cell ref_name]]}]
+            if {!$register && ![string match clkload* [get_full_name $load_cell]]} {
+                set registers 0
+            }
+        }
+        if {$registers && [llength $loads] <= 4} {
+            replace_cell $cell sg13g2_buf_4
+            incr leaves
+        } elseif {$registers && [llength $loads] <= 8} {
+            replace_cell $cell sg13g2_buf_8
+            incr leaves
+        } elseif {[string first clkbuf_0_u_collector $name] == 0 && [llength $loads] <= 2} {
+            replace_cell $cell sg13g2_buf_8
+            incr roots
+        }
+    }
+    puts "cts: $leaves tree leaves and $roots gated roots made smaller"
+}
+
 proc after_clock_tree {} {
+    resize_tree_buffers
     build_lane_feed
     balance_clock_gates -placement
     balance_lanes -placement
