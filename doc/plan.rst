@@ -698,6 +698,18 @@ are counted apart.
      - 1,065,996 um2
      - 62.1%
 
+After routing the lane holds 65.8% of its rows (lane-c4) and the top's region
+70.2% (top-24, 638,005 um2). The region grows by about 20 points from the
+floorplan: the clock trees (47,516 um2, with the collector's 33 gated trees), the
+wire repeaters and fan-out buffers of repair (81,143 um2), the hold buffers
+(35,343 um2, most of them on the paths into the collector's head registers,
+which are clocked late on purpose) and the antenna diodes. The region routes
+with no overflow and no router violation at that density, and it did so at
+72.9% in top-21, so a final density of about 70% is acceptable here. The
+project's floorplan check holds the final figure to 70%, to keep room in the rows
+for the ECO's buffers and the router's pin access; top-24 is 0.2 points over it
+(listed as open), and top-25, with the head registers 0.5 ns late, held 69.1%.
+
 The lane's outline follows from its cell area at the floorplan. The frozen RTL,
 with 8-entry span queues, gives 720,050 um2 of cells there, which need 1,384,712 um2
 of rows at 52%. A lane of 1373.76 x 1285.20 um has 1,386,354 um2 once its three
@@ -867,6 +879,16 @@ the table above (the lane's budget constraints). Lane-4 uses 1.7 ns inside for
 ended 0.014 ns short of setup on a delay-line path of its own after the ECO, so
 the flow keeps the functional constraints.
 
+Sign-off times the top against the lanes' views, in which an output leaves when
+the lane drives it, mostly well inside its 2.76 ns, so the top's own paths from
+a lane output can take more than 5.5 ns and still meet setup. In top-21 the
+paths from ``cf_done`` and ``cr_valid`` of lanes 1 and 2 into the register read
+data and the credit return took up to 6.27 ns. The top's flow therefore holds
+every path from a lane output into its logic to the output's time in the view
+plus 5.0 ns, the budget less the 0.5 ns that sign-off allows between the mean
+arrivals of port registers. This limit is the flow's own and is not part of the
+constraints.
+
 Scan port budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -936,6 +958,13 @@ and the root of the top's tree is delayed until the mean clock arrival at the
 top's registers equals that of the lanes' registers. The balance is made again
 on the global route's wires and on the extracted wires in the ECO, always by
 adding ``sg13g2_buf_8`` stages at a lane's pin or at the root.
+
+The balance is struck at the slow corner. At the fast corner the lanes' registers
+are then clocked about 0.09 ns after the top's (top-21), and a port's reference
+register, taken near the mean arrival of every register, lies among the lanes'
+in a flat analysis of the strip, so every output's hold reads 0.09 ns worse there
+than in the top's own sign-off. The flow therefore repairs the interface outputs
+on ``core_clk`` to 0.1 ns more hold than the constraints ask.
 
 The tree builder cannot be left to do this. With the lanes' pins among its
 sinks, it clocked the lanes' pins 0.74 ns apart and the top's registers 1.1 ns
@@ -1036,9 +1065,9 @@ Implementation flow
 -------------------
 
 Both levels go through the same stages, each of which saves its database under
-``build/<level>/`` and runs again only when the content of its inputs changes.
-Every tool runs with ``NUM_THREADS`` threads (8 for the recorded runs), because
-the router's result depends on the thread count.
+``build/<level>/`` and runs again only when the content of its inputs or the
+thread count changes. Every tool of every level runs with 8 threads, because the
+placer's and the router's results depend on the thread count.
 
 .. list-table::
    :header-rows: 1
@@ -1141,7 +1170,15 @@ multiplexer.
 Where the tree builder leaves a leaf buffer far from its registers (across a
 store, for example), the registers more than 80 um away get a buffer of their
 own, because their clock pins slewed at up to 410 ps at the typical corner
-against 150.
+against 150. The stores' clock pins are left out, because a buffer there
+delays the store's read data into ``u_store.read_data``.
+
+The tree builder gives the collector's 33 gated trees no leaf clusters: each
+114-register net gets five levels of H-tree down to four sinks a leaf, with
+``sg13g2_buf_16`` at every leaf (832 of them, 37,800 um2, in top-21). After the
+tree the flow sizes each leaf that drives only registers to its load, with
+``sg13g2_buf_4`` for up to four and ``sg13g2_buf_8`` for up to eight, and the
+gated trees' roots, which drive two branches, to ``sg13g2_buf_8``.
 
 Both levels estimate their wires with the platform's layer figures. For Metal5
 these give 0.086 fF/um, where the kit's extraction gives the top's routed wires
@@ -1168,9 +1205,10 @@ between a lane and its gates does not collect them.
 The top differs from the lane in two settings. Its hold is repaired in the ECO
 and not at the global route, because there each hold buffer waits for an
 incremental global route of its nets, and the top's 1,365 hold endpoints were not
-repaired after 35 minutes. The ECO repairs hold to 0.15 ns, because its new
+repaired after 35 minutes. The ECO repairs hold to 0.07 ns, because its new
 buffers are timed on estimated wires, and top-8's repair to 0.05 ns left
--0.035 ns on 29 scan data inputs once routed and extracted. Its setup is
+-0.035 ns on 29 scan data inputs once routed and extracted, while at 0.15 ns
+top-12's ECO found 2,972 endpoints to repair and could not place all its buffers. Its setup is
 repaired with 0.4 ns of margin up to the
 global route, because the collector's paths to the egress registers lost 0.5 ns
 of data path from the global route's estimate to extraction. In the ECO the top
@@ -1180,7 +1218,10 @@ router can take a net far round the west store's pins.
 A lane's abstract carries no antenna figures, so a net that crosses its edge can
 break the rule in the GDS while each level's own check passes. The lane puts a
 diode beside the first gate of each input, and the top beside each gate that a
-lane drives.
+lane drives. The lane's diode is placed before its ECO, whose hold buffers can
+come between it and the pin, and its wire may then join the gate only on
+Metal5. The top therefore also puts a diode on every net between neighbouring
+lanes, in the gap's tie column, joined to the net below Metal4.
 
 Verification plan
 -----------------

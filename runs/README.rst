@@ -49,6 +49,11 @@ top-20e  12-26 13:52  1151956   top   final         0.000    0.000     0.000    
 lane-c3  12-26 14:21  0bcdf35   lane  GDS           0.013    0.000     0.052     0          clean      912,763
 top-21   12-26 14:21  0bcdf35   top   GDS           0.041    0.000     0.067     0          clean      670,557
 lane-d1  12-26 17:47  e6696db   lane  GDS           0.013    0.000     0.052     0          clean      912,763
+top-22   12-26 18:02  9a32a90   top   final         -0.037   -0.070    0.000     0          --         642,893
+top-23   12-26 19:05  9a32a90   top   GDS           0.099    0.000     0.070     0          --         650,212
+lane-c4  12-26 19:16  9a32a90   lane  GDS           0.013    0.000     0.052     0          clean      912,763
+top-24   12-26 19:16  9a32a90   top   GDS           0.099    0.000     0.070     0          clean      650,212
+top-25   12-26 20:03  41b66ae   top   GDS           0.110    0.000     0.042     0          --         639,603
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -146,6 +151,24 @@ Notes on the table:
   final DEF, LEF and Liberty views are byte for byte lane-c3's (built at 4
   threads), and its ``signoff run -j 6`` gave SIGNOFF PASS (29 checks, the
   figures of lane-c3); area is the sign-off's cell area.
+- top-22 and top-23 are the runs of *Top: the project's own checks after
+  sign-off*, at 8 threads on lane-c3's layout, from top-21's placement in copies of
+  its build folder. top-22 ran an earlier form of 9a32a90's top flow (no store
+  clock-pin exception, no sized gated roots; its first global route, with diodes
+  given to diodes, was stopped and run again); its figures are the flow's after
+  its final stage, and its sign-off run was stopped in DRC after its setup check
+  had failed on the store read path. top-23 ran 9a32a90's top flow; its figures
+  are those of a sign-off run without the bench, DRC and LVS checks, its area the
+  sign-off's cell area. Area of top-22 is after the global route's repair.
+- lane-c4 and top-24 are ``make signoff RECORD=--record`` in a fresh clone of
+  9a32a90 with an empty build folder (19:16 to 21:40 UTC), every level at 8
+  threads. lane-c4's final DEF is byte for byte lane-c3's, and top-24's stage
+  reports repeat top-23's at every stage. Their figures are those of their sign-off
+  runs (SIGNOFF PASS at both levels); area is the sign-off's cell area.
+- top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
+  top-23's placement in a copy of its build folder, on lane-c3's layout; its
+  figures are those of a sign-off run without the bench, DRC and LVS checks, its
+  area the sign-off's cell area.
 - Floorplans: lane 1337.76 x 1251.18 um at 52.5% start utilization (lane-2),
   1373.76 x 1285.20 um at 51.9% (lane-3); strip 6416.64 x 1273.86 um with the
   top's region at 52.0% (top-2).
@@ -257,6 +280,13 @@ checks).
 at 23f7f87 (12-26 09:24 to 09:33): bench 16 of 16, coverage 100% lines and
 99.30% branches, mutants 86.7% (26 of 30) and 90% (18 of 20).
 
+``signoff run -j 6 signoff/psr_lane.toml`` on lane-d1 (12-26 18:23 to 18:52,
+e6696db's working tree): SIGNOFF PASS, 29 checks, the figures of lane-c3.
+``signoff run -j 8 --release signoff/psr_top.toml`` on top-24 (12-26 21:12):
+SIGNOFF PASS, 30 checks (``runs/release_psr_top.txt``).
+``signoff run -j 4 --release signoff/psr_lane.toml`` on lane-c4 (12-26 21:32):
+SIGNOFF PASS, 29 checks (``runs/release_psr_lane.txt``).
+
 Records
 -------
 
@@ -275,6 +305,7 @@ Records
 - *Top: the stores' Metal5 tracks, clock gates and the second routing*
 - *Top timing closure: the clock between the levels*
 - *Top closure: the collector's grant and head registers*
+- *Top: the project's own checks after sign-off*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and
