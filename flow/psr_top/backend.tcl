@@ -48,14 +48,15 @@ proc set_repair_limits {} {
 
 # Hold the top's paths from the lanes' outputs to the 5.5 ns that the lane's port budgets leave
 # outside, less 0.5 ns for a capturing register clocked ahead of the lane's mean, the skew that
-# sign-off allows at port registers. The top is otherwise timed against the lanes' views, whose
+# sign-off allows at port registers, and 0.1 ns more, because at 5.0 ns lane 2's fto_cf_done
+# took 5.503 ns outside in top-23. The top is otherwise timed against the lanes' views, whose
 # outputs come earlier than their budgets, and in top-21 the paths from cf_done and cr_valid of
 # lanes 1 and 2 to the register read data and the credit return took up to 6.27 ns outside
 # in the flat run. Each limit runs from the lane's clock pin through one output, and is that
 # output's time in the view plus the limit, because a limit from the output pin itself would
 # stop OpenSTA timing any other path through that pin (hold, and the scan outputs). The limits
 # are the flow's own and are left out of the constraints.
-set lane_output_limit 5.0
+set lane_output_limit 4.9
 
 proc constrain_lane_outputs {} {
     global lane_output_limit
@@ -95,12 +96,14 @@ proc constrain_lane_outputs {} {
     puts [format "limits: %d lane outputs held to %.2f ns outside, %d with no arrival" [expr {[llength $limits] / 3}] $lane_output_limit $untimed]
 }
 
-# Repair the interface outputs on core_clk to 0.1 ns more hold than the constraints ask, once
+# Repair the interface outputs on core_clk to 0.2 ns more hold than the constraints ask, once
 # the tree is built. The lanes are balanced to the top at the slow corner and come about
 # 0.09 ns later at the fast one, and the flat run, whose ports' reference register is taken
 # among the lanes' registers too, read top-21's egress ports 0.089 ns worse than the top alone
-# (-0.011 ns against +0.078 ns).
-set output_hold_extra 0.1
+# (-0.011 ns against +0.078 ns). At 0.1 ns top-23's egress ports still missed by 0.013 ns
+# flat, because the flow's reference register, picked near the mean of every corner, leaves
+# them about 0.02 ns better than sign-off does.
+set output_hold_extra 0.2
 
 proc constrain_output_hold {} {
     global output_hold_extra
@@ -189,15 +192,17 @@ set gate_delay_cell sg13g2_buf_4
 set gate_delay_tolerance 0.06
 set gate_delay_limit 16
 
-# Clock every gate's registers with the rest, but the collector's head registers 0.7 ns later.
+# Clock every gate's registers with the rest, but the collector's head registers 0.5 ns later.
 # A gate named here is clocked that much later than its target. The head gates' enable follows
 # eg_ready, which arrives 3.8 ns into the cycle, and in top-14 it missed setup at the gates by
 # up to 0.348 ns after the tree's repair; the head registers feed only the 4-lane multiplexer
 # into the egress registers. The egress gate was held 0.7 ns late up to top-8, which broke
-# sign-off's rule that port registers stay within 0.5 ns of their mean.
+# sign-off's rule that port registers stay within 0.5 ns of their mean. At 0.7 ns the head
+# gates' enables met setup with 0.486 ns to spare in top-23, while 567 chains of hold buffers
+# held the paths into the head registers (35,343 um2 of hold buffers, and the region at 70.2%).
 set gate_skew [dict create]
 foreach lane {0 1 2 3} {
-    dict set gate_skew "u_collector.g_lane\[$lane\].u_buffer.u_head_gate.u_cell" 0.7
+    dict set gate_skew "u_collector.g_lane\[$lane\].u_buffer.u_head_gate.u_cell" 0.5
 }
 
 proc gated_sinks {pin} {
