@@ -698,17 +698,17 @@ are counted apart.
      - 1,065,996 um2
      - 62.1%
 
-After routing the lane holds 65.8% of its rows (lane-c4) and the top's region
-70.2% (top-24, 638,005 um2). The region grows by about 20 points from the
-floorplan: the clock trees (47,516 um2, with the collector's 33 gated trees), the
-wire repeaters and fan-out buffers of repair (81,143 um2), the hold buffers
-(35,343 um2, most of them on the paths into the collector's head registers,
-which are clocked late on purpose) and the antenna diodes. The region routes
+After routing the lane holds 65.8% of its rows (lane-c5) and the top's region
+69.1% (top-26, 627,262 um2). The region grows by about 19 points from the
+floorplan: the clock trees, the wire repeaters and fan-out buffers of repair, the
+hold buffers (most of them on the paths into the collector's head registers,
+which are clocked late on purpose) and the antenna diodes. In top-24 these were
+47,516 um2, 81,143 um2 and 35,343 um2, and the region stood at 70.2%. The region routes
 with no overflow and no router violation at that density, and it did so at
 72.9% in top-21, so a final density of about 70% is acceptable here. The
 project's floorplan check holds the final figure to 70%, to keep room in the rows
-for the ECO's buffers and the router's pin access; top-24 is 0.2 points over it
-(listed as open), and top-25, with the head registers 0.5 ns late, held 69.1%.
+for the ECO's buffers and the router's pin access. Top-24 was 0.2 points over it;
+with the head registers 0.5 ns late instead of 0.7, top-26 is 0.9 points under.
 
 The lane's outline follows from its cell area at the floorplan. The frozen RTL,
 with 8-entry span queues, gives 720,050 um2 of cells there, which need 1,384,712 um2
@@ -885,8 +885,10 @@ a lane output can take more than 5.5 ns and still meet setup. In top-21 the
 paths from ``cf_done`` and ``cr_valid`` of lanes 1 and 2 into the register read
 data and the credit return took up to 6.27 ns. The top's flow therefore holds
 every path from a lane output into its logic to the output's time in the view
-plus 5.0 ns, the budget less the 0.5 ns that sign-off allows between the mean
-arrivals of port registers. This limit is the flow's own and is not part of the
+plus 4.9 ns, the budget less the 0.5 ns that sign-off allows between the mean
+arrivals of port registers and 0.1 ns more, since at 5.0 ns the ECO, which only
+resizes, left lane 2's ``fto_cf_done`` at 5.503 ns outside in top-24. This limit
+is the flow's own and is not part of the
 constraints.
 
 Scan port budgets
@@ -964,7 +966,10 @@ are then clocked about 0.09 ns after the top's (top-21), and a port's reference
 register, taken near the mean arrival of every register, lies among the lanes'
 in a flat analysis of the strip, so every output's hold reads 0.09 ns worse there
 than in the top's own sign-off. The flow therefore repairs the interface outputs
-on ``core_clk`` to 0.1 ns more hold than the constraints ask.
+on ``core_clk`` to 0.2 ns more hold than the constraints ask. With 0.1 ns they
+still missed by 0.013 ns in the flat run of top-24, because the flow's reference
+register, picked near the mean of every corner at once, read them about 0.02 ns
+better than sign-off does.
 
 The tree builder cannot be left to do this. With the lanes' pins among its
 sinks, it clocked the lanes' pins 0.74 ns apart and the top's registers 1.1 ns
@@ -1163,10 +1168,12 @@ collector's paths from the lanes' buffer counts through the lane choice and the
 multiplexers to the egress registers took about 9 ns at the slow corner. That
 broke sign-off's rule that port registers stay within 0.5 ns of their mean. With
 the lane choice registered (see Collector and hold), the egress gate is balanced
-like the others. The four head gates of the collector are held 0.7 ns late
+like the others. The four head gates of the collector are held late
 instead, because their enables follow ``eg_ready`` and missed setup at the gates
 by 0.348 ns after the tree in top-14; the head registers feed only the 4-lane
-multiplexer.
+multiplexer. They were held 0.7 ns late up to top-24, where the gates' enables met
+setup with 0.486 ns to spare and 567 chains of hold buffers held the paths into
+the head registers; from top-25 on they are held 0.5 ns late.
 Where the tree builder leaves a leaf buffer far from its registers (across a
 store, for example), the registers more than 80 um away get a buffer of their
 own, because their clock pins slewed at up to 410 ps at the typical corner

@@ -54,6 +54,8 @@ top-23   12-26 19:05  9a32a90   top   GDS           0.099    0.000     0.070    
 lane-c4  12-26 19:16  9a32a90   lane  GDS           0.013    0.000     0.052     0          clean      912,763
 top-24   12-26 19:16  9a32a90   top   GDS           0.099    0.000     0.070     0          clean      650,212
 top-25   12-26 20:03  41b66ae   top   GDS           0.110    0.000     0.042     0          --         639,603
+lane-c5  12-26 21:10  41b66ae   lane  GDS           0.013    0.000     0.052     0          clean      912,763
+top-26   12-26 21:10  41b66ae   top   GDS           0.110    0.000     0.042     0          clean      639,603
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -165,6 +167,11 @@ Notes on the table:
   threads. lane-c4's final DEF is byte for byte lane-c3's, and top-24's stage
   reports repeat top-23's at every stage. Their figures are those of their sign-off
   runs (SIGNOFF PASS at both levels); area is the sign-off's cell area.
+- lane-c5 and top-26 are ``make signoff RECORD=--record`` in a fresh clone of
+  41b66ae with an empty build folder (21:10 to 23:32 UTC), every level at 8
+  threads. lane-c5's final DEF is byte for byte lane-c4's, and top-26's stage
+  reports repeat top-25's. Their figures are those of their sign-off runs
+  (SIGNOFF PASS at both levels); area is the sign-off's cell area.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its

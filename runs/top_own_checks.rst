@@ -1,4 +1,4 @@
-Top: the project's own checks after sign-off (top-22 to top-25)
+Top: the project's own checks after sign-off (top-22 to top-26)
 ===============================================================
 
 The clean-clone run of 0bcdf35 gave SIGNOFF PASS at both levels (lane-c3 and
@@ -177,7 +177,7 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 15 15 15 16 15
+   :widths: 22 13 13 13 13 13 13
 
    * - check
      - top-21 (0bcdf35, clean clone)
@@ -185,11 +185,13 @@ Results
      - top-23
      - top-24 (9a32a90, clean clone)
      - top-25 (41b66ae)
+     - top-26 (41b66ae, clean clone)
    * - sign-off setup, slow corner
      - +0.041 ns
      - -0.037 ns (store read)
      - +0.099 ns
      - +0.099 ns
+     - +0.110 ns
      - +0.110 ns
    * - sign-off hold, fast corner
      - +0.067 ns
@@ -197,9 +199,11 @@ Results
      - +0.070 ns
      - +0.070 ns
      - +0.042 ns
+     - +0.042 ns
    * - flat setup, slow corner
      - -0.021 ns
      - -0.037 ns (store read)
+     - +0.064 ns
      - +0.064 ns
      - +0.064 ns
      - +0.064 ns
@@ -209,11 +213,13 @@ Results
      - -0.013 ns
      - -0.013 ns
      - +0.004 ns
+     - +0.004 ns
    * - lane port budgets
      - 500 of 508
      - 508 of 508
      - 507 of 508
      - 507 of 508
+     - 508 of 508
      - 508 of 508
    * - region utilization after routing
      - 72.9%
@@ -221,12 +227,14 @@ Results
      - 70.2% (638,005 um2)
      - 70.2% (638,005 um2)
      - 69.1% (627,262 um2)
+     - 69.1% (627,262 um2)
    * - stricter antenna deck, top
      - two gates at 282.6
      - pass, worst 209.5
      - not run
      - pass, worst 212.6
      - not run
+     - one gate at 256.8 (east store pin)
 
 Top-22, top-23 and top-25 ran sign-off without the bench checks, DRC and LVS
 (top-22's run was stopped in DRC), and the own checks except the antenna deck on
@@ -234,3 +242,12 @@ top-23 and top-25. Top-24 is the clean-clone run: both sign-offs pass in full
 (runs/signoff_psr_lane.txt, runs/signoff_psr_top.txt), and its own checks are in
 runs/own_checks_top24.txt. The flat hold of top-25 passes by 4 ps, on
 ``ig_cr_tag[6]``, which the extra output hold did not move (+0.005 ns in top-22).
+
+The clean-clone run of 41b66ae (lane-c5 and top-26, 21:10 to 23:32 UTC) repeated
+top-25's figures: both sign-offs pass (runs/signoff_psr_lane.txt,
+runs/signoff_psr_top.txt), and every own check passes but the stricter antenna
+deck, which marks one gate at an input pin of the east store at 256.8 from Metal4
+on (runs/own_checks_top26.txt). The worst gate of top-24, also at an east store pin, read 212.6;
+the top puts no diode at the stores' inputs. No fix was tried.
+The release runs (``signoff run --release``) were made on lane-c4 and top-24 and
+were not repeated on top-26.

@@ -12,30 +12,32 @@ lane output into the egress stream and owns the control port.
 
 ![Routed top level](runs/psr_top_final.png)
 
-*Routed strip, metal layers (top-24 on lane-c4, the clean-clone run of 9a32a90):
+*Routed strip, metal layers (top-26 on lane-c5, the clean-clone run of 41b66ae):
 lanes 0 and 1, the top's region with its two replacement stores, lanes 2 and 3
 (mirrored).*
 
-**Release 1.0. Status: both levels are SIGNOFF PASS; three of the project's own
-checks still fail, each by a small margin.** One `make signoff RECORD=--record`
-from a clean clone of 9a32a90, with an empty build folder, built both levels from
-the RTL and gave SIGNOFF PASS at the lane and at the top (lane-c4 and top-24 in
-the run table). The project's own checks ran after it. The stricter antenna deck,
-TopMetal2 spacing, DC current density, flat clock-pin slew, the scan shift
-simulation and the four-state check pass. Flat timing of the top with its four
-lanes misses hold by 0.013 ns on 68 interface outputs at the fast corner, one lane
-port of 508 takes 5.503 ns outside against its 5.5 ns budget, and the top's
-region holds 70.2% of its rows after routing against the 70% that the floorplan
-check allows, so the design does not yet meet every bar that this project sets
-itself (see Open items). A run with three changed flow settings from the same
-placement (top-25, not a clean-clone run) passed all three. The lane is lane-c2's
-layout, rebuilt byte for byte. The top's RTL was changed after the freeze, on the
-reports of top-8 and top-18: the collector's lane choice, each lane buffer's head
-and the head's selects are now registers, with the egress stream the same cycle
-for cycle (the bench gives the same figures in every run, and assertions check
-each new register). The flow changes that closed the top are in the run records
-*Top closure: the collector's grant and head registers* and *Top: the project's
-own checks after sign-off*.
+**Release 1.0. Status: both levels are SIGNOFF PASS; one of the project's own
+checks fails.** One `make signoff RECORD=--record` from a clean clone of 41b66ae,
+with an empty build folder, built both levels from the RTL and gave SIGNOFF PASS
+at the lane and at the top (lane-c5 and top-26 in the run table). The project's
+own checks ran after it. Flat timing of the top with its four lanes at both
+corners in both modes, the port budgets of every lane port in every slot, the
+floorplan figures after routing, TopMetal2 spacing, DC current density, flat
+clock-pin slew, the scan shift simulation through every chain (and its run on a
+broken chain, which fails as it must) and the four-state check pass. The stricter
+antenna deck fails on one gate inside the east replacement store, at a ratio of
+256.8 against 220, where the clean-clone run of 9a32a90 had none over 220, so the
+design does not yet meet every bar that this project sets itself (see Open
+items). `signoff run --release` passed on both levels of
+the clean-clone run of 9a32a90 (lane-c4 and top-24), whose top differs from
+top-26 in three flow settings; it was not repeated on top-26. The lane is
+lane-c2's layout, rebuilt byte for byte. The top's RTL was changed after the
+freeze, on the reports of top-8 and top-18: the collector's lane choice, each lane
+buffer's head and the head's selects are now registers, with the egress stream the
+same cycle for cycle (the bench gives the same figures in every run, and
+assertions check each new register). The flow changes that closed the top are in
+the run records *Top closure: the collector's grant and head registers* and
+*Top: the project's own checks after sign-off*.
 
 ## Targets
 
@@ -44,38 +46,38 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| lane setup, 117.5 MHz, slow corner | no negative slack | +0.013 ns (func, under the budget split), +17.96 ns (shift) | lane sign-off, clean-clone run of 9a32a90 | met |
-| lane hold, fast corner | no negative slack | +0.052 ns | lane sign-off, clean-clone run of 9a32a90 | met |
-| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within, clean | lane sign-off, clean-clone run of 9a32a90 | met |
-| lane clock-pin slew, typical corner | at most 150 ps | 91.5 ps | lane sign-off, clean-clone run of 9a32a90 | met |
-| lane static IR drop | at most 1.5% | 0.17% at 76.37 mW | lane sign-off, clean-clone run of 9a32a90 | met |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS | lane sign-off, clean-clone run of 9a32a90 | met |
-| lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,034 logic cells (46,043 synthesized), 54,146 placed | lane sign-off, clean-clone run of 9a32a90 | within the size bar |
+| lane setup, 117.5 MHz, slow corner | no negative slack | +0.013 ns (func, under the budget split), +17.96 ns (shift) | lane sign-off, clean-clone run of 41b66ae | met |
+| lane hold, fast corner | no negative slack | +0.052 ns | lane sign-off, clean-clone run of 41b66ae | met |
+| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within, clean | lane sign-off, clean-clone run of 41b66ae | met |
+| lane clock-pin slew, typical corner | at most 150 ps | 91.5 ps | lane sign-off, clean-clone run of 41b66ae | met |
+| lane static IR drop | at most 1.5% | 0.17% at 76.37 mW | lane sign-off, clean-clone run of 41b66ae | met |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS | lane sign-off, clean-clone run of 41b66ae | met |
+| lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,034 logic cells (46,043 synthesized), 54,146 placed | lane sign-off, clean-clone run of 41b66ae | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659 | met |
-| throughput | at least 469.5 MB/s | 469.71 MB/s | top bench in the top sign-off, clean-clone run of 9a32a90 | met |
-| latency at 40-byte patterns | at most 160 cycles | 158 (worst run: resets, with a reset in mid-traffic), 144 (workload) | top bench in the top sign-off, clean-clone run of 9a32a90 | met |
-| bench | every run passes | every run at both levels, 19 named reset tests | both sign-offs, clean-clone run of 9a32a90 | met |
-| coverage | 90% of lines and branches | lane 100% and 99.08%, top 100% and 99.30% | both sign-offs, clean-clone run of 9a32a90 | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 86.7% and 85%; top 86.7% and 90% | both sign-offs, clean-clone run of 9a32a90 | met |
-| top setup, slow corner | no negative slack | +0.099 ns (func), +6.90 ns (shift) | top sign-off, clean-clone run of 9a32a90 | met |
-| top hold | no negative slack | +0.070 ns (fast), +0.118 ns (typical), +0.190 ns (slow) | top sign-off, clean-clone run of 9a32a90 | met |
-| top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations | top sign-off, clean-clone run of 9a32a90 | met |
-| top clock-pin slew, typical corner | at most 150 ps | 134.5 ps | top sign-off, clean-clone run of 9a32a90 | met |
-| top port-register skew | at most 0.5 ns from the mean | 0.332 ns | top sign-off, clean-clone run of 9a32a90 | met |
-| top static IR drop | at most 1.5% | 0.24% at 321 mW with the four lanes | top sign-off, clean-clone run of 9a32a90 | met |
-| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, clean-clone run of 9a32a90 | met |
-| top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, clean-clone run of 9a32a90 | within the size bar |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off, clean-clone run of 9a32a90 | met |
-| flat timing of top and four lanes | clean setup and hold, both corners and modes | 18 of 20 items pass: setup +0.064 ns (slow); hold -0.013 ns (fast, 68 outputs: 65 egress and 3 of `ig_cr_tag`, func and shift) | `checks/run_all.sh`, clean-clone run of 9a32a90 | open, listed |
-| lane port budgets per instance | each lane port within its budget | 507 of 508: lane 2's `fto_cf_done` takes 5.503 ns outside against 5.5 | `checks/run_all.sh`, clean-clone run of 9a32a90 | open, listed |
-| top region utilization and floorplan figures after routing | at most 70% | 70.2% of the region's rows (20 of 21 items pass) | `checks/run_all.sh`, clean-clone run of 9a32a90 | open, listed |
-| TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, clean-clone run of 9a32a90 | met |
-| DC current density | own check | PASS, 40 of 40 items | `checks/run_all.sh`, clean-clone run of 9a32a90 | met |
-| clock-pin slew, flat | own check | PASS, 6 of 6 items | `checks/run_all.sh`, clean-clone run of 9a32a90 | met |
-| stricter antenna deck | no gate over the ratio of 220 | PASS, 2 of 2 items: no gate over 220 at either level; the top has two between 200 and 220 (worst 212.6), the lane none | `checks/run_all.sh`, clean-clone run of 9a32a90 | met |
-| scan shift through every chain | own check | every chain of both levels passes; a chain broken on purpose fails as it must | `make scan-shift`, clean-clone run of 9a32a90 | met |
-| four-state check | no control output unknown after reset | pass | `tests/xcheck.sh`, clean-clone run of 9a32a90 | met |
+| throughput | at least 469.5 MB/s | 469.71 MB/s | top bench in the top sign-off, clean-clone run of 41b66ae | met |
+| latency at 40-byte patterns | at most 160 cycles | 158 (worst run: resets, with a reset in mid-traffic), 144 (workload) | top bench in the top sign-off, clean-clone run of 41b66ae | met |
+| bench | every run passes | every run at both levels, 19 named reset tests | both sign-offs, clean-clone run of 41b66ae | met |
+| coverage | 90% of lines and branches | lane 100% and 99.08%, top 100% and 99.30% | both sign-offs, clean-clone run of 41b66ae | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 86.7% and 85%; top 86.7% and 90% | both sign-offs, clean-clone run of 41b66ae | met |
+| top setup, slow corner | no negative slack | +0.110 ns (func), +6.90 ns (shift) | top sign-off, clean-clone run of 41b66ae | met |
+| top hold | no negative slack | +0.042 ns (fast), +0.114 ns (typical), +0.201 ns (slow) | top sign-off, clean-clone run of 41b66ae | met |
+| top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations | top sign-off, clean-clone run of 41b66ae | met |
+| top clock-pin slew, typical corner | at most 150 ps | 138.1 ps | top sign-off, clean-clone run of 41b66ae | met |
+| top port-register skew | at most 0.5 ns from the mean | 0.317 ns | top sign-off, clean-clone run of 41b66ae | met |
+| top static IR drop | at most 1.5% | 0.25% at 321 mW with the four lanes | top sign-off, clean-clone run of 41b66ae | met |
+| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, clean-clone run of 41b66ae | met |
+| top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, clean-clone run of 41b66ae | within the size bar |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off, clean-clone run of 41b66ae | met |
+| flat timing of top and four lanes | clean setup and hold, both corners and modes | PASS, 20 of 20 items: setup +0.064 ns (slow), hold +0.004 ns (fast, `ig_cr_tag[6]`) | `checks/run_all.sh`, clean-clone run of 41b66ae | met |
+| lane port budgets per instance | each lane port within its budget | PASS, 508 of 508: the worst, lane 2's `fto_cf_done`, takes 5.256 ns outside against 5.5 | `checks/run_all.sh`, clean-clone run of 41b66ae | met |
+| top region utilization and floorplan figures after routing | at most 70% | PASS, 21 of 21 items: 69.1% of the region's rows | `checks/run_all.sh`, clean-clone run of 41b66ae | met |
+| TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, clean-clone run of 41b66ae | met |
+| DC current density | own check | PASS, 40 of 40 items | `checks/run_all.sh`, clean-clone run of 41b66ae | met |
+| clock-pin slew, flat | own check | PASS, 6 of 6 items | `checks/run_all.sh`, clean-clone run of 41b66ae | met |
+| stricter antenna deck | no gate over the ratio of 220 | 1 gate over 220: 256.8 from Metal4 on, at an input pin of the east store, 40.41 um inside its east edge; the lane has none over 200 | `checks/run_all.sh`, clean-clone run of 41b66ae | open, listed |
+| scan shift through every chain | own check | every chain of both levels passes; a chain broken on purpose fails as it must | `make scan-shift`, clean-clone run of 41b66ae | met |
+| four-state check | no control output unknown after reset | pass | `tests/xcheck.sh`, clean-clone run of 41b66ae | met |
 
 ## Size
 
@@ -92,8 +94,8 @@ give (32,000 a lane, 24,000 for the top), buffers and ties aside.
 
 | level | planned cells | logic cells (buffers and ties aside) | synthesized cells | run, commit |
 |---|---|---|---|---|
-| lane | 16,000 | 35,034 | 46,043 | lane sign-off, clean-clone run of 9a32a90 |
-| top, own logic | 12,000 | 14,770 | 16,096 (5,036 registers) | top sign-off, clean-clone run of 9a32a90 |
+| lane | 16,000 | 35,034 | 46,043 | lane sign-off, clean-clone run of 41b66ae |
+| top, own logic | 12,000 | 14,770 | 16,096 (5,036 registers) | top sign-off, clean-clone run of 41b66ae |
 | strip | 76,000 | about 154,906 (4 x 35,034 + 14,770) | | |
 
 ## Documents
@@ -145,18 +147,17 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 ## Open items
 
-Each failing item stands in `signoff/pending` with its figure and cause. The sign-off runs of both levels pass; the open items are the project's own checks that fail, the checks that do not exist, and the weaknesses found.
+The failing item stands in `signoff/pending` with its figure and cause. The sign-off runs of both levels pass; the open items are the project's own check that fails, the checks that do not exist, the weaknesses found, and the history of the last misses.
 
-- Flat timing of the top with all four lanes (both corners, both modes): 18 of 20 items pass in the clean-clone run of 9a32a90. Hold misses by 0.013 ns on 68 outputs at the fast corner (65 egress and 3 of `ig_cr_tag`), in both modes, because the flat run's port reference lies among the lanes' registers, clocked about 0.09 ns after the top's at that corner; the top alone holds them by 0.079 ns or more.
-- Lane port budgets in every slot: 507 of 508 items pass in the clean-clone run of 9a32a90; lane 2's `fto_cf_done` takes 5.503 ns outside against 5.5.
-- The floorplan figures after routing: 20 of 21 items pass in the clean-clone run of 9a32a90; the region holds 70.2% of its rows against the check's 70%.
-- The three misses above were each tried two ways in this run's flow, and a third setting for each (lane outputs held to 4.9 ns instead of 5.0, 0.2 ns of extra output hold instead of 0.1, the collector's head registers 0.5 ns late instead of 0.7) passed all three in top-25, a run from top-23's placement outside a clean clone (run record *Top: the project's own checks after sign-off*). Those settings are not in 9a32a90; a clean-clone `make signoff` with them was started at 21:10 UTC and had not ended when this README was written.
+- The stricter antenna deck (ratio 220) marks one gate in the clean-clone run of 41b66ae: 256.8 from Metal4 on, at an input pin of the east replacement store (`u_store.g_store[1]`), 40.41 um inside its east edge. The top's diodes protect the gates that the lanes drive and the nets between lanes, not the stores' inputs, and sign-off's antenna check on the routed wires passes it. In the clean-clone run of 9a32a90 the worst gate, also at an east store pin, read 212.6. No fix has been tried.
+
+- Flat timing, the lane port budgets and the region's utilization failed by small margins in the clean-clone run of 9a32a90 (hold -0.013 ns on 68 outputs, one port at 5.503 ns against 5.5, 70.2% of the rows). Three flow settings closed them (lane outputs held to 4.9 ns instead of 5.0, 0.2 ns of extra output hold instead of 0.1, the collector's head registers 0.5 ns late instead of 0.7), first in top-25 and then in the clean-clone run of 41b66ae (run record *Top: the project's own checks after sign-off*). The flat hold passes by 4 ps, on `ig_cr_tag[6]`, which the extra output hold did not move.
 - The top region starts at 49.9% of its rows at the floorplan, against 52% within 2 points: the outline was frozen with the RTL at 50.8%, and the collector changes after the freeze took cells out. The floorplan check of `make ci` lists this target as waived, with that reason (flow/psr_top/waivers.tcl).
-- `signoff run --release` gave SIGNOFF PASS on top-24 (30 checks, runs/release_psr_top.txt) and on lane-c4 (29 checks, runs/release_psr_lane.txt).
+- `signoff run --release` gave SIGNOFF PASS on lane-c4 (29 checks, runs/release_psr_lane.txt) and top-24 (30 checks, runs/release_psr_top.txt), the clean-clone run of 9a32a90. It was not repeated on top-26, whose flow differs from top-24's in the three settings above; lane-c5 is lane-c4's layout.
 - The design has no capture mode, so the switch of `scan_en` between shifting and capture is not timed, and no test patterns were generated.
 - The lane's timing views carry no derate (written with and without the lane constraints' 5% derates they are byte for byte the same), so the top derates the lane's arcs once. The top's setup and hold checks at the lane's inputs, which are the views' check arcs, are not derated at all, which leaves about 0.15 ns of a lane's inside input path underated in the top's own sign-off; the flat timing check times those paths derated through the lane.
-- The leaf sizing runs before the far-sink split, so a leaf made `sg13g2_buf_4` for four registers can end up driving a split buffer far off: the flat clock-slew check's worst pin is such a leaf in lane 2's head-register tree, 413 ps at the slow corner against its 1,000 ps limit (top-24).
+- The leaf sizing runs before the far-sink split, so a leaf made `sg13g2_buf_4` for four registers can end up driving a split buffer far off: the flat clock-slew check's worst pin at the slow corner is such a leaf in lane 2's head-register tree, 333 ps against its 1,000 ps limit (top-26; 413 ps in top-24).
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the project's own TopMetal2 check measures without the deck's shielding.
 - The platform's wire figures give Metal5 less than half the capacitance that extraction gives the routed top, so the top's long paths read better at the global route than once extracted; the top closes with setup margin in the flow's repairs instead.
-- The collector's head gates are clocked 0.7 ns late on purpose (their enables follow `eg_ready`); the hold buffers that this brings sit on the paths into the head registers (567 chains, most of the top's 35,343 um2 of hold buffers in top-24).
+- The collector's head gates are clocked 0.5 ns late on purpose (their enables follow `eg_ready`); the hold buffers that this brings sit on the paths into the head registers.
 - Four of the top's 30 drawn mutants and two control mutants survive, and four of the lane's 30 and three of its control mutants; their reasons are in the run record *Mutants: the RTL as Yosys reads it*.
