@@ -129,16 +129,24 @@ $(LANE)/6_final.key: $(LANE)/5_3_eco.odb FORCE
 $(LANE)/6_final.odb: $(LANE)/6_final.key
 	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/finish.tcl 2>&1 | tee $(LANE)/logs/6_final.log | grep --line-buffered -E "^(finish|check|report|Error)"
 
-$(LANE)/6_final.gds: $(LANE)/6_final.odb flow/gds.py
+# The GDS and the views are keyed on content like the stages, so that a new checkout over a kept
+# build folder does not make them again.
+$(LANE)/6_gds.key: $(LANE)/6_final.odb FORCE
+	$(call stage_key,$< flow/gds.py)
+
+$(LANE)/6_final.gds: $(LANE)/6_gds.key
 	klayout -zz -r flow/gds.py -rd def_file=$(LANE)/6_final.def -rd design=psr_lane -rd lef_files="$(KIT_TECH_LEF) $(KIT_LEF) $(SRAM_LEF)" \
 		-rd gds_files="$(KIT_GDS) $(SRAM_GDS)" -rd out=$@ 2>&1 | tee $(LANE)/logs/6_gds.log | grep -E "^gds"
 
 # Write each timing view in a session of its own, from the routed lane and its extracted wires.
-$(LANE)/psr_lane.lef: $(LANE)/6_final.odb flow/abstract.tcl
+$(LANE)/7_abstract.key: $(LANE)/6_final.odb FORCE
+	$(call stage_key,$< flow/lib/kit.tcl flow/psr_lane/setup.tcl flow/abstract.tcl constraints/psr_lane/func.sdc)
+
+$(LANE)/psr_lane.lef: $(LANE)/7_abstract.key
 	DESIGN=psr_lane OUT=$(LANE) STAGE=6_final VIEWS=$(@D) VIEW=lef $(OPENROAD_LANE) flow/abstract.tcl > $(LANE)/logs/7_abstract_lef.log 2>&1
 	@tail -1 $(LANE)/logs/7_abstract_lef.log
 
-$(LANE)/psr_lane_%.lib: $(LANE)/6_final.odb flow/abstract.tcl
+$(LANE)/psr_lane_%.lib: $(LANE)/7_abstract.key
 	DESIGN=psr_lane OUT=$(LANE) STAGE=6_final VIEWS=$(@D) VIEW=$* $(OPENROAD_LANE) flow/abstract.tcl > $(LANE)/logs/7_abstract_$*.log 2>&1
 	@tail -1 $(LANE)/logs/7_abstract_$*.log
 
@@ -209,16 +217,22 @@ $(TOP)/6_final.odb: $(TOP)/6_final.key
 	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/finish.tcl 2>&1 | tee $(TOP)/logs/6_final.log | grep --line-buffered -E "^(finish|check|report|Error)"
 
 # The lane's own GDS comes first, so that its cells and vias stand as routed there.
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/gds.py
+$(TOP)/6_gds.key: $(TOP)/6_final.odb $(LANE)/6_final.gds $(LANE)/psr_lane.lef FORCE
+	$(call stage_key,$(filter-out FORCE,$^) flow/gds.py)
+
+$(TOP)/6_final.gds: $(TOP)/6_gds.key
 	klayout -zz -r flow/gds.py -rd def_file=$(TOP)/6_final.def -rd design=psr_top \
 		-rd lef_files="$(KIT_TECH_LEF) $(KIT_LEF) $(SRAM_LEF) $(LANE)/psr_lane.lef" \
 		-rd gds_files="$(LANE)/6_final.gds $(KIT_GDS) $(SRAM_GDS)" -rd blocks=psr_lane -rd out=$@ 2>&1 | tee $(TOP)/logs/6_gds.log | grep -E "^gds"
 
-$(TOP)/psr_top.lef: $(TOP)/6_final.odb flow/abstract.tcl
+$(TOP)/7_abstract.key: $(TOP)/6_final.odb FORCE
+	$(call stage_key,$< flow/lib/kit.tcl flow/psr_top/setup.tcl flow/abstract.tcl constraints/psr_top/func.sdc)
+
+$(TOP)/psr_top.lef: $(TOP)/7_abstract.key
 	DESIGN=psr_top OUT=$(TOP) STAGE=6_final VIEWS=$(@D) VIEW=lef $(OPENROAD_TOP) flow/abstract.tcl > $(TOP)/logs/7_abstract_lef.log 2>&1
 	@tail -1 $(TOP)/logs/7_abstract_lef.log
 
-$(TOP)/psr_top_%.lib: $(TOP)/6_final.odb flow/abstract.tcl
+$(TOP)/psr_top_%.lib: $(TOP)/7_abstract.key
 	DESIGN=psr_top OUT=$(TOP) STAGE=6_final VIEWS=$(@D) VIEW=$* $(OPENROAD_TOP) flow/abstract.tcl > $(TOP)/logs/7_abstract_$*.log 2>&1
 	@tail -1 $(TOP)/logs/7_abstract_$*.log
 

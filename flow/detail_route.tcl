@@ -25,6 +25,31 @@ puts "route: detailed route in [expr {[clock seconds] - $start}] s"
 write_db $out/5_2_routed.odb
 puts "route: wrote $out/5_2_routed.odb"
 
+# A level may add cells beside its routed wires (after_detailed_route in its backend settings,
+# which returns the nets it joined them to), with room made by taking the fillers out. Those
+# nets lose their wires and are routed again from new guides, because the detailed router alone
+# left 116 such nets open in top-28.
+if {[llength [info procs after_detailed_route]]} {
+    if {![info exists route_incremental_args]} {
+        set route_incremental_args {}
+    }
+    remove_fillers
+    global_route -start_incremental {*}$route_incremental_args
+    set nets [after_detailed_route]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental {*}$route_incremental_args -congestion_report_file $out/reports/5_2_additions_congestion.rpt
+    report_overflow $out/reports/5_2_additions_congestion.rpt
+    filler_placement $fill_cells
+    global_connect
+    set start [clock seconds]
+    detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+    puts "route: [llength $nets] nets of the level's additions routed again, detailed route in [expr {[clock seconds] - $start}] s"
+}
+
 # Repair antennas that detailed routing left, with room made by taking the fillers out, and
 # route the changed nets again.
 for {set round 1} {$round <= 2} {incr round} {

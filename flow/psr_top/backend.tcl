@@ -153,6 +153,89 @@ proc protect_edge_gates {} {
     protect_lane_links
 }
 
+# Give each input of the stores a diode beside its pin once the top is routed, clock pins and
+# tie nets excepted, so that the router joins it to the pin's side of the net below Metal4. The
+# stores' gates are small; the router reaches their pins on Metal2 and Metal3 and crosses the
+# stores' Metal4 supply pins by short Metal5 bridges, so the pin's side of a net can gather
+# Metal3 and Metal4 before the driver's side joins it through Metal5, and the stricter antenna
+# deck counts a driver's diffusion only where a lower metal joins it. In top-26 that deck read
+# 256.8 at the east store's A_ADDR[4] (29 um of Metal3 and 160 um of Metal4 on the pin's side)
+# and 213.6 at its A_ADDR[5] (44 um and 92 um), both driven by repair buffers 170 um and more
+# away and joined to them through Metal5.
+# The diodes go in after detailed routing, into the rows' free sites with every other cell
+# locked, because in top-27, put in before global routing (566 of them, tie nets included),
+# they moved the cells by the stores' pins, and the repair that followed put a sg13g2_buf_2 on
+# the west store's read data: the extracted setup slack fell from 0 to -0.361 ns at the slow
+# corner. The rows within 80 um of the stores' pin edges are 85 to 91% full, so in top-28 the
+# diodes landed 70 to 190 um from their pins; the router joins each where it meets the net.
+set store_diode_reach 14.0
+
+proc protect_store_inputs {} {
+    global antenna_diode store_diode_reach
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set reach [expr {round($store_diode_reach * $units)}]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {![string match RM_* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+                    set tied 1
+                }
+            }
+            if {$tied} continue
+            lassign [$term getAvgXY] found x y
+            if {$x <= [$box xMin]} {
+                set x [expr {$x - $reach}]
+            } elseif {$x >= [$box xMax]} {
+                set x [expr {$x + $reach}]
+            } elseif {$y <= [$box yMin]} {
+                set y [expr {$y - $reach}]
+            } else {
+                set y [expr {$y + $reach}]
+            }
+            set diode [odb::dbInst_create $block $master "store_diode_[expr {[llength $diodes] + 1}]"]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            lappend diodes [list $diode $x $y]
+        }
+    }
+
+    # legalise the diodes alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match store_diode_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set moved 0
+    foreach entry $diodes {
+        lassign $entry diode x y
+        lassign [$diode getLocation] placed_x placed_y
+        set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
+    }
+    puts [format "route: %d diodes beside the stores' inputs, the farthest %.1f um from its place" \
+        [llength $diodes] [expr {$moved / $units}]]
+    return [lsort -unique [lmap entry $diodes {[[lindex $entry 0] findITerm A] getNet}]]
+}
+
+proc after_detailed_route {} {
+    return [protect_store_inputs]
+}
+
 # Give each net between neighbouring lanes a diode in the gap, joined below Metal4. A lane's
 # own diode on an input can reach its gate only through Metal5, and in top-21 the stricter
 # antenna deck read 282.6 on the hold buffer behind fti_cf_rdata[2] in lanes 1 and 2, to which
