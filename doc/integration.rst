@@ -12,20 +12,26 @@ four placements of the hardened lane partition ``psr_lane`` and the top level
 *Rasalgethi-PSR interface*, and the design in *Rasalgethi-PSR specification*.
 
 The lane and the top are signed off. ``make signoff`` ran from a clean clone of
-41b66ae with an empty build folder (142 minutes), built both levels at that
-commit and made the hand-off kit, and its sign-off gives SIGNOFF PASS for the
-lane (lane-c5, 28 checks) and for the top (top-26, 29 checks). The top is of the current RTL, in
-which the collector's lane choice and each buffer's head and its selects are
-registers, with the same egress stream cycle for cycle. Six of the project's
-seven own checks of the pair pass: flat timing of the top with four lanes (hold met by
+e214072 with an empty build folder (02:23 to 05:38 UTC), built both levels at
+that commit and made the hand-off kit, and its sign-off gives SIGNOFF PASS for
+the lane (lane-c6, 28 checks) and for the top (top-30, 29 checks). The lane is
+lane-c5's layout, byte for byte. The top is of the current RTL, in which the
+collector's lane choice and each buffer's head and its selects are registers,
+with the same egress stream cycle for cycle. After detailed routing its flow
+puts an antenna diode beside each store input that no tie cell holds (280
+diodes on 132 nets) and routes those nets again. All seven of the project's own
+checks of the pair pass: flat timing of the top with four lanes (hold met by
 0.004 ns at the fast corner), all 508 lane port budgets, the floorplan figures
-(the top's region at 69.1% of its rows against 70%), TopMetal2 spacing, DC
-current density and the flat clock-pin slew. The stricter antenna deck passes
-on the lane but finds one gate in the top at a ratio of 256.8 against 220,
-inside the east store. The three checks that failed in the clean-clone run of
-9a32a90 (top-24) pass with three settings of the top's flow that 41b66ae
-changed. The release run (``signoff run --release``) was made
-on top-24 and lane-c4 and was not repeated on top-26 (see `Open items`_).
+(the top's region at 69.2% of its rows against 70%), TopMetal2 spacing, DC
+current density, the flat clock-pin slew and the stricter antenna deck (no gate
+over 200 in the lane; in the top none over 220 and one at 207.5 inside the east
+store). On top-26 that deck found one gate at a ratio of 256.8 against 220 inside
+the east store, and the diodes were added for it. The scan shift simulation
+through every chain, its run on a broken chain (which fails as it must) and the
+four-state check pass in the same run. The three checks that failed in the clean-clone run of 9a32a90
+(top-24) pass with three settings of the top's flow that 41b66ae changed. The
+release run (``signoff run --release``) passed on top-30 (30 checks) and on
+lane-c5 (29 checks), which is lane-c6's layout (see `Open items`_).
 Every figure below names the run that gave it, and the tables name where it was
 read. The runs are listed in the table of runs (*Runs*).
 
@@ -42,20 +48,24 @@ read. The runs are listed in the table of runs (*Runs*).
    * - lane-c2
      - lane-4 rebuilt in a fresh clone, with identical netlist and views
      - layout and logs in ``build/psr_lane``
-   * - lane-c5
-     - the clean-clone run of 41b66ae, lane: ``make signoff`` from a clean
-       clone, whose lane is lane-c4, lane-c3 and lane-c2 byte for byte (the
-       same final DEF, netlist, abstract and timing views)
+   * - lane-c6
+     - the clean-clone run of e214072, lane: ``make signoff`` from a clean
+       clone, whose lane is lane-c5, lane-c4, lane-c3 and lane-c2 byte for byte
+       (the same final DEF, netlist, abstract and timing views)
      - sign-off folder ``build/signoff/psr_lane`` and layout in
        ``build/psr_lane`` of the clean clone
-   * - top-26
-     - the clean-clone run of 41b66ae, top: the current RTL and flow, routed on
-       lane-c5's views
+   * - top-30
+     - the clean-clone run of e214072, top: the current RTL and flow, with a
+       diode beside each store input, routed on lane-c6's views
      - sign-off folder ``build/signoff/psr_top``, layout and logs in
        ``build/psr_top``, hand-off kit in ``build/handoff`` of the clean clone
+   * - top-26
+     - the clean-clone run of 41b66ae, top: the flow before the store-input
+       diodes, routed on lane-c5's views (lane-c5 is lane-c6's layout)
+     - ``build/signoff/psr_top`` and ``build/psr_top`` of that clean clone
    * - top-24
      - the clean-clone run of 9a32a90, top: the flow before the last three
-       settings, routed on lane-c4's views (lane-c4 is lane-c5's layout)
+       settings, routed on lane-c4's views (lane-c4 is lane-c6's layout)
      - ``build/signoff/psr_top`` and ``build/psr_top`` of that clean clone
    * - top-8
      - routed top of the RTL before the collector change, on lane-4's views,
@@ -63,17 +73,19 @@ read. The runs are listed in the table of runs (*Runs*).
      - sign-off folder ``build/signoff/psr_top``, layout and logs in
        ``build/top8``
    * - own checks
-     - ``checks/run_all.sh`` on lane-c5 and top-26
+     - ``checks/run_all.sh`` on lane-c6 and top-30
      - ``build/checks`` of the clean clone
 
-The clean clone was made of 41b66ae. Figures of the layout (outline, pins,
+The clean clone was made of e214072. Figures of the layout (outline, pins,
 supply straps, signal wires near the ends and the shapes near the edges) were
-read from top-26's final DEF and lane-c5's, without writing to either. Top-26's
-outline, pins, rows and supply wiring are the same as top-24's, top-21's and
-top-8's, line for line in the DEF, and its placement is top-24's. Lane-c5's
-sign-off gives every figure of lane-c4's and lane-c3's, and the same lane
-figures as lane-4 and lane-c2 where they were compared (power, IR drop,
-clock-pin slew and scan chains), so the lane's rows name lane-c5.
+read from top-30's final DEF and lane-c6's, without writing to either. Top-30's
+outline, pins, rows and supply wiring are the same as top-26's, line for line
+in the DEF, and so the same as top-24's, top-21's and top-8's. Its databases up
+to the first detailed route are top-26's byte for byte, so its placement and
+clock tree are top-26's. Lane-c6's final DEF is lane-c5's byte for byte, and its
+sign-off gives every figure of lane-c5's, lane-c4's and lane-c3's, and the same
+lane figures as lane-4 and lane-c2 where they were compared (power, IR drop,
+clock-pin slew and scan chains), so the lane's rows name lane-c6.
 
 Outline and placement
 ---------------------
@@ -82,7 +94,7 @@ The origin is the south-west corner of the strip. The lanes stand on the south
 edge, and the service channel, which carries the clock, resets, ``hold`` and the
 scan signals to the lanes, runs along their north edges.
 
-.. list-table:: Outline (top-26, ``build/psr_top``)
+.. list-table:: Outline (top-30, ``build/psr_top``)
    :header-rows: 1
    :widths: 30 70
 
@@ -116,7 +128,7 @@ The east and west ends abut other blocks and carry no pins. The 2.88 um between
 each end and the core are empty. The TopMetal2 supply straps and the Metal1
 rails stop at the core edge, the tie columns' Metal2 supply straps lie 5.42 um
 from each end, and the nearest signal wire runs 4.80 um from the west end and
-3.84 um from the east end (centre lines, top-26).
+3.84 um from the east end (centre lines, top-30).
 
 Keep-outs
 ~~~~~~~~~
@@ -127,10 +139,10 @@ channel and in every lane, and TopMetal2 carries the supply straps from end to
 end. Route nothing of the chip across the strip.
 
 On the north and south edges the VSS rail of the outermost row lies on the die
-edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-26,
+edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-30,
 ``build/psr_top``). Keep your shapes clear of this band by the kit's spacing rules.
 
-.. list-table:: VSS shapes beyond the die edge (top-26, ``build/psr_top``)
+.. list-table:: VSS shapes beyond the die edge (top-30, ``build/psr_top``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -160,7 +172,7 @@ edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-26,
      - the same stacks
 
 ``make top-abstract`` writes the top's abstract (``psr_top.lef``) and its
-Liberty views from the final database. In top-26's abstract every layer from
+Liberty views from the final database. In top-30's abstract every layer from
 Metal1 to TopMetal2 is blocked from x = 2.88 to 6557.76 um and from y = -0.63 to
 1308.51 um, so the blockage covers these shapes. The abstract and the views lie
 in ``build/psr_top`` and are not part of the hand-off kit.
@@ -172,7 +184,7 @@ Every signal pin of ``psr_top`` is on Metal4, 0.2 um wide and 1.0 um deep, at
 the die edge. Within a bus the bits run from bit 0 in the west to the highest
 bit in the east.
 
-.. list-table:: Signal pins by edge (top-26, ``build/psr_top``)
+.. list-table:: Signal pins by edge (top-30, ``build/psr_top``)
    :header-rows: 1
    :widths: 12 8 10 10 26 34
 
@@ -205,7 +217,7 @@ bit in the east.
 Both rows of pins are centred on the top's region (x = 3280.32 um) and lie in
 the middle third of their edge.
 
-.. list-table:: Pin groups from west to east (top-26, ``build/psr_top``)
+.. list-table:: Pin groups from west to east (top-30, ``build/psr_top``)
    :header-rows: 1
    :widths: 12 30 10 24 24
 
@@ -356,7 +368,7 @@ the middle third of their edge.
      - 3568.32
      - 3677.76
 
-Every signal pin meets a buffer inside the strip before any logic (top-26,
+Every signal pin meets a buffer inside the strip before any logic (top-30,
 ``build/signoff/psr_top``), except ``eg_offset[15:13]``, which are driven by
 tie-low cells. ``ig_ready``,
 ``ig_cr_valid``, ``ig_cr_last`` and ``eg_valid`` are formed from registers by a
@@ -372,9 +384,9 @@ straps that run east to west across the core, VSS below VDD in each pair. Inside
 the strip the straps are joined to TopMetal1 straps (2.2 um wide at a 75.6 um
 pitch) in the top's region and service channel, and to the lanes' supply pins,
 which are 18 VDD and 18 VSS TopMetal1 straps of 2.2 um at a 75.6 um pitch over
-the height of each lane's core (lane-c5).
+the height of each lane's core (lane-c6).
 
-.. list-table:: Supply pins (top-26, ``build/psr_top``)
+.. list-table:: Supply pins (top-30, ``build/psr_top``)
    :header-rows: 1
    :widths: 10 10 14 12 24 12 18
 
@@ -426,19 +438,19 @@ current.
    * - whole strip
      - 321.0 mW
      - 267.5 mA
-     - top-26, ``build/signoff/psr_top``
+     - top-30, ``build/signoff/psr_top``
    * - each lane, within that
      - 76.37 mW
      - 63.6 mA
-     - lane-c5, ``build/signoff/psr_lane``
+     - lane-c6, ``build/signoff/psr_lane``
    * - the top's own cells and stores
      - 15.5 mW
      - 12.9 mA
-     - top-26 less four lanes
+     - top-30 less four lanes
    * - each TopMetal2 strap, on average
      -
      - 10.3 mA
-     - top-26, 267.5 mA over 26 straps
+     - top-30, 267.5 mA over 26 straps
 
 The current at the slow and fast corners, and any dynamic current, were not
 measured.
@@ -448,7 +460,7 @@ The specification shares the 3% static IR drop of each rail between the levels,
 table adds the worst point of each level, which lie in different places, so the
 sum is an upper bound.
 
-.. list-table:: Static IR drop at 1.20 V (lane-c5, ``build/signoff/psr_lane``, and top-26, ``build/signoff/psr_top``)
+.. list-table:: Static IR drop at 1.20 V (lane-c6, ``build/signoff/psr_lane``, and top-30, ``build/signoff/psr_top``)
    :header-rows: 1
    :widths: 10 20 20 24 26
 
@@ -459,9 +471,9 @@ sum is an upper bound.
      - Left of 3% (36 mV)
    * - VDD
      - 0.118% (1.42 mV)
-     - 0.245% (2.94 mV)
-     - 0.363% (4.36 mV)
-     - 2.637% (31.6 mV)
+     - 0.246% (2.95 mV)
+     - 0.364% (4.37 mV)
+     - 2.636% (31.6 mV)
    * - VSS
      - 0.172% (2.06 mV)
      - 0.245% (2.94 mV)
@@ -473,7 +485,7 @@ length, as the lane's analysis holds its TopMetal1 pins. The drop along the stra
 from the points where you feed them is therefore not in these figures and was
 not measured. A hand estimate with the sign-off's TopMetal2 resistance
 (0.0145 ohm per square, 23.8 ohm along one strap) and the average strap current
-spread in proportion to the lanes' and the top's power (top-26) gives 27.7 mV
+spread in proportion to the lanes' and the top's power (top-30) gives 27.7 mV
 (2.31%) at the middle of the strip when you feed both ends, and 122 mV when you
 feed one end. Fed from both ends, the straps alone take most of what the table leaves.
 
@@ -486,7 +498,7 @@ Via4 0.4 mA a cut, TopVia1 1.4 mA a cut, TopMetal1 15 mA/um, TopVia2 10 mA a cut
 TopMetal2 16 mA/um), with the currents of the sign-off's IR analysis. All 40 of
 its items pass.
 
-.. list-table:: Highest share of the DC limit (own checks on lane-c5 and top-26, ``build/checks``)
+.. list-table:: Highest share of the DC limit (own checks on lane-c6 and top-30, ``build/checks``)
    :header-rows: 1
    :widths: 10 10 18 16 16 30
 
@@ -552,7 +564,7 @@ Clocks
 ------
 
 ``core_clk`` enters on the north edge at x = 3182.88 um and ``mgmt_clk`` at
-x = 3176.16 um (top-26). From the ``core_clk`` pin, two trunks of
+x = 3176.16 um (top-30). From the ``core_clk`` pin, two trunks of
 ``sg13g2_buf_16`` repeaters run west and east along the service channel to each
 lane's clock pin at its north-inner corner, and the top's own tree starts at the
 same pin. The flow delays the nearer lanes' taps and the root of the top's tree
@@ -576,65 +588,65 @@ into the egress registers, and no port register is among them.
      - Run and folder
    * - ``core_clk`` to the top's 4,941 registers, mean (the reference of the
        port budgets)
-     - 4.064
-     - 2.562
-     - 1.745
-     - top-26, ``build/signoff/psr_top``
+     - 4.072
+     - 2.567
+     - 1.748
+     - top-30, ``build/signoff/psr_top``
    * - same, earliest to latest
-     - 3.743 to 4.725
-     - 2.343 to 2.961
-     - 1.602 to 2.007
-     - top-26, ``build/signoff/psr_top``
+     - 3.745 to 4.720
+     - 2.344 to 2.958
+     - 1.602 to 2.005
+     - top-30, ``build/signoff/psr_top``
    * - same without the head registers
-     - 3.743 to 4.348
-     - 2.343 to 2.732
-     - 1.602 to 1.844
-     - top-26, ``build/signoff/psr_top``
+     - 3.745 to 4.344
+     - 2.344 to 2.731
+     - 1.602 to 1.846
+     - top-30, ``build/signoff/psr_top``
    * - the collector's 456 head registers
-     - 4.224 to 4.725
-     - 2.662 to 2.961
-     - 1.821 to 2.007
-     - top-26, ``build/signoff/psr_top``
+     - 4.236 to 4.720
+     - 2.669 to 2.958
+     - 1.824 to 2.005
+     - top-30, ``build/signoff/psr_top``
    * - the 114 egress registers
-     - 3.994 to 4.006
-     - 2.527 to 2.536
-     - 1.725 to 1.731
-     - top-26, ``build/signoff/psr_top``
+     - 4.003 to 4.016
+     - 2.533 to 2.541
+     - 1.728 to 1.735
+     - top-30, ``build/signoff/psr_top``
    * - port registers of the top, largest distance from their mean
-     - 0.317
-     - 0.216
-     - 0.141
-     - top-26, ``build/signoff/psr_top``
+     - 0.320
+     - 0.219
+     - 0.143
+     - top-30, ``build/signoff/psr_top``
    * - the lanes' clock pins
      - 1.749 to 1.804
      - not measured
      - 0.757 to 0.778
-     - own checks on lane-c5 and top-26, ``build/checks``
+     - own checks on lane-c6 and top-30, ``build/checks``
    * - the lanes' port registers, mean of each lane
      - 4.075 to 4.128
      - not measured
      - 1.822 to 1.842
-     - own checks on lane-c5 and top-26, ``build/checks``
+     - own checks on lane-c6 and top-30, ``build/checks``
    * - spread of a lane's port registers
      - 0.330 to 0.331
      - not measured
      - 0.216
-     - own checks on lane-c5 and top-26, ``build/checks``
+     - own checks on lane-c6 and top-30, ``build/checks``
    * - ``mgmt_clk`` to its 95 registers, mean
      - 0.452
      - 0.281
      - 0.187
-     - top-26, ``build/signoff/psr_top``
+     - top-30, ``build/signoff/psr_top``
    * - same, earliest to latest
      - 0.447 to 0.461
      - 0.278 to 0.286
      - 0.185 to 0.190
-     - top-26, ``build/signoff/psr_top``
+     - top-30, ``build/signoff/psr_top``
 
-At the typical corner the worst clock-pin slew is 138.1 ps in the top (top-26)
-and 91.5 ps in a lane (lane-c5), against 150 ps. The own clock-slew check finds
-no clock pin over its Liberty limit at any corner on lane-c5 and top-26. Its
-worst is 333 ps against 1000 ps at the slow corner, on the output of an
+At the typical corner the worst clock-pin slew is 132.3 ps in the top (top-30)
+and 91.5 ps in a lane (lane-c6), against 150 ps. The own clock-slew check finds
+no clock pin over its Liberty limit at any corner on lane-c6 and top-30. Its
+worst is 323 ps against 1000 ps at the slow corner, on the output of an
 ``sg13g2_buf_4`` leaf of the gated tree of lane 2's head registers in the
 collector, which drives a far-sink buffer and a dummy load. At the typical and
 fast corners the worst share of its limit is on the clock pin of the class-map
@@ -645,14 +657,14 @@ Your clocks must deliver the following.
 - ``core_clk`` at 8.51 ns (117.5 MHz) and ``mgmt_clk`` at 20 ns (50 MHz), with no
   phase relation between them. In scan shift both run at 40 ns (25 MHz).
 - A waveform of 50% duty cycle, which is what the constraints assume. Pulse
-  width checks pass with 3.72 ns to spare at the slow corner (top-26).
+  width checks pass with 3.72 ns to spare at the slow corner (top-30).
 - Jitter within the uncertainty that the block was timed with, 250 ps for setup
   and 50 ps for hold on each clock.
 - An edge at your interface registers when the block's reference registers see
   theirs. The port budgets count from the mean arrival at the top's registers,
-  4.064 ns (slow), 2.562 ns (typical) and 1.745 ns (fast) after the edge at the
+  4.072 ns (slow), 2.567 ns (typical) and 1.748 ns (fast) after the edge at the
   ``core_clk`` pin, and 0.452, 0.281 and 0.187 ns after the edge at the
-  ``mgmt_clk`` pin (top-26). If your registers are clocked earlier or later than that,
+  ``mgmt_clk`` pin (top-30). If your registers are clocked earlier or later than that,
   the difference comes off the setup budget in one direction and off the hold
   margin in the other.
 - Both clocks running while either reset is asserted (see `Resets`_).
@@ -665,7 +677,7 @@ reference edge above. For an input it is the latest time after that edge at
 which the data may arrive at the pin. For an output it is the time that your
 logic needs after the pin before your register's edge. The minimum is 0 for
 every port, so an input must not change before the reference edge. The slack
-columns show what the block leaves inside (top-26, ``build/signoff/psr_top``,
+columns show what the block leaves inside (top-30, ``build/signoff/psr_top``,
 functional mode, worst port of each group named).
 
 .. list-table:: Port budgets and slack in functional mode
@@ -683,34 +695,34 @@ functional mode, worst port of each group named).
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 2.439 ns (``ig_data[25]``)
-     - 0.115 ns (``ig_bytes[2]``)
+     - 2.433 ns (``ig_data[25]``)
+     - 0.117 ns (``ig_bytes[2]``)
    * - ingress ready and credits (``ig_ready``, ``ig_cr_valid``,
        ``ig_cr_last``, ``ig_cr_tag``)
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 0.422 ns (``ig_ready``)
-     - 0.081 ns (``ig_cr_tag[6]``)
+     - 0.439 ns (``ig_ready``)
+     - 0.078 ns (``ig_cr_tag[6]``)
    * - egress words (``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_tag``,
        ``eg_offset``, ``eg_bytes``, ``eg_data``, ``eg_csum``)
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 1.740 ns (``eg_valid``), 4.313 ns on the others
+     - 1.736 ns (``eg_valid``), 4.335 ns on the others
      - 0.109 ns (``eg_offset[9]``)
    * - egress ready (``eg_ready``)
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 0.176 ns
-     - 0.184 ns
+     - 0.180 ns
+     - 0.187 ns
    * - control requests (``ctl_req``, ``ctl_we``, ``ctl_addr``,
        ``ctl_wdata``)
      - ``mgmt_clk``
      - in
      - 9.0 ns, 0
-     - 6.765 ns (``ctl_req``)
+     - 6.755 ns (``ctl_req``)
      - 0.128 ns (``ctl_wdata[31]``)
    * - control answers (``ctl_ack``, ``ctl_err``, ``ctl_rdata``)
      - ``mgmt_clk``
@@ -723,13 +735,13 @@ functional mode, worst port of each group named).
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 1.782 ns (``scan_in[13]``)
-     - 0.094 ns (``scan_in[19]``)
+     - 1.774 ns (``scan_in[13]``)
+     - 0.098 ns (``scan_in[19]``)
    * - ``scan_out[18:0]``, and ``scan_out[19]`` on ``mgmt_clk`` at 9.0 ns
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 2.504 ns (``scan_out[1]``)
+     - 2.502 ns (``scan_out[1]``)
      - 0.229 ns (``scan_out[16]``)
    * - ``core_rst_n``, ``mgmt_rst_n``
      - own clock
@@ -738,7 +750,7 @@ functional mode, worst port of each group named).
      - 8.058 ns, 8.045 ns
      - not checked
 
-Note that ``eg_ready`` leaves 176 ps at the slow corner, so its 3.8 ns must be
+Note that ``eg_ready`` leaves 180 ps at the slow corner, so its 3.8 ns must be
 met closely. ``scan_en`` and ``test_mode`` are held constant in each mode, so
 their timing is not exercised (see `Scan and test`_).
 
@@ -775,7 +787,7 @@ Both resets are active low and may be asserted and released at any time. Each
 passes a two-flop synchronizer in its own domain on assertion and on release,
 and the lanes take the core reset one register later. Every flop takes its reset
 synchronously (all 5,036 scan flops of the top and 6,750 of each lane have their
-asynchronous reset input tied high, top-26 and lane-c5), so a reset acts only while
+asynchronous reset input tied high, top-30 and lane-c6), so a reset acts only while
 its clock runs. The tables (SRAM contents, pattern lengths and class widths)
 keep their contents through either reset.
 
@@ -874,42 +886,42 @@ flop of the top between (top-24, scan shift simulation).
      - ``u_lane0``, chains 0 to 3
      - ``core_clk``
      - 1,688, 1,688, 1,688, 1,686
-     - lane-c5, ``build/psr_lane/logs``
+     - lane-c6, ``build/psr_lane/logs``
    * - 4 to 7
      - ``u_lane1``, chains 0 to 3
      - ``core_clk``
      - as lane 0
-     - lane-c5, ``build/psr_lane/logs``
+     - lane-c6, ``build/psr_lane/logs``
    * - 8 to 11
      - ``u_lane2``, chains 0 to 3
      - ``core_clk``
      - as lane 0
-     - lane-c5, ``build/psr_lane/logs``
+     - lane-c6, ``build/psr_lane/logs``
    * - 12 to 15
      - ``u_lane3``, chains 0 to 3
      - ``core_clk``
      - as lane 0
-     - lane-c5, ``build/psr_lane/logs``
+     - lane-c6, ``build/psr_lane/logs``
    * - 16
      - top
      - ``core_clk``
      - 1,647
-     - top-26, ``build/psr_top/logs``
+     - top-30, ``build/psr_top/logs``
    * - 17
      - top
      - ``core_clk``
      - 1,647
-     - top-26, ``build/psr_top/logs``
+     - top-30, ``build/psr_top/logs``
    * - 18
      - top
      - ``core_clk``
      - 1,647
-     - top-26, ``build/psr_top/logs``
+     - top-30, ``build/psr_top/logs``
    * - 19
      - top
      - ``mgmt_clk``
      - 95
-     - top-26, ``build/psr_top/logs``
+     - top-30, ``build/psr_top/logs``
 
 The longest chain has 1,688 flops, so a full load takes 1,688 shift cycles,
 67.5 us at 25 MHz. To shift, set ``scan_en`` and ``test_mode`` to 1 and run both
@@ -917,20 +929,21 @@ clocks at 40 ns (25 MHz). ``test_mode`` opens every clock gate, including the
 gates that ``hold`` drives, and ``scan_en`` selects the scan input of every
 flop. In functional mode both must be 0.
 
-In shift mode every port has 16 ns in and out. Top-26 leaves at least 19.312 ns
-of setup slack at the ports at the slow corner (``ig_ready``) and 0.081 ns of
+In shift mode every port has 16 ns in and out. Top-30 leaves at least 19.328 ns
+of setup slack at the ports at the slow corner (``ig_ready``) and 0.078 ns of
 hold slack at the fast corner (``ig_cr_tag[6]``). Inside the top, shift meets
-hold at every corner, with 0.042 ns at the fast corner and 0.114 ns at the
+hold at every corner, with 0.045 ns at the fast corner and 0.107 ns at the
 typical corner. The flat run with the four lanes meets hold at the fast corner
 in shift as in functional mode, with 0.004 ns to spare on ``ig_cr_tag[6]``
-(top-26 with lane-c5).
+(top-30 with lane-c6).
 
 A simulation shifts a pattern through every chain of the final layouts. In the
 clean-clone run of 9a32a90 it passes on lane-c4 and on top-24, where chains 16
 to 19 are simulated and chains 0 to 15 are traced into the lanes, and it fails
 as it must on lane-c4 with chain 0 broken on purpose. In the clean-clone run of
 41b66ae it passes again on lane-c5 and top-26, and fails as it must on lane-c5
-with chain 0 broken. No test patterns were
+with chain 0 broken. In the clean-clone run of e214072 it passes on lane-c6 and
+top-30 and fails as it must on lane-c6 with chain 0 broken. No test patterns were
 generated, so fault coverage was not
 measured, and the constraints define only the functional and shift modes. A change of
 ``scan_en`` or ``test_mode`` while the clocks run, and capture at speed, were
@@ -969,10 +982,10 @@ The hand-off kit
 ``make handoff`` writes the kit under ``build/handoff/`` with
 ``flow/handoff.sh``, and ``MANIFEST.txt`` there lists every file with its size
 and SHA-256. The kit below was made by ``make signoff`` from a clean clone,
-which built both levels first and then ran ``flow/handoff.sh`` on lane-c5 and
-top-26 (179 s). Its manifest lists 55 files, 446 MB in all.
+which built both levels first and then ran ``flow/handoff.sh`` on lane-c6 and
+top-30 (218 s). Its manifest lists 55 files, 448 MB in all.
 
-.. list-table:: Hand-off kit (lane-c5, top-26, sizes from ``MANIFEST.txt``)
+.. list-table:: Hand-off kit (lane-c6, top-30, sizes from ``MANIFEST.txt``)
    :header-rows: 1
    :widths: 40 40 20
 
@@ -994,10 +1007,10 @@ top-26 (179 s). Its manifest lists 55 files, 446 MB in all.
      - 2.7, 1.0 and 1.2 kB
    * - ``psr_top/psr_top.gds``, ``psr_top.v``
      - strip layout with the four lanes merged, top netlist
-     - 97.1 MB, 7.0 MB
+     - 97.7 MB, 7.0 MB
    * - ``psr_top/psr_top_{slow,typ,fast}.spef``
      - top parasitics at each corner
-     - 36.3 MB each
+     - 36.9 MB each
    * - ``psr_top/psr_top_{func,shift}.sdc``
      - top constraints of each mode
      - 4.4 and 3.3 kB
@@ -1025,11 +1038,11 @@ top-26 (179 s). Its manifest lists 55 files, 446 MB in all.
      - the list of files
      - 6.3 kB
 
-The kit's own checks report on top-26 with lane-c5: flat timing meets setup
+The kit's own checks report on top-30 with lane-c6: flat timing meets setup
 with 0.064 ns to spare at the slow corner and hold with 0.004 ns to spare at
 the fast corner (``ig_cr_tag[6]``), in both modes, and all 508 lane port groups
 are within their budgets. The closest is lane 1's ``fti_rp_data``, which takes
-6.111 ns outside against 6.26, and lane 2's ``fto_cf_done`` now takes 5.256 ns
+6.159 ns outside against 6.26, and lane 2's ``fto_cf_done`` takes 5.332 ns
 against 5.5.
 The top's abstract and Liberty views are not in the kit (see `Keep-outs`_).
 
@@ -1045,8 +1058,8 @@ These figures rest on a model rather than on the layout measured at every
 corner, and you should treat them as estimates.
 
 - The top's timing uses the lane's Liberty views in place of the lanes. The
-  project's own flat timing check of the top with four lanes (lane-c5 and
-  top-26) finds setup 0.046 ns and hold 0.038 ns worse than the top alone, and
+  project's own flat timing check of the top with four lanes (lane-c6 and
+  top-30) finds setup 0.053 ns and hold 0.042 ns worse than the top alone, and
   its floorplan check puts the lanes' registers 2.337 to 2.339 ns after their
   clock pins at the slow corner, where the lane's view alone gives 2.692 ns. The views carry none of
   the lane constraints' derates, and the top's checks at the lanes' inputs are
@@ -1068,13 +1081,14 @@ corner, and you should treat them as estimates.
 Open items
 ----------
 
-These items stand open on top-26 and lane-c5. The three own checks that failed
+These items stand open on top-30 and lane-c6. The three own checks that failed
 on top-24 (the flat hold by 0.013 ns, one lane port budget by 0.003 ns and the
-region's utilization at 70.2%) pass on top-26, whose flow holds the lane outputs
-to 4.9 ns, adds 0.2 ns of hold at the interface outputs and clocks the
-collector's head registers 0.5 ns late. The stricter antenna deck, which passed
-on top-24, fails on top-26 by one gate inside the east store (see the row on
-``make signoff`` below).
+region's utilization at 70.2%) pass on top-26 and top-30, whose flow holds the
+lane outputs to 4.9 ns, adds 0.2 ns of hold at the interface outputs and clocks
+the collector's head registers 0.5 ns late. The stricter antenna deck, which
+passed on top-24, failed on top-26 by one gate inside the east store; top-30's
+flow puts a diode beside each store input, and the deck passes on top-30 (see
+the row on ``make signoff`` below).
 
 .. list-table::
    :header-rows: 1
@@ -1085,15 +1099,15 @@ on top-24, fails on top-26 by one gate inside the east store (see the row on
      - What it means for you
    * - small margins in the own checks
      - flat timing (20 of 20 items), the lane port budgets (508 of 508) and
-       the floorplan figures (21 of 21) pass on top-26 and lane-c5, but the
+       the floorplan figures (21 of 21) pass on top-30 and lane-c6, but the
        flat run meets hold at the fast corner by only 0.004 ns
        (``ig_cr_tag[6]``, both modes). It takes the ports' reference among
        the lanes' registers too, and at the fast corner the lanes are clocked
-       about 0.08 to 0.1 ns after the top's registers. The region holds 69.1%
-       of its rows (627,262 of 908,263 um2) against 70%, and the closest lane
-       port is lane 1's ``fti_rp_data``, at 6.111 ns outside against 6.26.
+       about 0.07 to 0.09 ns after the top's registers. The region holds 69.2%
+       of its rows (628,913 of 908,263 um2) against 70%, and the closest lane
+       port is lane 1's ``fti_rp_data``, at 6.159 ns outside against 6.26.
      - with the reference of the budgets (the top's registers)
-       ``ig_cr_tag[6]`` meets hold with 0.081 ns to spare
+       ``ig_cr_tag[6]`` meets hold with 0.078 ns to spare
    * - starting utilization of the top's region
      - 49.9% of its rows at the floorplan, against 52% within 2 points. The
        outline was frozen with the RTL at 50.8%, and the collector changes
@@ -1102,28 +1116,36 @@ on top-24, fails on top-26 by one gate inside the east store (see the row on
      - none
    * - TopMetal2 spacing rule
      - the kit deck's TM2.bR found nothing on a fixture that breaks it, so the
-       project's own check stands in (pass on lane-c5 and top-26)
+       project's own check stands in (pass on lane-c6 and top-30)
      - your DRC deck may not catch TM2.bR at the ends either
    * - ``make signoff`` as a whole
-     - the sign-off of both levels passes, and ``checks/run_all.sh`` fails
-       on one of its seven own checks, so the target fails. The stricter
-       antenna deck passes on lane-c5 (no gate over 200) and fails on top-26:
-       two transistor gates at (3431.48, 646.82), 40.41 um inside the east
-       store's east edge, reach a ratio of 256.8 from Metal4 on, against 220,
-       and one gate beside them stands at 213.6. On top-24 the same place
-       read 205.8. The scan shift simulation, its run on a broken chain and
-       the four-state check pass.
-     - none at the pins, but your antenna check of the strip may mark the
-       gate
+     - the sign-off of both levels passes on lane-c6 and top-30, and all seven
+       own checks of ``checks/run_all.sh`` pass. The stricter antenna deck
+       finds no gate over 200 on lane-c6; on top-30 none over 220 and one at
+       207.5, 40.41 um inside the east store's east edge. The diodes beside the
+       stores' inputs stand 70 to 190 um from their pins, because the rows
+       there are full, so the router decides where each joins its net. On
+       top-26, which had no diode at the stores' inputs, two transistor gates
+       at (3431.48, 646.82), 40.41 um inside the east store's east edge,
+       reached a ratio of 256.8 from Metal4 on, against 220, and one gate
+       beside them stood at 213.6. On top-24 the same place read 205.8. A
+       trial of the same diodes from top-26's first detailed route (top-29 in
+       the run record *Top: the project's own checks after sign-off*) left no
+       gate over 200. The scan shift simulation, its run on a broken chain and the
+       four-state check pass in the clean-clone run of e214072.
+     - your antenna check of the strip may mark the gate at 207.5 if it
+       allows less than 220
    * - release run
-     - ``signoff run --release`` gave SIGNOFF PASS on top-24 (30 checks) and on
-       lane-c4 (29 checks), in the clean clone of 9a32a90. It was not repeated
-       on top-26. Lane-c5 is lane-c4's layout, but top-26 is a new route.
+     - ``signoff run --release`` gave SIGNOFF PASS on lane-c5 (29 checks), in
+       the clean clone of 41b66ae, and on top-24 (30 checks) and lane-c4 (29
+       checks), in the clean clone of 9a32a90. Lane-c6 is lane-c5's layout.
+       On top-30 it gave SIGNOFF PASS (30 checks), beside the clean-clone
+       run's own checks.
      - none
    * - derates at the lanes' inputs
      - the lane's views carry none of the lane constraints' 5% derates (views
        written with and without them are byte for byte the same, on lane-c3,
-       whose views lane-c5 has byte for byte), so the top derates the lane's
+       whose views lane-c6 has byte for byte), so the top derates the lane's
        arcs once. The top's setup and hold
        checks at the lanes' inputs are the views' check arcs, which OpenSTA
        does not derate, so on ``fti_cr_valid`` about 0.15 ns of the lane's
@@ -1136,10 +1158,10 @@ on top-24, fails on top-26 by one gate inside the east store (see the row on
      - none
    * - surviving mutants
      - four of the top's 30 drawn mutants and two of its 20 control mutants
-       survive (top-26)
+       survive (top-30)
      - none
    * - abstract and timing views of the top
-     - written by top-26's flow in ``build/psr_top`` but not part of the
+     - written by top-30's flow in ``build/psr_top`` but not part of the
        hand-off kit
      - take them from that folder or run ``make top-abstract``
    * - feed of the TopMetal2 straps
@@ -1147,9 +1169,9 @@ on top-24, fails on top-26 by one gate inside the east store (see the row on
        measured (hand estimate 27.7 mV with both ends fed)
      - agree the feed and include the straps in your IR analysis
    * - VSS shapes beyond the north and south edges
-     - up to 0.63 um (top-26)
+     - up to 0.63 um (top-30)
      - keep clear of them
    * - four-state check after reset
-     - ``tests/xcheck.sh`` passed in the clean-clone run of 41b66ae (no control
+     - ``tests/xcheck.sh`` passed in the clean-clone run of e214072 (no control
        output unknown after reset, in RTL simulation)
      - apply both resets at their minimum lengths before you use the ports

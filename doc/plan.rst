@@ -1101,7 +1101,8 @@ placer's and the router's results depend on the thread count.
        estimate, antenna repair, fill
    * - detailed route
      - ``5_route.odb``
-     - detailed route, then antenna rounds until none is left
+     - detailed route; at the top, a diode beside each store input and its nets
+       routed again; then antenna rounds until none is left
    * - timing ECO
      - ``5_3_eco.odb``
      - repair on the extracted wires, with only the touched nets routed again
@@ -1229,6 +1230,18 @@ lane drives. The lane's diode is placed before its ECO, whose hold buffers can
 come between it and the pin, and its wire may then join the gate only on
 Metal5. The top therefore also puts a diode on every net between neighbouring
 lanes, in the gap's tie column, joined to the net below Metal4.
+
+The stores' input gates are small, and the router reaches their pins on Metal2
+and Metal3 and crosses the stores' Metal4 supply pins by short Metal5 bridges, so
+the pin's side of a net can gather Metal3 and Metal4 before its driver joins it
+through Metal5. The kit's deck and sign-off's antenna check count that driver's
+diffusion; the stricter deck does not, and marked such a gate in top-26. Once the
+top is routed in detail, it puts a diode beside each store input that a tie cell
+does not hold (280 diodes on 132 nets), with every other cell locked, takes those
+nets' wires off and routes them again from new guides. The rows beside the
+stores' pin edges are 85 to 91% full, so the diodes land 70 to 190 um from their
+pins, and the router joins each where it meets its net (run record *Top: the
+project's own checks after sign-off*).
 
 Verification plan
 -----------------

@@ -56,6 +56,11 @@ top-24   12-26 19:16  9a32a90   top   GDS           0.099    0.000     0.070    
 top-25   12-26 20:03  41b66ae   top   GDS           0.110    0.000     0.042     0          --         639,603
 lane-c5  12-26 21:10  41b66ae   lane  GDS           0.013    0.000     0.052     0          clean      912,763
 top-26   12-26 21:10  41b66ae   top   GDS           0.110    0.000     0.042     0          clean      639,603
+top-27   12-27 00:00  e214072   top   final         -0.361   -1.434    -0.014    0          --         639,830
+top-28   12-27 01:04  e214072   top   GDS           --       --        --        0          --         --
+top-29   12-27 01:41  e214072   top   GDS           0.094    0.000     0.039     0          --         --
+lane-c6  12-27 02:23  e214072   lane  GDS           0.013    0.000     0.052     0          clean      912,763
+top-30   12-27 02:23  e214072   top   GDS           0.117    0.000     0.045     0          clean      641,250
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -172,6 +177,21 @@ Notes on the table:
   threads. lane-c5's final DEF is byte for byte lane-c4's, and top-26's stage
   reports repeat top-25's. Their figures are those of their sign-off runs
   (SIGNOFF PASS at both levels); area is the sign-off's cell area.
+- top-27 to top-29 ran the top's flow in copies of top-26's build folder, on
+  lane-c5, with a diode beside each store input in three forms (*Top: the
+  project's own checks after sign-off*, section Antennas at the stores'
+  inputs). top-29 ran the flow of e214072; top-27 and top-28 ran earlier,
+  uncommitted forms of its global-route and detail-route steps, and the table
+  gives them the commit that followed. top-27's figures
+  are the flow's after its final stage, its area after the global route's
+  repair. top-29's are those of a sign-off run of the layout and timing checks
+  alone (no bench, DRC or LVS). top-28's sign-off run of those checks failed
+  routing and parasitics on 116 open nets; its slack figures are not kept.
+- lane-c6 and top-30 are ``make signoff RECORD=--record`` in a fresh clone of
+  e214072 with an empty build folder (12-27 02:23 to 05:38 UTC), every level at 8
+  threads. lane-c6's final DEF is byte for byte lane-c5's. Their figures are
+  those of their sign-off runs (SIGNOFF PASS at both levels); area is the
+  sign-off's cell area.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its
@@ -290,9 +310,13 @@ at 23f7f87 (12-26 09:24 to 09:33): bench 16 of 16, coverage 100% lines and
 ``signoff run -j 6 signoff/psr_lane.toml`` on lane-d1 (12-26 18:23 to 18:52,
 e6696db's working tree): SIGNOFF PASS, 29 checks, the figures of lane-c3.
 ``signoff run -j 8 --release signoff/psr_top.toml`` on top-24 (12-26 21:12):
-SIGNOFF PASS, 30 checks (``runs/release_psr_top.txt``).
+SIGNOFF PASS, 30 checks.
 ``signoff run -j 4 --release signoff/psr_lane.toml`` on lane-c4 (12-26 21:32):
-SIGNOFF PASS, 29 checks (``runs/release_psr_lane.txt``).
+SIGNOFF PASS, 29 checks. The same on lane-c5 (12-26 23:53): SIGNOFF PASS, 29
+checks (``runs/release_psr_lane.txt`` now holds this run). ``signoff run -j 4
+--release signoff/psr_top.toml`` on top-30 (12-27 04:46, beside the clean-clone
+run's own checks): SIGNOFF PASS, 30 checks (``runs/release_psr_top.txt`` now
+holds this run).
 
 Records
 -------

@@ -1,4 +1,4 @@
-Top: the project's own checks after sign-off (top-22 to top-26)
+Top: the project's own checks after sign-off (top-22 to top-30)
 ===============================================================
 
 The clean-clone run of 0bcdf35 gave SIGNOFF PASS at both levels (lane-c3 and
@@ -248,6 +248,85 @@ top-25's figures: both sign-offs pass (runs/signoff_psr_lane.txt,
 runs/signoff_psr_top.txt), and every own check passes but the stricter antenna
 deck, which marks one gate at an input pin of the east store at 256.8 from Metal4
 on (runs/own_checks_top26.txt). The worst gate of top-24, also at an east store pin, read 212.6;
-the top puts no diode at the stores' inputs. No fix was tried.
+the top puts no diode at the stores' inputs. No fix was tried on that commit
+(see *Antennas at the stores' inputs* below).
 The release runs (``signoff run --release``) were made on lane-c4 and top-24 and
 were not repeated on top-26.
+
+Antennas at the stores' inputs (top-27 to top-30)
+-------------------------------------------------
+
+In top-26 the stricter deck marked two gates at the east store's pin edge, 40
+and 45 um inside it: 256.8, over 220 from Metal4 on, and 213.6, under 220. The
+deck's figures for each layer and top-26's DEF place them on ``A_ADDR[4]``
+(Metal3 29.0, Metal4 159.2 of the ratio) and ``A_ADDR[5]`` (43.8 and 92.3).
+Both nets leave the pin on Metal2 and Metal3, run up the channel on Metal4, and
+reach their drivers, the repair buffers ``wire6567`` and ``wire6896`` 170 um
+and more away, only over a Metal5 bridge::
+
+    - net6567 ( u_store.g_store\[1\].u_sram.u_macro A_ADDR[4] ) ( wire6567 X )
+      NEW Metal2 ( 3471600 648270 0 ) ( 3473760 * )
+      NEW Metal3 ( 3473760 652680 ) ( 3502560 * )
+      NEW Metal4 ( 3502560 652680 ) ( * 812280 )
+      NEW Metal5 ( 3502560 812280 ) ( 3533760 * )
+
+The Metal2 share of about 70 is mostly the store's own pin wiring: its LEF gives
+each address pin 12.2 um2 of Metal2 on a gate of 0.20 um2. The kit's deck and
+sign-off's antenna check count the buffer's diffusion, which the Metal5 bridge
+joins; the stricter deck does not. The top put diodes beside the gates that the
+lanes drive and on the nets between lanes, but none at the stores' inputs.
+
+Three runs tried a diode beside each store input. Each ran the top's flow in a
+copy of the clean-clone run's build folder (41b66ae, top-26), on lane-c5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - result
+   * - top-27
+     - 566 diodes, tie nets included, placed before global routing and legalized
+       with the other cells
+     - the legalization moved the cells by the stores' pins, and the global
+       route's repair put a ``sg13g2_buf_2`` driving 129 fF on the west store's
+       ``A_DOUT[39]``: the flow's extracted setup fell to -0.361 ns at the slow
+       corner (the collector's ``direct`` register of lane 3 from ``eg_ready``,
+       and the store read data). Stopped after its final stage; the stricter
+       deck was not run on it.
+   * - top-28
+     - 280 diodes on the 132 nets of the stores' functional inputs (tie nets
+       left out: a tie cell's diffusion protects its pin once a low metal joins
+       it), put in after detailed routing with every other cell locked, and the
+       detailed router run again
+     - the rows within 80 um of the stores' pin edges are 85 to 91% full
+       (top-26), so the diodes landed 70 to 190 um from their pins, and the
+       detailed router alone, with no new guides, left 116 nets open (sign-off's
+       routing and parasitics checks). Not carried further.
+   * - top-29
+     - as top-28, with the 132 nets' wires taken off and the nets routed again
+       from new incremental global-route guides before the detailed router
+     - 132 nets routed again in 246 s; the flow's extracted setup and hold met.
+       Sign-off of the checks that read the layout and timing (antenna,
+       routing, parasitics, electrical, corners, slack, clocks, IR): 10 of 10
+       pass, setup +0.094 ns, hold +0.039 ns. The stricter deck: no gate over
+       220 and none between 200 and 220 (1,330 s). The bench, DRC, LVS and the
+       other own checks were not run on it.
+
+Top-27 started from top-26's tree (``4_cts.odb``). Top-28 and top-29 share
+top-26's global route, so they started from its first detailed route
+(``5_2_routed.odb``); top-29 ran the detail-route stage of e214072 from there,
+and its ECO and final stages. The diodes stand far from their pins,
+so the router decides where each joins its net; the stricter deck, not the
+flow, shows whether that protects the gate.
+
+The clean-clone run of e214072 (lane-c6 and top-30, 12-27 02:23 to 05:38 UTC)
+gave SIGNOFF PASS at both levels (runs/signoff_psr_lane.txt,
+runs/signoff_psr_top.txt: top setup +0.117 ns, hold +0.045 ns) and every own
+check passes (runs/own_checks_top30.txt). The stricter deck finds no gate over
+220 in the top and one between 200 and 220, at 207.5, inside the east store
+40.41 um from its pin edge; none over 200 in the lane. ``signoff run --release``
+on top-30 passes (runs/release_psr_top.txt). Top-30's second detailed route, in
+the same session as its first, started from 7,174 violations and took 1,417 s,
+where top-29, which read the first route back from its database, started from
+2,616 and took 246 s; top-30's layout is therefore not top-29's.
