@@ -114,7 +114,14 @@ word it returns one last credit with ``ig_cr_last`` set, which retires the
 packet. A packet of n words therefore gets exactly n - 1 credits and then one
 last credit, and no credit is ever returned for a tag that is not open. The last
 credit can be on ``ig_cr_valid`` as early as the cycle after the end word's
-transfer.
+transfer. It comes exactly then, at the second ``core_clk`` edge after the end
+word's transfer, when the packet is alone in the block and its end word transfers
+at least 40 cycles after its previous word. A packet is alone when every other
+accepted packet has had its last credit and has left the egress whole, and
+``eg_ready`` has stayed high since its start word. Any other credit is sampled
+on ``ig_cr_valid`` at the fourth ``core_clk`` edge after the transfer of the
+packet's previous word at the earliest, because that word must reach its lane
+first.
 
 The source keeps at most eight packets between their start word and their last
 credit. The throughput and latency figures hold for a source that presents each
@@ -135,6 +142,10 @@ carry the replacements, ``eg_sop`` marks the first word and ``eg_eop`` the last,
 and ``eg_bytes`` equals the end word's ``ig_bytes``. Bytes of the end word above
 ``eg_bytes`` are 0.
 
+Until a packet's end word has been accepted, its payload byte i leaves only after
+its payload byte i + PATTERN_BYTES + 11 has been accepted, because the lane's delay
+line is PATTERN_BYTES + 12 bytes deep.
+
 The packets of one context leave in the order in which their start words were
 accepted, and every word of a packet leaves before the first word of the next.
 Words of packets in different contexts may interleave in any order.
@@ -154,7 +165,10 @@ The host raises ``ctl_req`` again only after ``ctl_ack`` is low, and holds its
 inputs stable until it sees ``ctl_ack``. ``ctl_err`` and ``ctl_rdata`` stay stable
 while ``ctl_ack`` is high. ``ctl_rdata`` is 0 for a write and for an access
 answered with ``ctl_err``. The time from ``ctl_req`` to ``ctl_ack`` is not fixed,
-because every access crosses into ``core_clk`` and back.
+because every access crosses into ``core_clk`` and back. At the specified clock
+periods and away from resets, a performed access has ``ctl_ack`` high at most
+9 ``mgmt_clk`` edges after the first edge that samples ``ctl_req`` high, and a
+write to a lane (units 0 to 4) at most 8 edges after it.
 
 An access is answered with ``ctl_err`` and has no effect when it:
 
@@ -306,6 +320,11 @@ Pattern lengths
 Each set has 64 lengths of 6 bits. With the match flag set, pattern p of that
 set ends at the byte, and its span is the L payload bytes ending there, where L
 is the length of p. The table generator writes 4 to ``MAX_PATTERN_BYTES``.
+The block uses any length as written. A span longer than ``MAX_PATTERN_BYTES``
+leaves less time than the fetch allowance of *Rasalgethi-PSR specification*,
+section Delay line and release rule, so its first record words can arrive after
+their first byte has left. They fall under the late rule of `Matching and
+replacement`_.
 
 Replacement records
 ~~~~~~~~~~~~~~~~~~~
@@ -322,7 +341,8 @@ and decision rules. A dropped match is counted in the overlap counter. A match
 that the rule keeps is replaced with its record, unless the span queue of its
 set and context is full or a record word arrives after the first byte it
 replaces has left. Both are counted in the late
-counter, and the bytes concerned leave unchanged.
+counter, and the bytes concerned leave unchanged. A record word is therefore
+written whole or, when it is late, left out whole and counted once.
 
 Checksum adjustment
 -------------------
@@ -578,7 +598,8 @@ These rules hold for any vectors, and a testbench checks them on every run:
 - After a core reset the session is STOPPED, every counter is 0 and every table
   holds what it held before.
 - The late counter stays 0 unless a span queue fills, which the case in
-  *Rasalgethi-PSR specification*, section Span queues, describes.
+  *Rasalgethi-PSR specification*, section Span queues, describes, or a length
+  above ``MAX_PATTERN_BYTES`` is loaded.
 - In a run where the source answers within 8 cycles and ``eg_ready`` stays high,
   every payload byte meets the bound of *Rasalgethi-PSR specification*, section
   Latency budget.

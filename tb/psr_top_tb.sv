@@ -22,6 +22,12 @@ module psr_top_tb;
   localparam real CORE_MHZ = 117.5;
   localparam real MGMT_PERIOD = 20.0;
 
+  // At the specified clocks a performed access is answered within these mgmt_clk edges of the
+  // first edge that samples ctl_req, unless a reset was asserted in the last RESET_QUIET_EDGES.
+  localparam int ANSWER_EDGES = 9;
+  localparam int LANE_WRITE_ANSWER_EDGES = 8;
+  localparam int RESET_QUIET_EDGES = 32;
+
   // The credit rule is sized for a source that answers in 8 cycles. Waiting beyond that is
   // counted as a feed gap, which stops the packet's latency count.
   localparam int ANSWER_ALLOWANCE = 8;
@@ -258,6 +264,19 @@ module psr_top_tb;
   int credit_start_flight = -1;
   longint last_credit_cycle = -1;
   bit start_met_credit = 1'b0;
+
+  // A packet alone in the block gets its last credit straight from the top when its end word
+  // follows the word before it by ALONE_END_GAP cycles. The source waits end_word_wait cycles
+  // after the end word's credit.
+  localparam int ALONE_END_GAP = 40;
+  localparam int EARLY_CREDIT_CYCLES = 2;
+  int end_word_wait = 0;
+  longint sink_low_cycle = 0;
+  longint early_credit_due[int];
+  int early_credits_checked[CONTEXTS];
+
+  // table variants
+  bit renumber_binary = 1'b0;
 
   // sink settings
   int sink_ready_percent = 100;
@@ -517,6 +536,8 @@ module psr_top_tb;
       fatal($sformatf("%s.vec: %0d ingress words against %0d egress words", name, ingress_data.size(), egress_data.size()));
     if (case_pattern_bytes != 40)
       error($sformatf("%s.vec was generated for %0d pattern bytes, not 40", name, case_pattern_bytes));
+    if (renumber_binary)
+      renumber_binary_set();
     note($sformatf("case %s: %0d writes, %0d packets, %0d words, %0d payload bytes, counts %0d/%0d/%0d/%0d",
                    name, write_address.size(), packets, ingress_data.size(), case_payload_bytes,
                    expected_text, expected_binary, expected_overlap, expected_parity));
@@ -606,6 +627,7 @@ module psr_top_tb;
     control_mgmt_cycles = waited + 1;
     if ((write || refused) && read_data != 32'h0)
       error($sformatf("ctl_rdata %h on a %s of %h", read_data, refused ? "refused access" : "write", address));
+    check_answer_time(write, address, refused, waited);
 
     // finish the handshake
     #(MGMT_PERIOD / 4.0);
@@ -624,6 +646,26 @@ module psr_top_tb;
     control_fall_core_cycle = core_cycle;
     control_busy = 1'b0;
   endtask
+
+  // count mgmt_clk edges since either reset pin was low
+  int reset_quiet_edges = 0;
+
+  initial begin : reset_quiet
+    forever begin
+      @(posedge mgmt_clk);
+      reset_quiet_edges = (core_rst_n && mgmt_rst_n) ? reset_quiet_edges + 1 : 0;
+    end
+  end
+
+  function automatic void check_answer_time(input bit write, input logic [15:0] address, input bit refused, input int waited);
+    int limit;
+    if (refused || reset_quiet_edges < waited + RESET_QUIET_EDGES || core_period > 8.51 * 1.01)
+      return;
+    limit = (write && address[15:13] <= 3'd4) ? LANE_WRITE_ANSWER_EDGES : ANSWER_EDGES;
+    if (waited > limit)
+      error($sformatf("the %s of %h was answered at mgmt edge %0d after ctl_req was sampled, limit %0d",
+                      write ? "write" : "read", address, waited, limit));
+  endfunction
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] read_data;
@@ -748,6 +790,73 @@ module psr_top_tb;
     end
     note($sformatf("tables loaded in %0d cycles, %0d of the writes to single lanes", core_cycle - begin_cycle, lane_writes));
   endtask
+
+  // Give binary patterns 3 and 4 the numbers 52 and 53 and the reverse, in the entries, the
+  // lengths and the records alike. A pattern number only names a length and a record, so the
+  // egress must not change. In the standard set the two patterns are 16 and 6 bytes long.
+  function automatic logic [5:0] binary_number(input logic [5:0] pattern);
+    case (pattern)
+      6'd3: return 6'd52;
+      6'd4: return 6'd53;
+      6'd52: return 6'd3;
+      6'd53: return 6'd4;
+      default: return pattern;
+    endcase
+  endfunction
+
+  function automatic void renumber_binary_set();
+    int moved;
+    moved = 0;
+    foreach (write_address[i]) begin
+      logic [15:0] address;
+      logic [31:0] value;
+      logic [5:0] number;
+      address = write_address[i];
+      value = write_value[i];
+      if (address[15:13] == 3'd7) begin
+        write_address[i][9:4] = binary_number(address[9:4]);
+      end else if (address[15:13] <= 3'd4 && address[12:0] >= LANE_BINARY_ENTRY && address[12:0] < LANE_CLASS && value[14]) begin
+        number = binary_number(value[13:8]);
+
+        // keep the entry's parity, right or wrong
+        write_value[i][15] = value[15] ^ (^(number ^ value[13:8]));
+        write_value[i][13:8] = number;
+      end else if (address[15:13] <= 3'd4 && address[12:0] >= LANE_BINARY_LENGTH && address[12:0] < LANE_CONFIG) begin
+        write_address[i][5:0] = binary_number(address[5:0]);
+      end
+      if (write_address[i] != address || write_value[i] != value)
+        moved++;
+    end
+    note($sformatf("binary patterns 3 and 4 renumbered to 52 and 53 in %0d writes of %s", moved, case_name));
+    if (moved == 0)
+      error($sformatf("case %s has no binary pattern 3, 4, 52 or 53 to renumber", case_name));
+  endfunction
+
+  // Set the class bits above each set's class width in every class map entry. The automata use
+  // only the low bits, so the egress must not change.
+  function automatic void fill_spare_class_bits();
+    logic [7:0] text_spare;
+    logic [7:0] binary_spare;
+    int filled;
+    text_spare = '0;
+    binary_spare = '0;
+    foreach (write_address[i]) begin
+      if (write_address[i][12:0] == LANE_CONFIG) begin
+        text_spare = ~8'((16'd1 << write_value[i][3:0]) - 16'd1);
+        binary_spare = ~8'((16'd1 << write_value[i][7:4]) - 16'd1);
+      end
+    end
+    filled = 0;
+    foreach (write_address[i]) begin
+      if (write_address[i][15:13] <= 3'd4 && write_address[i][12:8] == LANE_CLASS[12:8]) begin
+        write_value[i][15:0] = write_value[i][15:0] | {binary_spare, text_spare};
+        filled++;
+      end
+    end
+    note($sformatf("class bits above the widths set in %0d class map writes (%h, %h)", filled, text_spare, binary_spare));
+    if (filled == 0 || (text_spare | binary_spare) == 8'h00)
+      error($sformatf("case %s leaves no class bit above its widths to set", case_name));
+  endfunction
 
   // Read an entry back and compare it with what was written; unwritten entries are skipped.
   task automatic check_entry(input int unit, input logic [12:0] address);
@@ -1155,6 +1264,7 @@ module psr_top_tb;
       end
       flight_retired[flight] = 1'b1;
       last_credit_cycle = core_cycle;
+      check_early_credit(flight);
       contexts_to_free.push_back(flight);
       open_count--;
       start_slot.push_back(core_cycle + answer_delay() + $urandom_range(start_gap_max, start_gap_min));
@@ -1168,8 +1278,11 @@ module psr_top_tb;
         error($sformatf("second credit outstanding for tag %h", tag));
         return;
       end
+      check_credit_turnaround(flight);
       flight_credit[flight] = 1'b1;
       flight_ready[flight] = core_cycle + answer_delay();
+      if (flight_next[flight] == packet_words[packet] - 1 && flight_ready[flight] < core_cycle + end_word_wait)
+        flight_ready[flight] = core_cycle + end_word_wait;
       word_credit[flight_word_base[flight] + flight_next[flight]] = core_cycle;
     end
   endfunction
@@ -1205,8 +1318,10 @@ module psr_top_tb;
     end else begin
       flight_credit[flight] = 1'b0;
     end
-    if (word == packet_words[packet] - 1)
+    if (word == packet_words[packet] - 1) begin
       flight_end_sent[flight] = 1'b1;
+      expect_early_credit(flight, word);
+    end
     bytes = word_bytes(word == packet_words[packet] - 1, ingress_bytes[packet_first[packet] + word]);
     if (word == 0)
       bytes -= int'(packet_offset[packet][2:0]);
@@ -1221,6 +1336,32 @@ module psr_top_tb;
     end
     if (no_credit_flight == flight && !flight_end_sent[flight])
       no_credit_pending = 1'b1;
+  endfunction
+
+  // Note when the last credit of an end word is due: no other packet in the block, eg_ready high
+  // since the start word and the previous word ALONE_END_GAP cycles back.
+  function automatic void expect_early_credit(input int flight, input int word);
+    longint previous;
+    if (word == 0 || active_flights.size() != 1 || active_flights[0] != flight)
+      return;
+    if (sink_low_cycle >= word_accept[flight_word_base[flight]])
+      return;
+    previous = word_accept[flight_word_base[flight] + word - 1];
+    if (core_cycle - previous < ALONE_END_GAP)
+      return;
+    early_credit_due[flight] = core_cycle + EARLY_CREDIT_CYCLES;
+  endfunction
+
+  function automatic void check_early_credit(input int flight);
+    if (!early_credit_due.exists(flight))
+      return;
+    if (core_cycle != early_credit_due[flight])
+      error($sformatf("tag %h, alone in lane %0d context %0d: last credit %0d cycles after its end word, expected %0d",
+                      flight_tag[flight], flight_context[flight] % LANES, flight_context[flight] / LANES,
+                      core_cycle - early_credit_due[flight] + EARLY_CREDIT_CYCLES, EARLY_CREDIT_CYCLES));
+    else
+      early_credits_checked[flight_context[flight]]++;
+    early_credit_due.delete(flight);
   endfunction
 
   // Cycles of feed gap that fall between the acceptance of word j and the egress cycle.
@@ -1293,15 +1434,23 @@ module psr_top_tb;
     if (flight_previous[flight] >= 0 && !flight_done[flight_previous[flight]])
       error($sformatf("tag %h word %0d left before tag %h, which held its context before it, had left whole",
                       eg_tag, word, flight_tag[flight_previous[flight]]));
+
+    // check the delay line depth of an open packet
+    if (!flight_end_sent[flight] && 8 * (flight_next[flight] - word - 1) < case_pattern_bytes + 11)
+      error($sformatf("tag %h word %0d left with only %0d later words accepted and its end word not yet sent",
+                      eg_tag, word, flight_next[flight] - word - 1));
+
     bytes = (word == last_word) ? ingress_bytes[first + word] : 3'd0;
     csum = (word == last_word) ? packet_csum[packet] : 16'h0;
     if (eg_sop != (word == 0) || eg_eop != (word == last_word))
       error($sformatf("tag %h word %0d: sop %0d eop %0d", eg_tag, word, eg_sop, eg_eop));
     if (eg_bytes != bytes)
       error($sformatf("tag %h word %0d: eg_bytes %0d, expected %0d", eg_tag, word, eg_bytes, bytes));
-    if (eg_csum != csum)
+    if (late_rule)
+      late_egress(flight, packet, word);
+    else if (eg_csum != csum)
       error($sformatf("tag %h word %0d: eg_csum %h, expected %h", eg_tag, word, eg_csum, csum));
-    if (eg_data != egress_data[first + word])
+    if (!late_rule && eg_data != egress_data[first + word])
       error($sformatf("tag %h (%s packet %0d) word %0d: data %h, expected %h, ingress %h", eg_tag, case_name,
                       packet, word, eg_data, egress_data[first + word], ingress_data[first + word]));
 
@@ -1542,6 +1691,8 @@ module psr_top_tb;
     end else begin
       eg_ready = ($urandom_range(99) < sink_ready_percent);
     end
+    if (!eg_ready)
+      sink_low_cycle = core_cycle;
   endfunction
 
   // Sample at the edge and drive a fifth of a period later, clear of the gated clocks.
@@ -1759,6 +1910,7 @@ module psr_top_tb;
     end
     finish_session(0, 0);
     report_latency();
+    test_late_rule();
   endtask
 
   // A slow source leaves gaps inside the host names.
@@ -1988,7 +2140,9 @@ module psr_top_tb;
   // Broadcast and per-lane loads, read-back of every table kind, and the refusals of the address map.
   task automatic test_tables();
     logic [31:0] data;
+    renumber_binary = 1'b1;
     bring_up(case_override != "" ? case_override : "random", 40);
+    renumber_binary = 1'b0;
 
     // read back a sample of every table kind in every lane
     check_written_sample(6);
@@ -2070,6 +2224,7 @@ module psr_top_tb;
 
     // reload a second table set and run it
     load_case("tables");
+    fill_spare_class_bits();
     load_tables_per_lane();
     check_written_sample(3);
     clear_counters();
@@ -2198,6 +2353,23 @@ module psr_top_tb;
     wait_traffic("errors");
     if (injected_accepted != 5)
       error($sformatf("%0d injected words were transferred, 5 expected", injected_accepted));
+
+    // Send a pass one packet at a time, each end word well after the word before it, so that
+    // every context takes an end word while it holds nothing else.
+    foreach (early_credits_checked[index])
+      early_credits_checked[index] = 0;
+    max_open = 1;
+    end_word_wait = ALONE_END_GAP;
+    run_passes(1, "one packet at a time");
+    max_open = CONTEXTS;
+    end_word_wait = 0;
+    foreach (early_credits_checked[index]) begin
+      if (early_credits_checked[index] == 0)
+        error($sformatf("lane %0d context %0d took no end word alone in the block", index % LANES, index / LANES));
+      else
+        note($sformatf("lane %0d context %0d: %0d last credits with the end word alone in the block", index % LANES,
+                       index / LANES, early_credits_checked[index]));
+    end
     finish_session(0, protocol);
     report_latency();
   endtask
@@ -2822,6 +2994,392 @@ module psr_top_tb;
       end
     end
     note($sformatf("%0d table entries restored", restored));
+  endtask
+
+  // credit turnaround
+
+  // A word passes the ingress register and the feed register before the lane takes it, and
+  // the lane's credit register and the top's before its next credit leaves, so the first
+  // three edges after a word carry no further credit of its packet.
+  localparam int CREDIT_TURNAROUND = 4;
+  longint credit_turnaround[LANES] = '{default: 1000000};
+
+  function automatic void check_credit_turnaround(input int flight);
+    int lane;
+    longint gap;
+    if (flight_context[flight] < 0 || flight_next[flight] == 0)
+      return;
+    lane = flight_context[flight] % LANES;
+    gap = core_cycle - word_accept[flight_word_base[flight] + flight_next[flight] - 1];
+    if (gap < credit_turnaround[lane]) begin
+      credit_turnaround[lane] = gap;
+      note($sformatf("lane %0d: shortest credit turnaround so far %0d cycles", lane, gap));
+    end
+    if (gap < longint'(CREDIT_TURNAROUND))
+      error($sformatf("tag %h: credit %0d cycles after the packet's previous word, %0d at the earliest",
+                      flight_tag[flight], gap, CREDIT_TURNAROUND));
+  endfunction
+
+  // late rule
+
+  // Payload bytes of the late rule case, one class each
+  localparam logic [7:0] LATE_BYTE[2] = '{8'h58, 8'h59};
+  localparam int LATE_WORDS_MAX = 64;
+  localparam int LATE_KINDS[3] = '{COUNT_TEXT, COUNT_BINARY, COUNT_OVERLAP};
+
+  // Lengths by set and pattern, negative where the set has no match. LATE_BYTE[p] ends a
+  // match of pattern p in each set that has one.
+  bit late_rule = 1'b0;
+  int late_length[2][2];
+  longint late_words_late = 0;
+  longint late_words_written = 0;
+  longint late_kept[2];
+  longint late_dropped = 0;
+  logic [63:0] late_output[int];
+  logic [15:0] late_csum[int];
+
+  // Record byte 0 holds the length, every other byte has its top bit set, so that it never
+  // equals a payload byte.
+  function automatic logic [7:0] late_record_byte(input int set, input int pattern, input int index);
+    if (index == 0)
+      return 8'(late_length[set][pattern]);
+    return {1'b1, 7'(index ^ (32 * set + 16 * pattern))};
+  endfunction
+
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[15:0] + {15'd0, sum[16]};
+  endfunction
+
+  task automatic late_write(input logic [15:0] address, input logic [31:0] data);
+    write_register(address, data);
+    record_write(address, data);
+  endtask
+
+  // Load class widths of 2, the two classes, the state-0 entries and the lengths in every
+  // lane, and with records set the records of both sets. The second round uses the patterns
+  // of the first and keeps its records.
+  task automatic late_load_tables(input bit records);
+    logic [15:0] entry;
+    late_write(UNIT_ALL_LANES | LANE_CONFIG, 32'h22);
+    late_write(UNIT_ALL_LANES | (LANE_CLASS + 13'(LATE_BYTE[0])), 32'h0101);
+    late_write(UNIT_ALL_LANES | (LANE_CLASS + 13'(LATE_BYTE[1])), 32'h0202);
+    for (int set = 0; set < 2; set++) begin
+      for (int class_value = 0; class_value < 4; class_value++) begin
+        entry = 16'h0000;
+        if (class_value >= 1 && class_value <= 2 && late_length[set][class_value - 1] >= 0)
+          entry = 16'h4000 | {2'b00, 6'(class_value - 1), 8'h00};
+        entry[15] = ^entry[14:0];
+        late_write(UNIT_ALL_LANES | ((set == 0 ? LANE_TEXT_ENTRY : LANE_BINARY_ENTRY) + 13'(class_value)), 32'(entry));
+      end
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        if (late_length[set][pattern] < 0)
+          continue;
+        late_write(UNIT_ALL_LANES | ((set == 0 ? LANE_TEXT_LENGTH : LANE_BINARY_LENGTH) + 13'(pattern)),
+                   32'(late_length[set][pattern]));
+        if (!records)
+          continue;
+        for (int half = 0; half < 16; half++) begin
+          logic [31:0] data;
+          for (int b = 0; b < 4; b++)
+            data[8 * b +: 8] = late_record_byte(set, pattern, 4 * half + b);
+          late_write((set == 0 ? UNIT_TEXT_STORE : UNIT_BINARY_STORE) | 16'(16 * pattern + half), data);
+        end
+      end
+    end
+  endtask
+
+  // Build packets of the two payload bytes, with leading bytes and bytes above the end.
+  function automatic void late_build_case(input int packets, input int payload_min, input int payload_max);
+    case_name = "late rule";
+    packet_offset.delete();
+    packet_csum.delete();
+    packet_words.delete();
+    packet_first.delete();
+    packet_payload.delete();
+    ingress_data.delete();
+    ingress_bytes.delete();
+    egress_data.delete();
+    case_payload_bytes = 0;
+    for (int p = 0; p < packets; p++) begin
+      int payload;
+      int lead;
+      int total;
+      int words;
+      payload = $urandom_range(payload_max, payload_min);
+      lead = $urandom_range(7);
+      total = lead + payload;
+      words = (total + 7) / 8;
+      packet_offset.push_back(16'(8 * $urandom_range(6) + lead));
+      packet_words.push_back(words);
+      packet_csum.push_back(16'h0);
+      packet_first.push_back(ingress_data.size());
+      packet_payload.push_back(payload);
+      case_payload_bytes += payload;
+      for (int w = 0; w < words; w++) begin
+        logic [63:0] data;
+        for (int b = 0; b < 8; b++) begin
+          int index;
+          index = 8 * w + b;
+          if (index < lead)
+            data[8 * b +: 8] = 8'h11 + 8'(index);
+          else if (index < total)
+            data[8 * b +: 8] = LATE_BYTE[$urandom_range(7) == 0];
+          else
+            data[8 * b +: 8] = 8'hee;
+        end
+        ingress_data.push_back(data);
+        egress_data.push_back(data);
+        ingress_bytes.push_back((w == words - 1) ? 3'(total % 8) : 3'd0);
+      end
+    end
+  endfunction
+
+  // Keep each egress word for the check after the traffic. The check stays out of the
+  // core-domain process, which runs every cycle of every run.
+  function automatic void late_egress(input int flight, input int packet, input int word);
+    late_output[flight * LATE_WORDS_MAX + word] = eg_data;
+    if (word == packet_words[packet] - 1)
+      late_csum[flight] = eg_csum;
+    else if (eg_csum != 16'h0)
+      error($sformatf("late rule: tag %h word %0d: eg_csum %h before the end word", eg_tag, word, eg_csum));
+  endfunction
+
+  // Replay the decision rule over the payload. Each record word of a kept span must leave
+  // whole, or with all of its bytes unchanged when it came late, and the adjustment must sum
+  // exactly the bytes that were replaced.
+  function automatic void late_check_packet(input int flight, input int packet, input logic [15:0] csum);
+    int lead;
+    int total;
+    int payload;
+    int first;
+    int free_count;
+    logic [7:0] original[$];
+    logic [7:0] output_byte[$];
+    bit covered[$];
+    logic [15:0] adjustment;
+    lead = int'(packet_offset[packet][2:0]);
+    payload = packet_payload[packet];
+    total = lead + payload;
+    first = packet_first[packet];
+    adjustment = 16'h0;
+
+    // split the words into leading, payload and trailing bytes
+    for (int index = 0; index < 8 * packet_words[packet]; index++) begin
+      logic [7:0] sent;
+      logic [7:0] left;
+      sent = ingress_data[first + index / 8][8 * (index % 8) +: 8];
+      left = late_output[flight * LATE_WORDS_MAX + index / 8][8 * (index % 8) +: 8];
+      if (index < lead && left != sent)
+        error($sformatf("late rule: tag %h leading byte %0d is %h, sent %h", flight_tag[flight], index, left, sent));
+      if (index >= total && left != 8'h00)
+        error($sformatf("late rule: tag %h byte %0d above the end is %h", flight_tag[flight], index, left));
+      if (index >= lead && index < total) begin
+        original.push_back(sent);
+        output_byte.push_back(left);
+        covered.push_back(1'b0);
+      end
+    end
+
+    // decide the matches, text before binary
+    free_count = 0;
+    for (int i = 0; i < payload; i++) begin
+      int pattern;
+      bit fit[2];
+      int room;
+      pattern = (original[i] == LATE_BYTE[1]) ? 1 : 0;
+      free_count = (i == 0) ? 1 : ((free_count == 63) ? 63 : free_count + 1);
+      room = free_count;
+      for (int set = 0; set < 2; set++) begin
+        fit[set] = late_length[set][pattern] >= 0 && late_length[set][pattern] <= room;
+        if (late_length[set][pattern] >= 0 && !fit[set])
+          late_dropped++;
+        if (fit[set])
+          room = 0;
+      end
+      free_count = room;
+
+      // judge the record words of a kept span
+      for (int set = 0; set < 2; set++) begin
+        int length;
+        if (!fit[set])
+          continue;
+        late_kept[set]++;
+        length = late_length[set][pattern];
+        for (int k = 0; k <= length / 8; k++) begin
+          int replaced;
+          int unchanged;
+          int bytes;
+          logic [15:0] terms;
+          replaced = 0;
+          unchanged = 0;
+          bytes = 0;
+          terms = 16'h0;
+          for (int j = (k == 0 ? 1 : 8 * k); j <= 8 * k + 7 && j <= length; j++) begin
+            int at;
+            logic [7:0] value;
+            logic [15:0] new_term;
+            logic [15:0] old_term;
+            logic [31:0] frame_byte;
+            at = i - length + j;
+            value = late_record_byte(set, pattern, j);
+            covered[at] = 1'b1;
+            bytes++;
+            frame_byte = 32'(flight_offset[flight]) + 32'(at);
+            new_term = frame_byte[0] ? {8'h00, value} : {value, 8'h00};
+            old_term = frame_byte[0] ? {8'h00, original[at]} : {original[at], 8'h00};
+            terms = ones_add(terms, ones_add(new_term, ~old_term));
+            if (output_byte[at] == value)
+              replaced++;
+            else if (output_byte[at] == original[at])
+              unchanged++;
+            else
+              error($sformatf("late rule: tag %h payload byte %0d is %h, neither %h nor record byte %h",
+                              flight_tag[flight], at, output_byte[at], original[at], value));
+          end
+          if (replaced != 0 && unchanged != 0)
+            error($sformatf("late rule: tag %h set %0d span ending at payload byte %0d: record word %0d left with %0d of %0d bytes replaced",
+                            flight_tag[flight], set, i, k, replaced, bytes));
+          if (unchanged == bytes) begin
+            late_words_late++;
+          end else begin
+            late_words_written++;
+            adjustment = ones_add(adjustment, terms);
+          end
+        end
+      end
+    end
+
+    // check the bytes outside the spans
+    for (int i = 0; i < payload; i++)
+      if (!covered[i] && output_byte[i] != original[i])
+        error($sformatf("late rule: tag %h payload byte %0d outside every span is %h, sent %h",
+                        flight_tag[flight], i, output_byte[i], original[i]));
+    if (csum != adjustment)
+      error($sformatf("late rule: tag %h eg_csum %h, the replaced bytes give %h", flight_tag[flight], csum, adjustment));
+    for (int w = 0; w < packet_words[packet]; w++)
+      late_output.delete(flight * LATE_WORDS_MAX + w);
+    late_csum.delete(flight);
+  endfunction
+
+  // Lengths above MAX_PATTERN_BYTES leave too little time for the first record words of a
+  // span, so some arrive after their first byte has left. The late counter is cleared as
+  // the last access of each lane before the traffic.
+  task automatic test_late_rule();
+    longint count_before[LANES][3];
+    longint count_after[LANES][3];
+    longint value;
+    longint late_sum;
+    longint kept_sum[2];
+    longint dropped_sum;
+    int rounds;
+    int packets;
+    int payload_low;
+    int payload_high;
+    int first_flight;
+    rounds = 3;
+    packets = CONTEXTS;
+    payload_low = 120;
+    payload_high = 320;
+    void'($value$plusargs("late_rounds=%d", rounds));
+    void'($value$plusargs("late_packets=%d", packets));
+    void'($value$plusargs("late_low=%d", payload_low));
+    void'($value$plusargs("late_high=%d", payload_high));
+    late_rule = 1'b1;
+    late_words_late = 0;
+    late_words_written = 0;
+    late_kept[0] = 0;
+    late_kept[1] = 0;
+    late_dropped = 0;
+    shift_words_max = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      int round_low;
+      int round_high;
+      // binary matches on the first byte value and text matches on the second
+      late_length[0][0] = -1;
+      late_length[0][1] = 50 - 3 * round;
+      late_length[1][0] = 52 + 4 * round;
+      late_length[1][1] = -1;
+      round_low = payload_low;
+      round_high = payload_high;
+      // The last round has both sets match the first byte value at length 4, so that most
+      // bytes drop a match of each set and the overlap counter takes two events a cycle
+      // for hundreds of cycles on end.
+      if (round == 2) begin
+        late_length[0][0] = 4;
+        late_length[0][1] = -1;
+        late_length[1][0] = 4;
+        round_low = 300;
+        round_high = 400;
+      end
+      void'($value$plusargs("late_text=%d", late_length[0][1]));
+      void'($value$plusargs("late_binary=%d", late_length[1][0]));
+      void'($value$plusargs("late_text_x=%d", late_length[0][0]));
+      void'($value$plusargs("late_binary_y=%d", late_length[1][1]));
+      note($sformatf("late rule round %0d: text lengths %0d (X) and %0d (Y), binary lengths %0d (X) and %0d (Y), payloads of %0d to %0d bytes",
+                     round, late_length[0][0], late_length[0][1], late_length[1][0], late_length[1][1],
+                     round_low, round_high));
+      late_load_tables(round != 1);
+      void'($value$plusargs("late_low=%d", round_low));
+      void'($value$plusargs("late_high=%d", round_high));
+      late_build_case(packets, round_low, round_high);
+
+      // clear the late counter last
+      if (round == 0) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int kind = 0; kind < 3; kind++) begin
+            read_lane_counter(lane, LATE_KINDS[kind], value);
+            count_before[lane][kind] = value;
+          end
+          write_register(lane_address(lane, LANE_COUNTERS + 13'(2 * COUNT_LATE)), 32'h0);
+        end
+      end
+      start_session();
+      first_flight = flight_packet.size();
+      run_passes(1, "late rule");
+      stop_session();
+
+      // judge every packet of the round
+      for (int flight = first_flight; flight < flight_packet.size(); flight++) begin
+        if (!late_csum.exists(flight)) begin
+          error($sformatf("late rule: tag %h has no end word", flight_tag[flight]));
+          continue;
+        end
+        late_check_packet(flight, flight_packet[flight], late_csum[flight]);
+      end
+    end
+
+    // compare the counters with the replay
+    late_sum = 0;
+    kept_sum[0] = 0;
+    kept_sum[1] = 0;
+    dropped_sum = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        read_lane_counter(lane, LATE_KINDS[kind], value);
+        count_after[lane][kind] = value;
+      end
+      read_lane_counter(lane, COUNT_LATE, value);
+      note($sformatf("late rule: lane %0d counts %0d late record words or full span queues", lane, value));
+      late_sum += value;
+      kept_sum[0] += count_after[lane][0] - count_before[lane][0];
+      kept_sum[1] += count_after[lane][1] - count_before[lane][1];
+      dropped_sum += count_after[lane][2] - count_before[lane][2];
+    end
+    note($sformatf("late rule: %0d record words written, %0d late; kept %0d text and %0d binary, %0d dropped",
+                   late_words_written, late_words_late, late_kept[0], late_kept[1], late_dropped));
+    if (late_words_late == 0 || late_words_written == 0)
+      error("late rule: the case needs both late and written record words");
+    if (late_sum != late_words_late)
+      error($sformatf("late rule: late counters sum to %0d, %0d record words left unchanged", late_sum, late_words_late));
+    if (kept_sum[0] != late_kept[0] || kept_sum[1] != late_kept[1])
+      error($sformatf("late rule: kept counters %0d and %0d, the rule keeps %0d and %0d",
+                      kept_sum[0], kept_sum[1], late_kept[0], late_kept[1]));
+    if (dropped_sum != late_dropped)
+      error($sformatf("late rule: overlap counters %0d, the rule drops %0d", dropped_sum, late_dropped));
+    late_rule = 1'b0;
   endtask
 
   // main
