@@ -209,8 +209,8 @@ module psr_lane
   // events
   logic        kept_text_event;
   logic        kept_binary_event;
-  logic        overlap_event;
-  logic        late_event;
+  logic [1:0]  overlap_event;
+  logic [1:0]  late_event;
   logic        packet_event;
   logic        parity_text_event;
   logic        parity_binary_event;

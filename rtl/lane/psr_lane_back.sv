@@ -49,8 +49,8 @@ module psr_lane_back
 
   output logic                           ev_kept_text,
   output logic                           ev_kept_binary,
-  output logic                           ev_overlap,
-  output logic                           ev_late,
+  output logic [1:0]                     ev_overlap,
+  output logic [1:0]                     ev_late,
   output logic                           ev_packet
 );
 
@@ -122,7 +122,6 @@ module psr_lane_back
   logic                     late_word;
   logic                     record_busy;
   logic                     spans_busy;
-  logic                     events_busy;
 
   // Match decision
   psr_lane_back_decide u_decide (
@@ -316,8 +315,7 @@ module psr_lane_back
     .ev_kept_text   (ev_kept_text),
     .ev_kept_binary (ev_kept_binary),
     .ev_overlap     (ev_overlap),
-    .ev_late        (ev_late),
-    .busy           (events_busy)
+    .ev_late        (ev_late)
   );
 
   // Report busy
@@ -327,7 +325,7 @@ module psr_lane_back
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= sc_valid || write_valid || finish_valid || push_text || push_binary || rp_valid || line_busy[0] || line_busy[1] || spans_busy || record_busy || events_busy || ot_valid;
+      busy <= sc_valid || write_valid || finish_valid || push_text || push_binary || rp_valid || line_busy[0] || line_busy[1] || spans_busy || record_busy || ot_valid;
     end
   end
 

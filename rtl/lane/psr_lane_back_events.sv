@@ -11,42 +11,25 @@ module psr_lane_back_events (
 
   output logic       ev_kept_text,
   output logic       ev_kept_binary,
-  output logic       ev_overlap,
-  output logic       ev_late,
-  output logic       busy
+  output logic [1:0] ev_overlap,
+  output logic [1:0] ev_late
 );
 
-  localparam int PENDING_BITS = 6;
-
-  // Spread coincident events
-  // A byte can drop a text and a binary match at once, and a late word can
-  // meet two full queues, so extra events wait and leave one per cycle.
-  logic [PENDING_BITS-1:0] overlap_pending;
-  logic [PENDING_BITS-1:0] late_pending;
-  logic [PENDING_BITS-1:0] overlap_total;
-  logic [PENDING_BITS-1:0] late_total;
-
-  assign overlap_total = overlap_pending + PENDING_BITS'(overlap_count);
-  assign late_total = late_pending + PENDING_BITS'(late_count) + PENDING_BITS'(late_word);
-
+  // A byte can drop a text and a binary match at once, and a late word can meet two full span
+  // queues, so each event carries its count (0 to 2 overlaps, 0 to 3 late matches) and the
+  // counters add it in one cycle. Nothing waits, so no run of coincident events can be lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      overlap_pending <= '0;
-      late_pending <= '0;
       ev_kept_text <= 1'b0;
       ev_kept_binary <= 1'b0;
-      ev_overlap <= 1'b0;
-      ev_late <= 1'b0;
+      ev_overlap <= 2'd0;
+      ev_late <= 2'd0;
     end else begin
-      overlap_pending <= overlap_total - PENDING_BITS'(overlap_total != '0);
-      late_pending <= late_total - PENDING_BITS'(late_total != '0);
       ev_kept_text <= kept_text;
       ev_kept_binary <= kept_binary;
-      ev_overlap <= overlap_total != '0;
-      ev_late <= late_total != '0;
+      ev_overlap <= overlap_count;
+      ev_late <= late_count + 2'(late_word);
     end
   end
-
-  assign busy = overlap_pending != '0 || late_pending != '0;
 
 endmodule

@@ -20,8 +20,8 @@ module psr_lane_registers
   // events from the traffic branch
   input  logic        kept_text_event,
   input  logic        kept_binary_event,
-  input  logic        overlap_event,
-  input  logic        late_event,
+  input  logic [1:0]  overlap_event,
+  input  logic [1:0]  late_event,
   input  logic        parity_text_event,
   input  logic        parity_binary_event,
   input  logic        packet_event,
@@ -221,8 +221,8 @@ module psr_lane_registers
   always_comb begin
     increment[0] = {1'b0, kept_text_event & traffic_open};
     increment[1] = {1'b0, kept_binary_event & traffic_open};
-    increment[2] = {1'b0, overlap_event & traffic_open};
-    increment[3] = {1'b0, late_event & traffic_open};
+    increment[2] = traffic_open ? overlap_event : 2'd0;
+    increment[3] = traffic_open ? late_event : 2'd0;
     increment[4] = traffic_open ? 2'(parity_text_event) + 2'(parity_binary_event) : 2'd0;
     increment[5] = {1'b0, packet_event & traffic_open};
   end
