@@ -22,6 +22,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # Time on extracted wires, extracted in a session of its own
 exec env STAGE=5_route openroad -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 read_spef_corners $out 5_route
+
+# Time setup against the port budget split as well where the level's sign-off adds one, because
+# the flow closes the level with the functional budgets and its repairs can spend the difference.
+# In lane-c7 a hold delay cell on rp_valid took 0.89 ns of the 3.0 ns that the split leaves inside.
+if {[file exists constraints/$design/budgets.sdc]} {
+    read_constraints constraints/$design/budgets.sdc
+}
 report_stage $out 5_3_before
 report_hold $out 5_3_before
 
@@ -119,6 +126,41 @@ if {[info exists eco_buffer_inputs] && $eco_buffer_inputs} {
 if {[llength [info procs before_eco_repair]]} {
     before_eco_repair
 }
+
+# Put a buffer beside each hold delay cell that lies on a path that misses setup or drives a macro
+# pin, and let the buffer drive the wire. The delay cells are the kit's weakest drivers, so their
+# delay and slew grow fastest with the wire (0.89 ns and 0.29 ns into 52 fF on rp_valid in
+# lane-c7), and an SRAM input allows less slew than a cell (0.63 ns at a class map SRAM's data
+# pin in lane-c7, against 0.60 ns).
+set weak [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    set slack [get_property [get_pins [$inst getName]/X] slack_max]
+    if {[string is double -strict $slack] && $slack < 0.0} {
+        dict set weak [$inst getName] "setup slack [format %.3f $slack] ns"
+    }
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock]} {
+            dict set weak [$inst getName] "drives [[$term getInst] getName] [[$term getMTerm] getName]"
+        }
+    }
+}
+set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+dict for {name reason} $weak {
+    set inst [[ord::get_db_block] findInst $name]
+    set loads {}
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads [$term getName]
+        }
+    }
+    set location [$inst getLocation]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {[lindex $location 0] / $units}] [expr {[lindex $location 1] / $units}]] \
+        -buffer_name ${name}_drive -net_name ${name}_driven
+    puts "eco: $name ($reason) drives [llength $loads] loads through a buffer"
+}
+puts "eco: [dict size $weak] hold delay cells buffered"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 if {[sta::worst_slack_cmd min] < $hold_floor} {
     foreach port $case_ports {
