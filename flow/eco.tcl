@@ -194,7 +194,7 @@ foreach far $far_clock_pins {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [$term getName]] \
         -location [list [expr {[lindex $location 1] / $units}] [expr {[lindex $location 2] / $units}]] \
         -buffer_name clock_near_$count -net_name clock_near_net_$count
-    [[ord::get_db_block] findNet clock_near_net_$count] setSigType CLOCK
+    [$term getNet] setSigType CLOCK
     puts [format "eco: %s %.0f um from %s, buffered beside it" [$term getName] $distance $driver_name]
 }
 puts "eco: [llength $far_clock_pins] register clock pins over $far_clock_distance um from their drivers"
