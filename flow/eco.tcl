@@ -59,33 +59,8 @@ if {[info exists eco_hold_margin]} {
     set eco_repair_hold_margin $hold_margin
 }
 
-# Find the registers whose clock pins lie far from their clock drivers. Such a pin slews over
-# the 150 ps that sign-off allows at the typical corner (a head register of lane 2's collector
-# buffer, 775 um from its split buffer, at 152.9 ps in top-31), so each gets a buffer beside it.
-set far_clock_distance 400.0
-set far_clock_pins {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver NULL
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            set driver $term
-        }
-    }
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal] || ![string match sg13g2_*df* [[[$term getInst] getMaster] getName]]} continue
-        lassign [$term getAvgXY] found x y
-        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-        if {$distance > $far_clock_distance} {
-            lappend far_clock_pins [list $term $distance [[$driver getInst] getName]]
-        }
-    }
-}
-
 # Leave a routed database that meets timing on its extracted wires as it is.
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $hold_floor && ![llength $far_clock_pins]} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $hold_floor} {
     write_db $out/5_3_eco.odb
     puts "eco: setup and hold met on extracted wires, nothing repaired; wrote $out/5_3_eco.odb"
     exit
@@ -186,18 +161,6 @@ dict for {name reason} $weak {
     puts "eco: $name ($reason) drives [llength $loads] loads through a buffer"
 }
 puts "eco: [dict size $weak] hold delay cells buffered"
-set count 0
-foreach far $far_clock_pins {
-    lassign $far term distance driver_name
-    incr count
-    set location [$term getAvgXY]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [$term getName]] \
-        -location [list [expr {[lindex $location 1] / $units}] [expr {[lindex $location 2] / $units}]] \
-        -buffer_name clock_near_$count -net_name clock_near_net_$count
-    [$term getNet] setSigType CLOCK
-    puts [format "eco: %s %.0f um from %s, buffered beside it" [$term getName] $distance $driver_name]
-}
-puts "eco: [llength $far_clock_pins] register clock pins over $far_clock_distance um from their drivers"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 if {[sta::worst_slack_cmd min] < $hold_floor} {
     foreach port $case_ports {
