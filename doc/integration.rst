@@ -11,29 +11,60 @@ four placements of the hardened lane partition ``psr_lane`` and the top level
 ``psr_top``. What the ports carry and the registers behind them are given in
 *Rasalgethi-PSR interface*, and the design in *Rasalgethi-PSR specification*.
 
-The lane and the top are signed off. ``make signoff`` ran from a clean clone of
-e214072 with an empty build folder (02:23 to 05:38 UTC), built both levels at
-that commit and made the hand-off kit, and its sign-off gives SIGNOFF PASS for
-the lane (lane-c6, 28 checks) and for the top (top-30, 29 checks). The lane is
-lane-c5's layout, byte for byte. The top is of the current RTL, in which the
-collector's lane choice and each buffer's head and its selects are registers,
-with the same egress stream cycle for cycle. After detailed routing its flow
-puts an antenna diode beside each store input that no tie cell holds (280
-diodes on 132 nets) and routes those nets again. All seven of the project's own
-checks of the pair pass: flat timing of the top with four lanes (hold met by
-0.004 ns at the fast corner), all 508 lane port budgets, the floorplan figures
-(the top's region at 69.2% of its rows against 70%), TopMetal2 spacing, DC
-current density, the flat clock-pin slew and the stricter antenna deck (no gate
-over 200 in the lane; in the top none over 220 and one at 207.5 inside the east
-store). On top-26 that deck found one gate at a ratio of 256.8 against 220 inside
-the east store, and the diodes were added for it. The scan shift simulation
-through every chain, its run on a broken chain (which fails as it must) and the
-four-state check pass in the same run. The three checks that failed in the clean-clone run of 9a32a90
-(top-24) pass with three settings of the top's flow that 41b66ae changed. The
-release run (``signoff run --release``) passed on top-30 (30 checks) and on
-lane-c5 (29 checks), which is lane-c6's layout (see `Open items`_).
-Every figure below names the run that gave it, and the tables name where it was
-read. The runs are listed in the table of runs (*Runs*).
+The lane is signed off, and the top is not. The lane's RTL changed at efade61.
+Its event unit now passes each event count to the counters in one cycle, and
+the two 6-bit pending counts and their logic are gone from every lane. Both
+levels were therefore built again from synthesis by one run of ``make signoff
+RECORD=--record``, which these notes call the run of c32ee6e. It started at
+08:00 UTC in a fresh clone of efade61 with an empty build folder. The lane of
+that part (lane-c7) failed its sign-off on two items, setup by 0.094 ns from
+``rp_valid`` under the lane's budget split, and 0.626 ns of slew against
+0.595 ns at a data pin of the class map SRAM. Both pins are driven by hold
+delay cells on long wires. The build was stopped at 09:15, and the clone was
+pulled to 4768230, whose ECO also times setup against the budget split and puts
+a buffer beside each such delay cell. From 09:16 make continued in the same
+build folder. It redid the lane from its ECO on lane-c7's routed database
+(lane-c8), the top from its floorplan on lane-c8's views (top-31) and the
+hand-off kit. Top-31 failed one item of its sign-off, the clock-pin slew at one
+register. A copy of the clone and its build folder was then taken to c32ee6e,
+whose ECO also puts a clock buffer beside each register whose clock pin lies
+over 400 um from its clock driver, and make continued in the copy from 11:24.
+The lane's ECO ran again and wrote its database byte for byte as before, so the
+lane is still lane-c8, and its sign-off ran again and passed. The top was redone
+from its ECO. This is top-32, the top that is delivered. Top-32 is top-31's
+routed database before the ECO, with the ECO run again with one more step and
+the touched nets routed again. That step places one clock buffer beside
+``u_collector.g_lane[2].u_buffer.head[12]``, whose clock pin stood 775 um from
+its split buffer. The run is not a clean-clone run of c32ee6e.
+
+The run's sign-off gives SIGNOFF PASS for the lane (lane-c8, 28 checks) and
+SIGNOFF FAIL for the top (top-32, 28 of 29 checks). The failed item is the antenna
+check, which top-31 passed. After the ECO's second routing one net of the top's
+own logic (``net14831``, the output of a fanout buffer about 100 um west of the
+west store) reaches a ratio of 230.51 on Metal4 at the input of
+``fanout10713``, against 200 (see `Open items`_). The clock-pin slew that
+failed on top-31 is now met. At the typical corner the worst clock pin of
+top-32 reads 111.4 ps against the specification's 150 ps, where top-31 read
+152.9 ps at ``head[12]``.
+
+The run was stopped at 12:54, after the top's sign-off had failed and 36 s into
+the first of the project's own checks (``checks/run_all.sh``) on top-32. No own
+check gave a result on top-32, so every figure of the own checks below is
+top-31's with lane-c8, and named so. All seven passed there: flat timing of the
+top with four lanes (hold met by 0.009 ns at the fast corner), all 508 lane port
+budgets (the closest 0.010 ns inside its budget), the floorplan figures (the
+top's region at 69.6% of its rows against 70%), TopMetal2 spacing, DC current
+density, the flat clock-pin slew and the stricter antenna deck (no gate over
+220, and one at 212.7 inside the lane's class map SRAM). Top-32's hand-off kit
+repeats the flat timing and port budget figures (see `The hand-off kit`_). For
+top-32 these notes read the sign-off log and report, the final DEF, netlist and
+abstract, the ECO log and the hand-off kit. The scan shift simulation, its run
+on a broken chain and the four-state check did not run on lane-c8, top-31 or
+top-32, so their last results are those of the clean-clone run of e214072. The
+release run (``signoff run --release``) was not made on
+lane-c8, top-31 or top-32. Every figure below names the run that gave it, and
+the tables name where it was read. The runs are listed in the table of runs
+(*Runs*).
 
 .. list-table:: Runs and folders that the figures come from
    :header-rows: 1
@@ -42,50 +73,63 @@ read. The runs are listed in the table of runs (*Runs*).
    * - Run
      - Content
      - Folder
-   * - lane-4
-     - routed lane, SIGNOFF PASS
-     - sign-off folder ``build/signoff/lane_final``
-   * - lane-c2
-     - lane-4 rebuilt in a fresh clone, with identical netlist and views
-     - layout and logs in ``build/psr_lane``
-   * - lane-c6
-     - the clean-clone run of e214072, lane: ``make signoff`` from a clean
-       clone, whose lane is lane-c5, lane-c4, lane-c3 and lane-c2 byte for byte
-       (the same final DEF, netlist, abstract and timing views)
-     - sign-off folder ``build/signoff/psr_lane`` and layout in
-       ``build/psr_lane`` of the clean clone
-   * - top-30
-     - the clean-clone run of e214072, top: the current RTL and flow, with a
-       diode beside each store input, routed on lane-c6's views
+   * - top-32
+     - the run of c32ee6e, top: top-31's routed database with the ECO of
+       c32ee6e, which buffered one hold delay cell, two scan inputs and one
+       register's clock pin and routed 775 nets again
      - sign-off folder ``build/signoff/psr_top``, layout and logs in
-       ``build/psr_top``, hand-off kit in ``build/handoff`` of the clean clone
+       ``build/psr_top``, hand-off kit in ``build/handoff`` of the copy
+   * - lane-c8
+     - the run of c32ee6e, lane: lane-c7's routed database with the ECO of
+       4768230, which buffered 16 hold delay cells and routed 108 nets again.
+       The ECO of c32ee6e wrote the same database, and the lane's sign-off
+       ran again on it.
+     - sign-off folder ``build/signoff/psr_lane`` and layout in
+       ``build/psr_lane`` of the copy, and the same folders of the clone
+   * - top-31
+     - the run of c32ee6e at 4768230, top: the top's RTL and flow of e214072
+       with the ECO of 4768230, built from its floorplan on lane-c8's views.
+       Its sign-off failed on the clock-pin slew.
+     - sign-off folder ``build/signoff/psr_top`` and ``build/psr_top`` of the
+       clone
+   * - own checks
+     - ``checks/run_all.sh`` on lane-c8 and top-31, at 4768230
+     - ``build/checks`` of the clone
+   * - lane-c7
+     - the run of c32ee6e at efade61, lane, built from synthesis with an
+       empty build folder. Its sign-off failed on setup and on one SRAM pin's
+       slew and was stopped in its DRC check.
+     - overwritten by lane-c8, the failing lines are in the run record *Lane:
+       overlap events lost in long runs of double drops*
+   * - lane-c6, top-30
+     - the clean-clone run of e214072, with the lane RTL before the counter
+       fix, the previous release (SIGNOFF PASS at both levels)
+     - that clone's folders are no longer kept
+   * - lane-c3, lane-c5
+     - the lanes of the clean-clone runs of 0bcdf35 and 41b66ae, whose layout
+       lane-c6 repeated byte for byte
+     - ``build/signoff/psr_lane`` and ``build/psr_lane`` of those clean clones
    * - top-26
      - the clean-clone run of 41b66ae, top: the flow before the store-input
-       diodes, routed on lane-c5's views (lane-c5 is lane-c6's layout)
+       diodes
      - ``build/signoff/psr_top`` and ``build/psr_top`` of that clean clone
-   * - top-24
-     - the clean-clone run of 9a32a90, top: the flow before the last three
-       settings, routed on lane-c4's views (lane-c4 is lane-c6's layout)
-     - ``build/signoff/psr_top`` and ``build/psr_top`` of that clean clone
-   * - top-8
-     - routed top of the RTL before the collector change, on lane-4's views,
-       SIGNOFF OPEN
-     - sign-off folder ``build/signoff/psr_top``, layout and logs in
-       ``build/top8``
-   * - own checks
-     - ``checks/run_all.sh`` on lane-c6 and top-30
-     - ``build/checks`` of the clean clone
 
-The clean clone was made of e214072. Figures of the layout (outline, pins,
-supply straps, signal wires near the ends and the shapes near the edges) were
-read from top-30's final DEF and lane-c6's, without writing to either. Top-30's
-outline, pins, rows and supply wiring are the same as top-26's, line for line
-in the DEF, and so the same as top-24's, top-21's and top-8's. Its databases up
-to the first detailed route are top-26's byte for byte, so its placement and
-clock tree are top-26's. Lane-c6's final DEF is lane-c5's byte for byte, and its
-sign-off gives every figure of lane-c5's, lane-c4's and lane-c3's, and the same
-lane figures as lane-4 and lane-c2 where they were compared (power, IR drop,
-clock-pin slew and scan chains), so the lane's rows name lane-c6.
+Figures of the layout (outline, pins, supply straps, signal wires near the ends
+and the shapes near the edges) were read from top-32's final DEF and lane-c8's,
+without writing to either. Lane-c8 is a new layout of the changed RTL. Its
+synthesis, placement, clock tree and routing are lane-c7's, and only its ECO
+and final stages ran at 4768230. 4768230 changes nothing but the ECO script and
+its make rule, and c32ee6e and its parent 811acce change only the ECO script.
+Top-32 therefore has the top's RTL and flow of
+e214072 up to detailed routing, and its ECO buffered one hold delay cell at a
+store pin and the clock pin above. Its synthesis is that of the first part, and
+its floorplan, placement, clock tree and routing are top-31's, which were built
+again from the floorplan on because the lane's views changed. After detailed
+routing the flow puts an antenna diode beside each store input that no tie cell
+holds and routes those nets again (280 diodes on 129 nets, the same in top-31
+and top-32). Top-32's outline, pins and supply straps give every figure that
+these notes gave for top-31 and top-30. Top-30's own DEF could not be compared
+line for line, because its folder is no longer kept.
 
 Outline and placement
 ---------------------
@@ -94,7 +138,7 @@ The origin is the south-west corner of the strip. The lanes stand on the south
 edge, and the service channel, which carries the clock, resets, ``hold`` and the
 scan signals to the lanes, runs along their north edges.
 
-.. list-table:: Outline (top-30, ``build/psr_top``)
+.. list-table:: Outline (top-32, ``build/psr_top``)
    :header-rows: 1
    :widths: 30 70
 
@@ -128,7 +172,7 @@ The east and west ends abut other blocks and carry no pins. The 2.88 um between
 each end and the core are empty. The TopMetal2 supply straps and the Metal1
 rails stop at the core edge, the tie columns' Metal2 supply straps lie 5.42 um
 from each end, and the nearest signal wire runs 4.80 um from the west end and
-3.84 um from the east end (centre lines, top-30).
+3.84 um from the east end (centre lines, top-32).
 
 Keep-outs
 ~~~~~~~~~
@@ -139,10 +183,10 @@ channel and in every lane, and TopMetal2 carries the supply straps from end to
 end. Route nothing of the chip across the strip.
 
 On the north and south edges the VSS rail of the outermost row lies on the die
-edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-30,
+edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-32,
 ``build/psr_top``). Keep your shapes clear of this band by the kit's spacing rules.
 
-.. list-table:: VSS shapes beyond the die edge (top-30, ``build/psr_top``)
+.. list-table:: VSS shapes beyond the die edge (top-32, ``build/psr_top``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -172,7 +216,7 @@ edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-30,
      - the same stacks
 
 ``make top-abstract`` writes the top's abstract (``psr_top.lef``) and its
-Liberty views from the final database. In top-30's abstract every layer from
+Liberty views from the final database. In top-32's abstract every layer from
 Metal1 to TopMetal2 is blocked from x = 2.88 to 6557.76 um and from y = -0.63 to
 1308.51 um, so the blockage covers these shapes. The abstract and the views lie
 in ``build/psr_top`` and are not part of the hand-off kit.
@@ -184,7 +228,7 @@ Every signal pin of ``psr_top`` is on Metal4, 0.2 um wide and 1.0 um deep, at
 the die edge. Within a bus the bits run from bit 0 in the west to the highest
 bit in the east.
 
-.. list-table:: Signal pins by edge (top-30, ``build/psr_top``)
+.. list-table:: Signal pins by edge (top-32, ``build/psr_top``)
    :header-rows: 1
    :widths: 12 8 10 10 26 34
 
@@ -217,7 +261,7 @@ bit in the east.
 Both rows of pins are centred on the top's region (x = 3280.32 um) and lie in
 the middle third of their edge.
 
-.. list-table:: Pin groups from west to east (top-30, ``build/psr_top``)
+.. list-table:: Pin groups from west to east (top-32, ``build/psr_top``)
    :header-rows: 1
    :widths: 12 30 10 24 24
 
@@ -368,7 +412,7 @@ the middle third of their edge.
      - 3568.32
      - 3677.76
 
-Every signal pin meets a buffer inside the strip before any logic (top-30,
+Every signal pin meets a buffer inside the strip before any logic (top-32,
 ``build/signoff/psr_top``), except ``eg_offset[15:13]``, which are driven by
 tie-low cells. ``ig_ready``,
 ``ig_cr_valid``, ``ig_cr_last`` and ``eg_valid`` are formed from registers by a
@@ -384,9 +428,9 @@ straps that run east to west across the core, VSS below VDD in each pair. Inside
 the strip the straps are joined to TopMetal1 straps (2.2 um wide at a 75.6 um
 pitch) in the top's region and service channel, and to the lanes' supply pins,
 which are 18 VDD and 18 VSS TopMetal1 straps of 2.2 um at a 75.6 um pitch over
-the height of each lane's core (lane-c6).
+the height of each lane's core (lane-c8).
 
-.. list-table:: Supply pins (top-30, ``build/psr_top``)
+.. list-table:: Supply pins (top-32, ``build/psr_top``)
    :header-rows: 1
    :widths: 10 10 14 12 24 12 18
 
@@ -436,21 +480,21 @@ current.
      - Current per rail
      - Run and folder
    * - whole strip
-     - 321.0 mW
-     - 267.5 mA
-     - top-30, ``build/signoff/psr_top``
+     - 321.8 mW
+     - 268.2 mA
+     - top-32, ``build/signoff/psr_top``
    * - each lane, within that
-     - 76.37 mW
-     - 63.6 mA
-     - lane-c6, ``build/signoff/psr_lane``
+     - 76.57 mW
+     - 63.8 mA
+     - lane-c8, ``build/signoff/psr_lane``
    * - the top's own cells and stores
      - 15.5 mW
      - 12.9 mA
-     - top-30 less four lanes
+     - top-32 less four lanes
    * - each TopMetal2 strap, on average
      -
      - 10.3 mA
-     - top-30, 267.5 mA over 26 straps
+     - top-32, 268.2 mA over 26 straps
 
 The current at the slow and fast corners, and any dynamic current, were not
 measured.
@@ -460,7 +504,7 @@ The specification shares the 3% static IR drop of each rail between the levels,
 table adds the worst point of each level, which lie in different places, so the
 sum is an upper bound.
 
-.. list-table:: Static IR drop at 1.20 V (lane-c6, ``build/signoff/psr_lane``, and top-30, ``build/signoff/psr_top``)
+.. list-table:: Static IR drop at 1.20 V (lane-c8, ``build/signoff/psr_lane``, and top-32, ``build/signoff/psr_top``)
    :header-rows: 1
    :widths: 10 20 20 24 26
 
@@ -470,23 +514,23 @@ sum is an upper bound.
      - Strip, sum
      - Left of 3% (36 mV)
    * - VDD
-     - 0.118% (1.42 mV)
-     - 0.246% (2.95 mV)
-     - 0.364% (4.37 mV)
-     - 2.636% (31.6 mV)
+     - 0.112% (1.35 mV)
+     - 0.229% (2.75 mV)
+     - 0.342% (4.10 mV)
+     - 2.658% (31.9 mV)
    * - VSS
-     - 0.172% (2.06 mV)
-     - 0.245% (2.94 mV)
-     - 0.417% (5.00 mV)
-     - 2.583% (31.0 mV)
+     - 0.138% (1.66 mV)
+     - 0.205% (2.46 mV)
+     - 0.343% (4.12 mV)
+     - 2.657% (31.9 mV)
 
 The top's analysis holds every TopMetal2 strap at the supply over its whole
 length, as the lane's analysis holds its TopMetal1 pins. The drop along the straps
 from the points where you feed them is therefore not in these figures and was
 not measured. A hand estimate with the sign-off's TopMetal2 resistance
 (0.0145 ohm per square, 23.8 ohm along one strap) and the average strap current
-spread in proportion to the lanes' and the top's power (top-30) gives 27.7 mV
-(2.31%) at the middle of the strip when you feed both ends, and 122 mV when you
+spread in proportion to the lanes' and the top's power (top-32) gives 27.8 mV
+(2.32%) at the middle of the strip when you feed both ends, and 123 mV when you
 feed one end. Fed from both ends, the straps alone take most of what the table leaves.
 
 DC current limits
@@ -496,9 +540,9 @@ The project's own current-density check holds every supply shape of both levels
 to the technology LEF's DC limits (Metal1 1 mA/um, Metal2 to Metal5 2 mA/um, Via1 to
 Via4 0.4 mA a cut, TopVia1 1.4 mA a cut, TopMetal1 15 mA/um, TopVia2 10 mA a cut,
 TopMetal2 16 mA/um), with the currents of the sign-off's IR analysis. All 40 of
-its items pass.
+its items pass on lane-c8 and top-31, and the check did not run on top-32.
 
-.. list-table:: Highest share of the DC limit (own checks on lane-c6 and top-30, ``build/checks``)
+.. list-table:: Highest share of the DC limit (own checks on lane-c8 and top-31, ``build/checks`` of the clone)
    :header-rows: 1
    :widths: 10 10 18 16 16 30
 
@@ -511,21 +555,27 @@ its items pass.
    * - top
      - VSS
      - Metal1
-     - 0.144 mA
+     - 0.165 mA
      - 0.44 mA
-     - 32.7%
+     - 37.5%
    * - top
      - VDD
      - Metal1
-     - 0.085 mA
+     - 0.084 mA
      - 0.44 mA
-     - 19.4%
+     - 19.2%
    * - top
      - both
      - TopVia2
      - 1.11 mA
      - 20 mA
      - 5.6%
+   * - top
+     - VSS
+     - Via1 to Via4
+     - 0.086 mA
+     - 2.0 mA
+     - 4.3%
    * - top
      - VDD
      - TopMetal1
@@ -541,30 +591,31 @@ its items pass.
    * - lane
      - VDD
      - Metal1
-     - 0.080 mA
+     - 0.093 mA
      - 0.44 mA
-     - 18.1%
+     - 21.0%
    * - lane
      - VSS
      - Metal1
      - 0.075 mA
      - 0.44 mA
-     - 17.1%
+     - 17.0%
    * - lane
      - VSS
      - Via1 to Via4
-     - 0.067 mA
-     - 1.2 mA
-     - 5.6%
+     - 0.078 mA
+     - 2.0 mA
+     - 3.9%
 
 The current in the TopMetal2 straps under your feed was not measured. A strap
-4 um wide may carry 64 mA, and the average strap carries 10.3 mA in all.
+4 um wide may carry 64 mA, and the average strap carries 10.3 mA in all
+(top-32).
 
 Clocks
 ------
 
 ``core_clk`` enters on the north edge at x = 3182.88 um and ``mgmt_clk`` at
-x = 3176.16 um (top-30). From the ``core_clk`` pin, two trunks of
+x = 3176.16 um (top-32). From the ``core_clk`` pin, two trunks of
 ``sg13g2_buf_16`` repeaters run west and east along the service channel to each
 lane's clock pin at its north-inner corner, and the top's own tree starts at the
 same pin. The flow delays the nearer lanes' taps and the root of the top's tree
@@ -588,83 +639,94 @@ into the egress registers, and no port register is among them.
      - Run and folder
    * - ``core_clk`` to the top's 4,941 registers, mean (the reference of the
        port budgets)
-     - 4.072
-     - 2.567
+     - 4.065
+     - 2.564
      - 1.748
-     - top-30, ``build/signoff/psr_top``
+     - top-32, ``build/signoff/psr_top``
    * - same, earliest to latest
-     - 3.745 to 4.720
-     - 2.344 to 2.958
-     - 1.602 to 2.005
-     - top-30, ``build/signoff/psr_top``
+     - 3.733 to 4.832
+     - 2.336 to 3.041
+     - 1.598 to 2.073
+     - top-32, ``build/signoff/psr_top``
    * - same without the head registers
-     - 3.745 to 4.344
-     - 2.344 to 2.731
-     - 1.602 to 1.846
-     - top-30, ``build/signoff/psr_top``
+     - 3.733 to 4.339
+     - 2.336 to 2.733
+     - 1.598 to 1.848
+     - top-32, ``build/signoff/psr_top``
    * - the collector's 456 head registers
-     - 4.236 to 4.720
-     - 2.669 to 2.958
-     - 1.824 to 2.005
-     - top-30, ``build/signoff/psr_top``
+     - 4.228 to 4.832
+     - 2.668 to 3.041
+     - 1.828 to 2.073
+     - top-32, ``build/signoff/psr_top``
    * - the 114 egress registers
-     - 4.003 to 4.016
-     - 2.533 to 2.541
-     - 1.728 to 1.735
-     - top-30, ``build/signoff/psr_top``
+     - 3.968 to 3.986
+     - 2.510 to 2.521
+     - 1.713 to 1.721
+     - top-32, ``build/signoff/psr_top``
    * - port registers of the top, largest distance from their mean
-     - 0.320
-     - 0.219
-     - 0.143
-     - top-30, ``build/signoff/psr_top``
+     - 0.315
+     - 0.218
+     - 0.145
+     - top-32, ``build/signoff/psr_top``
    * - the lanes' clock pins
-     - 1.749 to 1.804
+     - 1.745 to 1.807
      - not measured
-     - 0.757 to 0.778
-     - own checks on lane-c6 and top-30, ``build/checks``
+     - 0.757 to 0.785
+     - own checks on lane-c8 and top-31, ``build/checks`` of the clone
    * - the lanes' port registers, mean of each lane
-     - 4.075 to 4.128
+     - 4.042 to 4.101
      - not measured
-     - 1.822 to 1.842
-     - own checks on lane-c6 and top-30, ``build/checks``
+     - 1.807 to 1.833
+     - own checks on lane-c8 and top-31, ``build/checks`` of the clone
    * - spread of a lane's port registers
-     - 0.330 to 0.331
+     - 0.305
      - not measured
-     - 0.216
-     - own checks on lane-c6 and top-30, ``build/checks``
+     - 0.175
+     - own checks on lane-c8 and top-31, ``build/checks`` of the clone
    * - ``mgmt_clk`` to its 95 registers, mean
-     - 0.452
-     - 0.281
-     - 0.187
-     - top-30, ``build/signoff/psr_top``
+     - 0.463
+     - 0.287
+     - 0.191
+     - top-32, ``build/signoff/psr_top``
    * - same, earliest to latest
-     - 0.447 to 0.461
-     - 0.278 to 0.286
-     - 0.185 to 0.190
-     - top-30, ``build/signoff/psr_top``
+     - 0.459 to 0.471
+     - 0.285 to 0.292
+     - 0.189 to 0.193
+     - top-32, ``build/signoff/psr_top``
 
-At the typical corner the worst clock-pin slew is 132.3 ps in the top (top-30)
-and 91.5 ps in a lane (lane-c6), against 150 ps. The own clock-slew check finds
-no clock pin over its Liberty limit at any corner on lane-c6 and top-30. Its
-worst is 323 ps against 1000 ps at the slow corner, on the output of an
-``sg13g2_buf_4`` leaf of the gated tree of lane 2's head registers in the
-collector, which drives a far-sink buffer and a dummy load. At the typical and
-fast corners the worst share of its limit is on the clock pin of the class-map
-SRAM in ``u_lane1``, 104 ps against 476 ps and 77 ps against 380 ps.
+The register ``u_collector.g_lane[2].u_buffer.head[12]`` now sits behind its
+own clock buffer, placed beside it by the ECO, and it is the latest register of
+the top, 4.832 ns at the slow corner against 4.573 ns in top-31. The next latest
+head register reads 4.740 ns. The timed paths into and out of ``head[12]``
+keep at least 3.650 ns of setup slack at the slow corner and 0.173 ns of hold
+slack at the fast corner (top-32).
+
+At the typical corner the worst clock-pin slew is 111.4 ps in the top (top-32,
+at ``u_collector.g_lane[0].u_buffer.g_entry[2].stored[93]``) and 68.0 ps in a
+lane (lane-c8), against the specification's 150 ps, so both levels meet this
+target. Top-31 read 152.9 ps at the clock pin of ``head[12]``, which a
+``sg13g2_buf_8`` clock split buffer drove from 775 um away together with two
+other head registers, and top-30's worst was 132.3 ps. The own clock-slew check
+finds no clock pin over its Liberty limit at any corner on lane-c8 and top-31.
+Its worst is 325 ps against 1000 ps at the slow corner, on the output of an
+``sg13g2_buf_4`` leaf of the gated tree of lane 3's head registers in the
+collector. At the typical and fast corners the worst share of its limit is on
+the clock pin of the class-map SRAM in ``u_lane1``, 98 ps against 476 ps and
+71 ps against 380 ps. This check did not run on top-32.
 
 Your clocks must deliver the following.
 
 - ``core_clk`` at 8.51 ns (117.5 MHz) and ``mgmt_clk`` at 20 ns (50 MHz), with no
   phase relation between them. In scan shift both run at 40 ns (25 MHz).
 - A waveform of 50% duty cycle, which is what the constraints assume. Pulse
-  width checks pass with 3.72 ns to spare at the slow corner (top-30).
+  width checks pass with 3.72 ns to spare at the slow corner (top-32).
 - Jitter within the uncertainty that the block was timed with, 250 ps for setup
   and 50 ps for hold on each clock.
 - An edge at your interface registers when the block's reference registers see
   theirs. The port budgets count from the mean arrival at the top's registers,
-  4.072 ns (slow), 2.567 ns (typical) and 1.748 ns (fast) after the edge at the
-  ``core_clk`` pin, and 0.452, 0.281 and 0.187 ns after the edge at the
-  ``mgmt_clk`` pin (top-30). If your registers are clocked earlier or later than that,
+  4.065 ns (slow), 2.564 ns (typical) and 1.748 ns (fast) after the edge at the
+  ``core_clk`` pin, and 0.463, 0.287 and 0.191 ns after the edge at the
+  ``mgmt_clk`` pin (top-32). If your registers are clocked earlier or later than that,
   the difference comes off the setup budget in one direction and off the hold
   margin in the other.
 - Both clocks running while either reset is asserted (see `Resets`_).
@@ -677,7 +739,7 @@ reference edge above. For an input it is the latest time after that edge at
 which the data may arrive at the pin. For an output it is the time that your
 logic needs after the pin before your register's edge. The minimum is 0 for
 every port, so an input must not change before the reference edge. The slack
-columns show what the block leaves inside (top-30, ``build/signoff/psr_top``,
+columns show what the block leaves inside (top-32, ``build/signoff/psr_top``,
 functional mode, worst port of each group named).
 
 .. list-table:: Port budgets and slack in functional mode
@@ -695,62 +757,65 @@ functional mode, worst port of each group named).
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 2.433 ns (``ig_data[25]``)
-     - 0.117 ns (``ig_bytes[2]``)
+     - 2.351 ns (``ig_data[14]``)
+     - 0.116 ns (``ig_offset[7]``)
    * - ingress ready and credits (``ig_ready``, ``ig_cr_valid``,
        ``ig_cr_last``, ``ig_cr_tag``)
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 0.439 ns (``ig_ready``)
-     - 0.078 ns (``ig_cr_tag[6]``)
+     - 0.450 ns (``ig_ready``)
+     - 0.074 ns (``ig_cr_tag[6]``)
    * - egress words (``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_tag``,
        ``eg_offset``, ``eg_bytes``, ``eg_data``, ``eg_csum``)
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 1.736 ns (``eg_valid``), 4.335 ns on the others
-     - 0.109 ns (``eg_offset[9]``)
+     - 1.696 ns (``eg_valid``), 4.334 ns on the others
+     - 0.096 ns (``eg_offset[9]``)
    * - egress ready (``eg_ready``)
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 0.180 ns
-     - 0.187 ns
+     - 0.138 ns
+     - 0.156 ns
    * - control requests (``ctl_req``, ``ctl_we``, ``ctl_addr``,
        ``ctl_wdata``)
      - ``mgmt_clk``
      - in
      - 9.0 ns, 0
-     - 6.755 ns (``ctl_req``)
-     - 0.128 ns (``ctl_wdata[31]``)
+     - 6.747 ns (``ctl_req``)
+     - 0.126 ns (``ctl_wdata[31]``)
    * - control answers (``ctl_ack``, ``ctl_err``, ``ctl_rdata``)
      - ``mgmt_clk``
      - out
      - 9.0 ns, 0
-     - 10.088 ns (``ctl_rdata[21]``)
+     - 10.079 ns (``ctl_rdata[13]``)
      - 0.147 ns (``ctl_rdata[28]``)
    * - ``scan_in[18:0]``, ``scan_en``, ``test_mode``, and ``scan_in[19]`` on
        ``mgmt_clk`` at 9.0 ns
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 1.774 ns (``scan_in[13]``)
-     - 0.098 ns (``scan_in[19]``)
+     - 1.858 ns (``scan_in[15]``)
+     - 0.093 ns (``scan_in[19]``)
    * - ``scan_out[18:0]``, and ``scan_out[19]`` on ``mgmt_clk`` at 9.0 ns
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 2.502 ns (``scan_out[1]``)
-     - 0.229 ns (``scan_out[16]``)
+     - 2.676 ns (``scan_out[1]``)
+     - 0.231 ns (``scan_out[16]``)
    * - ``core_rst_n``, ``mgmt_rst_n``
      - own clock
      - in
      - 8.51 ns to the first synchronizer stage, hold not checked
-     - 8.058 ns, 8.045 ns
+     - 8.058 ns, 8.046 ns
      - not checked
 
-Note that ``eg_ready`` leaves 180 ps at the slow corner, so its 3.8 ns must be
+Against top-30, top-32's ingress words lost 0.082 ns of setup slack, ``eg_valid``
+0.040 ns of setup, ``eg_ready`` 0.042 ns of setup and 0.031 ns of hold, and the
+other egress words 0.013 ns of hold. No other group lost more than 0.01 ns.
+Note that ``eg_ready`` leaves 138 ps at the slow corner, so its 3.8 ns must be
 met closely. ``scan_en`` and ``test_mode`` are held constant in each mode, so
 their timing is not exercised (see `Scan and test`_).
 
@@ -786,8 +851,8 @@ Resets
 Both resets are active low and may be asserted and released at any time. Each
 passes a two-flop synchronizer in its own domain on assertion and on release,
 and the lanes take the core reset one register later. Every flop takes its reset
-synchronously (all 5,036 scan flops of the top and 6,750 of each lane have their
-asynchronous reset input tied high, top-30 and lane-c6), so a reset acts only while
+synchronously (all 5,036 scan flops of the top and 6,740 of each lane have their
+asynchronous reset input tied high, top-32 and lane-c8), so a reset acts only while
 its clock runs. The tables (SRAM contents, pattern lengths and class widths)
 keep their contents through either reset.
 
@@ -871,7 +936,7 @@ The design has full scan with muxed scan flops, and each bit of ``scan_in`` and
 ``scan_out`` carries one chain. Chains are separated by clock domain, and none
 ends on the first stage of a synchronizer. ``scan_in[15:0]`` and
 ``scan_out[15:0]`` run straight from the top's pins to the lanes' chains, with no
-flop of the top between (top-24, scan shift simulation).
+flop of the top between (top-30, scan shift simulation).
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -885,69 +950,68 @@ flop of the top between (top-24, scan shift simulation).
    * - 0 to 3
      - ``u_lane0``, chains 0 to 3
      - ``core_clk``
-     - 1,688, 1,688, 1,688, 1,686
-     - lane-c6, ``build/psr_lane/logs``
+     - 1,685 each
+     - lane-c8, ``build/psr_lane/logs``
    * - 4 to 7
      - ``u_lane1``, chains 0 to 3
      - ``core_clk``
      - as lane 0
-     - lane-c6, ``build/psr_lane/logs``
+     - lane-c8, ``build/psr_lane/logs``
    * - 8 to 11
      - ``u_lane2``, chains 0 to 3
      - ``core_clk``
      - as lane 0
-     - lane-c6, ``build/psr_lane/logs``
+     - lane-c8, ``build/psr_lane/logs``
    * - 12 to 15
      - ``u_lane3``, chains 0 to 3
      - ``core_clk``
      - as lane 0
-     - lane-c6, ``build/psr_lane/logs``
+     - lane-c8, ``build/psr_lane/logs``
    * - 16
      - top
      - ``core_clk``
      - 1,647
-     - top-30, ``build/psr_top/logs``
+     - top-31 and top-32, ``build/psr_top/logs``
    * - 17
      - top
      - ``core_clk``
      - 1,647
-     - top-30, ``build/psr_top/logs``
+     - top-31 and top-32, ``build/psr_top/logs``
    * - 18
      - top
      - ``core_clk``
      - 1,647
-     - top-30, ``build/psr_top/logs``
+     - top-31 and top-32, ``build/psr_top/logs``
    * - 19
      - top
      - ``mgmt_clk``
      - 95
-     - top-30, ``build/psr_top/logs``
+     - top-31 and top-32, ``build/psr_top/logs``
 
-The longest chain has 1,688 flops, so a full load takes 1,688 shift cycles,
-67.5 us at 25 MHz. To shift, set ``scan_en`` and ``test_mode`` to 1 and run both
+The longest chain has 1,685 flops, so a full load takes 1,685 shift cycles,
+67.4 us at 25 MHz. To shift, set ``scan_en`` and ``test_mode`` to 1 and run both
 clocks at 40 ns (25 MHz). ``test_mode`` opens every clock gate, including the
 gates that ``hold`` drives, and ``scan_en`` selects the scan input of every
 flop. In functional mode both must be 0.
 
-In shift mode every port has 16 ns in and out. Top-30 leaves at least 19.328 ns
-of setup slack at the ports at the slow corner (``ig_ready``) and 0.078 ns of
+In shift mode every port has 16 ns in and out. Top-32 leaves at least 19.340 ns
+of setup slack at the ports at the slow corner (``ig_ready``) and 0.074 ns of
 hold slack at the fast corner (``ig_cr_tag[6]``). Inside the top, shift meets
-hold at every corner, with 0.045 ns at the fast corner and 0.107 ns at the
+hold at every corner, with 0.070 ns at the fast corner and 0.105 ns at the
 typical corner. The flat run with the four lanes meets hold at the fast corner
-in shift as in functional mode, with 0.004 ns to spare on ``ig_cr_tag[6]``
-(top-30 with lane-c6).
+in shift as in functional mode, with 0.009 ns to spare on ``ig_cr_tag[6]``
+(top-32 with lane-c8, hand-off kit).
 
 A simulation shifts a pattern through every chain of the final layouts. In the
-clean-clone run of 9a32a90 it passes on lane-c4 and on top-24, where chains 16
-to 19 are simulated and chains 0 to 15 are traced into the lanes, and it fails
-as it must on lane-c4 with chain 0 broken on purpose. In the clean-clone run of
-41b66ae it passes again on lane-c5 and top-26, and fails as it must on lane-c5
-with chain 0 broken. In the clean-clone run of e214072 it passes on lane-c6 and
-top-30 and fails as it must on lane-c6 with chain 0 broken. No test patterns were
-generated, so fault coverage was not
-measured, and the constraints define only the functional and shift modes. A change of
-``scan_en`` or ``test_mode`` while the clocks run, and capture at speed, were
-not timed.
+clean-clone run of e214072 it passed on lane-c6 and on top-30, where chains 16
+to 19 are simulated and chains 0 to 15 are traced into the lanes, and it failed
+as it must on lane-c6 with chain 0 broken on purpose. In the run of c32ee6e
+the simulation comes after the own checks. The part at 4768230 ended before it,
+and the part at c32ee6e was stopped in the own checks, so it has not been run on
+lane-c8, whose chains have 1,685 flops each, or on top-31 and top-32. No
+test patterns were generated, so fault coverage was not measured, and the constraints define only
+the functional and shift modes. A change of ``scan_en`` or ``test_mode`` while
+the clocks run, and capture at speed, were not timed.
 
 The SRAMs are not in any chain, and their BIST port is tied inactive in every one
 of the 14, so no BIST controller of the chip can reach them.
@@ -981,11 +1045,14 @@ The hand-off kit
 
 ``make handoff`` writes the kit under ``build/handoff/`` with
 ``flow/handoff.sh``, and ``MANIFEST.txt`` there lists every file with its size
-and SHA-256. The kit below was made by ``make signoff`` from a clean clone,
-which built both levels first and then ran ``flow/handoff.sh`` on lane-c6 and
-top-30 (218 s). Its manifest lists 55 files, 448 MB in all.
+and SHA-256. The kit below was made by the run of c32ee6e, which ran
+``flow/handoff.sh`` on lane-c8 and top-32 once top-32 was built (286 s). Its
+manifest lists 55 files, 450 MB in all. Against top-31's kit the SHA-256
+differs only for the top's layout, netlist and parasitics, the flat timing
+reports, the port-budget check's files and the logs, and no size in the table
+below changed at the precision given.
 
-.. list-table:: Hand-off kit (lane-c6, top-30, sizes from ``MANIFEST.txt``)
+.. list-table:: Hand-off kit (lane-c8, top-32, sizes from ``MANIFEST.txt``)
    :header-rows: 1
    :widths: 40 40 20
 
@@ -994,23 +1061,23 @@ top-30 (218 s). Its manifest lists 55 files, 448 MB in all.
      - Size
    * - ``psr_lane/psr_lane.gds``, ``psr_lane.lef``, ``psr_lane.v``
      - lane layout, the abstract that all four slots use, netlist
-     - 57.5 MB, 179 kB, 8.9 MB
+     - 57.6 MB, 179 kB, 8.9 MB
    * - ``psr_lane/psr_lane_{slow,typ,fast}.lib``
      - lane timing views, each written in a session of its own without a driving
        cell on the clock
      - 883 kB each
    * - ``psr_lane/psr_lane_{slow,typ,fast}.spef``
      - lane parasitics at each corner
-     - 53.2 MB each
+     - 53.5 MB each
    * - ``psr_lane/psr_lane_{func,budgets,shift}.sdc``
      - lane constraints: functional, the sign-off budget split, scan shift
      - 2.7, 1.0 and 1.2 kB
    * - ``psr_top/psr_top.gds``, ``psr_top.v``
      - strip layout with the four lanes merged, top netlist
-     - 97.7 MB, 7.0 MB
+     - 98.0 MB, 7.0 MB
    * - ``psr_top/psr_top_{slow,typ,fast}.spef``
      - top parasitics at each corner
-     - 36.9 MB each
+     - 37.1 MB each
    * - ``psr_top/psr_top_{func,shift}.sdc``
      - top constraints of each mode
      - 4.4 and 3.3 kB
@@ -1027,7 +1094,7 @@ top-30 (218 s). Its manifest lists 55 files, 448 MB in all.
    * - ``flat_timing/MODE_CORNER/``
      - setup and hold of the top with four lanes at the slow and fast corners in
        ``func`` and ``shift``: every violating endpoint and the worst paths
-     - 0.61 to 0.63 MB a folder
+     - 0.62 to 0.65 MB a folder
    * - ``flat_timing/summary.tsv``
      - worst and total slack and failing endpoints of each mode and corner
      - 394 bytes
@@ -1038,12 +1105,12 @@ top-30 (218 s). Its manifest lists 55 files, 448 MB in all.
      - the list of files
      - 6.3 kB
 
-The kit's own checks report on top-30 with lane-c6: flat timing meets setup
-with 0.064 ns to spare at the slow corner and hold with 0.004 ns to spare at
+The kit's own checks report on top-32 with lane-c8: flat timing meets setup
+with 0.053 ns to spare at the slow corner and hold with 0.009 ns to spare at
 the fast corner (``ig_cr_tag[6]``), in both modes, and all 508 lane port groups
 are within their budgets. The closest is lane 1's ``fti_rp_data``, which takes
-6.159 ns outside against 6.26, and lane 2's ``fto_cf_done`` takes 5.332 ns
-against 5.5.
+6.250 ns outside against 6.26, and lane 2's ``fto_cf_done`` takes 5.281 ns
+against 5.5. Top-31's kit gave the same figures to within 0.001 ns.
 The top's abstract and Liberty views are not in the kit (see `Keep-outs`_).
 
 The SDC files source ``/opt/signoff/sdc.tcl`` for the mean-arrival reference of
@@ -1058,15 +1125,16 @@ These figures rest on a model rather than on the layout measured at every
 corner, and you should treat them as estimates.
 
 - The top's timing uses the lane's Liberty views in place of the lanes. The
-  project's own flat timing check of the top with four lanes (lane-c6 and
-  top-30) finds setup 0.053 ns and hold 0.042 ns worse than the top alone, and
-  its floorplan check puts the lanes' registers 2.337 to 2.339 ns after their
-  clock pins at the slow corner, where the lane's view alone gives 2.692 ns. The views carry none of
-  the lane constraints' derates, and the top's checks at the lanes' inputs are
+  flat timing of the top with four lanes in the hand-off kit (top-32 with
+  lane-c8) finds setup 0.053 ns and hold 0.061 ns worse than the top alone. The
+  project's own floorplan check (top-31 with lane-c8) puts the lanes' registers
+  2.307 to 2.310 ns after their clock pins at the slow corner, where the lane's
+  view alone gives 2.660 ns. The views carry none of the lane constraints'
+  derates, and the top's checks at the lanes' inputs are
   not derated at all (see `Open items`_).
 - Power and supply current are at the typical corner only, with the SRAMs'
   typical views, and with activity from a simulation without cell delays, so
-  glitch power is left out. Each lane counts with the 76.37 mW of its own run,
+  glitch power is left out. Each lane counts with the 76.57 mW of its own run,
   not with its activity in the strip.
 - The IR drop is static, with every supply pin held ideal, and the drop along
   the TopMetal2 straps is a hand estimate.
@@ -1081,14 +1149,15 @@ corner, and you should treat them as estimates.
 Open items
 ----------
 
-These items stand open on top-30 and lane-c6. The three own checks that failed
-on top-24 (the flat hold by 0.013 ns, one lane port budget by 0.003 ns and the
-region's utilization at 70.2%) pass on top-26 and top-30, whose flow holds the
-lane outputs to 4.9 ns, adds 0.2 ns of hold at the interface outputs and clocks
-the collector's head registers 0.5 ns late. The stricter antenna deck, which
-passed on top-24, failed on top-26 by one gate inside the east store; top-30's
-flow puts a diode beside each store input, and the deck passes on top-30 (see
-the row on ``make signoff`` below).
+These items stand open on top-32 and lane-c8. The top's flow is that of
+e214072, with the settings and the store-input diodes that the run record *Top:
+the project's own checks after sign-off* describes, and the ECO of c32ee6e.
+
+The clock-pin slew at the typical corner, which failed top-31's sign-off, is
+closed. Top-31 read 152.9 ps against the specification's 150 ps at the clock
+pin of ``u_collector.g_lane[2].u_buffer.head[12]``, 2.87 ps over, on 1 of its
+5,036 clock pins. The ECO of c32ee6e places a clock buffer beside that register,
+and top-32's sign-off passes its clock checks with 111.4 ps at the worst pin.
 
 .. list-table::
    :header-rows: 1
@@ -1097,59 +1166,86 @@ the row on ``make signoff`` below).
    * - Item
      - Figure and run
      - What it means for you
+   * - antenna rule in the top's own logic (not met)
+     - ``net14831``, from ``fanout14831`` to four ``sg13g2_buf_2`` fanout
+       buffers about 100 um west of the west store, reaches a cumulative ratio
+       of 230.51 on Metal4 at the input of ``fanout10713`` (placed at
+       x = 2989.44 um, y = 695.52 um) against 200, so top-32's sign-off
+       gives SIGNOFF FAIL (antenna, 1 net). After its reroute of 775 nets the ECO found this net
+       at 350.97 and two others over the rule, put in 4 diodes and routed
+       again, but it does not check the result. Top-31's ECO found and
+       repaired three nets in the same way, and top-31 passed this check.
+     - the strip is not signed off. Expect your antenna check of the strip
+       to mark this gate
    * - small margins in the own checks
      - flat timing (20 of 20 items), the lane port budgets (508 of 508) and
-       the floorplan figures (21 of 21) pass on top-30 and lane-c6, but the
-       flat run meets hold at the fast corner by only 0.004 ns
-       (``ig_cr_tag[6]``, both modes). It takes the ports' reference among
-       the lanes' registers too, and at the fast corner the lanes are clocked
-       about 0.07 to 0.09 ns after the top's registers. The region holds 69.2%
-       of its rows (628,913 of 908,263 um2) against 70%, and the closest lane
-       port is lane 1's ``fti_rp_data``, at 6.159 ns outside against 6.26.
+       the floorplan figures (21 of 21) pass on top-31 and lane-c8, but the
+       flat run meets hold at the fast corner by only 0.009 ns
+       (``ig_cr_tag[6]``, both modes, also in top-32's hand-off kit). It takes
+       the ports' reference among the lanes' registers too, and at the fast
+       corner the lanes are clocked about 0.06 to 0.09 ns after the top's
+       registers. The region holds 69.6% of its rows (632,110 of
+       908,263 um2) against 70% (top-31), and the closest lane port is lane
+       1's ``fti_rp_data``, at 6.250 ns outside against 6.26 (top-31, and
+       top-32's kit).
      - with the reference of the budgets (the top's registers)
-       ``ig_cr_tag[6]`` meets hold with 0.078 ns to spare
+       ``ig_cr_tag[6]`` meets hold with 0.074 ns to spare (top-32)
    * - starting utilization of the top's region
-     - 49.9% of its rows at the floorplan, against 52% within 2 points. The
-       outline was frozen with the RTL at 50.8%, and the collector changes
-       after the freeze took cells out, so the floorplan check lists this
-       target as waived.
+     - 49.9% of its rows at the floorplan, against 52% within 2 points
+       (top-31, whose floorplan top-32 keeps). The outline was frozen with the
+       RTL at 50.8%, and the collector changes after the freeze took cells
+       out, so the floorplan check lists this target as waived.
      - none
    * - TopMetal2 spacing rule
      - the kit deck's TM2.bR found nothing on a fixture that breaks it, so the
-       project's own check stands in (pass on lane-c6 and top-30)
+       project's own check stands in (pass on lane-c8 and top-31, not run on
+       top-32)
      - your DRC deck may not catch TM2.bR at the ends either
    * - ``make signoff`` as a whole
-     - the sign-off of both levels passes on lane-c6 and top-30, and all seven
-       own checks of ``checks/run_all.sh`` pass. The stricter antenna deck
-       finds no gate over 200 on lane-c6; on top-30 none over 220 and one at
-       207.5, 40.41 um inside the east store's east edge. The diodes beside the
-       stores' inputs stand 70 to 190 um from their pins, because the rows
+     - the sign-off passes on lane-c8 (28 checks) and fails on top-32
+       (28 of 29 checks, the antenna rule above). All seven own checks of
+       ``checks/run_all.sh`` pass on top-31 and lane-c8. The run was stopped
+       in the first of them on top-32, so none gave a result there. On top-31 the stricter antenna deck finds no gate
+       over 220 at either level. On lane-c8 one gate stands at 212.7, from
+       Metal4 on, 11.04 um inside the class map SRAM's south edge (2
+       transistor gates), and in the strip the deck marks the same gate in
+       ``u_lane2`` alone. Lane-c6 had no gate over 200. Top-31's own logic has
+       none over 200 in that deck, and top-30 had one at 207.5 inside the east
+       store. The diodes beside the stores' inputs stand up to 190 um from
+       their places beside the pins (top-31 and top-32), because the rows
        there are full, so the router decides where each joins its net. On
        top-26, which had no diode at the stores' inputs, two transistor gates
-       at (3431.48, 646.82), 40.41 um inside the east store's east edge,
-       reached a ratio of 256.8 from Metal4 on, against 220, and one gate
-       beside them stood at 213.6. On top-24 the same place read 205.8. A
-       trial of the same diodes from top-26's first detailed route (top-29 in
-       the run record *Top: the project's own checks after sign-off*) left no
-       gate over 200. The scan shift simulation, its run on a broken chain and the
-       four-state check pass in the clean-clone run of e214072.
-     - your antenna check of the strip may mark the gate at 207.5 if it
-       allows less than 220
+       40.41 um inside the east store's east edge reached a ratio of 256.8
+       from Metal4 on, against 220. The scan shift simulation, its run on a
+       broken chain and the four-state check have not been run on lane-c8,
+       top-31 or top-32.
+     - your antenna check of the lane or the strip may mark the gate at 212.7
+       if it allows less than 220
+   * - margins smaller than in the previous release
+     - against top-30 and lane-c6: flat setup 0.053 ns at the slow corner
+       (0.064 ns) and the closest lane port 0.010 ns inside its budget
+       (0.101 ns), both in top-32's kit, ``eg_ready`` 0.138 ns of setup slack
+       (0.180 ns, top-32), the region at 69.6% of its rows (69.2%), the
+       highest DC share 37.5% on the top's VSS Metal1 rails (32.7%) and 21.0%
+       on the lane's VDD rails (18.1%), all three on top-31, and hold inside
+       the lane at the fast corner 0.038 ns (0.052 ns, lane-c8). Each is
+       still met.
+     - meet ``eg_ready``'s 3.8 ns closely
    * - release run
-     - ``signoff run --release`` gave SIGNOFF PASS on lane-c5 (29 checks), in
-       the clean clone of 41b66ae, and on top-24 (30 checks) and lane-c4 (29
-       checks), in the clean clone of 9a32a90. Lane-c6 is lane-c5's layout.
-       On top-30 it gave SIGNOFF PASS (30 checks), beside the clean-clone
-       run's own checks.
+     - ``signoff run --release`` was not made on lane-c8, top-31 or top-32.
+       It gave SIGNOFF PASS on top-30 (30 checks) and on lane-c5 (29 checks),
+       whose layout lane-c6 repeated, both with the lane RTL before the
+       counter fix.
      - none
    * - derates at the lanes' inputs
-     - the lane's views carry none of the lane constraints' 5% derates (views
-       written with and without them are byte for byte the same, on lane-c3,
-       whose views lane-c6 has byte for byte), so the top derates the lane's
-       arcs once. The top's setup and hold
-       checks at the lanes' inputs are the views' check arcs, which OpenSTA
-       does not derate, so on ``fti_cr_valid`` about 0.15 ns of the lane's
-       inside path is timed without derate at the top.
+     - the lane's views carry none of the lane constraints' 5% derates, so the
+       top derates the lane's arcs once. Lane-c8's slow view, written again in
+       a session of its own from a copy of the final database with the derates
+       and without them, is byte for byte the same as the flow's. The top's
+       setup and hold checks at the lanes' inputs are the views' check arcs,
+       which OpenSTA does not derate. On lane-c3 this left about 0.15 ns of the
+       lane's inside path on ``fti_cr_valid`` timed without derate at the top,
+       and the figure was not measured again on lane-c8.
      - none at the pins. The flat run times these paths derated through the
        lanes.
    * - wire model and long detours
@@ -1157,21 +1253,25 @@ the row on ``make signoff`` below).
        some nets beside the stores were routed far round (cause not found)
      - none
    * - surviving mutants
-     - four of the top's 30 drawn mutants and two of its 20 control mutants
-       survive (top-30)
+     - two of the top's 30 drawn mutants survive (22 and 25), and all 20 of its
+       control mutants are caught (top-32, as in top-31). One of the lane's 30
+       drawn mutants (7) and two of its 20 control mutants (95 and 108) survive
+       (lane-c8). The run record *Mutants: the RTL as Yosys reads it*, section
+       Third round, gives the reason for each.
      - none
    * - abstract and timing views of the top
-     - written by top-30's flow in ``build/psr_top`` but not part of the
+     - written by top-32's flow in ``build/psr_top`` but not part of the
        hand-off kit
      - take them from that folder or run ``make top-abstract``
    * - feed of the TopMetal2 straps
      - not given in the specification, and the drop along the straps was not
-       measured (hand estimate 27.7 mV with both ends fed)
+       measured (hand estimate 27.8 mV with both ends fed, top-32)
      - agree the feed and include the straps in your IR analysis
    * - VSS shapes beyond the north and south edges
-     - up to 0.63 um (top-30)
+     - up to 0.63 um (top-32)
      - keep clear of them
    * - four-state check after reset
      - ``tests/xcheck.sh`` passed in the clean-clone run of e214072 (no control
-       output unknown after reset, in RTL simulation)
+       output unknown after reset, in RTL simulation). The run of c32ee6e
+       ended before it at 4768230 and was stopped before it at c32ee6e.
      - apply both resets at their minimum lengths before you use the ports

@@ -342,7 +342,10 @@ that the rule keeps is replaced with its record, unless the span queue of its
 set and context is full or a record word arrives after the first byte it
 replaces has left. Both are counted in the late
 counter, and the bytes concerned leave unchanged. A record word is therefore
-written whole or, when it is late, left out whole and counted once.
+written whole or, when it is late, left out whole and counted once. A span that
+finds its queue full is counted as late and not as kept. A span whose record
+word is late has been counted as kept. The counters take every event of a cycle
+at once (up to two overlaps and three late matches).
 
 Checksum adjustment
 -------------------

@@ -877,7 +877,9 @@ the table above (the lane's budget constraints). Lane-4 uses 1.7 ns inside for
 ``rp_data``, 3.0 ns for ``rp_valid`` (into the busy flag) and 2.4 ns for
 ``cf_addr``. A lane closed by the flow with the split in its constraints (lane-5)
 ended 0.014 ns short of setup on a delay-line path of its own after the ECO, so
-the flow keeps the functional constraints.
+the flow keeps the functional constraints up to the ECO. The ECO on the routed
+lane reads the split as well, because in lane-c7 a hold delay cell that the
+global route's repair put on ``rp_valid`` took 0.89 ns of its 3.0 ns inside.
 
 Sign-off times the top against the lanes' views, in which an output leaves when
 the lane drives it, mostly well inside its 2.76 ns, so the top's own paths from
@@ -1043,7 +1045,14 @@ RTL freeze
 
 The RTL is frozen at commit 78cb19a (room-based last credit, 8-entry span queues,
 assertions judged after reset). A later RTL change needs a reason from a report,
-a review or a failing test, and is recorded with it in the run records.
+a review or a failing test, and is recorded with it in the run records. Two
+such changes followed. The collector's lane choice, each lane buffer's head and
+the head's selects became registers on the timing reports of top-8 and top-18
+(run record *Top closure: the collector's grant and head registers*). The lane's
+event unit passes each cycle's overlap and late counts to the counters at once
+since efade61, after the bench's late-rule case failed on a 6-bit pending count
+that wrapped (run record *Lane: overlap events lost in long runs of double
+drops*).
 
 The outline that 52% utilization at the floorplan gives for the frozen RTL is:
 

@@ -61,6 +61,10 @@ top-28   12-27 01:04  e214072   top   GDS           --       --        --       
 top-29   12-27 01:41  e214072   top   GDS           0.094    0.000     0.039     0          --         --
 lane-c6  12-27 02:23  e214072   lane  GDS           0.013    0.000     0.052     0          clean      912,763
 top-30   12-27 02:23  e214072   top   GDS           0.117    0.000     0.045     0          clean      641,250
+lane-c7  12-27 08:00  efade61   lane  GDS           -0.094   -0.094    0.038     0          --         --
+lane-c8  12-27 09:16  4768230   lane  GDS           0.053    0.000     0.038     0          clean      916,736
+top-31   12-27 09:16  4768230   top   GDS           0.106    0.000     0.070     0          clean      644,498
+top-32   12-27 11:24  c32ee6e   top   GDS           0.106    0.000     0.070     0          clean      644,513
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -192,6 +196,31 @@ Notes on the table:
   threads. lane-c6's final DEF is byte for byte lane-c5's. Their figures are
   those of their sign-off runs (SIGNOFF PASS at both levels); area is the
   sign-off's cell area.
+- lane-c7 is the lane of efade61 (the counter fix), ``make signoff
+  RECORD=--record`` in a fresh clone with an empty build folder (12-27 08:00 UTC).
+  Its figures are those of its sign-off run, which failed setup and one SRAM
+  pin's slew and was stopped in its DRC check, together with the build, at
+  09:15 (run record *Lane: overlap events lost in long runs of double drops*).
+- lane-c8 and top-31 are the same clone's ``make signoff RECORD=--record`` at
+  4768230 (12-27 09:16 to 11:23 UTC), which redid the lane from its ECO and the
+  top from its floorplan. make was stopped at 11:23, in the top's own checks. Their
+  figures are those of their sign-off runs: lane SIGNOFF PASS, top SIGNOFF FAIL
+  on the clock-pin slew of one register (152.87 ps against 150). The own checks
+  (``checks/run_all.sh``) went on to their end and all passed
+  (``runs/own_checks_top31.txt``, and the flat timing's worst paths from the
+  hand-off kit in ``runs/flat_timing_top31.txt``); the scan shift simulation, its broken-chain
+  run and the four-state check were then run by hand in the clone
+  (12:50 UTC, ``runs/clean_clone_signoff.txt``).
+- top-32 is ``make signoff RECORD=--record`` at c32ee6e in a copy of that clone
+  and its build folder (12-27 11:24 UTC; a first start at 811acce stopped in the
+  top's ECO on a wrong net name). make redid the lane's ECO, which wrote its
+  database byte for byte as at 4768230, so lane-c8 stands and its sign-off ran
+  again (SIGNOFF PASS, the same figures), and the top from its ECO, which put a
+  buffer beside the register whose clock pin failed in top-31. Its figures are
+  those of its sign-off run: the clock check passed (111.4 ps) and the antenna
+  check failed on one net that the ECO routed again (``net14831`` on Metal4 at
+  ``fanout10713/A``, ratio 230.51 against 200). make was stopped at 12:55 UTC in
+  the own checks, and 811acce and c32ee6e were reverted.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its
@@ -318,6 +347,22 @@ checks (``runs/release_psr_lane.txt`` now holds this run). ``signoff run -j 4
 run's own checks): SIGNOFF PASS, 30 checks (``runs/release_psr_top.txt`` now
 holds this run).
 
+``signoff run signoff/psr_top.toml --only bench`` at ac1288f's bench (12-27
+08:30): 16 of 16 items with the lane RTL of efade61, 15 of 16 with the lane RTL
+of 7508cf0 in a copy of the checkout (the backlog run's third late-rule round:
+overlap counters 6058, the rule drops 7338), 50 s of simulation in all.
+``signoff run --only bench,coverage,mutants`` at efade61, 3 jobs: lane
+(12-27 08:05 to 08:17) bench 15 of 15, coverage 3 of 3, mutants 29 of 30 (one
+more proved equivalent) and 18 of 20 in control; top (08:19 to 08:41) bench 16
+of 16, coverage 6 of 6, mutants 28 of 30 and 20 of 20 in control (one more
+proved equivalent).
+
+``signoff run -j 4 --release signoff/psr_lane.toml`` on lane-c8 in the clone at
+4768230 (12-27 10:23 to 11:03): SIGNOFF PASS, 29 checks
+(``runs/release_psr_lane.txt`` now holds this run). ``signoff run --only clocks``
+on top-32 in its clone (11:55 to 11:58), ahead of its sign-off: 16 of 16 items,
+clock-pin slew 111.4 ps at the typical corner.
+
 Records
 -------
 
@@ -337,6 +382,7 @@ Records
 - *Top timing closure: the clock between the levels*
 - *Top closure: the collector's grant and head registers*
 - *Top: the project's own checks after sign-off*
+- *Lane: overlap events lost in long runs of double drops*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and
