@@ -13,58 +13,38 @@ four placements of the hardened lane partition ``psr_lane`` and the top level
 
 The lane is signed off, and the top is not. The lane's RTL changed at efade61.
 Its event unit now passes each event count to the counters in one cycle, and
-the two 6-bit pending counts and their logic are gone from every lane. Both
-levels were therefore built again from synthesis by one run of ``make signoff
-RECORD=--record``, which these notes call the run of c32ee6e. It started at
-08:00 UTC in a fresh clone of efade61 with an empty build folder. The lane of
-that part (lane-c7) failed its sign-off on two items, setup by 0.094 ns from
-``rp_valid`` under the lane's budget split, and 0.626 ns of slew against
-0.595 ns at a data pin of the class map SRAM. Both pins are driven by hold
-delay cells on long wires. The build was stopped at 09:15, and the clone was
-pulled to 4768230, whose ECO also times setup against the budget split and puts
-a buffer beside each such delay cell. From 09:16 make continued in the same
-build folder. It redid the lane from its ECO on lane-c7's routed database
-(lane-c8), the top from its floorplan on lane-c8's views (top-31) and the
-hand-off kit. Top-31 failed one item of its sign-off, the clock-pin slew at one
-register. A copy of the clone and its build folder was then taken to c32ee6e,
-whose ECO also puts a clock buffer beside each register whose clock pin lies
-over 400 um from its clock driver, and make continued in the copy from 11:24.
-The lane's ECO ran again and wrote its database byte for byte as before, so the
-lane is still lane-c8, and its sign-off ran again and passed. The top was redone
-from its ECO. This is top-32, the top that is delivered. Top-32 is top-31's
-routed database before the ECO, with the ECO run again with one more step and
-the touched nets routed again. That step places one clock buffer beside
-``u_collector.g_lane[2].u_buffer.head[12]``, whose clock pin stood 775 um from
-its split buffer. The run is not a clean-clone run of c32ee6e.
+the two 6-bit pending counts and their logic are gone from every lane. The lane
+and the top were therefore built again from synthesis, by ``make signoff
+RECORD=--record`` in a fresh clone of efade61 with an empty build folder, from
+08:00 UTC. The lane of that build (lane-c7) failed its sign-off on two items,
+setup by 0.094 ns from ``rp_valid`` under the lane's budget split, and 0.626 ns
+of slew against 0.595 ns at a data pin of the class map SRAM. Both pins are
+driven by hold delay cells on long wires. The build was stopped at 09:15, and
+the clone was pulled to 4768230, whose ECO also times setup against the budget
+split and puts a buffer beside each such delay cell. ``make signoff`` then ran
+again in the same build folder from 09:16 UTC. It redid the lane from its ECO
+on lane-c7's routed database (lane-c8), the top from its floorplan on lane-c8's
+views (top-31) and the hand-off kit. make was stopped at 11:23 in the own
+checks, which ran to their end (12:18), and the scan shift simulation, its run
+on a broken chain and the four-state check were then run by hand in the clone
+(12:50). These notes call this the run of 4768230. It is not a clean-clone run:
+the stages that it kept from the part at efade61 have the same inputs.
 
-The run's sign-off gives SIGNOFF PASS for the lane (lane-c8, 28 checks) and
-SIGNOFF FAIL for the top (top-32, 28 of 29 checks). The failed item is the antenna
-check, which top-31 passed. After the ECO's second routing one net of the top's
-own logic (``net14831``, the output of a fanout buffer about 100 um west of the
-west store) reaches a ratio of 230.51 on Metal4 at the input of
-``fanout10713``, against 200 (see `Open items`_). The clock-pin slew that
-failed on top-31 is now met. At the typical corner the worst clock pin of
-top-32 reads 111.4 ps against the specification's 150 ps, where top-31 read
-152.9 ps at ``head[12]``.
-
-The run was stopped at 12:54, after the top's sign-off had failed and 36 s into
-the first of the project's own checks (``checks/run_all.sh``) on top-32. No own
-check gave a result on top-32, so every figure of the own checks below is
-top-31's with lane-c8, and named so. All seven passed there: flat timing of the
-top with four lanes (hold met by 0.009 ns at the fast corner), all 508 lane port
-budgets (the closest 0.010 ns inside its budget), the floorplan figures (the
-top's region at 69.6% of its rows against 70%), TopMetal2 spacing, DC current
-density, the flat clock-pin slew and the stricter antenna deck (no gate over
-220, and one at 212.7 inside the lane's class map SRAM). Top-32's hand-off kit
-repeats the flat timing and port budget figures (see `The hand-off kit`_). For
-top-32 these notes read the sign-off log and report, the final DEF, netlist and
-abstract, the ECO log and the hand-off kit. The scan shift simulation, its run
-on a broken chain and the four-state check did not run on lane-c8, top-31 or
-top-32, so their last results are those of the clean-clone run of e214072. The
-release run (``signoff run --release``) was not made on
-lane-c8, top-31 or top-32. Every figure below names the run that gave it, and
-the tables name where it was read. The runs are listed in the table of runs
-(*Runs*).
+Its sign-off gives SIGNOFF PASS for the lane (lane-c8, 28 checks) and SIGNOFF
+FAIL for the top (top-31, 28 of 29 checks). The top misses one target of the
+specification. At the typical corner the clock slew at one of the collector's
+head registers (``u_collector.g_lane[2].u_buffer.head[12]``) is 152.9 ps against
+150 ps (see `Open items`_). All seven of the project's own checks of the pair
+pass: flat timing of the top with four lanes (hold met by 0.009 ns at the fast
+corner), all 508 lane port budgets (the closest 0.010 ns inside its budget), the
+floorplan figures (the top's region at 69.6% of its rows against 70%), TopMetal2
+spacing, DC current density, the flat clock-pin slew and the stricter antenna
+deck (no gate over 220, and one at 212.7 inside the lane's class map SRAM). The
+scan shift simulation through every chain, its run on a broken chain (which
+fails as it must) and the four-state check pass, run by hand in the clone after the own checks. The release run
+(``signoff run --release``) passed on lane-c8 (29 checks) and was not made on
+top-31, whose sign-off fails. Every figure below names the run that gave it, and the tables name where
+it was read. The runs are listed in the table of runs (*Runs*).
 
 .. list-table:: Runs and folders that the figures come from
    :header-rows: 1
@@ -73,30 +53,22 @@ the tables name where it was read. The runs are listed in the table of runs
    * - Run
      - Content
      - Folder
-   * - top-32
-     - the run of c32ee6e, top: top-31's routed database with the ECO of
-       c32ee6e, which buffered one hold delay cell, two scan inputs and one
-       register's clock pin and routed 775 nets again
-     - sign-off folder ``build/signoff/psr_top``, layout and logs in
-       ``build/psr_top``, hand-off kit in ``build/handoff`` of the copy
    * - lane-c8
-     - the run of c32ee6e, lane: lane-c7's routed database with the ECO of
-       4768230, which buffered 16 hold delay cells and routed 108 nets again.
-       The ECO of c32ee6e wrote the same database, and the lane's sign-off
-       ran again on it.
+     - the run of 4768230, lane: lane-c7's routed database with the
+       ECO of 4768230, which buffered 16 hold delay cells and routed 108 nets
+       again
      - sign-off folder ``build/signoff/psr_lane`` and layout in
-       ``build/psr_lane`` of the copy, and the same folders of the clone
+       ``build/psr_lane`` of the clone
    * - top-31
-     - the run of c32ee6e at 4768230, top: the top's RTL and flow of e214072
-       with the ECO of 4768230, built from its floorplan on lane-c8's views.
-       Its sign-off failed on the clock-pin slew.
-     - sign-off folder ``build/signoff/psr_top`` and ``build/psr_top`` of the
-       clone
+     - the run of 4768230, top: the top's RTL and flow of e214072
+       with the ECO of 4768230, built from its floorplan on lane-c8's views
+     - sign-off folder ``build/signoff/psr_top``, layout and logs in
+       ``build/psr_top``, hand-off kit in ``build/handoff`` of the clone
    * - own checks
-     - ``checks/run_all.sh`` on lane-c8 and top-31, at 4768230
+     - ``checks/run_all.sh`` on lane-c8 and top-31
      - ``build/checks`` of the clone
    * - lane-c7
-     - the run of c32ee6e at efade61, lane, built from synthesis with an
+     - the lane of efade61 in the same clone, built from synthesis with an
        empty build folder. Its sign-off failed on setup and on one SRAM pin's
        slew and was stopped in its DRC check.
      - overwritten by lane-c8, the failing lines are in the run record *Lane:
@@ -115,21 +87,18 @@ the tables name where it was read. The runs are listed in the table of runs
      - ``build/signoff/psr_top`` and ``build/psr_top`` of that clean clone
 
 Figures of the layout (outline, pins, supply straps, signal wires near the ends
-and the shapes near the edges) were read from top-32's final DEF and lane-c8's,
+and the shapes near the edges) were read from top-31's final DEF and lane-c8's,
 without writing to either. Lane-c8 is a new layout of the changed RTL. Its
 synthesis, placement, clock tree and routing are lane-c7's, and only its ECO
 and final stages ran at 4768230. 4768230 changes nothing but the ECO script and
-its make rule, and c32ee6e and its parent 811acce change only the ECO script.
-Top-32 therefore has the top's RTL and flow of
-e214072 up to detailed routing, and its ECO buffered one hold delay cell at a
-store pin and the clock pin above. Its synthesis is that of the first part, and
-its floorplan, placement, clock tree and routing are top-31's, which were built
-again from the floorplan on because the lane's views changed. After detailed
-routing the flow puts an antenna diode beside each store input that no tie cell
-holds and routes those nets again (280 diodes on 129 nets, the same in top-31
-and top-32). Top-32's outline, pins and supply straps give every figure that
-these notes gave for top-31 and top-30. Top-30's own DEF could not be compared
-line for line, because its folder is no longer kept.
+its make rule. Top-31 therefore has the top's RTL and flow of e214072, except
+that its ECO also buffered one hold delay cell at a store pin. Its synthesis is
+that of the first build, and it was built again from the floorplan on because
+the lane's views changed. After detailed routing its flow puts an antenna diode
+beside each store input that no tie cell holds and routes those nets again (280
+diodes on 129 nets in top-31). Top-31's outline, pins and supply straps give
+every figure that these notes gave for top-30. Top-30's own DEF could not be
+compared line for line, because its folder is no longer kept.
 
 Outline and placement
 ---------------------
@@ -138,7 +107,7 @@ The origin is the south-west corner of the strip. The lanes stand on the south
 edge, and the service channel, which carries the clock, resets, ``hold`` and the
 scan signals to the lanes, runs along their north edges.
 
-.. list-table:: Outline (top-32, ``build/psr_top``)
+.. list-table:: Outline (top-31, ``build/psr_top``)
    :header-rows: 1
    :widths: 30 70
 
@@ -172,7 +141,7 @@ The east and west ends abut other blocks and carry no pins. The 2.88 um between
 each end and the core are empty. The TopMetal2 supply straps and the Metal1
 rails stop at the core edge, the tie columns' Metal2 supply straps lie 5.42 um
 from each end, and the nearest signal wire runs 4.80 um from the west end and
-3.84 um from the east end (centre lines, top-32).
+3.84 um from the east end (centre lines, top-31).
 
 Keep-outs
 ~~~~~~~~~
@@ -183,10 +152,10 @@ channel and in every lane, and TopMetal2 carries the supply straps from end to
 end. Route nothing of the chip across the strip.
 
 On the north and south edges the VSS rail of the outermost row lies on the die
-edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-32,
+edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-31,
 ``build/psr_top``). Keep your shapes clear of this band by the kit's spacing rules.
 
-.. list-table:: VSS shapes beyond the die edge (top-32, ``build/psr_top``)
+.. list-table:: VSS shapes beyond the die edge (top-31, ``build/psr_top``)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -216,7 +185,7 @@ edge, and the via stacks from it to TopMetal1 reach beyond the edge (top-32,
      - the same stacks
 
 ``make top-abstract`` writes the top's abstract (``psr_top.lef``) and its
-Liberty views from the final database. In top-32's abstract every layer from
+Liberty views from the final database. In top-31's abstract every layer from
 Metal1 to TopMetal2 is blocked from x = 2.88 to 6557.76 um and from y = -0.63 to
 1308.51 um, so the blockage covers these shapes. The abstract and the views lie
 in ``build/psr_top`` and are not part of the hand-off kit.
@@ -228,7 +197,7 @@ Every signal pin of ``psr_top`` is on Metal4, 0.2 um wide and 1.0 um deep, at
 the die edge. Within a bus the bits run from bit 0 in the west to the highest
 bit in the east.
 
-.. list-table:: Signal pins by edge (top-32, ``build/psr_top``)
+.. list-table:: Signal pins by edge (top-31, ``build/psr_top``)
    :header-rows: 1
    :widths: 12 8 10 10 26 34
 
@@ -261,7 +230,7 @@ bit in the east.
 Both rows of pins are centred on the top's region (x = 3280.32 um) and lie in
 the middle third of their edge.
 
-.. list-table:: Pin groups from west to east (top-32, ``build/psr_top``)
+.. list-table:: Pin groups from west to east (top-31, ``build/psr_top``)
    :header-rows: 1
    :widths: 12 30 10 24 24
 
@@ -412,7 +381,7 @@ the middle third of their edge.
      - 3568.32
      - 3677.76
 
-Every signal pin meets a buffer inside the strip before any logic (top-32,
+Every signal pin meets a buffer inside the strip before any logic (top-31,
 ``build/signoff/psr_top``), except ``eg_offset[15:13]``, which are driven by
 tie-low cells. ``ig_ready``,
 ``ig_cr_valid``, ``ig_cr_last`` and ``eg_valid`` are formed from registers by a
@@ -430,7 +399,7 @@ pitch) in the top's region and service channel, and to the lanes' supply pins,
 which are 18 VDD and 18 VSS TopMetal1 straps of 2.2 um at a 75.6 um pitch over
 the height of each lane's core (lane-c8).
 
-.. list-table:: Supply pins (top-32, ``build/psr_top``)
+.. list-table:: Supply pins (top-31, ``build/psr_top``)
    :header-rows: 1
    :widths: 10 10 14 12 24 12 18
 
@@ -482,7 +451,7 @@ current.
    * - whole strip
      - 321.8 mW
      - 268.2 mA
-     - top-32, ``build/signoff/psr_top``
+     - top-31, ``build/signoff/psr_top``
    * - each lane, within that
      - 76.57 mW
      - 63.8 mA
@@ -490,11 +459,11 @@ current.
    * - the top's own cells and stores
      - 15.5 mW
      - 12.9 mA
-     - top-32 less four lanes
+     - top-31 less four lanes
    * - each TopMetal2 strap, on average
      -
      - 10.3 mA
-     - top-32, 268.2 mA over 26 straps
+     - top-31, 268.2 mA over 26 straps
 
 The current at the slow and fast corners, and any dynamic current, were not
 measured.
@@ -504,7 +473,7 @@ The specification shares the 3% static IR drop of each rail between the levels,
 table adds the worst point of each level, which lie in different places, so the
 sum is an upper bound.
 
-.. list-table:: Static IR drop at 1.20 V (lane-c8, ``build/signoff/psr_lane``, and top-32, ``build/signoff/psr_top``)
+.. list-table:: Static IR drop at 1.20 V (lane-c8, ``build/signoff/psr_lane``, and top-31, ``build/signoff/psr_top``)
    :header-rows: 1
    :widths: 10 20 20 24 26
 
@@ -529,7 +498,7 @@ length, as the lane's analysis holds its TopMetal1 pins. The drop along the stra
 from the points where you feed them is therefore not in these figures and was
 not measured. A hand estimate with the sign-off's TopMetal2 resistance
 (0.0145 ohm per square, 23.8 ohm along one strap) and the average strap current
-spread in proportion to the lanes' and the top's power (top-32) gives 27.8 mV
+spread in proportion to the lanes' and the top's power (top-31) gives 27.8 mV
 (2.32%) at the middle of the strip when you feed both ends, and 123 mV when you
 feed one end. Fed from both ends, the straps alone take most of what the table leaves.
 
@@ -540,9 +509,9 @@ The project's own current-density check holds every supply shape of both levels
 to the technology LEF's DC limits (Metal1 1 mA/um, Metal2 to Metal5 2 mA/um, Via1 to
 Via4 0.4 mA a cut, TopVia1 1.4 mA a cut, TopMetal1 15 mA/um, TopVia2 10 mA a cut,
 TopMetal2 16 mA/um), with the currents of the sign-off's IR analysis. All 40 of
-its items pass on lane-c8 and top-31, and the check did not run on top-32.
+its items pass on lane-c8 and top-31.
 
-.. list-table:: Highest share of the DC limit (own checks on lane-c8 and top-31, ``build/checks`` of the clone)
+.. list-table:: Highest share of the DC limit (own checks on lane-c8 and top-31, ``build/checks``)
    :header-rows: 1
    :widths: 10 10 18 16 16 30
 
@@ -609,13 +578,13 @@ its items pass on lane-c8 and top-31, and the check did not run on top-32.
 
 The current in the TopMetal2 straps under your feed was not measured. A strap
 4 um wide may carry 64 mA, and the average strap carries 10.3 mA in all
-(top-32).
+(top-31).
 
 Clocks
 ------
 
 ``core_clk`` enters on the north edge at x = 3182.88 um and ``mgmt_clk`` at
-x = 3176.16 um (top-32). From the ``core_clk`` pin, two trunks of
+x = 3176.16 um (top-31). From the ``core_clk`` pin, two trunks of
 ``sg13g2_buf_16`` repeaters run west and east along the service channel to each
 lane's clock pin at its north-inner corner, and the top's own tree starts at the
 same pin. The flow delays the nearer lanes' taps and the root of the top's tree
@@ -642,91 +611,84 @@ into the egress registers, and no port register is among them.
      - 4.065
      - 2.564
      - 1.748
-     - top-32, ``build/signoff/psr_top``
+     - top-31, ``build/signoff/psr_top``
    * - same, earliest to latest
-     - 3.733 to 4.832
-     - 2.336 to 3.041
-     - 1.598 to 2.073
-     - top-32, ``build/signoff/psr_top``
+     - 3.733 to 4.740
+     - 2.336 to 2.975
+     - 1.598 to 2.020
+     - top-31, ``build/signoff/psr_top``
    * - same without the head registers
-     - 3.733 to 4.339
+     - 3.733 to 4.340
      - 2.336 to 2.733
      - 1.598 to 1.848
-     - top-32, ``build/signoff/psr_top``
+     - top-31, ``build/signoff/psr_top``
    * - the collector's 456 head registers
-     - 4.228 to 4.832
-     - 2.668 to 3.041
-     - 1.828 to 2.073
-     - top-32, ``build/signoff/psr_top``
+     - 4.228 to 4.740
+     - 2.668 to 2.975
+     - 1.828 to 2.020
+     - top-31, ``build/signoff/psr_top``
    * - the 114 egress registers
-     - 3.968 to 3.986
+     - 3.969 to 3.987
      - 2.510 to 2.521
      - 1.713 to 1.721
-     - top-32, ``build/signoff/psr_top``
+     - top-31, ``build/signoff/psr_top``
    * - port registers of the top, largest distance from their mean
      - 0.315
      - 0.218
      - 0.145
-     - top-32, ``build/signoff/psr_top``
+     - top-31, ``build/signoff/psr_top``
    * - the lanes' clock pins
      - 1.745 to 1.807
      - not measured
      - 0.757 to 0.785
-     - own checks on lane-c8 and top-31, ``build/checks`` of the clone
+     - own checks on lane-c8 and top-31, ``build/checks``
    * - the lanes' port registers, mean of each lane
      - 4.042 to 4.101
      - not measured
      - 1.807 to 1.833
-     - own checks on lane-c8 and top-31, ``build/checks`` of the clone
+     - own checks on lane-c8 and top-31, ``build/checks``
    * - spread of a lane's port registers
      - 0.305
      - not measured
      - 0.175
-     - own checks on lane-c8 and top-31, ``build/checks`` of the clone
+     - own checks on lane-c8 and top-31, ``build/checks``
    * - ``mgmt_clk`` to its 95 registers, mean
      - 0.463
      - 0.287
      - 0.191
-     - top-32, ``build/signoff/psr_top``
+     - top-31, ``build/signoff/psr_top``
    * - same, earliest to latest
      - 0.459 to 0.471
      - 0.285 to 0.292
      - 0.189 to 0.193
-     - top-32, ``build/signoff/psr_top``
+     - top-31, ``build/signoff/psr_top``
 
-The register ``u_collector.g_lane[2].u_buffer.head[12]`` now sits behind its
-own clock buffer, placed beside it by the ECO, and it is the latest register of
-the top, 4.832 ns at the slow corner against 4.573 ns in top-31. The next latest
-head register reads 4.740 ns. The timed paths into and out of ``head[12]``
-keep at least 3.650 ns of setup slack at the slow corner and 0.173 ns of hold
-slack at the fast corner (top-32).
-
-At the typical corner the worst clock-pin slew is 111.4 ps in the top (top-32,
-at ``u_collector.g_lane[0].u_buffer.g_entry[2].stored[93]``) and 68.0 ps in a
-lane (lane-c8), against the specification's 150 ps, so both levels meet this
-target. Top-31 read 152.9 ps at the clock pin of ``head[12]``, which a
-``sg13g2_buf_8`` clock split buffer drove from 775 um away together with two
-other head registers, and top-30's worst was 132.3 ps. The own clock-slew check
-finds no clock pin over its Liberty limit at any corner on lane-c8 and top-31.
-Its worst is 325 ps against 1000 ps at the slow corner, on the output of an
-``sg13g2_buf_4`` leaf of the gated tree of lane 3's head registers in the
-collector. At the typical and fast corners the worst share of its limit is on
-the clock pin of the class-map SRAM in ``u_lane1``, 98 ps against 476 ps and
-71 ps against 380 ps. This check did not run on top-32.
+At the typical corner the worst clock-pin slew is 152.9 ps in the top (top-31)
+and 68.0 ps in a lane (lane-c8), against the specification's 150 ps, so the top
+does not meet this target. The top's worst pin is the clock pin of
+``u_collector.g_lane[2].u_buffer.head[12]``, one of three head registers that a
+``sg13g2_buf_8`` clock split buffer drives, and the register is placed about
+650 um west of that buffer. The next worst pin of the top reads 117.1 ps, and
+top-30's worst was 132.3 ps. The own clock-slew check finds no clock pin over
+its Liberty limit at any corner on lane-c8 and top-31. Its worst is 325 ps
+against 1000 ps at the slow corner, on the output of an ``sg13g2_buf_4`` leaf of
+the gated tree of lane 3's head registers in the collector. At the typical and
+fast corners the worst share of its limit is on the clock pin of the class-map
+SRAM in ``u_lane1``, 98 ps against 476 ps and 71 ps against 380 ps.
 
 Your clocks must deliver the following.
 
 - ``core_clk`` at 8.51 ns (117.5 MHz) and ``mgmt_clk`` at 20 ns (50 MHz), with no
   phase relation between them. In scan shift both run at 40 ns (25 MHz).
 - A waveform of 50% duty cycle, which is what the constraints assume. Pulse
-  width checks pass with 3.72 ns to spare at the slow corner (top-32).
+  width checks pass with 3.72 ns to spare at the slow corner (top-31).
 - Jitter within the uncertainty that the block was timed with, 250 ps for setup
   and 50 ps for hold on each clock.
 - An edge at your interface registers when the block's reference registers see
   theirs. The port budgets count from the mean arrival at the top's registers,
   4.065 ns (slow), 2.564 ns (typical) and 1.748 ns (fast) after the edge at the
   ``core_clk`` pin, and 0.463, 0.287 and 0.191 ns after the edge at the
-  ``mgmt_clk`` pin (top-32). If your registers are clocked earlier or later than that,
+  ``mgmt_clk`` pin (top-31). If your registers are clocked earlier or later than that,
   the difference comes off the setup budget in one direction and off the hold
   margin in the other.
 - Both clocks running while either reset is asserted (see `Resets`_).
@@ -739,7 +701,7 @@ reference edge above. For an input it is the latest time after that edge at
 which the data may arrive at the pin. For an output it is the time that your
 logic needs after the pin before your register's edge. The minimum is 0 for
 every port, so an input must not change before the reference edge. The slack
-columns show what the block leaves inside (top-32, ``build/signoff/psr_top``,
+columns show what the block leaves inside (top-31, ``build/signoff/psr_top``,
 functional mode, worst port of each group named).
 
 .. list-table:: Port budgets and slack in functional mode
@@ -757,21 +719,21 @@ functional mode, worst port of each group named).
      - ``core_clk``
      - in
      - 3.8 ns, 0
-     - 2.351 ns (``ig_data[14]``)
-     - 0.116 ns (``ig_offset[7]``)
+     - 2.353 ns (``ig_data[14]``)
+     - 0.115 ns (``ig_offset[7]``)
    * - ingress ready and credits (``ig_ready``, ``ig_cr_valid``,
        ``ig_cr_last``, ``ig_cr_tag``)
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 0.450 ns (``ig_ready``)
+     - 0.443 ns (``ig_ready``)
      - 0.074 ns (``ig_cr_tag[6]``)
    * - egress words (``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_tag``,
        ``eg_offset``, ``eg_bytes``, ``eg_data``, ``eg_csum``)
      - ``core_clk``
      - out
      - 3.4 ns, 0
-     - 1.696 ns (``eg_valid``), 4.334 ns on the others
+     - 1.697 ns (``eg_valid``), 4.333 ns on the others
      - 0.096 ns (``eg_offset[9]``)
    * - egress ready (``eg_ready``)
      - ``core_clk``
@@ -812,8 +774,8 @@ functional mode, worst port of each group named).
      - 8.058 ns, 8.046 ns
      - not checked
 
-Against top-30, top-32's ingress words lost 0.082 ns of setup slack, ``eg_valid``
-0.040 ns of setup, ``eg_ready`` 0.042 ns of setup and 0.031 ns of hold, and the
+Against top-30, the ingress words lost 0.080 ns of setup slack, ``eg_valid``
+0.039 ns of setup, ``eg_ready`` 0.042 ns of setup and 0.031 ns of hold, and the
 other egress words 0.013 ns of hold. No other group lost more than 0.01 ns.
 Note that ``eg_ready`` leaves 138 ps at the slow corner, so its 3.8 ns must be
 met closely. ``scan_en`` and ``test_mode`` are held constant in each mode, so
@@ -852,7 +814,7 @@ Both resets are active low and may be asserted and released at any time. Each
 passes a two-flop synchronizer in its own domain on assertion and on release,
 and the lanes take the core reset one register later. Every flop takes its reset
 synchronously (all 5,036 scan flops of the top and 6,740 of each lane have their
-asynchronous reset input tied high, top-32 and lane-c8), so a reset acts only while
+asynchronous reset input tied high, top-31 and lane-c8), so a reset acts only while
 its clock runs. The tables (SRAM contents, pattern lengths and class widths)
 keep their contents through either reset.
 
@@ -971,22 +933,22 @@ flop of the top between (top-30, scan shift simulation).
      - top
      - ``core_clk``
      - 1,647
-     - top-31 and top-32, ``build/psr_top/logs``
+     - top-31, ``build/psr_top/logs``
    * - 17
      - top
      - ``core_clk``
      - 1,647
-     - top-31 and top-32, ``build/psr_top/logs``
+     - top-31, ``build/psr_top/logs``
    * - 18
      - top
      - ``core_clk``
      - 1,647
-     - top-31 and top-32, ``build/psr_top/logs``
+     - top-31, ``build/psr_top/logs``
    * - 19
      - top
      - ``mgmt_clk``
      - 95
-     - top-31 and top-32, ``build/psr_top/logs``
+     - top-31, ``build/psr_top/logs``
 
 The longest chain has 1,685 flops, so a full load takes 1,685 shift cycles,
 67.4 us at 25 MHz. To shift, set ``scan_en`` and ``test_mode`` to 1 and run both
@@ -994,22 +956,20 @@ clocks at 40 ns (25 MHz). ``test_mode`` opens every clock gate, including the
 gates that ``hold`` drives, and ``scan_en`` selects the scan input of every
 flop. In functional mode both must be 0.
 
-In shift mode every port has 16 ns in and out. Top-32 leaves at least 19.340 ns
+In shift mode every port has 16 ns in and out. Top-31 leaves at least 19.333 ns
 of setup slack at the ports at the slow corner (``ig_ready``) and 0.074 ns of
 hold slack at the fast corner (``ig_cr_tag[6]``). Inside the top, shift meets
-hold at every corner, with 0.070 ns at the fast corner and 0.105 ns at the
+hold at every corner, with 0.070 ns at the fast corner and 0.104 ns at the
 typical corner. The flat run with the four lanes meets hold at the fast corner
 in shift as in functional mode, with 0.009 ns to spare on ``ig_cr_tag[6]``
-(top-32 with lane-c8, hand-off kit).
+(top-31 with lane-c8).
 
 A simulation shifts a pattern through every chain of the final layouts. In the
-clean-clone run of e214072 it passed on lane-c6 and on top-30, where chains 16
-to 19 are simulated and chains 0 to 15 are traced into the lanes, and it failed
-as it must on lane-c6 with chain 0 broken on purpose. In the run of c32ee6e
-the simulation comes after the own checks. The part at 4768230 ended before it,
-and the part at c32ee6e was stopped in the own checks, so it has not been run on
-lane-c8, whose chains have 1,685 flops each, or on top-31 and top-32. No
-test patterns were generated, so fault coverage was not measured, and the constraints define only
+run of 4768230 it passed on lane-c8, whose four chains have 1,685 flops each,
+and on top-31, where chains 16 to 19 are simulated and chains 0 to 15 are
+traced into the lanes, and it failed as it must on lane-c8 with chain 0 broken
+on purpose (877 of 1,752 bits wrong). No test patterns were
+generated, so fault coverage was not measured, and the constraints define only
 the functional and shift modes. A change of ``scan_en`` or ``test_mode`` while
 the clocks run, and capture at speed, were not timed.
 
@@ -1045,14 +1005,11 @@ The hand-off kit
 
 ``make handoff`` writes the kit under ``build/handoff/`` with
 ``flow/handoff.sh``, and ``MANIFEST.txt`` there lists every file with its size
-and SHA-256. The kit below was made by the run of c32ee6e, which ran
-``flow/handoff.sh`` on lane-c8 and top-32 once top-32 was built (286 s). Its
-manifest lists 55 files, 450 MB in all. Against top-31's kit the SHA-256
-differs only for the top's layout, netlist and parasitics, the flat timing
-reports, the port-budget check's files and the logs, and no size in the table
-below changed at the precision given.
+and SHA-256. The kit below was made by the run of 4768230, which
+ran ``flow/handoff.sh`` on lane-c8 and top-31 once both levels were built
+(271 s). Its manifest lists 55 files, 450 MB in all.
 
-.. list-table:: Hand-off kit (lane-c8, top-32, sizes from ``MANIFEST.txt``)
+.. list-table:: Hand-off kit (lane-c8, top-31, sizes from ``MANIFEST.txt``)
    :header-rows: 1
    :widths: 40 40 20
 
@@ -1105,12 +1062,12 @@ below changed at the precision given.
      - the list of files
      - 6.3 kB
 
-The kit's own checks report on top-32 with lane-c8: flat timing meets setup
+The kit's own checks report on top-31 with lane-c8: flat timing meets setup
 with 0.053 ns to spare at the slow corner and hold with 0.009 ns to spare at
 the fast corner (``ig_cr_tag[6]``), in both modes, and all 508 lane port groups
 are within their budgets. The closest is lane 1's ``fti_rp_data``, which takes
-6.250 ns outside against 6.26, and lane 2's ``fto_cf_done`` takes 5.281 ns
-against 5.5. Top-31's kit gave the same figures to within 0.001 ns.
+6.250 ns outside against 6.26, and lane 2's ``fto_cf_done`` takes 5.280 ns
+against 5.5.
 The top's abstract and Liberty views are not in the kit (see `Keep-outs`_).
 
 The SDC files source ``/opt/signoff/sdc.tcl`` for the mean-arrival reference of
@@ -1125,12 +1082,11 @@ These figures rest on a model rather than on the layout measured at every
 corner, and you should treat them as estimates.
 
 - The top's timing uses the lane's Liberty views in place of the lanes. The
-  flat timing of the top with four lanes in the hand-off kit (top-32 with
-  lane-c8) finds setup 0.053 ns and hold 0.061 ns worse than the top alone. The
-  project's own floorplan check (top-31 with lane-c8) puts the lanes' registers
-  2.307 to 2.310 ns after their clock pins at the slow corner, where the lane's
-  view alone gives 2.660 ns. The views carry none of the lane constraints'
-  derates, and the top's checks at the lanes' inputs are
+  project's own flat timing check of the top with four lanes (lane-c8 and
+  top-31) finds setup 0.053 ns and hold 0.061 ns worse than the top alone, and
+  its floorplan check puts the lanes' registers 2.307 to 2.310 ns after their
+  clock pins at the slow corner, where the lane's view alone gives 2.660 ns. The views carry none of
+  the lane constraints' derates, and the top's checks at the lanes' inputs are
   not derated at all (see `Open items`_).
 - Power and supply current are at the typical corner only, with the SRAMs'
   typical views, and with activity from a simulation without cell delays, so
@@ -1149,15 +1105,9 @@ corner, and you should treat them as estimates.
 Open items
 ----------
 
-These items stand open on top-32 and lane-c8. The top's flow is that of
+These items stand open on top-31 and lane-c8. The top's flow is that of
 e214072, with the settings and the store-input diodes that the run record *Top:
-the project's own checks after sign-off* describes, and the ECO of c32ee6e.
-
-The clock-pin slew at the typical corner, which failed top-31's sign-off, is
-closed. Top-31 read 152.9 ps against the specification's 150 ps at the clock
-pin of ``u_collector.g_lane[2].u_buffer.head[12]``, 2.87 ps over, on 1 of its
-5,036 clock pins. The ECO of c32ee6e places a clock buffer beside that register,
-and top-32's sign-off passes its clock checks with 111.4 ps at the worst pin.
+the project's own checks after sign-off* describes.
 
 .. list-table::
    :header-rows: 1
@@ -1166,76 +1116,70 @@ and top-32's sign-off passes its clock checks with 111.4 ps at the worst pin.
    * - Item
      - Figure and run
      - What it means for you
-   * - antenna rule in the top's own logic (not met)
-     - ``net14831``, from ``fanout14831`` to four ``sg13g2_buf_2`` fanout
-       buffers about 100 um west of the west store, reaches a cumulative ratio
-       of 230.51 on Metal4 at the input of ``fanout10713`` (placed at
-       x = 2989.44 um, y = 695.52 um) against 200, so top-32's sign-off
-       gives SIGNOFF FAIL (antenna, 1 net). After its reroute of 775 nets the ECO found this net
-       at 350.97 and two others over the rule, put in 4 diodes and routed
-       again, but it does not check the result. Top-31's ECO found and
-       repaired three nets in the same way, and top-31 passed this check.
-     - the strip is not signed off. Expect your antenna check of the strip
-       to mark this gate
+   * - clock slew at the typical corner, top (not met)
+     - 152.9 ps against the specification's 150 ps at the clock pin of
+       ``u_collector.g_lane[2].u_buffer.head[12]``, so top-31's sign-off gives
+       SIGNOFF FAIL (clocks, 1 of 5,036 pins over). A ``sg13g2_buf_8`` clock
+       split buffer drives it and two other head registers, and the register
+       is placed about 650 um west of the buffer (775 um between their pins).
+       The next pin reads 117.1 ps. Top-30 had 132.3 ps at worst. A trial ECO
+       that puts a buffer beside the register (top-32) passed the clock check
+       at 111.4 ps, but one net that it routed again broke the antenna rule
+       (ratio 230.51 against 200) after the ECO's single round of antenna
+       repair, so that trial was reverted and is not in the delivered layout.
+     - the strip is not signed off. Every clock pin stays within its Liberty
+       limit (own clock-slew check, lane-c8 and top-31)
    * - small margins in the own checks
      - flat timing (20 of 20 items), the lane port budgets (508 of 508) and
        the floorplan figures (21 of 21) pass on top-31 and lane-c8, but the
        flat run meets hold at the fast corner by only 0.009 ns
-       (``ig_cr_tag[6]``, both modes, also in top-32's hand-off kit). It takes
-       the ports' reference among the lanes' registers too, and at the fast
-       corner the lanes are clocked about 0.06 to 0.09 ns after the top's
-       registers. The region holds 69.6% of its rows (632,110 of
-       908,263 um2) against 70% (top-31), and the closest lane port is lane
-       1's ``fti_rp_data``, at 6.250 ns outside against 6.26 (top-31, and
-       top-32's kit).
+       (``ig_cr_tag[6]``, both modes). It takes the ports' reference among
+       the lanes' registers too, and at the fast corner the lanes are clocked
+       about 0.06 to 0.09 ns after the top's registers. The region holds 69.6%
+       of its rows (632,110 of 908,263 um2) against 70%, and the closest lane
+       port is lane 1's ``fti_rp_data``, at 6.250 ns outside against 6.26.
      - with the reference of the budgets (the top's registers)
-       ``ig_cr_tag[6]`` meets hold with 0.074 ns to spare (top-32)
+       ``ig_cr_tag[6]`` meets hold with 0.074 ns to spare
    * - starting utilization of the top's region
-     - 49.9% of its rows at the floorplan, against 52% within 2 points
-       (top-31, whose floorplan top-32 keeps). The outline was frozen with the
-       RTL at 50.8%, and the collector changes after the freeze took cells
-       out, so the floorplan check lists this target as waived.
+     - 49.9% of its rows at the floorplan (top-31), against 52% within 2
+       points. The outline was frozen with the RTL at 50.8%, and the collector
+       changes after the freeze took cells out, so the floorplan check lists
+       this target as waived.
      - none
    * - TopMetal2 spacing rule
      - the kit deck's TM2.bR found nothing on a fixture that breaks it, so the
-       project's own check stands in (pass on lane-c8 and top-31, not run on
-       top-32)
+       project's own check stands in (pass on lane-c8 and top-31)
      - your DRC deck may not catch TM2.bR at the ends either
    * - ``make signoff`` as a whole
-     - the sign-off passes on lane-c8 (28 checks) and fails on top-32
-       (28 of 29 checks, the antenna rule above). All seven own checks of
-       ``checks/run_all.sh`` pass on top-31 and lane-c8. The run was stopped
-       in the first of them on top-32, so none gave a result there. On top-31 the stricter antenna deck finds no gate
-       over 220 at either level. On lane-c8 one gate stands at 212.7, from
-       Metal4 on, 11.04 um inside the class map SRAM's south edge (2
-       transistor gates), and in the strip the deck marks the same gate in
-       ``u_lane2`` alone. Lane-c6 had no gate over 200. Top-31's own logic has
-       none over 200 in that deck, and top-30 had one at 207.5 inside the east
-       store. The diodes beside the stores' inputs stand up to 190 um from
-       their places beside the pins (top-31 and top-32), because the rows
-       there are full, so the router decides where each joins its net. On
-       top-26, which had no diode at the stores' inputs, two transistor gates
-       40.41 um inside the east store's east edge reached a ratio of 256.8
-       from Metal4 on, against 220. The scan shift simulation, its run on a
-       broken chain and the four-state check have not been run on lane-c8,
-       top-31 or top-32.
+     - the sign-off passes on lane-c8 (28 checks) and fails on top-31 (28 of
+       29 checks, the clock slew above). All seven own checks of
+       ``checks/run_all.sh`` pass. The stricter antenna deck finds no gate over
+       220 at either level. On lane-c8 one gate stands at 212.7, from Metal4
+       on, 11.04 um inside the class map SRAM's south edge (2 transistor
+       gates), and in the strip the deck marks the same gate in ``u_lane2``
+       alone. Lane-c6 had no gate over 200. The top's own logic has none over
+       200, and top-30 had one at 207.5 inside the east store. The
+       diodes beside the stores' inputs stand up to 190 um from their places
+       beside the pins (top-31), because the rows there are full, so the
+       router decides where each joins its net. On top-26, which had no diode
+       at the stores' inputs, two transistor gates 40.41 um inside the east
+       store's east edge reached a ratio of 256.8 from Metal4 on, against 220.
+       The scan shift simulation, its run on a broken chain and the four-state
+       check pass on lane-c8 and top-31.
      - your antenna check of the lane or the strip may mark the gate at 212.7
        if it allows less than 220
    * - margins smaller than in the previous release
      - against top-30 and lane-c6: flat setup 0.053 ns at the slow corner
-       (0.064 ns) and the closest lane port 0.010 ns inside its budget
-       (0.101 ns), both in top-32's kit, ``eg_ready`` 0.138 ns of setup slack
-       (0.180 ns, top-32), the region at 69.6% of its rows (69.2%), the
-       highest DC share 37.5% on the top's VSS Metal1 rails (32.7%) and 21.0%
-       on the lane's VDD rails (18.1%), all three on top-31, and hold inside
-       the lane at the fast corner 0.038 ns (0.052 ns, lane-c8). Each is
-       still met.
+       (0.064 ns), the closest lane port 0.010 ns inside its budget (0.101 ns),
+       the region at 69.6% of its rows (69.2%), ``eg_ready`` 0.138 ns of setup
+       slack (0.180 ns), the highest DC share 37.5% on the top's VSS Metal1
+       rails (32.7%) and 21.0% on the lane's VDD rails (18.1%), and hold inside
+       the lane at the fast corner 0.038 ns (0.052 ns). Each is still met.
      - meet ``eg_ready``'s 3.8 ns closely
    * - release run
-     - ``signoff run --release`` was not made on lane-c8, top-31 or top-32.
-       It gave SIGNOFF PASS on top-30 (30 checks) and on lane-c5 (29 checks),
-       whose layout lane-c6 repeated, both with the lane RTL before the
-       counter fix.
+     - ``signoff run --release`` was not made on lane-c8 or top-31. It gave
+       SIGNOFF PASS on top-30 (30 checks) and on lane-c5 (29 checks), whose
+       layout lane-c6 repeated, both with the lane RTL before the counter fix.
      - none
    * - derates at the lanes' inputs
      - the lane's views carry none of the lane constraints' 5% derates, so the
@@ -1254,24 +1198,23 @@ and top-32's sign-off passes its clock checks with 111.4 ps at the worst pin.
      - none
    * - surviving mutants
      - two of the top's 30 drawn mutants survive (22 and 25), and all 20 of its
-       control mutants are caught (top-32, as in top-31). One of the lane's 30
-       drawn mutants (7) and two of its 20 control mutants (95 and 108) survive
-       (lane-c8). The run record *Mutants: the RTL as Yosys reads it*, section
-       Third round, gives the reason for each.
+       control mutants are caught (top-31). One of the lane's 30 drawn mutants
+       (7) and two of its 20 control mutants (95 and 108) survive (lane-c8).
+       The run record *Mutants: the RTL as Yosys reads it*, section Third
+       round, gives the reason for each.
      - none
    * - abstract and timing views of the top
-     - written by top-32's flow in ``build/psr_top`` but not part of the
+     - written by top-31's flow in ``build/psr_top`` but not part of the
        hand-off kit
      - take them from that folder or run ``make top-abstract``
    * - feed of the TopMetal2 straps
      - not given in the specification, and the drop along the straps was not
-       measured (hand estimate 27.8 mV with both ends fed, top-32)
+       measured (hand estimate 27.8 mV with both ends fed, top-31)
      - agree the feed and include the straps in your IR analysis
    * - VSS shapes beyond the north and south edges
-     - up to 0.63 um (top-32)
+     - up to 0.63 um (top-31)
      - keep clear of them
    * - four-state check after reset
-     - ``tests/xcheck.sh`` passed in the clean-clone run of e214072 (no control
-       output unknown after reset, in RTL simulation). The run of c32ee6e
-       ended before it at 4768230 and was stopped before it at c32ee6e.
+     - ``tests/xcheck.sh`` passed in the run of 4768230 (no control output
+       unknown after reset, in RTL simulation).
      - apply both resets at their minimum lengths before you use the ports

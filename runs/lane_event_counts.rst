@@ -131,10 +131,13 @@ at c32ee6e (top-32). The lane's ECO wrote its database byte for byte as at
      fail nets: 1 nets break an antenna rule: net14831 on Metal4 at fanout10713/A (ratio 230.51, at most 200.00)
 
 The clock-pin slew fell to 111.4 ps, but one of the nets that the ECO routed
-again broke the antenna rule. The ECO repairs antennas only where OpenROAD's
-own check finds them, and that check passed the net. With no time for another
+again broke the antenna rule. After its reroute the ECO's antenna check found
+three nets over the rule (``scan_in[17]``, ``scan_in[18]`` and ``net14831``),
+inserted 4 diodes in one round of repair and routed again, and it does not
+check again after that route, so ``net14831`` reached sign-off still over the
+rule. Top-31's ECO went through the same round and came out clean. With no time for another
 run of the top's sign-off and own checks, 811acce and c32ee6e were reverted, and
 top-31 stands with the clock-pin miss listed. Two fixes are open: buffer each
 group of far sinks that lie together in the tree's far-sink split, which
-removes the cause, or repair the rerouted nets' antennas against the ratio of
-sign-off's check.
+removes the cause, and an ECO that checks antennas again after each round of
+repair and repeats the round while any net is over the rule.

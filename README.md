@@ -171,7 +171,7 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 One item stands in `signoff/pending`: the top's clock-pin slew at one register (below). The other open items are the checks that do not exist, the weaknesses found, and the history of the last misses.
 
-- Top-31 fails the clock-pin slew at the typical corner by 2.87 ps, 152.87 ps against 150, at `u_collector.g_lane[2].u_buffer.head[12]`. The tree's far-sink split gives all the far sinks of a leaf one buffer, placed at the far sink nearest their centre, and left this register 775 um west of it; it is the only register of top-31 more than 336 um from its clock driver. An ECO step that puts a `sg13g2_buf_4` beside every register whose clock pin lies over 400 um from its driver was tried in a copy of the clone (top-32, commits 811acce and c32ee6e, reverted after it): the clock check passed (111.4 ps), but one of the 775 nets that the ECO routed again broke the antenna rule (`net14831` on Metal4 at `fanout10713/A`, ratio 230.51 against 200), which the ECO's own antenna check did not flag. The next fix is at the cause, in the split (one buffer for each group of far sinks that lie together), or the ECO's antenna repair with the sign-off's ratio.
+- Top-31 fails the clock-pin slew at the typical corner by 2.87 ps, 152.87 ps against 150, at `u_collector.g_lane[2].u_buffer.head[12]`. The tree's far-sink split gives all the far sinks of a leaf one buffer, placed at the far sink nearest their centre, and left this register 775 um west of it; it is the only register of top-31 more than 336 um from its clock driver. An ECO step that puts a `sg13g2_buf_4` beside every register whose clock pin lies over 400 um from its driver was tried in a copy of the clone (top-32, commits 811acce and c32ee6e, reverted after it): the clock check passed (111.4 ps), but one of the 775 nets that the ECO routed again broke the antenna rule (`net14831` on Metal4 at `fanout10713/A`, ratio 230.51 against 200): the ECO repairs antennas in one round, 4 diodes on three nets there, and does not check again after its last route. The next fixes are at the cause, in the split (one buffer for each group of far sinks that lie together), and an ECO that repeats its antenna round until no net is over the rule.
 - The record is not a clean-clone run of the commit that it names. The run was made in two parts (efade61, then 4768230) in one clone, and the second part redid only the stages whose inputs had changed. Release 1.0's record (the clean-clone run of e214072) was a single run from an empty build folder.
 - Lane-c7 (efade61) failed its sign-off on setup, -0.094 ns from `rp_valid` into the busy flag, and on the slew at a class map SRAM's data pin, 0.626 ns against 0.595. Both pins were driven by hold delay cells that the global route's hold repair put far from their loads. The flow still closes the lane with the functional budgets and only the ECO reads the budget split, so a hold delay cell can again be placed on such a path before the ECO. Of the lane's 579 delay cells, 155 drive more than 60 um of wire.
 - The closest lane port budget, lane 1's `fti_rp_data`, is met by 10 ps (6.250 ns outside against 6.26), and the region holds 69.6% of its rows against 70%.
