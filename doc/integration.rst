@@ -41,7 +41,8 @@ floorplan figures (the top's region at 69.6% of its rows against 70%), TopMetal2
 spacing, DC current density, the flat clock-pin slew and the stricter antenna
 deck (no gate over 220, and one at 212.7 inside the lane's class map SRAM). The
 scan shift simulation through every chain, its run on a broken chain (which
-fails as it must) and the four-state check pass, run by hand in the clone after the own checks. The release run
+fails as it must) and the four-state check pass, run by hand in the clone
+after the own checks. The release run
 (``signoff run --release``) passed on lane-c8 (29 checks) and was not made on
 top-31, whose sign-off fails. Every figure below names the run that gave it, and the tables name where
 it was read. The runs are listed in the table of runs (*Runs*).
@@ -1177,9 +1178,10 @@ the project's own checks after sign-off* describes.
        the lane at the fast corner 0.038 ns (0.052 ns). Each is still met.
      - meet ``eg_ready``'s 3.8 ns closely
    * - release run
-     - ``signoff run --release`` was not made on lane-c8 or top-31. It gave
-       SIGNOFF PASS on top-30 (30 checks) and on lane-c5 (29 checks), whose
-       layout lane-c6 repeated, both with the lane RTL before the counter fix.
+     - ``signoff run --release`` gave SIGNOFF PASS on lane-c8 (29 checks).
+       It was not made on top-31, whose sign-off fails. It gave SIGNOFF PASS
+       on top-30 (30 checks) and on lane-c5 (29 checks), whose layout lane-c6
+       repeated, both with the lane RTL before the counter fix.
      - none
    * - derates at the lanes' inputs
      - the lane's views carry none of the lane constraints' 5% derates, so the
