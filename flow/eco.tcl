@@ -232,15 +232,26 @@ if {$markers > 0 && [info exists eco_full_reroute] && $eco_full_reroute} {
     puts "eco: wires taken off $cleared nets and routed again from their guides in [expr {[clock seconds] - $start}] s, [drc_markers $out/reports/5_3_eco_drc.rpt] violations left"
 }
 
-# Repair antennas on the rerouted nets, since a longer route can break the rule again.
-if {[check_antennas -report_file $out/reports/5_3_eco_antenna.rpt]} {
+# Repair antennas on the rerouted nets, since a longer route can break the rule again, and check
+# again after each round's reroute, since the diodes' own reroute can break it on other nets. In
+# top-32 a single round mended three nets and left a fourth, rerouted for the diodes, at a ratio
+# of 230.5. The rounds are bounded; what is left after the last is reported, and sign-off's
+# antenna check judges it.
+set antenna_rounds 4
+set round 0
+set antenna_left [check_antennas -report_file $out/reports/5_3_eco_antenna_0.rpt]
+while {$antenna_left && $round < $antenna_rounds} {
+    incr round
+    puts "eco: antenna round $round: $antenna_left nets over the rule"
     remove_fillers
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
     detailed_placement
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+    set antenna_left [check_antennas -report_file $out/reports/5_3_eco_antenna_$round.rpt]
 }
+puts "eco: $antenna_left nets over the antenna rule after $round rounds of repair"
 check_placement -verbose
 global_connect
 write_db $out/5_3_eco.odb

@@ -378,12 +378,70 @@ proc balance_clock_gates {parasitics} {
 # up to 410 ps at the typical corner against 150. The stores' clock pins are left alone: their
 # Liberty limit is 595 ps, and a buffer there delays the read data, which cost the stores'
 # read paths 0.08 ns in top-22.
+# The far sinks of one leaf are grouped by place, and each group gets a buffer of its own at
+# the sink nearest the group's centre. Up to top-31 one buffer served all far sinks of a leaf,
+# and in top-31 one of them, a collector head register, lay 775 um from that buffer, at the
+# other far sinks' far side, and its clock pin slewed at 152.87 ps.
 set clock_split_cell sg13g2_buf_8
 set clock_split_slew 0.12
 set clock_split_distance 80.0
+set clock_split_group 80.0
+
+# Group places {name x y ...} (database units) into lists of places: the place farthest from the
+# driver at (x, y) not yet grouped seeds a group, which takes every ungrouped place within
+# radius (Manhattan) of the seed.
+proc group_by_place {places driver_x driver_y radius} {
+    set left [lsort -index 0 $places]
+    set groups {}
+    while {[llength $left]} {
+        set seed {}
+        foreach place $left {
+            lassign $place - x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {![llength $seed] || $distance > [lindex $seed 0]} {
+                set seed [list $distance $x $y]
+            }
+        }
+        lassign $seed - seed_x seed_y
+        set group {}
+        set rest {}
+        foreach place $left {
+            lassign $place - x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+                lappend group $place
+            } else {
+                lappend rest $place
+            }
+        }
+        lappend groups $group
+        set left $rest
+    }
+    return $groups
+}
+
+# The place in a group nearest the group's centre, which is a sink's and so never inside a macro
+proc group_centre {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach place $group {
+        incr sum_x [lindex $place 1]
+        incr sum_y [lindex $place 2]
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set best {}
+    foreach place $group {
+        lassign $place - x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+        }
+    }
+    return [lrange $best 1 2]
+}
 
 proc split_far_clock_loads {} {
-    global clock_split_cell clock_split_slew clock_split_distance
+    global clock_split_cell clock_split_slew clock_split_distance clock_split_group
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set nets {}
@@ -393,7 +451,9 @@ proc split_far_clock_loads {} {
             dict set nets [get_full_name [get_nets -of_objects $pin]] 1
         }
     }
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set count 0
+    set split_nets 0
     foreach name [dict keys $nets] {
         set net [get_nets $name]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -401,41 +461,30 @@ proc split_far_clock_loads {} {
             continue
         }
         lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-        set far {}
         set places {}
-        set sum_x 0
-        set sum_y 0
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
             lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-            if {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 > $clock_split_distance} {
-                lappend far $load
-                lappend places [list $x $y]
-                incr sum_x $x
-                incr sum_y $y
+            if {(abs($x - $driver_x) + abs($y - $driver_y)) / $units > $clock_split_distance} {
+                lappend places [list [get_full_name $load] $x $y $load]
             }
         }
-        if {![llength $far]} {
+        if {![llength $places]} {
             continue
         }
-
-        # place the buffer at the far sink nearest their centre, which is never inside a macro
-        set centre_x [expr {$sum_x / [llength $far]}]
-        set centre_y [expr {$sum_y / [llength $far]}]
-        set best {}
-        foreach place $places {
-            lassign $place x y
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            if {![llength $best] || $distance < [lindex $best 0]} {
-                set best [list $distance $x $y]
+        incr split_nets
+        foreach group [group_by_place $places $driver_x $driver_y [expr {$clock_split_group * $units}]] {
+            lassign [group_centre $group] x y
+            set loads {}
+            foreach place $group {
+                lappend loads [lindex $place 3]
             }
+            incr count
+            insert_buffer -buffer_cell $clock_split_cell -load_pins $loads -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                -buffer_name clock_split_$count -net_name clock_split_net_$count
         }
-        incr count
-        set location [list [expr {[lindex $best 1] / 1000.0}] [expr {[lindex $best 2] / 1000.0}]]
-        insert_buffer -buffer_cell $clock_split_cell -load_pins $far -location $location \
-            -buffer_name clock_split_$count -net_name clock_split_net_$count
     }
 
-    puts "balance: [dict size $nets] clock nets with a sink over [expr {$clock_split_slew * 1000}] ps, $count split"
+    puts "balance: [dict size $nets] clock nets with a sink over [expr {$clock_split_slew * 1000}] ps, $split_nets split by $count buffers"
 }
 
 # Lane clock feed
