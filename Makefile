@@ -205,7 +205,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.key
 	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_detail.log | grep --line-buffered -E "^(route|check|report|Error|\[ERROR)"
 
 $(TOP)/5_3_eco.key: $(TOP)/5_route.odb FORCE
-	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/eco.tcl constraints/psr_top/func.sdc)
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_top/setup.tcl flow/psr_top/backend.tcl flow/eco.tcl flow/psr_top/eco.tcl constraints/psr_top/func.sdc)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.key
 	DESIGN=psr_top OUT=$(TOP) $(OPENROAD_TOP) flow/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log | grep --line-buffered -E "^(eco|check|report|Error|\[ERROR)"

@@ -29,6 +29,11 @@ read_spef_corners $out 5_route
 if {[file exists constraints/$design/budgets.sdc]} {
     read_constraints constraints/$design/budgets.sdc
 }
+
+# A level's own ECO settings, read on the extracted wires ahead of the first report
+if {[file exists flow/$design/eco.tcl]} {
+    source flow/$design/eco.tcl
+}
 report_stage $out 5_3_before
 report_hold $out 5_3_before
 
