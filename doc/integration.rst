@@ -11,41 +11,32 @@ four placements of the hardened lane partition ``psr_lane`` and the top level
 ``psr_top``. What the ports carry and the registers behind them are given in
 *Rasalgethi-PSR interface*, and the design in *Rasalgethi-PSR specification*.
 
-The lane is signed off, and the top is not. The lane's RTL changed at efade61.
-Its event unit now passes each event count to the counters in one cycle, and
-the two 6-bit pending counts and their logic are gone from every lane. The lane
-and the top were therefore built again from synthesis, by ``make signoff
-RECORD=--record`` in a fresh clone of efade61 with an empty build folder, from
-08:00 UTC. The lane of that build (lane-c7) failed its sign-off on two items,
-setup by 0.094 ns from ``rp_valid`` under the lane's budget split, and 0.626 ns
-of slew against 0.595 ns at a data pin of the class map SRAM. Both pins are
-driven by hold delay cells on long wires. The build was stopped at 09:15, and
-the clone was pulled to 4768230, whose ECO also times setup against the budget
-split and puts a buffer beside each such delay cell. ``make signoff`` then ran
-again in the same build folder from 09:16 UTC. It redid the lane from its ECO
-on lane-c7's routed database (lane-c8), the top from its floorplan on lane-c8's
-views (top-31) and the hand-off kit. make was stopped at 11:23 in the own
-checks, which ran to their end (12:18), and the scan shift simulation, its run
-on a broken chain and the four-state check were then run by hand in the clone
-(12:50). These notes call this the run of 4768230. It is not a clean-clone run:
-the stages that it kept from the part at efade61 have the same inputs.
-
-Its sign-off gives SIGNOFF PASS for the lane (lane-c8, 28 checks) and SIGNOFF
-FAIL for the top (top-31, 28 of 29 checks). The top misses one target of the
-specification. At the typical corner the clock slew at one of the collector's
-head registers (``u_collector.g_lane[2].u_buffer.head[12]``) is 152.9 ps against
-150 ps (see `Open items`_). All seven of the project's own checks of the pair
-pass: flat timing of the top with four lanes (hold met by 0.009 ns at the fast
-corner), all 508 lane port budgets (the closest 0.010 ns inside its budget), the
-floorplan figures (the top's region at 69.6% of its rows against 70%), TopMetal2
-spacing, DC current density, the flat clock-pin slew and the stricter antenna
-deck (no gate over 220, and one at 212.7 inside the lane's class map SRAM). The
+Both levels are signed off. ``make signoff RECORD=--record`` built the lane and
+the top from the RTL in a fresh clone of 8a49cc0 with an empty build folder
+(12-27 15:49 UTC to 18:09 UTC), and gave SIGNOFF PASS for the lane (lane-c10,
+28 checks) and for the top (top-34, 29 checks). All seven of the project's own
+checks of the pair passed in the same run: flat timing of the top with four
+lanes (hold met by 0.013 ns at the fast corner), all 508 lane port budgets (the
+closest 0.136 ns inside its budget), the floorplan figures (the top's region at
+69.3% of its rows against 70%), TopMetal2 spacing, DC current density, the flat
+clock-pin slew and the stricter antenna deck (no gate over 220; one at 212.7
+inside the lane's class map SRAM and one at 200.7 inside the west store). The
 scan shift simulation through every chain, its run on a broken chain (which
-fails as it must) and the four-state check pass, run by hand in the clone
-after the own checks. The release run
-(``signoff run --release``) passed on lane-c8 (29 checks) and was not made on
-top-31, whose sign-off fails. Every figure below names the run that gave it, and the tables name where
-it was read. The runs are listed in the table of runs (*Runs*).
+fails as it must) and the four-state check passed too. ``signoff run
+--release``, run by hand in the clone, gave SIGNOFF PASS on top-34 (30 checks)
+and on lane-c10 (29 checks). These notes call this the clean-clone run of 8a49cc0.
+Every figure below names the run that gave it, and the tables name where it was
+read. The runs are listed in the table of runs (*Runs*).
+
+Against release 1.0 (lane-c6 and top-30), the lane's event unit passes each
+event count to the counters in one cycle (efade61), and the ECO of both levels
+buffers hold delay cells that miss setup or drive an SRAM pin and times setup
+against the lane's budget split (4768230). At the top, the tree's far-sink split
+gives each group of far clock sinks its own buffer, the ECO repeats its antenna
+repair until no net is over the rule (e2184e9), and the ECO holds each lane input
+within 0.1 ns of its port budget (8a49cc0). The run records *Lane: overlap
+events lost in long runs of double drops* and *Top: far clock sinks in groups
+and the lanes' input budgets in the ECO* give the reports behind them.
 
 .. list-table:: Runs and folders that the figures come from
    :header-rows: 1
@@ -54,52 +45,72 @@ it was read. The runs are listed in the table of runs (*Runs*).
    * - Run
      - Content
      - Folder
-   * - lane-c8
-     - the run of 4768230, lane: lane-c7's routed database with the
-       ECO of 4768230, which buffered 16 hold delay cells and routed 108 nets
-       again
+   * - lane-c10
+     - the clean-clone run of 8a49cc0, lane; its final DEF is byte for byte
+       lane-c8's
      - sign-off folder ``build/signoff/psr_lane`` and layout in
        ``build/psr_lane`` of the clone
-   * - top-31
-     - the run of 4768230, top: the top's RTL and flow of e214072
-       with the ECO of 4768230, built from its floorplan on lane-c8's views
+   * - top-34
+     - the clean-clone run of 8a49cc0, top, on lane-c10's views
      - sign-off folder ``build/signoff/psr_top``, layout and logs in
        ``build/psr_top``, hand-off kit in ``build/handoff`` of the clone
    * - own checks
-     - ``checks/run_all.sh`` on lane-c8 and top-31
+     - ``checks/run_all.sh`` on lane-c10 and top-34
      - ``build/checks`` of the clone
-   * - lane-c7
-     - the lane of efade61 in the same clone, built from synthesis with an
-       empty build folder. Its sign-off failed on setup and on one SRAM pin's
-       slew and was stopped in its DRC check.
-     - overwritten by lane-c8, the failing lines are in the run record *Lane:
-       overlap events lost in long runs of double drops*
-   * - lane-c6, top-30
-     - the clean-clone run of e214072, with the lane RTL before the counter
-       fix, the previous release (SIGNOFF PASS at both levels)
+   * - lane-c8, top-31
+     - the run of 4768230 (two parts in one clone, see *Runs*): lane-c8 is the
+       layout that lane-c10 repeats; top-31 has the same synthesis, floorplan
+       and placement inputs as top-34, and a clock tree before the far-sink
+       groups and an ECO before the lane input limits
      - that clone's folders are no longer kept
-   * - lane-c3, lane-c5
-     - the lanes of the clean-clone runs of 0bcdf35 and 41b66ae, whose layout
-       lane-c6 repeated byte for byte
-     - ``build/signoff/psr_lane`` and ``build/psr_lane`` of those clean clones
-   * - top-26
-     - the clean-clone run of 41b66ae, top: the flow before the store-input
-       diodes
-     - ``build/signoff/psr_top`` and ``build/psr_top`` of that clean clone
+   * - lane-c6, top-30
+     - the clean-clone run of e214072, release 1.0 (SIGNOFF PASS at both
+       levels), with the lane RTL before the counter fix
+     - that clone's folders are no longer kept
 
-Figures of the layout (outline, pins, supply straps, signal wires near the ends
-and the shapes near the edges) were read from top-31's final DEF and lane-c8's,
-without writing to either. Lane-c8 is a new layout of the changed RTL. Its
-synthesis, placement, clock tree and routing are lane-c7's, and only its ECO
-and final stages ran at 4768230. 4768230 changes nothing but the ECO script and
-its make rule. Top-31 therefore has the top's RTL and flow of e214072, except
-that its ECO also buffered one hold delay cell at a store pin. Its synthesis is
-that of the first build, and it was built again from the floorplan on because
-the lane's views changed. After detailed routing its flow puts an antenna diode
-beside each store input that no tie cell holds and routes those nets again (280
-diodes on 129 nets in top-31). Top-31's outline, pins and supply straps give
-every figure that these notes gave for top-30. Top-30's own DEF could not be
-compared line for line, because its folder is no longer kept.
+Several sections below were written on top-31 and lane-c8 and name them.
+Lane-c10's layout is lane-c8's (same final DEF), so lane-c8's figures hold for
+it. Top-34 was built from the same synthesis, floorplan script, placement script
+and lane views as top-31, so its outline, pins and supply straps come from the
+same stages; its die area (6560.64 x 1307.88 um) and its 372 pins were read
+again from top-34's final DEF, and the pin places were not compared one by one.
+Its clock tree and ECO differ from top-31's. The figures of top-34 that take the
+place of top-31's in the sections on supplies, clocks and timing are these:
+
+.. list-table:: Top-34 figures (``build/signoff/psr_top`` and ``build/checks`` of the clone)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Top-34
+     - Top-31
+   * - workload power, whole strip, typical corner
+     - 321.8 mW
+     - 321.8 mW
+   * - static IR drop in the top, VDD and VSS
+     - 0.233%, 0.205%
+     - 0.229%, 0.205%
+   * - highest share of the DC limit (top VSS, Metal1)
+     - 37.6%
+     - 37.5%
+   * - ``core_clk`` mean arrival at the top's registers, slow, typical, fast
+     - 4.088, 2.577, 1.756 ns
+     - 4.065, 2.564, 1.748 ns
+   * - port registers of the top, largest distance from their mean, slow
+     - 0.322 ns
+     - 0.315 ns
+   * - clock-pin slew at the typical corner, worst
+     - 109.6 ps
+     - 152.9 ps (over the 150 ps of the specification)
+   * - setup at the slow corner, func; hold at the fast corner
+     - +0.055 ns; +0.055 ns
+     - +0.106 ns; +0.070 ns
+   * - flat timing with four lanes, setup (slow) and hold (fast)
+     - +0.053 ns; +0.013 ns
+     - +0.053 ns; +0.009 ns
+   * - region utilization after routing
+     - 69.3%
+     - 69.6%
 
 Outline and placement
 ---------------------
@@ -1063,12 +1074,12 @@ ran ``flow/handoff.sh`` on lane-c8 and top-31 once both levels were built
      - the list of files
      - 6.3 kB
 
-The kit's own checks report on top-31 with lane-c8: flat timing meets setup
-with 0.053 ns to spare at the slow corner and hold with 0.009 ns to spare at
+The kit's own checks report on top-34 with lane-c10: flat timing meets setup
+with 0.053 ns to spare at the slow corner and hold with 0.013 ns to spare at
 the fast corner (``ig_cr_tag[6]``), in both modes, and all 508 lane port groups
-are within their budgets. The closest is lane 1's ``fti_rp_data``, which takes
-6.250 ns outside against 6.26, and lane 2's ``fto_cf_done`` takes 5.280 ns
-against 5.5.
+are within their budgets. The closest is lane 1's ``fti_ev_busy``, which takes
+2.624 ns outside against 2.76, and lane 1's ``fti_rp_data`` takes 6.083 ns
+against 6.26.
 The top's abstract and Liberty views are not in the kit (see `Keep-outs`_).
 
 The SDC files source ``/opt/signoff/sdc.tcl`` for the mean-arrival reference of
@@ -1083,8 +1094,8 @@ These figures rest on a model rather than on the layout measured at every
 corner, and you should treat them as estimates.
 
 - The top's timing uses the lane's Liberty views in place of the lanes. The
-  project's own flat timing check of the top with four lanes (lane-c8 and
-  top-31) finds setup 0.053 ns and hold 0.061 ns worse than the top alone, and
+  project's own flat timing check of the top with four lanes (lane-c10 and
+  top-34) finds setup 0.002 ns and hold 0.042 ns worse than the top alone, and
   its floorplan check puts the lanes' registers 2.307 to 2.310 ns after their
   clock pins at the slow corner, where the lane's view alone gives 2.660 ns. The views carry none of
   the lane constraints' derates, and the top's checks at the lanes' inputs are
@@ -1106,9 +1117,8 @@ corner, and you should treat them as estimates.
 Open items
 ----------
 
-These items stand open on top-31 and lane-c8. The top's flow is that of
-e214072, with the settings and the store-input diodes that the run record *Top:
-the project's own checks after sign-off* describes.
+These items stand open on top-34 and lane-c10. Nothing that ``signoff`` judges
+is open at either level.
 
 .. list-table::
    :header-rows: 1
@@ -1117,71 +1127,67 @@ the project's own checks after sign-off* describes.
    * - Item
      - Figure and run
      - What it means for you
-   * - clock slew at the typical corner, top (not met)
-     - 152.9 ps against the specification's 150 ps at the clock pin of
-       ``u_collector.g_lane[2].u_buffer.head[12]``, so top-31's sign-off gives
-       SIGNOFF FAIL (clocks, 1 of 5,036 pins over). A ``sg13g2_buf_8`` clock
-       split buffer drives it and two other head registers, and the register
-       is placed about 650 um west of the buffer (775 um between their pins).
-       The next pin reads 117.1 ps. Top-30 had 132.3 ps at worst. A trial ECO
-       that puts a buffer beside the register (top-32) passed the clock check
-       at 111.4 ps, but one net that it routed again broke the antenna rule
-       (ratio 230.51 against 200) after the ECO's single round of antenna
-       repair, so that trial was reverted and is not in the delivered layout.
-     - the strip is not signed off. Every clock pin stays within its Liberty
-       limit (own clock-slew check, lane-c8 and top-31)
+   * - clock slew at the typical corner, top (met since e2184e9)
+     - top-31 read 152.9 ps against the specification's 150 ps at one
+       collector head register, 775 um from the one split buffer that served
+       all the far sinks of its leaf. The split now buffers each group of far
+       sinks that lie together, and top-34 reads 109.6 ps at its worst pin
+       (0 of 5,036 over).
+     - none
+   * - lane input budgets in the top's flow
+     - top-33 (e2184e9) took 6.360 ns outside lane 1's ``fti_rp_data[54]``
+       against its budget of 6.26 ns, while the lane's view had 0.9 ns to
+       spare. The ECO now holds every lane input within 0.1 ns of its budget,
+       and top-34 reads 6.083 ns there. The stages before the ECO still time a
+       lane input against the view alone.
+     - none; the own port-budget check passes all 508 items on top-34
    * - small margins in the own checks
      - flat timing (20 of 20 items), the lane port budgets (508 of 508) and
-       the floorplan figures (21 of 21) pass on top-31 and lane-c8, but the
-       flat run meets hold at the fast corner by only 0.009 ns
+       the floorplan figures (21 of 21) pass on top-34 and lane-c10, but the
+       flat run meets hold at the fast corner by only 0.013 ns
        (``ig_cr_tag[6]``, both modes). It takes the ports' reference among
-       the lanes' registers too, and at the fast corner the lanes are clocked
-       about 0.06 to 0.09 ns after the top's registers. The region holds 69.6%
-       of its rows (632,110 of 908,263 um2) against 70%, and the closest lane
-       port is lane 1's ``fti_rp_data``, at 6.250 ns outside against 6.26.
+       the lanes' registers too. The region holds 69.3% of its rows (629,677
+       of 908,263 um2) against 70%, and the closest lane port is lane 1's
+       ``fti_ev_busy``, at 2.624 ns outside against 2.76.
      - with the reference of the budgets (the top's registers)
-       ``ig_cr_tag[6]`` meets hold with 0.074 ns to spare
+       ``ig_cr_tag[6]`` meets hold with 0.074 ns to spare (top-34's sign-off)
    * - starting utilization of the top's region
-     - 49.9% of its rows at the floorplan (top-31), against 52% within 2
+     - 49.9% of its rows at the floorplan (top-34), against 52% within 2
        points. The outline was frozen with the RTL at 50.8%, and the collector
        changes after the freeze took cells out, so the floorplan check lists
        this target as waived.
      - none
    * - TopMetal2 spacing rule
      - the kit deck's TM2.bR found nothing on a fixture that breaks it, so the
-       project's own check stands in (pass on lane-c8 and top-31)
+       project's own check stands in (pass on lane-c10 and top-34)
      - your DRC deck may not catch TM2.bR at the ends either
    * - ``make signoff`` as a whole
-     - the sign-off passes on lane-c8 (28 checks) and fails on top-31 (28 of
-       29 checks, the clock slew above). All seven own checks of
-       ``checks/run_all.sh`` pass. The stricter antenna deck finds no gate over
-       220 at either level. On lane-c8 one gate stands at 212.7, from Metal4
-       on, 11.04 um inside the class map SRAM's south edge (2 transistor
-       gates), and in the strip the deck marks the same gate in ``u_lane2``
-       alone. Lane-c6 had no gate over 200. The top's own logic has none over
-       200, and top-30 had one at 207.5 inside the east store. The
-       diodes beside the stores' inputs stand up to 190 um from their places
-       beside the pins (top-31), because the rows there are full, so the
-       router decides where each joins its net. On top-26, which had no diode
-       at the stores' inputs, two transistor gates 40.41 um inside the east
-       store's east edge reached a ratio of 256.8 from Metal4 on, against 220.
-       The scan shift simulation, its run on a broken chain and the four-state
-       check pass on lane-c8 and top-31.
+     - the sign-off passes on lane-c10 (28 checks) and on top-34 (29 checks),
+       and all seven own checks of ``checks/run_all.sh`` pass. The stricter
+       antenna deck finds no gate over 220 at either level. On lane-c10 one
+       gate stands at 212.7, from Metal4 on, 11.04 um inside the class map
+       SRAM's south edge, and in the strip the deck marks the same gate in
+       ``u_lane2`` alone. In top-34 one gate 6.81 um inside the west store's
+       west edge stands at 200.7 (top-31 had none over 200 in the top's own
+       logic, top-30 one at 207.5 inside the east store). The diodes beside the
+       stores' inputs stand up to 200.7 um from their places beside the pins
+       (top-34), because the rows there are full, so the router decides where
+       each joins its net. The scan shift simulation, its run on a broken
+       chain and the four-state check pass on lane-c10 and top-34.
      - your antenna check of the lane or the strip may mark the gate at 212.7
        if it allows less than 220
    * - margins smaller than in the previous release
      - against top-30 and lane-c6: flat setup 0.053 ns at the slow corner
-       (0.064 ns), the closest lane port 0.010 ns inside its budget (0.101 ns),
-       the region at 69.6% of its rows (69.2%), ``eg_ready`` 0.138 ns of setup
-       slack (0.180 ns), the highest DC share 37.5% on the top's VSS Metal1
-       rails (32.7%) and 21.0% on the lane's VDD rails (18.1%), and hold inside
-       the lane at the fast corner 0.038 ns (0.052 ns). Each is still met.
-     - meet ``eg_ready``'s 3.8 ns closely
+       (0.064 ns), the top's own setup 0.055 ns (0.117 ns), the region at
+       69.3% of its rows (69.2%), the highest DC share 37.6% on the top's VSS
+       Metal1 rails (32.7%) and 21.0% on the lane's VDD rails (18.1%), and hold
+       inside the lane at the fast corner 0.038 ns (0.052 ns). Each is still
+       met.
+     - none
    * - release run
-     - ``signoff run --release`` gave SIGNOFF PASS on lane-c8 (29 checks).
-       It was not made on top-31, whose sign-off fails. It gave SIGNOFF PASS
-       on top-30 (30 checks) and on lane-c5 (29 checks), whose layout lane-c6
-       repeated, both with the lane RTL before the counter fix.
+     - ``signoff run --release`` gave SIGNOFF PASS on top-34 (30 checks) and
+       on lane-c10 (29 checks), run by hand in the clone. It is not part of
+       ``make signoff``.
      - none
    * - derates at the lanes' inputs
      - the lane's views carry none of the lane constraints' 5% derates, so the

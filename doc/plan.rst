@@ -893,6 +893,16 @@ resizes, left lane 2's ``fto_cf_done`` at 5.503 ns outside in top-24. This limit
 is the flow's own and is not part of the
 constraints.
 
+A lane input is timed the same way, against the view's setup arc at the pin,
+which gives the time that the lane keeps inside, so a path into a lane can spend
+more than its budget outside while it still meets the view's check. In top-33
+lane 1's ``fti_rp_data[54]`` took 6.360 ns outside against 6.26, where the view
+had 0.9 ns to spare. The top's ECO therefore holds every lane input that keeps
+less than 0.1 ns below its budget (the lane sign-off's port entries) to the
+budget less 0.1 ns, taking the lane's mean register arrival as its clock pin's
+arrival plus the midpoint of the view's clock tree paths. This limit, too, is
+the flow's own, and the stages before the ECO do not apply it.
+
 Scan port budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -1114,7 +1124,8 @@ placer's and the router's results depend on the thread count.
        routed again; then antenna rounds until none is left
    * - timing ECO
      - ``5_3_eco.odb``
-     - repair on the extracted wires, with only the touched nets routed again
+     - repair on the extracted wires, with only the touched nets routed again;
+       then antenna rounds, each checked again after its route, up to four
    * - final
      - ``6_final.odb``, ``.v``, ``.spef``
      - checks, netlist, parasitics of each corner, GDS, and for the lane its
@@ -1187,7 +1198,10 @@ the head registers; from top-25 on they are held 0.5 ns late.
 Where the tree builder leaves a leaf buffer far from its registers (across a
 store, for example), the registers more than 80 um away get a buffer of their
 own, because their clock pins slewed at up to 410 ps at the typical corner
-against 150. The stores' clock pins are left out, because a buffer there
+against 150. The far registers of a leaf are grouped by place, each group of
+registers within 80 um of the group's first (the farthest from the leaf) with a
+buffer at its centre, because one buffer for all the far registers of a leaf
+left one register 775 um from it in top-31, at 152.87 ps. The stores' clock pins are left out, because a buffer there
 delays the store's read data into ``u_store.read_data``.
 
 The tree builder gives the collector's 33 gated trees no leaf clusters: each

@@ -65,6 +65,11 @@ lane-c7  12-27 08:00  efade61   lane  GDS           -0.094   -0.094    0.038    
 lane-c8  12-27 09:16  4768230   lane  GDS           0.053    0.000     0.038     0          clean      916,736
 top-31   12-27 09:16  4768230   top   GDS           0.106    0.000     0.070     0          clean      644,498
 top-32   12-27 11:24  c32ee6e   top   GDS           0.106    0.000     0.070     0          clean      644,513
+lane-c9  12-27 13:13  e2184e9   lane  GDS           0.053    0.000     0.038     0          clean      916,736
+top-33   12-27 13:13  e2184e9   top   GDS           0.053    0.000     0.055     0          clean      642,060
+top-33t  12-27 15:50  8a49cc0   top   final         0.000    0.000     0.000     0          --         --
+lane-c10 12-27 15:49  8a49cc0   lane  GDS           0.053    0.000     0.038     0          clean      916,736
+top-34   12-27 15:49  8a49cc0   top   GDS           0.055    0.000     0.055     0          clean      642,065
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -221,6 +226,27 @@ Notes on the table:
   check failed on one net that the ECO routed again (``net14831`` on Metal4 at
   ``fanout10713/A``, ratio 230.51 against 200). make was stopped at 12:55 UTC in
   the own checks, and 811acce and c32ee6e were reverted.
+- lane-c9 and top-33 are ``make signoff RECORD=--record`` in a fresh clone of
+  e2184e9 with an empty build folder (12-27 13:13 UTC), every level at 8
+  threads. lane-c9's final DEF is byte for byte lane-c8's. Their figures are
+  those of their sign-off runs: lane SIGNOFF PASS (28 checks), top SIGNOFF FAIL
+  on one item, the pending row of the clock-pin slew, which nothing failed any
+  more (109.56 ps). The own checks failed the port budget of lane 1's
+  ``fti_rp_data`` (6.360 ns outside against 6.26); make was stopped at 15:48
+  UTC in the stricter antenna deck, so the scan shift simulation and the
+  four-state check did not run on top-33 (run record *Top: far clock sinks in
+  groups and the lanes' input budgets in the ECO*).
+- top-33t is the ECO and final stage of 8a49cc0 run by hand on a copy of
+  top-33's routed database in that clone, at 4 threads, as a trial; its figures
+  are the flow's after the final stage, under the ECO's lane input limits. The
+  port-budget check on it, with the flow's parasitics, read lane 1's
+  ``fti_rp_data`` at 6.083 ns outside.
+- lane-c10 and top-34 are ``make signoff RECORD=--record`` in a fresh clone of
+  8a49cc0 with an empty build folder (12-27 15:49 UTC to 18:09 UTC), every
+  level at 8 threads. lane-c10's final DEF is byte for byte lane-c8's and
+  lane-c9's, and top-34's clock tree and global route databases are byte for
+  byte top-33's. Their figures are those of their sign-off runs (SIGNOFF PASS at
+  both levels); area is the sign-off's cell area.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its
@@ -363,6 +389,14 @@ proved equivalent).
 on top-32 in its clone (11:55 to 11:58), ahead of its sign-off: 16 of 16 items,
 clock-pin slew 111.4 ps at the typical corner.
 
+``signoff run -j 4 --release signoff/psr_lane.toml`` on lane-c9 in the clone of
+e2184e9 (12-27 14:53 to 15:41): SIGNOFF PASS, 29 checks. ``signoff run -j 8
+--release signoff/psr_top.toml`` on top-34 in the clean clone of 8a49cc0 (12-27
+17:34 to 17:46, beside its own checks): SIGNOFF PASS, 30 checks
+(``runs/release_psr_top.txt`` now holds this run). ``signoff run -j 4 --release signoff/psr_lane.toml`` on lane-c10 in that clone
+(12-27 17:47 to 18:11): SIGNOFF PASS, 29 checks (``runs/release_psr_lane.txt``
+now holds this run).
+
 Records
 -------
 
@@ -383,6 +417,7 @@ Records
 - *Top closure: the collector's grant and head registers*
 - *Top: the project's own checks after sign-off*
 - *Lane: overlap events lost in long runs of double drops*
+- *Top: far clock sinks in groups and the lanes' input budgets in the ECO*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and

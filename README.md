@@ -12,45 +12,43 @@ lane output into the egress stream and owns the control port.
 
 ![Routed top level](runs/psr_top_final.png)
 
-*Routed strip, metal layers (top-31 on lane-c8, the run of 4768230): lanes 0
-and 1, the top's region with its two replacement stores, lanes 2 and 3
-(mirrored).*
+*Routed strip, metal layers (top-34 on lane-c10, the clean-clone run of
+8a49cc0): lanes 0 and 1, the top's region with its two replacement stores,
+lanes 2 and 3 (mirrored).*
 
-**Status: the lane is signed off, the top is not.** `make signoff
-RECORD=--record` built both levels from the RTL in a fresh clone of efade61
-with an empty build folder and was continued in that clone at 4768230, redoing
-the stages whose inputs had changed (make keys every stage on the content of
-its inputs). At 4768230 it gave SIGNOFF PASS at the lane (lane-c8) and SIGNOFF
-FAIL at the top (top-31) on one item: the clock-pin slew at the typical corner
-is 152.87 ps against 150 at one register of lane 2's collector buffer, which the
-tree's far-sink split left 775 um from its clock driver. Every one of the
-project's own checks passed on lane-c8 and top-31: flat timing of the top with
-its four lanes at both corners in both modes, the port budgets of every lane
-port in every slot, the floorplan figures after routing, TopMetal2 spacing, DC
-current density, flat clock-pin slew and the stricter antenna deck. The scan
-shift simulation through every chain, its run on a broken chain and the
-four-state check pass. make was stopped at 11:23 UTC in the own checks, which
-ran to their end, and these three were run by hand in the clone after them.
-This is not a clean-clone run of 4768230: the lane's stages up to its detailed route and the top's synthesis were kept from
-the part at efade61, whose inputs to them are the same. The RTL, constraints and
-flow of this commit are those of 4768230, since the trial commits after it
-(811acce and c32ee6e) are reverted. The miss is listed in `signoff/pending`. Release 1.0 (7508cf0, lane-c6 and top-30) is the last commit
-that signed off at both levels, and it has the counter fault described below.
+**Status: both levels are signed off.** `make signoff RECORD=--record` built
+both levels from the RTL in a fresh clone of 8a49cc0 with an empty build folder
+(12-27 15:49 UTC), and gave SIGNOFF PASS at the lane (lane-c10, 28 checks) and
+at the top (top-34, 29 checks). In the same run every one of the project's own checks passed: flat
+timing of the top with its four lanes at both corners in both modes, the port
+budgets of every lane port in every slot, the floorplan figures after routing,
+TopMetal2 spacing, DC current density, flat clock-pin slew and the stricter
+antenna deck; so did the scan shift simulation through every chain, its run on a
+broken chain (which fails as it must) and the four-state check (`make signoff`
+ended with 6 passed, 0 failed at 18:09 UTC). `signoff run --release`, run by hand
+in the clone after each level's sign-off, gave SIGNOFF PASS at the top (30
+checks) and at the lane (29 checks). `signoff/pending` is empty. Excerpts of the
+logs are in runs/ (`clean_clone_signoff.txt`, `signoff_psr_lane.txt`,
+`signoff_psr_top.txt`, `own_checks_top34.txt`, `flat_timing_top34.txt`,
+`release_psr_lane.txt`, `release_psr_top.txt`).
 
-This commit differs from release 1.0 in the lane's RTL and in the ECO stage. The
-lane now adds each cycle's overlap and late events to its counters at once.
-Release 1.0 passed them through a 6-bit pending count, which lost 64 events at
-a time under more than 63 cycles of double drops (egress was correct), as the
-bench's new late-rule round showed (run record *Lane: overlap events lost in
-long runs of double drops*). The lane of that RTL failed its first sign-off
-(lane-c7) on setup from `rp_valid` and on one SRAM pin's slew, both at hold
-delay cells that drive long wires. The ECO now times setup against the lane's
-budget split and puts a buffer beside each hold delay cell that misses setup or
-drives an SRAM pin, and lane-c8 passes. An ECO step that puts a buffer beside a
-register whose clock pin lies over 400 um from its driver cleared the top's
-slew (111.4 ps) in a trial, but the nets it routed again broke one antenna rule
-(top-32, see Open items), so that step was reverted. The bench has new checks
-for the surviving mutants of release 1.0 (run record *Mutants: the RTL as Yosys
+The RTL, constraints and flow of this commit are those of 8a49cc0, which
+differs from release 1.0 (7508cf0, lane-c6 and top-30) in the lane's RTL, in the top's clock tree and in the ECO stage. The lane now adds each
+cycle's overlap and late events to its counters at once. Release 1.0 passed them
+through a 6-bit pending count, which lost 64 events at a time under more than
+63 cycles of double drops (egress was correct), as the bench's new late-rule
+round showed (run record *Lane: overlap events lost in long runs of double
+drops*). The ECO times setup against the lane's budget split and puts a buffer
+beside each hold delay cell that misses setup or drives an SRAM pin (lane-c7 had
+failed on two such pins). At the top, the tree's far-sink split gives each group
+of far clock sinks that lie together its own buffer (top-31 had failed the
+clock-pin slew by 2.87 ps at one register 775 um from its split buffer), the
+ECO repeats its antenna repair until no net is over the rule, and the ECO holds
+each lane input within 0.1 ns of its port budget in its setup repair (top-33,
+the run of e2184e9, had one lane input 0.100 ns over its budget in the
+project's own check). These are in the run record *Top: far clock sinks in
+groups and the lanes' input budgets in the ECO*. The bench has new checks for
+the surviving mutants of release 1.0 (run record *Mutants: the RTL as Yosys
 reads it*, section Third round). The top's RTL was changed after the freeze
 before release 1.0, on the reports of top-8 and top-18: the collector's lane
 choice, each lane buffer's head and the head's selects are registers, with the
@@ -65,38 +63,38 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| lane setup, 117.5 MHz, slow corner | no negative slack | +0.053 ns (func, under the budget split), +18.38 ns (shift) | lane sign-off, run of 4768230 (lane-c8) | met |
-| lane hold, fast corner | no negative slack | +0.038 ns | lane sign-off, run of 4768230 (lane-c8) | met |
-| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within, clean | lane sign-off, run of 4768230 (lane-c8) | met |
-| lane clock-pin slew, typical corner | at most 150 ps | 68.0 ps | lane sign-off, run of 4768230 (lane-c8) | met |
-| lane static IR drop | at most 1.5% | 0.14% at 76.57 mW | lane sign-off, run of 4768230 (lane-c8) | met |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS | lane sign-off, run of 4768230 (lane-c8) | met |
-| lane cells | 32,000 (size check 1.5 times, buffers aside) | 34,969 logic cells (45,798 synthesized), 54,393 placed | lane sign-off, run of 4768230 (lane-c8) | within the size bar |
+| lane setup, 117.5 MHz, slow corner | no negative slack | +0.053 ns (func, under the budget split), +18.38 ns (shift) | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
+| lane hold, fast corner | no negative slack | +0.038 ns | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
+| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within, clean | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
+| lane clock-pin slew, typical corner | at most 150 ps | 68.0 ps | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
+| lane static IR drop | at most 1.5% | 0.14% at 76.57 mW | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
+| lane cells | 32,000 (size check 1.5 times, buffers aside) | 34,969 logic cells (45,798 synthesized), 54,393 placed | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659 | met |
-| throughput | at least 469.5 MB/s | 469.71 MB/s | top bench in the top sign-off, run of 4768230 (top-31) | met |
-| latency at 40-byte patterns | at most 160 cycles | 158 (worst run: resets, with a reset in mid-traffic), 144 (workload) | top bench in the top sign-off, run of 4768230 (top-31) | met |
-| bench | every run passes | every run at both levels, 19 named reset tests | both sign-offs, run of 4768230 | met |
-| coverage | 90% of lines and branches | lane 100% and 99.09%, top 100% and 99.31% | both sign-offs, run of 4768230 | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90%; top 93.3% and 100% | both sign-offs, run of 4768230 | met |
-| top setup, slow corner | no negative slack | +0.106 ns (func), +6.89 ns (shift) | top sign-off, run of 4768230 (top-31) | met |
-| top hold | no negative slack | +0.070 ns (fast), +0.104 ns (typical), +0.173 ns (slow) | top sign-off, run of 4768230 (top-31) | met |
-| top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations | top sign-off, run of 4768230 (top-31) | met |
-| top clock-pin slew, typical corner | at most 150 ps | 152.9 ps at one register (`u_collector.g_lane[2].u_buffer.head[12]`), the next 117.1 ps | top sign-off, run of 4768230 (top-31) | missed, listed |
-| top port-register skew | at most 0.5 ns from the mean | 0.315 ns | top sign-off, run of 4768230 (top-31) | met |
-| top static IR drop | at most 1.5% | 0.23% at 322 mW with the four lanes | top sign-off, run of 4768230 (top-31) | met |
-| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, run of 4768230 (top-31) | met |
-| top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, run of 4768230 (top-31) | within the size bar |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 of 29 checks (clocks) | top sign-off, run of 4768230 (top-31) | missed |
-| flat timing of top and four lanes | clean setup and hold, both corners and modes | PASS, 20 of 20 items: setup +0.053 ns (slow, inside lane 1), hold +0.009 ns (fast, `ig_cr_tag[6]`) | `checks/run_all.sh`, run of 4768230 | met |
-| lane port budgets per instance | each lane port within its budget | PASS, 508 of 508: the closest, lane 1's `fti_rp_data`, takes 6.250 ns outside against 6.26 | `checks/run_all.sh`, run of 4768230 | met |
-| top region utilization and floorplan figures after routing | at most 70% | PASS, 21 of 21 items: 69.6% of the region's rows | `checks/run_all.sh`, run of 4768230 | met |
-| TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, run of 4768230 | met |
-| DC current density | own check | PASS, 40 of 40 items: the highest share 37.5%, top VSS on Metal1 | `checks/run_all.sh`, run of 4768230 | met |
-| clock-pin slew, flat | own check | PASS, 6 of 6 items: worst 325 ps against 1,000 ps at the slow corner | `checks/run_all.sh`, run of 4768230 | met |
-| stricter antenna deck | no gate over the ratio of 220 | PASS, 2 of 2 items: no gate over 220; one at 212.7 (over the kit's 200) inside the class map SRAM of a lane, marked in `u_lane2` in the strip; none over 200 in the top's own logic | `checks/run_all.sh`, run of 4768230 | met |
-| scan shift through every chain | own check | every chain of both levels passes (four lane chains of 1,685 flops); a chain broken on purpose fails as it must | `make scan-shift` and `make scan-shift-broken` by hand in the clone of the run of 4768230 | met |
-| four-state check | no control output unknown after reset | pass | `tests/xcheck.sh` by hand in the clone of the run of 4768230 | met |
+| throughput | at least 469.5 MB/s | 469.71 MB/s | top bench in the top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| latency at 40-byte patterns | at most 160 cycles | 158 (worst run: resets, with a reset in mid-traffic), 144 (workload) | top bench in the top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| bench | every run passes | every run at both levels, 19 named reset tests | both sign-offs, clean-clone run of 8a49cc0 | met |
+| coverage | 90% of lines and branches | lane 100% and 99.09%, top 100% and 99.31% | both sign-offs, clean-clone run of 8a49cc0 | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90%; top 93.3% and 100% | both sign-offs, clean-clone run of 8a49cc0 | met |
+| top setup, slow corner | no negative slack | +0.055 ns (func), +6.87 ns (shift) | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| top hold | no negative slack | +0.055 ns (fast), +0.108 ns (typical), +0.188 ns (slow) | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| top clock-pin slew, typical corner | at most 150 ps | 109.6 ps (`u_collector.g_lane[0].u_buffer.g_entry[0].stored[93]`) | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| top port-register skew | at most 0.5 ns from the mean | 0.322 ns | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| top static IR drop | at most 1.5% | 0.23% at 322 mW with the four lanes | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, clean-clone run of 8a49cc0 (top-34) | within the size bar |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
+| flat timing of top and four lanes | clean setup and hold, both corners and modes | PASS, 20 of 20 items: setup +0.053 ns (slow, inside lane 3), hold +0.013 ns (fast, `ig_cr_tag[6]`) | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
+| lane port budgets per instance | each lane port within its budget | PASS, 508 of 508: the closest, lane 1's `fti_ev_busy`, takes 2.624 ns outside against 2.76; lane 1's `fti_rp_data` 6.083 ns against 6.26 | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
+| top region utilization and floorplan figures after routing | at most 70% | PASS, 21 of 21 items: 69.3% of the region's rows | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
+| TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
+| DC current density | own check | PASS, 40 of 40 items: the highest share 37.6%, top VSS on Metal1 | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
+| clock-pin slew, flat | own check | PASS, 6 of 6 items: worst 341 ps against 1,000 ps at the slow corner | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
+| stricter antenna deck | no gate over the ratio of 220 | PASS, 2 of 2 items: no gate over 220; one at 212.7 (over the kit's 200) inside the class map SRAM of a lane, marked in `u_lane2` in the strip, and one at 200.7 inside the west store | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
+| scan shift through every chain | own check | every chain of both levels passes (four lane chains of 1,685 flops, top chains of 1,647, 1,647, 1,647 and 95); a chain broken on purpose fails as it must (877 of 1,752 bits wrong) | `make scan-shift` and `make scan-shift-broken` in `make signoff`, clean-clone run of 8a49cc0 | met |
+| four-state check | no control output unknown after reset | pass | `tests/xcheck.sh` in `make signoff`, clean-clone run of 8a49cc0 | met |
 
 ## Size
 
@@ -114,8 +112,8 @@ give (32,000 a lane, 24,000 for the top), buffers and ties aside.
 
 | level | planned cells | logic cells (buffers and ties aside) | synthesized cells | run, commit |
 |---|---|---|---|---|
-| lane | 16,000 | 34,969 | 45,798 | lane sign-off, run of 4768230 (lane-c8) |
-| top, own logic | 12,000 | 14,770 | 16,096 (5,036 registers) | top sign-off, run of 4768230 (top-31) |
+| lane | 16,000 | 34,969 | 45,798 | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) |
+| top, own logic | 12,000 | 14,770 | 16,096 (5,036 registers) | top sign-off, clean-clone run of 8a49cc0 (top-34) |
 | strip | 76,000 | about 154,646 (4 x 34,969 + 14,770) | | |
 
 ## Documents
@@ -156,7 +154,7 @@ want the results to outlive the checkout.
 | `make pictures` | the layout pictures in runs/ |
 | `make vectors` | regenerates tests/cases/ from the reference model |
 
-`bash .ci/run` passed in CI on 7508cf0 (release 1.0) in 1,003 s. It was not run on release 1.1 before it landed.
+`bash .ci/run` passed in CI on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s. It was not run on 8a49cc0 or the commits after it before they landed.
 
 Each stage keeps its database under `build/<level>/` and runs again only when
 the content of its inputs or the thread count changes. The Makefile pins one
@@ -169,23 +167,23 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 ## Open items
 
-One item stands in `signoff/pending`: the top's clock-pin slew at one register (below). The other open items are the checks that do not exist, the weaknesses found, and the history of the last misses.
+`signoff/pending` is empty: nothing that `signoff` judges is open at either level. The open items are the checks that do not exist, the weaknesses found, and the history of the last misses.
 
-- Top-31 fails the clock-pin slew at the typical corner by 2.87 ps, 152.87 ps against 150, at `u_collector.g_lane[2].u_buffer.head[12]`. The tree's far-sink split gives all the far sinks of a leaf one buffer, placed at the far sink nearest their centre, and left this register 775 um west of it; it is the only register of top-31 more than 336 um from its clock driver. An ECO step that puts a `sg13g2_buf_4` beside every register whose clock pin lies over 400 um from its driver was tried in a copy of the clone (top-32, commits 811acce and c32ee6e, reverted after it): the clock check passed (111.4 ps), but one of the 775 nets that the ECO routed again broke the antenna rule (`net14831` on Metal4 at `fanout10713/A`, ratio 230.51 against 200): the ECO repairs antennas in one round, 4 diodes on three nets there, and does not check again after its last route. The next fixes are at the cause, in the split (one buffer for each group of far sinks that lie together), and an ECO that repeats its antenna round until no net is over the rule.
-- The record is not a clean-clone run of the commit that it names. The run was made in two parts (efade61, then 4768230) in one clone, and the second part redid only the stages whose inputs had changed. Release 1.0's record (the clean-clone run of e214072) was a single run from an empty build folder.
+- Top-31 (the run of 4768230) failed the clock-pin slew at the typical corner by 2.87 ps, at a collector head register 775 um from the one buffer that the tree's far-sink split gave all the far sinks of its leaf. The split now gives each group of far sinks within 80 um of one another its own buffer (e2184e9); top-33 and top-34 read 109.6 ps at their worst pin. The ECO step tried in top-32 (a buffer beside each far register, reverted) broke an antenna rule through the ECO's single round of antenna repair, and the ECO now repeats that round until no net is over the rule (e2184e9; in top-34 one round mended two nets).
+- Top-33 (e2184e9) then failed the project's port-budget check on one of 508 items: lane 1's `fti_rp_data[54]` took 6.360 ns outside against 6.26, through the west store's read-valid fan-out (eleven levels of `sg13g2_buf_2`, 2.64 ns) and nine wire repeaters to the lane (2.05 ns). The top's flow times a lane input only against the lane's view, so nothing held the path to its budget. The ECO now sets a limit on every lane input within 0.1 ns of its budget (8a49cc0), and top-34 reads 6.083 ns there. The flow's stages before the ECO still do not see the lane input budgets, and the ECO takes a lane's mean register arrival from its clock pin and the view's clock tree paths, which read this input 0.096 ns later than the flat check on top-33.
+- The closest lane port budget in top-34 is lane 1's `fti_ev_busy`, 2.624 ns outside against 2.76 (0.136 ns to spare), and the region holds 69.3% of its rows against 70%.
 - Lane-c7 (efade61) failed its sign-off on setup, -0.094 ns from `rp_valid` into the busy flag, and on the slew at a class map SRAM's data pin, 0.626 ns against 0.595. Both pins were driven by hold delay cells that the global route's hold repair put far from their loads. The flow still closes the lane with the functional budgets and only the ECO reads the budget split, so a hold delay cell can again be placed on such a path before the ECO. Of the lane's 579 delay cells, 155 drive more than 60 um of wire.
-- The closest lane port budget, lane 1's `fti_rp_data`, is met by 10 ps (6.250 ns outside against 6.26), and the region holds 69.6% of its rows against 70%.
-- The stricter antenna deck (ratio 220) marked one gate in the clean-clone run of 41b66ae: 256.8 from Metal4 on, at the east replacement store's `A_ADDR[4]`. It passes since the top puts a diode beside each store input after detailed routing and routes those nets again. The rows beside the stores' pin edges are 85 to 91% full, so those diodes stand up to 190 um from their places beside the pins (top-31): the router decides where each joins its net, and only the stricter deck, not the flow, shows that the gate is protected. In lane-c8 one gate inside the class map SRAM reads 212.7 under this deck, over the kit's 200 and under the 220 that may stand (lane-c6 had none over 200).
-- The flat hold passes by 0.009 ns on `ig_cr_tag[6]` (4 ps in top-30), which the flow's extra output hold did not move. The three flow settings that closed flat timing, the lane port budgets and the region's utilization after the clean-clone run of 9a32a90 are in the run record *Top: the project's own checks after sign-off*.
+- The stricter antenna deck (ratio 220) marked one gate in the clean-clone run of 41b66ae: 256.8 from Metal4 on, at the east replacement store's `A_ADDR[4]`. It passes since the top puts a diode beside each store input after detailed routing and routes those nets again. The rows beside the stores' pin edges are 85 to 91% full, so those diodes stand up to 200.7 um from their places beside the pins (top-34): the router decides where each joins its net, and only the stricter deck, not the flow, shows that the gate is protected. In lane-c10 (as in lane-c8) one gate inside the class map SRAM reads 212.7 under this deck, over the kit's 200 and under the 220 that may stand (lane-c6 had none over 200), and in top-34 one gate 6.81 um inside the west store's west edge reads 200.7 (top-31 had none over 200 in the top's own logic).
+- The flat hold passes by 0.013 ns on `ig_cr_tag[6]` in top-34 (0.009 ns in top-31, 4 ps in top-30), which the flow's extra output hold did not move. The three flow settings that closed flat timing, the lane port budgets and the region's utilization after the clean-clone run of 9a32a90 are in the run record *Top: the project's own checks after sign-off*.
 - The top region starts at 49.9% of its rows at the floorplan, against 52% within 2 points: the outline was frozen with the RTL at 50.8%, and the collector changes after the freeze took cells out. The floorplan check of `make ci` lists this target as waived, with that reason (flow/psr_top/waivers.tcl).
-- `signoff run --release` gave SIGNOFF PASS on lane-c8 (29 checks, runs/release_psr_lane.txt). It was not run on top-31, whose sign-off fails. On release 1.0 it passed on top-30 and lane-c5.
+- `signoff run --release` gave SIGNOFF PASS on top-34 (30 checks, runs/release_psr_top.txt) and on lane-c10 (29 checks, runs/release_psr_lane.txt). It is not part of `make signoff`, and was run by hand in the clone after each level's sign-off.
 - The design has no capture mode, so the switch of `scan_en` between shifting and capture is not timed, and no test patterns were generated.
 - The lane's timing views carry no derate (written with and without the lane constraints' 5% derates they were byte for byte the same on lane-c3), so the top derates the lane's arcs once. The top's setup and hold checks at the lane's inputs, which are the views' check arcs, are not derated at all, which leaves about 0.15 ns of a lane's inside input path underated in the top's own sign-off; the flat timing check times those paths derated through the lane.
-- The leaf sizing runs before the far-sink split, so a leaf made `sg13g2_buf_4` for four registers can end up driving a split buffer far off: the flat clock-slew check's worst pin at the slow corner is such a leaf in a head-register tree (top-31: 325 ps against its 1,000 ps limit, in lane 3's head-register tree; 323 ps in top-30).
+- The leaf sizing runs before the far-sink split, so a leaf made `sg13g2_buf_4` for four registers can end up driving a split buffer far off: the flat clock-slew check's worst pin at the slow corner is such a leaf in a head-register tree (top-34: 341 ps against its 1,000 ps limit, at `clkbuf_5_18__f_u_collector.g_lane[2].u_buffer.head_clk`; 325 ps in top-31, 323 ps in top-30).
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the project's own TopMetal2 check measures without the deck's shielding.
 - The platform's wire figures give Metal5 less than half the capacitance that extraction gives the routed top, so the top's long paths read better at the global route than once extracted; the top closes with setup margin in the flow's repairs instead.
 - The collector's head gates are clocked 0.5 ns late on purpose (their enables follow `eg_ready`); the hold buffers that this brings sit on the paths into the head registers.
 - Two of the top's 30 drawn mutants survive (22 and 25; all 20 control mutants are caught), and one of the lane's 30 and two of its control mutants (7, control 95 and 108). Each is argued from the RTL to be invisible at the ports under the specification; none of these arguments was proved with a formal tool. The reasons, and the checks written for the survivors of the clean-clone run of e214072, are in the run record *Mutants: the RTL as Yosys reads it*, section Third round.
 - Release 1.0 (7508cf0) counted overlap and late matches through a 6-bit pending count in each lane, which lost 64 events at a time under more than 63 cycles of double drops (egress was correct). The late-rule case of the backlog run found it, and the lane now adds each cycle's events at once (run record *Lane: overlap events lost in long runs of double drops*).
 - The bench does not check the kept counters where a span queue fills, because the replay cannot tell a full queue from a late record word. The late-rule case therefore uses lengths above `MAX_PATTERN_BYTES` and the length of 4 only; lengths of 2 and 3 are not in the runs.
-- The bench's 12 runs take 46.2 s of simulation at the top (37.2 s in the clean-clone run of e214072), over the 40 s above which `signoff` notes that gate simulation and mutants slow down.
+- The bench's 12 runs took 26.2 s of simulation at the top in the clean-clone run of 8a49cc0, under the 40 s above which `signoff` notes that gate simulation and mutants slow down, and 46.2 s in the run of 4768230, when the top's sign-off ran beside other work; the time follows the machine's load.
