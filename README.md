@@ -154,7 +154,7 @@ want the results to outlive the checkout.
 | `make pictures` | the layout pictures in runs/ |
 | `make vectors` | regenerates tests/cases/ from the reference model |
 
-`bash .ci/run` passed in CI on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s. It was not run on 8a49cc0 or the commits after it before they landed.
+`bash .ci/run` passed on 2ad3fbd in 558 s, run here in a fresh clone with an empty HOME (8 passed, 0 failed); in CI it passed on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s.
 
 Each stage keeps its database under `build/<level>/` and runs again only when
 the content of its inputs or the thread count changes. The Makefile pins one
