@@ -1017,11 +1017,10 @@ The hand-off kit
 
 ``make handoff`` writes the kit under ``build/handoff/`` with
 ``flow/handoff.sh``, and ``MANIFEST.txt`` there lists every file with its size
-and SHA-256. The kit below was made by the run of 4768230, which
-ran ``flow/handoff.sh`` on lane-c8 and top-31 once both levels were built
-(271 s). Its manifest lists 55 files, 450 MB in all.
+and SHA-256. The kit below was made by ``flow/handoff.sh`` on lane-c10 and
+top-34 (233 s). Its manifest lists 117 files, 461 MB in all.
 
-.. list-table:: Hand-off kit (lane-c8, top-31, sizes from ``MANIFEST.txt``)
+.. list-table:: Hand-off kit (lane-c10, top-34, sizes from ``MANIFEST.txt``)
    :header-rows: 1
    :widths: 40 40 20
 
@@ -1038,24 +1037,33 @@ ran ``flow/handoff.sh`` on lane-c8 and top-31 once both levels were built
    * - ``psr_lane/psr_lane_{slow,typ,fast}.spef``
      - lane parasitics at each corner
      - 53.5 MB each
-   * - ``psr_lane/psr_lane_{func,budgets,shift}.sdc``
-     - lane constraints: functional, the sign-off budget split, scan shift
-     - 2.7, 1.0 and 1.2 kB
+   * - ``psr_lane/psr_lane_{func,budgets,shift}_{slow,typ,fast}.sdc``
+     - lane constraints of each mode and corner: functional, functional with the
+       sign-off budget split, scan shift
+     - 476 to 543 kB each
    * - ``psr_top/psr_top.gds``, ``psr_top.v``
      - strip layout with the four lanes merged, top netlist
      - 98.0 MB, 7.0 MB
+   * - ``psr_top/psr_top.lef``, ``psr_top/psr_top_{slow,typ,fast}.lib``
+     - the strip's abstract and timing views, written from the final layout,
+       each view in a session of its own at its corner
+     - 61 kB, 298 kB each
    * - ``psr_top/psr_top_{slow,typ,fast}.spef``
      - top parasitics at each corner
-     - 37.1 MB each
-   * - ``psr_top/psr_top_{func,shift}.sdc``
-     - top constraints of each mode
-     - 4.4 and 3.3 kB
+     - 37.0 MB each
+   * - ``psr_top/psr_top_{func,shift}_{slow,typ,fast}.sdc``
+     - top constraints of each mode and corner
+     - 152 to 174 kB each
+   * - ``CONSTRAINTS.txt``
+     - how the SDC files are read, the reference pin of each with its early and
+       late arrival, and the worst slack of each
+     - 4.6 kB
    * - ``budgets/psr_lane_budgets.csv``
      - every lane port's budget, outside and inside, by mode
      - 142 kB
-   * - ``budgets/psr_lane_{func,budgets,shift}.sdc``
+   * - ``budgets/psr_lane_{func,budgets,shift}_{slow,typ,fast}.sdc``
      - copies of the lane's constraints
-     - 2.7, 1.0 and 1.2 kB
+     - 476 to 543 kB each
    * - ``budgets/port_budgets/``
      - the port-budget check's figures for each instance (``ports.tsv``), its
        log and the timer's logs
@@ -1068,11 +1076,12 @@ ran ``flow/handoff.sh`` on lane-c8 and top-31 once both levels were built
      - worst and total slack and failing endpoints of each mode and corner
      - 394 bytes
    * - ``logs/``
-     - session logs
-     - 51 kB
+     - session logs, among them the writing and the reading of every SDC file
+       and the two planted faults
+     - 64 kB
    * - ``MANIFEST.txt``
      - the list of files
-     - 6.3 kB
+     - 13.3 kB
 
 The kit's own checks report on top-34 with lane-c10: flat timing meets setup
 with 0.053 ns to spare at the slow corner and hold with 0.013 ns to spare at
@@ -1080,12 +1089,34 @@ the fast corner (``ig_cr_tag[6]``), in both modes, and all 508 lane port groups
 are within their budgets. The closest is lane 1's ``fti_ev_busy``, which takes
 2.624 ns outside against 2.76, and lane 1's ``fti_rp_data`` takes 6.083 ns
 against 6.26.
-The top's abstract and Liberty views are not in the kit (see `Keep-outs`_).
 
-The SDC files source ``/opt/signoff/sdc.tcl`` for the mean-arrival reference of
-the port delays, so your timer needs that procedure or an equivalent. The three
-SPEF files of a level are one extraction with its capacitance scaled by 1.12, 1
-and 0.88.
+Each SDC file holds one level in one mode at one corner, and you read it alone.
+The script reads the project's constraints in OpenSTA on the final netlist,
+parasitics and Liberty views, one corner a session, and writes them out with
+``write_sdc``, so every value is a number and no file sources another. The files
+are in ns and pF, with propagated clocks. Every port delay counts from the clock
+arrival at the clock pin of one register (``-reference_pin``), the register
+nearest the mean arrival of the level's own registers at that corner. A -max
+delay counts from that pin's late arrival and a -min delay from its early
+arrival. ``CONSTRAINTS.txt`` lists both for every file, so that you can give the
+delays with ``-clock`` alone if your timer has no ``-reference_pin``. Time
+``psr_top`` with ``psr_lane/psr_lane_CORNER.lib`` for its four lanes. On lane-c10
+and top-34 the files are line for line the constraints that sign-off read at
+each of its modes and corners, apart from the unit of the output loads.
+
+Before it writes the manifest, the script reads every SDC file of the kit in
+OpenSTA with only the kit's netlist, parasitics and lane views and the PDK's
+standard-cell and SRAM Liberty files. The hand-off fails if a command is
+unknown, a name matches nothing, ``check_setup`` reports anything (an
+unconstrained endpoint among them), or the worst and total slack differ from
+those that the project's constraints gave in the session that wrote the file.
+Two planted faults run in every hand-off and must be rejected: a copy of
+``psr_lane_func_slow.sdc`` with the port ``hold`` written ``hlod`` in one line,
+and one with the setup uncertainty at 0.35 ns. Writing and checking the SDC files
+adds about 80 s to the hand-off (155 s without them on the same machine).
+
+The three SPEF files of a level are one extraction with its capacitance scaled
+by 1.12, 1 and 0.88.
 
 What rests on an estimate
 -------------------------

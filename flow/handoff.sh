@@ -30,17 +30,25 @@ lane=$(cd "$1" && pwd)
 top=$(cd "$2" && pwd)
 inputs=(
     "$lane/6_final.gds" "$lane/psr_lane.lef" "$lane/6_final.v"
-    "$top/6_final.gds" "$top/6_final.v"
+    "$top/6_final.gds" "$top/6_final.v" "$top/psr_top.lef"
+    "$lane/logs/7_abstract_lef.log" "$top/logs/7_abstract_lef.log"
     constraints/psr_lane/func.sdc constraints/psr_lane/budgets.sdc constraints/psr_lane/shift.sdc
     constraints/psr_top/func.sdc constraints/psr_top/shift.sdc
-    checks/flat_load.tcl checks/port_budgets.py
+    checks/flat_load.tcl checks/port_budgets.py flow/lib/kit.tcl designs/psr_lane.json designs/psr_top.json
+    flow/handoff/resolve_sdc.tcl flow/handoff/check_sdc.tcl
 )
+declare -A corner_name=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 for corner in slow typ fast; do
     inputs+=("$lane/psr_lane_$corner.lib" "$lane/logs/7_abstract_$corner.log"
-        "$lane/6_final_$corner.spef" "$top/6_final_$corner.spef")
+        "$top/psr_top_$corner.lib" "$top/logs/7_abstract_$corner.log"
+        "$lane/6_final_$corner.spef" "$top/6_final_$corner.spef"
+        "${FLOW_HOME:-}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner_name[$corner]}.lib")
 done
 for input in "${inputs[@]}"; do
     [ -s "$input" ] || { say "missing $input"; missing=$((missing + 1)); }
+done
+for variable in FLOW_HOME PDK_ROOT; do
+    [ -n "${!variable:-}" ] || { say "missing variable $variable"; missing=$((missing + 1)); }
 done
 for tool in sta klayout python3 timeout sha256sum; do
     command -v $tool > /dev/null || { say "missing tool $tool"; missing=$((missing + 1)); }
@@ -62,17 +70,22 @@ done
 rm -rf "$out/MANIFEST.txt" "$out/psr_lane" "$out/psr_top" "$out/budgets" "$out/flat_timing" "$out/logs"
 mkdir -p "$out/psr_lane" "$out/psr_top" "$out/budgets" "$out/flat_timing" "$out/logs"
 
-# Check that each Liberty view of the lane was written from the final layout at its own corner
+# Check that every view was written from the final layout, each Liberty view at its own corner
 declare -A voltage=([slow]=1.08 [typ]=1.20 [fast]=1.32) temperature=([slow]=125.0 [typ]=25.0 [fast]=-40.0)
-for corner in slow typ fast; do
-    view=$lane/psr_lane_$corner.lib
-    grep -q "^library (psr_lane_$corner)" "$view" || fail "$view is not the library psr_lane_$corner"
-    grep -Eq "^ *nom_voltage *: *${voltage[$corner]};" "$view" || fail "$view is not at ${voltage[$corner]} V"
-    grep -Eq "^ *nom_temperature *: *${temperature[$corner]};" "$view" || fail "$view is not at ${temperature[$corner]} C"
-    grep -q "^abstract: wrote .*/psr_lane_$corner.lib from 6_final$" "$lane/logs/7_abstract_$corner.log" \
-        || fail "$lane/logs/7_abstract_$corner.log does not show the view written from 6_final"
+for level in psr_lane psr_top; do
+    folder=$([ $level = psr_lane ] && echo "$lane" || echo "$top")
+    for corner in slow typ fast; do
+        view=$folder/${level}_$corner.lib
+        grep -q "^library (${level}_$corner)" "$view" || fail "$view is not the library ${level}_$corner"
+        grep -Eq "^ *nom_voltage *: *${voltage[$corner]};" "$view" || fail "$view is not at ${voltage[$corner]} V"
+        grep -Eq "^ *nom_temperature *: *${temperature[$corner]};" "$view" || fail "$view is not at ${temperature[$corner]} C"
+        grep -q "^abstract: wrote .*/${level}_$corner.lib from 6_final$" "$folder/logs/7_abstract_$corner.log" \
+            || fail "$folder/logs/7_abstract_$corner.log does not show the view written from 6_final"
+    done
+    grep -q "^abstract: wrote .*/$level.lef from 6_final$" "$folder/logs/7_abstract_lef.log" \
+        || fail "$folder/logs/7_abstract_lef.log does not show the abstract written from 6_final"
+    say "$level: Liberty views at slow, typ and fast, each from its own session on 6_final, and the abstract from 6_final"
 done
-say "Liberty views at slow, typ and fast, each from its own session on 6_final"
 
 # copy the lane's views
 kit=$out/psr_lane
@@ -82,20 +95,15 @@ cp "$lane/6_final.v" "$kit/psr_lane.v"
 for corner in slow typ fast; do
     cp "$lane/6_final_$corner.spef" "$kit/psr_lane_$corner.spef"
 done
-for mode in func budgets shift; do
-    cp constraints/psr_lane/$mode.sdc "$kit/psr_lane_$mode.sdc"
-done
 say "psr_lane: $(ls "$kit" | wc -l) files in $kit"
 
 # copy the top's views
 kit=$out/psr_top
 cp "$top/6_final.gds" "$kit/psr_top.gds"
 cp "$top/6_final.v" "$kit/psr_top.v"
+cp "$top/psr_top.lef" "$top/psr_top_slow.lib" "$top/psr_top_typ.lib" "$top/psr_top_fast.lib" "$kit/"
 for corner in slow typ fast; do
     cp "$top/6_final_$corner.spef" "$kit/psr_top_$corner.spef"
-done
-for mode in func shift; do
-    cp constraints/psr_top/$mode.sdc "$kit/psr_top_$mode.sdc"
 done
 say "psr_top: $(ls "$kit" | wc -l) files in $kit"
 
@@ -107,7 +115,6 @@ grep "^gds: psr_top places" "$out/logs/gds_lanes.log"
 # Give the flat scripts each level in the layout of a sign-off folder, by links
 stage=$(mktemp -d)
 trap 'rm -rf "$stage"' EXIT
-declare -A corner_name=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 for level in psr_lane psr_top; do
     folder=$([ $level = psr_lane ] && echo "$lane" || echo "$top")
     mkdir -p "$stage/$level/layout" "$stage/$level/parasitics"
@@ -167,6 +174,20 @@ done
 mkdir -p "$out/budgets/port_budgets"
 start_session port_budgets 2 "$out/budgets/port_budgets/check.log" \
     python3 checks/port_budgets.py "$stage/psr_lane" "$stage/psr_top" --out "$out/budgets/port_budgets"
+
+# Resolve the constraints of each level, mode and corner, one corner a session
+declare -A modes=([psr_lane]="func budgets shift" [psr_top]="func shift")
+for level in psr_lane psr_top; do
+    folder=$([ $level = psr_lane ] && echo "$lane" || echo "$top")
+    for mode in ${modes[$level]}; do
+        for corner in slow typ fast; do
+            start_session sdc_${level}_${mode}_$corner 1 "$out/logs/sdc_${level}_${mode}_$corner.log" \
+                env HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LANE="$lane" \
+                HANDOFF_FOLDER="$folder" HANDOFF_SDC="$out/$level/${level}_${mode}_$corner.sdc" \
+                sta -no_init -no_splash -threads 1 -exit flow/handoff/resolve_sdc.tcl
+        done
+    done
+done
 wait
 
 # Fail on any session that did not run to its end
@@ -182,23 +203,116 @@ for session in "${sessions[@]}"; do
             say "$name: failed (exit $status${broken:+, $broken}), see $log"
             failed=$((failed + 1))
         fi
-    elif [ "$status" != 0 ] || grep -Eq "^Error|\[ERROR" "$log" || ! grep -q "^handoff: done" "$log"; then
+    elif [ "$status" != 0 ] || grep -Eq "^Error|\[ERROR" "$log" || ! grep -q "^handoff: done" "$log" \
+        || { [[ $name == sdc_* ]] && grep -Eq "^Warning" "$log"; }; then
         say "$name: failed (exit $status), see $log"
-        grep -E "^Error|\[ERROR" "$log" | head -3 || true
+        grep -E "^Error|\[ERROR|^Warning|^resolve: FAIL" "$log" | head -3 || true
         failed=$((failed + 1))
     fi
 done
 [ $failed -eq 0 ] || fail "$failed of ${#sessions[@]} sessions failed"
 say "all ${#sessions[@]} sessions ran to their end"
 
-# Write the lane's budgets as a table and the SDC that the lane closes against
+# Write the lane's budgets as a table beside the SDC that the lane closes against
 python3 flow/handoff/budget_table.py "$out/budgets/psr_lane_budgets.csv" func="$stage/lane_func" shift="$stage/lane_shift"
-for mode in func budgets shift; do
-    cp constraints/psr_lane/$mode.sdc "$out/budgets/psr_lane_$mode.sdc"
+for mode in ${modes[psr_lane]}; do
+    for corner in slow typ fast; do
+        cp "$out/psr_lane/psr_lane_${mode}_$corner.sdc" "$out/budgets/"
+    done
 done
 verdicts=$out/budgets/port_budgets/check.log
 say "port budget check: $(grep -c "^PASS budget/" "$verdicts" || true) port groups within budget," \
     "$(grep -c "^FAIL budget/" "$verdicts" || true) over"
+
+# Refuse any kit SDC that still reaches outside the kit
+outside=$(grep -l -E "^[[:space:]]*source[[:space:]]|/opt/signoff|at_mean_arrival|mean_clock_arrival" \
+    /dev/null $(find "$out" -name "*.sdc") || true)
+[ -z "$outside" ] || fail "kit SDC that reads the procedure file: $outside"
+
+# Read every kit SDC with the kit's netlist, parasitics and lane views and the PDK's cells and
+# memories, and time it against the session that resolved it
+checks=()
+for level in psr_lane psr_top; do
+    for mode in ${modes[$level]}; do
+        for corner in slow typ fast; do
+            for folder in $level $([ $level = psr_lane ] && echo budgets); do
+                name=check_${folder}_${mode}_$corner
+                file=$folder/${level}_${mode}_$corner.sdc
+                checks+=("$name|$file|$out/logs/sdc_${level}_${mode}_$corner.log")
+                start_session $name 1 "$out/logs/$name.log" \
+                    env HANDOFF_LEVEL=$level HANDOFF_CORNER=$corner HANDOFF_KIT="$out" HANDOFF_SDC="$out/$file" \
+                    sta -no_init -no_splash -threads 1 -exit flow/handoff/check_sdc.tcl
+            done
+        done
+    done
+done
+
+# Plant a wrong port name and a wrong setup uncertainty in copies of one kit SDC, each of which
+# the check must reject
+original=$out/psr_lane/psr_lane_func_slow.sdc
+sed '0,/^set_input_delay .*\[get_ports {hold}\]$/s/\[get_ports {hold}\]$/[get_ports {hlod}]/' "$original" \
+    > "$stage/planted_port_name.sdc"
+sed 's/^set_clock_uncertainty -setup 0.250000 core_clk$/set_clock_uncertainty -setup 0.350000 core_clk/' "$original" \
+    > "$stage/planted_value.sdc"
+for planted in planted_port_name planted_value; do
+    changed=$(diff "$original" "$stage/$planted.sdc" | grep -c "^>" || true)
+    [ "$changed" = 1 ] || fail "$planted.sdc differs from $original in $changed lines, not in 1"
+    start_session check_$planted 1 "$out/logs/check_$planted.log" \
+        env HANDOFF_LEVEL=psr_lane HANDOFF_CORNER=slow HANDOFF_KIT="$out" HANDOFF_SDC="$stage/$planted.sdc" \
+        sta -no_init -no_splash -threads 1 -exit flow/handoff/check_sdc.tcl
+done
+wait
+
+# Pass a kit SDC only when it read without a warning, check_setup found nothing and it times
+# exactly as the project's constraints did
+results() {
+    grep -E "^result (setup|hold) -?[0-9.]+ -?[0-9.]+ [0-9]+$" "$1" || true
+}
+same_timing() {
+    [ "$(results "$1" | wc -l)" -eq 2 ] && [ "$(results "$1")" = "$(results "$2")" ]
+}
+slacks() {
+    results "$1" | awk '{printf "%s%s WNS %s ns", (NR > 1 ? ", " : ""), $2, $3}'
+}
+failed=0
+for entry in "${checks[@]}"; do
+    IFS='|' read -r name file resolved <<< "$entry"
+    log=$out/logs/$name.log
+    status=$(cat "$stage/$name.status" 2>/dev/null || echo none)
+    if [ "$status" = 0 ] && grep -q "^check: PASS" "$log" && ! grep -Eq "^(Warning|Error)" "$log" \
+        && grep -q "^check: check_setup clean, 0 unconstrained endpoints$" "$log" && same_timing "$log" "$resolved"; then
+        say "sdc $file: read without warnings, check_setup clean, 0 unconstrained endpoints, $(slacks "$log")"
+    else
+        say "sdc $file: FAIL (exit $status), see $log"
+        grep -E "^(Warning|Error)|^check: " "$log" | head -5 || true
+        same_timing "$log" "$resolved" || say "sdc $file: timed $(slacks "$log") against $(slacks "$resolved") in $resolved"
+        failed=$((failed + 1))
+    fi
+done
+
+# The planted wrong name must fail on the warning, and the wrong value on the comparison
+log=$out/logs/check_planted_port_name.log
+status=$(cat "$stage/check_planted_port_name.status" 2>/dev/null || echo none)
+if [ "$status" = 1 ] && grep -q "^check: FAIL, planted_port_name.sdc" "$log" && grep -q "port 'hlod' not found" "$log"; then
+    say "planted port name (hold written hlod in psr_lane_func_slow.sdc): rejected as it must be," \
+        "$(grep -m1 "port 'hlod' not found" "$log")"
+else
+    say "planted port name: not rejected on its name (exit $status), see $log"
+    failed=$((failed + 1))
+fi
+log=$out/logs/check_planted_value.log
+status=$(cat "$stage/check_planted_value.status" 2>/dev/null || echo none)
+resolved=$out/logs/sdc_psr_lane_func_slow.log
+if [ "$status" = 0 ] && grep -q "^check: PASS" "$log" && [ "$(results "$log" | wc -l)" -eq 2 ] \
+    && ! same_timing "$log" "$resolved"; then
+    say "planted setup uncertainty (0.35 ns in psr_lane_func_slow.sdc): rejected as it must be," \
+        "timed $(slacks "$log") against $(slacks "$resolved")"
+else
+    say "planted setup uncertainty: not rejected on the comparison (exit $status), see $log"
+    failed=$((failed + 1))
+fi
+[ $failed -eq 0 ] || fail "$failed of $(( ${#checks[@]} + 2 )) SDC checks failed"
+say "all ${#checks[@]} kit SDC files read and timed as the project's constraints, both planted faults rejected"
 
 # Collect the flat results
 summary=$out/flat_timing/summary.tsv
@@ -217,6 +331,58 @@ for mode in func shift; do
             $(grep -h "^Found" "$out/flat_timing/${mode}_${corner_name[$corner]}/annotation.txt" | tr '\n' ' ')
     done
 done
+
+# Describe the kit's constraints, with each reference pin's arrival for a timer without -reference_pin
+notes=$out/CONSTRAINTS.txt
+{
+    echo "Rasalgethi-PSR kit constraints"
+    echo
+    echo "Generated by flow/handoff.sh from the session logs sdc_*.log and check_*.log in logs/."
+    echo
+    echo "Each SDC file holds one level in one mode at one corner and is read alone, as"
+    echo "LEVEL/LEVEL_MODE_CORNER.sdc. The lane has the modes func, budgets (func with the port"
+    echo "budget split that the lane is signed off against) and shift, and the top has func and"
+    echo "shift. The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C)."
+    echo "The files in budgets/ are copies of those in psr_lane/."
+    echo
+    echo "The files are plain SDC as OpenSTA's write_sdc gives it, in ns and pF with propagated"
+    echo "clocks, and they source no other file. Each port delay counts from the clock arrival at"
+    echo "the clock pin of one register (-reference_pin), the register nearest the mean arrival of"
+    echo "the level's own registers at that corner. If your timer has no -reference_pin, give the"
+    echo "delays with -clock alone and add the pin's late arrival below to every -max delay and"
+    echo "its early arrival to every -min delay of that clock."
+    echo
+    echo "Time psr_top with psr_lane/psr_lane_CORNER.lib for its four lanes. Every file was read"
+    echo "with the kit's netlist, parasitics and lane views and the PDK's cell and SRAM Liberty"
+    echo "files without a warning, check_setup found nothing, no endpoint was unconstrained, and"
+    echo "the worst and total slack were those of the project's own constraints."
+    echo
+    echo "Reference pins, arrivals in ns after the edge at the clock port"
+    echo
+    printf "%-9s %-8s %-6s %-9s %8s %8s %8s  %s\n" level mode corner clock early late mean pin
+    for level in psr_lane psr_top; do
+        for mode in ${modes[$level]}; do
+            for corner in slow typ fast; do
+                grep "^reference " "$out/logs/sdc_${level}_${mode}_$corner.log" | while read -r _ clock pin early late mean _; do
+                    printf "%-9s %-8s %-6s %-9s %8s %8s %8s  %s\n" $level $mode $corner $clock $early $late $mean "$pin"
+                done
+            done
+        done
+    done
+    echo
+    echo "Worst slack of each file, in ns"
+    echo
+    printf "%-36s %8s %8s\n" file setup hold
+    for level in psr_lane psr_top; do
+        for mode in ${modes[$level]}; do
+            for corner in slow typ fast; do
+                printf "%-36s %8s %8s\n" $level/${level}_${mode}_$corner.sdc \
+                    $(results "$out/logs/check_${level}_${mode}_$corner.log" | awk '{print $3}')
+            done
+        done
+    done
+} > "$notes"
+say "wrote $notes"
 
 # List every file of the kit with its size and digest
 (
