@@ -1,4 +1,4 @@
-# Utilization and lane gaps of a final database
+# Utilization, lane gaps and die of a final database
 
 set level $::env(CHECKS_LEVEL)
 read_db $::env(CHECKS_DB)
@@ -57,6 +57,10 @@ proc report {name x0 x1} {
 if {$level eq "psr_lane"} {
     report lane -1e9 1e9
 } else {
+    set die [$block getDieArea]
+    puts [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / $units}] [expr {[$die yMin] / $units}] \
+        [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]]
+
     # Find the lanes west to east; the top's region lies between the inner two.
     set lanes {}
     foreach inst [$block getInsts] {

@@ -19,6 +19,11 @@ export TMPDIR=/tmp
 checks/fixtures/broken_level.sh "$lane" $broken || exit 1
 python3 checks/fixtures/topmetal2_lines.py build/checks/fixtures/topmetal2_lines.gds || exit 1
 
+# Plant faults in copies of the strip's views. Sign-off writes its folders under BUILD/signoff,
+# so the level folders lie two levels above the top's.
+faults=build/checks/fixtures/layout_faults
+python3 checks/fixtures/layout_faults.py "$(dirname "$(dirname "$top")")" $faults || exit 1
+
 # Draw four gates of 0.13 um2 under Metal1 straps 0.5 um wide, so that a strap is 0.26 um long for
 # each unit of ratio: 250 and 210 without a diode, 300 with a diode that only Metal2 joins, and 300
 # with a diode under its own strap. The first and third must fail.
@@ -69,6 +74,12 @@ cases=(
     "flat_timing|missing .*parasitics|python3 checks/flat_timing.py $broken $top $flat_options --modes func --corners slow --out $out/flat_timing"
     "port_budgets|missing .*parasitics|python3 checks/port_budgets.py $broken $top $flat_options --out $out/port_budgets"
     "floorplan_final|FAIL gap/|python3 checks/floorplan_final.py $lane $top $flat_options --corners slow --max-gap 20 --out $out/floorplan_final"
+    "floorplan_outline|FAIL outline/10/0: .*1 shape beyond the die by up to 1.000 um east|python3 checks/floorplan_final.py $lane $top --layout-only --build $faults/outline --out $out/floorplan_outline"
+    "floorplan_abstract|FAIL abstract/pins/Metal4: .*1 beyond the SIZE by up to 1.000 um north|python3 checks/floorplan_final.py $lane $top --layout-only --build $faults/abstract --out $out/floorplan_abstract"
+    "floorplan_pins_def|FAIL pins/def/north: 228 of 231 pins in place.*ctl_addr.0. at .*ig_valid on Metal3|python3 checks/floorplan_final.py $lane $top --layout-only --build $faults/pins --out $out/floorplan_pins_def"
+    "floorplan_pins_lef|FAIL pins/lef/north: 230 of 231 pins in place.*ig_ready at x 3606.620|python3 checks/floorplan_final.py $lane $top --layout-only --build $faults/pins --out $out/floorplan_pins_lef"
+    "floorplan_lane_slot|FAIL lane_slot/u_lane2: .*the DEF places it at 3759.84 0.00 N$|python3 checks/floorplan_final.py $lane $top --layout-only --build $faults/lanes --out $out/floorplan_lane_slot"
+    "floorplan_lane_pins|FAIL lane_pins/u_lane3: 1108 of 1109 .*cf_addr.0. .no label of its name|python3 checks/floorplan_final.py $lane $top --layout-only --build $faults/lanes --out $out/floorplan_lane_pins"
     "topmetal2_spacing|FAIL TM2.bR/fixtures/topmetal2_lines.gds: 2 markers|python3 checks/topmetal2_spacing.py build/checks/fixtures/topmetal2_lines.gds"
     "current_density|unparsed line|python3 checks/current_density.py $broken --nets VDD --out $out/current_density"
     "current_density_margin|FAIL current/.*/Metal1|python3 checks/current_density.py $lane --current-scale 10 --out $out/current_density_margin"
