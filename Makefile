@@ -258,27 +258,36 @@ handoff: lane top
 # beside the top's build, at 4 jobs so that it and the top's 8 threads fit the machine. Every step
 # runs, and the target fails at the end if any did.
 LANE_SIGNOFF := signoff run -j 4 $(RECORD) signoff/psr_lane.toml
+LANE_RELEASE := signoff run -j 4 signoff/psr_lane.toml --release --out build/signoff/release_lane
+TOP_RELEASE := signoff run -j $(NUM_THREADS) signoff/psr_top.toml --release --out build/signoff/release_top
 
+# The lane's release run follows its sign-off, so that both run beside the top's build.
 lane-signoff: lane
 	@mkdir -p build/signoff; start=$$(date +%s); \
 	if $(LANE_SIGNOFF) > build/signoff/psr_lane.log 2>&1; then result=passed; else result=FAILED; fi; \
-	echo "signoff: $$result in $$(( $$(date +%s) - start )) s: $(LANE_SIGNOFF)" > build/signoff/psr_lane.result
+	echo "signoff: $$result in $$(( $$(date +%s) - start )) s: $(LANE_SIGNOFF)" > build/signoff/psr_lane.result; \
+	start=$$(date +%s); \
+	if $(LANE_RELEASE) > build/signoff/release_lane.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "signoff: $$result in $$(( $$(date +%s) - start )) s: $(LANE_RELEASE)" > build/signoff/release_lane.result
 
 SIGNOFF_STEPS := \
 	"$(SIGNOFF) signoff/psr_top.toml" \
+	"$(TOP_RELEASE)" \
 	"checks/run_all.sh build/signoff/psr_lane build/signoff/psr_top" \
 	"$(MAKE) --no-print-directory scan-shift" \
 	"$(MAKE) --no-print-directory scan-shift-broken" \
 	"bash tests/xcheck.sh"
 
 signoff:
-	@rm -f build/signoff/psr_lane.result
+	@rm -f build/signoff/psr_lane.result build/signoff/release_lane.result
 	@$(MAKE) --no-print-directory -j2 lane-signoff handoff
 	@passed=0; failed=0; \
-	echo "signoff: $(LANE_SIGNOFF), beside the top's build"; \
-	tail -n 40 build/signoff/psr_lane.log; \
-	if grep -q "^signoff: passed" build/signoff/psr_lane.result; then passed=1; else failed=1; fi; \
-	cat build/signoff/psr_lane.result; \
+	for level in psr_lane release_lane; do \
+		echo "signoff: build/signoff/$$level.log, beside the top's build"; \
+		tail -n 40 build/signoff/$$level.log; \
+		if grep -q "^signoff: passed" build/signoff/$$level.result 2> /dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		cat build/signoff/$$level.result 2> /dev/null || echo "signoff: FAILED, no result: $$level"; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		start=$$(date +%s); \

@@ -723,10 +723,11 @@ Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
 
 From west to east the strip holds lane 0 (R0), lane 1 (R0), the top's region,
-lane 2 (MY) and lane 3 (MY), every lane at y = 0. The east lanes use the same
-abstract mirrored, so every lane's inner edge faces the top's region.
+lane 2 (MY) and lane 3 (MY), every lane on the core's south edge at y = 3.78 um.
+The east lanes use the same abstract mirrored, so every lane's inner edge faces
+the top's region.
 
-.. list-table:: Strip outline (``make top-floorplan``, 2026-12-25, commit f631659)
+.. list-table:: Strip outline (``make top-floorplan``, top-36, release 1.1)
    :header-rows: 1
    :widths: 35 65
 
@@ -734,15 +735,18 @@ abstract mirrored, so every lane's inner edge faces the top's region.
      - Size or place
    * - die
      - 6560.64 x 1307.88 um (5.02:1)
+   * - core rows
+     - from y = 3.78 to 1304.10 um, one row inside the north and south edges
    * - lane
      - 1373.76 x 1285.20 um, lower-left corners at x = 23.04, 1427.04, 3759.84
-       and 5163.84 um
+       and 5163.84 um, y = 3.78 um
    * - top's region
      - 959.04 um wide, between lane 1 and lane 2
    * - gaps between neighbouring lanes
      - 30.24 um (at most 40)
    * - service channel
-     - along the north edge of the lanes
+     - 18.90 um along the north edge of the lanes, with rows from 1292.76 to
+       1304.10 um above the lanes' 3.78 um halo
    * - tie columns
      - 10.08 um of rows at each end of the strip and in the middle of each gap
    * - end margin
@@ -750,6 +754,22 @@ abstract mirrored, so every lane's inner edge faces the top's region.
    * - replacement stores
      - back to back at x = 3088.98 to 3471.66 um, y = 249.48 to 1033.96 um,
        R270 and R90
+
+The replay store abuts the strip's north edge and the transmit scheduler its
+south edge, so no shape of the strip may lie beyond either edge, and every shape
+must stand far enough inside for a neighbour's shape at that neighbour's own
+edge. A row's outer rail reaches 0.22 um past its row, the via stack from that
+rail to TopMetal1 0.63 um, and the cells' Activ, pSD and Metal1 0.15 to 0.22 um.
+With the 1.64 um that TopMetal1 needs to another shape, the top's shapes must
+stand 2.27 um inside, which the row grid rounds up to one row (3.78 um). The
+TopMetal1 and Metal2 straps end with the rows. Until release 1.0 and in
+top-34 the rows ran to both edges, and the strip's shapes reached 0.63 um
+beyond them. A lane needs no such margin of its own at the strip's south
+edge, because its core starts one row inside its outline too (its shapes lie
+3.15 um or more inside), but the lanes must stand inside the top's core, so
+they moved up by one row. The frozen die height is kept, so the service channel
+is one row narrower than before and the north edge row is kept empty. What the
+region lost is in Area and utilization.
 
 The service channel carries the clock, ``rst_n``, ``hold``, ``scan_en``,
 ``test_mode`` and the scan chains to the lanes' north-inner corners. Beside the
@@ -830,6 +850,38 @@ room in the service channel, and the ends of the strip carry no pins.
      - 15
      - 4.8 um on Metal4: clock, reset, ``hold``, ``lane_id``, scan, test
 
+The top's signal pins are placed in groups, and each edge takes its groups from
+west to east in the order of the table below. Every signal pin belongs to
+exactly one group. Inside a group the pins follow the dictionary order of their
+names, in which a run of digits counts as a number, so ``ctl_ack`` comes before
+``ctl_addr[0]`` and ``ctl_addr[9]`` before ``ctl_addr[10]``.
+
+.. list-table:: Top pin groups, west to east
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Groups
+   * - north
+     - ``ctl_*``, ``mgmt_clk``, ``mgmt_rst_n``, ``core_clk``, ``core_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in*``, ``ig_*``
+   * - south
+     - ``eg_*``, ``scan_out*``
+
+The pitch of an edge with N pins is the largest multiple of the 0.48 um site
+width that does not exceed 0.9 x 959.04 um / N, the region's width, and it is
+never less than 2.4 um. This gives the 3.36 um and 5.76 um of the table above.
+Each row of
+pins is centred on the region's centre line at x = 3280.32 um, midway between
+lane 1 and lane 2. The first pin's centre lies at 3280.32 - (N - 1) x pitch / 2
+um, rounded to the nearest multiple of 0.48 um, and every further pin one pitch
+to the east, so the north row starts at 2893.92 um and the south row at
+2882.88 um. Every pin is a Metal4 rectangle 0.2 um wide and 1.0 um deep that
+touches the die edge from inside (y = 1306.88 to 1307.88 um on the north edge, 0
+to 1.0 um on the south edge). The top's abstract carries the same pins as its
+final DEF. The supply pins ``VDD`` and ``VSS`` are the grid's TopMetal2 straps
+and lie inside the die.
+
 Port budgets count from the mean clock arrival at the lane's registers. Most of
 a lane's inputs feed logic ahead of their first register (the feed into the
 credit and buffer logic takes about 4.3 ns), while every output leaves a
@@ -897,11 +949,13 @@ A lane input is timed the same way, against the view's setup arc at the pin,
 which gives the time that the lane keeps inside, so a path into a lane can spend
 more than its budget outside while it still meets the view's check. In top-33
 lane 1's ``fti_rp_data[54]`` took 6.360 ns outside against 6.26, where the view
-had 0.9 ns to spare. The top's ECO therefore holds every lane input that keeps
-less than 0.1 ns below its budget (the lane sign-off's port entries) to the
-budget less 0.1 ns, taking the lane's mean register arrival as its clock pin's
-arrival plus the midpoint of the view's clock tree paths. This limit, too, is
-the flow's own, and the stages before the ECO do not apply it.
+had 0.9 ns to spare. The top's flow therefore holds every lane input to its
+budget (the lane sign-off's port entries) less 0.1 ns, taking the lane's mean register arrival as its clock pin's
+arrival plus the midpoint of the view's clock tree paths. Every repair after the
+tree (at the tree, at the global route and in the ECO) sets this limit on every
+lane input, on that stage's own estimate or extraction, because with the limit
+in the ECO alone the global route had placed its repeaters on the view's check.
+This limit, too, is the flow's own.
 
 Scan port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1211,8 +1265,61 @@ tree the flow sizes each leaf that drives only registers to its load, with
 ``sg13g2_buf_4`` for up to four and ``sg13g2_buf_8`` for up to eight, and the
 gated trees' roots, which drive two branches, to ``sg13g2_buf_8``.
 
-Both levels estimate their wires with the platform's layer figures. For Metal5
-these give 0.086 fF/um, where the kit's extraction gives the top's routed wires
+The top estimates its wires with its own layer figures, fitted by least squares
+over 31,200 signal nets of the routed top-34 against extraction at the slow
+corner (flow/psr_top/layer_rc_fit.py).
+
+.. list-table:: Top wire model, slow corner (top-34, fitted; the platform's figures for comparison)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - Resistance, ohm/um
+     - Platform
+     - Capacitance, fF/um
+     - Platform
+   * - Metal2
+     - 0.441
+     - 2.535
+     - 0.203
+     - 0.169
+   * - Metal3
+     - 0.440
+     - 1.543
+     - 0.189
+     - 0.183
+   * - Metal4
+     - 0.435
+     - 0.631
+     - 0.187
+     - 0.166
+   * - Metal5
+     - 0.439
+     - 0.684
+     - 0.203
+     - 0.086
+   * - Via1 to Via4
+     - 20 a cut
+     - 2 a cut
+     -
+     -
+
+Extraction scales only capacitance between corners, so the fast corner takes
+0.88/1.12 of these capacitances and the same resistances. The global route puts
+wires on the same layers as the detailed route (guide length against routed
+length 1.07, 1.01, 0.99 and 0.98 on Metal2 to Metal5). On the worst 100 setup
+endpoints of top-34 the global route's estimate with the platform's figures was
+0.091 ns optimistic on average and 0.597 ns at worst against extraction; with the
+fitted figures, 0.040 ns pessimistic on average and 0.133 ns optimistic at worst,
+with a spread of 0.137 ns. The top therefore repairs setup with 0.27 ns of margin
+up to the global route, the worst endpoint's error plus one standard deviation,
+where 0.4 ns covered the platform's figures. The script
+flow/psr_top/wire_correlation.tcl makes this comparison on any top build (run
+record *Top: the strip inside its outline*). The lane keeps the platform's
+figures.
+
+Until release 1.1 both levels estimated their wires with the platform's layer
+figures. For Metal5 these give 0.086 fF/um, where the kit's extraction gives the top's routed wires
 0.181 fF/um (a fit over top-7's 13,432 nets longer than 50 um: Metal2 0.159,
 Metal3 0.166 and Metal4 0.184 fF/um at the nominal rules). Long nets run 40% on
 Metal5, so the top's long paths read up to 1.4 ns better at the global route than
@@ -1220,9 +1327,9 @@ once extracted. A run with the fitted figures and the egress registers 1.3 ns
 late (top-9) agreed with extraction within 0.15 ns at the global route. Its hold
 work grew (1,284 buffers at the tree and 479 in the ECO, against 934 and 139 in
 top-7), two of its nets were routed 6.9 and 3.2 mm long between pins less than
-500 um apart, and its ECO's detailed route was stopped at 220 violations. The
-flow therefore keeps the platform's figures for now (run record *Top timing
-closure: the clock between the levels*).
+500 um apart, and its ECO's detailed route was stopped at 220 violations, so
+release 1.0 kept the platform's figures (run record *Top timing closure: the
+clock between the levels*).
 
 The top keeps ``sg13g2_buf_1`` out of repair and swaps the placement's copies for
 ``sg13g2_buf_2`` before the tree, because two such buffers drove 96 and 152 fF
@@ -1240,9 +1347,8 @@ repaired after 35 minutes. The ECO repairs hold to 0.07 ns, because its new
 buffers are timed on estimated wires, and top-8's repair to 0.05 ns left
 -0.035 ns on 29 scan data inputs once routed and extracted, while at 0.15 ns
 top-12's ECO found 2,972 endpoints to repair and could not place all its buffers. Its setup is
-repaired with 0.4 ns of margin up to the
-global route, because the collector's paths to the egress registers lost 0.5 ns
-of data path from the global route's estimate to extraction. In the ECO the top
+repaired with 0.27 ns of margin up to the global route, on its own wire model
+(above). In the ECO the top
 also repairs slew and fanout on the extracted wires, with buffering, because the
 router can take a net far round the west store's pins.
 

@@ -134,26 +134,32 @@ proc lane_targets {} {
 
 # Top: lanes R0 R0 MY MY with their gaps, stores back to back, pins in the middle thirds
 proc top_targets {} {
-    global lanes lane_gap service_channel west_store_pattern east_store_pattern north_pins south_pins width height block
+    global lanes lane_gap service_channel edge_margin west_store_pattern east_store_pattern north_pins south_pins width height block core
 
     set previous {}
     set gaps {}
     set wrong {}
+    set core_ly [microns [$core yMin]]
+    set core_uy [microns [$core yMax]]
     foreach lane $lanes {
         lassign $lane name orientation
         lassign [macro_box $name] x0 y0 x1 y1 placed
-        if {$placed ne $orientation || ![near $y0 0]} {
+        if {$placed ne $orientation || ![near $y0 $core_ly]} {
             lappend wrong $name
         }
         lappend boxes [list $x0 $x1 $y1]
     }
     set first_gap [expr {[lindex $boxes 1 0] - [lindex $boxes 0 1]}]
     set second_gap [expr {[lindex $boxes 3 0] - [lindex $boxes 2 1]}]
-    target lanes [expr {![llength $wrong]}] "lanes R0, R0, MY, MY on the south edge, wrong: $wrong"
+    target lanes [expr {![llength $wrong]}] "lanes R0, R0, MY, MY on the core's south edge, wrong: $wrong"
     target lane_gaps [expr {$first_gap <= 40.0 && $second_gap <= 40.0 && abs($first_gap - $lane_gap) < 0.5 && abs($second_gap - $lane_gap) < 0.5}] \
         [format "%.2f and %.2f um between neighbouring lanes, at most 40" $first_gap $second_gap]
     set channel [expr {$height - [lindex $boxes 0 2]}]
-    target service_channel [expr {$channel >= $service_channel}] [format "%.2f um above the lanes" $channel]
+    target service_channel [expr {$channel + $core_ly >= $service_channel}] \
+        [format "%.2f um above the lanes, with the south edge row %.2f um" $channel [expr {$channel + $core_ly}]]
+    set edge_gap [expr {min($core_ly, $height - $core_uy)}]
+    target edge_rows [expr {$edge_gap >= $edge_margin}] \
+        [format "rows %.2f um inside the north and south edges, %.2f needed" $edge_gap $edge_margin]
     set ratio [expr {$width / $height}]
     target outline [expr {$ratio > 4.5 && $ratio < 5.5}] [format "%.1f x %.1f um, %.2f:1" $width $height $ratio]
 

@@ -23,9 +23,10 @@ set cts_extra_args {-apply_ndr none -sink_clustering_buffer sg13g2_buf_4 -tree_b
 
 # repair margins
 # Repair setup at the tree and the global route with more margin than the lane, because the
-# collector's paths to the egress registers lost 0.5 ns of data path from the global route's
-# estimate to extraction in top-5.
-set setup_margin 0.4
+# global route's estimate of the worst 100 setup endpoints came out 0.133 ns optimistic at worst
+# against extraction, with a spread of 0.137 ns, on the top's own wire model (0.597 ns on the
+# platform's, for which this margin was 0.4 ns).
+set setup_margin 0.27
 set hold_margin 0.05
 set eco_setup_margin 0.05
 
@@ -44,6 +45,11 @@ proc set_repair_limits {} {
     set_max_fanout 7 [current_design]
     constrain_lane_outputs
     constrain_output_hold
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        constrain_lane_input_budgets
+    }
 }
 
 # Hold the top's paths from the lanes' outputs to the 5.5 ns that the lane's port budgets leave
@@ -487,6 +493,154 @@ proc split_far_clock_loads {} {
     puts "balance: [dict size $nets] clock nets with a sink over [expr {$clock_split_slew * 1000}] ps, $split_nets split by $count buffers"
 }
 
+# Lane input budgets
+# Hold each lane input to its port budget in every repair once the tree is built. The top times
+# a lane input against the lane's view, whose setup arc at the pin gives the time that the lane
+# keeps inside, so a path into a lane can spend more than its budget outside while it still
+# meets the view's check. In top-33 lane 1's fti_rp_data[54] took 6.360 ns outside, against its
+# budget of 6.26 ns, through the stores' read-valid fan-out and the wire repeaters to the lane,
+# while the view's check had 0.9 ns to spare. The ECO alone held the inputs in top-34, after the
+# global route had placed its repeaters on the view's check.
+#
+# An input's time outside is its arrival, at the slow corner, less the mean clock arrival at
+# the lane's registers, which the top takes as the lane's clock pin plus the midpoint of the
+# view's clock tree paths (as in the lane balance). Every input gets a set_max_delay to the pin
+# that leaves repair the budget's slack less the margin. Its value is found from the timer
+# itself: a trial limit is set, the slack read, and the limit moved by the difference, whatever
+# latencies the exception counts; every limit's slack is then checked against its goal. The
+# limits are the flow's own and are left out of the constraints.
+#
+# The budgets are the lane sign-off's port entries (signoff/psr_lane.toml, [[timing.port]] in
+# mode func); for each port the last entry that matches it counts, so a named entry overrides
+# '*', as in the project's port-budget check. Scan data are budgeted in shift and left out.
+set lane_budget_margin 0.1
+set lane_budget_trial 100.0
+
+proc lane_input_budget_entries {} {
+    set script {
+import sys, tomllib
+with open(sys.argv[1], "rb") as stream:
+    lane = tomllib.load(stream)
+for entry in lane.get("timing", {}).get("port", []):
+    if "func" in entry.get("modes", ["func"]) and "input_ns" in entry:
+        print(entry["name"], entry["input_ns"][1])
+}
+    set entries {}
+    foreach line [split [string trim [exec python3 -c $script signoff/psr_lane.toml]] "\n"] {
+        lappend entries [lindex $line 0] [lindex $line 1]
+    }
+    if {![llength $entries]} {
+        error "limits: no input budgets in signoff/psr_lane.toml"
+    }
+    return $entries
+}
+
+proc lane_input_budget {entries port} {
+    set budget ""
+    set base [lindex [split $port "\["] 0]
+    foreach {name value} $entries {
+        if {$name eq "*" || $name eq $port || [string match $name $port] || [string match $name $base]} {
+            set budget $value
+        }
+    }
+    return $budget
+}
+
+proc latest_pin_arrival {pin} {
+    set latest ""
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ($latest eq "" || $arrival > $latest)} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+proc pin_setup_slack {pin} {
+    set worst ""
+    foreach edge {rise fall} {
+        set slack [get_property $pin slack_max_$edge]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc constrain_lane_input_budgets {} {
+    global lanes lane_budget_margin lane_budget_trial
+    set entries [lane_input_budget_entries]
+    sta::worst_slack_cmd max
+    set insertion [lane_insertion slow]
+    set judged 0
+    set closest ""
+    set lane_inputs {}
+    set limits {}
+    foreach lane $lanes {
+        set name [lindex $lane 0]
+        set mean [expr {[lane_pin_arrival $name slow] + $insertion}]
+        set inputs {}
+        foreach pin [get_pins $name/*] {
+            if {[get_property $pin direction] ne "input"} continue
+            set port [string range [get_full_name $pin] [string length $name/] end]
+            if {$port eq "core_clk" || [string match scan_in* $port]} continue
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+            set budget [lane_input_budget $entries $port]
+            set arrival [latest_pin_arrival $pin]
+            if {$budget eq "" || $arrival eq ""} continue
+            incr judged
+            set spare [expr {$budget - ($arrival - $mean)}]
+            if {$closest eq "" || $spare < [lindex $closest 0]} {
+                set closest [list $spare $name/$port]
+            }
+            lappend inputs [list $pin $arrival [expr {$spare - $lane_budget_margin}]]
+        }
+        if {[llength $inputs]} {
+            lappend lane_inputs $inputs
+        }
+    }
+
+    # Read from the timer what each exception adds to its input's arrival under a trial limit,
+    # every input at once, because each new exception leaves the arrivals unsearched until the
+    # next slack is asked for.
+    foreach inputs $lane_inputs {
+        foreach input $inputs {
+            set_max_delay $lane_budget_trial -to [lindex $input 0]
+        }
+    }
+    foreach inputs $lane_inputs {
+        foreach input $inputs {
+            lassign $input pin arrival goal
+            set trial_slack [pin_setup_slack $pin]
+            if {$trial_slack eq ""} {
+                error "limits: no setup slack at [get_full_name $pin] under a trial limit"
+            }
+            lappend limits $pin $goal [expr {$lane_budget_trial - ($trial_slack - $goal)}]
+        }
+    }
+    foreach {pin goal limit} $limits {
+        set_max_delay $limit -to $pin
+    }
+
+    # check every limit's slack against its goal
+    set off {}
+    foreach {pin goal limit} $limits {
+        set slack [pin_setup_slack $pin]
+        if {$slack eq ""} {
+            error "limits: no setup slack at [get_full_name $pin]"
+        }
+        if {abs($slack - $goal) > 0.002} {
+            lappend off [format "%s %.3f for %.3f" [get_full_name $pin] $slack $goal]
+        }
+    }
+    if {[llength $off]} {
+        error "limits: [llength $off] lane inputs off their goals: [join [lrange $off 0 9] {, }]"
+    }
+    puts [format "limits: %d lane inputs held %.2f ns inside their budgets; closest %s with %.3f ns to spare" \
+        [expr {[llength $limits] / 3}] $lane_budget_margin [lindex $closest 1] [lindex $closest 0]]
+}
+
 # Lane clock feed
 # In top-6 the tree builder hung the lanes' clock pins on the top's tree with their views'
 # insertion delay, left their pins 0.74 ns apart and clocked the top's registers 1.1 ns after
@@ -502,11 +656,72 @@ set lane_pad_cell sg13g2_buf_8
 set lane_pad_step 0.12
 set lane_balance_tolerance 0.06
 
+# Shared tie cells
+# Let one tie cell hold up to seven cell inputs within a 30 um square, because the floorplan's
+# tie repair gives every tied pin a cell of its own. Every register without a reset has its reset
+# pin tied high, and top-34's region held 5,036 sg13g2_tiehi (36,549 um2, 4 points of its rows).
+# Seven leaves room under the kit's fanout limit of 8 for an antenna diode. Ties on macro and
+# lane pins keep their own cells, which sit beside their pins.
+set tie_share_square 30.0
+set tie_share_loads 7
+
+proc share_tie_cells {} {
+    global kit_tie_low kit_tie_high tie_share_square tie_share_loads
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set square [expr {round($tie_share_square * $units)}]
+    set before 0
+    set removed 0
+    foreach tie [list $kit_tie_low $kit_tie_high] {
+        lassign $tie master_name pin_name
+
+        # collect the ties that hold one cell input each, by square
+        set squares {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master_name} continue
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            set loads {}
+            foreach term [$net getITerms] {
+                if {[$term getInst] ne $inst} {
+                    lappend loads $term
+                }
+            }
+            if {[llength $loads] != 1} continue
+            set load [lindex $loads 0]
+            set load_master [[$load getInst] getMaster]
+            if {[$load_master isBlock] || ![string match sg13g2_* [$load_master getName]]} continue
+            incr before
+            lassign [$load getAvgXY] found x y
+            dict lappend squares [list [expr {$x / $square}] [expr {$y / $square}]] [list $y $x $inst $net $load]
+        }
+
+        # join each square's loads to one tie in groups
+        foreach key [lsort [dict keys $squares]] {
+            set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $squares $key]]]
+            for {set first 0} {$first < [llength $members]} {incr first $tie_share_loads} {
+                set group [lrange $members $first [expr {$first + $tie_share_loads - 1}]]
+                set kept [lindex $group 0 3]
+                foreach member [lrange $group 1 end] {
+                    lassign $member - - inst net load
+                    $load disconnect
+                    $load connect $kept
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $net
+                    incr removed
+                }
+            }
+        }
+    }
+    puts "cts: $before single-load tie cells, $removed removed by sharing"
+}
+
 proc before_clock_tree {} {
     global lanes
     foreach lane $lanes {
         disconnect_pin core_clk [lindex $lane 0]/core_clk
     }
+    share_tie_cells
 
     # Swap the placement's weakest buffers up a size, before they are timed with the tree.
     set swapped 0
@@ -791,6 +1006,8 @@ proc after_global_route {} {
     balance_clock_gates -global_routing
     balance_lanes -global_routing
     repair_design -match_cell_footprint
+    estimate_parasitics -global_routing
+    constrain_lane_input_budgets
 }
 
 # Give the gates that the lanes drive their diodes again once the route's repair is done,

@@ -41,10 +41,12 @@ set end_margin [snap_up $core_margin $kit_site_width]
 set column [snap_up [expr {$tie_column + $macro_halo}] $kit_site_width]
 set width [snap_up [expr {4 * $lane_width + 2 * $gap + $region + 2 * $column + 2 * $end_margin}] $kit_site_width]
 set height [snap_up [expr {$lane_height + $service_channel}] $kit_row_height]
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $end_margin 0 [expr {$width - $end_margin}] $height] -site $kit_site
+set edge_rows [snap_up $edge_margin $kit_row_height]
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $end_margin $edge_rows [expr {$width - $end_margin}] [expr {$height - $edge_rows}]] -site $kit_site
 make_kit_tracks
-puts [format "floorplan: die %.2f x %.2f um (%.2f:1), lanes %.2f x %.2f um, region %.2f um wide" \
-    $width $height [expr {$width / $height}] $lane_width $lane_height $region]
+puts [format "floorplan: die %.2f x %.2f um (%.2f:1), lanes %.2f x %.2f um, region %.2f um wide, rows from %.2f to %.2f um" \
+    $width $height [expr {$width / $height}] $lane_width $lane_height $region $edge_rows [expr {$height - $edge_rows}]]
 
 # remove synthesis buffers and split tie cells
 remove_buffers
@@ -53,7 +55,7 @@ foreach tie [list $kit_tie_low $kit_tie_high] {
     repair_tie_fanout -separation 5 [get_name [get_property $cell library]]/[lindex $tie 0]/[lindex $tie 1]
 }
 
-# Place the lanes from west to east on the south edge. The east lanes are mirrored,
+# Place the lanes from west to east on the core's south edge. The east lanes are mirrored,
 # so every lane's inner edge faces the top's region.
 set west_x [expr {$end_margin + $column}]
 set region_x [expr {$west_x + 2 * $lane_width + $gap}]
@@ -61,7 +63,7 @@ set positions [list $west_x [expr {$west_x + $lane_width + $gap}] [expr {$region
     [expr {$region_x + $region + $lane_width + $gap}]]
 foreach lane $lanes x $positions {
     lassign $lane name orientation
-    fix_macro [find_macro $name psr_lane] $x 0 $orientation
+    fix_macro [find_macro $name psr_lane] $x $edge_rows $orientation
 }
 
 # Stand the replacement stores back to back on the region's centre line, pins facing the lanes.
@@ -79,7 +81,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo_y
 
 # Keep global placement out of the service channel beside the lanes, so that the region's
 # logic stays in the region. The blockages are soft, so repair buffers can still go there.
-set channel_y [expr {$lane_height + $macro_halo_y}]
+set lane_top [expr {$edge_rows + $lane_height}]
+set channel_y [expr {$lane_top + $macro_halo_y}]
 create_blockage -soft -region [list $end_margin $channel_y $region_x $height]
 create_blockage -soft -region [list [expr {$region_x + $region}] $channel_y [expr {$width - $end_margin}] $height]
 
@@ -121,7 +124,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $topmetal1_offset
 set pair [expr {2 * $topmetal2_width + $topmetal2_spacing}]
-set topmetal2_offset [expr {fmod(($lane_height + $macro_halo_y + $height - $pair) / 2, $topmetal2_pitch)}]
+set topmetal2_offset [expr {fmod(($channel_y + $height - $edge_rows - $pair) / 2 - $edge_rows, $topmetal2_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_spacing \
     -pitch $topmetal2_pitch -offset $topmetal2_offset
 

@@ -26,6 +26,10 @@ lappend blocks [dict create name $store lef $store_abstract slow [macro_view $st
 # strip
 set lane_gap 30.0
 set core_margin 2.88
+# Keep the core's rows a row inside the north and south edges, where the replay store and the
+# transmit scheduler abut the strip. The outermost rail's via stack reaches 0.63 um past its row,
+# and TopMetal1 needs 1.64 um to a neighbour's shape at that neighbour's own edge.
+set edge_margin 2.27
 set tie_column 10.08
 set service_channel 20.0
 set region_width 959.04
@@ -70,6 +74,39 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set sync_first_pattern {sync\.stage1(\\\[[0-9]+\\\])?\$_DFF}
 set scan_stripe 30.0
+
+# Wire model
+# Estimate the top's wires with what extraction gave the routed top-34 per layer, in place of the
+# platform's figures, which gave Metal5 0.42 times the extracted capacitance, every routing layer
+# 1.4 to 5.8 times its resistance and every via a tenth of its resistance. With the platform's
+# figures the global route's estimate of the worst 100 setup endpoints was 0.597 ns optimistic
+# at worst; with these, 0.133 ns (run record "Top: the strip inside its outline"). Extraction
+# scales only capacitance between corners (1.12 slow, 1.0 typical, 0.88 fast). Metal1 and the
+# top vias keep the platform's figures, as no signal wire was routed there.
+set wire_resistance {Metal2 4.41e-4 Metal3 4.40e-4 Metal4 4.35e-4 Metal5 4.39e-4}
+set wire_capacitance {Metal2 2.03e-4 Metal3 1.89e-4 Metal4 1.87e-4 Metal5 2.03e-4}
+set via_resistance 2.0e-2
+set default_wire_rc {signal {2.31e-3 1.98e-4} clock {2.14e-3 1.99e-4}}
+set corner_capacitance {slow 1.0 typ 0.8929 fast 0.7857}
+
+proc set_kit_rc {} {
+    global kit_platform wire_resistance wire_capacitance via_resistance default_wire_rc corner_capacitance
+    source $kit_platform/setRC.tcl
+    foreach {corner scale} $corner_capacitance {
+        if {[sta::find_scene $corner] eq "NULL"} continue
+        foreach {layer resistance} $wire_resistance {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {[dict get $wire_capacitance $layer] * $scale}]
+        }
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -corner $corner -via $via -resistance $via_resistance
+        }
+        dict for {kind values} $default_wire_rc {
+            lassign $values resistance capacitance
+            set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
+}
 
 # placement
 set case_ports {scan_en test_mode}
