@@ -1311,9 +1311,14 @@ length 1.07, 1.01, 0.99 and 0.98 on Metal2 to Metal5). On the worst 100 setup
 endpoints of top-34 the global route's estimate with the platform's figures was
 0.091 ns optimistic on average and 0.597 ns at worst against extraction; with the
 fitted figures, 0.040 ns pessimistic on average and 0.133 ns optimistic at worst,
-with a spread of 0.137 ns. The top therefore repairs setup with 0.27 ns of margin
-up to the global route, the worst endpoint's error plus one standard deviation,
-where 0.4 ns covered the platform's figures. The script
+with a spread of 0.137 ns (0.012 ns pessimistic on average, 0.173 ns optimistic at
+worst and a spread of 0.034 ns in the trial top-35b, built on the fitted
+figures). A margin of 0.27 ns up to the global route, the worst error plus one
+spread, left top-35b 0.035 ns short before its ECO and 0.086 ns short after it,
+on the path from ``eg_ready`` into the collector's direct register, because the
+ECO balances the clock gates and the lanes again, which moves the ports'
+reference register, and the ECO only resizes. The top therefore keeps its
+0.4 ns of setup margin up to the global route. The script
 flow/psr_top/wire_correlation.tcl makes this comparison on any top build (run
 record *Top: the strip inside its outline*). The lane keeps the platform's
 figures.
@@ -1347,7 +1352,7 @@ repaired after 35 minutes. The ECO repairs hold to 0.07 ns, because its new
 buffers are timed on estimated wires, and top-8's repair to 0.05 ns left
 -0.035 ns on 29 scan data inputs once routed and extracted, while at 0.15 ns
 top-12's ECO found 2,972 endpoints to repair and could not place all its buffers. Its setup is
-repaired with 0.27 ns of margin up to the global route, on its own wire model
+repaired with 0.4 ns of margin up to the global route, on its own wire model
 (above). In the ECO the top
 also repairs slew and fanout on the extracted wires, with buffering, because the
 router can take a net far round the west store's pins.

@@ -22,11 +22,14 @@ set cts_buffer_distance 100
 set cts_extra_args {-apply_ndr none -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8}
 
 # repair margins
-# Repair setup at the tree and the global route with more margin than the lane, because the
-# global route's estimate of the worst 100 setup endpoints came out 0.133 ns optimistic at worst
-# against extraction, with a spread of 0.137 ns, on the top's own wire model (0.597 ns on the
-# platform's, for which this margin was 0.4 ns).
-set setup_margin 0.27
+# Repair setup at the tree and the global route with more margin than the lane. The collector's
+# paths to the egress registers lost 0.5 ns of data path from the global route's estimate to
+# extraction in top-5, on the platform's wire figures. On the top's own wire model the global
+# route's estimate of the worst 100 setup endpoints is 0.173 ns optimistic at worst, but a trial
+# at 0.27 ns (top-35b) left the path from eg_ready into the collector's direct register at
+# -0.035 ns before the ECO and -0.086 ns after it, since the ECO's clock balancing moves the port
+# reference and the ECO only resizes. So the margin stays.
+set setup_margin 0.4
 set hold_margin 0.05
 set eco_setup_margin 0.05
 
