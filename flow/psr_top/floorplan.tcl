@@ -119,12 +119,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the top grid: Metal1 rails and TopMetal1 straps in the top's own area, and TopMetal2
 # straps across the whole strip. The straps stay at 4 um so that TM2.bR never applies, and
-# one pair is centred on the service channel, whose short TopMetal1 pieces need it.
+# one pair is centred on the service channel's rows, because the channel's short TopMetal1
+# pieces reach only those rows and must lie under both straps. The offset counts to the first
+# strap's centre line. In top-35a the pair stood 2 um low, its VSS strap half over the lanes'
+# halo, and the channel's VSS dropped 2.4% for want of its vias.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $topmetal1_offset
 set pair [expr {2 * $topmetal2_width + $topmetal2_spacing}]
-set topmetal2_offset [expr {fmod(($channel_y + $height - $edge_rows - $pair) / 2 - $edge_rows, $topmetal2_pitch)}]
+set topmetal2_offset [expr {fmod(($channel_y + $height - $edge_rows - $pair + $topmetal2_width) / 2 - $edge_rows, $topmetal2_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_spacing \
     -pitch $topmetal2_pitch -offset $topmetal2_offset
 
