@@ -710,6 +710,17 @@ project's floorplan check holds the final figure to 70%, to keep room in the row
 for the ECO's buffers and the router's pin access. Top-24 was 0.2 points over it;
 with the head registers 0.5 ns late instead of 0.7, top-26 is 0.9 points under.
 
+The edge rows (Outline and channels) take two rows, 7,250 um2, from the region's
+908,263 um2 of rows, which at top-34's 629,677 um2 of cells in the region would
+have put it at 69.9%. The rows are paid for by tie cells. Every register without
+a reset has its reset pin tied high, and the floorplan's tie repair gives every
+tied pin a cell of its own, so top-34's region held 5,036 ``sg13g2_tiehi``
+(36,549 um2, 4.0 points of its rows) that serve no timing. Before the tree the top
+joins up to seven single-load ties within a 30 um square to one tie cell, seven
+so that an antenna diode still fits under the kit's fanout limit of 8. This
+removed 3,953 tie cells (28,700 um2) in the trials of release 1.1. Ties on the
+lanes' and the stores' pins keep their own cells beside the pins.
+
 The lane's outline follows from its cell area at the floorplan. The frozen RTL,
 with 8-entry span queues, gives 720,050 um2 of cells there, which need 1,384,712 um2
 of rows at 52%. A lane of 1373.76 x 1285.20 um has 1,386,354 um2 once its three
@@ -727,7 +738,7 @@ lane 2 (MY) and lane 3 (MY), every lane on the core's south edge at y = 3.78 um.
 The east lanes use the same abstract mirrored, so every lane's inner edge faces
 the top's region.
 
-.. list-table:: Strip outline (``make top-floorplan``, top-36, release 1.1)
+.. list-table:: Strip outline (``make top-floorplan``, top-36, daf9364)
    :header-rows: 1
    :widths: 35 65
 
@@ -762,9 +773,9 @@ edge. A row's outer rail reaches 0.22 um past its row, the via stack from that
 rail to TopMetal1 0.63 um, and the cells' Activ, pSD and Metal1 0.15 to 0.22 um.
 With the 1.64 um that TopMetal1 needs to another shape, the top's shapes must
 stand 2.27 um inside, which the row grid rounds up to one row (3.78 um). The
-TopMetal1 and Metal2 straps end with the rows. Until release 1.0 and in
-top-34 the rows ran to both edges, and the strip's shapes reached 0.63 um
-beyond them. A lane needs no such margin of its own at the strip's south
+TopMetal1 and Metal2 straps end with the rows. In release 1.0 and in top-34
+the rows ran to both edges, and the strip's shapes reached 0.63 um beyond
+them. A lane needs no such margin of its own at the strip's south
 edge, because its core starts one row inside its outline too (its shapes lie
 3.15 um or more inside), but the lanes must stand inside the top's core, so
 they moved up by one row. The frozen die height is kept, so the service channel

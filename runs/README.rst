@@ -70,6 +70,10 @@ top-33   12-27 13:13  e2184e9   top   GDS           0.053    0.000     0.055    
 top-33t  12-27 15:50  8a49cc0   top   final         0.000    0.000     0.000     0          --         --
 lane-c10 12-27 15:49  8a49cc0   lane  GDS           0.053    0.000     0.038     0          clean      916,736
 top-34   12-27 15:49  8a49cc0   top   GDS           0.055    0.000     0.055     0          clean      642,065
+top-35a  12-27 23:58  d53cb88   top   GDS           0.000    0.000     0.000     0          --         615,989
+top-35b  12-28 00:00  d53cb88   top   GDS           -0.086   -0.095    0.000     0          --         627,308
+lane-c11 12-28 02:29  daf9364   lane  GDS           0.053    0.000     0.038     0          clean      916,736
+top-36   12-28 02:29  daf9364   top   ECO           0.000    0.000     -0.042    0          --         --
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -247,6 +251,20 @@ Notes on the table:
   lane-c9's, and top-34's clock tree and global route databases are byte for
   byte top-33's. Their figures are those of their sign-off runs (SIGNOFF PASS at
   both levels); area is the sign-off's cell area.
+- top-35a and top-35b are ``make top`` in two worktrees side by side, at 8
+  threads each, from top-34's synthesis inputs on lane-c10's views (record *Top:
+  the strip inside its outline*). top-35b is d53cb88 as committed; top-35a is the
+  same with the platform's wire figures and 0.4 ns of setup margin. Their
+  figures are the flow's own report after the ECO on extracted wires, and area
+  is the cell area of the final database, fillers aside. Neither was signed off
+  as a whole.
+- lane-c11 and top-36 are ``make signoff RECORD=--record`` in a fresh clone of
+  daf9364 with an empty build folder and the lock in place (12-28 02:29 UTC),
+  every level at 8 threads. lane-c11's final DEF, LEF and Liberty views are byte
+  for byte lane-c10's, and its figures are those of its sign-off run (SIGNOFF
+  PASS, and ``--release`` PASS). top-36 stopped in its ECO with ``DRT-0352``
+  (record *Top: the strip inside its outline*); its figures are those before the
+  ECO, on extracted wires.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its
@@ -418,6 +436,7 @@ Records
 - *Top: the project's own checks after sign-off*
 - *Lane: overlap events lost in long runs of double drops*
 - *Top: far clock sinks in groups and the lanes' input budgets in the ECO*
+- *Top: the strip inside its outline*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and

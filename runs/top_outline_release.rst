@@ -1,0 +1,219 @@
+Top: the strip inside its outline
+=================================
+
+Up to top-34 the top's core ran the full height of the die, so the outermost
+rows sat on the north and south edges. Read from top-34's final GDS, the top
+cell reached from y = -0.63 to 1308.51 um on a die of 1307.88 um: the rails of
+the outermost rows (0.22 um past the edge), the tie columns' Metal2 straps, the
+via stacks from the rails up to TopMetal1 (0.63 um) and the Activ, Cont, pSD and
+Metal1 of the cells in those rows (0.08 to 0.22 um). The replay store abuts the
+north edge and the transmit scheduler the south edge, so these shapes would
+land in their blocks, and the top's abstract carried the same overhang in its
+obstructions. The floorplan check after routing now has an item for every GDS
+layer and for the abstract, and on top-34 it failed 16 layers and 7 obstruction
+layers (runs/floorplan_outline_top34.txt).
+
+Rows a row inside
+-----------------
+
+The top's shapes must stand 0.63 um (the via stack beyond its rail) plus
+1.64 um (the TopMetal1 spacing to a neighbour's shape at that neighbour's own
+edge) inside the die, 2.27 um in all, which the row grid rounds up to one row.
+At d53cb88 the top's core runs from y = 3.78 to 1304.10 um, so the rails,
+straps and via stacks end a row inside both edges. The lanes must stand inside
+the core, so they moved up by one row to y = 3.78 um; their own shapes lie at
+least 3.15 um inside their outline. The TopMetal2 straps keep their places,
+centred on the service channel as before, and the die keeps its frozen
+6560.64 x 1307.88 um. The service channel is now 18.90 um between the lanes'
+north edge and the die's north edge, with three rows above the lanes' halo
+where there were five.
+
+In top-35b the nearest shapes to either edge are the top's signal pins on
+Metal4, which touch the edge from inside as pins must, and the wires that reach
+them on Metal2 and Metal3 (0.275 and 0.315 um from the north edge, over the
+0.21 um spacing of those layers). Every other layer stands 3.15 um (TopMetal1) or
+more inside, and the abstract's obstructions end at the die edge.
+
+What the rows cost and how it was paid
+--------------------------------------
+
+The two rows take 7,250 um2 from the region's rows (908,263 to 901,013 um2), so
+at top-34's cell area the region would have stood at 69.9% against its 70%.
+Of the region's area after routing in top-34, 36,549 um2 were 5,036
+``sg13g2_tiehi`` cells, one for each register's reset pin that the registers
+without a reset tie high: the floorplan's tie repair gives every tied pin a cell
+of its own. They serve no timing. Before the tree the top now joins up to seven
+single-load ties within a 30 um square to one tie cell (seven leaves room under
+the kit's fanout limit of 8 for an antenna diode). Ties on the lanes' and the
+stores' pins keep their own cells. In top-35a the sharing removed 3,953 of
+5,036 tie cells (28,700 um2), and the tree's area came down from 625,629 to
+596,805 um2.
+
+The lanes' input budgets before the ECO
+---------------------------------------
+
+Every repair after the tree now sets a limit on every lane input, its port
+budget less 0.1 ns, on that stage's own estimate (at the tree, at the global
+route and again on the extracted wires in the ECO), where top-34 set it in the
+ECO only and only on inputs within 0.1 ns of their budget. Each limit is found
+from the timer under a trial limit, all inputs at once, and every limit's slack
+is checked against its goal afterwards; a first version that read the
+exception's offset from one input per lane was off by up to 3.5 ns on 1,558
+inputs, so each input is now read on its own.
+
+.. list-table:: Lane inputs at the start of the ECO (on extracted wires)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Closest input
+     - To spare
+   * - top-34 (ECO limits only)
+     - lane 1 ``fti_rp_data[54]``
+     - -0.196 ns
+   * - top-35a (limits at every repair)
+     - lane 2 ``fti_ev_busy``
+     - +0.242 ns
+   * - top-35b (and the new wire model)
+     - lane 2 ``fti_ev_busy``
+     - +0.094 ns
+
+The wire model
+--------------
+
+flow/psr_top/layer_rc_fit.py fits each layer's resistance and capacitance per
+micron to the extracted nets of a routed top (length per layer from the DEF,
+totals from the slow SPEF, least squares over 31,200 signal nets of top-34), and
+flow/psr_top/wire_correlation.tcl compares the slack of the worst 100 setup
+endpoints estimated at the global route with their slack on extracted wires.
+The platform's figures gave Metal5 0.42 times its extracted capacitance (0.086
+against 0.203 fF/um), every routing layer 1.4 to 5.8 times its resistance and
+each via a tenth of its resistance. The top now estimates with the fitted
+figures (specification, section Implementation flow).
+
+.. list-table:: Worst 100 setup endpoints, extracted slack less the global route's estimate (slow corner)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Build (wire model)
+     - Mean
+     - Worst
+     - Spread
+   * - top-34 (platform), against its detailed route
+     - -0.088 ns
+     - -0.594 ns
+     - 0.144 ns
+   * - top-35b (fitted), against its detailed route
+     - -0.012 ns
+     - -0.173 ns
+     - 0.034 ns
+   * - top-36 (fitted, 0.4 ns margin), against its detailed route
+     - -0.015 ns
+     - -0.082 ns
+     - 0.037 ns
+
+The margin that the top repairs with up to the global route was to come down
+where the correlation shows it. At 0.27 ns (the worst error plus one spread on
+the what-if estimate of top-34), top-35b left the path from ``eg_ready`` into
+the collector's ``g_lane[0].u_buffer.direct`` register 0.035 ns short before the
+ECO and 0.086 ns short after it. Its required time and arrival both moved in the
+ECO, whose clock balancing on the extracted wires moves the ports' reference
+register, and the ECO repairs setup only by sizing. Top-35a, at 0.4 ns on the
+platform's figures, left nothing before its ECO. So the margin stays at 0.4 ns
+(4fafa96), and the fitted figures buy accuracy, not margin.
+
+.. list-table:: Trials of the top on lane-c10's views (8 threads, region at 70% at most)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - top-34
+     - top-35a
+     - top-35b
+     - top-36
+   * - tree and repair (4_cts), um2
+     - 625,629
+     - 596,805
+     - 606,920
+     - 613,089
+   * - global route repaired (5_2), um2
+     - 637,281
+     - 608,677
+     - 619,614
+     - 626,046
+   * - setup before the ECO
+     - -0.296 ns
+     - 0.000 ns
+     - -0.035 ns
+     - 0.000 ns
+   * - setup after the ECO
+     - 0.000 ns
+     - 0.000 ns
+     - -0.086 ns
+     - stopped
+   * - region after the ECO
+     - 69.33%
+     - 67.01%
+     - 68.26%
+     - stopped
+
+The service channel's grid
+--------------------------
+
+``signoff run`` on top-35a failed its IR check on VSS::
+
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 2.3953 % (at most 1.5), 28.7 mV at lane_pad_3714858 (1386.2, 1296.84)
+
+The cell is a lane clock pad in the service channel. Above the lanes the
+channel's rails reach TopMetal2 only through short TopMetal1 pieces, which
+pdngen draws over the channel's rows alone, and one TopMetal2 pair is meant to
+be centred on the channel for them. pdngen counts a strap's offset to its
+centre line, while the floorplan counted it to the pair's lower edge, so the
+pair stood 2 um low. With five rows in the channel (top-34) that did no harm.
+With three, the VSS strap (1290.93 to 1294.93 um) lay half over the lanes'
+halo, under the TopMetal1 pieces (from 1294.40 um) by only 0.53 um, and 13 of
+the channel's 87 VSS vias to TopMetal1 were made. At daf9364 the offset counts
+to the centre line; the pair spans 1292.93 to 1303.93 um, and the floorplan
+makes all 87 VSS and 86 VDD vias there. Every TopMetal2 strap moved up 2 um.
+
+Top-35a is d53cb88 with the platform's wire figures and 0.4 ns of margin, and
+top-35b is d53cb88 as committed (fitted figures, 0.27 ns); both were built from
+top-34's synthesis inputs on lane-c10's views, side by side at 8 threads each,
+and neither was signed off as a whole. ``signoff run`` on top-35a's build,
+without a signed-off lane beside it, passed design, size, structure,
+equivalence, placement, antenna, crossings, grid, routing, power, slack,
+coverage and macros, failed the IR check (above), and stopped LVS at the lane
+for want of the lane's sign-off, as it must.
+
+The release run
+---------------
+
+``make signoff RECORD=--record`` in a fresh clone of daf9364 with an empty build
+folder and the lock in place (12-28 02:29 UTC). The lane (lane-c11) came out
+byte for byte as lane-c10 (final DEF, LEF and Liberty views) and gave SIGNOFF
+PASS (29 checks with the lock); ``signoff run --release`` on it, now a step of
+``make signoff``, passed too (30 checks, 1,402 s). The top (top-36) was built
+beside them. Its setup before the ECO was met on extracted wires (the closest
+lane input 0.114 ns inside its budget less the margin), and its ECO repaired
+hold, buffered eight hold delay cells and routed 735 touched nets again without
+a violation. Its incremental global route had ended with congestion, which the
+top lets through (``-allow_congestion``), and the first antenna check after the
+detailed route found three nets over the rule. ``repair_antennas`` put in three
+diodes and rerouted their nets without that flag, which marks the guides
+congested, and the detailed route of the round stopped::
+
+   eco: antenna round 1: 3 nets over the rule
+   [ERROR DRT-0352] Input route guides are congested.
+   Error: eco.tcl, 258 DRT-0352
+
+make stopped there (04:07 UTC), so the top has no sign-off, kit or own checks
+in this run. Top-34's, top-35a's and top-35b's ECOs had ended their global route
+without congestion. The miss stands in ``signoff/pending`` (``top_eco``). The
+fix on trial runs ``repair_antennas`` inside an incremental global route with
+the same flag, on a copy of top-36's routed database.
+
+Not run or not checked in this record: the project's own checks, the hand-off
+kit and the integration tables on any layout with the new outline; ``signoff``
+DRC of the new outline (top-35a's was stopped when the machine ran out of
+memory with three runs side by side); the stricter antenna deck.

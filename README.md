@@ -16,24 +16,36 @@ lane output into the egress stream and owns the control port.
 8a49cc0): lanes 0 and 1, the top's region with its two replacement stores,
 lanes 2 and 3 (mirrored).*
 
-**Status: both levels are signed off.** `make signoff RECORD=--record` built
-both levels from the RTL in a fresh clone of 8a49cc0 with an empty build folder
-(12-27 15:49 UTC), and gave SIGNOFF PASS at the lane (lane-c10, 28 checks) and
-at the top (top-34, 29 checks). In the same run every one of the project's own checks passed: flat
-timing of the top with its four lanes at both corners in both modes, the port
-budgets of every lane port in every slot, the floorplan figures after routing,
-TopMetal2 spacing, DC current density, flat clock-pin slew and the stricter
-antenna deck; so did the scan shift simulation through every chain, its run on a
-broken chain (which fails as it must) and the four-state check (`make signoff`
-ended with 6 passed, 0 failed at 18:09 UTC). `signoff run --release`, run by hand
-in the clone after each level's sign-off, gave SIGNOFF PASS at the top (30
-checks) and at the lane (29 checks). `signoff/pending` is empty. Excerpts of the
-logs are in runs/ (`clean_clone_signoff.txt`, `signoff_psr_lane.txt`,
-`signoff_psr_top.txt`, `own_checks_top34.txt`, `flat_timing_top34.txt`,
-`release_psr_lane.txt`, `release_psr_top.txt`).
+**Status: release 1.1 is not signed off, and 8a49cc0 stays the last signed-off
+design.** The release run of daf9364 (`make signoff RECORD=--record` in a fresh
+clone with an empty build folder, with the lock in place, from 02:29 UTC on
+12-28) gave SIGNOFF PASS at the lane (lane-c11, 29 checks with the lock) and
+`signoff run --release` passed on it (30 checks). Lane-c11's final DEF, LEF and
+Liberty views are byte for byte lane-c10's. The top (top-36) stopped in its ECO:
+the first round of antenna repair on the routed database left the global
+route's guides marked congested, and the detailed router refused them
+(`DRT-0352`), so no top sign-off, hand-off kit or own check of the release ran.
+The miss stands in `signoff/pending` (`top_eco`) with its cause and the attempt
+made so far; it is in the run record *Top: the strip inside its outline*.
 
-The RTL, constraints and flow of this commit are those of 8a49cc0, which
-differs from release 1.0 (7508cf0, lane-c6 and top-30) in the lane's RTL, in the top's clock tree and in the ECO stage. The lane now adds each
+The signed-off design is the clean-clone run of 8a49cc0 (12-27 15:49 UTC):
+SIGNOFF PASS at the lane (lane-c10, 28 checks) and at the top (top-34, 29
+checks), every one of the project's own checks passed (flat timing of the top
+with its four lanes, the port budgets of every lane port in every slot, the
+floorplan figures after routing, TopMetal2 spacing, DC current density, flat
+clock-pin slew and the stricter antenna deck), and so did the scan shift
+simulation through every chain, its run on a broken chain (which fails as it
+must) and the four-state check. `signoff run --release`, run by hand in that
+clone, gave SIGNOFF PASS at the top (30 checks) and at the lane (29 checks).
+Its layout has shapes up to 0.63 um beyond the strip's north and south edges
+(runs/floorplan_outline_top34.txt), which the design after it corrects. Excerpts
+of its logs are in runs/ (`clean_clone_signoff.txt`, `signoff_psr_lane.txt`,
+`signoff_psr_top.txt`, `own_checks_top34.txt`, `flat_timing_top34.txt`,
+`release_psr_lane.txt`, `release_psr_top.txt`), and the targets below are its
+figures.
+
+The RTL, constraints and flow of 8a49cc0
+differ from release 1.0 (7508cf0, lane-c6 and top-30) in the lane's RTL, in the top's clock tree and in the ECO stage. The lane now adds each
 cycle's overlap and late events to its counters at once. Release 1.0 passed them
 through a 6-bit pending count, which lost 64 events at a time under more than
 63 cycles of double drops (egress was correct), as the bench's new late-rule
@@ -56,6 +68,46 @@ egress stream the same cycle for cycle (run records *Top closure: the
 collector's grant and head registers* and *Top: the project's own checks after
 sign-off*).
 
+## Releases
+
+| release | commit | levels | status |
+|---|---|---|---|
+| 1.0 | 7508cf0 | lane-c6, top-30 | signed off; carries the lane's counter fault (below) |
+| 1.1 | not made | lane-c11 (signed off), top-36 (stopped in its ECO) | the release run of daf9364 did not finish; 8a49cc0 (lane-c10, top-34) is the last signed-off design |
+
+To build a release, check out its commit in a fresh clone and run `make signoff`
+with an empty `build/` (about 2 h 20 min on 15 cores for 8a49cc0). The results
+are those of the release's own run, because every stage gives the same result at
+the pinned thread count.
+
+Release 1.1, once signed off, will differ from release 1.0 in these points
+(the first two are in 8a49cc0 already, the others came after it):
+
+- The lane adds each cycle's overlap and late events to its counters at once
+  (release 1.0 lost 64 events at a time under more than 63 cycles of double
+  drops). The lane's GDS, netlist, SPEF and Liberty views change.
+- The top's clock tree gives each group of far clock sinks its own buffer, the
+  ECO repeats its antenna repair until no net is over the rule, and the ECO
+  holds each lane input within 0.1 ns of its port budget.
+- The top's rows, straps and via stacks stop one row (3.78 um) inside the north
+  and south edges, and the lanes stand at y = 3.78 um. Release 1.0 and 8a49cc0
+  have shapes up to 0.63 um beyond both edges, in the GDS and in the abstract.
+  The service channel's TopMetal2 pair is centred on its rows.
+- Every repair after the tree holds each lane input to its port budget, the top
+  shares its tie cells, and it estimates its wires with figures fitted to
+  extraction.
+- The kit's constraints are resolved: one SDC per level, mode and corner with
+  the port delays' reference written as numbers, read back in OpenSTA with the
+  kit's files alone (`CONSTRAINTS.txt` in the kit). The kit now carries the
+  strip's own abstract `psr_top.lef` and its Liberty views at three corners.
+
+An integrator taking release 1.1 will have to take every file of the kit again: the
+lane's and the top's GDS, netlists and SPEF changed, the lane's LEF and Liberty
+changed with its netlist, the pins of the strip stay where they were but the
+lanes' places inside it moved, and the SDC files have new names
+(`psr_lane_func_slow.sdc` and so on) in place of the project's own constraints.
+`psr_top.lef` and `psr_top_*.lib` are new.
+
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst), on the
@@ -72,6 +124,8 @@ commit given. Sign-off figures are on wires extracted from the final layout.
 | lane cells | 32,000 (size check 1.5 times, buffers aside) | 34,969 logic cells (45,798 synthesized), 54,393 placed | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659 | met |
+| strip shapes inside the die | every GDS layer and the abstract inside the outline (own floorplan check after routing) | top-34: 16 layers and 7 obstruction layers up to 0.63 um beyond the north and south edges | `checks/run_all.sh` floorplan items, on top-34's build (runs/floorplan_outline_top34.txt) | open: fixed in the flow of daf9364, whose release run stopped in the top's ECO |
+| release runs in `make signoff` | `signoff run --release` passes at both levels | lane-c11 PASS (30 checks); top not reached | release run of daf9364 | open at the top |
 | throughput | at least 469.5 MB/s | 469.71 MB/s | top bench in the top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
 | latency at 40-byte patterns | at most 160 cycles | 158 (worst run: resets, with a reset in mid-traffic), 144 (workload) | top bench in the top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
 | bench | every run passes | every run at both levels, 19 named reset tests | both sign-offs, clean-clone run of 8a49cc0 | met |
@@ -132,7 +186,7 @@ give (32,000 a lane, 24,000 for the top), buffers and ties aside.
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang,
 Verilator, Icarus Verilog, KLayout with its Python module, GNU make and
-Python 3.11 or later. KLayout streams the GDS and runs the TopMetal2 spacing check
+Python 3.11 or later (with numpy for `flow/psr_top/layer_rc_fit.py`, which fits the top's wire model and is not part of `make`). KLayout streams the GDS and runs the TopMetal2 spacing check
 and the stricter antenna deck.
 The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`,
 and the kit's platform files from `$FLOW_HOME/platforms/ihp-sg13g2`.
@@ -145,16 +199,16 @@ want the results to outlive the checkout.
 | command | result |
 |---|---|
 | `make ci` | the test command (`bash .ci/run` installs what it needs and calls it): lock, design, bench, coverage and mutant checks of both levels beside both flows to placement, `signoff run --early` and the floorplan and scan check of each placed level |
-| `make signoff` | every level from synthesis to GDS; `signoff run` on the lane beside the top's build; the hand-off kit; `signoff run` on the top; the project's own checks (`checks/run_all.sh`: flat timing, port budgets, floorplan figures, TopMetal2 spacing, DC current density, clock-pin slew, the stricter antenna deck); the scan shift simulation and its run on a broken chain; the four-state check (`tests/xcheck.sh`). `make signoff RECORD=--record` also renews runs/signoff.csv |
+| `make signoff` | every level from synthesis to GDS; `signoff run` and then `signoff run --release` on the lane beside the top's build; the hand-off kit; `signoff run` and then `signoff run --release` on the top; the project's own checks (`checks/run_all.sh`: flat timing, port budgets, floorplan figures, TopMetal2 spacing, DC current density, clock-pin slew, the stricter antenna deck); the scan shift simulation and its run on a broken chain; the four-state check (`tests/xcheck.sh`). `make signoff RECORD=--record` also renews runs/signoff.csv |
 | `make lane`, `make top` | one level to GDS, with its LEF and Liberty at three corners |
-| `make handoff` | the integration kit in `build/handoff/` (`flow/handoff.sh`): the lane's GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and constraints; the top's merged GDS, netlist, SPEF and constraints; the lane's port budgets with the port-budget check's figures; flat setup and hold reports of the top with four lanes at the slow and fast corners in both modes; a manifest with sizes and digests |
+| `make handoff` | the integration kit in `build/handoff/` (`flow/handoff.sh`): the lane's GDS, LEF, Liberty at three corners, netlist and SPEF at three corners; the top's merged GDS, abstract (`psr_top.lef`), Liberty at three corners, netlist and SPEF; one SDC per level, mode and corner with the port delays' reference resolved to numbers, each read back in OpenSTA with the kit's files alone (and two planted faults that must be rejected); the lane's port budgets with the port-budget check's figures; flat setup and hold reports of the top with four lanes at the slow and fast corners in both modes; a manifest with sizes and digests |
 | `make lane-cts`, `lane-route`, `lane-eco`, ... | one stage of a level (see the Makefile) |
 | `make early` | `signoff run --early` on both placed levels |
 | `make scan-shift`, `make checks-negative` | the scan shift simulation; the own checks on planted faults |
 | `make pictures` | the layout pictures in runs/ |
 | `make vectors` | regenerates tests/cases/ from the reference model |
 
-`bash .ci/run` passed on 2ad3fbd in 558 s, run here in a fresh clone with an empty HOME (8 passed, 0 failed); in CI it passed on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s.
+`bash .ci/run` passed on 35e158a in a fresh clone with an empty HOME (8 passed, 0 failed; 35e158a's flow up to placement is daf9364's but for the TopMetal2 pair's offset), and earlier on 2ad3fbd in 558 s; in CI it passed on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s.
 
 Each stage keeps its database under `build/<level>/` and runs again only when
 the content of its inputs or the thread count changes. The Makefile pins one
@@ -167,7 +221,12 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 ## Open items
 
-`signoff/pending` is empty: nothing that `signoff` judges is open at either level. The open items are the checks that do not exist, the weaknesses found, and the history of the last misses.
+`signoff/pending` holds one row, `top_eco`: the release run of daf9364 stopped in the top's ECO (below). Nothing that `signoff` judges is open at the lane. The open items are the checks that do not exist, the weaknesses found, and the history of the last misses.
+
+- Release 1.1: the top of the release run (top-36, daf9364) stopped in the ECO's first antenna round with `DRT-0352` (input route guides are congested). The ECO's incremental global route ended with congestion, which `-allow_congestion` lets through; `repair_antennas` then rerouted its diodes' nets without that flag, which marks the guides congested, and the detailed router refused them. Top-34's, top-35a's and top-35b's ECOs had ended their global route without congestion. The fix being tried runs `repair_antennas` inside an incremental global route with the same flag (record *Top: the strip inside its outline*). Until a clean-clone run passes, the outline fix, the shared ties, the lane input limits before the ECO, the wire model and the channel's TopMetal2 pair have been through the flow but not through sign-off or the own checks: top-35a's sign-off (before the pair's fix) passed every check that it could run but IR, which the pair's fix addresses, and its DRC was stopped by the machine's memory (klayout killed while other runs took the rest).
+- The wire model fitted to extraction improved the global route's estimate of the worst 100 setup endpoints (worst error 0.594 to 0.082 ns in top-36, spread 0.144 to 0.037 ns), but the setup margin up to the global route could not come down: at 0.27 ns top-35b missed setup by 0.086 ns after its ECO, so it stays at 0.4 ns.
+- Top-36's ECO read the closest lane input 0.114 ns inside its budget less the margin on extracted wires, against top-34's -0.196 ns; the project's own port-budget check did not run on it.
+- The integration notes' tables and kit description are still those of lane-c10 and top-34, whose outline has the overhang; they will be generated again from the release run (doc/integration_tables.py).
 
 - Top-31 (the run of 4768230) failed the clock-pin slew at the typical corner by 2.87 ps, at a collector head register 775 um from the one buffer that the tree's far-sink split gave all the far sinks of its leaf. The split now gives each group of far sinks within 80 um of one another its own buffer (e2184e9); top-33 and top-34 read 109.6 ps at their worst pin. The ECO step tried in top-32 (a buffer beside each far register, reverted) broke an antenna rule through the ECO's single round of antenna repair, and the ECO now repeats that round until no net is over the rule (e2184e9; in top-34 one round mended two nets).
 - Top-33 (e2184e9) then failed the project's port-budget check on one of 508 items: lane 1's `fti_rp_data[54]` took 6.360 ns outside against 6.26, through the west store's read-valid fan-out (eleven levels of `sg13g2_buf_2`, 2.64 ns) and nine wire repeaters to the lane (2.05 ns). The top's flow times a lane input only against the lane's view, so nothing held the path to its budget. The ECO now sets a limit on every lane input within 0.1 ns of its budget (8a49cc0), and top-34 reads 6.083 ns there. The flow's stages before the ECO still do not see the lane input budgets, and the ECO takes a lane's mean register arrival from its clock pin and the view's clock tree paths, which read this input 0.096 ns later than the flat check on top-33.
@@ -175,13 +234,13 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 - Lane-c7 (efade61) failed its sign-off on setup, -0.094 ns from `rp_valid` into the busy flag, and on the slew at a class map SRAM's data pin, 0.626 ns against 0.595. Both pins were driven by hold delay cells that the global route's hold repair put far from their loads. The flow still closes the lane with the functional budgets and only the ECO reads the budget split, so a hold delay cell can again be placed on such a path before the ECO. Of the lane's 579 delay cells, 155 drive more than 60 um of wire.
 - The stricter antenna deck (ratio 220) marked one gate in the clean-clone run of 41b66ae: 256.8 from Metal4 on, at the east replacement store's `A_ADDR[4]`. It passes since the top puts a diode beside each store input after detailed routing and routes those nets again. The rows beside the stores' pin edges are 85 to 91% full, so those diodes stand up to 200.7 um from their places beside the pins (top-34): the router decides where each joins its net, and only the stricter deck, not the flow, shows that the gate is protected. In lane-c10 (as in lane-c8) one gate inside the class map SRAM reads 212.7 under this deck, over the kit's 200 and under the 220 that may stand (lane-c6 had none over 200), and in top-34 one gate 6.81 um inside the west store's west edge reads 200.7 (top-31 had none over 200 in the top's own logic).
 - The flat hold passes by 0.013 ns on `ig_cr_tag[6]` in top-34 (0.009 ns in top-31, 4 ps in top-30), which the flow's extra output hold did not move. The three flow settings that closed flat timing, the lane port budgets and the region's utilization after the clean-clone run of 9a32a90 are in the run record *Top: the project's own checks after sign-off*.
-- The top region starts at 49.9% of its rows at the floorplan, against 52% within 2 points: the outline was frozen with the RTL at 50.8%, and the collector changes after the freeze took cells out. The floorplan check of `make ci` lists this target as waived, with that reason (flow/psr_top/waivers.tcl).
-- `signoff run --release` gave SIGNOFF PASS on top-34 (30 checks, runs/release_psr_top.txt) and on lane-c10 (29 checks, runs/release_psr_lane.txt). It is not part of `make signoff`, and was run by hand in the clone after each level's sign-off.
+- The top region started at 49.9% of its rows at the floorplan in top-34, against 52% within 2 points, and the floorplan check of `make ci` listed this target as waived. With the edge rows gone it starts at 50.3% (top-36), within the window, and the waiver is dropped.
+- `signoff run --release` gave SIGNOFF PASS on top-34 (30 checks, runs/release_psr_top.txt) and on lane-c10 (29 checks, runs/release_psr_lane.txt), run by hand in that clone. It is now a step of `make signoff` after each level's sign-off, and passed on lane-c11 (30 checks) in the release run of daf9364.
 - The design has no capture mode, so the switch of `scan_en` between shifting and capture is not timed, and no test patterns were generated.
 - The lane's timing views carry no derate (written with and without the lane constraints' 5% derates they were byte for byte the same on lane-c3), so the top derates the lane's arcs once. The top's setup and hold checks at the lane's inputs, which are the views' check arcs, are not derated at all, which leaves about 0.15 ns of a lane's inside input path underated in the top's own sign-off; the flat timing check times those paths derated through the lane.
 - The leaf sizing runs before the far-sink split, so a leaf made `sg13g2_buf_4` for four registers can end up driving a split buffer far off: the flat clock-slew check's worst pin at the slow corner is such a leaf in a head-register tree (top-34: 341 ps against its 1,000 ps limit, at `clkbuf_5_18__f_u_collector.g_lane[2].u_buffer.head_clk`; 325 ps in top-31, 323 ps in top-30).
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the project's own TopMetal2 check measures without the deck's shielding.
-- The platform's wire figures give Metal5 less than half the capacitance that extraction gives the routed top, so the top's long paths read better at the global route than once extracted; the top closes with setup margin in the flow's repairs instead.
+- The lane still estimates its wires with the platform's figures, which give Metal5 less than half the capacitance that extraction gives; only the top has a fitted wire model.
 - The collector's head gates are clocked 0.5 ns late on purpose (their enables follow `eg_ready`); the hold buffers that this brings sit on the paths into the head registers.
 - Two of the top's 30 drawn mutants survive (22 and 25; all 20 control mutants are caught), and one of the lane's 30 and two of its control mutants (7, control 95 and 108). Each is argued from the RTL to be invisible at the ports under the specification; none of these arguments was proved with a formal tool. The reasons, and the checks written for the survivors of the clean-clone run of e214072, are in the run record *Mutants: the RTL as Yosys reads it*, section Third round.
 - Release 1.0 (7508cf0) counted overlap and late matches through a 6-bit pending count in each lane, which lost 64 events at a time under more than 63 cycles of double drops (egress was correct). The late-rule case of the backlog run found it, and the lane now adds each cycle's events at once (run record *Lane: overlap events lost in long runs of double drops*).
