@@ -241,7 +241,10 @@ if {$markers > 0 && [info exists eco_full_reroute] && $eco_full_reroute} {
 # again after each round's reroute, since the diodes' own reroute can break it on other nets. In
 # top-32 a single round mended three nets and left a fourth, rerouted for the diodes, at a ratio
 # of 230.5. The rounds are bounded; what is left after the last is reported, and sign-off's
-# antenna check judges it.
+# antenna check judges it. Each round repairs inside an incremental global route with the
+# level's own flags, because repair_antennas alone reroutes its diodes' nets without them, and
+# where the ECO's reroute had ended with congestion that the level allows, the guides were then
+# marked congested and the detailed router refused them (DRT-0352 in top-36).
 set antenna_rounds 4
 set round 0
 set antenna_left [check_antennas -report_file $out/reports/5_3_eco_antenna_0.rpt]
@@ -249,8 +252,10 @@ while {$antenna_left && $round < $antenna_rounds} {
     incr round
     puts "eco: antenna round $round: $antenna_left nets over the rule"
     remove_fillers
+    global_route -start_incremental {*}$route_incremental_args
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
     detailed_placement
+    global_route -end_incremental {*}$route_incremental_args
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
