@@ -74,6 +74,7 @@ top-35a  12-27 23:58  d53cb88   top   GDS           0.000    0.000     0.000    
 top-35b  12-28 00:00  d53cb88   top   GDS           -0.086   -0.095    0.000     0          --         627,308
 lane-c11 12-28 02:29  daf9364   lane  GDS           0.053    0.000     0.038     0          clean      916,736
 top-36   12-28 02:29  daf9364   top   ECO           0.000    0.000     -0.042    0          --         --
+top-36e  12-28 04:40  f4054ab   top   GDS           0.015    0.000     0.068     0          clean      633,950
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -265,6 +266,10 @@ Notes on the table:
   PASS, and ``--release`` PASS). top-36 stopped in its ECO with ``DRT-0352``
   (record *Top: the strip inside its outline*); its figures are those before the
   ECO, on extracted wires.
+- top-36e is top-36's routed database with the ECO of f4054ab, run by hand at 8
+  threads with the final stage, the GDS and the views in a worktree of daf9364
+  with that change; its figures are those of its sign-off run (SIGNOFF PASS),
+  area the sign-off's cell area. It is not a clean-clone run.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its

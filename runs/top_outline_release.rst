@@ -209,11 +209,79 @@ congested, and the detailed route of the round stopped::
 
 make stopped there (04:07 UTC), so the top has no sign-off, kit or own checks
 in this run. Top-34's, top-35a's and top-35b's ECOs had ended their global route
-without congestion. The miss stands in ``signoff/pending`` (``top_eco``). The
-fix on trial runs ``repair_antennas`` inside an incremental global route with
-the same flag, on a copy of top-36's routed database.
+without congestion. The miss stands in ``signoff/pending`` (``top_eco``).
 
-Not run or not checked in this record: the project's own checks, the hand-off
-kit and the integration tables on any layout with the new outline; ``signoff``
-DRC of the new outline (top-35a's was stopped when the machine ran out of
-memory with three runs side by side); the stricter antenna deck.
+Top-36e: the ECO again on top-36's routed database
+--------------------------------------------------
+
+At f4054ab each antenna round of the ECO repairs inside an incremental global
+route with the level's own flags. The ECO, the final stage, the GDS and the
+views were run with it, by hand at 8 threads, on a copy of top-36's build in a
+worktree of daf9364 with that change (top-36e, 12-28 04:40 to 05:00 UTC). The
+ECO's one antenna round mended the three nets, and the ECO ended with setup and
+hold met on extracted wires. ``signoff run`` on it, with lane-c11's sign-off
+beside it, gave SIGNOFF PASS (31 checks, lock and record included), and
+``signoff run --release`` was started on it. The hand-off kit was written from
+it (117 files, every kit SDC read back clean). The project's own checks, run on
+it with ``checks/run_all.sh``, passed flat timing (20 of 20), the port budgets
+(508 of 508) and the floorplan check (88 of 88, every outline, abstract, pin and
+lane-slot item included).
+
+.. list-table:: Top-34 against top-36e
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - top-34 (8a49cc0)
+     - top-36e
+   * - setup, slow corner, func
+     - +0.055 ns
+     - +0.015 ns
+   * - hold, fast, typical and slow corners
+     - +0.055, +0.108, +0.188 ns
+     - +0.068, +0.100, +0.173 ns
+   * - flat timing, setup (slow) and hold (fast)
+     - +0.053 ns, +0.013 ns
+     - +0.015 ns, +0.007 ns
+   * - closest lane port budget
+     - 0.136 ns (lane 1 ``fti_ev_busy``)
+     - 0.186 ns (lane 2 ``fti_ev_busy``)
+   * - region after routing
+     - 69.3% (629,677 of 908,263 um2)
+     - 69.0% (621,710 of 901,013 um2)
+   * - cell area, whole top
+     - 642,065 um2
+     - 633,950 um2
+   * - clock-pin slew, typical corner
+     - 109.6 ps
+     - 124.5 ps
+   * - port-register skew
+     - 0.322 ns
+     - 0.203 ns
+   * - static IR drop, worst net
+     - 0.23%
+     - 0.31% (VDD)
+   * - shapes beyond the die
+     - up to 0.63 um on 16 layers
+     - none
+
+Three figures got worse and one held. Setup now ends at the west store's read
+data into ``u_store.read_data[33]`` (+0.015 ns; the next, the east store's
+``read_data[94]``, +0.050 ns), a path from an SRAM output whose wire the ECO,
+which only resizes, cannot shorten; top-34's worst was +0.055 ns. The flat hold
+at the fast corner is +0.007 ns at ``eg_data[9]`` to its port, where top-34 read
++0.013 ns at ``ig_cr_tag[6]``: the flat run takes the ports' reference register
+among the lanes' too, and the top alone holds the port by 0.068 ns. The
+clock-pin slew's worst pin moved to ``u_collector.g_lane[2].u_buffer.g_entry[5].stored[2]``
+(124.5 ps, under 150), and the IR drop's worst cell is now a clock delay buffer
+above the stores' north ends (3301.2, 1042.77 um), where the TopMetal2 straps
+moved 2 um; neither was traced further. These are the figures of a run outside
+a clean clone, so release 1.1 still needs its own run.
+
+Not run or not checked in this record: a clean-clone run of f4054ab; the
+integration tables on a layout with the new outline; ``signoff`` DRC of
+top-35a (stopped when the machine ran out of memory with three runs side by
+side; top-36e's passed); the stricter antenna deck, DC current density,
+TopMetal2 spacing, the flat clock-pin slew, the scan shift and the four-state
+check on top-36e, which were still running or not started when this was
+written.

@@ -12,9 +12,9 @@ lane output into the egress stream and owns the control port.
 
 ![Routed top level](runs/psr_top_final.png)
 
-*Routed strip, metal layers (top-34 on lane-c10, the clean-clone run of
-8a49cc0): lanes 0 and 1, the top's region with its two replacement stores,
-lanes 2 and 3 (mirrored).*
+*Routed strip, metal layers (top-36e on lane-c11: the routed top of the release
+run of daf9364, its ECO run again with the ECO of f4054ab): lanes 0 and 1, the
+top's region with its two replacement stores, lanes 2 and 3 (mirrored).*
 
 **Status: release 1.1 is not signed off, and 8a49cc0 stays the last signed-off
 design.** The release run of daf9364 (`make signoff RECORD=--record` in a fresh
@@ -27,6 +27,16 @@ route's guides marked congested, and the detailed router refused them
 (`DRT-0352`), so no top sign-off, hand-off kit or own check of the release ran.
 The miss stands in `signoff/pending` (`top_eco`) with its cause and the attempt
 made so far; it is in the run record *Top: the strip inside its outline*.
+
+The fix (f4054ab) repairs each antenna round inside an incremental global route
+with the level's flags. With it the ECO, the final stage and the views were run
+again by hand on a copy of top-36's routed database (top-36e, not a clean-clone
+run): `signoff run` gave SIGNOFF PASS on it (31 checks, runs/signoff_psr_top_36e.txt),
+with setup +0.015 ns, hold +0.068 ns (fast), IR 0.31%, clock-pin slew 124.5 ps
+and no shape beyond the die, and the project's flat timing (20 of 20, hold
++0.007 ns flat), port budgets (508 of 508, the closest 0.186 ns inside),
+floorplan (88 of 88, the region at 69.0%), TopMetal2 and DC checks passed on it.
+A clean-clone run of f4054ab is what release 1.1 still needs.
 
 The signed-off design is the clean-clone run of 8a49cc0 (12-27 15:49 UTC):
 SIGNOFF PASS at the lane (lane-c10, 28 checks) and at the top (top-34, 29
@@ -73,7 +83,7 @@ sign-off*).
 | release | commit | levels | status |
 |---|---|---|---|
 | 1.0 | 7508cf0 | lane-c6, top-30 | signed off; carries the lane's counter fault (below) |
-| 1.1 | not made | lane-c11 (signed off), top-36 (stopped in its ECO) | the release run of daf9364 did not finish; 8a49cc0 (lane-c10, top-34) is the last signed-off design |
+| 1.1 | not made | lane-c11 (signed off), top-36 (stopped in its ECO), top-36e (signed off outside a clean clone) | the release run of daf9364 did not finish, and f4054ab has had no clean-clone run; 8a49cc0 (lane-c10, top-34) is the last signed-off design |
 
 To build a release, check out its commit in a fresh clone and run `make signoff`
 with an empty `build/` (about 2 h 20 min on 15 cores for 8a49cc0). The results
@@ -223,9 +233,9 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 `signoff/pending` holds one row, `top_eco`: the release run of daf9364 stopped in the top's ECO (below). Nothing that `signoff` judges is open at the lane. The open items are the checks that do not exist, the weaknesses found, and the history of the last misses.
 
-- Release 1.1: the top of the release run (top-36, daf9364) stopped in the ECO's first antenna round with `DRT-0352` (input route guides are congested). The ECO's incremental global route ended with congestion, which `-allow_congestion` lets through; `repair_antennas` then rerouted its diodes' nets without that flag, which marks the guides congested, and the detailed router refused them. Top-34's, top-35a's and top-35b's ECOs had ended their global route without congestion. The fix being tried runs `repair_antennas` inside an incremental global route with the same flag (record *Top: the strip inside its outline*). Until a clean-clone run passes, the outline fix, the shared ties, the lane input limits before the ECO, the wire model and the channel's TopMetal2 pair have been through the flow but not through sign-off or the own checks: top-35a's sign-off (before the pair's fix) passed every check that it could run but IR, which the pair's fix addresses, and its DRC was stopped by the machine's memory (klayout killed while other runs took the rest).
+- Release 1.1: the top of the release run (top-36, daf9364) stopped in the ECO's first antenna round with `DRT-0352` (input route guides are congested). The ECO's incremental global route ended with congestion, which `-allow_congestion` lets through; `repair_antennas` then rerouted its diodes' nets without that flag, which marks the guides congested, and the detailed router refused them. Top-34's, top-35a's and top-35b's ECOs had ended their global route without congestion. At f4054ab each round runs inside an incremental global route with that flag, and the ECO of top-36e ran to its end with it (record *Top: the strip inside its outline*). Against top-34, top-36e gives away setup margin (+0.015 ns against +0.055, at the west store's read data, which the ECO cannot shorten by resizing) and flat hold margin (+0.007 ns at `eg_data[9]`, against +0.013 ns at `ig_cr_tag[6]`), and reads a higher clock-pin slew (124.5 ps against 109.6) and IR drop (0.31% against 0.23%); the closest lane budget (0.186 ns against 0.136) and the region (69.0% against 69.3%) are better. Until a clean-clone run passes, these changes have been signed off only on top-36e, outside a clean clone. Top-35a's sign-off (before the TopMetal2 pair's fix) failed IR, which the pair's fix addresses, and its DRC was stopped by the machine's memory (klayout killed while other runs took the rest); top-36e's DRC passed.
 - The wire model fitted to extraction improved the global route's estimate of the worst 100 setup endpoints (worst error 0.594 to 0.082 ns in top-36, spread 0.144 to 0.037 ns), but the setup margin up to the global route could not come down: at 0.27 ns top-35b missed setup by 0.086 ns after its ECO, so it stays at 0.4 ns.
-- Top-36's ECO read the closest lane input 0.114 ns inside its budget less the margin on extracted wires, against top-34's -0.196 ns; the project's own port-budget check did not run on it.
+- Top-36's ECO read the closest lane input 0.114 ns inside its budget less the margin on extracted wires, against top-34's -0.196 ns; the project's port-budget check on top-36e read 0.186 ns to spare at the closest (lane 2's `fti_ev_busy`).
 - The integration notes' tables and kit description are still those of lane-c10 and top-34, whose outline has the overhang; they will be generated again from the release run (doc/integration_tables.py).
 
 - Top-31 (the run of 4768230) failed the clock-pin slew at the typical corner by 2.87 ps, at a collector head register 775 um from the one buffer that the tree's far-sink split gave all the far sinks of its leaf. The split now gives each group of far sinks within 80 um of one another its own buffer (e2184e9); top-33 and top-34 read 109.6 ps at their worst pin. The ECO step tried in top-32 (a buffer beside each far register, reverted) broke an antenna rule through the ECO's single round of antenna repair, and the ECO now repeats that round until no net is over the rule (e2184e9; in top-34 one round mended two nets).
