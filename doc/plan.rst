@@ -719,7 +719,9 @@ tied pin a cell of its own, so top-34's region held 5,036 ``sg13g2_tiehi``
 joins up to seven single-load ties within a 30 um square to one tie cell, seven
 so that an antenna diode still fits under the kit's fanout limit of 8. This
 removed 3,953 tie cells (28,700 um2) in the trials of release 1.1. Ties on the
-lanes' and the stores' pins keep their own cells beside the pins.
+lanes' and the stores' pins keep their own cells beside the pins. In top-37, the
+release run of release 1.1 (11fbc7b), the region holds 69.0% of its rows after
+routing (621,710 of 901,013 um2).
 
 The lane's outline follows from its cell area at the floorplan. The frozen RTL,
 with 8-entry span queues, gives 720,050 um2 of cells there, which need 1,384,712 um2

@@ -75,6 +75,8 @@ top-35b  12-28 00:00  d53cb88   top   GDS           -0.086   -0.095    0.000    
 lane-c11 12-28 02:29  daf9364   lane  GDS           0.053    0.000     0.038     0          clean      916,736
 top-36   12-28 02:29  daf9364   top   ECO           0.000    0.000     -0.042    0          --         --
 top-36e  12-28 04:40  f4054ab   top   GDS           0.015    0.000     0.068     0          clean      633,950
+lane-c12 12-28 05:26  11fbc7b   lane  GDS           0.053    0.000     0.038     0          clean      916,736
+top-37   12-28 05:26  11fbc7b   top   GDS           0.015    0.000     0.068     0          clean      633,950
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -419,6 +421,17 @@ e2184e9 (12-27 14:53 to 15:41): SIGNOFF PASS, 29 checks. ``signoff run -j 8
 (``runs/release_psr_top.txt`` now holds this run). ``signoff run -j 4 --release signoff/psr_lane.toml`` on lane-c10 in that clone
 (12-27 17:47 to 18:11): SIGNOFF PASS, 29 checks (``runs/release_psr_lane.txt``
 now holds this run).
+
+``make signoff RECORD=--record`` in a fresh clone of 11fbc7b with an empty build
+folder and the lock in place (12-28 05:26 to 08:06 UTC), the release run of
+release 1.1: lane-c12 SIGNOFF PASS (29 checks) and ``--release`` PASS
+(30 checks), top-37 SIGNOFF PASS (30 checks) and ``--release`` PASS
+(31 checks), the own checks, the scan shift, its broken-chain run and the
+four-state check as expected: 8 steps passed, 0 failed (``runs/clean_clone_signoff.txt``,
+``runs/signoff_psr_lane.txt``, ``runs/signoff_psr_top.txt``,
+``runs/release_psr_lane.txt``, ``runs/release_psr_top.txt``,
+``runs/own_checks_top37.txt``, ``runs/flat_timing_top37.txt``; record *Top: the
+strip inside its outline*, section The release run of 11fbc7b).
 
 Records
 -------

@@ -17,17 +17,17 @@ psr_lane,wire_length_um,3.16896e+06
 psr_top,bench_latency_cycles,144
 psr_top,bench_pattern_bytes,40
 psr_top,bench_throughput_mbyte_s,469.71
-psr_top,cell_area_um2,642065
-psr_top,core_area_um2,8.573e+06
+psr_top,cell_area_um2,633950
+psr_top,core_area_um2,8.52344e+06
 psr_top,die_area_um2,8.58053e+06
 psr_top,excepted_endpoints,352
 psr_top,exceptions,20
-psr_top,hold_slack_ns,0.055272
+psr_top,hold_slack_ns,0.068403
 psr_top,latency_over_bound_cycles,-2
 psr_top,max_delays_ns,8.51
 psr_top,period_ns,8.51
-psr_top,power_mw,321.827
-psr_top,setup_slack_ns,0.055056
+psr_top,power_mw,322.032
+psr_top,setup_slack_ns,0.014702
 psr_top,synth_cells,16096
 psr_top,timed_endpoints,24306
-psr_top,wire_length_um,2.5503e+06
+psr_top,wire_length_um,2.55505e+06

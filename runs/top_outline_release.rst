@@ -285,3 +285,153 @@ side; top-36e's passed); the stricter antenna deck, DC current density,
 TopMetal2 spacing, the flat clock-pin slew, the scan shift and the four-state
 check on top-36e, which were still running or not started when this was
 written.
+
+The stricter antenna deck (pass, no gate over 220; the one gate between 200 and
+220 is lane 2's 212.7, 1,466 s), the scan shift simulation of the top (pass, 4
+chains and 16 scan bits through the lanes) and the flat clock-pin slew (pass, 6
+of 6) were run on top-36e's build afterwards (12-28 05:30 to 06:00 UTC), by hand,
+beside the release run below.
+
+The release run of 11fbc7b
+--------------------------
+
+``make signoff RECORD=--record`` in a fresh clone of 11fbc7b (whose build inputs
+are f4054ab's) with an empty build folder and the lock in place, from 12-28
+05:26 UTC to 08:06 UTC, alone on the machine but for the checks on top-36e
+above. The lane (lane-c12) came out byte for byte as lane-c11 (final DEF, LEF
+and the three Liberty views) and gave SIGNOFF PASS (29 checks with the
+lock); ``signoff run --release`` passed on it (30 checks). The top (top-37)
+was built beside the lane's sign-off, and every stage up to the global route
+gave a database byte for byte top-36's. Its ECO found no setup miss at its
+0.05 ns margin on the extracted wires, put in 324 hold buffers, buffered the
+same eight hold delay cells, routed 735 touched nets again without a violation,
+and mended three nets in one antenna round, now inside an incremental global
+route with the top's flags, as in top-36e. ``signoff run`` gave SIGNOFF PASS
+(30 checks with the lock, figures those of top-36e), ``signoff run --release``
+passed (31 checks), and the project's own checks, the scan shift and its
+broken-chain run and the four-state check passed (8 steps passed, 0 failed). So release 1.1 is
+signed off, and the pending row ``top_eco`` is gone.
+
+.. list-table:: Top-34 against top-37
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - top-34 (8a49cc0)
+     - top-37 (11fbc7b)
+   * - setup, slow corner, func
+     - +0.055 ns
+     - +0.015 ns (``u_store.read_data[33]``)
+   * - hold, fast, typical and slow corners
+     - +0.055, +0.108, +0.188 ns
+     - +0.068, +0.100, +0.173 ns
+   * - flat timing, setup (slow) and hold (fast)
+     - +0.053 ns, +0.013 ns (``ig_cr_tag[6]``)
+     - +0.015 ns, +0.007 ns (``eg_data[9]``)
+   * - closest lane port budget
+     - 0.136 ns (lane 1 ``fti_ev_busy``)
+     - 0.186 ns (lane 2 ``fti_ev_busy``)
+   * - region after routing
+     - 69.3% (629,677 of 908,263 um2)
+     - 69.0% (621,710 of 901,013 um2)
+   * - cell area, whole top
+     - 642,065 um2
+     - 633,950 um2
+   * - clock-pin slew, typical corner
+     - 109.6 ps
+     - 124.5 ps
+   * - port-register skew
+     - 0.322 ns
+     - 0.203 ns
+   * - static IR drop, worst net
+     - 0.23% (VDD)
+     - 0.31% (VDD)
+   * - highest share of the DC limit
+     - 37.6% (top VSS, Metal1)
+     - 35.4% (top VDD, Metal1)
+   * - flat clock-pin slew, worst
+     - 341 ps against 1,000 ps (slow)
+     - 194 ps against 595 ps (slow)
+   * - stricter antenna deck, top's own logic
+     - 200.7 (west store)
+     - none over 200
+   * - shapes beyond the die
+     - up to 0.63 um on 16 layers
+     - none
+
+Why three figures got worse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup. The worst path of top-37 runs from the west store's ``A_DOUT[33]`` into
+``u_store.read_data[33]`` (+0.015 ns); in top-34 the same path had +0.362 ns and
+top-34's worst (+0.055 ns) was a collector path. Read on the two sign-off
+databases with the sign-off's slow SPEF:
+
+.. list-table:: ``u_store.g_store[0].u_sram.u_macro/A_DOUT[33]`` to ``u_store.read_data[33]``, slow corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - top-34
+     - top-37
+   * - clock at the SRAM's ``A_CLK``
+     - 4.399 ns
+     - 4.271 ns
+   * - clock at the capture register (after the period)
+     - 3.948 ns
+     - 3.778 ns
+   * - SRAM clocked after its capture register
+     - 0.451 ns
+     - 0.493 ns
+   * - access time
+     - 6.848 ns
+     - 6.856 ns
+   * - wire and repeaters to the register
+     - 0.558 ns (4 repeaters, the first a ``sg13g2_buf_8``)
+     - 0.840 ns (5 repeaters, the first a ``sg13g2_buf_2``)
+   * - slack
+     - +0.362 ns
+     - +0.015 ns
+
+The west store (R270) has its pins on its west edge (x = 3088.98 um), and its
+read-data registers stand east of both stores, as in top-34
+(``read_data[33]`` at (3481.9, 313.7) um, the east store's east edge at
+3471.66 um), so each of its read paths crosses both stores; a
+``sg13g2_buf_16`` repeater drives the 134 fF of the crossing. The first
+repeater of top-37 (``wire15665``, ``sg13g2_buf_2``) stands at (2958.7,
+623.7) um, about 130 um west of the pin edge, and drives the store's edge diode
+and the next repeater (50 fF, 0.240 ns); top-34's first repeater was a
+``sg13g2_buf_8``. The ECO's setup repair at its 0.05 ns margin found no miss on the
+wires extracted at its start; its hold repair (324 buffers), the reroute of
+the touched nets and sign-off's own extraction of the final layout then left
+0.015 ns. The ECO repairs setup by sizing only, so it would not have moved the
+repeater. This was read, not changed: release 1.1 keeps the path as it is, and
+the fix (the west store's read-data registers placed on its pin side, its clock
+tap nearer the capture registers' arrival, or a stronger first repeater at the
+pin edge) needs a run of its own.
+
+Flat hold. The flat run's worst hold is the output ``eg_data[9]`` at the fast
+corner (+0.007 ns). Its -min delay counts from the register nearest the mean
+clock arrival; in the flat run the lanes' registers count too, and the register
+taken (``u_lane2/class_value[0]``) is clocked 0.062 ns after the one that the top
+alone takes, so the same port holds by 0.068 ns in the top's sign-off and by
+0.007 ns flat (top-34: 0.042 ns between them, at ``ig_cr_tag[6]``). The top's
+registers stand 0.020 ns earlier against the lanes at the fast corner than in
+top-34 (mean 1.738 ns against 1.756 ns, the lanes unchanged).
+
+Clock-pin slew and IR drop. The worst clock pin (124.5 ps at
+``u_collector.g_lane[2].u_buffer.g_entry[5].stored[2]``, against 150) and the
+worst IR drop point (a clock delay buffer above the stores' north ends, where the
+TopMetal2 straps moved 2 um) were not traced further.
+
+The ECO's incremental global route ends with congestion that the top allows
+(``-allow_congestion``): in the release clone OpenROAD wrote its congestion
+report, without ``-congestion_report_file``, to a file with an unreadable name in
+the clone's root, listing two GCells of vertical congestion (capacity 0, usage 1)
+on the new nets ``net15637`` and ``net15638`` near (3564, 605) and (3542, 554) um,
+east of the stores. The file is not part of the repository; the ECO should name
+the report, which changes the ECO's inputs and was left for the next run.
+
+Not run or not checked in this record: a trial of a fix for the store's read
+path; the cause of the 0.020 ns shift of the top's registers at the fast corner;
+``.ci/run`` on 11fbc7b outside CI (it passed in CI, 620 s).

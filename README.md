@@ -12,97 +12,70 @@ lane output into the egress stream and owns the control port.
 
 ![Routed top level](runs/psr_top_final.png)
 
-*Routed strip, metal layers (top-36e on lane-c11: the routed top of the release
-run of daf9364, its ECO run again with the ECO of f4054ab): lanes 0 and 1, the
-top's region with its two replacement stores, lanes 2 and 3 (mirrored).*
+*Routed strip, metal layers (top-37 on lane-c12, the release run of 11fbc7b):
+lanes 0 and 1, the top's region with its two replacement stores, lanes 2 and 3
+(mirrored).*
 
-**Status: release 1.1 is not signed off, and 8a49cc0 stays the last signed-off
-design.** The release run of daf9364 (`make signoff RECORD=--record` in a fresh
-clone with an empty build folder, with the lock in place, from 02:29 UTC on
-12-28) gave SIGNOFF PASS at the lane (lane-c11, 29 checks with the lock) and
-`signoff run --release` passed on it (30 checks). Lane-c11's final DEF, LEF and
-Liberty views are byte for byte lane-c10's. The top (top-36) stopped in its ECO:
-the first round of antenna repair on the routed database left the global
-route's guides marked congested, and the detailed router refused them
-(`DRT-0352`), so no top sign-off, hand-off kit or own check of the release ran.
-The miss stands in `signoff/pending` (`top_eco`) with its cause and the attempt
-made so far; it is in the run record *Top: the strip inside its outline*.
-
-The fix (f4054ab) repairs each antenna round inside an incremental global route
-with the level's flags. With it the ECO, the final stage and the views were run
-again by hand on a copy of top-36's routed database (top-36e, not a clean-clone
-run): `signoff run` gave SIGNOFF PASS on it (31 checks, runs/signoff_psr_top_36e.txt),
-with setup +0.015 ns, hold +0.068 ns (fast), IR 0.31%, clock-pin slew 124.5 ps
-and no shape beyond the die, and the project's flat timing (20 of 20, hold
-+0.007 ns flat), port budgets (508 of 508, the closest 0.186 ns inside),
-floorplan (88 of 88, the region at 69.0%), TopMetal2 and DC checks passed on it.
-A clean-clone run of f4054ab is what release 1.1 still needs.
-
-The signed-off design is the clean-clone run of 8a49cc0 (12-27 15:49 UTC):
-SIGNOFF PASS at the lane (lane-c10, 28 checks) and at the top (top-34, 29
-checks), every one of the project's own checks passed (flat timing of the top
-with its four lanes, the port budgets of every lane port in every slot, the
-floorplan figures after routing, TopMetal2 spacing, DC current density, flat
-clock-pin slew and the stricter antenna deck), and so did the scan shift
+**Status: release 1.1 is 11fbc7b, signed off at both levels.** Its release run
+(`make signoff RECORD=--record` in a fresh clone of 11fbc7b with an empty build
+folder and the lock in place, 12-28 05:26 UTC to 08:06 UTC) gave SIGNOFF PASS
+at the lane (lane-c12, 29 checks) and at the top (top-37, 30
+checks), `signoff run --release` passed at both (30 and 31
+checks), and every one of the project's own checks passed: flat timing of the
+top with its four lanes (20 of 20), the port budgets of every lane port in every
+slot (508 of 508), the floorplan check after routing (88 of 88: the figures,
+every GDS layer and abstract obstruction inside the die, every pin against the
+pin plan, every lane slot), TopMetal2 spacing, DC current density, flat
+clock-pin slew and the stricter antenna deck, and so did the scan shift
 simulation through every chain, its run on a broken chain (which fails as it
-must) and the four-state check. `signoff run --release`, run by hand in that
-clone, gave SIGNOFF PASS at the top (30 checks) and at the lane (29 checks).
-Its layout has shapes up to 0.63 um beyond the strip's north and south edges
-(runs/floorplan_outline_top34.txt), which the design after it corrects. Excerpts
-of its logs are in runs/ (`clean_clone_signoff.txt`, `signoff_psr_lane.txt`,
-`signoff_psr_top.txt`, `own_checks_top34.txt`, `flat_timing_top34.txt`,
-`release_psr_lane.txt`, `release_psr_top.txt`), and the targets below are its
-figures.
+must) and the four-state check (8 steps passed, 0 failed). Excerpts are in runs/
+(`clean_clone_signoff.txt`, `signoff_psr_lane.txt`, `signoff_psr_top.txt`,
+`release_psr_lane.txt`, `release_psr_top.txt`, `own_checks_top37.txt`,
+`flat_timing_top37.txt`), and the targets below are its figures. Lane-c12's
+final DEF, LEF and Liberty views are byte for byte lane-c11's and lane-c10's.
 
-The RTL, constraints and flow of 8a49cc0
-differ from release 1.0 (7508cf0, lane-c6 and top-30) in the lane's RTL, in the top's clock tree and in the ECO stage. The lane now adds each
-cycle's overlap and late events to its counters at once. Release 1.0 passed them
-through a 6-bit pending count, which lost 64 events at a time under more than
-63 cycles of double drops (egress was correct), as the bench's new late-rule
-round showed (run record *Lane: overlap events lost in long runs of double
-drops*). The ECO times setup against the lane's budget split and puts a buffer
-beside each hold delay cell that misses setup or drives an SRAM pin (lane-c7 had
-failed on two such pins). At the top, the tree's far-sink split gives each group
-of far clock sinks that lie together its own buffer (top-31 had failed the
-clock-pin slew by 2.87 ps at one register 775 um from its split buffer), the
-ECO repeats its antenna repair until no net is over the rule, and the ECO holds
-each lane input within 0.1 ns of its port budget in its setup repair (top-33,
-the run of e2184e9, had one lane input 0.100 ns over its budget in the
-project's own check). These are in the run record *Top: far clock sinks in
-groups and the lanes' input budgets in the ECO*. The bench has new checks for
-the surviving mutants of release 1.0 (run record *Mutants: the RTL as Yosys
-reads it*, section Third round). The top's RTL was changed after the freeze
-before release 1.0, on the reports of top-8 and top-18: the collector's lane
-choice, each lane buffer's head and the head's selects are registers, with the
-egress stream the same cycle for cycle (run records *Top closure: the
-collector's grant and head registers* and *Top: the project's own checks after
-sign-off*).
+Against top-34 (8a49cc0, the last design signed off before it), top-37 gives
+away setup margin (+0.015 ns against +0.055, at the west store's read data,
+which cross both stores from an SRAM clocked 0.49 ns after its capture
+register), flat hold margin (+0.007 ns at `eg_data[9]` against +0.013 ns at
+`ig_cr_tag[6]`, through the flat run's choice of reference register), clock-pin
+slew (124.5 ps against 109.6) and IR drop (0.31% against 0.23%); the closest
+lane budget (0.186 ns against 0.136), the region (69.0% against 69.3%) and the
+port-register skew (0.203 ns against 0.322) are better. Each target is still
+met; the reasons are in the run record *Top: the strip inside its outline*,
+section The release run of 11fbc7b.
 
 ## Releases
 
 | release | commit | levels | status |
 |---|---|---|---|
 | 1.0 | 7508cf0 | lane-c6, top-30 | signed off; carries the lane's counter fault (below) |
-| 1.1 | not made | lane-c11 (signed off), top-36 (stopped in its ECO), top-36e (signed off outside a clean clone) | the release run of daf9364 did not finish, and f4054ab has had no clean-clone run; 8a49cc0 (lane-c10, top-34) is the last signed-off design |
+| 1.1 | 11fbc7b | lane-c12, top-37 | signed off in its release run (12-28); the current release |
+
+8a49cc0 (lane-c10, top-34) was signed off from a clean clone but not released:
+its layout has shapes beyond the strip's north and south edges.
 
 To build a release, check out its commit in a fresh clone and run `make signoff`
-with an empty `build/` (about 2 h 20 min on 15 cores for 8a49cc0). The results
-are those of the release's own run, because every stage gives the same result at
-the pinned thread count.
+with an empty `build/` (2 h 40 min on 15 cores for 11fbc7b). The results are
+those of the release's own run, because every stage gives the same result at the
+pinned thread count.
 
-Release 1.1, once signed off, will differ from release 1.0 in these points
-(the first two are in 8a49cc0 already, the others came after it):
+Release 1.1 differs from release 1.0 in these points:
 
 - The lane adds each cycle's overlap and late events to its counters at once
   (release 1.0 lost 64 events at a time under more than 63 cycles of double
-  drops). The lane's GDS, netlist, SPEF and Liberty views change.
+  drops; egress was correct). The lane's GDS, netlist, SPEF and Liberty views
+  change. The ECO of both levels buffers hold delay cells that miss setup or
+  drive an SRAM pin and times setup against the lane's budget split.
 - The top's clock tree gives each group of far clock sinks its own buffer, the
-  ECO repeats its antenna repair until no net is over the rule, and the ECO
+  ECO repeats its antenna repair until no net is over the rule, each round
+  inside an incremental global route with the top's own flags, and the ECO
   holds each lane input within 0.1 ns of its port budget.
 - The top's rows, straps and via stacks stop one row (3.78 um) inside the north
   and south edges, and the lanes stand at y = 3.78 um. Release 1.0 and 8a49cc0
   have shapes up to 0.63 um beyond both edges, in the GDS and in the abstract.
-  The service channel's TopMetal2 pair is centred on its rows.
+  The service channel's TopMetal2 pair is centred on its rows, and every
+  TopMetal2 strap is 2 um higher.
 - Every repair after the tree holds each lane input to its port budget, the top
   shares its tie cells, and it estimates its wires with figures fitted to
   extraction.
@@ -111,7 +84,7 @@ Release 1.1, once signed off, will differ from release 1.0 in these points
   kit's files alone (`CONSTRAINTS.txt` in the kit). The kit now carries the
   strip's own abstract `psr_top.lef` and its Liberty views at three corners.
 
-An integrator taking release 1.1 will have to take every file of the kit again: the
+An integrator taking release 1.1 has to take every file of the kit again: the
 lane's and the top's GDS, netlists and SPEF changed, the lane's LEF and Liberty
 changed with its netlist, the pins of the strip stay where they were but the
 lanes' places inside it moved, and the SDC files have new names
@@ -122,43 +95,44 @@ lanes' places inside it moved, and the SDC files have new names
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst), on the
 commit given. Sign-off figures are on wires extracted from the final layout.
+"Release run" is the clean-clone run of 11fbc7b (lane-c12, top-37).
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| lane setup, 117.5 MHz, slow corner | no negative slack | +0.053 ns (func, under the budget split), +18.38 ns (shift) | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
-| lane hold, fast corner | no negative slack | +0.038 ns | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
-| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within, clean | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
-| lane clock-pin slew, typical corner | at most 150 ps | 68.0 ps | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
-| lane static IR drop | at most 1.5% | 0.14% at 76.57 mW | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | met |
-| lane cells | 32,000 (size check 1.5 times, buffers aside) | 34,969 logic cells (45,798 synthesized), 54,393 placed | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) | within the size bar |
+| lane setup, 117.5 MHz, slow corner | no negative slack | +0.053 ns (func, under the budget split), +18.38 ns (shift) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
+| lane hold, fast corner | no negative slack | +0.038 ns | lane sign-off, release run of 11fbc7b (lane-c12) | met |
+| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within, clean | lane sign-off, release run of 11fbc7b (lane-c12) | met |
+| lane clock-pin slew, typical corner | at most 150 ps | 68.0 ps | lane sign-off, release run of 11fbc7b (lane-c12) | met |
+| lane static IR drop | at most 1.5% | 0.14% at 76.57 mW | lane sign-off, release run of 11fbc7b (lane-c12) | met |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
+| lane cells | 32,000 (size check 1.5 times, buffers aside) | 34,969 logic cells (45,798 synthesized), 54,393 placed | lane sign-off, release run of 11fbc7b (lane-c12) | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
-| strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659 | met |
-| strip shapes inside the die | every GDS layer and the abstract inside the outline (own floorplan check after routing) | top-34: 16 layers and 7 obstruction layers up to 0.63 um beyond the north and south edges | `checks/run_all.sh` floorplan items, on top-34's build (runs/floorplan_outline_top34.txt) | open: fixed in the flow of daf9364, whose release run stopped in the top's ECO |
-| release runs in `make signoff` | `signoff run --release` passes at both levels | lane-c11 PASS (30 checks); top not reached | release run of daf9364 | open at the top |
-| throughput | at least 469.5 MB/s | 469.71 MB/s | top bench in the top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| latency at 40-byte patterns | at most 160 cycles | 158 (worst run: resets, with a reset in mid-traffic), 144 (workload) | top bench in the top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| bench | every run passes | every run at both levels, 19 named reset tests | both sign-offs, clean-clone run of 8a49cc0 | met |
-| coverage | 90% of lines and branches | lane 100% and 99.09%, top 100% and 99.31% | both sign-offs, clean-clone run of 8a49cc0 | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90%; top 93.3% and 100% | both sign-offs, clean-clone run of 8a49cc0 | met |
-| top setup, slow corner | no negative slack | +0.055 ns (func), +6.87 ns (shift) | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| top hold | no negative slack | +0.055 ns (fast), +0.108 ns (typical), +0.188 ns (slow) | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| top clock-pin slew, typical corner | at most 150 ps | 109.6 ps (`u_collector.g_lane[0].u_buffer.g_entry[0].stored[93]`) | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| top port-register skew | at most 0.5 ns from the mean | 0.322 ns | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| top static IR drop | at most 1.5% | 0.23% at 322 mW with the four lanes | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, clean-clone run of 8a49cc0 (top-34) | within the size bar |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top sign-off, clean-clone run of 8a49cc0 (top-34) | met |
-| flat timing of top and four lanes | clean setup and hold, both corners and modes | PASS, 20 of 20 items: setup +0.053 ns (slow, inside lane 3), hold +0.013 ns (fast, `ig_cr_tag[6]`) | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
-| lane port budgets per instance | each lane port within its budget | PASS, 508 of 508: the closest, lane 1's `fti_ev_busy`, takes 2.624 ns outside against 2.76; lane 1's `fti_rp_data` 6.083 ns against 6.26 | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
-| top region utilization and floorplan figures after routing | at most 70% | PASS, 21 of 21 items: 69.3% of the region's rows | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
-| TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
-| DC current density | own check | PASS, 40 of 40 items: the highest share 37.6%, top VSS on Metal1 | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
-| clock-pin slew, flat | own check | PASS, 6 of 6 items: worst 341 ps against 1,000 ps at the slow corner | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
-| stricter antenna deck | no gate over the ratio of 220 | PASS, 2 of 2 items: no gate over 220; one at 212.7 (over the kit's 200) inside the class map SRAM of a lane, marked in `u_lane2` in the strip, and one at 200.7 inside the west store | `checks/run_all.sh`, clean-clone run of 8a49cc0 | met |
-| scan shift through every chain | own check | every chain of both levels passes (four lane chains of 1,685 flops, top chains of 1,647, 1,647, 1,647 and 95); a chain broken on purpose fails as it must (877 of 1,752 bits wrong) | `make scan-shift` and `make scan-shift-broken` in `make signoff`, clean-clone run of 8a49cc0 | met |
-| four-state check | no control output unknown after reset | pass | `tests/xcheck.sh` in `make signoff`, clean-clone run of 8a49cc0 | met |
+| strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659; die read again in the release run | met |
+| strip shapes inside the die | every GDS layer and the abstract inside the outline (own floorplan check after routing) | every layer of the final GDS, lanes included, and every abstract obstruction inside the die; nearest: signal wires on Metal2 0.275 um inside the south edge, pins on Metal4 at the edge | `checks/run_all.sh` floorplan items, release run of 11fbc7b (top-37); failed on top-34 (runs/floorplan_outline_top34.txt) | met |
+| release runs in `make signoff` | `signoff run --release` passes at both levels | lane PASS (30 checks), top PASS (31 checks) | release run of 11fbc7b | met |
+| throughput | at least 469.5 MB/s | 469.71 MB/s | top bench in the top sign-off, release run of 11fbc7b (top-37) | met |
+| latency at 40-byte patterns | at most 160 cycles | 158 (worst run: resets, with a reset in mid-traffic), 144 (workload) | top bench in the top sign-off, release run of 11fbc7b (top-37) | met |
+| bench | every run passes | every run at both levels, 19 named reset tests | both sign-offs, release run of 11fbc7b | met |
+| coverage | 90% of lines and branches | lane 100% and 99.09%, top 100% and 99.31% | both sign-offs, release run of 11fbc7b | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90%; top 93.3% and 100% | both sign-offs, release run of 11fbc7b | met |
+| top setup, slow corner | no negative slack | +0.015 ns (func, `u_store.read_data[33]`), +7.02 ns (shift) | top sign-off, release run of 11fbc7b (top-37) | met |
+| top hold | no negative slack | +0.068 ns (fast), +0.100 ns (typical), +0.173 ns (slow) | top sign-off, release run of 11fbc7b (top-37) | met |
+| top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations | top sign-off, release run of 11fbc7b (top-37) | met |
+| top clock-pin slew, typical corner | at most 150 ps | 124.5 ps (`u_collector.g_lane[2].u_buffer.g_entry[5].stored[2]`) | top sign-off, release run of 11fbc7b (top-37) | met |
+| top port-register skew | at most 0.5 ns from the mean | 0.203 ns | top sign-off, release run of 11fbc7b (top-37) | met |
+| top static IR drop | at most 1.5% | 0.31% (VDD) at 322 mW with the four lanes | top sign-off, release run of 11fbc7b (top-37) | met |
+| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, release run of 11fbc7b (top-37) | met |
+| top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, release run of 11fbc7b (top-37) | within the size bar |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; the record check is not applicable in a run that records) | top sign-off, release run of 11fbc7b (top-37) | met |
+| flat timing of top and four lanes | clean setup and hold, both corners and modes | PASS, 20 of 20 items: setup +0.015 ns (slow, `u_store.read_data[33]`), hold +0.007 ns (fast, `eg_data[9]`) | `checks/run_all.sh`, release run of 11fbc7b | met |
+| lane port budgets per instance | each lane port within its budget | PASS, 508 of 508: the closest, lane 2's `fti_ev_busy`, takes 2.574 ns outside against 2.76; lane 1's `fti_rp_data` 5.033 ns against 6.26 | `checks/run_all.sh`, release run of 11fbc7b | met |
+| top region utilization and floorplan after routing | at most 70%; outline, pins and lane slots as planned | PASS, 88 of 88 items: 69.0% of the region's rows (621,710 of 901,013 um2) | `checks/run_all.sh`, release run of 11fbc7b | met |
+| TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, release run of 11fbc7b | met |
+| DC current density | own check | PASS, 40 of 40 items: the highest share 35.4%, top VDD on Metal1 | `checks/run_all.sh`, release run of 11fbc7b | met |
+| clock-pin slew, flat | own check | PASS, 6 of 6 items: worst 194 ps against 595 ps at the slow corner, at the west store's clock pin | `checks/run_all.sh`, release run of 11fbc7b | met |
+| stricter antenna deck | no gate over the ratio of 220 | PASS, 2 of 2 items: no gate over 220; one at 212.7 (over the kit's 200) inside the class map SRAM of a lane, marked in `u_lane2` in the strip, none over 200 in the top's own logic | `checks/run_all.sh`, release run of 11fbc7b | met |
+| scan shift through every chain | own check | every chain of both levels passes (four lane chains of 1,685 flops, top chains of 1,647, 1,647, 1,647 and 95); a chain broken on purpose fails as it must (877 of 1,752 bits wrong) | `make scan-shift` and `make scan-shift-broken` in `make signoff`, release run of 11fbc7b | met |
+| four-state check | no control output unknown after reset | pass | `tests/xcheck.sh` in `make signoff`, release run of 11fbc7b | met |
 
 ## Size
 
@@ -176,8 +150,8 @@ give (32,000 a lane, 24,000 for the top), buffers and ties aside.
 
 | level | planned cells | logic cells (buffers and ties aside) | synthesized cells | run, commit |
 |---|---|---|---|---|
-| lane | 16,000 | 34,969 | 45,798 | lane sign-off, clean-clone run of 8a49cc0 (lane-c10) |
-| top, own logic | 12,000 | 14,770 | 16,096 (5,036 registers) | top sign-off, clean-clone run of 8a49cc0 (top-34) |
+| lane | 16,000 | 34,969 | 45,798 | lane sign-off, release run of 11fbc7b (lane-c12) |
+| top, own logic | 12,000 | 14,770 | 16,096 (5,036 registers) | top sign-off, release run of 11fbc7b (top-37) |
 | strip | 76,000 | about 154,646 (4 x 34,969 + 14,770) | | |
 
 ## Documents
@@ -218,7 +192,7 @@ want the results to outlive the checkout.
 | `make pictures` | the layout pictures in runs/ |
 | `make vectors` | regenerates tests/cases/ from the reference model |
 
-`bash .ci/run` passed on 35e158a in a fresh clone with an empty HOME (8 passed, 0 failed; 35e158a's flow up to placement is daf9364's but for the TopMetal2 pair's offset), and earlier on 2ad3fbd in 558 s; in CI it passed on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s.
+`bash .ci/run` passed on 35e158a in a fresh clone with an empty HOME (8 passed, 0 failed; 35e158a's flow up to placement is daf9364's but for the TopMetal2 pair's offset), and earlier on 2ad3fbd in 558 s; in CI it passed on 11fbc7b (release 1.1) in 620 s, on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s.
 
 Each stage keeps its database under `build/<level>/` and runs again only when
 the content of its inputs or the thread count changes. The Makefile pins one
@@ -231,24 +205,23 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 ## Open items
 
-`signoff/pending` holds one row, `top_eco`: the release run of daf9364 stopped in the top's ECO (below). Nothing that `signoff` judges is open at the lane. The open items are the checks that do not exist, the weaknesses found, and the history of the last misses.
+`signoff/pending` holds no row: nothing that `signoff` judges is open at either level. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
 
-- Release 1.1: the top of the release run (top-36, daf9364) stopped in the ECO's first antenna round with `DRT-0352` (input route guides are congested). The ECO's incremental global route ended with congestion, which `-allow_congestion` lets through; `repair_antennas` then rerouted its diodes' nets without that flag, which marks the guides congested, and the detailed router refused them. Top-34's, top-35a's and top-35b's ECOs had ended their global route without congestion. At f4054ab each round runs inside an incremental global route with that flag, and the ECO of top-36e ran to its end with it (record *Top: the strip inside its outline*). Against top-34, top-36e gives away setup margin (+0.015 ns against +0.055, at the west store's read data, which the ECO cannot shorten by resizing) and flat hold margin (+0.007 ns at `eg_data[9]`, against +0.013 ns at `ig_cr_tag[6]`), and reads a higher clock-pin slew (124.5 ps against 109.6) and IR drop (0.31% against 0.23%); the closest lane budget (0.186 ns against 0.136) and the region (69.0% against 69.3%) are better. Until a clean-clone run passes, these changes have been signed off only on top-36e, outside a clean clone. Top-35a's sign-off (before the TopMetal2 pair's fix) failed IR, which the pair's fix addresses, and its DRC was stopped by the machine's memory (klayout killed while other runs took the rest); top-36e's DRC passed.
+- Top-37 gives away margin against top-34, each target still met (run record *Top: the strip inside its outline*, section The release run of 11fbc7b). Setup: +0.015 ns at `u_store.read_data[33]` (+0.055 ns in top-34). The west store's pins face west and its read-data registers stand east of both stores, so each read path crosses both stores, from an SRAM clocked 0.49 ns after its capture register, and top-37's first repeater on that net is a `sg13g2_buf_2` about 130 um from the pin edge (0.240 ns; top-34's was a `sg13g2_buf_8`). The ECO found no setup miss at its 0.05 ns margin before its hold repair and reroute, and it repairs setup by sizing only. No fix was tried; placing those registers on the store's pin side is the next step. Flat hold: +0.007 ns at `eg_data[9]` (+0.013 ns at `ig_cr_tag[6]`): the flat run takes the ports' reference register among the lanes' registers too, here one in `u_lane2` clocked 0.062 ns after the top alone's reference, and the top's own sign-off holds the port by 0.068 ns. The clock-pin slew (124.5 ps against 109.6) and the IR drop (0.31% against 0.23%, at a clock delay buffer above the stores' north ends) were not traced further. Better: the closest lane budget (0.186 ns against 0.136), the region (69.0% against 69.3%) and the port-register skew (0.203 ns against 0.322).
+- The top's ECO ends its incremental global route with two congested GCells that `-allow_congestion` lets through, and OpenROAD then writes the congestion report to a file with an unreadable name in the checkout's root (seen in the release clone; not committed). The ECO should name the report; that changes the ECO's inputs and was left for the next run.
 - The wire model fitted to extraction improved the global route's estimate of the worst 100 setup endpoints (worst error 0.594 to 0.082 ns in top-36, spread 0.144 to 0.037 ns), but the setup margin up to the global route could not come down: at 0.27 ns top-35b missed setup by 0.086 ns after its ECO, so it stays at 0.4 ns.
-- Top-36's ECO read the closest lane input 0.114 ns inside its budget less the margin on extracted wires, against top-34's -0.196 ns; the project's port-budget check on top-36e read 0.186 ns to spare at the closest (lane 2's `fti_ev_busy`).
-- The integration notes' tables and kit description are still those of lane-c10 and top-34, whose outline has the overhang; they will be generated again from the release run (doc/integration_tables.py).
+- The release run of daf9364 (top-36) stopped in the ECO's first antenna round with `DRT-0352` (input route guides are congested): the ECO's incremental global route had ended with congestion, which `-allow_congestion` lets through, and `repair_antennas` rerouted its diodes' nets without that flag. At f4054ab each round runs inside an incremental global route with that flag; top-36e (by hand on top-36's routed database) and top-37 (the release run) ran their ECO to its end with it.
 
 - Top-31 (the run of 4768230) failed the clock-pin slew at the typical corner by 2.87 ps, at a collector head register 775 um from the one buffer that the tree's far-sink split gave all the far sinks of its leaf. The split now gives each group of far sinks within 80 um of one another its own buffer (e2184e9); top-33 and top-34 read 109.6 ps at their worst pin. The ECO step tried in top-32 (a buffer beside each far register, reverted) broke an antenna rule through the ECO's single round of antenna repair, and the ECO now repeats that round until no net is over the rule (e2184e9; in top-34 one round mended two nets).
-- Top-33 (e2184e9) then failed the project's port-budget check on one of 508 items: lane 1's `fti_rp_data[54]` took 6.360 ns outside against 6.26, through the west store's read-valid fan-out (eleven levels of `sg13g2_buf_2`, 2.64 ns) and nine wire repeaters to the lane (2.05 ns). The top's flow times a lane input only against the lane's view, so nothing held the path to its budget. The ECO now sets a limit on every lane input within 0.1 ns of its budget (8a49cc0), and top-34 reads 6.083 ns there. The flow's stages before the ECO still do not see the lane input budgets, and the ECO takes a lane's mean register arrival from its clock pin and the view's clock tree paths, which read this input 0.096 ns later than the flat check on top-33.
-- The closest lane port budget in top-34 is lane 1's `fti_ev_busy`, 2.624 ns outside against 2.76 (0.136 ns to spare), and the region holds 69.3% of its rows against 70%.
+- Top-33 (e2184e9) then failed the project's port-budget check on one of 508 items: lane 1's `fti_rp_data[54]` took 6.360 ns outside against 6.26, through the west store's read-valid fan-out (eleven levels of `sg13g2_buf_2`, 2.64 ns) and nine wire repeaters to the lane (2.05 ns). The top's flow times a lane input only against the lane's view, so nothing held the path to its budget. The ECO now sets a limit on every lane input within 0.1 ns of its budget (8a49cc0), and top-34 reads 6.083 ns there. Since d53cb88 every repair after the tree holds the lane input budgets too; the ECO takes a lane's mean register arrival from its clock pin and the view's clock tree paths, which read this input 0.096 ns later than the flat check on top-33.
 - Lane-c7 (efade61) failed its sign-off on setup, -0.094 ns from `rp_valid` into the busy flag, and on the slew at a class map SRAM's data pin, 0.626 ns against 0.595. Both pins were driven by hold delay cells that the global route's hold repair put far from their loads. The flow still closes the lane with the functional budgets and only the ECO reads the budget split, so a hold delay cell can again be placed on such a path before the ECO. Of the lane's 579 delay cells, 155 drive more than 60 um of wire.
-- The stricter antenna deck (ratio 220) marked one gate in the clean-clone run of 41b66ae: 256.8 from Metal4 on, at the east replacement store's `A_ADDR[4]`. It passes since the top puts a diode beside each store input after detailed routing and routes those nets again. The rows beside the stores' pin edges are 85 to 91% full, so those diodes stand up to 200.7 um from their places beside the pins (top-34): the router decides where each joins its net, and only the stricter deck, not the flow, shows that the gate is protected. In lane-c10 (as in lane-c8) one gate inside the class map SRAM reads 212.7 under this deck, over the kit's 200 and under the 220 that may stand (lane-c6 had none over 200), and in top-34 one gate 6.81 um inside the west store's west edge reads 200.7 (top-31 had none over 200 in the top's own logic).
-- The flat hold passes by 0.013 ns on `ig_cr_tag[6]` in top-34 (0.009 ns in top-31, 4 ps in top-30), which the flow's extra output hold did not move. The three flow settings that closed flat timing, the lane port budgets and the region's utilization after the clean-clone run of 9a32a90 are in the run record *Top: the project's own checks after sign-off*.
+- The stricter antenna deck (ratio 220) marked one gate in the clean-clone run of 41b66ae: 256.8 from Metal4 on, at the east replacement store's `A_ADDR[4]`. It passes since the top puts a diode beside each store input after detailed routing and routes those nets again. The rows beside the stores' pin edges are 85 to 91% full, so those diodes stand up to 200.7 um from their places beside the pins (top-34): the router decides where each joins its net, and only the stricter deck, not the flow, shows that the gate is protected. In lane-c12 (as in lane-c8 and lane-c10) one gate inside the class map SRAM reads 212.7 under this deck, over the kit's 200 and under the 220 that may stand (lane-c6 had none over 200). In top-34 one gate 6.81 um inside the west store's west edge read 200.7; in top-37 no gate of the top's own logic reads over 200 (nor in top-31).
+- The flat hold passes by 0.007 ns on `eg_data[9]` in top-37 (0.013 ns on `ig_cr_tag[6]` in top-34, 0.009 ns in top-31, 4 ps in top-30), which the flow's extra output hold did not move. The three flow settings that closed flat timing, the lane port budgets and the region's utilization after the clean-clone run of 9a32a90 are in the run record *Top: the project's own checks after sign-off*.
 - The top region started at 49.9% of its rows at the floorplan in top-34, against 52% within 2 points, and the floorplan check of `make ci` listed this target as waived. With the edge rows gone it starts at 50.3% (top-36), within the window, and the waiver is dropped.
-- `signoff run --release` gave SIGNOFF PASS on top-34 (30 checks, runs/release_psr_top.txt) and on lane-c10 (29 checks, runs/release_psr_lane.txt), run by hand in that clone. It is now a step of `make signoff` after each level's sign-off, and passed on lane-c11 (30 checks) in the release run of daf9364.
+- `signoff run --release` is a step of `make signoff` after each level's sign-off; it passed on lane-c12 (30 checks, runs/release_psr_lane.txt) and top-37 (31 checks, runs/release_psr_top.txt) in the release run of 11fbc7b, and earlier, run by hand, on top-34 (30) and lane-c10 (29).
 - The design has no capture mode, so the switch of `scan_en` between shifting and capture is not timed, and no test patterns were generated.
 - The lane's timing views carry no derate (written with and without the lane constraints' 5% derates they were byte for byte the same on lane-c3), so the top derates the lane's arcs once. The top's setup and hold checks at the lane's inputs, which are the views' check arcs, are not derated at all, which leaves about 0.15 ns of a lane's inside input path underated in the top's own sign-off; the flat timing check times those paths derated through the lane.
-- The leaf sizing runs before the far-sink split, so a leaf made `sg13g2_buf_4` for four registers can end up driving a split buffer far off: the flat clock-slew check's worst pin at the slow corner is such a leaf in a head-register tree (top-34: 341 ps against its 1,000 ps limit, at `clkbuf_5_18__f_u_collector.g_lane[2].u_buffer.head_clk`; 325 ps in top-31, 323 ps in top-30).
+- The leaf sizing runs before the far-sink split, so a leaf made `sg13g2_buf_4` for four registers can end up driving a split buffer far off: the flat clock-slew check's worst pin at the slow corner was such a leaf in a head-register tree in top-34 (341 ps against its 1,000 ps limit, at `clkbuf_5_18__f_u_collector.g_lane[2].u_buffer.head_clk`; 325 ps in top-31, 323 ps in top-30). In top-37 the check's worst is the west store's clock pin, 194 ps against 595 ps; the leaves were not read again.
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the project's own TopMetal2 check measures without the deck's shielding.
 - The lane still estimates its wires with the platform's figures, which give Metal5 less than half the capacitance that extraction gives; only the top has a fitted wire model.
 - The collector's head gates are clocked 0.5 ns late on purpose (their enables follow `eg_ready`); the hold buffers that this brings sit on the paths into the head registers.
