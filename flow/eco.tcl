@@ -203,8 +203,14 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental {*}$route_incremental_args -congestion_report_file $out/reports/5_3_congestion.rpt
-report_overflow $out/reports/5_3_congestion.rpt
+# The router keeps the congestion report's name as a pointer into the string that it was given,
+# and writes the report again when a later step reroutes (the antenna rounds). Given a string that
+# the Tcl call frees, that later report went to a file with an unreadable name in the working
+# folder (top-37). Keep the name in a global variable that no one changes, so the string lives
+# until the ECO ends, and every report of the ECO lands in 5_3_congestion.rpt.
+set ::eco_congestion_report $out/reports/5_3_congestion.rpt
+global_route -end_incremental {*}$route_incremental_args -congestion_report_file $::eco_congestion_report
+report_overflow $::eco_congestion_report
 filler_placement $fill_cells
 global_connect
 set start [clock seconds]
@@ -255,7 +261,8 @@ while {$antenna_left && $round < $antenna_rounds} {
     global_route -start_incremental {*}$route_incremental_args
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
     detailed_placement
-    global_route -end_incremental {*}$route_incremental_args
+    global_route -end_incremental {*}$route_incremental_args -congestion_report_file $::eco_congestion_report
+    report_overflow $::eco_congestion_report
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1

@@ -429,8 +429,16 @@ The ECO's incremental global route ends with congestion that the top allows
 report, without ``-congestion_report_file``, to a file with an unreadable name in
 the clone's root, listing two GCells of vertical congestion (capacity 0, usage 1)
 on the new nets ``net15637`` and ``net15638`` near (3564, 605) and (3542, 554) um,
-east of the stores. The file is not part of the repository; the ECO should name
-the report, which changes the ECO's inputs and was left for the next run.
+east of the stores. The file is not part of the repository. The router keeps the
+report's name as a pointer into the string that it was given (``const char*``),
+so a report written after the Tcl call had freed that string went to whatever the
+pointer then held. The ECO now keeps the name in a global variable and names it in
+every antenna round too. A first attempt, naming only the antenna round's report,
+still left such a file. With the variable, ``make top`` on a copy of the release
+run's build (12-28 08:26 to 08:37 UTC) ran the lane's and the top's ECO again: both
+ECO databases came out byte for byte the release run's, so no later stage ran
+again, the report landed in ``reports/5_3_congestion.rpt``, and no other file was
+written in the checkout.
 
 Not run or not checked in this record: a trial of a fix for the store's read
 path; the cause of the 0.020 ns shift of the top's registers at the fast corner;
