@@ -208,7 +208,7 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 `signoff/pending` holds no row: nothing that `signoff` judges is open at either level. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
 
 - Top-37 gives away margin against top-34, each target still met (run record *Top: the strip inside its outline*, section The release run of 11fbc7b). Setup: +0.015 ns at `u_store.read_data[33]` (+0.055 ns in top-34). The west store's pins face west and its read-data registers stand east of both stores, so each read path crosses both stores, from an SRAM clocked 0.49 ns after its capture register, and top-37's first repeater on that net is a `sg13g2_buf_2` about 130 um from the pin edge (0.240 ns; top-34's was a `sg13g2_buf_8`). The ECO found no setup miss at its 0.05 ns margin before its hold repair and reroute, and it repairs setup by sizing only. No fix was tried; placing those registers on the store's pin side is the next step. Flat hold: +0.007 ns at `eg_data[9]` (+0.013 ns at `ig_cr_tag[6]`): the flat run takes the ports' reference register among the lanes' registers too, here one in `u_lane2` clocked 0.062 ns after the top alone's reference, and the top's own sign-off holds the port by 0.068 ns. The clock-pin slew (124.5 ps against 109.6) and the IR drop (0.31% against 0.23%, at a clock delay buffer above the stores' north ends) were not traced further. Better: the closest lane budget (0.186 ns against 0.136), the region (69.0% against 69.3%) and the port-register skew (0.203 ns against 0.322).
-- The top's ECO ends its incremental global route with two congested GCells that `-allow_congestion` lets through. In the release run OpenROAD wrote that congestion report, during the antenna round, to a file with an unreadable name in the checkout's root (not committed): the router keeps the report's name as a pointer into a string that the Tcl call frees. Since @@ECOCOMMIT@@ the ECO keeps the name in a global variable and gives it to the antenna rounds too; run again on a copy of the release run's build, the lane's and the top's ECO databases came out byte for byte those of the release run, the report landed in `reports/5_3_congestion.rpt`, and no other file was written. Release 1.1 (11fbc7b) does not carry this change.
+- The top's ECO ends its incremental global route with two congested GCells that `-allow_congestion` lets through. In the release run OpenROAD wrote that congestion report, during the antenna round, to a file with an unreadable name in the checkout's root (not committed): the router keeps the report's name as a pointer into a string that the Tcl call frees. Since 2bb512f the ECO keeps the name in a global variable and gives it to the antenna rounds too; run again on a copy of the release run's build, the lane's and the top's ECO databases came out byte for byte those of the release run, the report landed in `reports/5_3_congestion.rpt`, and no other file was written. Release 1.1 (11fbc7b) does not carry this change.
 - The wire model fitted to extraction improved the global route's estimate of the worst 100 setup endpoints (worst error 0.594 to 0.082 ns in top-36, spread 0.144 to 0.037 ns), but the setup margin up to the global route could not come down: at 0.27 ns top-35b missed setup by 0.086 ns after its ECO, so it stays at 0.4 ns.
 - The release run of daf9364 (top-36) stopped in the ECO's first antenna round with `DRT-0352` (input route guides are congested): the ECO's incremental global route had ended with congestion, which `-allow_congestion` lets through, and `repair_antennas` rerouted its diodes' nets without that flag. At f4054ab each round runs inside an incremental global route with that flag; top-36e (by hand on top-36's routed database) and top-37 (the release run) ran their ECO to its end with it.
 
