@@ -18,6 +18,14 @@ set_kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# The router keeps the congestion report's name as a pointer into the string that it was given,
+# and writes the report again at every later reroute, so the name lives in a global variable
+# that nothing changes. Every incremental global route below ends with the level's own flags.
+set ::route_congestion_report $out/reports/5_2_route_congestion.rpt
+if {![info exists route_incremental_args]} {
+    set route_incremental_args {}
+}
+
 # route in detail
 set start [clock seconds]
 detailed_route -output_drc $out/reports/5_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
@@ -30,9 +38,6 @@ puts "route: wrote $out/5_2_routed.odb"
 # nets lose their wires and are routed again from new guides, because the detailed router alone
 # left 116 such nets open in top-28.
 if {[llength [info procs after_detailed_route]]} {
-    if {![info exists route_incremental_args]} {
-        set route_incremental_args {}
-    }
     remove_fillers
     global_route -start_incremental {*}$route_incremental_args
     set nets [after_detailed_route]
@@ -41,8 +46,8 @@ if {[llength [info procs after_detailed_route]]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental {*}$route_incremental_args -congestion_report_file $out/reports/5_2_additions_congestion.rpt
-    report_overflow $out/reports/5_2_additions_congestion.rpt
+    global_route -end_incremental {*}$route_incremental_args -congestion_report_file $::route_congestion_report
+    report_overflow $::route_congestion_report
     filler_placement $fill_cells
     global_connect
     set start [clock seconds]
@@ -51,12 +56,16 @@ if {[llength [info procs after_detailed_route]]} {
 }
 
 # Repair antennas that detailed routing left, with room made by taking the fillers out, and
-# route the changed nets again.
+# route the changed nets again. Each round repairs inside an incremental global route, as in the
+# global route stage.
 for {set round 1} {$round <= 2} {incr round} {
     if {![check_antennas -report_file $out/reports/5_route_antenna_$round.rpt]} break
     remove_fillers
+    global_route -start_incremental {*}$route_incremental_args
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
     detailed_placement
+    global_route -end_incremental {*}$route_incremental_args -congestion_report_file $::route_congestion_report
+    report_overflow $::route_congestion_report
     filler_placement $fill_cells
     global_connect
     set start [clock seconds]

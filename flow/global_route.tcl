@@ -63,14 +63,27 @@ if {[llength [info procs after_route_repair]]} {
     after_route_repair
 }
 detailed_placement
-global_route -end_incremental {*}$route_incremental_args -congestion_report_file $out/reports/5_2_congestion.rpt
-report_overflow $out/reports/5_2_congestion.rpt
+
+# The router keeps the congestion report's name as a pointer into the string that it was given,
+# and writes the report again whenever a later step reroutes. Keep the name in a global variable
+# that nothing changes, so that every report of this stage lands in 5_2_congestion.rpt and none
+# in a file named from freed memory.
+set ::route_congestion_report $out/reports/5_2_congestion.rpt
+global_route -end_incremental {*}$route_incremental_args -congestion_report_file $::route_congestion_report
+report_overflow $::route_congestion_report
 estimate_parasitics -global_routing
 report_stage $out 5_2_repaired
 report_hold $out 5_2_repaired
 
-# repair antennas by diodes
+# Repair antennas by diodes inside an incremental global route with the level's own flags,
+# because repair_antennas alone reroutes its diodes' nets without them. After a reroute that
+# ended with the congestion that a level allows, the guides are then marked congested and the
+# detailed router refuses them (DRT-0352).
+global_route -start_incremental {*}$route_incremental_args
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+detailed_placement
+global_route -end_incremental {*}$route_incremental_args -congestion_report_file $::route_congestion_report
+report_overflow $::route_congestion_report
 check_placement -verbose
 
 # Fill the rows before detailed routing, with plain fillers only, because the kit's decap cells break M1.b.
