@@ -100,7 +100,9 @@ single-word packet with no payload byte           protocol errors
 start word while the session is STOPPING          refused start words
 ================================================= ==========================
 
-The further words of a refused packet then count as words with no open packet.
+A start word in STOPPING is counted as refused whatever other rule it breaks,
+and a dropped word is counted once. The further words of a refused packet then
+count as words with no open packet.
 The egress content of a packet that lost a word is not specified. Every other
 packet is delivered as specified.
 
@@ -118,14 +120,18 @@ transfer. It comes exactly then, at the second ``core_clk`` edge after the end
 word's transfer, when the packet is alone in the block and its end word transfers
 at least 40 cycles after its previous word. A packet is alone when every other
 accepted packet has had its last credit and has left the egress whole, and
-``eg_ready`` has stayed high since its start word. Any other credit is sampled
+``eg_ready`` has stayed high since its start word. This exact timing applies to
+packets of two or more words, and whether the packet is alone is judged when its
+end word transfers. Any other credit is sampled
 on ``ig_cr_valid`` at the fourth ``core_clk`` edge after the transfer of the
 packet's previous word at the earliest, because that word must reach its lane
 first.
 
 The source keeps at most eight packets between their start word and their last
 credit. The throughput and latency figures hold for a source that presents each
-further word within 8 cycles of its credit. The credit rules of the lanes and
+further word within 8 cycles of its credit. A source answers within N cycles when
+each further word transfers at most N ``core_clk`` edges after the edge that
+samples its credit. The credit rules of the lanes and
 the top are given in *Rasalgethi-PSR specification*, section Credits and the
 context buffer.
 
@@ -148,7 +154,9 @@ line is PATTERN_BYTES + 12 bytes deep.
 
 The packets of one context leave in the order in which their start words were
 accepted, and every word of a packet leaves before the first word of the next.
-Words of packets in different contexts may interleave in any order.
+Words of packets in different contexts may interleave in any order. Because a
+tag is free from its last credit, the words of the old and the new packet of
+one tag can interleave on the egress.
 
 Control port
 ------------
@@ -166,9 +174,10 @@ inputs stable until it sees ``ctl_ack``. ``ctl_err`` and ``ctl_rdata`` stay stab
 while ``ctl_ack`` is high. ``ctl_rdata`` is 0 for a write and for an access
 answered with ``ctl_err``. The time from ``ctl_req`` to ``ctl_ack`` is not fixed,
 because every access crosses into ``core_clk`` and back. At the specified clock
-periods and away from resets, a performed access has ``ctl_ack`` high at most
-9 ``mgmt_clk`` edges after the first edge that samples ``ctl_req`` high, and a
-write to a lane (units 0 to 4) at most 8 edges after it.
+periods and away from resets, ``ctl_ack`` of a performed access rises at most
+9 ``mgmt_clk`` edges after the first edge that samples ``ctl_req`` high, and that
+of a write to a lane (units 0 to 4) at most 8 edges after it. Both counts run to
+the edge at which ``ctl_ack`` rises.
 
 An access is answered with ``ctl_err`` and has no effect when it:
 
@@ -242,7 +251,8 @@ The top enforces "STOPPED only", so such an access in another state is answered
 with ``ctl_err`` and never reaches the lane. Class widths hold 1 to 8, and other
 values are reserved. CONFIG and the pattern lengths have no reset value, so load
 them before the first session. LANE_STATUS busy is set while the lane holds a
-packet, byte, span, fetch or output word.
+packet, byte, span, fetch or output word. While ``hold`` is asserted, busy can
+stay set for an output word that the collector has already taken.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -264,7 +274,8 @@ Address Register                                               Access
 
 Writing 1 to SESSION in STOPPED or STOPPING starts the session (RUNNING).
 Writing 0 in RUNNING requests a stop (STOPPING). Other SESSION writes have no
-effect. SESSION reads 1 in RUNNING and 0 otherwise. STATUS shows neither running
+effect. Only bit 0 of the written value counts, so 0x3 starts the session from
+STOPPED and 0xFFFFFFFE requests a stop in RUNNING. SESSION reads 1 in RUNNING and 0 otherwise. STATUS shows neither running
 nor stopped while the session is STOPPING.
 
 Replacement stores
@@ -282,8 +293,9 @@ reset clears the counters. An access takes effect in the core cycle in which it
 is performed after crossing, and a top counter takes its event at the core edge
 after the port transfer that causes it. Reading a lane counter's low half latches
 its high half from the same value, and the next read of the high half returns
-the latched half (0 after reset). A write to unit 4 clears the counter in all
-four lanes.
+the latched half (0 after reset). Each lane counter has a latch of its own for
+its high half, and a clear (a write of the low half) leaves that latch as it is.
+A write to unit 4 clears the counter in all four lanes.
 
 Table formats
 -------------
@@ -320,7 +332,9 @@ Pattern lengths
 Each set has 64 lengths of 6 bits. With the match flag set, pattern p of that
 set ends at the byte, and its span is the L payload bytes ending there, where L
 is the length of p. The table generator writes 4 to ``MAX_PATTERN_BYTES``.
-The block uses any length as written. A span longer than ``MAX_PATTERN_BYTES``
+The block uses any length as written. A length of 0 gives an empty span that
+ends at the byte, so the match is kept and counted under the decision rule and
+replaces no byte. A span longer than ``MAX_PATTERN_BYTES``
 leaves less time than the fetch allowance of *Rasalgethi-PSR specification*,
 section Delay line and release rule, so its first record words can arrive after
 their first byte has left. They fall under the late rule of `Matching and
@@ -343,7 +357,8 @@ set and context is full or a record word arrives after the first byte it
 replaces has left. Both are counted in the late
 counter, and the bytes concerned leave unchanged. A record word is therefore
 written whole or, when it is late, left out whole and counted once. A span that
-finds its queue full is counted as late and not as kept. A span whose record
+finds its queue full is counted as late and not as kept, but the decision rule
+still treats it as the last kept span. A span whose record
 word is late has been counted as kept. The counters take every event of a cycle
 at once (up to two overlaps and three late matches).
 
@@ -568,8 +583,9 @@ resource, and the bench run that checks it.
        changes.
      - ``+test=resets``
    * - a control access and a management reset
-     - The host drops ``ctl_req``. An access that had crossed completes whole in
-       the core without an acknowledge. An access requested in the first cycle
+     - The host drops ``ctl_req``. An access that the block had taken before the
+       reset is performed whole or not at all, and one that had crossed
+       completes whole in the core without an acknowledge. An access requested in the first cycle
        after the release is taken once the management side has left reset and
        the core has finished, and is performed.
      - ``+test=resets``

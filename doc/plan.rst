@@ -557,7 +557,8 @@ STOPPING   refused and counted    ``ctl_err``  STOPPED when idle, RUNNING on a
 
 The session is STOPPED after a core reset. STOPPING becomes STOPPED when no
 context holds a packet, no lane is busy, every request FIFO and collector buffer
-is empty and no egress word is pending. To load new tables you:
+is empty and no egress word is pending. How soon STOPPED follows is not
+specified, so read STATUS. To load new tables you:
 
 #. stop the source at packet boundaries, so that every open packet has sent its
    end word,
@@ -1413,7 +1414,10 @@ runs, all together within 40 seconds, are:
      - What it checks
    * - ``+test=workload``
      - all eight contexts busy with back-to-back 512-byte payloads at offsets 46,
-       54 and 62, source answering in 8 cycles, throughput, activity for power
+       54 and 62, throughput, activity for power; the source transfers each
+       further word at the eighth edge after the edge that samples its credit,
+       and each start word at the eighth edge after the last credit that frees a
+       context
    * - ``+test=random``
      - interleaved packets of random length and offset, random credit delays;
        every lane idle once all packets have left
