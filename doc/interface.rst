@@ -83,6 +83,11 @@ context 0 after reset and moves past the chosen context. A context is free from
 the edge at which the last credit of its previous packet is sampled on
 ``ig_cr_valid``, so a start word that transfers at that edge can take it.
 
+The block judges every word by its state at the edge where the word transfers.
+That state fixes the word's context, the outcome of the checks below and the
+counters, also for a word that transfers at the edge where ``hold`` rises. Only
+the word's way to its lane waits until ``hold`` ends.
+
 Stream checks
 ~~~~~~~~~~~~~
 
@@ -548,7 +553,11 @@ resource, and the bench run that checks it.
      - ``ig_ready`` is low, so no word transfers.
      - ``+test=backpressure``
    * - ``hold`` and credits
-     - Credits already taken into the top are still sent, each once.
+     - Credits already taken into the top are still sent, each once. The last
+       credit that the top returns with an end word goes out with that word's
+       way to its lane, so for an end word that transfers at the edge where
+       ``hold`` rises it is sampled on ``ig_cr_valid`` at the second
+       ``core_clk`` edge after ``ig_ready`` rises again at the earliest.
      - ``+test=backpressure``
    * - ``hold`` and the egress stream
      - Words in the collector keep leaving, which is how ``hold`` ends.

@@ -360,9 +360,9 @@ reports a room level for each context on ``cr_room``, which is set while U(c) is
 6 bytes or fewer (``ROOM_THRESHOLD_BYTES``), the packet queue has room and no
 packet of the context is waiting for its first payload byte. When the top
 accepts the end word of an open packet and the room level of its context is
-set, it returns the last credit in the next cycle and forwards the end word with
-``fd_last_sent`` set. The lane then sends no last credit for that packet. In
-every other case the lane sends the last credit by the rule above.
+set, it forwards the end word with ``fd_last_sent`` set and returns the last
+credit in the cycle of that forward. The lane then sends no last credit for that
+packet. In every other case the lane sends the last credit by the rule above.
 
 The top returns each credit by tag, one a cycle. The last credit retires the
 packet and frees its context. The source keeps at most eight packets between
@@ -538,6 +538,27 @@ branches. A valid that leaves frozen logic for ungated logic is taken only in a
 cycle when its producing register was clocked at the edge before, so no credit,
 event or word is taken twice. While ``hold`` is asserted no lane traffic port
 transfers anything and ``ig_ready`` is low, while the register bus keeps working.
+
+The ingress judges a word in the cycle after its transfer whether or not ``hold``
+rose at that edge. The context choice, the stream checks, the context map, the
+free pointer and the counters all act in that cycle, because the session, the
+control port and the credit return keep running during ``hold`` and would
+otherwise change the outcome. Only the forward waits. When ``hold`` blocks the
+feed registers, the decision (lane, context and ``fd_last_sent``) is kept in
+registers beside the word, which stays in the ingress register because
+``ig_ready`` is low, and both go to the feed in the first cycle without ``hold``.
+At most one word waits this way, and the session does not count the ingress as
+idle until it has left.
+
+An early last credit leaves in the cycle of its end word's forward, so it waits
+with a held end word. Its context therefore stays busy until the end word is in
+the feed register. No word transfers before the held forward leaves, because
+``ig_ready`` is low until that cycle, so a start word that takes the freed
+context reaches the feed at least one cycle after the end word, on the same
+path to the same lane. The credit is sent once, from the decision that the end
+word carries as ``fd_last_sent``, and the lane sends none for that packet. The
+lane is frozen while the word waits, so it runs at least as many cycles from the
+room level to the next start word's write as it does without ``hold``.
 
 Session
 -------

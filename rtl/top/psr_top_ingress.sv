@@ -79,13 +79,17 @@ module psr_top_ingress (
   logic [2:0]  free_step;
   logic        free_found;
   logic [2:0]  free_context;
-  logic        advance;
+  logic        judge;
   logic        start_refused;
   logic        start_accepted;
   logic        word_accepted;
   logic        word_error;
   logic        early_last;
   logic [2:0]  target_context;
+  logic [3:0]  judged_valid;
+  logic [3:0]  held_valid;
+  logic        held_context;
+  logic        held_early;
   logic        accept;
   logic        word_clk;
 
@@ -96,7 +100,7 @@ module psr_top_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-    end else if (!hold) begin
+    end else begin
       in_valid <= accept;
     end
   end
@@ -129,11 +133,12 @@ module psr_top_ingress (
   assign open_hit = tag_hit & context_open;
   assign hit_outstanding = |(open_hit & context_outstanding);
 
-  // encode the open context
+  // Encode the busy context of the tag, which stays busy until the last credit goes, so a
+  // held end word still finds it for its early last credit.
   always_comb begin
     hit_context = 3'd0;
     for (int i = 0; i < 8; i++) begin
-      if (open_hit[i]) begin
+      if (tag_hit[i]) begin
         hit_context = i[2:0];
       end
     end
@@ -160,8 +165,9 @@ module psr_top_ingress (
 
   assign free_context = free_pointer + free_step;
 
-  // classify the word
-  assign advance = in_valid & ~hold;
+  // Judge the word in the cycle after its transfer whatever hold does, because the map,
+  // the session and the credits keep moving while hold delays the forward.
+  assign judge = in_valid;
   assign start_refused = in_sop & session_stopping;
   assign start_accepted = in_sop & ~session_stopping & ~(|tag_hit) & ~no_payload & free_found;
   assign word_accepted = ~in_sop & hit_outstanding;
@@ -169,23 +175,45 @@ module psr_top_ingress (
   assign target_context = in_sop ? free_context : hit_context;
 
   // Return the last credit with the end word itself where its lane reports room, which
-  // saves the end word's trip through the lane and the lane's credit back to the top.
+  // saves the end word's trip through the lane and the lane's credit back to the top. The
+  // credit leaves with the forward, so the context is freed only once the end word is in
+  // the feed register, ahead of any later start word.
   assign early_last = ~in_sop & in_eop & hit_outstanding & lane_room[hit_context];
-  assign early_valid = advance & early_last;
+  assign early_valid = ~hold & ((judge & early_last) | held_early);
   assign early_context = hit_context;
 
   // forward to the lane
   always_comb begin
-    forward_valid = 4'd0;
-    if (advance && (start_accepted || word_accepted)) begin
-      forward_valid[target_context[1:0]] = 1'b1;
+    judged_valid = 4'd0;
+    if (judge && (start_accepted || word_accepted)) begin
+      judged_valid[target_context[1:0]] = 1'b1;
     end
   end
 
-  assign forward_context = target_context[2];
+  // Keep the decision while hold blocks the feed, and forward it from these registers
+  // once hold drops, since the map has already moved on. The word itself waits in the
+  // ingress register, which takes no new word until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 4'd0;
+      held_early <= 1'b0;
+    end else begin
+      held_valid <= hold ? forward_valid : 4'd0;
+      held_early <= hold & forward_last_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (judge) begin
+      held_context <= target_context[2];
+    end
+  end
+
+  assign forward_valid = judged_valid | held_valid;
+  assign forward_context = judge ? target_context[2] : held_context;
   assign forward_sop = in_sop;
   assign forward_eop = in_eop;
-  assign forward_last_sent = early_last;
+  assign forward_last_sent = judge ? early_last : held_early;
   assign forward_tag = in_tag;
   assign forward_offset = in_offset;
   assign forward_bytes = in_bytes;
@@ -199,14 +227,14 @@ module psr_top_ingress (
       context_outstanding <= 8'd0;
       free_pointer <= 3'd0;
     end else begin
-      if (advance && start_accepted) begin
+      if (judge && start_accepted) begin
         context_busy[free_context] <= 1'b1;
         context_open[free_context] <= ~in_eop;
         context_outstanding[free_context] <= 1'b0;
         free_pointer <= free_context + 3'd1;
       end
 
-      if (advance && word_accepted) begin
+      if (judge && word_accepted) begin
         context_outstanding[hit_context] <= 1'b0;
         if (in_eop) begin
           context_open[hit_context] <= 1'b0;
@@ -226,13 +254,13 @@ module psr_top_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (advance && start_accepted) begin
+    if (judge && start_accepted) begin
       context_tag[free_context] <= in_tag;
     end
   end
 
   assign contexts_free = ~(|context_busy);
-  assign ingress_empty = ~in_valid;
+  assign ingress_empty = ~in_valid & ~(|held_valid);
 
   // count starts and errors
   always_ff @(posedge clk) begin
@@ -243,19 +271,19 @@ module psr_top_ingress (
     end else begin
       if (clear_accepted) begin
         starts_accepted <= 32'd0;
-      end else if (advance && start_accepted) begin
+      end else if (judge && start_accepted) begin
         starts_accepted <= starts_accepted + 32'd1;
       end
 
       if (clear_refused) begin
         starts_refused <= 32'd0;
-      end else if (advance && start_refused) begin
+      end else if (judge && start_refused) begin
         starts_refused <= starts_refused + 32'd1;
       end
 
       if (clear_errors) begin
         protocol_errors <= 32'd0;
-      end else if (advance && word_error) begin
+      end else if (judge && word_error) begin
         protocol_errors <= protocol_errors + 32'd1;
       end
     end
