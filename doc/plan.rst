@@ -597,9 +597,13 @@ Resets
 Each reset passes a two-flop synchronizer (``psr_sync2``) in its own domain, on
 assertion as well as on release. Every flop therefore sees its reset
 synchronously, and no SRAM pin, no register that drives one and ``hold`` change
-except at a clock edge. The lanes receive the core reset registered once more as
-``rst_n``. Tables (SRAM contents, pattern lengths, class widths) keep their
-contents through either reset.
+except at a clock edge. Lanes 1 and 2 receive the core reset registered once
+more as ``rst_n``, and lanes 0 and 3 registered twice. Everything an outer lane
+receives from the top, the register bus included, passes the inner lane's
+feedthrough register and arrives one cycle later, and so does its reset. A core
+reset therefore meets every lane at the same step of a broadcast access, which is
+performed in all four lanes or in none. Tables (SRAM contents, pattern lengths,
+class widths) keep their contents through either reset.
 
 A core reset alone aborts every packet and empties every context, buffer and
 FIFO. It returns the session to STOPPED, clears the counters, lowers ``hold``,
@@ -618,17 +622,22 @@ acknowledge is low before it starts a new access.
 No port accepts a transfer while the logic behind it is in reset. ``ig_ready``,
 ``ig_cr_valid`` and ``eg_valid`` are low from the first edge of a core reset in
 the core logic. ``ctl_ack`` stays low during a management reset, and an access
-during a core reset is answered with ``ctl_err`` and has no effect. The lanes
-leave reset one cycle after the top's core logic. The top sends them nothing in
-that cycle, since the session is STOPPED and a control access needs more than
-one cycle to cross.
+during a core reset is answered with ``ctl_err`` and has no effect. Lanes 1 and 2
+leave reset one cycle after the top's core logic, and lanes 0 and 3 one cycle
+after them. The top sends the lanes nothing in those cycles, since the session
+is STOPPED and a control access needs more than two cycles to cross. While an
+outer lane is still in reset and its inner lane is not, the outer lane's valids
+and busy level hold their reset values, so the inner lane's feedthrough passes
+nothing on. At the start of a reset an outer lane runs one cycle longer than its
+inner lane, and what it sends in that cycle meets the inner lane's feedthrough
+in reset.
 
 =============== ================================ ==================================================
 Reset           Minimum length                   What it must cover
 =============== ================================ ==================================================
 ``core_rst_n``  16 ``core_clk`` cycles (136 ns)  1 cycle of pin phase, 2 synchronizer stages, the
-                                                 lanes' extra register and 1 edge to act
-                                                 (5 cycles), and being seen by the management
+                                                 outer lanes' two extra registers and 1 edge to
+                                                 act (6 cycles), and being seen by the management
                                                  side, 3 ``mgmt_clk`` cycles (60 ns, 7.1 core
                                                  cycles), with a margin of 2 on the longer
 ``mgmt_rst_n``  8 ``mgmt_clk`` cycles (160 ns)   1 cycle of pin phase, 2 synchronizer stages and

@@ -50,6 +50,7 @@ module psr_top (
   // resets and clocks
   logic             core_reset_n;
   logic             lane_reset_n;
+  logic             outer_lane_reset_n;
   logic             mgmt_reset_n;
   logic             lane_clk;
   logic             hold;
@@ -207,13 +208,14 @@ module psr_top (
 
   // reset synchronizers
   psr_top_reset u_reset (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
-    .mgmt_clk     (mgmt_clk),
-    .mgmt_rst_n   (mgmt_rst_n),
-    .core_reset_n (core_reset_n),
-    .lane_reset_n (lane_reset_n),
-    .mgmt_reset_n (mgmt_reset_n)
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .mgmt_clk           (mgmt_clk),
+    .mgmt_rst_n         (mgmt_rst_n),
+    .core_reset_n       (core_reset_n),
+    .lane_reset_n       (lane_reset_n),
+    .outer_lane_reset_n (outer_lane_reset_n),
+    .mgmt_reset_n       (mgmt_reset_n)
   );
 
   // gate the lane-side logic with hold
@@ -454,7 +456,7 @@ module psr_top (
   // west outer lane
   psr_lane u_lane0 (
     .core_clk          (core_clk),
-    .rst_n             (lane_reset_n),
+    .rst_n             (outer_lane_reset_n),
     .hold              (hold),
     .lane_id           (2'd0),
     .scan_en           (scan_en),
@@ -850,7 +852,7 @@ module psr_top (
   // east outer lane
   psr_lane u_lane3 (
     .core_clk          (core_clk),
-    .rst_n             (lane_reset_n),
+    .rst_n             (outer_lane_reset_n),
     .hold              (hold),
     .lane_id           (2'd3),
     .scan_en           (scan_en),

@@ -6,6 +6,7 @@ module psr_top_reset (
   input  logic mgmt_rst_n,
   output logic core_reset_n,
   output logic lane_reset_n,
+  output logic outer_lane_reset_n,
   output logic mgmt_reset_n
 );
 
@@ -21,6 +22,13 @@ module psr_top_reset (
   // register it once more for the lanes
   always_ff @(posedge core_clk) begin
     lane_reset_n <= core_reset_n;
+  end
+
+  // Delay the outer lanes' reset by one more cycle, because their register bus and traffic
+  // pass the inner lanes' feedthrough register. A reset then meets every lane at the same
+  // step of a broadcast access.
+  always_ff @(posedge core_clk) begin
+    outer_lane_reset_n <= lane_reset_n;
   end
 
   // synchronize the management reset
