@@ -360,9 +360,9 @@ reports a room level for each context on ``cr_room``, which is set while U(c) is
 6 bytes or fewer (``ROOM_THRESHOLD_BYTES``), the packet queue has room and no
 packet of the context is waiting for its first payload byte. When the top
 accepts the end word of an open packet and the room level of its context is
-set, it returns the last credit in the next cycle and forwards the end word with
-``fd_last_sent`` set. The lane then sends no last credit for that packet. In
-every other case the lane sends the last credit by the rule above.
+set, it forwards the end word with ``fd_last_sent`` set and returns the last
+credit in the cycle of that forward. The lane then sends no last credit for that
+packet. In every other case the lane sends the last credit by the rule above.
 
 The top returns each credit by tag, one a cycle. The last credit retires the
 packet and frees its context. The source keeps at most eight packets between
@@ -539,6 +539,27 @@ cycle when its producing register was clocked at the edge before, so no credit,
 event or word is taken twice. While ``hold`` is asserted no lane traffic port
 transfers anything and ``ig_ready`` is low, while the register bus keeps working.
 
+The ingress judges a word in the cycle after its transfer whether or not ``hold``
+rose at that edge. The context choice, the stream checks, the context map, the
+free pointer and the counters all act in that cycle, because the session, the
+control port and the credit return keep running during ``hold`` and would
+otherwise change the outcome. Only the forward waits. When ``hold`` blocks the
+feed registers, the decision (lane, context and ``fd_last_sent``) is kept in
+registers beside the word, which stays in the ingress register because
+``ig_ready`` is low, and both go to the feed in the first cycle without ``hold``.
+At most one word waits this way, and the session does not count the ingress as
+idle until it has left.
+
+An early last credit leaves in the cycle of its end word's forward, so it waits
+with a held end word. Its context therefore stays busy until the end word is in
+the feed register. No word transfers before the held forward leaves, because
+``ig_ready`` is low until that cycle, so a start word that takes the freed
+context reaches the feed at least one cycle after the end word, on the same
+path to the same lane. The credit is sent once, from the decision that the end
+word carries as ``fd_last_sent``, and the lane sends none for that packet. The
+lane is frozen while the word waits, so it runs at least as many cycles from the
+room level to the next start word's write as it does without ``hold``.
+
 Session
 -------
 
@@ -577,9 +598,13 @@ Resets
 Each reset passes a two-flop synchronizer (``psr_sync2``) in its own domain, on
 assertion as well as on release. Every flop therefore sees its reset
 synchronously, and no SRAM pin, no register that drives one and ``hold`` change
-except at a clock edge. The lanes receive the core reset registered once more as
-``rst_n``. Tables (SRAM contents, pattern lengths, class widths) keep their
-contents through either reset.
+except at a clock edge. Lanes 1 and 2 receive the core reset registered once
+more as ``rst_n``, and lanes 0 and 3 registered twice. Everything an outer lane
+receives from the top, the register bus included, passes the inner lane's
+feedthrough register and arrives one cycle later, and so does its reset. A core
+reset therefore meets every lane at the same step of a broadcast access, which is
+performed in all four lanes or in none. Tables (SRAM contents, pattern lengths,
+class widths) keep their contents through either reset.
 
 A core reset alone aborts every packet and empties every context, buffer and
 FIFO. It returns the session to STOPPED, clears the counters, lowers ``hold``,
@@ -598,17 +623,22 @@ acknowledge is low before it starts a new access.
 No port accepts a transfer while the logic behind it is in reset. ``ig_ready``,
 ``ig_cr_valid`` and ``eg_valid`` are low from the first edge of a core reset in
 the core logic. ``ctl_ack`` stays low during a management reset, and an access
-during a core reset is answered with ``ctl_err`` and has no effect. The lanes
-leave reset one cycle after the top's core logic. The top sends them nothing in
-that cycle, since the session is STOPPED and a control access needs more than
-one cycle to cross.
+during a core reset is answered with ``ctl_err`` and has no effect. Lanes 1 and 2
+leave reset one cycle after the top's core logic, and lanes 0 and 3 one cycle
+after them. The top sends the lanes nothing in those cycles, since the session
+is STOPPED and a control access needs more than two cycles to cross. While an
+outer lane is still in reset and its inner lane is not, the outer lane's valids
+and busy level hold their reset values, so the inner lane's feedthrough passes
+nothing on. At the start of a reset an outer lane runs one cycle longer than its
+inner lane, and what it sends in that cycle meets the inner lane's feedthrough
+in reset.
 
 =============== ================================ ==================================================
 Reset           Minimum length                   What it must cover
 =============== ================================ ==================================================
 ``core_rst_n``  16 ``core_clk`` cycles (136 ns)  1 cycle of pin phase, 2 synchronizer stages, the
-                                                 lanes' extra register and 1 edge to act
-                                                 (5 cycles), and being seen by the management
+                                                 outer lanes' two extra registers and 1 edge to
+                                                 act (6 cycles), and being seen by the management
                                                  side, 3 ``mgmt_clk`` cycles (60 ns, 7.1 core
                                                  cycles), with a margin of 2 on the longer
 ``mgmt_rst_n``  8 ``mgmt_clk`` cycles (160 ns)   1 cycle of pin phase, 2 synchronizer stages and
