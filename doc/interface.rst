@@ -280,8 +280,9 @@ Address Register                                               Access
 Writing 1 to SESSION in STOPPED or STOPPING starts the session (RUNNING).
 Writing 0 in RUNNING requests a stop (STOPPING). Other SESSION writes have no
 effect. Only bit 0 of the written value counts, so 0x3 starts the session from
-STOPPED and 0xFFFFFFFE requests a stop in RUNNING. SESSION reads 1 in RUNNING and 0 otherwise. STATUS shows neither running
-nor stopped while the session is STOPPING.
+STOPPED and 0xFFFFFFFE requests a stop in RUNNING. SESSION reads 1 in RUNNING
+and 0 otherwise. STATUS shows neither running nor stopped while the session is
+STOPPING.
 
 Replacement stores
 ~~~~~~~~~~~~~~~~~~
