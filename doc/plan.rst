@@ -336,7 +336,7 @@ byte. At the port's highest packet rate, 64-byte frames with 20 bytes of preambl
 and gap at 2.5 Gb/s, packets arrive at 3.72 million a second, one every 31.6
 cycles. Spread over eight contexts, a context receives one every 253 cycles on
 average, so 4 entries leave room for bursts. Only a burst of short packets into
-one context, one per credit loop of 16 cycles, can fill the queue, and then only
+one context, one per credit loop of 12 to 14 cycles, can fill the queue, and then only
 its last credit waits.
 
 Credits and the context buffer
@@ -345,11 +345,12 @@ Credits and the context buffer
 The start word of a packet needs no credit. Every further word needs one, and a
 packet has at most one credit outstanding. U(c) is the number of payload bytes
 of context c that are buffered and not yet scanned, whichever packet they belong
-to. The lane sends:
+to. The lane judges its credits on the state after each edge, with the word
+written and the byte taken at that edge, and sends:
 
 - a credit for the open packet when it has no credit outstanding, its end word
   has not arrived, and U(c) is 10 bytes or fewer (``CREDIT_THRESHOLD_BYTES``),
-- the last credit once the end word has arrived, U(c) is 16 bytes or fewer
+- the last credit once the end word has arrived, U(c) is 14 bytes or fewer
   (``LAST_CREDIT_THRESHOLD_BYTES``), the packet queue has room (see above), and
   no packet of the context is still waiting for its first payload byte to reach
   the delay line. Without the last condition a run of single-word packets behind
@@ -367,71 +368,104 @@ every other case the lane sends the last credit by the rule above.
 The top returns each credit by tag, one a cycle. The last credit retires the
 packet and frees its context. The source keeps at most eight packets between
 their start word and their last credit, so a context holds at most the tail of
-one retired packet and the words of one open packet.
+one retired packet and the words of one open packet. The thresholds are the same
+in every lane, so that one lane abstract serves all four slots.
 
 Credit loop
 ~~~~~~~~~~~
 
-The loop runs from the lane's credit decision to the word it asks for, written
-into the context buffer. For an outer lane and a source that answers within
-8 cycles it takes:
+The loop runs from the edge at which the lane decides a credit to the edge at
+which the word it asks for is written into the context buffer. The top reads an
+inner lane (``u_lane1``, ``u_lane2``) directly and an outer lane through the
+feedthrough of its neighbour, in both directions. For a source that presents the
+word at the edge that samples its credit, the steps fall on these edges after the
+decision:
 
-============================================ ======
-Step                                         Cycles
-============================================ ======
-lane credit register (``cr_``)               1
-feedthrough register                         1
-top credit register (``ig_cr_valid``)        1
-source answer, at most                       8
-ingress register                             1
-tag lookup and distributor                   1
-feed register (``fd_``) and feedthrough      2
-context buffer write                         1
-total                                        16
-============================================ ======
+============================================ ===== =====
+Step                                         Inner Outer
+============================================ ===== =====
+lane credit register (``cr_``)               0     0
+feedthrough register                         \-    1
+top credit register (``ig_cr_valid``)        1     2
+word transfers into the ingress register     2     3
+feed register (``fd_``)                      3     4
+feedthrough register                         \-    5
+context buffer write                         4     6
+bytes scanned after the decision             2     3
+============================================ ===== =====
 
-The inner lanes save the two feedthrough cycles. A source that answers at once
-gives a loop of 8 cycles.
+A context takes a byte every second edge, so the bytes scanned are exactly half
+the loop. A source that answers in 8 cycles adds 8 edges and 4 bytes, giving
+loops of 12 and 14 edges that scan 6 and 7 bytes. A credit that waits in the top
+behind the credits of other contexts makes the loop longer, never shorter.
+
+The early last credit has its own loop. It starts at the edge whose state the
+room level shows when the top accepts the end word at edge X. That is edge X in
+an inner lane and X - 1 in an outer one, because the level passes one
+feedthrough register. The credit is on ``ig_cr_valid`` from X + 1 at the
+earliest, so with a source that answers at once the next start word transfers
+at X + 2 and is written at X + 4 in an inner lane and X + 5 in an outer one. The
+end word itself is written at X + 2 or X + 3. The loop therefore also scans
+2 bytes in an inner lane and 3 in an outer one, and 6 and 7 with a source that
+answers in 8 cycles.
 
 Thresholds
 ~~~~~~~~~~
 
-During a 16-cycle loop a context scans 8 bytes. With a threshold of 10, 2 bytes
-(4 cycles) are still unscanned when the word arrives, so no slot is lost. The
-same 4 cycles absorb a credit that waits in the top behind the credits of other
+The credit threshold keeps the context fed. A source that answers in 8 cycles
+gives a loop that scans 6 or 7 bytes, so with a threshold of 10 at least 3 bytes
+(6 cycles) are still unscanned when the word arrives and no slot is lost. The
+same cycles absorb a credit that waits in the top behind the credits of other
 contexts.
 
-The last credit frees the context, and the next packet's start word arrives one
-loop later, when 16 - 8 = 8 bytes are left. A start word at payload offset 46, 54
-or 62 adds only 2 payload bytes, which makes U(c) = 10, so its own credit goes
-out at once and its second word arrives one loop later with 2 bytes to spare.
-A threshold of 16 is thus the smallest that covers two loops behind a 2-byte
-start word with the margin of the first rule.
+The last-credit threshold is an upper limit, because every byte ahead of the
+next start word adds 2 cycles to its wait. The end word's own credit was sent
+with U(c) at most 10, and the end word adds at most 8 bytes one loop later, so
+U(c) is at most 18 - 2 = 16 after its write in an inner lane and 18 - 3 = 15 in
+an outer one with a source that answers at once (12 and 11 with one that answers
+in 8 cycles). The start word that takes the freed context is written one loop
+after the last credit. The bytes ahead of it are therefore at most the smaller of
+the threshold and that count, less the bytes that the loop scans. The early last
+credit leaves at most 6 bytes, to which the end word adds 8.
 
-The thresholds are also an upper limit, because every byte ahead of an arriving
-word adds 2 cycles to its wait. With the 8-cycle loop of a source that answers at
-once, a start word finds up to 16 - 4 = 12 bytes ahead, a wait of 24 cycles,
-which is the worst case of the latency budget below.
+================================== ===== ====================== ======================
+Path                               Lane  Source at once         Source in 8 cycles
+================================== ===== ====================== ======================
+lane's last credit                 inner min(14, 16) - 2 = 12   min(14, 12) - 6 = 6
+lane's last credit                 outer min(14, 15) - 3 = 11   min(14, 11) - 7 = 4
+top's early last credit            inner 6 + 8 - 2 = 12         6 + 8 - 6 = 8
+top's early last credit            outer 6 + 8 - 3 = 11         6 + 8 - 7 = 7
+================================== ===== ====================== ======================
 
-At a credit, the unscanned bytes (at most 16, or 10) occupy at most three words:
+An outer lane scans one byte more in each loop, but its start word also takes one
+cycle more to reach the buffer and its output word one cycle more to reach the
+collector, so its bytes see the same latency as those of an inner lane. With
+12 bytes ahead in an inner lane the wait is 24 cycles, which is what the latency
+budget below allows. Each byte of threshold above 14 adds 2 cycles, up to 16 in
+an inner lane and 15 in an outer one, so 14 is the largest threshold that keeps
+the bound in every slot. The early last credit with its threshold of 6 reaches
+the same 12 and 11 bytes, so neither path is worse than the other.
+
+The last-credit threshold costs no throughput, because with a source that answers
+in 8 cycles U(c) is at most 12 after the end word's write, and the last credit
+still leaves at that edge. The next start word then finds at most 8 bytes ahead
+(table above). A start word at payload offset 46, 54 or 62 adds only 2 payload
+bytes, which makes U(c) at most 10, so its own credit goes out at once and its second word
+arrives one loop later with bytes to spare.
+
+At a credit, the unscanned bytes (at most 14, or 10) occupy at most three words:
 a partly scanned word, one full word and an end or start word. The word in
-flight is the fourth, so 4 words a context suffice. The shortest loop scans
-4 bytes before the word arrives, enough to retire a 1-byte word ahead of it, so
-short packets cannot stack a fifth.
+flight is the fourth, so 4 words a context suffice. The shortest loop, 4 edges in
+an inner lane, scans 2 bytes before the word arrives, enough to retire a
+partly scanned word with 1 or 2 bytes left ahead of it, and the last credit
+waits for every packet of the context to reach the delay line, so short packets
+cannot stack a fifth.
 
-The room level stands in for the last credit's rule before the end word has
-arrived, and its threshold of 6 keeps the same limits. The end word adds at most
-8 bytes, so the context holds at most 14 when it arrives, within the 16 of the
-lane's rule. The level is a register, and the top reads it directly from an inner
-lane and through one feedthrough stage from an outer one. From that register to
-the write of the next start word at least 4 cycles pass in an inner lane and 6
-in an outer one, in which the context scans at least 2 bytes. With a source that
-answers at once the start word therefore finds at most 6 + 8 - 2 = 12 bytes
-ahead, as with the lane's last credit, and with a source that answers in
-8 cycles at most 8. While the level is set no other packet has bytes in the
-context and a full word would exceed 6 bytes, so the context holds at most one
-partly scanned word. With the end word, the next start word and the word it asks
-for, that makes at most the 4 words of the buffer.
+While the room level is set no other packet has bytes in the context and a full
+word would exceed 6 bytes, so the context holds at most one partly scanned word.
+The end word adds at most 8 bytes, so the context holds at most 14 when it
+arrives, within the lane's own threshold. With the end word, the next start word
+and the word it asks for, that makes at most the 4 words of the buffer.
 
 At every packet boundary three loops follow each other: the credit for the end
 word, the last credit and the credit for the next packet's second word. The end
@@ -448,27 +482,32 @@ Latency budget
 
 Every payload byte must leave at most 80 + 2P cycles (160 at P = 40) after its
 ingress word was accepted, for a source that answers within 8 cycles and an
-egress that is never stalled. The budget for the worst byte in an outer lane is:
+egress that is never stalled. The worst byte is one of the start word that takes
+a context freed by a last credit, with the bytes ahead of it from the table in
+`Thresholds`_:
 
-=========================================================== ========= =========
-Stage                                                       Source in Source at
-                                                            8 cycles  once
-=========================================================== ========= =========
-ingress register, tag lookup, feed register, feedthrough    4         4
-wait behind the bytes ahead in the context                  16        24
-byte position in the word and output packing, together      14        14
-class map read, transition, match decode                    5         5
-delay line, 52 bytes at 2 cycles                            104       104
-output register, feedthrough, collector arbitration,        7         7
-egress register
-total (bound 160)                                           150       158
-=========================================================== ========= =========
+=========================================== ======== ======== ======== ========
+Stage                                       Inner,   Outer,   Inner,   Outer,
+                                            at once  at once  8 cycles 8 cycles
+=========================================== ======== ======== ======== ========
+ingress register to context buffer write    2        3        2        3
+wait behind the bytes ahead in the context  24       22       16       14
+first slot of the context after the wait    2        2        2        2
+byte position in the word and output        14       14       14       14
+packing, together
+class map read, transition, match decode    5        5        5        5
+delay line, 52 bytes at 2 cycles            104      104      104      104
+output register, feedthrough, egress        6        7        6        7
+register
+collector wait behind the other three lanes 3        3        3        3
+total (bound 160)                           160      160      152      152
+=========================================== ======== ======== ======== ========
 
 The position in the word and the output packing share 14 cycles because a late
 byte of a word waits for the earlier ones to be scanned and an early byte waits
 for the later ones to be released. Either way every byte sees 7 slots. The delay
-line takes 2(P + 12) = 2P + 24 cycles and the other stages 46 (or 54) cycles, so
-the total is 2P + 70 (or 2P + 78) against the bound of 2P + 80. Both grow two
+line takes 2(P + 12) = 2P + 24 cycles and the other stages 56 (or 48) cycles, so
+the total is 2P + 80 (or 2P + 72) against the bound of 2P + 80. Both grow two
 cycles per byte of P. A feed gap inside an open packet and an egress stall both
 stop the line, and the bound does not count them.
 
