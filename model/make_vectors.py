@@ -492,6 +492,20 @@ def make_parity(pattern_bytes):
     return case
 
 
+def make_latency(pattern_bytes):
+    case = CaseBuilder("latency", standard_identifiers(), 11, pattern_bytes)
+    rng = case.rng
+    snippets = all_snippets(case.identifiers)
+
+    # whole words only, so that every start and end word carries 8 payload bytes
+    for index in range(192):
+        length = 8 * rng.randint(1, 50)
+        payload = text_filler(rng, length) if index % 4 else binary_filler(rng, length)
+        chosen = [render(rng, case.identifiers, *rng.choice(snippets)) for _ in range(rng.randrange(0, 1 + length // 100))]
+        case.packet(place(rng, payload, chosen), 8 * rng.randrange(4, 12))
+    return case
+
+
 def make_tables(pattern_bytes):
     case = CaseBuilder("tables", second_identifiers(), 8, pattern_bytes)
     rng = case.rng
@@ -579,7 +593,7 @@ def backlog_schedule(case, short_spans):
 
 
 BUILDERS = (make_workload, make_random, make_hostnames, make_repeat, make_overlap, make_short,
-            make_counters, make_parity, make_tables, make_backlog)
+            make_counters, make_parity, make_tables, make_backlog, make_latency)
 
 
 def main():

@@ -275,6 +275,16 @@ module psr_top_tb;
   longint early_credit_due[int];
   int early_credits_checked[CONTEXTS];
 
+  // A source that answers every credit at the edge that samples it and starts a packet at the
+  // edge of every last credit, for the worst case of the latency budget.
+  bit credit_paced = 1'b0;
+  int retired_flight = -1;
+  int handovers[LANES];
+  longint lane_latency[LANES];
+  longint paced_worst = 0;
+  int paced_worst_flight = -1;
+  int paced_worst_word = 0;
+
   // table variants
   bit renumber_binary = 1'b0;
 
@@ -1264,6 +1274,7 @@ module psr_top_tb;
       end
       flight_retired[flight] = 1'b1;
       last_credit_cycle = core_cycle;
+      retired_flight = flight;
       check_early_credit(flight);
       contexts_to_free.push_back(flight);
       open_count--;
@@ -1313,6 +1324,9 @@ module psr_top_tb;
       if (flight == credit_start_flight && core_cycle == last_credit_cycle)
         start_met_credit = 1'b1;
       assign_context(flight);
+      if (credit_paced && core_cycle == last_credit_cycle && flight_previous[flight] == retired_flight &&
+          flight_context[flight] >= 0)
+        handovers[flight_context[flight] % LANES]++;
       count_starts++;
       starts_accepted++;
     end else begin
@@ -1461,6 +1475,15 @@ module psr_top_tb;
       worst_raw_latency = raw;
     if (net > worst_latency)
       worst_latency = net;
+    if (credit_paced && flight_context[flight] >= 0) begin
+      if (net > lane_latency[flight_context[flight] % LANES])
+        lane_latency[flight_context[flight] % LANES] = net;
+      if (net > paced_worst) begin
+        paced_worst = net;
+        paced_worst_flight = flight;
+        paced_worst_word = word;
+      end
+    end
 
     flight_received[flight]++;
     finish_flight(flight);
@@ -1475,6 +1498,10 @@ module psr_top_tb;
     chosen = -1;
     chosen_time = 0;
     candidates = 0;
+    if (credit_paced) begin
+      choose_paced_word();
+      return;
+    end
 
     // send an injected word
     if (no_credit_pending) begin
@@ -1559,6 +1586,25 @@ module psr_top_tb;
       chosen = new_flight(launch_queue.pop_front());
     end
     drive_packet_word(chosen);
+  endfunction
+
+  // Answer the credit on ig_cr_valid with its word, so that both meet at the next edge. A last
+  // credit frees the port for a start word, which takes the context that the credit frees when
+  // the other seven hold packets.
+  function automatic void choose_paced_word();
+    int flight;
+    if (ig_cr_valid && !ig_cr_last) begin
+      if (!flight_of_tag.exists(int'(ig_cr_tag)))
+        return;
+      flight = flight_of_tag[int'(ig_cr_tag)];
+      if (flight_started[flight] && !flight_end_sent[flight] && !flight_credit[flight])
+        drive_packet_word(flight);
+      return;
+    end
+    if (launch_queue.size() == 0 || (open_count >= max_open && !(ig_cr_valid && ig_cr_last)))
+      return;
+    flight = new_flight(launch_queue.pop_front());
+    drive_packet_word(flight);
   endfunction
 
   function automatic void drive_packet_word(input int flight);
@@ -1839,7 +1885,49 @@ module psr_top_tb;
       $display("FIGURE throughput_mbyte_s %0.2f", rate);
     end
     finish_session(0, 0);
+    if (case_override == "")
+      run_paced_latency();
     report_latency();
+  endtask
+
+  // Run whole-word packets from a source that answers every credit at once and starts each
+  // packet at the edge of a last credit, with eight packets open, and hold every byte to the
+  // latency bound in every lane.
+  task automatic run_paced_latency();
+    longint bound;
+    int flight;
+    switch_case("latency");
+    clear_counters();
+    foreach (handovers[lane]) begin
+      handovers[lane] = 0;
+      lane_latency[lane] = 0;
+    end
+    paced_worst = 0;
+    paced_worst_flight = -1;
+    retired_flight = -1;
+    max_open = CONTEXTS;
+    credit_paced = 1'b1;
+    start_session();
+    run_passes(1, "credit-paced latency");
+    credit_paced = 1'b0;
+    finish_session(0, 0);
+
+    // judge the phase's own worst byte
+    bound = 80 + 2 * case_pattern_bytes;
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("credit-paced latency: lane %0d worst byte %0d cycles, %0d start words at the edge of the last credit of their context",
+                     lane, lane_latency[lane], handovers[lane]));
+      if (handovers[lane] == 0)
+        error($sformatf("credit-paced latency: lane %0d took no start word at the edge of its context's last credit", lane));
+      if (lane_latency[lane] > bound)
+        error($sformatf("credit-paced latency: lane %0d worst byte %0d cycles exceeds the bound of %0d",
+                        lane, lane_latency[lane], bound));
+    end
+    flight = paced_worst_flight;
+    if (flight >= 0)
+      note($sformatf("credit-paced latency: worst byte %0d cycles, tag %h word %0d in lane %0d context %0d",
+                     paced_worst, flight_tag[flight], paced_worst_word, flight_context[flight] % LANES,
+                     flight_context[flight] / LANES));
   endtask
 
   // Interleave packets in random order with random credit answers.
