@@ -3041,6 +3041,14 @@ module psr_top_tb;
       end
     end
 
+    // sweep a core reset over a broadcast write of each lane table kind
+    for (int table_kind = 0; table_kind < 4; table_kind++) begin
+      reset_test_begin($sformatf("core reset at minimum length in each cycle of a broadcast write of %s",
+                                 broadcast_kind_name(table_kind)));
+      broadcast_reset_sweep(table_kind, int'(duration) + 3);
+      reset_test_end();
+    end
+
     // read back every pattern length of every lane
     for (int lane = 0; lane < LANES; lane++)
       for (int entry = 0; entry < 128; entry++)
@@ -3056,6 +3064,129 @@ module psr_top_tb;
     report_latency();
   endtask
 
+  function automatic string broadcast_kind_name(input int table_kind);
+    case (table_kind)
+      0: return "a transition entry";
+      1: return "a class map entry";
+      2: return "a pattern length";
+      default: return "CONFIG";
+    endcase
+  endfunction
+
+  // Lanes 1 and 2 take a broadcast one core cycle before lanes 0 and 3, while one core reset
+  // reaches all four at the same edge. Sweep the reset start in steps of a core cycle over the
+  // whole write, then in quarter cycles over the four cycles around the point where the outcome
+  // turns from old to new, and require every lane to hold the old value or every lane the new.
+  task automatic broadcast_reset_sweep(input int table_kind, input int cycles);
+    int turn;
+    int points;
+    int split;
+    turn = -1;
+    split = 0;
+    points = 0;
+    for (int k = 0; k < cycles; k++) begin
+      bit changed;
+      broadcast_reset_point(table_kind, points, 4 * k, changed, split);
+      points++;
+      if (changed && turn < 0)
+        turn = k;
+    end
+    if (turn < 0) begin
+      error($sformatf("no broadcast write of %s survived a core reset in %0d cycles", broadcast_kind_name(table_kind), cycles));
+      return;
+    end
+    for (int quarter = 4 * turn - 8; quarter < 4 * turn + 8; quarter++) begin
+      bit changed;
+      if (quarter < 0 || quarter % 4 == 0)
+        continue;
+      broadcast_reset_point(table_kind, points, quarter, changed, split);
+      points++;
+    end
+    note($sformatf("broadcast write of %s: %0d reset points, first new at cycle %0d, %0d split between the lanes",
+                   broadcast_kind_name(table_kind), points, turn, split));
+  endtask
+
+  // One broadcast write hit by a core reset that starts quarter/4 core cycles after the first
+  // mgmt_clk edge that samples ctl_req.
+  task automatic broadcast_reset_point(input int table_kind, input int point, input int quarter, output bit changed,
+                                       inout int split);
+    logic [12:0] entry;
+    logic [31:0] mask;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] result[LANES];
+    logic [31:0] data;
+    bit refused;
+    bit answered;
+    bit same;
+    int old_count;
+    int new_count;
+
+    // choose the entry and its new value
+    case (table_kind)
+      0: entry = LANE_TEXT_ENTRY + 13'(600 + point);
+      1: entry = LANE_CLASS + 13'((17 + 5 * point) % 256);
+      2: entry = LANE_TEXT_LENGTH + 13'(point % 64);
+      default: entry = LANE_CONFIG;
+    endcase
+    mask = table_mask(0, entry);
+    for (int lane = 0; lane < LANES; lane++)
+      note_entry(lane, entry);
+
+    // give all four lanes the same old value
+    previous = table_model[table_key(0, entry)];
+    same = 1'b1;
+    for (int lane = 1; lane < LANES; lane++)
+      same &= table_model[table_key(lane, entry)] == previous;
+    if (!same) begin
+      write_register(UNIT_ALL_LANES | entry, previous);
+      record_write(UNIT_ALL_LANES | entry, previous);
+    end
+
+    // keep class widths within 1 to 8
+    if (table_kind == 3)
+      value = {24'h0, 4'(previous[7:4] % 8 + 1), 4'(previous[3:0] % 8 + 1)};
+    else
+      value = ~previous & mask;
+
+    // run the write and the reset side by side
+    fork
+      begin
+        control(1'b1, UNIT_ALL_LANES | entry, value, data, refused, answered);
+      end
+      begin
+        while (!control_busy)
+          @(posedge mgmt_clk);
+        #(core_period * real'(quarter) / 4.0 + 0.1);
+        core_rst_n = 1'b0;
+        ingress_allowed = 1'b0;
+        #(core_reset_minimum());
+        core_rst_n = 1'b1;
+      end
+    join
+    repeat (6) @(posedge mgmt_clk);
+
+    // read back every lane
+    old_count = 0;
+    new_count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(lane_address(lane, entry), result[lane]);
+      result[lane] &= mask;
+      old_count += int'(result[lane] == previous);
+      new_count += int'(result[lane] == value);
+      record_write(lane_address(lane, entry), result[lane]);
+    end
+    changed = new_count != 0;
+    if (old_count != LANES && new_count != LANES) begin
+      split++;
+      error($sformatf("broadcast write of %h to %h hit by a core reset %0d.%0d cycles after ctl_req was sampled (ctl_err %0d): lanes 0 to 3 hold %h %h %h %h, was %h",
+                      value, entry, quarter / 4, 25 * (quarter % 4), answered ? int'(refused) : -1,
+                      result[0], result[1], result[2], result[3], previous));
+    end else if (answered && !refused && new_count != LANES) begin
+      error($sformatf("broadcast write to %h answered without ctl_err but not done", entry));
+    end
+  endtask
+
   // Write back every table entry that a sweep changed.
   task automatic restore_tables();
     int restored;
@@ -3066,6 +3197,18 @@ module psr_top_tb;
       unit = int'(write_address[i][15:13]);
       local_address = write_address[i][12:0];
       if (unit == 4) begin
+        int differing;
+        differing = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          differing += int'(table_model[table_key(lane, local_address)] != (write_value[i] & table_mask(lane, local_address)));
+
+        // restore an entry that differs in every lane with one broadcast
+        if (differing == LANES) begin
+          write_register(write_address[i], write_value[i]);
+          record_write(write_address[i], write_value[i]);
+          restored += LANES;
+          continue;
+        end
         for (int lane = 0; lane < LANES; lane++) begin
           if (table_model[table_key(lane, local_address)] != (write_value[i] & table_mask(lane, local_address))) begin
             write_register(lane_address(lane, local_address), write_value[i]);
