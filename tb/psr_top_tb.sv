@@ -285,6 +285,34 @@ module psr_top_tb;
   int paced_worst_flight = -1;
   int paced_worst_word = 0;
 
+  // Words timed against the edge where hold rises. The edge is found at the ports, from the
+  // first ig_ready after a session start and the last ig_ready before it falls, and a repeat of
+  // the same traffic after a core reset meets it again.
+  localparam int TIMED_START = 0;
+  localparam int TIMED_NEXT = 1;
+  localparam int TIMED_STRAY_END = 2;
+  localparam int TIMED_REFUSED_START = 3;
+  bit watch_hold = 1'b0;
+  bit ready_before = 1'b0;
+  longint anchor_cycle = -1;
+  longint hold_rise_cycle = -1;
+  longint hold_end_cycle = -1;
+  longint quiet_from = -1;
+  longint quiet_to = -1;
+  longint timed_cycle[$];
+  int timed_kind[$];
+  int timed_index[$];
+  int timed_flight[$];
+  int held_flight = -1;
+  int timed_flight_started = -1;
+  logic [15:0] timed_refused_tag = '0;
+  int stray_position = -1;
+  longint release_cycle = 0;
+  int held_word = -1;
+  longint credit_cycle_log[$];
+  int credit_flight_log[$];
+  bit credit_last_log[$];
+
   // table variants
   bit renumber_binary = 1'b0;
 
@@ -1541,6 +1569,8 @@ module psr_top_tb;
       flight = active_flights[i];
       if (!flight_started[flight] || !flight_credit[flight])
         continue;
+      if (flight == held_flight && flight_next[flight] == held_word)
+        continue;
       if (flight_ready[flight] > core_cycle + 1)
         continue;
       candidates++;
@@ -1607,6 +1637,38 @@ module psr_top_tb;
     drive_packet_word(flight);
   endfunction
 
+  function automatic void drive_timed();
+    int kind;
+    int index;
+    int flight;
+    void'(timed_cycle.pop_front());
+    kind = timed_kind.pop_front();
+    index = timed_index.pop_front();
+    flight = timed_flight.pop_front();
+    case (kind)
+      TIMED_START: begin
+        flight = new_flight(index);
+        timed_flight_started = flight;
+        drive_packet_word(flight);
+      end
+      TIMED_NEXT: begin
+        if (flight == held_flight)
+          held_flight = -1;
+        drive_packet_word(flight);
+      end
+      default: begin
+        port_busy = 1'b1;
+        port_kind = PORT_INJECTED;
+        ig_sop = kind == TIMED_REFUSED_START;
+        ig_eop = 1'b1;
+        ig_tag = (kind == TIMED_REFUSED_START) ? timed_refused_tag : flight_tag[flight];
+        ig_offset = 16'h0;
+        ig_bytes = 3'd0;
+        ig_data = 64'h5a5a_0000_0000_a5a5 | 64'(index);
+      end
+    endcase
+  endfunction
+
   function automatic void drive_packet_word(input int flight);
     int packet;
     int word;
@@ -1665,6 +1727,8 @@ module psr_top_tb;
     end
     if (core_reset_age > 0 && core_reset_age < CORE_PORTS_LOW_AGE)
       note("core reset shorter than its acting time");
+    if (core_reset_age > 0)
+      release_cycle = core_cycle;
     core_reset_age = 0;
     if (!core_judged)
       return;
@@ -1674,6 +1738,22 @@ module psr_top_tb;
       error("ig_ready high while the session is stopped");
     if (!ig_ready && ingress_allowed)
       hold_cycles++;
+
+    // find the edge where hold rises and the edge where it ends
+    if (watch_hold) begin
+      if (anchor_cycle < 0 && ig_ready)
+        anchor_cycle = core_cycle;
+      if (anchor_cycle >= 0 && hold_rise_cycle < 0 && ready_before && !ig_ready && ingress_allowed)
+        hold_rise_cycle = core_cycle - 1;
+      if (hold_rise_cycle >= 0 && hold_end_cycle < 0 && ig_ready)
+        hold_end_cycle = core_cycle;
+      ready_before = ig_ready;
+      if (ig_cr_valid) begin
+        credit_cycle_log.push_back(core_cycle);
+        credit_flight_log.push_back(flight_of_tag.exists(int'(ig_cr_tag)) ? flight_of_tag[int'(ig_cr_tag)] : -1);
+        credit_last_log.push_back(ig_cr_last);
+      end
+    end
 
     // Take credits before acceptance. A credit that arrives with the word using the previous
     // one was sent while that credit was still outstanding, and must show as a second one.
@@ -1713,6 +1793,10 @@ module psr_top_tb;
     if (!core_rst_n || probe_ingress) begin
       if (!port_busy || port_kind != PORT_PROBE)
         drive_probe();
+    end else if (timed_cycle.size() != 0 && timed_cycle[0] == core_cycle + 1) begin
+      if (port_busy && port_kind != PORT_PROBE)
+        error($sformatf("the port still holds a word at the edge %0d where a timed word is due", core_cycle + 1));
+      drive_timed();
     end else if (!port_busy || port_kind == PORT_PROBE) begin
       port_busy = 1'b0;
       if (source_enable)
@@ -1737,6 +1821,8 @@ module psr_top_tb;
     end else begin
       eg_ready = ($urandom_range(99) < sink_ready_percent);
     end
+    if (core_cycle + 1 >= quiet_from && core_cycle + 1 <= quiet_to)
+      eg_ready = 1'b0;
     if (!eg_ready)
       sink_low_cycle = core_cycle;
   endfunction
@@ -2179,7 +2265,383 @@ module psr_top_tb;
     wait_traffic("stall sweep");
     note($sformatf("ingress held for %0d cycles in all", hold_cycles));
     finish_session(0, 0);
+    if (case_override == "")
+      test_hold_edge();
     report_latency();
+  endtask
+
+  // ingress words at the edge where hold rises
+
+  localparam int HOLD_CASES = 5;
+  localparam int HOLD_ATTEMPTS = 4;
+  localparam int QUIET_AFTER = 160;
+  localparam int QUIET_LENGTH = 150;
+
+  function automatic string hold_case_name(input int kind);
+    case (kind)
+      0: return "a) start word before a stop request";
+      1: return "b) start word while stopping, then a start request";
+      2: return "c) start word before the last credit of an earlier context";
+      3: return "d) start word and a read of the start counter";
+      default: return "e) end word of a packet with no credit out";
+    endcase
+  endfunction
+
+  // Pick packets of the loaded case, first those whose payload no match changes, so that few
+  // fetches meet the slot counter.
+  function automatic void hold_packets(input int words_low, input int words_high, input int count, ref int chosen[$]);
+    for (int round = 0; round < 2; round++) begin
+      foreach (packet_words[p]) begin
+        bit plain;
+        if (chosen.size() >= count)
+          break;
+        if (packet_words[p] < words_low || packet_words[p] > words_high)
+          continue;
+        plain = 1'b1;
+        for (int w = 0; w < packet_words[p]; w++)
+          plain &= egress_data[packet_first[p] + w] == ingress_data[packet_first[p] + w];
+        if ((plain || round == 1) && !(p inside {chosen}))
+          chosen.push_back(p);
+      end
+    end
+    if (chosen.size() < count)
+      error($sformatf("the case has only %0d packets of %0d to %0d words", chosen.size(), words_low, words_high));
+  endfunction
+
+  function automatic void queue_timed(input longint cycle, input int kind, input int index, input int flight);
+    timed_cycle.push_back(cycle);
+    timed_kind.push_back(kind);
+    timed_index.push_back(index);
+    timed_flight.push_back(flight);
+  endfunction
+
+  // Run each case until a repeat of its traffic meets the edge that the run before it found.
+  task automatic test_hold_edge();
+    for (int kind = 0; kind < HOLD_CASES; kind++) begin
+      longint known_edge;
+      longint found;
+      int errors;
+      bit done;
+      errors = error_count;
+      known_edge = -1;
+      done = 1'b0;
+      note($sformatf("hold edge case %s", hold_case_name(kind)));
+      for (int attempt = 0; attempt < HOLD_ATTEMPTS && !done; attempt++) begin
+        hold_try(kind, known_edge, found, done);
+        if (found < 0) begin
+          error($sformatf("hold edge case %s: hold never rose in an egress stall of %0d cycles", hold_case_name(kind), QUIET_LENGTH));
+          break;
+        end
+        if (!done && known_edge >= 0)
+          note($sformatf("hold rose %0d cycles after the first ingress edge, not %0d, so the case runs again", found, known_edge));
+        known_edge = found;
+      end
+      if (!done && found >= 0)
+        error($sformatf("hold edge case %s: no repeat met the edge where hold rose", hold_case_name(kind)));
+      note($sformatf("hold edge case %s: %s", hold_case_name(kind), error_count == errors ? "PASS" : "FAIL"));
+    end
+
+    // leave the block reset and idle
+    watch_hold = 1'b0;
+    pulse_core_reset(core_reset_minimum());
+    repeat (8) @(posedge mgmt_clk);
+  endtask
+
+  // One run of a case from a core reset. With edge < 0 the timed words stay back and the run
+  // only finds the edge where hold rises, found cycles after the first ingress edge.
+  task automatic hold_try(input int kind, input longint known_edge, output longint found, output bit done);
+    int fillers[$];
+    int lone[$];
+    int first_flight;
+    int lone_flight;
+    int credit_position;
+    longint rise;
+    longint answer_cycle;
+    logic [31:0] data;
+
+    found = -1;
+    done = 1'b0;
+    watch_hold = 1'b0;
+    quiet_from = -1;
+    quiet_to = -1;
+    pulse_core_reset(core_reset_minimum());
+    repeat (8) @(posedge mgmt_clk);
+
+    // choose the traffic: long packets, and for c) a packet whose end word waits and five
+    // short ones that retire early, so that the pointer is back at context 0
+    if (kind == 2) begin
+      hold_packets(20, 70, 2, fillers);
+      hold_packets(3, 6, 1, lone);
+      launch_queue.push_back(fillers[0]);
+      launch_queue.push_back(lone[0]);
+      launch_queue.push_back(fillers[1]);
+      lone.delete();
+      hold_packets(1, 2, 5, lone);
+      foreach (lone[i])
+        launch_queue.push_back(lone[i]);
+    end else begin
+      hold_packets(20, 70, (kind == 1) ? 4 : (kind == 4) ? 8 : 6, fillers);
+      foreach (fillers[i])
+        launch_queue.push_back(fillers[i]);
+    end
+    lone.delete();
+    hold_packets((kind == 0) ? 3 : 2, (kind == 0) ? 3 : 4, 1, lone);
+    if (fillers.size() == 0 || lone.size() == 0)
+      return;
+
+    // start the traffic with the session
+    set_source(2, 2, 0, 0, 1'b0);
+    shift_words_max = 0;
+    max_open = CONTEXTS;
+    group_size = 0;
+    sink_ready_percent = 100;
+    first_flight = flight_packet.size();
+    held_flight = (kind == 2) ? first_flight + 1 : -1;
+    held_word = (kind == 2) ? packet_words[launch_queue[1]] - 1 : -1;
+    timed_cycle.delete();
+    timed_kind.delete();
+    timed_index.delete();
+    timed_flight.delete();
+    credit_cycle_log.delete();
+    credit_flight_log.delete();
+    credit_last_log.delete();
+    timed_flight_started = -1;
+    anchor_cycle = -1;
+    hold_rise_cycle = -1;
+    hold_end_cycle = -1;
+    ready_before = 1'b0;
+    watch_hold = 1'b1;
+    reset_start_slots();
+
+    // Start the traffic a multiple of 4 cycles after the core left reset, so that every repeat
+    // meets the lanes' free-running slot and scan phases in the same state.
+    fork
+      start_session();
+      begin
+        while (anchor_cycle < 0)
+          @(posedge core_clk);
+        anchor_cycle += 4 - (anchor_cycle - release_cycle) % 4;
+        while (core_cycle < anchor_cycle - 1)
+          @(posedge core_clk);
+        source_enable = 1'b1;
+        quiet_from = anchor_cycle + QUIET_AFTER;
+        quiet_to = quiet_from + QUIET_LENGTH - 1;
+        if (known_edge >= 0)
+          queue_case_words(kind, anchor_cycle + known_edge, first_flight, lone[0]);
+      end
+    join
+
+    // b) stop before the edge
+    answer_cycle = -1;
+    if (kind == 1) begin
+      write_register(TOP_SESSION, 32'h0);
+      answer_cycle = core_cycle;
+    end
+
+    // find the edge
+    while (hold_rise_cycle < 0 && core_cycle <= quiet_to + 8)
+      @(posedge core_clk);
+    if (hold_rise_cycle < 0)
+      return;
+    found = hold_rise_cycle - anchor_cycle;
+    if (known_edge < 0 || found != known_edge) begin
+      if (kind == 4) begin
+        repeat (7) @(posedge core_clk);
+        find_stray_target(first_flight);
+      end
+      quiet_to = -1;
+      return;
+    end
+    done = 1'b1;
+    rise = hold_rise_cycle;
+    note($sformatf("hold rose at edge %0d, %0d cycles after the first ingress edge, with the case's word on the port", rise, found));
+    if (kind == 1 && answer_cycle >= rise)
+      error($sformatf("b) the stop request was answered at cycle %0d, not before the edge %0d", answer_cycle, rise));
+    hold_case_run(kind, rise, first_flight);
+    quiet_to = -1;
+  endtask
+
+  // Queue the case's words for the edge where hold rises, and for c) the end word one edge
+  // before. In e) the stray end word carries the tag of a packet whose next credit came just
+  // after that edge in the run that found it.
+  task automatic queue_case_words(input int kind, input longint rise, input int first_flight, input int packet);
+    case (kind)
+      1: begin
+        timed_refused_tag = fresh_tag();
+        queue_timed(rise, TIMED_REFUSED_START, 0, -1);
+      end
+      2: begin
+        queue_timed(rise - 1, TIMED_NEXT, 0, first_flight + 1);
+        queue_timed(rise, TIMED_START, packet, -1);
+      end
+      4: begin
+        if (stray_position < 0)
+          error("e) no packet had its next credit in the six edges after hold rose");
+        else
+          queue_timed(rise, TIMED_STRAY_END, 1, first_flight + stray_position);
+      end
+      default: queue_timed(rise, TIMED_START, packet, -1);
+    endcase
+  endtask
+
+  // The case's requests inside the hold, and its checks at the ports and registers.
+  task automatic hold_case_run(input int kind, input longint rise, input int first_flight);
+    logic [31:0] data;
+    longint expected;
+    longint credited;
+    int target;
+    target = timed_flight_started;
+    case (kind)
+      0: begin
+        // request the stop well after the start word, inside the hold
+        while (core_cycle < rise + 30)
+          @(posedge core_clk);
+        write_register(TOP_SESSION, 32'h0);
+        if (hold_end_cycle >= 0)
+          error($sformatf("a) the stop request was answered after hold ended at edge %0d", hold_end_cycle));
+        hold_finish(kind, 0, 0, target, 1'b1);
+      end
+      1: begin
+        // start again inside the hold
+        while (core_cycle < rise + 4)
+          @(posedge core_clk);
+        write_register(TOP_SESSION, 32'h1);
+        if (hold_end_cycle >= 0)
+          error($sformatf("b) the start request was answered after hold ended at edge %0d", hold_end_cycle));
+        expect_register(TOP_STATUS, 32'h3, 32'h1);
+        hold_finish(kind, 1, 0, -1, 1'b0);
+      end
+      2: begin
+        if (target < 0 || flight_context[target] != 3)
+          error($sformatf("c) the start word at the edge found context %0d as the first free one, not context 3",
+                          (target < 0) ? -1 : flight_context[target]));
+        while (hold_end_cycle < 0 && core_cycle < rise + 4 * QUIET_LENGTH)
+          @(posedge core_clk);
+        credited = last_credit_of(first_flight + 1);
+        if (credited <= rise || hold_end_cycle < 0 || credited >= hold_end_cycle)
+          error($sformatf("c) the last credit of context 1 came at edge %0d, not inside the hold from edge %0d to %0d",
+                          credited, rise, hold_end_cycle));
+        else
+          note($sformatf("c) start word at edge %0d, last credit of context 1 at edge %0d, hold ended at edge %0d",
+                         rise, credited, hold_end_cycle));
+        hold_finish(kind, 0, 0, target, 1'b0);
+      end
+      3: begin
+        // read the start counter inside the hold
+        expected = count_starts;
+        while (core_cycle < rise + 2)
+          @(posedge core_clk);
+        read_register(TOP_STARTS, data);
+        if (hold_end_cycle >= 0)
+          error($sformatf("d) the counter read was answered after hold ended at edge %0d", hold_end_cycle));
+        if (longint'(data) != expected)
+          error($sformatf("d) start words accepted reads %0d inside the hold, %0d transferred up to edge %0d",
+                          data, expected, rise));
+        hold_finish(kind, 0, 0, target, 1'b0);
+      end
+      default: begin
+        target = first_flight + stray_position;
+        while (hold_end_cycle < 0 && core_cycle < rise + 4 * QUIET_LENGTH)
+          @(posedge core_clk);
+        credited = first_credit_after(target, rise);
+        if (credited <= rise || hold_end_cycle < 0 || credited >= hold_end_cycle)
+          error($sformatf("e) the next credit of tag %h came at edge %0d, not inside the hold from edge %0d to %0d",
+                          flight_tag[target], credited, rise, hold_end_cycle));
+        else
+          note($sformatf("e) stray end word of tag %h at edge %0d, its credit at edge %0d", flight_tag[target], rise, credited));
+        hold_finish(kind, 0, 1, target, 1'b0);
+      end
+    endcase
+  endtask
+
+  function automatic longint last_credit_of(input int flight);
+    foreach (credit_cycle_log[i])
+      if (credit_flight_log[i] == flight && credit_last_log[i])
+        return credit_cycle_log[i];
+    return -1;
+  endfunction
+
+  function automatic longint first_credit_after(input int flight, input longint cycle);
+    foreach (credit_cycle_log[i])
+      if (credit_flight_log[i] == flight && credit_cycle_log[i] > cycle)
+        return credit_cycle_log[i];
+    return -1;
+  endfunction
+
+  // In the run that found the edge, pick the packet whose next credit came latest in the six
+  // edges after it, with its previous word taken before it.
+  function automatic void find_stray_target(input int first_flight);
+    stray_position = -1;
+    foreach (credit_cycle_log[i]) begin
+      int flight;
+      longint previous;
+      flight = credit_flight_log[i];
+      if (credit_last_log[i] || flight < first_flight || credit_cycle_log[i] <= hold_rise_cycle ||
+          credit_cycle_log[i] > hold_rise_cycle + 6 || flight_next[flight] == 0)
+        continue;
+      previous = word_accept[flight_word_base[flight] + flight_next[flight] - 1];
+      if (previous >= 0 && previous < hold_rise_cycle)
+        stray_position = flight - first_flight;
+    end
+  endfunction
+
+  // Let the traffic finish, stop, and check the counters and the lane of every packet.
+  task automatic hold_finish(input int kind, input longint refused, input longint protocol, input int watched,
+                             input bit stopping);
+    logic [31:0] data;
+    longint limit;
+    longint value;
+    int expected[LANES];
+    string name;
+    name = hold_case_name(kind);
+    limit = core_cycle + 2500;
+    while (flights_pending() && core_cycle < limit)
+      @(posedge core_clk);
+    if (watched >= 0 && !flight_done[watched])
+      error($sformatf("%s: tag %h is not delivered: %0d of %0d words taken, credit out %0d, retired %0d, %0d words left",
+                      name, flight_tag[watched], flight_next[watched], packet_words[flight_packet[watched]],
+                      flight_credit[watched], flight_retired[watched], flight_received[watched]));
+
+    // stop and wait for stopped
+    if (!stopping)
+      write_register(TOP_SESSION, 32'h0);
+    for (int poll = 0; poll < 100; poll++) begin
+      read_register(TOP_STATUS, data);
+      if (data[1])
+        break;
+    end
+    if (!data[1])
+      error($sformatf("%s: the session does not reach stopped", name));
+    foreach (active_flights[i])
+      error($sformatf("%s: the session stopped with tag %h still open", name, flight_tag[active_flights[i]]));
+    ingress_allowed = 1'b0;
+
+    // check the top counters
+    read_register(TOP_STARTS, data);
+    if (longint'(data) != count_starts)
+      error($sformatf("%s: start words accepted %0d, %0d expected", name, data, count_starts));
+    read_register(TOP_REFUSED, data);
+    if (longint'(data) != refused)
+      error($sformatf("%s: start words refused %0d, %0d expected", name, data, refused));
+    read_register(TOP_PROTOCOL, data);
+    if (longint'(data) != protocol)
+      error($sformatf("%s: protocol errors %0d, %0d expected", name, data, protocol));
+    read_register(TOP_EGRESS_WORDS, data);
+    if (longint'(data) != count_egress_words)
+      error($sformatf("%s: egress words counted %0d, %0d received", name, data, count_egress_words));
+
+    // check that each lane completed the packets of its contexts
+    foreach (expected[lane])
+      expected[lane] = 0;
+    for (int flight = 0; flight < flight_packet.size(); flight++)
+      if (flight_done[flight] && flight_context[flight] >= 0 && flight_received[flight] == packet_words[flight_packet[flight]] &&
+          word_accept[flight_word_base[flight]] >= anchor_cycle)
+        expected[flight_context[flight] % LANES]++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_counter(lane, COUNT_PACKETS, value);
+      if (value != expected[lane])
+        error($sformatf("%s: lane %0d completed %0d packets, its contexts were given %0d", name, lane, value, expected[lane]));
+    end
   endtask
 
   // A lane whose context holds a packet that has not sent its end word must report busy.
