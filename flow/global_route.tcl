@@ -49,7 +49,12 @@ if {[llength [info procs after_global_route]]} {
     estimate_parasitics -global_routing
 }
 repair_design -match_cell_footprint
-repair_setup $setup_margin
+
+# Repair setup without taking out the chains of buffers that repair_setup removes elsewhere,
+# because remove_buffers inside the incremental route crashed the router (GlobalRouter::removeNet
+# in the lane's global route of 396b791), also with the repaired nets routed first.
+set ::route_congestion_report $out/reports/5_2_congestion.rpt
+repair_timing -setup -setup_margin $setup_margin
 if {$route_hold_repair} {
     foreach port $case_ports {
         unset_case_analysis [get_ports $port]
@@ -65,10 +70,9 @@ if {[llength [info procs after_route_repair]]} {
 detailed_placement
 
 # The router keeps the congestion report's name as a pointer into the string that it was given,
-# and writes the report again whenever a later step reroutes. Keep the name in a global variable
-# that nothing changes, so that every report of this stage lands in 5_2_congestion.rpt and none
-# in a file named from freed memory.
-set ::route_congestion_report $out/reports/5_2_congestion.rpt
+# and writes the report again whenever a later step reroutes. The name is kept in a global
+# variable that nothing changes (set above), so that every report of the repairs lands in
+# 5_2_congestion.rpt and none in a file named from freed memory.
 global_route -end_incremental {*}$route_incremental_args -congestion_report_file $::route_congestion_report
 report_overflow $::route_congestion_report
 estimate_parasitics -global_routing
