@@ -155,13 +155,12 @@ names the testbench run or the check that covers the case.
        latency bound.
      - exceeds the latency bound
      - The release rule works per packet, so a closed packet drains one byte a
-       slot whatever the next packet does. The credit thresholds of 10 and 16
+       slot whatever the next packet does. The credit thresholds of 10 and 14
        bytes keep the next word in time inside a packet. At packet boundaries
        the top returns the last credit as it accepts the end word, when the
        lane reports room for it (6 unscanned bytes or fewer), which overlaps
-       the loops there. The workload measures 469.71 MB/s against 469.5, and
-       the worst latency stays at 156 cycles (run record *Bench: throughput of
-       the sustained workload*).
+       the loops there. The workload measures 469.61 MB/s against 469.5, and
+       the worst latency is 158 cycles (top sign-off).
      - ``+test=hostnames``, ``+test=random``, ``+test=workload``
    * - 2.4
      - At the worst load, with long and short spans in both contexts, record

@@ -336,8 +336,8 @@ byte. At the port's highest packet rate, 64-byte frames with 20 bytes of preambl
 and gap at 2.5 Gb/s, packets arrive at 3.72 million a second, one every 31.6
 cycles. Spread over eight contexts, a context receives one every 253 cycles on
 average, so 4 entries leave room for bursts. Only a burst of short packets into
-one context, one per credit loop of 12 to 14 cycles, can fill the queue, and then only
-its last credit waits.
+one context, one per credit loop of 12 to 14 cycles, can fill the queue, and then
+only its last credit waits.
 
 Credits and the context buffer
 ------------------------------
@@ -450,8 +450,8 @@ The last-credit threshold costs no throughput, because with a source that answer
 in 8 cycles U(c) is at most 12 after the end word's write, and the last credit
 still leaves at that edge. The next start word then finds at most 8 bytes ahead
 (table above). A start word at payload offset 46, 54 or 62 adds only 2 payload
-bytes, which makes U(c) at most 10, so its own credit goes out at once and its second word
-arrives one loop later with bytes to spare.
+bytes, which makes U(c) at most 10, so its own credit goes out at once and its
+second word arrives one loop later with bytes to spare.
 
 At a credit, the unscanned bytes (at most 14, or 10) occupy at most three words:
 a partly scanned word, one full word and an end or start word. The word in
@@ -474,8 +474,9 @@ about 2 bytes ahead of it, not 8, so with the lane's last credit alone the three
 loops left the context dry for about 6 cycles and the sustained workload
 measured 468.31 MB/s. The early last credit takes the end word's way through the
 lane and the lane's credit back to the top out of the middle loop, 4 cycles in an
-outer lane and 2 in an inner one. The workload then measures 469.71 MB/s against
-the goal of 469.5 (run record *Bench: throughput of the sustained workload*).
+outer lane and 2 in an inner one. The workload then measures 469.61 MB/s against
+the goal of 469.5 (top sign-off, run record *Bench: throughput of the sustained
+workload*).
 
 Latency budget
 --------------
