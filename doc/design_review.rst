@@ -4,9 +4,12 @@ Rasalgethi-PSR design review
 
 Before any design work the plan was reviewed against the requirements by
 working concrete cases through it. Cases 1.1 to 1.11 come from that review.
-Cases 2.1 to 2.6 were found in a second reading of the refined plan. Every case
-was found by reading the plan, and every fix is now part of
-*Rasalgethi-PSR specification* and *Rasalgethi-PSR interface*. The last column
+Cases 2.1 to 2.6 were found in a second reading of the refined plan. Cases 3.1
+to 3.3 were found after release 1.1 by working cases through the design, and
+cases 3.4 to 3.8 in a reading of the changed credit, reset and ingress rules
+against the requirements, by a reader who had no part in them. Every fix is part
+of *Rasalgethi-PSR specification* and *Rasalgethi-PSR interface*. Cases 3.4 and
+3.5 have no fix yet. The last column
 names the testbench run or the check that covers the case.
 
 .. list-table::
@@ -188,3 +191,71 @@ names the testbench run or the check that covers the case.
      - The end word is the one that holds the last L4 payload byte, and
        ``ig_bytes`` ends there.
      - ``+test=short``, ``+test=random``
+   * - 3.1
+     - A word transfers at the edge where ``hold`` rises and was judged only when
+       ``hold`` ended, against a later state: a start word before a stop request
+       was refused and lost, one in STOPPING was accepted, a context freed during
+       the hold was chosen, a further word without credit was taken, and the
+       counters lagged.
+     - loses data, breaks the credit rules
+     - Every ingress word is judged and counted in the cycle after its
+       transfer. Only the forward to the lane waits for ``hold`` to end, from
+       registers that keep the decision.
+     - ``+test=backpressure``
+   * - 3.2
+     - A core reset during a broadcast table write acted on lanes 1 and 2 one
+       step of the access later than on lanes 0 and 3, whose register bus passes
+       a feedthrough register, so the entry was written in two lanes only.
+     - corrupts a table
+     - Lanes 0 and 3 get the lane reset one cycle after lanes 1 and 2, so a
+       reset meets all four at the same step of the access.
+     - ``+test=resets``
+   * - 3.3
+     - With a source that answers at once, an inner lane's loop from its last
+       credit to the next start word's write is 4 edges, not the 8 cycles that
+       the thresholds assumed, and bytes left up to 164 cycles after their word.
+     - exceeds the latency bound
+     - The loops are derived per lane position, and the last-credit threshold
+       is 14 bytes, which gives at most 12 bytes ahead of a start word.
+     - ``+test=workload``
+   * - 3.4
+     - Eight contexts finish output words within two cycles, so the worst
+       byte's word waits 6 cycles in the collector against the 3 of the
+       latency budget, which then gives 163 cycles.
+     - exceeds the latency bound
+     - None yet. The budget has no cycles left. A last-credit threshold of
+       12 with the early last credit only for end words of at most 6 bytes
+       would win 4 cycles, and a bench case would have to line the eight
+       contexts up.
+     - not covered
+   * - 3.5
+     - A lane credit decided at the edge where ``hold`` rises is sampled during
+       the hold, and the start word that it lets in is written 3 lane edges
+       later instead of 4, so 13 bytes lie ahead instead of 12.
+     - exceeds the latency bound if ``hold`` can rise with the egress never
+       stalled
+     - None yet. The lane would have to hold back a credit taken at that
+       edge, or ``hold`` be shown not to rise without an egress stall.
+     - not covered
+   * - 3.6
+     - The early last credit, as worded, would also apply to a single-word
+       packet, and in an outer lane the next start word would then find
+       18 bytes ahead.
+     - exceeds the latency bound
+     - The specification states that a start word never takes the early last
+       credit, which is what the design does.
+     - ``+test=short`` has single-word packets, but not this alignment
+   * - 3.7
+     - The latency budget's columns for a source in 8 cycles (152) are no bound
+       for such a source, because a start word needs no credit and may come at
+       once.
+     - misleads
+     - The columns are labelled with the start-word timing they assume.
+     - a correction of the text, no test
+   * - 3.8
+     - In an outer lane the workload's start word can find 4 bytes ahead after
+       an early last credit, and the 14-edge loop for its second word leaves
+       one slot empty, which the throughput text denied.
+     - misleads
+     - The text gives the slot and its cost. The measured figure includes it.
+     - ``+test=workload``

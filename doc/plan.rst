@@ -363,7 +363,9 @@ packet of the context is waiting for its first payload byte. When the top
 accepts the end word of an open packet and the room level of its context is
 set, it forwards the end word with ``fd_last_sent`` set and returns the last
 credit in the cycle of that forward. The lane then sends no last credit for that
-packet. In every other case the lane sends the last credit by the rule above.
+packet. A start word never takes the early last credit, so a single-word packet
+always gets its last credit from its lane. In every other case the lane sends
+the last credit by the rule above.
 
 The top returns each credit by tag, one a cycle. The last credit retires the
 packet and frees its context. The source keeps at most eight packets between
@@ -451,7 +453,11 @@ in 8 cycles U(c) is at most 12 after the end word's write, and the last credit
 still leaves at that edge. The next start word then finds at most 8 bytes ahead
 (table above). A start word at payload offset 46, 54 or 62 adds only 2 payload
 bytes, which makes U(c) at most 10, so its own credit goes out at once and its
-second word arrives one loop later with bytes to spare.
+second word arrives one loop later. In an inner lane bytes are still to spare
+then. The workload's end words carry 6 bytes, so after an early last credit an
+outer lane's start word can find only 4 bytes ahead, and its 14-edge loop then
+leaves the context without a byte for one slot. That costs at most one slot in
+about 1,026 cycles of a 512-byte packet, and the measured figure includes it.
 
 At a credit, the unscanned bytes (at most 14, or 10) occupy at most three words:
 a partly scanned word, one full word and an end or start word. The word in
@@ -485,7 +491,11 @@ Every payload byte must leave at most 80 + 2P cycles (160 at P = 40) after its
 ingress word was accepted, for a source that answers within 8 cycles and an
 egress that is never stalled. The worst byte is one of the start word that takes
 a context freed by a last credit, with the bytes ahead of it from the table in
-`Thresholds`_:
+`Thresholds`_. The columns for a source in 8 cycles hold when the source also
+sends each start word 8 cycles after the last credit that frees its context, as
+the workload does. A start word needs no credit, so a source that answers its
+credits within 8 cycles may still send it at once, and the columns for a source
+at once then apply.
 
 =========================================== ======== ======== ======== ========
 Stage                                       Inner,   Outer,   Inner,   Outer,
@@ -512,13 +522,20 @@ the total is 2P + 80 (or 2P + 72) against the bound of 2P + 80. Both grow two
 cycles per byte of P. A feed gap inside an open packet and an egress stall both
 stop the line, and the bound does not count them.
 
+The collector allowance of 3 cycles counts one word of each other lane ahead of
+the worst byte's word. Each lane has two contexts, and eight contexts can finish
+words within two cycles, so that word can wait 6 cycles, and the budget then
+gives 163 cycles. No bench run has built that alignment, and the budget has no
+cycles left for it (*Rasalgethi-PSR design review*, case 3.4).
+
 Collector and hold
 ------------------
 
 The collector has one buffer of 8 words (``COLLECTOR_DEPTH``) for each lane and
-merges them round-robin into the egress register, one word a cycle. The lanes
-produce at most 0.5 words a cycle together (4 bytes a cycle), so with an egress
-that is always ready the buffers stay nearly empty.
+merges them round-robin into the egress register, one word a cycle. With full
+words the lanes produce about 0.5 words a cycle together (4 bytes a cycle), so
+with an egress that is always ready the buffers stay nearly empty. Words with few
+payload bytes, as in short packets, can raise that rate for a while.
 
 The lane choice is a register. Each cycle the arbiter decides the next cycle's
 lane from the buffers' next fill state and the next pointer, once for the case
@@ -591,8 +608,8 @@ At most one word waits this way, and the session does not count the ingress as
 idle until it has left.
 
 An early last credit leaves in the cycle of its end word's forward, so it waits
-with a held end word. Its context therefore stays busy until the end word is in
-the feed register. No word transfers before the held forward leaves, because
+with a held end word, and its context stays busy until the edge that samples
+it on ``ig_cr_valid``, one edge after the end word entered the feed register. No word transfers before the held forward leaves, because
 ``ig_ready`` is low until that cycle, so a start word that takes the freed
 context reaches the feed at least one cycle after the end word, on the same
 path to the same lane. The credit is sent once, from the decision that the end
