@@ -1504,14 +1504,21 @@ runs, all together within 40 seconds, are:
        54 and 62, throughput, activity for power; the source transfers each
        further word at the eighth edge after the edge that samples its credit,
        and each start word at the eighth edge after the last credit that frees a
-       context
+       context; then whole-word packets of 8 to 400 bytes from a source that
+       answers every credit at the edge that samples it and sends each start
+       word at the edge of a last credit, every lane's worst byte held to the
+       latency bound
    * - ``+test=random``
      - interleaved packets of random length and offset, random credit delays;
        every lane idle once all packets have left
    * - ``+test=backpressure``
      - random ``eg_ready``, a long egress stall with a counter read and a refused
        table write, stalls starting in each cycle around a credit, an event and
-       a word; every lane with an open packet busy during the stall
+       a word; every lane with an open packet busy during the stall; a word at
+       the edge where ``hold`` rises, judged by the state of that edge (a start
+       word before a stop request and one in STOPPING before a start request,
+       the context choice, a counter read during the hold, a further word whose
+       credit comes during the hold)
    * - ``+test=tables``
      - broadcast and per-lane loads, read-back of every table, a broadcast write
        over a lane write, ``ctl_err`` cases, counter clears in a rotating lane
@@ -1551,6 +1558,8 @@ runs, all together within 40 seconds, are:
        - core reset at minimum length in each cycle of a table write
        - core reset at minimum length in each cycle of a store write
        - core reset at minimum length in each cycle of a table read
+       - core reset at minimum length in each cycle of a broadcast write of a
+         transition entry, a class map entry, a pattern length and CONFIG
        - management reset at minimum length in each cycle of a table write
        - management reset at minimum length in each cycle of a store write
        - management reset at minimum length in each cycle of a table read

@@ -3535,10 +3535,11 @@ module psr_top_tb;
     endcase
   endfunction
 
-  // Lanes 1 and 2 take a broadcast one core cycle before lanes 0 and 3, while one core reset
-  // reaches all four at the same edge. Sweep the reset start in steps of a core cycle over the
-  // whole write, then in quarter cycles over the four cycles around the point where the outcome
-  // turns from old to new, and require every lane to hold the old value or every lane the new.
+  // Lanes 1 and 2 take a broadcast one core cycle before lanes 0 and 3, so a reset that meets
+  // the lanes at different steps of the access splits the write. Sweep the reset start in steps
+  // of a core cycle over the whole write, then in quarter cycles over the four cycles around the
+  // point where the outcome turns from old to new, and require every lane to hold the old value
+  // or every lane the new.
   task automatic broadcast_reset_sweep(input int table_kind, input int cycles);
     int turn;
     int points;
