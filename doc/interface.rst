@@ -534,16 +534,16 @@ resource, and the bench run that checks it.
        later is refused and counted. That edge lies between the rise of
        ``ctl_req`` and the rise of ``ctl_ack``, and no start word is accepted
        after one has been refused.
-     - ``+test=stop``
+     - ``+test=stop``, ``+test=backpressure``
    * - a further word and its credit
      - The word may transfer at the edge that samples its credit on
        ``ig_cr_valid``, and not before.
-     - ``+test=errors``
+     - ``+test=errors``, ``+test=backpressure``
    * - a start word and the last credit that frees a context
      - The context and the retired packet's tag are free from the edge that
        samples the last credit on ``ig_cr_valid``. A start word that transfers
        at that edge can take the context, and one that transfers earlier cannot.
-     - ``+test=errors``
+     - ``+test=errors``, ``+test=backpressure``
    * - two credits due in one cycle
      - One leaves per cycle, the order is free, and none is lost or repeated. A
        due credit waits for at most one credit of each other context.
@@ -566,7 +566,9 @@ resource, and the bench run that checks it.
      - The write is ignored and the event counts.
      - ``+test=stop``
    * - ``hold`` and the ingress stream
-     - ``ig_ready`` is low, so no word transfers.
+     - ``ig_ready`` is low, so no word transfers. A word that transferred at
+       the edge where ``hold`` rises is judged and counted by the state of that
+       edge, and only its way to the lane waits.
      - ``+test=backpressure``
    * - ``hold`` and credits
      - Credits already taken into the top are still sent, each once. The last
