@@ -16,41 +16,39 @@ lane output into the egress stream and owns the control port.
 lanes 0 and 1, the top's region with its two replacement stores, lanes 2 and 3
 (mirrored).*
 
-**Status: release 1.1 is 11fbc7b, signed off at both levels.** Its release run
-(`make signoff RECORD=--record` in a fresh clone of 11fbc7b with an empty build
-folder and the lock in place, 12-28 05:26 UTC to 08:06 UTC) gave SIGNOFF PASS
-at the lane (lane-c12, 29 checks) and at the top (top-37, 30
-checks), `signoff run --release` passed at both (30 and 31
-checks), and every one of the project's own checks passed: flat timing of the
-top with its four lanes (20 of 20), the port budgets of every lane port in every
-slot (508 of 508), the floorplan check after routing (88 of 88: the figures,
-every GDS layer and abstract obstruction inside the die, every pin against the
-pin plan, every lane slot), TopMetal2 spacing, DC current density, flat
-clock-pin slew and the stricter antenna deck, and so did the scan shift
-simulation through every chain, its run on a broken chain (which fails as it
-must) and the four-state check (8 steps passed, 0 failed). Excerpts are in runs/
-(`clean_clone_signoff.txt`, `signoff_psr_lane.txt`, `signoff_psr_top.txt`,
-`release_psr_lane.txt`, `release_psr_top.txt`, `own_checks_top37.txt`,
-`flat_timing_top37.txt`), and the targets below are its figures. Lane-c12's
-final DEF, LEF and Liberty views are byte for byte lane-c11's and lane-c10's.
+**Status: the present design (3ad8ba6) is not signed off; release 1.1 (11fbc7b) stays the current release.**
+The present design mends three faults of release 1.1 (*Rasalgethi-PSR design
+review*, cases 3.1 to 3.3; run record *Ingress under hold, broadcast writes under
+reset, inner-lane latency*): an ingress word that transferred at the edge where
+`hold` rises was judged by a later state, a core reset could split a broadcast
+table write between the lanes, and bytes could leave up to 164 cycles after
+their word in lanes 1 and 2. Each has a bench case that fails on 553d688 and
+passes now. Its layout run (`make signoff RECORD=--record` in a fresh clone with
+an empty build folder, started 12-28 22:15 UTC; the lane's first global route
+at dc0fc1f crashed OpenROAD and the clone continued at edf92e7 and 3ad8ba6,
+whose stage inputs are those of the landed commit) gave:
 
-Against top-34 (8a49cc0, the last design signed off before it), top-37 gives
-away setup margin (+0.015 ns against +0.055, at the west store's read data,
-which cross both stores from an SRAM clocked 0.49 ns after its capture
-register), flat hold margin (+0.007 ns at `eg_data[9]` against +0.013 ns at
-`ig_cr_tag[6]`, through the flat run's choice of reference register), clock-pin
-slew (124.5 ps against 109.6) and IR drop (0.31% against 0.23%); the closest
-lane budget (0.186 ns against 0.136), the region (69.0% against 69.3%) and the
-port-register skew (0.203 ns against 0.322) are better. Each target is still
-met; the reasons are in the run record *Top: the strip inside its outline*,
-section The release run of 11fbc7b.
+- lane-c13: SIGNOFF FAIL on one check, setup at the slow corner, -0.563 ns at
+  `rp_data[40]` under the budget split (54 input endpoints), with 28 checks
+  passed, among them bench (every run, latency 158 cycles, 469.61 MB/s), coverage,
+  mutants, gate simulation, equivalence, DRC, LVS, antenna and IR drop. The row
+  stands in `signoff/pending`. `--release` fails on the same check.
+- top-38: the flow ran to its final database with setup and hold met on its own
+  extracted wires (5_3_eco and 6_final WNS 0.000 ns), ECO antenna rounds 0. Its
+  sign-off, release run and the project's own checks had not run when this work
+  landed, so none of their figures is claimed.
+
+The targets below keep release 1.1's figures where the present design has none,
+and each row names its run. Excerpts: `runs/make_signoff_3ad8ba6.txt`,
+`runs/signoff_psr_lane_c13.txt`.
 
 ## Releases
 
 | release | commit | levels | status |
 |---|---|---|---|
 | 1.0 | 7508cf0 | lane-c6, top-30 | signed off; carries the lane's counter fault (below) |
-| 1.1 | 11fbc7b | lane-c12, top-37 | signed off in its release run (12-28); the current release |
+| 1.1 | 11fbc7b | lane-c12, top-37 | signed off in its release run (12-28); the current release; carries the faults of design review cases 3.1 to 3.3 |
+| none | 3ad8ba6 | lane-c13, top-38 | the present design, not signed off: lane setup -0.563 ns, top sign-off not run |
 
 8a49cc0 (lane-c10, top-34) was signed off from a clean clone but not released:
 its layout has shapes beyond the strip's north and south edges.
@@ -94,25 +92,28 @@ lanes' places inside it moved, and the SDC files have new names
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst), on the
-commit given. Sign-off figures are on wires extracted from the final layout.
+commit given. Rows of the top that name 11fbc7b are release 1.1's; the present
+design's top sign-off did not run. Sign-off figures are on wires extracted from the final layout.
 "Release run" is the clean-clone run of 11fbc7b (lane-c12, top-37).
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| lane setup, 117.5 MHz, slow corner | no negative slack | +0.053 ns (func, under the budget split), +18.38 ns (shift) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane hold, fast corner | no negative slack | +0.038 ns | lane sign-off, release run of 11fbc7b (lane-c12) | met |
+| lane setup, 117.5 MHz, slow corner | no negative slack | -0.563 ns (func, under the budget split, `rp_data[40]`, 54 endpoints) | lane sign-off, run of 3ad8ba6 (lane-c13) | **not met**, in `signoff/pending` |
+| lane setup, release 1.1 | no negative slack | +0.053 ns (func, under the budget split), +18.38 ns (shift) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
+| lane hold, fast corner | no negative slack | +0.030 ns (lane-c13, 3ad8ba6); +0.038 ns | lane sign-off, release run of 11fbc7b (lane-c12) | met |
 | lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within, clean | lane sign-off, release run of 11fbc7b (lane-c12) | met |
 | lane clock-pin slew, typical corner | at most 150 ps | 68.0 ps | lane sign-off, release run of 11fbc7b (lane-c12) | met |
 | lane static IR drop | at most 1.5% | 0.14% at 76.57 mW | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
+| lane sign-off, present design | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, slack failed | lane sign-off, run of 3ad8ba6 (lane-c13) | **not met** |
+| lane sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
 | lane cells | 32,000 (size check 1.5 times, buffers aside) | 34,969 logic cells (45,798 synthesized), 54,393 placed | lane sign-off, release run of 11fbc7b (lane-c12) | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659; die read again in the release run | met |
 | strip shapes inside the die | every GDS layer and the abstract inside the outline (own floorplan check after routing) | every layer of the final GDS, lanes included, and every abstract obstruction inside the die; nearest: signal wires on Metal2 0.275 um inside the south edge, pins on Metal4 at the edge | `checks/run_all.sh` floorplan items, release run of 11fbc7b (top-37); failed on top-34 (runs/floorplan_outline_top34.txt) | met |
 | release runs in `make signoff` | `signoff run --release` passes at both levels | lane PASS (30 checks), top PASS (31 checks) | release run of 11fbc7b | met |
-| throughput | at least 469.5 MB/s | 469.71 MB/s | top bench in the top sign-off, release run of 11fbc7b (top-37) | met |
-| latency at 40-byte patterns | at most 160 cycles | 158 (worst run: resets, with a reset in mid-traffic), 144 (workload) | top bench in the top sign-off, release run of 11fbc7b (top-37) | met |
-| bench | every run passes | every run at both levels, 19 named reset tests | both sign-offs, release run of 11fbc7b | met |
+| throughput | at least 469.5 MB/s | 469.61 MB/s | bench in the lane sign-off, run of 3ad8ba6 (lane-c13) | met |
+| latency at 40-byte patterns | at most 160 cycles | 158 (workload run, its credit-paced phase: lane 0 158, lanes 1 to 3 157); derived worst 160, or 163 with the collector wait of design review case 3.4 | bench in the lane sign-off, run of 3ad8ba6 (lane-c13) | met in every run; case 3.4 open |
+| bench | every run passes | every run, 23 named reset tests, the hold-edge cases and the credit-paced latency phase | lane sign-off, run of 3ad8ba6 (lane-c13); `signoff run --only design,bench` on the top at 3312492 | met |
 | coverage | 90% of lines and branches | lane 100% and 99.09%, top 100% and 99.31% | both sign-offs, release run of 11fbc7b | met |
 | mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90%; top 93.3% and 100% | both sign-offs, release run of 11fbc7b | met |
 | top setup, slow corner | no negative slack | +0.015 ns (func, `u_store.read_data[33]`), +7.02 ns (shift) | top sign-off, release run of 11fbc7b (top-37) | met |
@@ -205,7 +206,13 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 ## Open items
 
-`signoff/pending` holds no row: nothing that `signoff` judges is open at either level. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
+`signoff/pending` holds one row: the lane's setup at the slow corner in lane-c13. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
+
+- Lane-c13 (3ad8ba6) misses setup by 0.563 ns on 54 input paths under the budget split, 44 of them `rp_data` into `u_back.u_record.response_data`. The worst path carries a hold delay cell (`sg13g2_dlygate4sd3_1`, 0.69 ns) and a `sg13g2_buf_1` hold buffer from the input to the register, which the ECO can only size; lane-c12 met the same paths by 0.053 ns. No fix was tried. Repairing the hold of these inputs at the ECO with the budget split, instead of at the global route with the functional budgets, is the next step, and the top must then be built again on the new lane views.
+- Top-38's sign-off, its release run and the project's own checks (flat timing, port budgets, floorplan, TopMetal2, DC, clock slew, antenna deck), the scan shift and the four-state check did not run on the present design.
+- The latency budget has no cycles left for a collector wait of 6 cycles, which eight contexts finishing words within two cycles can give (design review case 3.4, 163 cycles derived, no bench case), and a lane credit decided at the edge where `hold` rises shortens the loop by one edge (case 3.5). Neither has a fix.
+- The lane's global route stage no longer takes chained buffers out inside the incremental route, because `remove_buffers` there crashed OpenROAD (`GlobalRouter::removeNet`, run record *Ingress under hold, broadcast writes under reset, inner-lane latency*); placement and the clock tree stage still do.
+- The bench's 12 runs took 80 to 108 s of simulation in the runs of this work, against the 40 s above which `signoff` notes that gate simulation and mutants slow down; the `short` run alone takes 28 to 69 s, depending on the machine's load.
 
 - Top-37 gives away margin against top-34, each target still met (run record *Top: the strip inside its outline*, section The release run of 11fbc7b). Setup: +0.015 ns at `u_store.read_data[33]` (+0.055 ns in top-34). The west store's pins face west and its read-data registers stand east of both stores, so each read path crosses both stores, from an SRAM clocked 0.49 ns after its capture register, and top-37's first repeater on that net is a `sg13g2_buf_2` about 130 um from the pin edge (0.240 ns; top-34's was a `sg13g2_buf_8`). The ECO found no setup miss at its 0.05 ns margin before its hold repair and reroute, and it repairs setup by sizing only. No fix was tried; placing those registers on the store's pin side is the next step. Flat hold: +0.007 ns at `eg_data[9]` (+0.013 ns at `ig_cr_tag[6]`): the flat run takes the ports' reference register among the lanes' registers too, here one in `u_lane2` clocked 0.062 ns after the top alone's reference, and the top's own sign-off holds the port by 0.068 ns. The clock-pin slew (124.5 ps against 109.6) and the IR drop (0.31% against 0.23%, at a clock delay buffer above the stores' north ends) were not traced further. Better: the closest lane budget (0.186 ns against 0.136), the region (69.0% against 69.3%) and the port-register skew (0.203 ns against 0.322).
 - The top's ECO ends its incremental global route with two congested GCells that `-allow_congestion` lets through. In the release run OpenROAD wrote that congestion report, during the antenna round, to a file with an unreadable name in the checkout's root (not committed): the router keeps the report's name as a pointer into a string that the Tcl call frees. Since 2bb512f the ECO keeps the name in a global variable and gives it to the antenna rounds too; run again on a copy of the release run's build, the lane's and the top's ECO databases came out byte for byte those of the release run, the report landed in `reports/5_3_congestion.rpt`, and no other file was written. Release 1.1 (11fbc7b) does not carry this change.
