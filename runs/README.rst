@@ -77,6 +77,8 @@ top-36   12-28 02:29  daf9364   top   ECO           0.000    0.000     -0.042   
 top-36e  12-28 04:40  f4054ab   top   GDS           0.015    0.000     0.068     0          clean      633,950
 lane-c12 12-28 05:26  11fbc7b   lane  GDS           0.053    0.000     0.038     0          clean      916,736
 top-37   12-28 05:26  11fbc7b   top   GDS           0.015    0.000     0.068     0          clean      633,950
+lane-c13 12-28 22:15  3ad8ba6   lane  GDS           -0.563   -9.907    0.030     0          clean      927,550
+top-38   12-28 22:15  3ad8ba6   top   GDS           0.000    0.000     0.000     0          --         --
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -436,6 +438,7 @@ strip inside its outline*, section The release run of 11fbc7b).
 Records
 -------
 
+- *Ingress under hold, broadcast writes under reset, inner-lane latency*
 - *First synthesis and MAX_PATTERN_BYTES*
 - *Bench: first byte released before it was written*
 - *Bench: throughput of the sustained workload*

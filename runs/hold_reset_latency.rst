@@ -98,3 +98,44 @@ the incremental route. Routing the repaired nets with ``-end_incremental`` first
 crashed the same way on a copy of the database. The stage now repairs setup
 without taking chains out (placement and the clock tree stage still do), and on
 that copy it ran to its end: 5_2_repaired WNS -0.052 ns, hold met.
+
+The layout run of 3ad8ba6
+-------------------------
+
+``make signoff RECORD=--record`` ran in a fresh clone with an empty build folder
+from 12-28 22:15 UTC. The clone was at edf92e7 after the crash above and was
+pulled to 3ad8ba6 during the lane's detailed route; the commits between change
+the bench's comments and the documents only, so every stage has the inputs of
+3ad8ba6. The work landed while the top's hand-off step was running, so the top's
+sign-off, the release runs of the top and the project's own checks had not run.
+
+============================== ============ ============
+figure                         lane-c12     lane-c13
+============================== ============ ============
+setup, func, slow (ns)         +0.053       -0.563
+hold, fast (ns)                +0.038       +0.030
+endpoints missing setup        0            54
+lane sign-off                  PASS (29)    FAIL (28 passed, slack)
+bench latency (cycles)         158          158
+workload (MB/s)                469.71       469.61
+============================== ============ ============
+
+The lane's worst path::
+
+    6.2600    9.0567 ^ input external delay
+    0.6939    9.7754 ^ hold16428/X (sg13g2_dlygate4sd3_1)
+    0.2540   10.0294 ^ hold16428_drive16853/X (sg13g2_buf_4)
+    0.3608   10.3901 ^ hold15628/X (sg13g2_buf_1)
+    0.3487   10.7388 ^ hold15628_drive16693/X (sg13g2_buf_4)
+    0.2067   10.9455 ^ input7632/X (sg13g2_buf_8)
+             -0.5635   slack (VIOLATED)
+
+Its flow reported 6_final WNS 0.000 ns against the functional budgets, and its
+ECO, which reads the budget split, ended at -0.562 ns after buffering the hold
+cells that missed setup. Of the 54 endpoints 44 start at ``rp_data``, 3 at
+``rp_span``, 3 at ``rp_word``, 2 at ``fd_eop`` and one each at ``rp_set`` and
+``fti_rp_data``. No fix was tried.
+
+Top-38 reached its final database: 5_3_before WNS 0.000 ns and hold -0.004 ns,
+the ECO routed 525 nets again with no net over the antenna rule, and 6_final
+reports setup and hold met on its extracted wires (``runs/make_signoff_3ad8ba6.txt``).
