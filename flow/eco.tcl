@@ -132,6 +132,44 @@ if {[llength [info procs before_eco_repair]]} {
     before_eco_repair
 }
 
+# Make a hold delay cell a plain buffer where its path misses setup and its hold slack on the
+# extracted wires stays above the floor by eco_demote_margin with the plain buffer in its place.
+# The clock tree stage repairs hold on placement estimates, which put the lane's gated branch
+# 0.3 ns later against the port budgets' reference at the fast corner than its routed wires do.
+# In lane-c13 that left up to 0.55 ns of hold slack on the rp_data inputs, through delay cells
+# whose delay (0.69 ns at the slow corner) missed setup by up to 0.563 ns under the budget split.
+# The worst paths go first, and each cell is tried alone on the slacks that the swaps before it left.
+if {![info exists eco_demote_margin]} {
+    set eco_demote_margin 0.10
+}
+set demote_floor [expr {$hold_floor + $eco_demote_margin}]
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    set slack [get_property [get_pins [$inst getName]/X] slack_max]
+    if {[string is double -strict $slack] && $slack < 0.0} {
+        lappend candidates [list [$inst getName] [[$inst getMaster] getName] $slack]
+    }
+}
+set demoted 0
+foreach candidate [lsort -real -index 2 $candidates] {
+    lassign $candidate name master
+    set pin [get_pins $name/X]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup >= 0.0} continue
+    replace_cell [get_cells $name] sg13g2_buf_2
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold < $demote_floor} {
+        replace_cell [get_cells $name] $master
+        continue
+    }
+    incr demoted
+    puts [format "eco: %s (%s, setup slack %.3f ns) made sg13g2_buf_2: setup slack %.3f ns, hold slack %.3f ns" \
+        $name $master $setup [get_property $pin slack_max] $hold]
+}
+puts [format "eco: %d of %d hold delay cells on setup misses made plain buffers (hold kept above %.3f ns)" \
+    $demoted [llength $candidates] $demote_floor]
+
 # Put a buffer beside each hold delay cell that lies on a path that misses setup or drives a macro
 # pin, and let the buffer drive the wire. The delay cells are the kit's weakest drivers, so their
 # delay and slew grow fastest with the wire (0.89 ns and 0.29 ns into 52 fF on rp_valid in
