@@ -118,7 +118,7 @@ $(LANE)/5_route.odb: $(LANE)/5_route.key
 	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/detail_route.tcl 2>&1 | tee $(LANE)/logs/5_2_detail.log | grep --line-buffered -E "^(route|check|report|Error|\[ERROR)"
 
 $(LANE)/5_3_eco.key: $(LANE)/5_route.odb FORCE
-	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/eco.tcl constraints/psr_lane/func.sdc constraints/psr_lane/budgets.sdc)
+	$(call stage_key,$< $(FLOW_LIB) flow/psr_lane/setup.tcl flow/psr_lane/backend.tcl flow/eco.tcl flow/psr_lane/eco.tcl constraints/psr_lane/func.sdc constraints/psr_lane/budgets.sdc)
 
 $(LANE)/5_3_eco.odb: $(LANE)/5_3_eco.key
 	DESIGN=psr_lane OUT=$(LANE) $(OPENROAD_LANE) flow/eco.tcl 2>&1 | tee $(LANE)/logs/5_3_eco.log | grep --line-buffered -E "^(eco|check|report|Error|\[ERROR)"

@@ -64,6 +64,26 @@ if {[info exists eco_hold_margin]} {
     set eco_repair_hold_margin $hold_margin
 }
 
+# A level may add to its setup margin how much earlier than the mean of its registers the port
+# budgets' reference register is clocked at a corner (eco_setup_lag_corner). Sign-off takes a
+# reference at its own mean, so every input path reads that much worse there than here.
+proc reference_lag {clock corner} {
+    set mean [mean_clock_arrival $clock $corner]
+    set lag 0.0
+    foreach key [array names ::clock_arrival::chosen $clock,*] {
+        set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+        set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock $corner]]
+        set lag [expr {max($lag, $mean - $arrival)}]
+    }
+    return $lag
+}
+if {[info exists eco_setup_lag_corner]} {
+    set lag [reference_lag $eco_hold_clock $eco_setup_lag_corner]
+    set eco_setup_margin [expr {$eco_setup_margin + $lag}]
+    puts [format "eco: input reference %.3f ns early at the %s corner, setup repaired below %.3f ns" \
+        $lag $eco_setup_lag_corner $eco_setup_margin]
+}
+
 # Leave a routed database that meets timing on its extracted wires as it is.
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $hold_floor} {
     write_db $out/5_3_eco.odb
@@ -132,8 +152,9 @@ if {[llength [info procs before_eco_repair]]} {
     before_eco_repair
 }
 
-# Make a hold delay cell a plain buffer where its path misses setup and its hold slack on the
-# extracted wires stays above the floor by eco_demote_margin with the plain buffer in its place.
+# Make a hold delay cell a plain buffer (sg13g2_buf_2, or else sg13g2_buf_1) where its path's setup
+# slack is below eco_demote_setup_margin (by default the ECO's setup margin) and its hold slack on
+# the extracted wires stays above the floor by eco_demote_margin with the plain buffer in its place.
 # The clock tree stage repairs hold on placement estimates, which put the lane's gated branch
 # 0.3 ns later against the port budgets' reference at the fast corner than its routed wires do.
 # In lane-c13 that left up to 0.55 ns of hold slack on the rp_data inputs, through delay cells
@@ -142,12 +163,15 @@ if {[llength [info procs before_eco_repair]]} {
 if {![info exists eco_demote_margin]} {
     set eco_demote_margin 0.10
 }
+if {![info exists eco_demote_setup_margin] || $eco_demote_setup_margin < $eco_setup_margin} {
+    set eco_demote_setup_margin $eco_setup_margin
+}
 set demote_floor [expr {$hold_floor + $eco_demote_margin}]
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
     set slack [get_property [get_pins [$inst getName]/X] slack_max]
-    if {[string is double -strict $slack] && $slack < 0.0} {
+    if {[string is double -strict $slack] && $slack < $eco_demote_setup_margin} {
         lappend candidates [list [$inst getName] [[$inst getMaster] getName] $slack]
     }
 }
@@ -156,19 +180,27 @@ foreach candidate [lsort -real -index 2 $candidates] {
     lassign $candidate name master
     set pin [get_pins $name/X]
     set setup [get_property $pin slack_max]
-    if {![string is double -strict $setup] || $setup >= 0.0} continue
-    replace_cell [get_cells $name] sg13g2_buf_2
-    set hold [get_property $pin slack_min]
-    if {![string is double -strict $hold] || $hold < $demote_floor} {
+    if {![string is double -strict $setup] || $setup >= $eco_demote_setup_margin} continue
+    # the stronger buffer first, then the weakest, which leaves more of the hold slack
+    set made ""
+    foreach plain {sg13g2_buf_2 sg13g2_buf_1} {
+        replace_cell [get_cells $name] $plain
+        set hold [get_property $pin slack_min]
+        if {[string is double -strict $hold] && $hold >= $demote_floor} {
+            set made $plain
+            break
+        }
+    }
+    if {$made eq ""} {
         replace_cell [get_cells $name] $master
         continue
     }
     incr demoted
-    puts [format "eco: %s (%s, setup slack %.3f ns) made sg13g2_buf_2: setup slack %.3f ns, hold slack %.3f ns" \
-        $name $master $setup [get_property $pin slack_max] $hold]
+    puts [format "eco: %s (%s, setup slack %.3f ns) made %s: setup slack %.3f ns, hold slack %.3f ns" \
+        $name $master $setup $made [get_property $pin slack_max] $hold]
 }
-puts [format "eco: %d of %d hold delay cells on setup misses made plain buffers (hold kept above %.3f ns)" \
-    $demoted [llength $candidates] $demote_floor]
+puts [format "eco: %d of %d hold delay cells below %.3f ns of setup slack made plain buffers (hold kept above %.3f ns)" \
+    $demoted [llength $candidates] $eco_demote_setup_margin $demote_floor]
 
 # Put a buffer beside each hold delay cell that lies on a path that misses setup or drives a macro
 # pin, and let the buffer drive the wire. The delay cells are the kit's weakest drivers, so their
@@ -214,6 +246,52 @@ if {[sta::worst_slack_cmd min] < $hold_floor} {
         set_case_analysis 0 [get_ports $port]
     }
 }
+# Size up the driver of a macro input whose slew on the extracted wires is above the kit's repair
+# slew, because the ECO repairs no slew otherwise, and an SRAM input allows less than a cell: in
+# lane-c14 a sg13g2_buf_2 gave a class map SRAM's A_MEN 0.599 ns through 0.14 pF, against 0.595.
+proc size_up {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+        return ""
+    }
+    foreach larger {2 4 8 16} {
+        if {$larger > $drive && [[ord::get_db] findMaster ${family}_$larger] ne "NULL"} {
+            return ${family}_$larger
+        }
+    }
+    return ""
+}
+set sized 0
+set left 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        while {[string is double -strict $slew] && $slew > $kit_repair_slew} {
+            set driver ""
+            foreach other [[$term getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            set larger [expr {$driver eq "" ? "" : [size_up [[$driver getMaster] getName]]}]
+            if {$larger eq ""} {
+                puts [format "eco: %s slew %.3f ns, its driver cannot be sized up" [get_full_name $pin] $slew]
+                incr left
+                break
+            }
+            set before [[$driver getMaster] getName]
+            replace_cell [get_cells [$driver getName]] $larger
+            set after [get_property $pin slew_max]
+            puts [format "eco: %s slew %.3f ns: %s made %s, slew %.3f ns" [get_full_name $pin] $slew [$driver getName] $larger $after]
+            incr sized
+            set slew $after
+        }
+    }
+}
+puts "eco: $sized macro input drivers sized up, $left macro inputs left above [format %.3f $kit_repair_slew] ns"
+
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
