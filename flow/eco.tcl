@@ -281,12 +281,11 @@ foreach inst [[ord::get_db_block] getInsts] {
                 incr left
                 break
             }
-            set before [[$driver getMaster] getName]
             replace_cell [get_cells [$driver getName]] $larger
-            set after [get_property $pin slew_max]
-            puts [format "eco: %s slew %.3f ns: %s made %s, slew %.3f ns" [get_full_name $pin] $slew [$driver getName] $larger $after]
+            set sized_slew [get_property $pin slew_max]
+            puts [format "eco: %s slew %.3f ns: %s made %s, slew %.3f ns" [get_full_name $pin] $slew [$driver getName] $larger $sized_slew]
             incr sized
-            set slew $after
+            set slew $sized_slew
         }
     }
 }
