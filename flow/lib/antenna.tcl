@@ -20,7 +20,8 @@ proc protect_inputs {} {
         set net [$port getNet]
         if {$net eq "NULL"} continue
         foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
+            set master [[$term getInst] getMaster]
+            if {![$term isInputSignal] || [$master getType] eq "CORE_ANTENNACELL"} continue
             add_diode $term "edge_diode_[incr count]"
         }
     }

@@ -69,3 +69,20 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc protect_edge_gates {} {
     protect_inputs
 }
+
+# Give the inputs their diodes again after the route's repair, because its hold repair puts a
+# delay cell between a pin and the gate that had the diode. In lane-c15 three such delay cells
+# (fd_data[13], fd_data[33], fti_fd_tag[2]) sat 10 to 80 um inside the edge, 60 to 90 um from
+# their diodes, which the router joined only through Metal5, and the top's stricter antenna
+# deck read up to 260.3 on them.
+proc after_route_repair {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match edge_diode_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "route: $removed edge diodes taken off"
+    protect_inputs
+}
