@@ -1289,12 +1289,21 @@ placer's and the router's results depend on the thread count.
 Repair holds every slew to 0.5 ns, against the kit's limit of 2.5 ns, because
 the weak buffers that fanout repair adds gave slews of 0.5 to 0.8 ns whose delay
 grew by up to 1 ns once the wires were extracted. Setup is repaired with 0.2 ns of
-margin up to the global route and 0.05 ns in the ECO. The lane repairs hold with
+margin up to the global route and 0.05 ns in the ECO. The lane's ECO adds how much
+earlier than the mean of the lane's registers the input budgets' reference
+register is clocked at the slow corner (0.083 ns in lane-c14, where sign-off read
+every input path about 0.08 ns worse than the ECO). The lane repairs hold with
 0.08 ns up to the global route, and in the ECO below 0.03 ns plus the lead of the
 input budgets' reference register at the fast corner. The flow picks that register
 near the mean clock arrival of both corners at once, while sign-off times the fast
 corner alone, and in lane-3 the difference cost 16 ps of input hold. The top
-repairs hold with 0.05 ns. Hold
+repairs hold with 0.05 ns. The clock tree stage repairs hold on placement
+estimates, which can ask for more delay than the routed lane needs (0.3 ns more
+on the ``rp_data`` inputs of lane-c13), so the ECO makes a hold delay cell a plain
+buffer where its path's setup slack is below its margin (0.2 ns in the lane) and
+the hold slack through it stays 0.10 ns above the hold floor with the buffer in
+place. The ECO also sizes up the driver of a macro input whose slew is above
+0.5 ns on the extracted wires. Hold
 repair runs with ``scan_en`` and ``test_mode`` free, so the shift paths get their
 hold buffers in the same pass. Repair can string long chains of buffers on a side
 path and then fail on it, so each setup repair removes such chains and repairs again

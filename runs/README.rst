@@ -79,6 +79,11 @@ lane-c12 12-28 05:26  11fbc7b   lane  GDS           0.053    0.000     0.038    
 top-37   12-28 05:26  11fbc7b   top   GDS           0.015    0.000     0.068     0          clean      633,950
 lane-c13 12-28 22:15  3ad8ba6   lane  GDS           -0.563   -9.907    0.030     0          clean      927,550
 top-38   12-28 22:15  3ad8ba6   top   GDS           0.000    0.000     0.000     0          --         --
+lane-c14 12-29 03:12  911dd22   lane  GDS           -0.022   -0.034    0.031     0          clean      921,940
+top-39   12-29 03:40  911dd22   top   global route  -0.733   -36.143   -0.202    --         --         --
+lane-c15 12-29 05:09  c1a93c5   lane  GDS           0.125    0.000     0.031     0          clean      921,720
+top-40   12-29 05:38  c1a93c5   top   GDS           0.030    0.000     0.063     0          clean      627,110
+top-41   12-29 08:25  f518fb7   top   GDS           0.031    0.000     0.063     0          clean      627,120
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -274,6 +279,39 @@ Notes on the table:
   threads with the final stage, the GDS and the views in a worktree of daf9364
   with that change; its figures are those of its sign-off run (SIGNOFF PASS),
   area the sign-off's cell area. It is not a clean-clone run.
+- lane-c13 and top-38 are ``make signoff RECORD=--record`` in a fresh clone with
+  an empty build folder (12-28 22:15 UTC), at edf92e7 and then 3ad8ba6, whose
+  stage inputs are the same (record *Ingress under hold, broadcast writes under
+  reset, inner-lane latency*). lane-c13's figures are those of its sign-off run
+  (SIGNOFF FAIL on setup), area the sign-off's cell area. top-38's are its
+  flow's on extracted wires; its sign-off did not run.
+- lane-c14 is the ECO of 911dd22 and the stages after it in that clone, every
+  stage before the ECO kept by its key; its figures are those of its sign-off run
+  (SIGNOFF FAIL on setup and on the slew at an SRAM pin), area the sign-off's cell
+  area. top-39 is the top's build on lane-c14's views in the same clone, stopped
+  by hand in its detailed route once lane-c14 had failed; its figures are those
+  of its global route before repair.
+- lane-c15 and top-40 are ``make signoff RECORD=--record`` in a clone of c1a93c5
+  whose build folder held lane-c13's stages up to the detailed route (copied from
+  the clone above, with the top's synthesis; every later stage ran again by its
+  key). The lane's ECO, final stage, GDS and views and the whole top from its
+  floorplan ran in that make. Its lane sign-off was stopped by hand once its
+  slack check had failed on the pending row alone; the clone was pulled to
+  bd2cd91, which removes the row and changes no stage input, and the lane's
+  sign-off and release run, ``make handoff``, the top's sign-off and release run,
+  the own checks, the scan shift runs and the four-state check ran by hand in
+  ``make signoff``'s order (record *Ingress under hold, broadcast writes under
+  reset, inner-lane latency*, section The layout run of c1a93c5). Figures are
+  those of the sign-off runs (lane-c15 SIGNOFF PASS; top-40 SIGNOFF FAIL on the
+  slew at one SRAM pin), area the sign-off's cell area. The top's ECO of
+  f518fb7 was then run on top-40's routed database in a copy of that build
+  folder.
+- top-41 is that ECO onward (the top's ECO, final stage, GDS and views), then
+  the top's sign-off with ``--record``, its release run, ``make handoff``, the
+  own checks, the scan shift runs and the four-state check, in ``make
+  signoff``'s order, on lane-c15's views and sign-off. SIGNOFF PASS (30 checks)
+  and release PASS (31 checks); the own checks failed the stricter antenna deck
+  at three lane inputs.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its

@@ -16,31 +16,49 @@ lane output into the egress stream and owns the control port.
 lanes 0 and 1, the top's region with its two replacement stores, lanes 2 and 3
 (mirrored).*
 
-**Status: the present design (3ad8ba6) is not signed off; release 1.1 (11fbc7b) stays the current release.**
+**Status: the layout of f518fb7 (lane-c15, top-41) is SIGNOFF PASS at both levels and passes both release runs, but the project's stricter antenna deck fails on three lane inputs at the top, so it is not released; release 1.1 (11fbc7b) stays the current release.**
 The present design mends three faults of release 1.1 (*Rasalgethi-PSR design
 review*, cases 3.1 to 3.3; run record *Ingress under hold, broadcast writes under
 reset, inner-lane latency*): an ingress word that transferred at the edge where
 `hold` rises was judged by a later state, a core reset could split a broadcast
 table write between the lanes, and bytes could leave up to 164 cycles after
 their word in lanes 1 and 2. Each has a bench case that fails on 553d688 and
-passes now. Its layout run (`make signoff RECORD=--record` in a fresh clone with
-an empty build folder, started 12-28 22:15 UTC; the lane's first global route
-at dc0fc1f crashed OpenROAD and the clone continued at edf92e7 and 3ad8ba6,
-whose stage inputs are those of the landed commit) gave:
+passes now. It does not yet mend the collector wait of design review case 3.4
+(open items).
 
-- lane-c13: SIGNOFF FAIL on one check, setup at the slow corner, -0.563 ns at
-  `rp_data[40]` under the budget split (54 input endpoints), with 28 checks
-  passed, among them bench (every run, latency 158 cycles, 469.61 MB/s), coverage,
-  mutants, gate simulation, equivalence, DRC, LVS, antenna and IR drop. The row
-  stands in `signoff/pending`. `--release` fails on the same check.
-- top-38: the flow ran to its final database with setup and hold met on its own
-  extracted wires (5_3_eco and 6_final WNS 0.000 ns), ECO antenna rounds 0. Its
-  sign-off, release run and the project's own checks had not run when this work
-  landed, so none of their figures is claimed.
+Its layout was built in runs that share their stages by content key (run record
+above, sections The layout run of 3ad8ba6, The lane's ECO after lane-c13 and The
+layout run of c1a93c5; table of runs):
 
-The targets below keep release 1.1's figures where the present design has none,
-and each row names its run. Excerpts: `runs/make_signoff_3ad8ba6.txt`,
-`runs/signoff_psr_lane_c13.txt`.
+- lane-c13 (3ad8ba6, a fresh clone with an empty build folder) missed setup by
+  0.563 ns on 54 input paths under the budget split, through hold delay cells
+  that the clock tree stage had sized on placement estimates.
+- lane-c14 (911dd22, the ECO in that clone) met those paths and missed setup by
+  0.022 ns on `fd_eop` and the slew limit at a class map SRAM pin.
+- lane-c15 (c1a93c5; sign-off at bd2cd91, which only empties `signoff/pending`)
+  is the ECO again with a setup margin for the input reference's lag, delay cells
+  swapped up to 0.2 ns of slack and the drivers of slow SRAM inputs sized up:
+  **SIGNOFF PASS, 29 checks** (setup +0.125 ns, hold +0.031 ns), and its release
+  run passed (30 checks).
+- top-40 (c1a93c5, on lane-c15's views) failed its sign-off on one item: 0.649 ns
+  of slew at the east store's `A_WEN` against 0.595, from a `sg13g2_nor2_2` with
+  no larger size.
+- top-41 (f518fb7, the top's ECO onward on top-40's routed database) buffers such
+  an input at its pin: **SIGNOFF PASS, 30 checks** (setup +0.031 ns at
+  `u_store.read_data[38]`, hold +0.063 ns), its release run passed (31 checks),
+  `make handoff` ran, and the scan shift, the broken-chain run and the four-state
+  check passed. The project's own checks passed 6 of 7: the stricter antenna deck
+  read 260.3, 238.1 and 228.6 on hold delay cells at three lane inputs (lanes 2
+  and 3), which the lane's global route stage had put between the pins and the
+  gates that carried the inputs' diodes (`runs/own_checks_top41.txt`). The lane's
+  flow now gives the inputs their diodes again after that stage's repair; the
+  change is not yet laid out.
+
+These runs are not one `make signoff` from an empty build folder: the stages
+before the lane's ECO are those of the fresh-clone run of 3ad8ba6, kept by their
+keys, and the steps after the builds ran by hand in `make signoff`'s order.
+Excerpts: `runs/signoff_psr_lane_c15.txt`, `runs/signoff_psr_lane_c14.txt`,
+`runs/signoff_psr_top_40.txt`, `runs/signoff_psr_top_41.txt`.
 
 ## Releases
 
@@ -48,7 +66,7 @@ and each row names its run. Excerpts: `runs/make_signoff_3ad8ba6.txt`,
 |---|---|---|---|
 | 1.0 | 7508cf0 | lane-c6, top-30 | signed off; carries the lane's counter fault (below) |
 | 1.1 | 11fbc7b | lane-c12, top-37 | signed off in its release run (12-28); the current release; carries the faults of design review cases 3.1 to 3.3 |
-| none | 3ad8ba6 | lane-c13, top-38 | the present design, not signed off: lane setup -0.563 ns, top sign-off not run |
+| none | f518fb7 | lane-c15, top-41 | layout of c1a93c5 and f518fb7: SIGNOFF PASS and release runs pass at both levels; the stricter antenna deck fails at three lane inputs; not one `make signoff` from an empty build folder |
 
 8a49cc0 (lane-c10, top-34) was signed off from a clean clone but not released:
 its layout has shapes beyond the strip's north and south edges.
@@ -92,30 +110,31 @@ lanes' places inside it moved, and the SDC files have new names
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst), on the
-commit given. Rows of the top that name 11fbc7b are release 1.1's; the present
-design's top sign-off did not run. Sign-off figures are on wires extracted from the final layout.
+commit given. Rows of the top that name 11fbc7b are release 1.1's. The present
+design's top (top-41) is SIGNOFF PASS, and the project's own checks failed on
+the stricter antenna deck alone. Sign-off figures are on wires extracted from the final layout.
 "Release run" is the clean-clone run of 11fbc7b (lane-c12, top-37).
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| lane setup, 117.5 MHz, slow corner | no negative slack | -0.563 ns (func, under the budget split, `rp_data[40]`, 54 endpoints) | lane sign-off, run of 3ad8ba6 (lane-c13) | **not met**, in `signoff/pending` |
+| lane setup, 117.5 MHz, slow corner | no negative slack | +0.125 ns (func, `u_back.lookup_context` to `record_data[62]`, under the budget split), +17.58 ns (shift) | lane sign-off, run of c1a93c5 (lane-c15) | met |
 | lane setup, release 1.1 | no negative slack | +0.053 ns (func, under the budget split), +18.38 ns (shift) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane hold, fast corner | no negative slack | +0.030 ns (lane-c13, 3ad8ba6); +0.038 ns | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within, clean | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane clock-pin slew, typical corner | at most 150 ps | 68.0 ps | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane static IR drop | at most 1.5% | 0.14% at 76.57 mW | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane sign-off, present design | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, slack failed | lane sign-off, run of 3ad8ba6 (lane-c13) | **not met** |
+| lane hold, fast corner | no negative slack | +0.031 ns (`u_registers.request_address[4]`, scan data) | lane sign-off, run of c1a93c5 (lane-c15) | met |
+| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within (worst SRAM pin slew 0.499 ns against 0.595 at `u_text.u_table.u_macro/A_MEN`), clean | lane sign-off, run of c1a93c5 (lane-c15) | met |
+| lane clock-pin slew, typical corner | at most 150 ps | 68.4 ps | lane sign-off, run of c1a93c5 (lane-c15) | met |
+| lane static IR drop | at most 1.5% | 0.17% (VSS), 0.12% (VDD) at 77.62 mW | lane sign-off, run of c1a93c5 (lane-c15) | met |
+| lane sign-off, present design | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, run of c1a93c5 (lane-c15), at bd2cd91 | met |
 | lane sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane cells | 32,000 (size check 1.5 times, buffers aside) | 34,969 logic cells (45,798 synthesized), 54,393 placed | lane sign-off, release run of 11fbc7b (lane-c12) | within the size bar |
+| lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,073 logic cells (45,959 synthesized) | lane sign-off, run of c1a93c5 (lane-c15) | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659; die read again in the release run | met |
 | strip shapes inside the die | every GDS layer and the abstract inside the outline (own floorplan check after routing) | every layer of the final GDS, lanes included, and every abstract obstruction inside the die; nearest: signal wires on Metal2 0.275 um inside the south edge, pins on Metal4 at the edge | `checks/run_all.sh` floorplan items, release run of 11fbc7b (top-37); failed on top-34 (runs/floorplan_outline_top34.txt) | met |
 | release runs in `make signoff` | `signoff run --release` passes at both levels | lane PASS (30 checks), top PASS (31 checks) | release run of 11fbc7b | met |
-| throughput | at least 469.5 MB/s | 469.61 MB/s | bench in the lane sign-off, run of 3ad8ba6 (lane-c13) | met |
-| latency at 40-byte patterns | at most 160 cycles | 158 (workload run, its credit-paced phase: lane 0 158, lanes 1 to 3 157); derived worst 160, or 163 with the collector wait of design review case 3.4 | bench in the lane sign-off, run of 3ad8ba6 (lane-c13) | met in every run; case 3.4 open |
-| bench | every run passes | every run, 23 named reset tests, the hold-edge cases and the credit-paced latency phase | lane sign-off, run of 3ad8ba6 (lane-c13); `signoff run --only design,bench` on the top at 3312492 | met |
-| coverage | 90% of lines and branches | lane 100% and 99.09%, top 100% and 99.31% | both sign-offs, release run of 11fbc7b | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90%; top 93.3% and 100% | both sign-offs, release run of 11fbc7b | met |
+| throughput | at least 469.5 MB/s | 469.61 MB/s | bench in lane sign-off, run of c1a93c5 (lane-c15) | met |
+| latency at 40-byte patterns | at most 160 cycles | 158 (workload run, its credit-paced phase: lane 0 158, lanes 1 to 3 157); derived worst 160, or 163 with the collector wait of design review case 3.4 | bench in lane sign-off, run of c1a93c5 (lane-c15) | met in every run; case 3.4 open |
+| bench | every run passes | every run, 23 named reset tests, the hold-edge cases and the credit-paced latency phase | lane sign-off, run of c1a93c5 (lane-c15); top sign-off, run of c1a93c5 (top-40) | met |
+| coverage | 90% of lines and branches | lane 100% and 99.09%, top 100% and 99.32% | lane-c15 and top-40 sign-offs, run of c1a93c5 | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90%; top 93.3% and 100% | lane-c15 and top-40 sign-offs, run of c1a93c5 | met |
 | top setup, slow corner | no negative slack | +0.015 ns (func, `u_store.read_data[33]`), +7.02 ns (shift) | top sign-off, release run of 11fbc7b (top-37) | met |
 | top hold | no negative slack | +0.068 ns (fast), +0.100 ns (typical), +0.173 ns (slow) | top sign-off, release run of 11fbc7b (top-37) | met |
 | top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations | top sign-off, release run of 11fbc7b (top-37) | met |
@@ -124,6 +143,8 @@ design's top sign-off did not run. Sign-off figures are on wires extracted from 
 | top static IR drop | at most 1.5% | 0.31% (VDD) at 322 mW with the four lanes | top sign-off, release run of 11fbc7b (top-37) | met |
 | top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, release run of 11fbc7b (top-37) | met |
 | top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, release run of 11fbc7b (top-37) | within the size bar |
+| top sign-off, present design | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.031 ns (`u_store.read_data[38]`), hold +0.063 ns; release run PASS, 31 checks | top sign-off, run of f518fb7 (top-41) | met |
+| stricter antenna deck, present design | no gate over the ratio of 220 | FAIL: 260.3, 238.1 and 228.6 at hold delay cells on `fd_data[13]`, `fd_data[33]` and `fti_fd_tag[2]` inside lanes 2 and 3; lane-c15 alone passes (worst 201.1) | `checks/run_all.sh`, lane-c15 and top-41 (f518fb7) | **not met**; the lane flow's mend is not laid out |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; the record check is not applicable in a run that records) | top sign-off, release run of 11fbc7b (top-37) | met |
 | flat timing of top and four lanes | clean setup and hold, both corners and modes | PASS, 20 of 20 items: setup +0.015 ns (slow, `u_store.read_data[33]`), hold +0.007 ns (fast, `eg_data[9]`) | `checks/run_all.sh`, release run of 11fbc7b | met |
 | lane port budgets per instance | each lane port within its budget | PASS, 508 of 508: the closest, lane 2's `fti_ev_busy`, takes 2.574 ns outside against 2.76; lane 1's `fti_rp_data` 5.033 ns against 6.26 | `checks/run_all.sh`, release run of 11fbc7b | met |
@@ -206,10 +227,14 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 ## Open items
 
-`signoff/pending` holds one row: the lane's setup at the slow corner in lane-c13. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
+`signoff/pending` is empty. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
 
-- Lane-c13 (3ad8ba6) misses setup by 0.563 ns on 54 input paths under the budget split, 44 of them `rp_data` into `u_back.u_record.response_data`. The worst path carries a hold delay cell (`sg13g2_dlygate4sd3_1`, 0.69 ns) and a `sg13g2_buf_1` hold buffer from the input to the register, which the ECO can only size; lane-c12 met the same paths by 0.053 ns. No fix was tried. Repairing the hold of these inputs at the ECO with the budget split, instead of at the global route with the functional budgets, is the next step, and the top must then be built again on the new lane views.
-- Top-38's sign-off, its release run and the project's own checks (flat timing, port budgets, floorplan, TopMetal2, DC, clock slew, antenna deck), the scan shift and the four-state check did not run on the present design.
+- In lane-c15 the global route stage's hold repair put delay cells between three inputs' pins and the gates that carried their diodes, which the router then joined only through Metal5; at the top (top-41) the stricter antenna deck reads 260.3, 238.1 and 228.6 on them. The lane's flow now gives every input its diode again after that repair; this is not laid out. The lane's ECO can still add a hold buffer at an input without moving its diode.
+- Top-40 (c1a93c5) missed the slew limit at the east store's `A_WEN` (0.649 ns against 0.595) from a `sg13g2_nor2_2` with no larger size; the top's ECO now buffers such a pin (f518fb7), and top-41 passed.
+- The present design's layout comes from runs that share stages by content key, and its sign-off steps after the builds ran by hand; no `make signoff` of one commit from an empty build folder has given these figures. Release 1.2 waits for such a run, and for integration notes regenerated from it (`doc/integration.rst` is release 1.1's).
+- The clock tree stage still repairs hold on placement estimates, which put the lane's gated branch 0.3 ns later against the input reference than the routed lane does; the lane's ECO takes the surplus delay cells back (205 of 265 in lane-c15), and 60 stay, where the hold slack would fall under the ECO's floor plus 0.10 ns or the path met the margin once a cell before it was swapped.
+- In OpenROAD the port budgets' reference procedure picks a register 0.083 ns before the mean of the lane's registers at the slow corner (sign-off picks one at its mean), so the flow reads every input path of the lane about 0.08 ns better than sign-off; the lane's ECO adds that lag to its setup margin, the stages before it do not, and the cause was not traced. The top's ECO does not add it.
+- The ECO's macro input repair skips the lanes' inputs at the top, whose slews reach 0.683 ns (`u_lane0/cf_addr[2]`) against the lanes' Liberty limits, which sign-off passes.
 - The latency budget has no cycles left for a collector wait of 6 cycles, which eight contexts finishing words within two cycles can give (design review case 3.4, 163 cycles derived, no bench case), and a lane credit decided at the edge where `hold` rises shortens the loop by one edge (case 3.5). Neither has a fix.
 - The lane's global route stage no longer takes chained buffers out inside the incremental route, because `remove_buffers` there crashed OpenROAD (`GlobalRouter::removeNet`, run record *Ingress under hold, broadcast writes under reset, inner-lane latency*); placement and the clock tree stage still do.
 - The bench's 12 runs took 80 to 108 s of simulation in the runs of this work, against the 40 s above which `signoff` notes that gate simulation and mutants slow down; the `short` run alone takes 28 to 69 s, depending on the machine's load.
