@@ -266,14 +266,18 @@ module psr_top_tb;
   bit start_met_credit = 1'b0;
 
   // A packet alone in the block gets its last credit straight from the top when its end word
-  // follows the word before it by ALONE_END_GAP cycles. The source waits end_word_wait cycles
+  // follows the word before it by ALONE_END_GAP cycles and has at most EARLY_END_BYTES bytes;
+  // a longer end word waits for the lane's last credit. The source waits end_word_wait cycles
   // after the end word's credit.
   localparam int ALONE_END_GAP = 40;
   localparam int EARLY_CREDIT_CYCLES = 2;
+  localparam int EARLY_END_BYTES = 6;
   int end_word_wait = 0;
   longint sink_low_cycle = 0;
   longint early_credit_due[int];
+  longint lane_credit_after[int];
   int early_credits_checked[CONTEXTS];
+  int lane_credits_checked[CONTEXTS];
 
   // A source that answers every credit at the edge that samples it and starts a packet at the
   // edge of every last credit, for the worst case of the latency budget.
@@ -1391,10 +1395,22 @@ module psr_top_tb;
     previous = word_accept[flight_word_base[flight] + word - 1];
     if (core_cycle - previous < ALONE_END_GAP)
       return;
-    early_credit_due[flight] = core_cycle + EARLY_CREDIT_CYCLES;
+    if (word_bytes(1'b1, ingress_bytes[packet_first[flight_packet[flight]] + word]) > EARLY_END_BYTES)
+      lane_credit_after[flight] = core_cycle + EARLY_CREDIT_CYCLES;
+    else
+      early_credit_due[flight] = core_cycle + EARLY_CREDIT_CYCLES;
   endfunction
 
   function automatic void check_early_credit(input int flight);
+    if (lane_credit_after.exists(flight)) begin
+      if (core_cycle <= lane_credit_after[flight])
+        error($sformatf("tag %h, alone in lane %0d context %0d: end word of more than %0d bytes took the top's early last credit",
+                        flight_tag[flight], flight_context[flight] % LANES, flight_context[flight] / LANES,
+                        EARLY_END_BYTES));
+      else
+        lane_credits_checked[flight_context[flight]]++;
+      lane_credit_after.delete(flight);
+    end
     if (!early_credit_due.exists(flight))
       return;
     if (core_cycle != early_credit_due[flight])
@@ -2828,6 +2844,8 @@ module psr_top_tb;
     logic [31:0] data;
     longint protocol;
     int flight;
+    int early_total;
+    int lane_total;
     bring_up(case_override != "" ? case_override : "parity", 40);
     sink_ready_percent = 100;
     set_source(ANSWER_ALLOWANCE, ANSWER_ALLOWANCE, 0, 0, 1'b0);
@@ -2906,20 +2924,30 @@ module psr_top_tb;
 
     // Send a pass one packet at a time, each end word well after the word before it, so that
     // every context takes an end word while it holds nothing else.
-    foreach (early_credits_checked[index])
+    foreach (early_credits_checked[index]) begin
       early_credits_checked[index] = 0;
+      lane_credits_checked[index] = 0;
+    end
     max_open = 1;
     end_word_wait = ALONE_END_GAP;
     run_passes(1, "one packet at a time");
     max_open = CONTEXTS;
     end_word_wait = 0;
+    early_total = 0;
+    lane_total = 0;
     foreach (early_credits_checked[index]) begin
-      if (early_credits_checked[index] == 0)
+      early_total += early_credits_checked[index];
+      lane_total += lane_credits_checked[index];
+      if (early_credits_checked[index] + lane_credits_checked[index] == 0)
         error($sformatf("lane %0d context %0d took no end word alone in the block", index % LANES, index / LANES));
       else
-        note($sformatf("lane %0d context %0d: %0d last credits with the end word alone in the block", index % LANES,
-                       index / LANES, early_credits_checked[index]));
+        note($sformatf("lane %0d context %0d: %0d early last credits and %0d from the lane with the end word alone in the block",
+                       index % LANES, index / LANES, early_credits_checked[index], lane_credits_checked[index]));
     end
+    if (early_total == 0)
+      error("no end word alone in the block took the top's early last credit");
+    if (lane_total == 0)
+      error($sformatf("no end word of more than %0d bytes came alone in the block", EARLY_END_BYTES));
     finish_session(0, protocol);
     report_latency();
   endtask
