@@ -8,8 +8,8 @@ Cases 2.1 to 2.6 were found in a second reading of the refined plan. Cases 3.1
 to 3.3 were found after release 1.1 by working cases through the design, and
 cases 3.4 to 3.8 in a reading of the changed credit, reset and ingress rules
 against the requirements, by a reader who had no part in them. Every fix is part
-of *Rasalgethi-PSR specification* and *Rasalgethi-PSR interface*. Cases 3.4 and
-3.5 have no fix yet. The last column
+of *Rasalgethi-PSR specification* and *Rasalgethi-PSR interface*. Case 3.5 has no
+fix yet. The last column
 names the testbench run or the check that covers the case.
 
 .. list-table::
@@ -216,18 +216,19 @@ names the testbench run or the check that covers the case.
        the thresholds assumed, and bytes left up to 164 cycles after their word.
      - exceeds the latency bound
      - The loops are derived per lane position, and the last-credit threshold
-       is 14 bytes, which gives at most 12 bytes ahead of a start word.
+       is set from them (*Rasalgethi-PSR specification*, Thresholds).
      - ``+test=workload``
    * - 3.4
-     - Eight contexts finish output words within two cycles, so the worst
-       byte's word waits 6 cycles in the collector against the 3 of the
-       latency budget, which then gives 163 cycles.
+     - Eight contexts finish output words within two or three cycles, so the
+       worst byte's word waits up to 7 cycles in the collector against the 3
+       of the latency budget, and bytes left up to 162 cycles after their
+       word.
      - exceeds the latency bound
-     - None yet. The budget has no cycles left. A last-credit threshold of
-       12 with the early last credit only for end words of at most 6 bytes
-       would win 4 cycles, and a bench case would have to line the eight
-       contexts up.
-     - not covered
+     - The last-credit threshold is 12 bytes, and the top's early last credit
+       is taken only by end words of at most 6 bytes, so a start word finds
+       at most 10 bytes ahead in an inner lane and 9 in an outer one, and the
+       budget allows the collector wait of 7 cycles.
+     - ``+test=workload``, aligned-contexts phase
    * - 3.5
      - A lane credit decided at the edge where ``hold`` rises is sampled during
        the hold, and the start word that it lets in is written 3 lane edges

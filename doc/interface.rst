@@ -123,7 +123,8 @@ last credit, and no credit is ever returned for a tag that is not open. The last
 credit can be on ``ig_cr_valid`` as early as the cycle after the end word's
 transfer. It comes exactly then, at the second ``core_clk`` edge after the end
 word's transfer, when the packet is alone in the block and its end word transfers
-at least 40 cycles after its previous word. A packet is alone when every other
+at least 40 cycles after its previous word with at most 6 bytes (``ig_bytes`` 1
+to 6). An end word of 7 or 8 bytes gets its last credit later. A packet is alone when every other
 accepted packet has had its last credit and has left the egress whole, and
 ``eg_ready`` has stayed high since its start word. This exact timing applies to
 packets of two or more words, and whether the packet is alone is judged when its

@@ -350,7 +350,7 @@ written and the byte taken at that edge, and sends:
 
 - a credit for the open packet when it has no credit outstanding, its end word
   has not arrived, and U(c) is 10 bytes or fewer (``CREDIT_THRESHOLD_BYTES``),
-- the last credit once the end word has arrived, U(c) is 14 bytes or fewer
+- the last credit once the end word has arrived, U(c) is 12 bytes or fewer
   (``LAST_CREDIT_THRESHOLD_BYTES``), the packet queue has room (see above), and
   no packet of the context is still waiting for its first payload byte to reach
   the delay line. Without the last condition a run of single-word packets behind
@@ -360,9 +360,10 @@ The top can return the last credit earlier, as it accepts the end word. Each lan
 reports a room level for each context on ``cr_room``, which is set while U(c) is
 6 bytes or fewer (``ROOM_THRESHOLD_BYTES``), the packet queue has room and no
 packet of the context is waiting for its first payload byte. When the top
-accepts the end word of an open packet and the room level of its context is
-set, it forwards the end word with ``fd_last_sent`` set and returns the last
-credit in the cycle of that forward. The lane then sends no last credit for that
+accepts the end word of an open packet, the room level of its context is set
+and the end word has at most 6 bytes (the last-credit threshold less the room
+threshold), it forwards the end word with ``fd_last_sent`` set and returns the
+last credit in the cycle of that forward. The lane then sends no last credit for that
 packet. A start word never takes the early last credit, so a single-word packet
 always gets its last credit from its lane. In every other case the lane sends
 the last credit by the rule above.
@@ -428,29 +429,31 @@ an outer one with a source that answers at once (12 and 11 with one that answers
 in 8 cycles). The start word that takes the freed context is written one loop
 after the last credit. The bytes ahead of it are therefore at most the smaller of
 the threshold and that count, less the bytes that the loop scans. The early last
-credit leaves at most 6 bytes, to which the end word adds 8.
+credit leaves at most 6 bytes, to which the end word adds at most 6, since an
+end word of more bytes waits for the lane's own last credit.
 
 ================================== ===== ====================== ======================
 Path                               Lane  Source at once         Source in 8 cycles
 ================================== ===== ====================== ======================
-lane's last credit                 inner min(14, 16) - 2 = 12   min(14, 12) - 6 = 6
-lane's last credit                 outer min(14, 15) - 3 = 11   min(14, 11) - 7 = 4
-top's early last credit            inner 6 + 8 - 2 = 12         6 + 8 - 6 = 8
-top's early last credit            outer 6 + 8 - 3 = 11         6 + 8 - 7 = 7
+lane's last credit                 inner min(12, 16) - 2 = 10   min(12, 12) - 6 = 6
+lane's last credit                 outer min(12, 15) - 3 = 9    min(12, 11) - 7 = 4
+top's early last credit            inner 6 + 6 - 2 = 10         6 + 6 - 6 = 6
+top's early last credit            outer 6 + 6 - 3 = 9          6 + 6 - 7 = 5
 ================================== ===== ====================== ======================
 
 An outer lane scans one byte more in each loop, but its start word also takes one
 cycle more to reach the buffer and its output word one cycle more to reach the
 collector, so its bytes see the same latency as those of an inner lane. With
-12 bytes ahead in an inner lane the wait is 24 cycles, which is what the latency
-budget below allows. Each byte of threshold above 14 adds 2 cycles, up to 16 in
-an inner lane and 15 in an outer one, so 14 is the largest threshold that keeps
-the bound in every slot. The early last credit with its threshold of 6 reaches
-the same 12 and 11 bytes, so neither path is worse than the other.
+10 bytes ahead in an inner lane the wait is 20 cycles, which is what the latency
+budget below allows with the collector wait of seven words. Each byte of
+threshold above 12 adds 2 cycles, so 12 is the largest threshold that keeps the
+bound in every slot. The early last credit reaches the same 10 and 9 bytes
+because the room threshold and the end word's bytes together stay within the
+last-credit threshold, so neither path is worse than the other.
 
 The last-credit threshold costs no throughput, because with a source that answers
 in 8 cycles U(c) is at most 12 after the end word's write, and the last credit
-still leaves at that edge. The next start word then finds at most 8 bytes ahead
+still leaves at that edge. The next start word then finds at most 6 bytes ahead
 (table above). A start word at payload offset 46, 54 or 62 adds only 2 payload
 bytes, which makes U(c) at most 10, so its own credit goes out at once and its
 second word arrives one loop later. In an inner lane bytes are still to spare
@@ -459,7 +462,7 @@ outer lane's start word can find only 4 bytes ahead, and its 14-edge loop then
 leaves the context without a byte for one slot. That costs at most one slot in
 about 1,026 cycles of a 512-byte packet, and the measured figure includes it.
 
-At a credit, the unscanned bytes (at most 14, or 10) occupy at most three words:
+At a credit, the unscanned bytes (at most 12, or 10) occupy at most three words:
 a partly scanned word, one full word and an end or start word. The word in
 flight is the fourth, so 4 words a context suffice. The shortest loop, 4 edges in
 an inner lane, scans 2 bytes before the word arrives, enough to retire a
@@ -470,7 +473,7 @@ cannot stack a fifth.
 While the room level is set no other packet has bytes in the context and a full
 word would exceed 6 bytes, so the context holds at most one partly scanned word.
 The end word adds at most 8 bytes, so the context holds at most 14 when it
-arrives, within the lane's own threshold. With the end word, the next start word
+arrives. With the end word, the next start word
 and the word it asks for, that makes at most the 4 words of the buffer.
 
 At every packet boundary three loops follow each other: the credit for the end
@@ -491,18 +494,19 @@ Every payload byte must leave at most 80 + 2P cycles (160 at P = 40) after its
 ingress word was accepted, for a source that answers within 8 cycles and an
 egress that is never stalled. The worst byte is one of the start word that takes
 a context freed by a last credit, with the bytes ahead of it from the table in
-`Thresholds`_. The columns for a source in 8 cycles hold when the source also
-sends each start word 8 cycles after the last credit that frees its context, as
-the workload does. A start word needs no credit, so a source that answers its
-credits within 8 cycles may still send it at once, and the columns for a source
-at once then apply.
+`Thresholds`_, whose output word then waits behind one word of each of the other
+seven contexts in the collector. The columns for a source in 8 cycles hold when
+the source also sends each start word 8 cycles after the last credit that frees
+its context, as the workload does. A start word needs no credit, so a source
+that answers its credits within 8 cycles may still send it at once, and the
+columns for a source at once then apply.
 
 =========================================== ======== ======== ======== ========
 Stage                                       Inner,   Outer,   Inner,   Outer,
                                             at once  at once  8 cycles 8 cycles
 =========================================== ======== ======== ======== ========
 ingress register to context buffer write    2        3        2        3
-wait behind the bytes ahead in the context  24       22       16       14
+wait behind the bytes ahead in the context  20       18       12       10
 first slot of the context after the wait    2        2        2        2
 byte position in the word and output        14       14       14       14
 packing, together
@@ -510,7 +514,8 @@ class map read, transition, match decode    5        5        5        5
 delay line, 52 bytes at 2 cycles            104      104      104      104
 output register, feedthrough, egress        6        7        6        7
 register
-collector wait behind the other three lanes 3        3        3        3
+collector wait behind the other seven       7        7        7        7
+contexts
 total (bound 160)                           160      160      152      152
 =========================================== ======== ======== ======== ========
 
@@ -522,11 +527,14 @@ the total is 2P + 80 (or 2P + 72) against the bound of 2P + 80. Both grow two
 cycles per byte of P. A feed gap inside an open packet and an egress stall both
 stop the line, and the bound does not count them.
 
-The collector allowance of 3 cycles counts one word of each other lane ahead of
-the worst byte's word. Each lane has two contexts, and eight contexts can finish
-words within two cycles, so that word can wait 6 cycles, and the budget then
-gives 163 cycles. No bench run has built that alignment, and the budget has no
-cycles left for it (*Rasalgethi-PSR design review*, case 3.4).
+The collector takes one word a cycle, round-robin over the lanes, and each lane
+has two contexts. A context completes a full word every 16 cycles, so eight
+contexts whose words are all full can line up their completions within two or
+three cycles, and the last of the eight words then waits 7 cycles. The workload
+run lines them up this way in its aligned-contexts phase (`Verification plan`_).
+Words with few payload bytes, as at packet ends and in short packets, come
+sooner than every 16 cycles and can make that wait longer for a while. The
+budget does not derive that case, and the short-packet runs measure it.
 
 Collector and hold
 ------------------
@@ -1546,7 +1554,10 @@ runs, all together within 40 seconds, are:
        table change that needs other tables reported as an error
    * - ``+test=errors``
      - each stream check and the parity case, with counters, and a start word
-       at the edge of the last credit that frees the only context for it
+       at the edge of the last credit that frees the only context for it; then
+       one packet at a time, whose end word takes the top's early last credit
+       2 edges after its transfer with at most 6 bytes and waits for the lane's
+       last credit with more
    * - ``+test=stop``
      - stop with packets in flight, table writes before and after stopped, a
        start word after the stop request; counter writes (high half ignored, low

@@ -14,7 +14,7 @@ package psr_pkg;
   localparam int SPAN_QUEUE_DEPTH = 8;
   localparam int SPAN_BITS = $clog2(SPAN_QUEUE_DEPTH);
   localparam int CREDIT_THRESHOLD_BYTES = 10;
-  localparam int LAST_CREDIT_THRESHOLD_BYTES = 14;
+  localparam int LAST_CREDIT_THRESHOLD_BYTES = 12;
   localparam int ROOM_THRESHOLD_BYTES = 6;
 
   // tables

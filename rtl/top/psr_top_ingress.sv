@@ -1,5 +1,7 @@
 // Ingress and distributor
-module psr_top_ingress (
+module psr_top_ingress
+  import psr_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
@@ -84,6 +86,7 @@ module psr_top_ingress (
   logic        start_accepted;
   logic        word_accepted;
   logic        word_error;
+  logic        early_fits;
   logic        early_last;
   logic [2:0]  target_context;
   logic [3:0]  judged_valid;
@@ -177,8 +180,11 @@ module psr_top_ingress (
   // Return the last credit with the end word itself where its lane reports room, which
   // saves the end word's trip through the lane and the lane's credit back to the top. The
   // credit leaves with the forward, so the context is freed only once the end word is in
-  // the feed register, ahead of any later start word.
-  assign early_last = ~in_sop & in_eop & hit_outstanding & lane_room[hit_context];
+  // the feed register, ahead of any later start word. An end word of more bytes than the
+  // room level leaves below the last-credit threshold waits for the lane's own last credit,
+  // so that the next start word finds no more bytes ahead than that threshold allows.
+  assign early_fits = end_bytes <= 4'(LAST_CREDIT_THRESHOLD_BYTES - ROOM_THRESHOLD_BYTES);
+  assign early_last = ~in_sop & in_eop & hit_outstanding & lane_room[hit_context] & early_fits;
   assign early_valid = ~hold & ((judge & early_last) | held_early);
   assign early_context = hit_context;
 
