@@ -1507,7 +1507,12 @@ runs, all together within 40 seconds, are:
        context; then whole-word packets of 8 to 400 bytes from a source that
        answers every credit at the edge that samples it and sends each start
        word at the edge of a last credit, every lane's worst byte held to the
-       latency bound
+       latency bound; then the same packets again in four rounds from an idle
+       block, each opened by eight packets of 320 to 400 bytes whose start
+       edges, derived from a calibration pass, make all eight contexts finish
+       their output words within two cycles, so that a word waits behind up to
+       seven others in the collector, every lane's worst byte held to the bound
+       and the round failed if no lead word waited 5 cycles or more
    * - ``+test=random``
      - interleaved packets of random length and offset, random credit delays;
        every lane idle once all packets have left

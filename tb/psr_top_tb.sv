@@ -285,6 +285,29 @@ module psr_top_tb;
   int paced_worst_flight = -1;
   int paced_worst_word = 0;
 
+  // Eight contexts started at edges that make their output words finish together. The
+  // calibration keeps each context's fewest cycles from start word to the egress of word k,
+  // less 16k, and the lined-up rounds compare their lead packets with that. A calibrated
+  // offset can hold a cycle of collector wait of its own, so a lead word 5 cycles late had at
+  // least 5 words ahead of it, 2 more than the latency budget counts.
+  localparam int WORD_CYCLES = 16;
+  localparam int ALIGN_LEAD_MIN = 320;
+  localparam int ALIGN_LEAD_MAX = 480;
+  localparam int ALIGN_WAIT_MIN = 5;
+  localparam int ALIGN_ROUNDS = 4;
+  bit align_calibrating = 1'b0;
+  bit align_watching = 1'b0;
+  longint align_offset[CONTEXTS];
+  longint align_due[int];
+  longint align_wait_worst = 0;
+  int align_wait_context = -1;
+  longint burst_cycle = -1;
+  int burst_words = 0;
+  int burst_longest = 0;
+  logic [CONTEXTS-1:0] burst_contexts = '0;
+  int full_bursts = 0;
+  longint round_latency[LANES];
+
   // Words timed against the edge where hold rises. The edge is found at the ports, from the
   // first ig_ready after a session start and the last ig_ready before it falls, and a repeat of
   // the same traffic after a core reset meets it again.
@@ -1512,9 +1535,49 @@ module psr_top_tb;
         paced_worst_word = word;
       end
     end
+    if (align_calibrating || align_watching)
+      align_egress(flight, word, net);
 
     flight_received[flight]++;
     finish_flight(flight);
+  endfunction
+
+  // Keep each context's calibration offset, or follow how the lined-up words leave: the wait
+  // of a lead packet's word against its context's offset, and runs of back-to-back egress words.
+  function automatic void align_egress(input int flight, input int word, input longint net);
+    int index;
+    longint lead;
+    index = flight_context[flight];
+    if (index < 0)
+      return;
+    if (net > round_latency[index % LANES])
+      round_latency[index % LANES] = net;
+    lead = core_cycle - word_accept[flight_word_base[flight]] - WORD_CYCLES * word;
+    if (align_calibrating) begin
+      if (lead < align_offset[index])
+        align_offset[index] = lead;
+      return;
+    end
+    if (align_due.exists(flight_packet[flight]) &&
+        core_cycle - align_due[flight_packet[flight]] - WORD_CYCLES * word > align_wait_worst) begin
+      align_wait_worst = core_cycle - align_due[flight_packet[flight]] - WORD_CYCLES * word;
+      align_wait_context = index;
+    end
+
+    // follow the run of words on consecutive edges
+    if (core_cycle != burst_cycle + 1) begin
+      burst_words = 0;
+      burst_contexts = '0;
+    end
+    burst_cycle = core_cycle;
+    burst_words++;
+    if (burst_words > burst_longest)
+      burst_longest = burst_words;
+    if (!burst_contexts[index]) begin
+      burst_contexts[index] = 1'b1;
+      if (&burst_contexts)
+        full_bursts++;
+    end
   endfunction
 
   // Pick the next word for the port: injected words first, then the oldest ready word.
@@ -1623,6 +1686,8 @@ module psr_top_tb;
   // the other seven hold packets.
   function automatic void choose_paced_word();
     int flight;
+    if (!(ig_cr_valid && ig_cr_last) && answer_owed_credit())
+      return;
     if (ig_cr_valid && !ig_cr_last) begin
       if (!flight_of_tag.exists(int'(ig_cr_tag)))
         return;
@@ -1635,6 +1700,24 @@ module psr_top_tb;
       return;
     flight = new_flight(launch_queue.pop_front());
     drive_packet_word(flight);
+  endfunction
+
+  // Answer the oldest credit that a timed start word kept off the port at its own edge.
+  function automatic bit answer_owed_credit();
+    int chosen;
+    chosen = -1;
+    foreach (active_flights[i]) begin
+      int flight;
+      flight = active_flights[i];
+      if (!flight_started[flight] || !flight_credit[flight] || flight_end_sent[flight])
+        continue;
+      if (chosen < 0 || flight_ready[flight] < flight_ready[chosen])
+        chosen = flight;
+    end
+    if (chosen < 0)
+      return 1'b0;
+    drive_packet_word(chosen);
+    return 1'b1;
   endfunction
 
   function automatic void drive_timed();
@@ -1971,8 +2054,10 @@ module psr_top_tb;
       $display("FIGURE throughput_mbyte_s %0.2f", rate);
     end
     finish_session(0, 0);
-    if (case_override == "")
+    if (case_override == "") begin
       run_paced_latency();
+      run_aligned_latency();
+    end
     report_latency();
   endtask
 
@@ -1980,10 +2065,19 @@ module psr_top_tb;
   // packet at the edge of a last credit, with eight packets open, and hold every byte to the
   // latency bound in every lane.
   task automatic run_paced_latency();
-    longint bound;
-    int flight;
     switch_case("latency");
     clear_counters();
+    clear_paced();
+    max_open = CONTEXTS;
+    credit_paced = 1'b1;
+    start_session();
+    run_passes(1, "credit-paced latency");
+    credit_paced = 1'b0;
+    finish_session(0, 0);
+    judge_paced("credit-paced latency");
+  endtask
+
+  function automatic void clear_paced();
     foreach (handovers[lane]) begin
       handovers[lane] = 0;
       lane_latency[lane] = 0;
@@ -1991,29 +2085,147 @@ module psr_top_tb;
     paced_worst = 0;
     paced_worst_flight = -1;
     retired_flight = -1;
-    max_open = CONTEXTS;
-    credit_paced = 1'b1;
-    start_session();
-    run_passes(1, "credit-paced latency");
-    credit_paced = 1'b0;
-    finish_session(0, 0);
+  endfunction
 
-    // judge the phase's own worst byte
+  // Judge a credit-paced phase's own worst byte in every lane.
+  function automatic void judge_paced(input string what);
+    longint bound;
+    int flight;
     bound = 80 + 2 * case_pattern_bytes;
     for (int lane = 0; lane < LANES; lane++) begin
-      note($sformatf("credit-paced latency: lane %0d worst byte %0d cycles, %0d start words at the edge of the last credit of their context",
-                     lane, lane_latency[lane], handovers[lane]));
+      note($sformatf("%s: lane %0d worst byte %0d cycles, %0d start words at the edge of the last credit of their context",
+                     what, lane, lane_latency[lane], handovers[lane]));
       if (handovers[lane] == 0)
-        error($sformatf("credit-paced latency: lane %0d took no start word at the edge of its context's last credit", lane));
+        error($sformatf("%s: lane %0d took no start word at the edge of its context's last credit", what, lane));
       if (lane_latency[lane] > bound)
-        error($sformatf("credit-paced latency: lane %0d worst byte %0d cycles exceeds the bound of %0d",
-                        lane, lane_latency[lane], bound));
+        error($sformatf("%s: lane %0d worst byte %0d cycles exceeds the bound of %0d",
+                        what, lane, lane_latency[lane], bound));
     end
     flight = paced_worst_flight;
     if (flight >= 0)
-      note($sformatf("credit-paced latency: worst byte %0d cycles, tag %h word %0d in lane %0d context %0d",
-                     paced_worst, flight_tag[flight], paced_worst_word, flight_context[flight] % LANES,
+      note($sformatf("%s: worst byte %0d cycles, tag %h word %0d in lane %0d context %0d",
+                     what, paced_worst, flight_tag[flight], paced_worst_word, flight_context[flight] % LANES,
                      flight_context[flight] / LANES));
+  endfunction
+
+  task automatic wait_timed_words();
+    while (timed_cycle.size() != 0 || port_busy)
+      @(posedge core_clk);
+  endtask
+
+  // Line the eight contexts up so that their output words reach the collector within two
+  // cycles, then keep them there with a credit-paced source. Each round starts from an idle
+  // block with its own eight long packets, and the rounds together send the case once.
+  task automatic run_aligned_latency();
+    int lead[$];
+    int rest[$];
+    int order[CONTEXTS];
+    longint start_edge;
+    longint spread_first;
+    longint target;
+    string offsets;
+    string figures;
+
+    // take the long packets of the case as lead packets
+    foreach (packet_words[packet]) begin
+      if (lead.size() < ALIGN_ROUNDS * CONTEXTS && packet_payload[packet] >= ALIGN_LEAD_MIN &&
+          packet_payload[packet] <= ALIGN_LEAD_MAX)
+        lead.push_back(packet);
+      else
+        rest.push_back(packet);
+    end
+    if (lead.size() < ALIGN_ROUNDS * CONTEXTS) begin
+      error($sformatf("case %s has only %0d packets of %0d to %0d payload bytes, %0d needed", case_name, lead.size(),
+                      ALIGN_LEAD_MIN, ALIGN_LEAD_MAX, ALIGN_ROUNDS * CONTEXTS));
+      return;
+    end
+
+    // calibrate with start words 2 edges apart
+    foreach (align_offset[index])
+      align_offset[index] = 1000000;
+    clear_paced();
+    max_open = CONTEXTS;
+    credit_paced = 1'b1;
+    start_session();
+    align_calibrating = 1'b1;
+    source_enable = 1'b1;
+    start_edge = core_cycle + 16;
+    start_edge += start_edge % 2;
+    for (int i = 0; i < CONTEXTS; i++)
+      queue_timed(start_edge + 2 * i, TIMED_START, lead[i], -1);
+    wait_timed_words();
+    wait_traffic("alignment calibration");
+    align_calibrating = 1'b0;
+    stop_session();
+    offsets = "";
+    foreach (align_offset[index]) begin
+      offsets = {offsets, $sformatf(" %0d", align_offset[index])};
+      if (align_offset[index] >= 1000000)
+        error($sformatf("alignment calibration: lane %0d context %0d left no word", index % LANES, index / LANES));
+    end
+    note($sformatf("alignment calibration: cycles from start word to word k, less 16k, by context:%s", offsets));
+
+    // run the rounds in one session
+    clear_counters();
+    clear_paced();
+    start_session();
+    expect_passes(1);
+    for (int round = 0; round < ALIGN_ROUNDS; round++) begin
+      align_due.delete();
+      align_wait_worst = 0;
+      align_wait_context = -1;
+      burst_cycle = -1;
+      burst_words = 0;
+      burst_longest = 0;
+      burst_contexts = '0;
+      full_bursts = 0;
+      foreach (round_latency[lane])
+        round_latency[lane] = 0;
+      align_watching = 1'b1;
+
+      // start each context at an even edge that puts its words on the common phase
+      foreach (order[i])
+        order[i] = (context_pointer + i) % CONTEXTS;
+      start_edge = core_cycle + 16;
+      start_edge += start_edge % 2;
+      target = (start_edge + align_offset[order[0]]) % WORD_CYCLES;
+      spread_first = start_edge;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (i > 0) begin
+          start_edge += 2;
+          while ((start_edge + align_offset[order[i]] - target) % WORD_CYCLES > 1)
+            start_edge += 2;
+        end
+        align_due[lead[round * CONTEXTS + i]] = start_edge + align_offset[order[i]];
+        queue_timed(start_edge, TIMED_START, lead[round * CONTEXTS + i], -1);
+      end
+      note($sformatf("lined-up latency round %0d: start words over %0d cycles from lane %0d context %0d, words due at phase %0d or %0d of %0d",
+                     round, start_edge - spread_first, order[0] % LANES, order[0] / LANES, target,
+                     (target + 1) % WORD_CYCLES, WORD_CYCLES));
+      wait_timed_words();
+
+      // send this round's share of the other packets
+      for (int i = round * rest.size() / ALIGN_ROUNDS; i < (round + 1) * rest.size() / ALIGN_ROUNDS; i++)
+        launch_queue.push_back(rest[i]);
+      wait_traffic($sformatf("lined-up latency round %0d", round));
+      align_watching = 1'b0;
+
+      // report how closely the words lined up
+      figures = "";
+      foreach (round_latency[lane])
+        figures = {figures, $sformatf(" %0d", round_latency[lane])};
+      if (align_wait_context >= 0)
+        figures = {figures, $sformatf(", longest collector wait of a lead word %0d cycles (lane %0d context %0d)",
+                                      align_wait_worst, align_wait_context % LANES, align_wait_context / LANES)};
+      note($sformatf("lined-up latency round %0d: worst byte by lane%s, longest run of egress words %0d, %0d runs with a word of every context",
+                     round, figures, burst_longest, full_bursts));
+      if (align_wait_worst < ALIGN_WAIT_MIN || full_bursts == 0)
+        error($sformatf("lined-up latency round %0d: the contexts did not line up (a lead word waited at most %0d cycles, %0d wanted)",
+                        round, align_wait_worst, ALIGN_WAIT_MIN));
+    end
+    credit_paced = 1'b0;
+    finish_session(0, 0);
+    judge_paced("lined-up latency");
   endtask
 
   // Interleave packets in random order with random credit answers.
