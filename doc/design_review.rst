@@ -228,7 +228,7 @@ names the testbench run or the check that covers the case.
        is taken only by end words of at most 6 bytes, so a start word finds
        at most 10 bytes ahead in an inner lane and 9 in an outer one, and the
        budget allows the collector wait of 7 cycles.
-     - ``+test=workload``, aligned-contexts phase
+     - ``+test=workload``, lined-up rounds
    * - 3.5
      - A lane credit decided at the edge where ``hold`` rises is sampled during
        the hold, and the start word that it lets in is written 3 lane edges

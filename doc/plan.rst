@@ -531,10 +531,10 @@ The collector takes one word a cycle, round-robin over the lanes, and each lane
 has two contexts. A context completes a full word every 16 cycles, so eight
 contexts whose words are all full can line up their completions within two or
 three cycles, and the last of the eight words then waits 7 cycles. The workload
-run lines them up this way in its aligned-contexts phase (`Verification plan`_).
-Words with few payload bytes, as at packet ends and in short packets, come
-sooner than every 16 cycles and can make that wait longer for a while. The
-budget does not derive that case, and the short-packet runs measure it.
+run lines them up this way in its lined-up rounds (`Verification plan`_). Words
+with few payload bytes, as at packet ends and in short packets, come sooner than
+every 16 cycles and can make that wait longer for a while. The budget does not
+derive that case, and the short-packet runs measure it.
 
 Collector and hold
 ------------------
