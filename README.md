@@ -16,49 +16,40 @@ lane output into the egress stream and owns the control port.
 lanes 0 and 1, the top's region with its two replacement stores, lanes 2 and 3
 (mirrored).*
 
-**Status: the layout of f518fb7 (lane-c15, top-41) is SIGNOFF PASS at both levels and passes both release runs, but the project's stricter antenna deck fails on three lane inputs at the top, so it is not released; release 1.1 (11fbc7b) stays the current release.**
-The present design mends three faults of release 1.1 (*Rasalgethi-PSR design
-review*, cases 3.1 to 3.3; run record *Ingress under hold, broadcast writes under
-reset, inner-lane latency*): an ingress word that transferred at the edge where
+**Status: the present design (f3363a2) is in its layout run, one `make signoff RECORD=--record` from an empty build folder; its lane (lane-c16) is SIGNOFF PASS, its top (top-42) had not finished when this was written; release 1.1 (11fbc7b) stays the current release.**
+The present design mends four faults of release 1.1 (*Rasalgethi-PSR design
+review*, cases 3.1 to 3.4): an ingress word that transferred at the edge where
 `hold` rises was judged by a later state, a core reset could split a broadcast
-table write between the lanes, and bytes could leave up to 164 cycles after
-their word in lanes 1 and 2. Each has a bench case that fails on 553d688 and
-passes now. It does not yet mend the collector wait of design review case 3.4
-(open items).
+table write between the lanes, bytes could leave up to 164 cycles after their
+word in lanes 1 and 2 (run record *Ingress under hold, broadcast writes under
+reset, inner-lane latency*), and up to 163 cycles when the eight contexts
+complete their output words together (run record *Collector wait of 7 words*).
+Each has a bench case that fails on the RTL before its mend and passes now.
 
-Its layout was built in runs that share their stages by content key (run record
-above, sections The layout run of 3ad8ba6, The lane's ECO after lane-c13 and The
-layout run of c1a93c5; table of runs):
+The layout run is `make signoff RECORD=--record` in a fresh clone with an empty
+build folder, started at 6193775 at 16:12 UTC and pulled to f3363a2 during the
+lane's detailed route; the commits between change the bench and documents only,
+no stage input.
 
-- lane-c13 (3ad8ba6, a fresh clone with an empty build folder) missed setup by
-  0.563 ns on 54 input paths under the budget split, through hold delay cells
-  that the clock tree stage had sized on placement estimates.
-- lane-c14 (911dd22, the ECO in that clone) met those paths and missed setup by
-  0.022 ns on `fd_eop` and the slew limit at a class map SRAM pin.
-- lane-c15 (c1a93c5; sign-off at bd2cd91, which only empties `signoff/pending`)
-  is the ECO again with a setup margin for the input reference's lag, delay cells
-  swapped up to 0.2 ns of slack and the drivers of slow SRAM inputs sized up:
-  **SIGNOFF PASS, 29 checks** (setup +0.125 ns, hold +0.031 ns), and its release
-  run passed (30 checks).
-- top-40 (c1a93c5, on lane-c15's views) failed its sign-off on one item: 0.649 ns
-  of slew at the east store's `A_WEN` against 0.595, from a `sg13g2_nor2_2` with
-  no larger size.
-- top-41 (f518fb7, the top's ECO onward on top-40's routed database) buffers such
-  an input at its pin: **SIGNOFF PASS, 30 checks** (setup +0.031 ns at
-  `u_store.read_data[38]`, hold +0.063 ns), its release run passed (31 checks),
-  `make handoff` ran, and the scan shift, the broken-chain run and the four-state
-  check passed. The project's own checks passed 6 of 7: the stricter antenna deck
-  read 260.3, 238.1 and 228.6 on hold delay cells at three lane inputs (lanes 2
-  and 3), which the lane's global route stage had put between the pins and the
-  gates that carried the inputs' diodes (`runs/own_checks_top41.txt`). The lane's
-  flow now gives the inputs their diodes again after that stage's repair; the
-  change is not yet laid out.
+- lane-c16: **SIGNOFF PASS, 29 checks** (setup +0.030 ns at
+  `u_back.g_line[1].u_line.assembly[5]`, hold +0.031 ns at `fto_fd_data[10]`),
+  bench latency 159 cycles and 469.61 MB/s (`runs/signoff_psr_lane_c16.txt`).
+- top-42: built on lane-c16's views in the same make; its sign-off, release run
+  and the project's own checks follow.
 
-These runs are not one `make signoff` from an empty build folder: the stages
-before the lane's ECO are those of the fresh-clone run of 3ad8ba6, kept by their
-keys, and the steps after the builds ran by hand in `make signoff`'s order.
-Excerpts: `runs/signoff_psr_lane_c15.txt`, `runs/signoff_psr_lane_c14.txt`,
-`runs/signoff_psr_top_40.txt`, `runs/signoff_psr_top_41.txt`.
+The runs before it, on the RTL without the mend of case 3.4, gave lane-c15 and
+top-41 (f518fb7): SIGNOFF PASS at both levels and both release runs passed, while
+the project's stricter antenna deck read 260.3, 238.1 and 228.6 on hold delay
+cells at three lane inputs (`runs/own_checks_top41.txt`). The lane's global route
+stage had put those cells between the pins and the gates that carried the
+inputs' diodes, and the lane's flow now gives every input its diode again after
+that repair (lane-c16 has it). Excerpts: `runs/signoff_psr_lane_c15.txt`,
+`runs/signoff_psr_top_41.txt`, `runs/signoff_psr_top_40.txt`,
+`runs/signoff_psr_lane_c14.txt`.
+
+Every ECO of the layout is a stage of the flow (`flow/eco.tcl` with each level's
+hook in `flow/psr_lane/eco.tcl` and `flow/psr_top/eco.tcl`) and runs in every
+`make`; no separate ECO script or metal patch stands in the tree.
 
 ## Releases
 
@@ -66,7 +57,8 @@ Excerpts: `runs/signoff_psr_lane_c15.txt`, `runs/signoff_psr_lane_c14.txt`,
 |---|---|---|---|
 | 1.0 | 7508cf0 | lane-c6, top-30 | signed off; carries the lane's counter fault (below) |
 | 1.1 | 11fbc7b | lane-c12, top-37 | signed off in its release run (12-28); the current release; carries the faults of design review cases 3.1 to 3.3 |
-| none | f518fb7 | lane-c15, top-41 | layout of c1a93c5 and f518fb7: SIGNOFF PASS and release runs pass at both levels; the stricter antenna deck fails at three lane inputs; not one `make signoff` from an empty build folder |
+| none | f518fb7 | lane-c15, top-41 | SIGNOFF PASS and release runs pass at both levels; the stricter antenna deck fails at three lane inputs; carries design review case 3.4; not one `make signoff` from an empty build folder |
+| none | f3363a2 | lane-c16, top-42 | the present design, in its layout run (`make signoff` from an empty build folder): lane SIGNOFF PASS; top not finished when this was written |
 
 8a49cc0 (lane-c10, top-34) was signed off from a clean clone but not released:
 its layout has shapes beyond the strip's north and south edges.
@@ -110,31 +102,31 @@ lanes' places inside it moved, and the SDC files have new names
 ## Targets
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst), on the
-commit given. Rows of the top that name 11fbc7b are release 1.1's. The present
-design's top (top-41) is SIGNOFF PASS, and the project's own checks failed on
-the stricter antenna deck alone. Sign-off figures are on wires extracted from the final layout.
+commit given. Rows of the top that name 11fbc7b are release 1.1's, and rows
+that name f518fb7 are the runs before the mend of design review case 3.4; the
+present design's top (top-42) had no sign-off figures when this was written. Sign-off figures are on wires extracted from the final layout.
 "Release run" is the clean-clone run of 11fbc7b (lane-c12, top-37).
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| lane setup, 117.5 MHz, slow corner | no negative slack | +0.125 ns (func, `u_back.lookup_context` to `record_data[62]`, under the budget split), +17.58 ns (shift) | lane sign-off, run of c1a93c5 (lane-c15) | met |
+| lane setup, 117.5 MHz, slow corner | no negative slack | +0.030 ns (func, `u_back.g_line[1].u_line.release_position[1]` to `assembly[5]`, under the budget split), +17.68 ns (shift) | lane sign-off, layout run of f3363a2 (lane-c16) | met |
 | lane setup, release 1.1 | no negative slack | +0.053 ns (func, under the budget split), +18.38 ns (shift) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane hold, fast corner | no negative slack | +0.031 ns (`u_registers.request_address[4]`, scan data) | lane sign-off, run of c1a93c5 (lane-c15) | met |
-| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within (worst SRAM pin slew 0.499 ns against 0.595 at `u_text.u_table.u_macro/A_MEN`), clean | lane sign-off, run of c1a93c5 (lane-c15) | met |
-| lane clock-pin slew, typical corner | at most 150 ps | 68.4 ps | lane sign-off, run of c1a93c5 (lane-c15) | met |
-| lane static IR drop | at most 1.5% | 0.17% (VSS), 0.12% (VDD) at 77.62 mW | lane sign-off, run of c1a93c5 (lane-c15) | met |
-| lane sign-off, present design | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, run of c1a93c5 (lane-c15), at bd2cd91 | met |
+| lane hold, fast corner | no negative slack | +0.031 ns (`fti_fd_data[10]` to `fto_fd_data[10]`) | lane sign-off, layout run of f3363a2 (lane-c16) | met |
+| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within (worst SRAM pin slew 0.424 ns against 0.595 at `u_binary.u_table.u_macro/A_BM[16]`), clean | lane sign-off, layout run of f3363a2 (lane-c16) | met |
+| lane clock-pin slew, typical corner | at most 150 ps | 59.1 ps | lane sign-off, layout run of f3363a2 (lane-c16) | met |
+| lane static IR drop | at most 1.5% | 0.16% (VSS), 0.12% (VDD) at 77.62 mW | lane sign-off, layout run of f3363a2 (lane-c16) | met |
+| lane sign-off, present design | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, layout run of f3363a2 (lane-c16) | met |
 | lane sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,073 logic cells (45,959 synthesized) | lane sign-off, run of c1a93c5 (lane-c15) | within the size bar |
+| lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,021 logic cells (45,842 synthesized) | lane sign-off, layout run of f3363a2 (lane-c16) | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659; die read again in the release run | met |
 | strip shapes inside the die | every GDS layer and the abstract inside the outline (own floorplan check after routing) | every layer of the final GDS, lanes included, and every abstract obstruction inside the die; nearest: signal wires on Metal2 0.275 um inside the south edge, pins on Metal4 at the edge | `checks/run_all.sh` floorplan items, release run of 11fbc7b (top-37); failed on top-34 (runs/floorplan_outline_top34.txt) | met |
 | release runs in `make signoff` | `signoff run --release` passes at both levels | lane PASS (30 checks), top PASS (31 checks) | release run of 11fbc7b | met |
-| throughput | at least 469.5 MB/s | 469.61 MB/s | bench in lane sign-off, run of c1a93c5 (lane-c15) | met |
-| latency at 40-byte patterns | at most 160 cycles | 158 (workload run, its credit-paced phase: lane 0 158, lanes 1 to 3 157); derived worst 160, or 163 with the collector wait of design review case 3.4 | bench in lane sign-off, run of c1a93c5 (lane-c15) | met in every run; case 3.4 open |
-| bench | every run passes | every run, 23 named reset tests, the hold-edge cases and the credit-paced latency phase | lane sign-off, run of c1a93c5 (lane-c15); top sign-off, run of c1a93c5 (top-40) | met |
-| coverage | 90% of lines and branches | lane 100% and 99.09%, top 100% and 99.32% | lane-c15 and top-40 sign-offs, run of c1a93c5 | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90%; top 93.3% and 100% | lane-c15 and top-40 sign-offs, run of c1a93c5 | met |
+| throughput | at least 469.5 MB/s | 469.61 MB/s | bench in lane sign-off, layout run of f3363a2 (lane-c16) | met |
+| latency at 40-byte patterns | at most 160 cycles | 159 (workload run, its lined-up rounds with the eight contexts' words together: lanes 0 to 3 158, 158, 159, 157; its credit-paced phase 154); derived worst 160 with a collector wait of 7 words; longer collector waits from words of few bytes are not derived | bench in lane sign-off, layout run of f3363a2 (lane-c16) | met |
+| bench | every run passes | every run, 23 named reset tests, the hold-edge cases, the credit-paced latency phase and the lined-up rounds | lane sign-off, layout run of f3363a2 (lane-c16) | met |
+| coverage | 90% of lines and branches | lane 100% and 99.09% (lane-c16); top 100% and 99.32% (top-41) | lane sign-off, layout run of f3363a2; top sign-off, run of f518fb7 | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90% (lane-c16); top 93.3% and 100% (top-41) | lane sign-off, layout run of f3363a2; top sign-off, run of f518fb7 | met |
 | top setup, slow corner | no negative slack | +0.015 ns (func, `u_store.read_data[33]`), +7.02 ns (shift) | top sign-off, release run of 11fbc7b (top-37) | met |
 | top hold | no negative slack | +0.068 ns (fast), +0.100 ns (typical), +0.173 ns (slow) | top sign-off, release run of 11fbc7b (top-37) | met |
 | top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations | top sign-off, release run of 11fbc7b (top-37) | met |
@@ -143,8 +135,9 @@ the stricter antenna deck alone. Sign-off figures are on wires extracted from th
 | top static IR drop | at most 1.5% | 0.31% (VDD) at 322 mW with the four lanes | top sign-off, release run of 11fbc7b (top-37) | met |
 | top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, release run of 11fbc7b (top-37) | met |
 | top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, release run of 11fbc7b (top-37) | within the size bar |
-| top sign-off, present design | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.031 ns (`u_store.read_data[38]`), hold +0.063 ns; release run PASS, 31 checks | top sign-off, run of f518fb7 (top-41) | met |
-| stricter antenna deck, present design | no gate over the ratio of 220 | FAIL: 260.3, 238.1 and 228.6 at hold delay cells on `fd_data[13]`, `fd_data[33]` and `fti_fd_tag[2]` inside lanes 2 and 3; lane-c15 alone passes (worst 201.1) | `checks/run_all.sh`, lane-c15 and top-41 (f518fb7) | **not met**; the lane flow's mend is not laid out |
+| top sign-off, present design | SIGNOFF PASS | not run when this was written | top sign-off, layout run of f3363a2 (top-42) | open |
+| top sign-off, before the mend of case 3.4 | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.031 ns (`u_store.read_data[38]`), hold +0.063 ns; release run PASS, 31 checks | top sign-off, run of f518fb7 (top-41) | met |
+| stricter antenna deck, before the mend of case 3.4 | no gate over the ratio of 220 | FAIL: 260.3, 238.1 and 228.6 at hold delay cells on `fd_data[13]`, `fd_data[33]` and `fti_fd_tag[2]` inside lanes 2 and 3; lane-c15 alone passes (worst 201.1) | `checks/run_all.sh`, lane-c15 and top-41 (f518fb7) | **not met**; lane-c16 has the lane flow's mend, and the present design's own checks had not run when this was written |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; the record check is not applicable in a run that records) | top sign-off, release run of 11fbc7b (top-37) | met |
 | flat timing of top and four lanes | clean setup and hold, both corners and modes | PASS, 20 of 20 items: setup +0.015 ns (slow, `u_store.read_data[33]`), hold +0.007 ns (fast, `eg_data[9]`) | `checks/run_all.sh`, release run of 11fbc7b | met |
 | lane port budgets per instance | each lane port within its budget | PASS, 508 of 508: the closest, lane 2's `fti_ev_busy`, takes 2.574 ns outside against 2.76; lane 1's `fti_rp_data` 5.033 ns against 6.26 | `checks/run_all.sh`, release run of 11fbc7b | met |
@@ -229,15 +222,16 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 `signoff/pending` is empty. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
 
-- In lane-c15 the global route stage's hold repair put delay cells between three inputs' pins and the gates that carried their diodes, which the router then joined only through Metal5; at the top (top-41) the stricter antenna deck reads 260.3, 238.1 and 228.6 on them. The lane's flow now gives every input its diode again after that repair; this is not laid out. The lane's ECO can still add a hold buffer at an input without moving its diode.
+- In lane-c15 the global route stage's hold repair put delay cells between three inputs' pins and the gates that carried their diodes, which the router then joined only through Metal5; at the top (top-41) the stricter antenna deck reads 260.3, 238.1 and 228.6 on them. The lane's flow now gives every input its diode again after that repair (lane-c16: 584 diodes taken off and placed again). The lane's ECO can still add a hold buffer at an input without moving its diode.
 - Top-40 (c1a93c5) missed the slew limit at the east store's `A_WEN` (0.649 ns against 0.595) from a `sg13g2_nor2_2` with no larger size; the top's ECO now buffers such a pin (f518fb7), and top-41 passed.
-- The present design's layout comes from runs that share stages by content key, and its sign-off steps after the builds ran by hand; no `make signoff` of one commit from an empty build folder has given these figures. Release 1.2 waits for such a run, and for integration notes regenerated from it (`doc/integration.rst` is release 1.1's).
+- The present design's layout run (`make signoff` from an empty build folder, pulled from 6193775 to f3363a2 during the lane's detailed route) had not ended when this was written. Release 1.2 waits for that run to pass at both levels with every own check, and for integration notes regenerated from it (`doc/integration.rst` is release 1.1's).
 - The clock tree stage still repairs hold on placement estimates, which put the lane's gated branch 0.3 ns later against the input reference than the routed lane does; the lane's ECO takes the surplus delay cells back (205 of 265 in lane-c15), and 60 stay, where the hold slack would fall under the ECO's floor plus 0.10 ns or the path met the margin once a cell before it was swapped.
 - In OpenROAD the port budgets' reference procedure picks a register 0.083 ns before the mean of the lane's registers at the slow corner (sign-off picks one at its mean), so the flow reads every input path of the lane about 0.08 ns better than sign-off; the lane's ECO adds that lag to its setup margin, the stages before it do not, and the cause was not traced. The top's ECO does not add it.
 - The ECO's macro input repair skips the lanes' inputs at the top, whose slews reach 0.683 ns (`u_lane0/cf_addr[2]`) against the lanes' Liberty limits, which sign-off passes.
-- The latency budget has no cycles left for a collector wait of 6 cycles, which eight contexts finishing words within two cycles can give (design review case 3.4, 163 cycles derived, no bench case), and a lane credit decided at the edge where `hold` rises shortens the loop by one edge (case 3.5). Neither has a fix.
+- The latency budget counts a collector wait of one word of each other context (7 cycles), the largest with full words. Words with few payload bytes, at packet ends and in short packets, come sooner than every 16 cycles and can make that wait longer for a while; no derivation bounds that case, and only the short-packet runs measure it. The lined-up rounds reach 159 cycles, one under the bound.
+- A lane credit decided at the edge where `hold` rises shortens the loop by one edge (design review case 3.5), which would put one byte more ahead of a start word if `hold` can rise with the egress never stalled. It has no fix.
 - The lane's global route stage no longer takes chained buffers out inside the incremental route, because `remove_buffers` there crashed OpenROAD (`GlobalRouter::removeNet`, run record *Ingress under hold, broadcast writes under reset, inner-lane latency*); placement and the clock tree stage still do.
-- The bench's 12 runs took 80 to 108 s of simulation in the runs of this work, against the 40 s above which `signoff` notes that gate simulation and mutants slow down; the `short` run alone takes 28 to 69 s, depending on the machine's load.
+- The bench's 12 runs took 80 to 111 s of simulation in the runs of this work, against the 40 s above which `signoff` notes that gate simulation and mutants slow down; the `short` run alone takes 28 to 69 s, depending on the machine's load.
 
 - Top-37 gives away margin against top-34, each target still met (run record *Top: the strip inside its outline*, section The release run of 11fbc7b). Setup: +0.015 ns at `u_store.read_data[33]` (+0.055 ns in top-34). The west store's pins face west and its read-data registers stand east of both stores, so each read path crosses both stores, from an SRAM clocked 0.49 ns after its capture register, and top-37's first repeater on that net is a `sg13g2_buf_2` about 130 um from the pin edge (0.240 ns; top-34's was a `sg13g2_buf_8`). The ECO found no setup miss at its 0.05 ns margin before its hold repair and reroute, and it repairs setup by sizing only. No fix was tried; placing those registers on the store's pin side is the next step. Flat hold: +0.007 ns at `eg_data[9]` (+0.013 ns at `ig_cr_tag[6]`): the flat run takes the ports' reference register among the lanes' registers too, here one in `u_lane2` clocked 0.062 ns after the top alone's reference, and the top's own sign-off holds the port by 0.068 ns. The clock-pin slew (124.5 ps against 109.6) and the IR drop (0.31% against 0.23%, at a clock delay buffer above the stores' north ends) were not traced further. Better: the closest lane budget (0.186 ns against 0.136), the region (69.0% against 69.3%) and the port-register skew (0.203 ns against 0.322).
 - The top's ECO ends its incremental global route with two congested GCells that `-allow_congestion` lets through. In the release run OpenROAD wrote that congestion report, during the antenna round, to a file with an unreadable name in the checkout's root (not committed): the router keeps the report's name as a pointer into a string that the Tcl call frees. Since 2bb512f the ECO keeps the name in a global variable and gives it to the antenna rounds too; run again on a copy of the release run's build, the lane's and the top's ECO databases came out byte for byte those of the release run, the report landed in `reports/5_3_congestion.rpt`, and no other file was written. Release 1.1 (11fbc7b) does not carry this change.
