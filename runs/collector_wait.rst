@@ -66,6 +66,36 @@ taken as a fault of that setting. With a threshold of 12 and the early last
 credit for every end word the lined-up rounds reach the bound exactly, because an
 8-byte end word after an early last credit still leaves 12 bytes ahead.
 
+Layout run
+----------
+
+The mended design was laid out by ``make signoff RECORD=--record`` in a fresh
+clone with an empty build folder (16:12 UTC, started at 6193775 and pulled to
+f3363a2 during the lane's detailed route, which changes no stage input).
+
+============================ ================== ==================
+item                         lane-c16           top-42
+============================ ================== ==================
+sign-off                     PASS, 29 checks    FAIL, slack
+setup, slow corner (ns)      +0.030             -0.056
+hold, fast corner (ns)       +0.031             not reported yet
+bench latency (cycles)       159                159
+throughput (MB/s)            469.61             469.61
+release run                  PASS, 30 checks    not run yet
+============================ ================== ==================
+
+Top-42's miss is the west store's read path into ``u_store.read_data[19]``::
+
+    fail setup/func/slow_1p08V_125C: -0.056325 ns (at least 0),
+      u_store.g_store[0].u_sram.u_macro/A_DOUT[19] to u_store.read_data[19]$_DFF_P_/D;
+      2 of 11979 endpoints miss, by 0.102 ns in all
+
+The SRAM's clock arrives at 4.51 ns and the register's at 3.86 ns, its access
+takes 6.84 ns, and six repeaters carry the data across both stores in 0.80 ns.
+The global route stage's repair ended at -0.072 ns, and the ECO, which repairs
+setup by sizing only, found nothing to size. Release 1.1 met the same kind of
+path by 0.015 ns (top-37). No fix was tried in this work.
+
 Not derived
 -----------
 

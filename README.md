@@ -16,7 +16,7 @@ lane output into the egress stream and owns the control port.
 lanes 0 and 1, the top's region with its two replacement stores, lanes 2 and 3
 (mirrored).*
 
-**Status: the present design (f3363a2) is in its layout run, one `make signoff RECORD=--record` from an empty build folder; its lane (lane-c16) is SIGNOFF PASS, its top (top-42) had not finished when this was written; release 1.1 (11fbc7b) stays the current release.**
+**Status: the present design (f3363a2) is not signed off. In its layout run, one `make signoff RECORD=--record` from an empty build folder, the lane (lane-c16) is SIGNOFF PASS and passes its release run; the top (top-42) misses setup by 0.056 ns on one store read path (in `signoff/pending`). Release 1.1 (11fbc7b) stays the current release.**
 The present design mends four faults of release 1.1 (*Rasalgethi-PSR design
 review*, cases 3.1 to 3.4): an ingress word that transferred at the edge where
 `hold` rises was judged by a later state, a core reset could split a broadcast
@@ -34,8 +34,18 @@ no stage input.
 - lane-c16: **SIGNOFF PASS, 29 checks** (setup +0.030 ns at
   `u_back.g_line[1].u_line.assembly[5]`, hold +0.031 ns at `fto_fd_data[10]`),
   bench latency 159 cycles and 469.61 MB/s (`runs/signoff_psr_lane_c16.txt`).
-- top-42: built on lane-c16's views in the same make; its sign-off, release run
-  and the project's own checks follow.
+- lane-c16's release run: PASS, 30 checks.
+- top-42, built on lane-c16's views in the same make: **SIGNOFF FAIL** on the
+  slack check alone, setup -0.056 ns at the slow corner from the west store's
+  `A_DOUT[19]` to `u_store.read_data[19]` (2 of 11,979 endpoints, 0.102 ns in
+  all). The SRAM is clocked 0.65 ns after that register, and its read data
+  crosses both stores through six repeaters (0.80 ns), which the top's ECO can
+  only size. Electrical (the store input slews of top-40), bench, LVS, IR, gate
+  simulation and every other check that had reported when this was written
+  passed (`runs/signoff_psr_top_42.txt`). The top's release run, the project's
+  own checks, the scan shift runs and the four-state check had not run on top-42
+  when this was written. The stricter antenna deck, run by hand on lane-c16's
+  GDS, passed (no gate over 220, worst 207.2); on the strip it had not ended.
 
 The runs before it, on the RTL without the mend of case 3.4, gave lane-c15 and
 top-41 (f518fb7): SIGNOFF PASS at both levels and both release runs passed, while
@@ -58,7 +68,7 @@ hook in `flow/psr_lane/eco.tcl` and `flow/psr_top/eco.tcl`) and runs in every
 | 1.0 | 7508cf0 | lane-c6, top-30 | signed off; carries the lane's counter fault (below) |
 | 1.1 | 11fbc7b | lane-c12, top-37 | signed off in its release run (12-28); the current release; carries the faults of design review cases 3.1 to 3.3 |
 | none | f518fb7 | lane-c15, top-41 | SIGNOFF PASS and release runs pass at both levels; the stricter antenna deck fails at three lane inputs; carries design review case 3.4; not one `make signoff` from an empty build folder |
-| none | f3363a2 | lane-c16, top-42 | the present design, in its layout run (`make signoff` from an empty build folder): lane SIGNOFF PASS; top not finished when this was written |
+| none | f3363a2 | lane-c16, top-42 | the present design, its layout run (`make signoff` from an empty build folder): lane SIGNOFF PASS and release PASS; top SIGNOFF FAIL, setup -0.056 ns on one store read path |
 
 8a49cc0 (lane-c10, top-34) was signed off from a clean clone but not released:
 its layout has shapes beyond the strip's north and south edges.
@@ -103,8 +113,8 @@ lanes' places inside it moved, and the SDC files have new names
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst), on the
 commit given. Rows of the top that name 11fbc7b are release 1.1's, and rows
-that name f518fb7 are the runs before the mend of design review case 3.4; the
-present design's top (top-42) had no sign-off figures when this was written. Sign-off figures are on wires extracted from the final layout.
+that name f518fb7 are the runs before the mend of design review case 3.4. The
+present design's top (top-42) fails its sign-off on setup alone. Sign-off figures are on wires extracted from the final layout.
 "Release run" is the clean-clone run of 11fbc7b (lane-c12, top-37).
 
 | target | specification | measured | run, commit | status |
@@ -135,7 +145,7 @@ present design's top (top-42) had no sign-off figures when this was written. Sig
 | top static IR drop | at most 1.5% | 0.31% (VDD) at 322 mW with the four lanes | top sign-off, release run of 11fbc7b (top-37) | met |
 | top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, release run of 11fbc7b (top-37) | met |
 | top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, release run of 11fbc7b (top-37) | within the size bar |
-| top sign-off, present design | SIGNOFF PASS | not run when this was written | top sign-off, layout run of f3363a2 (top-42) | open |
+| top sign-off, present design | SIGNOFF PASS | SIGNOFF FAIL on slack: setup -0.056 ns (func, slow, west store `A_DOUT[19]` to `u_store.read_data[19]`); the other checks that had reported when this was written passed | top sign-off, layout run of f3363a2 (top-42) | **not met**, in `signoff/pending` |
 | top sign-off, before the mend of case 3.4 | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.031 ns (`u_store.read_data[38]`), hold +0.063 ns; release run PASS, 31 checks | top sign-off, run of f518fb7 (top-41) | met |
 | stricter antenna deck, before the mend of case 3.4 | no gate over the ratio of 220 | FAIL: 260.3, 238.1 and 228.6 at hold delay cells on `fd_data[13]`, `fd_data[33]` and `fti_fd_tag[2]` inside lanes 2 and 3; lane-c15 alone passes (worst 201.1) | `checks/run_all.sh`, lane-c15 and top-41 (f518fb7) | **not met**; lane-c16 has the lane flow's mend, and the present design's own checks had not run when this was written |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; the record check is not applicable in a run that records) | top sign-off, release run of 11fbc7b (top-37) | met |
@@ -220,11 +230,11 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 ## Open items
 
-`signoff/pending` is empty. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
+`signoff/pending` holds one row: top-42's setup at the slow corner. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
 
 - In lane-c15 the global route stage's hold repair put delay cells between three inputs' pins and the gates that carried their diodes, which the router then joined only through Metal5; at the top (top-41) the stricter antenna deck reads 260.3, 238.1 and 228.6 on them. The lane's flow now gives every input its diode again after that repair (lane-c16: 584 diodes taken off and placed again). The lane's ECO can still add a hold buffer at an input without moving its diode.
 - Top-40 (c1a93c5) missed the slew limit at the east store's `A_WEN` (0.649 ns against 0.595) from a `sg13g2_nor2_2` with no larger size; the top's ECO now buffers such a pin (f518fb7), and top-41 passed.
-- The present design's layout run (`make signoff` from an empty build folder, pulled from 6193775 to f3363a2 during the lane's detailed route) had not ended when this was written. Release 1.2 waits for that run to pass at both levels with every own check, and for integration notes regenerated from it (`doc/integration.rst` is release 1.1's).
+- Top-42 misses setup by 0.056 ns from the west store's `A_DOUT[19]` to `u_store.read_data[19]`. The store's pins face west and its read-data registers stand east of both stores, the SRAM is clocked 0.65 ns after the register, and six repeaters carry the data (0.80 ns). The global route stage's repair already ended at -0.072 ns, and the ECO repairs setup by sizing only. The same path gave release 1.1 only +0.015 ns (top-37). No fix was tried: clocking the read-data registers later, as the collector's head registers are, or placing them on the store's pin side is the next step. Release 1.2 waits for a `make signoff` that passes at both levels with every own check, and for integration notes regenerated from it (`doc/integration.rst` is release 1.1's).
 - The clock tree stage still repairs hold on placement estimates, which put the lane's gated branch 0.3 ns later against the input reference than the routed lane does; the lane's ECO takes the surplus delay cells back (205 of 265 in lane-c15), and 60 stay, where the hold slack would fall under the ECO's floor plus 0.10 ns or the path met the margin once a cell before it was swapped.
 - In OpenROAD the port budgets' reference procedure picks a register 0.083 ns before the mean of the lane's registers at the slow corner (sign-off picks one at its mean), so the flow reads every input path of the lane about 0.08 ns better than sign-off; the lane's ECO adds that lag to its setup margin, the stages before it do not, and the cause was not traced. The top's ECO does not add it.
 - The ECO's macro input repair skips the lanes' inputs at the top, whose slews reach 0.683 ns (`u_lane0/cf_addr[2]`) against the lanes' Liberty limits, which sign-off passes.
