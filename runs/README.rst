@@ -85,7 +85,7 @@ lane-c15 12-29 05:09  c1a93c5   lane  GDS           0.125    0.000     0.031    
 top-40   12-29 05:38  c1a93c5   top   GDS           0.030    0.000     0.063     0          clean      627,110
 top-41   12-29 08:25  f518fb7   top   GDS           0.031    0.000     0.063     0          clean      627,120
 lane-c16 12-29 16:12  f3363a2   lane  GDS           0.030    0.000     0.031     0          clean      922,690
-top-42   12-29 16:12  f3363a2   top   GDS           -0.056   -0.102    --        0          --         --
+top-42   12-29 16:12  f3363a2   top   GDS           -0.056   -0.102    0.067     0          clean      631,650
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -318,8 +318,7 @@ Notes on the table:
   RECORD=--record`` in a fresh clone with an empty build folder, started at
   6193775 and pulled to f3363a2 during the lane's detailed route (the commits
   between change the bench and documents only, no stage input). Figures are
-  those of the sign-off runs, area the sign-off's cell area. Top-42's hold,
-  DRC and area had not reported when this was written.
+  those of the sign-off runs, area the sign-off's cell area.
   ``runs/psr_lane_final.png`` is drawn from lane-c16's GDS.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its

@@ -76,12 +76,12 @@ f3363a2 during the lane's detailed route, which changes no stage input).
 ============================ ================== ==================
 item                         lane-c16           top-42
 ============================ ================== ==================
-sign-off                     PASS, 29 checks    FAIL, slack
+sign-off                     PASS, 29 checks    FAIL, slack alone
 setup, slow corner (ns)      +0.030             -0.056
-hold, fast corner (ns)       +0.031             not reported yet
+hold, fast corner (ns)       +0.031             +0.067
 bench latency (cycles)       159                159
 throughput (MB/s)            469.61             469.61
-release run                  PASS, 30 checks    not run yet
+release run                  PASS, 30 checks    running at landing
 ============================ ================== ==================
 
 Top-42's miss is the west store's read path into ``u_store.read_data[19]``::

@@ -40,11 +40,11 @@ no stage input.
   `A_DOUT[19]` to `u_store.read_data[19]` (2 of 11,979 endpoints, 0.102 ns in
   all). The SRAM is clocked 0.65 ns after that register, and its read data
   crosses both stores through six repeaters (0.80 ns), which the top's ECO can
-  only size. Electrical (the store input slews of top-40), bench, LVS, IR, gate
-  simulation and every other check that had reported when this was written
-  passed (`runs/signoff_psr_top_42.txt`). The top's release run, the project's
-  own checks, the scan shift runs and the four-state check had not run on top-42
-  when this was written. The stricter antenna deck, run by hand on lane-c16's
+  only size. The other 29 checks passed, among them electrical (the store input
+  slews of top-40), bench, DRC, LVS, IR, coverage, mutants and gate simulation;
+  hold +0.067 ns (`runs/signoff_psr_top_42.txt`). The top's release run had
+  started, and the project's own checks, the scan shift runs and the four-state
+  check had not run on top-42, when this landed. The stricter antenna deck, run by hand on lane-c16's
   GDS, passed (no gate over 220, worst 207.2); on the strip it had not ended.
 
 The runs before it, on the RTL without the mend of case 3.4, gave lane-c15 and
@@ -145,7 +145,7 @@ present design's top (top-42) fails its sign-off on setup alone. Sign-off figure
 | top static IR drop | at most 1.5% | 0.31% (VDD) at 322 mW with the four lanes | top sign-off, release run of 11fbc7b (top-37) | met |
 | top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, release run of 11fbc7b (top-37) | met |
 | top cells of its own | 24,000 (size check 1.5 times) | 14,770 logic cells (16,096 synthesized, lanes and stores counted as 6) | top sign-off, release run of 11fbc7b (top-37) | within the size bar |
-| top sign-off, present design | SIGNOFF PASS | SIGNOFF FAIL on slack: setup -0.056 ns (func, slow, west store `A_DOUT[19]` to `u_store.read_data[19]`); the other checks that had reported when this was written passed | top sign-off, layout run of f3363a2 (top-42) | **not met**, in `signoff/pending` |
+| top sign-off, present design | SIGNOFF PASS | SIGNOFF FAIL on slack alone (29 checks passed): setup -0.056 ns (func, slow, west store `A_DOUT[19]` to `u_store.read_data[19]`), hold +0.067 ns | top sign-off, layout run of f3363a2 (top-42) | **not met**, in `signoff/pending` |
 | top sign-off, before the mend of case 3.4 | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.031 ns (`u_store.read_data[38]`), hold +0.063 ns; release run PASS, 31 checks | top sign-off, run of f518fb7 (top-41) | met |
 | stricter antenna deck, before the mend of case 3.4 | no gate over the ratio of 220 | FAIL: 260.3, 238.1 and 228.6 at hold delay cells on `fd_data[13]`, `fd_data[33]` and `fti_fd_tag[2]` inside lanes 2 and 3; lane-c15 alone passes (worst 201.1) | `checks/run_all.sh`, lane-c15 and top-41 (f518fb7) | **not met**; lane-c16 has the lane flow's mend, and the present design's own checks had not run when this was written |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; the record check is not applicable in a run that records) | top sign-off, release run of 11fbc7b (top-37) | met |
