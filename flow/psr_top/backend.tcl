@@ -160,6 +160,95 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc protect_edge_gates {} {
     protect_block_loads
     protect_lane_links
+    protect_lane_pins
+}
+
+# Give each output of a lane whose net reaches the top's own cells or ports a diode of its own,
+# on the first free site outside the lane's halo facing the pin, clock and tie nets and the nets
+# between neighbouring lanes (protect_lane_links) excepted. The lane's wiring behind an output
+# pin is not in its view and may join the lane's driver only through Metal4 or Metal5, so the
+# stricter antenna deck counts that wiring against the top's gates on the net; the diode beside
+# each such gate (protect_block_loads) protects it only where the router joins the two below the
+# layer that is counted. A diode that the pin's wire passes on its way into the top is joined to
+# the pin's side of the net. The lanes' inputs that the top drives get no such diode: the lane
+# gives each input its own diode beside its first gate, and on top-45's tree the 864 more diodes
+# moved the legalised cells by 88,182 um in all, against 53,968 um with the 628 output diodes
+# alone and 48,017 um with neither. Each diode is kept with its pin's net through the repairs
+# (rejoin_lane_pin_diodes).
+set lane_pin_diodes [dict create]
+
+proc protect_lane_pins {} {
+    global antenna_diode macro_halo macro_halo_y lane_pin_diodes
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set halo_x [expr {round($macro_halo * $units)}]
+    set halo_y [expr {round($macro_halo_y * $units)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "psr_lane"} continue
+        set box [$inst getBBox]
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[[$term getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
+            if {![$term isOutputSignal]} continue
+            set outside [llength [$net getBTerms]]
+            set tied 0
+            foreach other [$net getITerms] {
+                set other_master [[$other getInst] getMaster]
+                if {[$other_master isBlock] || [$other_master getType] eq "CORE_ANTENNACELL"} continue
+                if {[$other_master getName] in {sg13g2_tielo sg13g2_tiehi}} {
+                    set tied 1
+                }
+                incr outside
+            }
+            if {!$outside || $tied} continue
+            set pin [$term getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set edges [list \
+                [list [expr {$x - [$box xMin]}] west] [list [expr {[$box xMax] - $x}] east] \
+                [list [expr {$y - [$box yMin]}] south] [list [expr {[$box yMax] - $y}] north]]
+            switch [lindex [lsort -integer -index 0 $edges] 0 1] {
+                west {set x [expr {[$box xMin] - $halo_x - $width}]; set y [expr {$y - $height / 2}]}
+                east {set x [expr {[$box xMax] + $halo_x}]; set y [expr {$y - $height / 2}]}
+                south {set x [expr {$x - $width / 2}]; set y [expr {[$box yMin] - $halo_y - $height}]}
+                north {set x [expr {$x - $width / 2}]; set y [expr {[$box yMax] + $halo_y}]}
+            }
+            set name "pin_diode_[expr {[dict size $lane_pin_diodes] + 1}]"
+            set diode [odb::dbInst_create $block $master $name]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            dict set lane_pin_diodes $name [list [$inst getName] [[$term getMTerm] getName]]
+        }
+    }
+    puts "route: [dict size $lane_pin_diodes] diodes at the lanes' outputs that reach the top"
+}
+
+# Join each lane pin's diode to its pin's net again where a repair buffer took it to the
+# buffer's side.
+proc rejoin_lane_pin_diodes {} {
+    global lane_pin_diodes
+    set block [ord::get_db_block]
+    set moved 0
+    dict for {name pin} $lane_pin_diodes {
+        lassign $pin inst_name term_name
+        set diode [$block findInst $name]
+        set term [[$block findInst $inst_name] findITerm $term_name]
+        if {$diode eq "NULL" || $term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "route: lane pin diode $name or its pin $inst_name/$term_name is gone"
+        }
+        set diode_term [$diode findITerm A]
+        if {[$diode_term getNet] ne [$term getNet]} {
+            $diode_term disconnect
+            $diode_term connect [$term getNet]
+            incr moved
+        }
+    }
+    puts "route: $moved of [dict size $lane_pin_diodes] lane pin diodes joined to their pins' nets again"
 }
 
 # Give each input of the stores a diode beside its pin once the top is routed, clock pins and
@@ -1158,6 +1247,7 @@ proc after_global_route {} {
 # and made again before it.
 proc after_route_repair {} {
     reprotect_block_loads
+    rejoin_lane_pin_diodes
     protect_store_inputs
 }
 
