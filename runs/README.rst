@@ -89,6 +89,8 @@ top-42   12-29 16:12  f3363a2   top   GDS           -0.056   -0.102    0.067    
 lane-c17 12-30 00:42  14769e6   lane  GDS           0.030    0.000     0.031     0          clean      922,690
 top-43   12-30 02:46  14769e6   top   detail route  0.000    0.000     -0.051    0          --         610,076
 top-44   12-30 05:27  fdda255   top   GDS           0.428    0.000     0.068     0          --         --
+lane-c18 12-30 20:58  1ec02ad   lane  GDS           0.030    0.000     0.031     0          clean      922,686
+top-45   12-30 22:22  1ec02ad   top   GDS           0.431    0.000     0.069     0          clean      625,068
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -337,6 +339,19 @@ Notes on the table:
 - top-44 is a trial of fdda255 (the stores' diodes placed in the global route
   stage) from top-43's tree in a worktree; its figures are those of its
   sign-off run, which had not ended its DRC and LVS checks when this was written.
+- lane-c18 and top-45 are ``make signoff RECORD=--record`` of 1ec02ad in a
+  checkout whose build folder was empty at 12-30 20:58 UTC; the run ended at
+  00:49 with 8 of 8 steps passed (``runs/make_signoff_1ec02ad.txt``). The lane
+  and the top up to its tree stage had been built there by ``make`` at the
+  parent commit; 1ec02ad changes only procs that the top's global route stage
+  calls, and the tree stage's new key was written and the tree kept by hand.
+  Figures are those of the sign-off runs, area the sign-off's cell area.
+  lane-c18's figures repeat lane-c17's to the last digit. top-45: SIGNOFF PASS
+  (30 checks, ``runs/signoff_psr_top_45.txt``), release run PASS (31); the
+  project's own checks all pass, the stricter antenna deck with no gate over
+  200 in the top's own area (``runs/own_checks_top45.txt``; run record *Top:
+  antennas behind the lanes' outputs*). The pictures in runs/ are drawn from
+  lane-c18 and top-45.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its
@@ -523,6 +538,7 @@ Records
 - *Top: the strip inside its outline*
 - *Collector wait of 7 words*
 - *Top: the replacement stores' clock*
+- *Top: antennas behind the lanes' outputs*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and
