@@ -1280,11 +1280,11 @@ placer's and the router's results depend on the thread count.
    * - global route
      - ``5_1_global.odb``
      - diodes at the partition edges, global route, repair on the routed
-       estimate, antenna repair, fill
+       estimate, the edge diodes again and, at the top, a diode beside each
+       store input; antenna repair, fill
    * - detailed route
      - ``5_route.odb``
-     - detailed route; at the top, a diode beside each store input and its nets
-       routed again; then antenna rounds until none is left
+     - detailed route, then antenna rounds until none is left
    * - timing ECO
      - ``5_3_eco.odb``
      - repair on the extracted wires, with only the touched nets routed again;
@@ -1494,19 +1494,28 @@ diode beside the first gate of each input, and the top beside each gate that a
 lane drives. The lane's diode is placed before its ECO, whose hold buffers can
 come between it and the pin, and its wire may then join the gate only on
 Metal5. The top therefore also puts a diode on every net between neighbouring
-lanes, in the gap's tie column, joined to the net below Metal4.
+lanes, in the gap's tie column, joined to the net below Metal4. A lane's wiring
+behind an output pin may join its driver only through Metal4 or Metal5, and the
+diode beside a top gate protects that gate only where the router joins the two
+below the layer counted, so the top also puts a diode at each lane output whose
+net reaches its own cells or ports, on the first free site outside the lane's
+halo facing the pin, and joins it to the pin's net again after the global route
+stage's repairs (628 diodes in top-45; run record *Top: antennas behind the
+lanes' outputs*). The lanes' inputs that the top drives have no diode of the
+top's.
 
 The stores' input gates are small, and the router reaches their pins on Metal2
 and Metal3 and crosses the stores' Metal4 supply pins by short Metal5 bridges, so
 the pin's side of a net can gather Metal3 and Metal4 before its driver joins it
 through Metal5. The kit's deck and sign-off's antenna check count that driver's
-diffusion; the stricter deck does not, and marked such a gate in top-26. Once the
-top is routed in detail, it puts a diode beside each store input that a tie cell
-does not hold (280 diodes on 132 nets), with every other cell locked, takes those
-nets' wires off and routes them again from new guides. The rows beside the
-stores' pin edges are 85 to 91% full, so the diodes land 70 to 190 um from their
-pins, and the router joins each where it meets its net (run record *Top: the
-project's own checks after sign-off*).
+diffusion; the stricter deck does not, and marked such a gate in top-26. At the
+end of the global route stage, after its repairs, the top puts a diode beside
+each store input that a tie cell does not hold (280 diodes), with every other
+cell locked, so that the one detailed route takes their nets. The rows beside
+the stores' pin edges are 85 to 91% full, so the diodes land up to about 107 um
+from their places (106.9 um in top-45), and the router joins each where it
+meets its net (run records *Top: the project's own checks after sign-off* and
+*Top: the replacement stores' clock*).
 
 Verification plan
 -----------------
