@@ -211,7 +211,7 @@ want the results to outlive the checkout.
 | `make pictures` | the layout pictures in runs/ |
 | `make vectors` | regenerates tests/cases/ from the reference model |
 
-`bash .ci/run` passed on 724811c in a fresh clone with an empty HOME (8 passed, 0 failed, 567 s), and earlier on 35e158a and on 2ad3fbd in 558 s; in CI it passed on 11fbc7b (release 1.1) in 620 s, on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s.
+`bash .ci/run` passed on 155be08 in a fresh clone with an empty HOME (8 passed, 0 failed, 857 s), on 724811c (567 s), and earlier on 35e158a and on 2ad3fbd in 558 s; in CI it passed on 11fbc7b (release 1.1) in 620 s, on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s.
 
 Each stage keeps its database under `build/<level>/` and runs again only when
 the content of its inputs or the thread count changes. The Makefile pins one
