@@ -446,7 +446,8 @@ Port                                            Dir  Width Description
 ``rp_data``                                     in   64    record word data
 ``ot_valid``, ``ot_sop``, ``ot_eop``            out  1     output word pulse
 ``ot_tag``                                      out  16    packet tag
-``ot_offset``                                   out  16    frame word offset
+``ot_offset``                                   out  16    frame word offset in bits
+                                                           12:0, context in bit 13
 ``ot_bytes``                                    out  3     with ``ot_eop``: valid bytes
 ``ot_data``                                     out  64    frame word
 ``ot_csum``                                     out  16    with ``ot_eop``: adjustment

@@ -195,10 +195,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# A frame word offset is the 16-bit byte offset shifted right by 3, so its top three bits are
-# zero on the port, as the interface specification gives for the egress offset.
+# A frame word offset is the 16-bit byte offset shifted right by 3, so it fills bits 12:0. Bit
+# 13 names the word's context, and bits 15:14 are zero on the port.
 [[allow]]
 what = "constant_output"
-names = ["ot_offset[13]", "ot_offset[14]", "ot_offset[15]"]
-reason = "frame word offsets are byte offsets shifted right by 3, so bits 15:13 are zero"
+names = ["ot_offset[14]", "ot_offset[15]"]
+reason = "frame word offsets are byte offsets shifted right by 3 and bit 13 names the context, so bits 15:14 are zero"
 

@@ -18,11 +18,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # constant lane outputs
-# Set the outer lanes' ot_offset[15:13] to 0, because every lane drives these bits low (a frame
-# word offset fits 13 bits) and the lane's timing view, having no arc for a constant, would
-# leave the inner lanes' feedthrough inputs that take them with no arrival.
-set_case_analysis 0 [get_pins {u_lane0/ot_offset[13] u_lane0/ot_offset[14] u_lane0/ot_offset[15]}]
-set_case_analysis 0 [get_pins {u_lane3/ot_offset[13] u_lane3/ot_offset[14] u_lane3/ot_offset[15]}]
+# Set the outer lanes' ot_offset[15:14] to 0, because every lane drives these bits low (a frame
+# word offset fits 13 bits and bit 13 names the context) and the lane's timing view, having no
+# arc for a constant, would leave the inner lanes' feedthrough inputs that take them with no
+# arrival.
+set_case_analysis 0 [get_pins {u_lane0/ot_offset[14] u_lane0/ot_offset[15]}]
+set_case_analysis 0 [get_pins {u_lane3/ot_offset[14] u_lane3/ot_offset[15]}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

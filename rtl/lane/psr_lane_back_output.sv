@@ -50,6 +50,8 @@ module psr_lane_back_output (
   end
 
   // Zero the fields between words
+  // Offset bit 13, above the 13-bit frame word offset, names the word's context, so that the
+  // collector can keep each context's words in order and let the other context's words pass.
   always_ff @(posedge clk) begin
     if (word_ready0) begin
       ot_tag <= word_tag0;
@@ -59,7 +61,7 @@ module psr_lane_back_output (
       ot_csum <= word_eop0 ? word_csum0 : 16'h0000;
     end else if (word_ready1) begin
       ot_tag <= word_tag1;
-      ot_offset <= {3'd0, word_offset1};
+      ot_offset <= {3'b001, word_offset1};
       ot_bytes <= word_bytes1;
       ot_data <= word_data1;
       ot_csum <= word_eop1 ? word_csum1 : 16'h0000;

@@ -82,6 +82,7 @@ module psr_top_collector
       .test_mode (test_mode),
       .push      (push[lane]),
       .push_data (entry_in[lane]),
+      .push_context (ot_offset[lane][13]),
       .pop       (pop[lane]),
       .head      (entry_head[lane]),
       .count     (count[lane])
