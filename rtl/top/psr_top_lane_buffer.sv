@@ -57,65 +57,65 @@ module psr_top_lane_buffer #(
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
   assign load_context = |(entry_context & load_select);
 
-  // Work out the pool's next state. The select of the next head load is registered, so
-  // that no decoder stands in front of the 114 bits' fan-out.
-  logic                 keep;
-  logic                 read;
-  logic [ENTRIES-1:0]   added;
-  logic [RANK_BITS:0]   remaining [2];
-  logic [RANK_BITS:0]   pool_count_next [2];
-  logic [ENTRIES-1:0]   valid_next;
-  logic [ENTRIES-1:0]   context_next;
-  logic [RANK_BITS-1:0] rank_next [ENTRIES];
-  logic                 head_context_next;
-  logic [ENTRIES-1:0]   first [2];
-  logic                 prefer;
-  logic [ENTRIES-1:0]   load_select_next;
+  // Work out the pool's next state for both outcomes of pop, which follows eg_ready late in
+  // the cycle, and let pop pick one at the end. The select of the next head load is
+  // registered, so that no decoder stands in front of the 114 bits' fan-out.
+  logic [ENTRIES-1:0]   valid_next [2];
+  logic [ENTRIES-1:0]   context_next [2];
+  logic [RANK_BITS-1:0] rank_next [2][ENTRIES];
+  logic [RANK_BITS:0]   pool_count_next [2][2];
+  logic                 head_context_next [2];
+  logic [ENTRIES-1:0]   load_select_next [2];
 
-  assign keep = entry_write && !(single && pop);
-  assign read = pop && !empty && !single;
-  assign added = keep ? write_select : '0;
-
-  // take the head's entry out and close up the ranks of its context
   always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      remaining[side] = pool_count[side] - (RANK_BITS + 1)'(read && load_context == side[0]);
-      pool_count_next[side] = remaining[side] + (RANK_BITS + 1)'(keep && push_context == side[0]);
-    end
+    for (int popped = 0; popped < 2; popped++) begin
+      logic               keep;
+      logic               read;
+      logic [ENTRIES-1:0] added;
+      logic [RANK_BITS:0] remaining [2];
+      logic [ENTRIES-1:0] first [2];
+      logic               prefer;
 
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (added[i]) begin
-        rank_next[i] = RANK_BITS'(remaining[push_context]);
-      end else if (read && entry_context[i] == load_context && entry_rank[i] != '0) begin
-        rank_next[i] = entry_rank[i] - 1'b1;
-      end else begin
-        rank_next[i] = entry_rank[i];
+      keep = entry_write && !(single && popped == 1);
+      read = popped == 1 && !empty && !single;
+      added = keep ? write_select : '0;
+
+      // take the head's entry out and close up the ranks of its context
+      for (int side = 0; side < 2; side++) begin
+        remaining[side] = pool_count[side] - (RANK_BITS + 1)'(read && load_context == side[0]);
+        pool_count_next[popped][side] = remaining[side] + (RANK_BITS + 1)'(keep && push_context == side[0]);
       end
-    end
-  end
 
-  assign valid_next = (entry_valid & ~(read ? load_select : '0)) | added;
-  assign context_next = (entry_context & ~added) | (added & {ENTRIES{push_context}});
+      valid_next[popped] = (entry_valid & ~(read ? load_select : '0)) | added;
+      context_next[popped] = (entry_context & ~added) | (added & {ENTRIES{push_context}});
 
-  always_comb begin
-    if (pop || (push && empty)) begin
-      head_context_next = direct ? push_context : load_context;
-    end else begin
-      head_context_next = head_context;
-    end
-  end
-
-  // after the head's word leaves, take the other context's oldest word if one waits
-  always_comb begin
-    for (int side = 0; side < 2; side++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        first[side][i] = valid_next[i] && context_next[i] == side[0] && rank_next[i] == '0;
+        if (added[i]) begin
+          rank_next[popped][i] = RANK_BITS'(remaining[push_context]);
+        end else if (read && entry_context[i] == load_context && entry_rank[i] != '0) begin
+          rank_next[popped][i] = entry_rank[i] - 1'b1;
+        end else begin
+          rank_next[popped][i] = entry_rank[i];
+        end
       end
+
+      if (popped == 1 || (push && empty)) begin
+        head_context_next[popped] = direct ? push_context : load_context;
+      end else begin
+        head_context_next[popped] = head_context;
+      end
+
+      // after the head's word leaves, take the other context's oldest word if one waits
+      for (int side = 0; side < 2; side++) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          first[side][i] = valid_next[popped][i] && context_next[popped][i] == side[0] && rank_next[popped][i] == '0;
+        end
+      end
+
+      prefer = ~head_context_next[popped];
+      load_select_next[popped] = pool_count_next[popped][prefer] != '0 ? first[prefer] : first[~prefer];
     end
   end
-
-  assign prefer = ~head_context_next;
-  assign load_select_next = pool_count_next[prefer] != '0 ? first[prefer] : first[~prefer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,14 +133,14 @@ module psr_top_lane_buffer #(
     end else begin
       count <= count_next;
       direct <= count_next <= COUNT_BITS'(1);
-      entry_valid <= valid_next;
-      entry_context <= context_next;
-      head_context <= head_context_next;
-      load_select <= load_select_next;
-      pool_count[0] <= pool_count_next[0];
-      pool_count[1] <= pool_count_next[1];
+      entry_valid <= valid_next[pop];
+      entry_context <= context_next[pop];
+      head_context <= head_context_next[pop];
+      load_select <= load_select_next[pop];
+      pool_count[0] <= pool_count_next[pop][0];
+      pool_count[1] <= pool_count_next[pop][1];
       for (int i = 0; i < ENTRIES; i++) begin
-        entry_rank[i] <= rank_next[i];
+        entry_rank[i] <= rank_next[pop][i];
       end
     end
   end
