@@ -1551,7 +1551,15 @@ runs, all together within 40 seconds, are:
        edges, derived from a calibration pass, make all eight contexts finish
        their output words within two cycles, so that a word waits behind up to
        seven others in the collector, every lane's worst byte held to the bound
-       and the round failed if no lead word waited 5 cycles or more
+       and the round failed if no lead word waited 5 cycles or more; then eight
+       rounds from an idle block in which every lane takes a 64-byte whole-word
+       packet and, in its other context, a packet whose end word carries 1 byte,
+       followed at their last credits by a 168-byte whole-word packet and a
+       packet of 1 byte in each of two words, the second packet's length chosen
+       so that its last byte is scanned 9 to 11 cycles after the first packet's,
+       which brings three 1-byte words to the collector just ahead of the long
+       packet's first word, every lane's worst byte held to the bound and the
+       round failed if in no lane those four words left within 16 cycles
    * - ``+test=random``
      - interleaved packets of random length and offset, random credit delays;
        every lane idle once all packets have left

@@ -506,6 +506,47 @@ def make_latency(pattern_bytes):
     return case
 
 
+# rounds, payload bytes of a lane's first and long packets, and the lengths of the packets that
+# end in a 1-byte word, relative to the first packet, with copies of each
+SHORT_WORDS_ROUNDS = 8
+SHORT_WORDS_FIRST_BYTES = 64
+SHORT_WORDS_LONG_BYTES = 168
+SHORT_WORDS_DELTAS = range(-10, 7)
+SHORT_WORDS_COPIES = 2
+
+
+def make_short_words(pattern_bytes):
+    case = CaseBuilder("short_words", standard_identifiers(), 12, pattern_bytes)
+    rng = case.rng
+    snippets = all_snippets(case.identifiers)
+
+    def filled(length):
+        payload = text_filler(rng, length)
+        chosen = [render(rng, case.identifiers, *rng.choice(snippets)) for _ in range(rng.randrange(1, 3))]
+        return place(rng, payload, chosen)
+
+    # Each round holds, for each of four lanes, a whole-word packet, a long whole-word packet and a
+    # packet of 1 byte in each of two words.
+    for _ in range(SHORT_WORDS_ROUNDS):
+        for _ in range(4):
+            case.packet(filled(SHORT_WORDS_FIRST_BYTES), 8 * rng.randrange(2, 6))
+        for _ in range(4):
+            case.packet(filled(SHORT_WORDS_LONG_BYTES), 8 * rng.randrange(2, 6))
+        for _ in range(4):
+            case.packet(text_filler(rng, 2), 8 * rng.randrange(2, 8) + 7)
+
+    # Add packets whose end word carries 1 byte, for the bench to pick by length. They match
+    # nothing, so the expected counts hold for any choice of them.
+    for delta in SHORT_WORDS_DELTAS:
+        length = SHORT_WORDS_FIRST_BYTES + delta
+        for _ in range(SHORT_WORDS_COPIES):
+            payload = text_filler(rng, length)
+            while string_reference(case.identifiers, payload)[1:] != ([0, 0], 0):
+                payload = text_filler(rng, length)
+            case.packet(payload, 8 * rng.randrange(2, 8) + (1 - length) % 8)
+    return case
+
+
 def make_tables(pattern_bytes):
     case = CaseBuilder("tables", second_identifiers(), 8, pattern_bytes)
     rng = case.rng
@@ -593,7 +634,7 @@ def backlog_schedule(case, short_spans):
 
 
 BUILDERS = (make_workload, make_random, make_hostnames, make_repeat, make_overlap, make_short,
-            make_counters, make_parity, make_tables, make_backlog, make_latency)
+            make_counters, make_parity, make_tables, make_backlog, make_latency, make_short_words)
 
 
 def main():

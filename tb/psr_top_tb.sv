@@ -312,6 +312,36 @@ module psr_top_tb;
   int full_bursts = 0;
   longint round_latency[LANES];
 
+  // Start words behind short words of the other context. In each lane a whole-word packet and,
+  // in the other context, a packet whose end word carries 1 byte are followed at their last
+  // credits by a long whole-word packet and by a packet of 1 byte in each of two words. The
+  // second packet is picked by length so that its last byte is scanned a target number of cycles
+  // after the first packet's, which brings its end word and the two 1-byte words to the collector
+  // just ahead of the long packet's first word.
+  localparam int ROLE_FIRST = 0;
+  localparam int ROLE_LONG = 1;
+  localparam int ROLE_TWO_BYTE = 2;
+  localparam int ROLE_SECOND = 3;
+  localparam int ROUND_PACKETS = 3 * LANES;
+  localparam int SHORT_TARGET_MIN = 9;
+  localparam int SHORT_TARGET_MAX = 11;
+  localparam int SHORT_WINDOW = 16;
+  bit short_watching = 1'b0;
+  int successor[int];
+  int follower[int];
+  int short_role[int];
+  int short_pool[$];
+  int short_base = 0;
+  int short_first_flight = 0;
+  int short_target[LANES];
+  int short_reached[LANES];
+  int short_length[LANES];
+  longint short_worst[LANES];
+  longint short_lead_word[LANES];
+  longint short_seen_first[LANES];
+  longint short_seen_last[LANES];
+  int short_seen_words[LANES];
+
   // Words timed against the edge where hold rises. The edge is found at the ports, from the
   // first ig_ready after a session start and the last ig_ready before it falls, and a repeat of
   // the same traffic after a core reset meets it again.
@@ -1553,6 +1583,8 @@ module psr_top_tb;
     end
     if (align_calibrating || align_watching)
       align_egress(flight, word, net);
+    if (short_watching)
+      short_egress(flight, word, net);
 
     flight_received[flight]++;
     finish_flight(flight);
@@ -1704,6 +1736,17 @@ module psr_top_tb;
     int flight;
     if (!(ig_cr_valid && ig_cr_last) && answer_owed_credit())
       return;
+
+    // start the packet that follows the retiring one in its context
+    if (ig_cr_valid && ig_cr_last && flight_of_tag.exists(int'(ig_cr_tag)) &&
+        follower.exists(flight_of_tag[int'(ig_cr_tag)])) begin
+      int retiring;
+      retiring = flight_of_tag[int'(ig_cr_tag)];
+      flight = new_flight(follower[retiring]);
+      follower.delete(retiring);
+      drive_packet_word(flight);
+      return;
+    end
     if (ig_cr_valid && !ig_cr_last) begin
       if (!flight_of_tag.exists(int'(ig_cr_tag)))
         return;
@@ -1714,7 +1757,18 @@ module psr_top_tb;
     end
     if (launch_queue.size() == 0 || (open_count >= max_open && !(ig_cr_valid && ig_cr_last)))
       return;
-    flight = new_flight(launch_queue.pop_front());
+    if (launch_queue[0] < 0 && !second_in_step(-1 - launch_queue[0]))
+      return;
+    if (launch_queue[0] < 0) begin
+      int position;
+      position = -1 - launch_queue.pop_front();
+      flight = new_flight(pick_second(position));
+      follower[flight] = short_base + 2 * LANES + position;
+    end else begin
+      flight = new_flight(launch_queue.pop_front());
+      if (successor.exists(flight_packet[flight]))
+        follower[flight] = successor[flight_packet[flight]];
+    end
     drive_packet_word(flight);
   endfunction
 
@@ -2073,6 +2127,7 @@ module psr_top_tb;
     if (case_override == "") begin
       run_paced_latency();
       run_aligned_latency();
+      run_short_word_latency();
     end
     report_latency();
   endtask
@@ -2242,6 +2297,243 @@ module psr_top_tb;
     credit_paced = 1'b0;
     finish_session(0, 0);
     judge_paced("lined-up latency");
+  endtask
+
+  // Keep each lane's worst byte of the round, and when the long packet's first word and the three
+  // 1-byte words of the other context left.
+  function automatic void short_egress(input int flight, input int word, input longint net);
+    int lane;
+    int role;
+    int packet;
+    packet = flight_packet[flight];
+    if (flight_context[flight] < 0 || !short_role.exists(packet))
+      return;
+    lane = flight_context[flight] % LANES;
+    role = short_role[packet];
+    if (net > short_worst[lane])
+      short_worst[lane] = net;
+    if (role == ROLE_LONG && word == 0)
+      short_lead_word[lane] = net;
+    if ((role == ROLE_SECOND && word == packet_words[packet] - 1) || role == ROLE_TWO_BYTE ||
+        (role == ROLE_LONG && word == 0)) begin
+      if (short_seen_words[lane] == 0)
+        short_seen_first[lane] = core_cycle;
+      short_seen_last[lane] = core_cycle;
+      short_seen_words[lane]++;
+    end
+  endfunction
+
+  function automatic bit short_shape(input int packet, input int role);
+    int last;
+    bit whole;
+    last = packet_first[packet] + packet_words[packet] - 1;
+    whole = packet_offset[packet][2:0] == 3'd0 && ingress_bytes[last] == 3'd0;
+    case (role)
+      ROLE_FIRST: return whole;
+      ROLE_LONG: return whole && packet_payload[packet] > packet_payload[packet - LANES];
+      ROLE_TWO_BYTE: return packet_words[packet] == 2 && packet_offset[packet][2:0] == 3'd7 && ingress_bytes[last] == 3'd1;
+      default: return packet_words[packet] > 2 && ingress_bytes[last] == 3'd1;
+    endcase
+  endfunction
+
+  // first packet at a position, once started
+  function automatic int short_first(input int position);
+    for (int flight = short_first_flight; flight < flight_packet.size(); flight++)
+      if (flight_packet[flight] == short_base + position && flight_started[flight])
+        return flight;
+    return -1;
+  endfunction
+
+  // cycles from its start word to the next edge
+  function automatic int short_lead(input int position);
+    int first;
+    first = short_first(position);
+    if (first < 0)
+      return -1;
+    return int'(core_cycle + 1 - word_accept[flight_word_base[first]]);
+  endfunction
+
+  // A length moves the last byte in steps of 2 cycles, so hold a second packet's start word back an
+  // edge when its target is an odd number of cycles away.
+  function automatic bit second_in_step(input int position);
+    return (short_target[position] - short_lead(position)) % 2 == 0;
+  endfunction
+
+  // Pick the second packet of a position as its start word goes out. The packets match nothing, so
+  // one can be sent any number of times without changing the expected counts.
+  function automatic int pick_second(input int position);
+    int lead;
+    int wanted;
+    int nearest;
+    int candidates[$];
+    int packet;
+    int lane;
+    lead = short_lead(position);
+    wanted = packet_payload[short_base + position] + (short_target[position] - lead) / 2;
+    nearest = -1;
+    foreach (short_pool[i]) begin
+      int distance;
+      distance = (packet_payload[short_pool[i]] > wanted) ? packet_payload[short_pool[i]] - wanted
+                                                          : wanted - packet_payload[short_pool[i]];
+      if (nearest < 0 || distance < nearest) begin
+        nearest = distance;
+        candidates.delete();
+      end
+      if (distance == nearest)
+        candidates.push_back(short_pool[i]);
+    end
+    packet = candidates[$urandom_range(candidates.size() - 1)];
+    lane = (lead < 0) ? 0 : flight_context[short_first(position)] % LANES;
+    short_length[lane] = packet_payload[packet];
+    short_reached[lane] = lead + 2 * (packet_payload[packet] - packet_payload[short_base + position]);
+    if (lead < 0 || nearest != 0)
+      error($sformatf("short-word latency: no second packet of %0d bytes for lane %0d (start word %0d cycles after the first packet's)",
+                      wanted, lane, lead));
+    return packet;
+  endfunction
+
+  // Put a start word behind three 1-byte words of the other context of its lane, in every lane,
+  // with a credit-paced source and rounds that start from an idle block.
+  task automatic run_short_word_latency();
+    int rounds;
+    int phase;
+    int round_handovers;
+    int lined_up;
+    longint hold_before;
+    string targets;
+    string lengths;
+    string reached;
+    string worst;
+    string leads;
+    string spreads;
+
+    // find the rounds and the second packets
+    switch_case("short_words");
+    short_role.delete();
+    short_pool.delete();
+    rounds = 0;
+    while ((rounds + 1) * ROUND_PACKETS <= packet_words.size() && !short_shape(rounds * ROUND_PACKETS, ROLE_SECOND))
+      rounds++;
+    foreach (packet_words[packet]) begin
+      short_role[packet] = (packet < rounds * ROUND_PACKETS) ? (packet / LANES) % 3 : ROLE_SECOND;
+      if (!short_shape(packet, short_role[packet]))
+        error($sformatf("case %s: packet %0d does not have the shape of role %0d", case_name, packet, short_role[packet]));
+      if (short_role[packet] == ROLE_SECOND)
+        short_pool.push_back(packet);
+    end
+    if (rounds == 0 || short_pool.size() == 0) begin
+      error($sformatf("case %s has %0d rounds and %0d second packets", case_name, rounds, short_pool.size()));
+      return;
+    end
+    note($sformatf("short-word latency: %0d rounds, %0d second packets of %0d to %0d bytes", rounds, short_pool.size(),
+                   packet_payload[short_pool[0]], packet_payload[short_pool[short_pool.size() - 1]]));
+
+    // The first lane of a round decides most often whether the collector queues up, so its target
+    // steps through the range from a point that the seed chooses. The other targets are drawn.
+    phase = $urandom_range(SHORT_TARGET_MAX - SHORT_TARGET_MIN);
+
+    // run the rounds in one session
+    clear_counters();
+    clear_paced();
+    max_open = CONTEXTS;
+    credit_paced = 1'b1;
+    start_session();
+    expect_passes(1);
+    hold_before = hold_cycles;
+    for (int round = 0; round < rounds; round++) begin
+      short_base = round * ROUND_PACKETS;
+      short_first_flight = flight_packet.size();
+      round_handovers = 0;
+      foreach (handovers[lane])
+        round_handovers -= handovers[lane];
+      foreach (short_worst[lane]) begin
+        short_worst[lane] = 0;
+        short_lead_word[lane] = 0;
+        short_seen_words[lane] = 0;
+        short_length[lane] = 0;
+        short_reached[lane] = 0;
+      end
+
+      // The first four start words take the contexts from the pointer on, one in each lane, and the
+      // next four the other contexts of the same lanes. A negative entry stands for the second
+      // packet of a position, picked as its start word goes out.
+      successor.delete();
+      follower.delete();
+      targets = "";
+      for (int k = 0; k < LANES; k++) begin
+        launch_queue.push_back(short_base + k);
+        successor[short_base + k] = short_base + LANES + k;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        launch_queue.push_back(-1 - k);
+        if (k == 0)
+          short_target[k] = SHORT_TARGET_MIN + (round + phase) % (SHORT_TARGET_MAX - SHORT_TARGET_MIN + 1);
+        else
+          short_target[k] = $urandom_range(SHORT_TARGET_MAX, SHORT_TARGET_MIN);
+        targets = {targets, $sformatf(" %0d", short_target[k])};
+      end
+      note($sformatf("short-word latency round %0d: from lane %0d context %0d, second packets ending%s cycles after the first",
+                     round, context_pointer % LANES, context_pointer / LANES, targets));
+      short_watching = 1'b1;
+      source_enable = 1'b1;
+      wait_traffic($sformatf("short-word latency round %0d", round));
+      short_watching = 1'b0;
+
+      // check that every follower took its predecessor's context at the edge of its last credit
+      foreach (handovers[lane])
+        round_handovers += handovers[lane];
+      if (follower.size() != 0 || round_handovers != 2 * LANES)
+        error($sformatf("short-word latency round %0d: %0d of %0d packets started at the last credit of their predecessor",
+                        round, round_handovers, 2 * LANES));
+      for (int flight = short_first_flight; flight < flight_packet.size(); flight++) begin
+        int role;
+        int previous;
+        int wanted;
+        role = short_role[flight_packet[flight]];
+        previous = flight_previous[flight];
+        wanted = (role == ROLE_LONG) ? ROLE_FIRST : ROLE_SECOND;
+        if ((role == ROLE_LONG || role == ROLE_TWO_BYTE) &&
+            (previous < short_first_flight || short_role[flight_packet[previous]] != wanted))
+          error($sformatf("short-word latency round %0d: tag %h did not follow the round's %s packet in its context",
+                          round, flight_tag[flight], (wanted == ROLE_FIRST) ? "first" : "second"));
+      end
+
+      // report the round by lane
+      lengths = "";
+      reached = "";
+      worst = "";
+      leads = "";
+      spreads = "";
+      lined_up = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lengths = {lengths, $sformatf(" %0d", short_length[lane])};
+        reached = {reached, $sformatf(" %0d", short_reached[lane])};
+        worst = {worst, $sformatf(" %0d", short_worst[lane])};
+        leads = {leads, $sformatf(" %0d", short_lead_word[lane])};
+        spreads = {spreads, $sformatf(" %0d", short_seen_last[lane] - short_seen_first[lane])};
+        if (short_seen_words[lane] != 4)
+          error($sformatf("short-word latency round %0d: lane %0d passed %0d of its 4 watched words", round, lane,
+                          short_seen_words[lane]));
+        else if (short_seen_last[lane] - short_seen_first[lane] <= SHORT_WINDOW)
+          lined_up++;
+      end
+      note($sformatf("short-word latency round %0d: second packets of%s bytes ending%s cycles after the first, by lane",
+                     round, lengths, reached));
+      note($sformatf("short-word latency round %0d: worst byte by lane%s, long packet's first word%s, cycles from the first to the last of it and the three 1-byte words%s",
+                     round, worst, leads, spreads));
+      for (int lane = 0; lane < LANES; lane++)
+        if (short_worst[lane] > 80 + 2 * case_pattern_bytes)
+          error($sformatf("short-word latency round %0d: lane %0d worst byte %0d cycles exceeds the bound of %0d",
+                          round, lane, short_worst[lane], 80 + 2 * case_pattern_bytes));
+      if (lined_up == 0)
+        error($sformatf("short-word latency round %0d: in no lane did the 1-byte words and the long packet's first word leave within %0d cycles",
+                        round, SHORT_WINDOW));
+    end
+    credit_paced = 1'b0;
+    successor.delete();
+    note($sformatf("short-word latency: hold asserted for %0d cycles", hold_cycles - hold_before));
+    finish_session(0, 0);
+    judge_paced("short-word latency");
   endtask
 
   // Interleave packets in random order with random credit answers.
