@@ -7,9 +7,11 @@ working concrete cases through it. Cases 1.1 to 1.11 come from that review.
 Cases 2.1 to 2.6 were found in a second reading of the refined plan. Cases 3.1
 to 3.3 were found after release 1.1 by working cases through the design, and
 cases 3.4 to 3.8 in a reading of the changed credit, reset and ingress rules
-against the requirements, by a reader who had no part in them. Every fix is part
-of *Rasalgethi-PSR specification* and *Rasalgethi-PSR interface*. Case 3.5 has no
-fix yet. The last column
+against the requirements, by a reader who had no part in them. Case 3.9 was
+found by working short words through the collector, and case 3.10 in a reading
+of its changed turn rule by a reader who had no part in it. Every fix is part
+of *Rasalgethi-PSR specification* and *Rasalgethi-PSR interface*. Cases 3.5 and
+3.10 have no fix yet. The last column
 names the testbench run or the check that covers the case.
 
 .. list-table::
@@ -260,3 +262,34 @@ names the testbench run or the check that covers the case.
      - misleads
      - The text gives the slot and its cost. The measured figure includes it.
      - ``+test=workload``
+   * - 3.9
+     - In every lane one context ends a packet with a 1-byte end word and then
+       carries a packet of 1 byte in each of two words, while the other context's
+       start word has just taken a context freed by a last credit. The lane
+       passes the three short words two cycles apart just before the start word's
+       first word, and the first-in, first-out buffer served them first, each at
+       a round of the four lanes. The first word waited 12 cycles, and bytes left
+       up to 163 cycles after their word.
+     - exceeds the latency bound
+     - Inside a lane's buffer the two contexts take turns, so a word whose
+       context has no earlier word in the buffer waits behind at most one word
+       of the other context, 7 cycles in all (*Rasalgethi-PSR specification*,
+       Collector wait). The specification derives the bound for runs of up to
+       five words of one context behind each other, not for longer runs.
+     - ``+test=workload``, short-word rounds
+   * - 3.10
+     - Rounds of eight packets of 57 payload bytes at offset 0 (seven full words
+       and a 1-byte end word), each followed in its context by a packet of 2
+       payload bytes at offset 7, from a source that answers at once and sends
+       each start word one edge after the last credit that frees its context.
+       The 1-byte words of all eight contexts reach the collector together, a
+       lane's buffer passes 4 words with ``eg_ready`` high, and ``hold`` stops
+       every lane for about 6 cycles at a time. Bytes left up to 165 cycles after
+       their word, with the first-in, first-out buffer and with the turn rule
+       alike. In 100 such runs with other lengths and answer times, 44 raised
+       ``hold`` and every byte over 160 came from them; the worst without
+       ``hold`` was 155.
+     - exceeds the latency bound with the egress never stalled
+     - None yet. The buffers would have to absorb such bursts without ``hold``,
+       which takes a derivation of the largest burst and deeper buffers.
+     - not covered; the bench has no run that raises ``hold`` this way

@@ -514,8 +514,8 @@ class map read, transition, match decode    5        5        5        5
 delay line, 52 bytes at 2 cycles            104      104      104      104
 output register, feedthrough, egress        6        7        6        7
 register
-collector wait behind the other seven       7        7        7        7
-contexts
+collector wait, one word of each other      7        7        7        7
+context
 total (bound 160)                           160      160      152      152
 =========================================== ======== ======== ======== ========
 
@@ -527,23 +527,97 @@ the total is 2P + 80 (or 2P + 72) against the bound of 2P + 80. Both grow two
 cycles per byte of P. A feed gap inside an open packet and an egress stall both
 stop the line, and the bound does not count them.
 
-The collector takes one word a cycle, round-robin over the lanes, and each lane
-has two contexts. A context completes a full word every 16 cycles, so eight
-contexts whose words are all full can line up their completions within two or
-three cycles, and the last of the eight words then waits 7 cycles. The workload
-run lines them up this way in its lined-up rounds (`Verification plan`_). Words
-with few payload bytes, as at packet ends and in short packets, come sooner than
-every 16 cycles and can make that wait longer for a while. The budget does not
-derive that case, and the short-packet runs measure it.
+Collector wait
+~~~~~~~~~~~~~~
+
+The collector serves one word a cycle. A lane whose buffer holds a word gets a
+turn at least every 4 cycles, and inside the lane the two contexts take turns
+(`Collector and hold`_). For a word W of context c this gives two rules, counted
+in words that leave ahead of W:
+
+- If the buffer holds no earlier word of c when W arrives, at most 7 words leave
+  ahead of W: three of the other lanes, the one word of the other context that
+  the lane may send first, and three of the other lanes again. W waits at most
+  7 cycles.
+- Otherwise W leaves at most 8 cycles after the previous word of c, for the same
+  reason.
+
+The first rule is the budget's row. Eight contexts whose words are all full can
+complete them within two or three cycles, and the workload run lines them up so
+in its lined-up rounds (`Verification plan`_). Words with few payload bytes can
+reach the collector every 2 cycles from each context, and the other context's
+short words then wait while W leaves.
+
+The second rule applies behind earlier words of c. Let W\ :sub:`0` be the
+latest word of c up to W that found no earlier word of c in the buffer, and
+W\ :sub:`1` to W\ :sub:`k` = W the words of c after it. W then leaves at most
+a\ :sub:`i` + 7 + 8(k - i) cycles after the time a\ :sub:`i` at which
+W\ :sub:`i` reached the collector, for the worst i. A word reaches the
+collector a fixed 115 cycles (116 in an outer lane) after the scan of its last
+payload byte at s\ :sub:`i`, so if W's ingress word was accepted at edge t, its
+latency is at most 122 + s\ :sub:`i` + 8(k - i) - t, and the bound holds when
+s\ :sub:`i` + 8(k - i) - t is at most 38 for every i. The term for i = k is the
+budget above: W's last byte is scanned at most 2 + 2(U + n) = 38 cycles after t,
+with U bytes ahead of W (at most 10) and n payload bytes in W (at most 8).
+
+Four facts bound the other terms. The bytes of each word of c are scanned after
+the last byte of the word before it, one a slot. A context buffer holds 4 words,
+so at W's write at most three earlier words of c have bytes that are not yet
+scanned. A further word finds at most 8 bytes ahead (the credit threshold less
+the 2 bytes that its loop scans) and a start word at most 10. A start word takes
+its context only after the last credit of the packet before it, which waits for
+that packet's first byte to be scanned, so the bytes ahead of a start word belong
+to the one retired packet and do not include its first byte.
+
+=========== ================================================= ======= =========================================
+k - i       last byte of W\ :sub:`i` scanned, cycles after t  term    reason
+=========== ================================================= ======= =========================================
+0           at most 2 + 2(U + n)                              38      the budget
+1           at most 2 + 2U                                    30      the last byte ahead of W
+2           at most 2 + 2(U - n\ :sub:`k-1`)                  36      at least 1 byte in W\ :sub:`k-1`
+3           at most 2 + 2(U - n\ :sub:`k-1` - n\ :sub:`k-2`)  38      at most 6 bytes of W\ :sub:`k-3` and
+                                                                          earlier lie ahead of W, because
+                                                                          W\ :sub:`k-2` is a full word or the
+                                                                          first of the retired packet
+4           at most 1                                         33      W\ :sub:`k-4` is scanned before W's
+                                                                          write, since the buffer holds 4 words
+5           at most -3                                        37      W\ :sub:`k-4` is not scanned in the
+                                                                          last slot before W's write, or
+                                                                          W\ :sub:`k-3` to W\ :sub:`k-1` would
+                                                                          lie wholly unscanned beside W, which
+                                                                          the last rule excludes
+=========== ================================================= ======= =========================================
+
+So every word whose run of earlier words of its context in the collector is at
+most five words long leaves within the bound, and the budget's worst byte waits
+7 cycles in the collector. A run of six or more words of one context, each
+arriving while the one before it waits, takes packets of one or two payload
+bytes in that context and the other context's words at every turn of the lane.
+This argument does not bound it: with one-byte words scanned back to back, each
+further word adds 6 cycles to the term. The lane's buffer holds at most 4 words
+while ``hold`` is low, which limits such runs, but no derivation is given here,
+and no run of the bench builds such a run of words.
+
+The whole budget assumes that ``hold`` stays low. Words of one payload byte from
+every context at once can fill a lane's buffer past 4 words with the egress never
+stalled, and each rise of ``hold`` then stops every lane for about 6 cycles
+(*Rasalgethi-PSR design review*, case 3.10). No fix for that case is given yet.
 
 Collector and hold
 ------------------
 
-The collector has one buffer of 8 words (``COLLECTOR_DEPTH``) for each lane and
+The collector has one buffer of 7 words (``COLLECTOR_DEPTH``) for each lane and
 merges them round-robin into the egress register, one word a cycle. With full
 words the lanes produce about 0.5 words a cycle together (4 bytes a cycle), so
 with an egress that is always ready the buffers stay nearly empty. Words with few
 payload bytes, as in short packets, can raise that rate for a while.
+
+Inside a buffer the lane's two contexts take turns. Each output word carries its
+context in ``ot_offset[13]``. After a word of one context leaves, the buffer's
+next word is the oldest word of the other context if one waits, and otherwise
+the oldest word of the same context. The words of one context therefore leave in
+order, and a word whose context has no earlier word in the buffer waits behind at
+most one word of the other context (`Latency budget`_).
 
 The lane choice is a register. Each cycle the arbiter decides the next cycle's
 lane from the buffers' next fill state and the next pointer, once for the case
@@ -556,46 +630,50 @@ simulation. The change moved 3.6 ns of logic (buffer count, lane choice) out of
 the paths into the egress registers, which had missed setup by 0.875 ns at the
 slow corner in top-8 with the egress registers clocked 0.7 ns late.
 
-Each buffer's oldest word is held in a head register, so that the egress
-register is fed from registers through the 4-lane multiplexer alone, and the
-other words in 7 entries, so that the buffer still holds 8 words. A word is
-written into the entries whenever the buffer is not empty, and it stays there
-unless the only word leaves in the same cycle. The head register takes the word
+The word that leaves a buffer next is held in a head register, so that the
+egress register is fed from registers through the 4-lane multiplexer alone, and
+the other words in a pool of 6 entries. Each entry keeps its context and its rank
+among the entries of that context, 0 for the oldest. A word is written into the
+lowest free entry whenever the buffer is not empty, and it stays there unless the
+only word leaves in the same cycle. When a word leaves, its entry is freed and
+the ranks of its context's entries drop by one. The head register takes the word
 being written when the buffer is empty or holds one word, and otherwise the
-oldest entry when a word leaves. Its clock passes a gate whose enable is the
+entry that the turn rule selects. Its clock passes a gate whose enable is the
 buffer's pop or a write into an empty buffer, because ``pop`` follows
 ``eg_ready``, which arrives 3.8 ns into the cycle, and a gate takes it on one pin
-instead of 114 multiplexers. The top's design keeps a reference copy of the
-words for its checks alone and asserts that the head register holds the oldest
-of them. The region starts at 51.2% of its rows (top-16).
+instead of 114 multiplexers. The top's design keeps a reference copy of each
+context's words for its checks alone and asserts that the head register holds
+the oldest word of its context and that the head comes from the other context
+whenever one of its words waited. The region starts at 51.2% of its rows
+(top-16).
 
-The head's multiplexer takes its selects from registers: the read pointer is
-kept once more one-hot (``read_select``, rotated with the pointer), and a
-register ``direct`` holds whether the buffer will hold at most one word in the
-next cycle, so that the head takes the word being written. Each select drives the
-114 bits' AND-OR through a buffer tree alone, with no decoder of the pointer or
-the count ahead of the fan-out. Top-18, which decoded the binary pointer, missed
-setup into the head registers by 0.439 ns on its extracted wires before the ECO
-(0.679 ns after it), on paths of 15 buffers and gates from ``read_pointer`` to
-``head``. The top's design asserts that ``read_select`` is the one-hot form of
-the pointer and that ``direct`` is set exactly when the buffer is empty or holds
-one word, and the bench gives the same figures in every run.
+The head's multiplexer takes its selects from registers: the entry to load is
+kept one-hot (``load_select``), worked out each cycle from the pool's next state,
+and a register ``direct`` holds whether the buffer will hold at most one word in
+the next cycle, so that the head takes the word being written. Each select drives
+the 114 bits' AND-OR through a buffer tree alone, with no decoder ahead of the
+fan-out. Top-18, which decoded a binary pointer there, missed setup into the head
+registers by 0.439 ns on its extracted wires before the ECO (0.679 ns after it),
+on paths of 15 buffers and gates from the pointer to ``head``. The top's design
+asserts that ``load_select`` is one-hot and names a used entry of rank 0 and that
+``direct`` is set exactly when the buffer is empty or holds one word.
 
 ``hold`` is a register in the top on an ungated branch. It is set while any
-buffer holds more than COLLECTOR_DEPTH - HOLD_THRESHOLD words, with
-``HOLD_THRESHOLD`` = 4. It drives the enable of a clock gate on the traffic branch
+buffer holds more than COLLECTOR_DEPTH - HOLD_THRESHOLD = 4 words, with
+``HOLD_THRESHOLD`` = 3. It drives the enable of a clock gate on the traffic branch
 of every lane and of the top's lane-side logic (feed registers, slot counter,
 request FIFOs, store read pipeline, ``rp_`` registers), so all of it freezes at
 the same edge. The SRAM reads in flight freeze with their read registers.
 
 The rule for the headroom is that HOLD_THRESHOLD must be at least the number of
-words that can still reach a buffer after its occupancy passes the limit: at most
-one a cycle from its lane, for the cycles from that change through the ``hold``
-register to the closing of the gate. Words inside frozen registers do not count,
-because they move on only when the gate opens again. With one edge to set
-``hold`` and one to close the gate, a lane can deliver 2 more words against a
-headroom of 4. The top's design gives the exact count and asserts that no buffer
-overflows.
+words that can reach a buffer from the one that takes its occupancy past the
+limit on: at most one a cycle from its lane, for the cycles from that change
+through the ``hold`` register to the closing of the gate. Words inside frozen
+registers do not count, because they move on only when the gate opens again.
+With one edge to set ``hold`` and one to close the gate, a lane can deliver the
+word that passes the limit and 2 more, so a buffer holds at most 7 words against
+its depth of 7. The top's design asserts that no buffer holds more than 7 words
+and that none overflows.
 
 The register bus and counters of the lanes, and the top's credit output,
 collector buffers, egress register, counters and control stay on ungated
