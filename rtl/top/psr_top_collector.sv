@@ -48,6 +48,8 @@ module psr_top_collector
   logic [3:0]                 nearly_full;
   logic                       grant_found;
   logic [1:0]                 grant;
+  logic [3:0]                 grant_select;
+  logic [3:0]                 head_pop;
   logic [1:0]                 grant_pointer;
   logic                       take;
   logic [3:0]                 kept_not_empty;
@@ -84,6 +86,7 @@ module psr_top_collector
       .push_data (entry_in[lane]),
       .push_context (ot_offset[lane][13]),
       .pop       (pop[lane]),
+      .head_pop  (head_pop[lane]),
       .head      (entry_head[lane]),
       .count     (count[lane])
     );
@@ -156,16 +159,24 @@ module psr_top_collector
   assign kept_grant = arbitrate(kept_not_empty, grant_pointer);
   assign taken_grant = arbitrate(taken_not_empty, grant + 2'd1);
 
+  // Keep the grant once more one-hot, found or not, for the head registers' clock gates alone.
+  function automatic logic [3:0] select_of(input logic [2:0] decision);
+    select_of = decision[2] ? 4'(1) << decision[1:0] : 4'd0;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_pointer <= 2'd0;
       grant_found <= 1'b0;
       grant <= 2'd0;
+      grant_select <= 4'd0;
     end else if (take) begin
       grant_pointer <= grant + 2'd1;
       {grant_found, grant} <= taken_grant;
+      grant_select <= select_of(taken_grant);
     end else begin
       {grant_found, grant} <= kept_grant;
+      grant_select <= select_of(kept_grant);
     end
   end
 
@@ -173,6 +184,7 @@ module psr_top_collector
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert ({grant_found, grant} == arbitrate(not_empty, grant_pointer));
+      assert (grant_select == select_of({grant_found, grant}));
     end
   end
 
@@ -182,6 +194,10 @@ module psr_top_collector
     pop = 4'd0;
     pop[grant] = take;
   end
+
+  // Give each head gate a pop of its own from grant_select, so that eg_ready reaches the gate
+  // through two gates and not through the buffer tree of pop, which drives the pool's state.
+  assign head_pop = grant_select & {4{load}};
 
   // Clock the egress word through a gate so that eg_ready, which arrives late
   // in the cycle, drives one enable pin instead of every register bit.

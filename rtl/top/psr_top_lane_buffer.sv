@@ -10,6 +10,7 @@ module psr_top_lane_buffer #(
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   push_context,
   input  logic                   pop,
+  input  logic                   head_pop,
   output logic [WIDTH-1:0]       head,
   output logic [$clog2(DEPTH):0] count
 );
@@ -174,7 +175,7 @@ module psr_top_lane_buffer #(
   logic [WIDTH-1:0] head_next;
   logic [WIDTH-1:0] selected;
 
-  assign head_load = pop || (push && empty);
+  assign head_load = head_pop || (push && empty);
 
   always_comb begin
     selected = '0;
@@ -262,6 +263,7 @@ module psr_top_lane_buffer #(
       assert (load_select == '0 || entry_rank[$clog2(load_select)] == '0);
       assert (!(pop && !empty && !single && other_waiting) || load_context != head_context);
       assert (direct == (empty || single));
+      assert (head_pop == pop);
     end
   end
 
