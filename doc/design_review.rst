@@ -9,9 +9,10 @@ to 3.3 were found after release 1.1 by working cases through the design, and
 cases 3.4 to 3.8 in a reading of the changed credit, reset and ingress rules
 against the requirements, by a reader who had no part in them. Case 3.9 was
 found by working short words through the collector, and case 3.10 in a reading
-of its changed turn rule by a reader who had no part in it. Every fix is part
+of its changed turn rule by a reader who had no part in it. Case 3.11 was found
+by working the derivation of the fix of case 3.10 further. Every fix is part
 of *Rasalgethi-PSR specification* and *Rasalgethi-PSR interface*. Cases 3.5 and
-3.10 have no fix yet. The last column
+3.11 have no fix yet. The last column
 names the testbench run or the check that covers the case.
 
 .. list-table::
@@ -290,6 +291,19 @@ names the testbench run or the check that covers the case.
        ``hold`` and every byte over 160 came from them; the worst without
        ``hold`` was 155.
      - exceeds the latency bound with the egress never stalled
-     - None yet. The buffers would have to absorb such bursts without ``hold``,
-       which takes a derivation of the largest burst and deeper buffers.
-     - not covered; the bench has no run that raises ``hold`` this way
+     - Each lane's buffer holds 10 words, and ``hold`` rises above 7. A context
+       passes at most four words two cycles apart, so in these runs a lane's
+       buffer holds at most 7 words with the egress never stalled, and ``hold``
+       stays low (*Rasalgethi-PSR specification*, Bursts into a lane buffer).
+     - ``+test=workload``, hold rounds
+   * - 3.11
+     - As in case 3.10, but both contexts of one lane follow the 2-byte packet at
+       once with two more packets of 1 or 2 payload bytes each while the other
+       lanes still hold the words of their own runs. The lane passes about 16
+       words in 22 cycles, the collector takes about 5 of them, and the lane's
+       buffer can pass 7 words and raise ``hold`` with ``eg_ready`` high. Found
+       by counting, not built in a simulation.
+     - can exceed the latency bound with the egress never stalled
+     - None yet. A bound would take about 15 words in each lane's buffer, or a
+       collector that knows how long each word has waited since its ingress.
+     - not covered

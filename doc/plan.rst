@@ -594,19 +594,62 @@ most five words long leaves within the bound, and the budget's worst byte waits
 arriving while the one before it waits, takes packets of one or two payload
 bytes in that context and the other context's words at every turn of the lane.
 This argument does not bound it: with one-byte words scanned back to back, each
-further word adds 6 cycles to the term. The lane's buffer holds at most 4 words
-while ``hold`` is low, which limits such runs, but no derivation is given here,
-and no run of the bench builds such a run of words.
+further word adds 6 cycles to the term. No derivation is given here, and no run
+of the bench builds such a run of words.
 
-The whole budget assumes that ``hold`` stays low. Words of one payload byte from
-every context at once can fill a lane's buffer past 4 words with the egress never
-stalled, and each rise of ``hold`` then stops every lane for about 6 cycles
-(*Rasalgethi-PSR design review*, case 3.10). No fix for that case is given yet.
+Bursts into a lane buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget also assumes that ``hold`` stays low, because ``hold`` stops every
+lane and the budget has no cycle to spare. With the egress never stalled,
+``hold`` rises only when a lane delivers words faster than its turns take them
+for long enough to fill its buffer past 7 words (`Collector and hold`_). Four
+facts limit how fast a lane delivers:
+
+- A context scans one payload byte every second cycle, so it completes at most
+  one word in 2 cycles, and the lane's two contexts complete at most one a cycle
+  between them. Each word reaches the collector a fixed time after its last byte
+  is scanned.
+- A word of 4 or more payload bytes takes its context at least 8 cycles. Only a
+  start word and an end word can carry fewer.
+- A context buffer holds 4 words.
+- A start word is written only after the last credit of the packet before it,
+  which waits for that packet's first byte to be scanned, and the credit loop
+  takes at least 4 edges. With the first slot 2 cycles after the write, a
+  context scans two start words at least 6 cycles apart.
+
+Words 2 cycles apart therefore come from words that a context holds when its
+scan reaches them, and every one of them but the first carries one byte. Those
+can only be an end word, the start word of a packet of one or two words and that
+packet's end word, because the next start word is scanned at least 6 cycles after
+that start word, 4 cycles after the third. So a context delivers at most 4 words
+2 cycles apart, and a lane whose two contexts do so at once delivers 8 words in
+8 cycles, of which the collector takes at least 2.
+
+Design review case 3.10 and its relatives have such runs and otherwise only
+words of 8 payload bytes: every context carries packets of whole words at
+whole-word offsets whose end word has 1 byte, each followed by one packet of 1 or
+2 payload bytes at offset 8k + 7. Their whole words arrive one per context every
+16 cycles, and each leaves within 7 cycles by the first rule above, so at most one
+is in a lane's buffer when a run starts. The buffer then holds at most 7 words
+and ``hold`` stays low. A run of words of one context in the buffer is at most
+five words long (the whole word, the three 1-byte words and the next start word),
+so the table above bounds every word, and the budget's worst byte still waits
+7 cycles. A source that answers later or sends start words some edges after
+their last credit only spreads the words out.
+
+The burst is longer when further packets of one or two short words follow at
+once in both contexts of one lane. Each context can then add two more packets
+before its packet queue is full, about 16 words from the lane in 22 cycles, and
+while the other lanes also hold words the collector takes only 5 of them. The
+lane's buffer can then pass 7 words and raise ``hold`` with the egress never
+stalled (*Rasalgethi-PSR design review*, case 3.11). No derivation bounds that
+case, and no run of the bench builds it.
 
 Collector and hold
 ------------------
 
-The collector has one buffer of 7 words (``COLLECTOR_DEPTH``) for each lane and
+The collector has one buffer of 10 words (``COLLECTOR_DEPTH``) for each lane and
 merges them round-robin into the egress register, one word a cycle. With full
 words the lanes produce about 0.5 words a cycle together (4 bytes a cycle), so
 with an egress that is always ready the buffers stay nearly empty. Words with few
@@ -632,7 +675,7 @@ slow corner in top-8 with the egress registers clocked 0.7 ns late.
 
 The word that leaves a buffer next is held in a head register, so that the
 egress register is fed from registers through the 4-lane multiplexer alone, and
-the other words in a pool of 6 entries. Each entry keeps its context and its rank
+the other words in a pool of 9 entries. Each entry keeps its context and its rank
 among the entries of that context, 0 for the oldest. A word is written into the
 lowest free entry whenever the buffer is not empty, and it stays there unless the
 only word leaves in the same cycle. When a word leaves, its entry is freed and
@@ -659,7 +702,7 @@ asserts that ``load_select`` is one-hot and names a used entry of rank 0 and tha
 ``direct`` is set exactly when the buffer is empty or holds one word.
 
 ``hold`` is a register in the top on an ungated branch. It is set while any
-buffer holds more than COLLECTOR_DEPTH - HOLD_THRESHOLD = 4 words, with
+buffer holds more than COLLECTOR_DEPTH - HOLD_THRESHOLD = 7 words, with
 ``HOLD_THRESHOLD`` = 3. It drives the enable of a clock gate on the traffic branch
 of every lane and of the top's lane-side logic (feed registers, slot counter,
 request FIFOs, store read pipeline, ``rp_`` registers), so all of it freezes at
@@ -671,8 +714,8 @@ limit on: at most one a cycle from its lane, for the cycles from that change
 through the ``hold`` register to the closing of the gate. Words inside frozen
 registers do not count, because they move on only when the gate opens again.
 With one edge to set ``hold`` and one to close the gate, a lane can deliver the
-word that passes the limit and 2 more, so a buffer holds at most 7 words against
-its depth of 7. The top's design asserts that no buffer holds more than 7 words
+word that passes the limit and 2 more, so a buffer holds at most 10 words against
+its depth of 10. The top's design asserts that no buffer holds more than 10 words
 and that none overflows.
 
 The register bus and counters of the lanes, and the top's credit output,
