@@ -91,6 +91,8 @@ top-43   12-30 02:46  14769e6   top   detail route  0.000    0.000     -0.051   
 top-44   12-30 05:27  fdda255   top   GDS           0.428    0.000     0.068     0          --         --
 lane-c18 12-30 20:58  1ec02ad   lane  GDS           0.030    0.000     0.031     0          clean      922,686
 top-45   12-30 22:22  1ec02ad   top   GDS           0.431    0.000     0.069     0          clean      625,068
+lane-c19 12-31 03:31  d14e10e   lane  GDS           0.044    0.000     0.069     0          clean      915,690
+top-46   12-31 05:23  a96f4ec   top   GDS           0.562    0.000     0.040     0          clean      613,006
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -352,6 +354,22 @@ Notes on the table:
   200 in the top's own area (``runs/own_checks_top45.txt``; run record *Top:
   antennas behind the lanes' outputs*). The pictures in runs/ are drawn from
   lane-c18 and top-45.
+- lane-c19 and top-46 are the layout run of the collector's turn rule, in a
+  fresh clone whose build folder was empty at 12-31 03:31 UTC: ``make handoff``
+  at d14e10e built the lane (its inputs are the same at f9c32cc and a96f4ec);
+  the top was placed three times, at d14e10e and 5608d86 (stopped at placement
+  and at the global route stage, setup missed from ``eg_ready``) and at f9c32cc.
+  ``make signoff RECORD=--record`` of f9c32cc passed the lane's sign-off (28
+  checks) and release run (29) and was stopped after them, because a sign-off of
+  top-46's first layout in a folder of its own failed only its fanout items (two
+  clock buffers with 16 loads). With the ECO step of a96f4ec the top's ECO and
+  later stages were made again in a copy of the build folder, and the top's steps
+  of ``make signoff`` ran there by hand: 6 of 6 passed, top-46's sign-off
+  SIGNOFF PASS (29 checks) and its release run PASS, and every one of the
+  project's own checks passed. The figures in the table were read from those
+  sign-offs; the build folder was lost with the machine before report excerpts
+  were committed, so runs/ holds none of them. Both levels have buffers of
+  7 words in the collector, which the next RTL deepened.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its
@@ -539,6 +557,7 @@ Records
 - *Collector wait of 7 words*
 - *Top: the replacement stores' clock*
 - *Top: antennas behind the lanes' outputs*
+- *Collector: short words ahead of a start word*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and
