@@ -291,10 +291,13 @@ names the testbench run or the check that covers the case.
        ``hold`` and every byte over 160 came from them; the worst without
        ``hold`` was 155.
      - exceeds the latency bound with the egress never stalled
-     - Each lane's buffer holds 10 words, and ``hold`` rises above 7. A context
-       passes at most four words two cycles apart, so in these runs a lane's
-       buffer holds at most 7 words with the egress never stalled, and ``hold``
-       stays low (*Rasalgethi-PSR specification*, Bursts into a lane buffer).
+     - Each lane's buffer holds 8 words. ``hold`` rises only when a buffer would
+       pass 7, and the collector takes a lane's word only at an edge at which
+       the lane's gate is open, so no word arrives after ``hold`` rises. A
+       context passes at most four words two cycles apart, so in these runs a
+       lane's buffer holds at most 7 words with the egress never stalled, and
+       ``hold`` stays low (*Rasalgethi-PSR specification*, Bursts into a lane
+       buffer).
      - ``+test=workload``, hold rounds
    * - 3.11
      - As in case 3.10, but both contexts of one lane follow the 2-byte packet at
@@ -304,6 +307,6 @@ names the testbench run or the check that covers the case.
        buffer can pass 7 words and raise ``hold`` with ``eg_ready`` high. Found
        by counting, not built in a simulation.
      - can exceed the latency bound with the egress never stalled
-     - None yet. A bound would take about 15 words in each lane's buffer, or a
+     - None yet. A bound would take about 13 words in each lane's buffer, or a
        collector that knows how long each word has waited since its ingress.
      - not covered

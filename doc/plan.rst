@@ -624,19 +624,23 @@ can only be an end word, the start word of a packet of one or two words and that
 packet's end word, because the next start word is scanned at least 6 cycles after
 that start word, 4 cycles after the third. So a context delivers at most 4 words
 2 cycles apart, and a lane whose two contexts do so at once delivers 8 words in
-8 cycles, of which the collector takes at least 2.
+8 cycles.
 
 Design review case 3.10 and its relatives have such runs and otherwise only
 words of 8 payload bytes: every context carries packets of whole words at
 whole-word offsets whose end word has 1 byte, each followed by one packet of 1 or
 2 payload bytes at offset 8k + 7. Their whole words arrive one per context every
-16 cycles, and each leaves within 7 cycles by the first rule above, so at most one
-is in a lane's buffer when a run starts. The buffer then holds at most 7 words
-and ``hold`` stays low. A run of words of one context in the buffer is at most
-five words long (the whole word, the three 1-byte words and the next start word),
-so the table above bounds every word, and the budget's worst byte still waits
-7 cycles. A source that answers later or sends start words some edges after
-their last credit only spreads the words out.
+16 cycles, and each leaves within 7 cycles by the first rule above, so the buffer
+holds none of them when both contexts' runs start together. The collector takes
+a word of the lane in each round of the four lanes, and the first round may
+reach the lane only 4 cycles after the first word arrived, so after 8 words in
+8 cycles the buffer holds at most 7. Runs that do not start together let a round
+take a word in between. The buffer therefore never holds more than 7 words with
+the word of the cycle counted, and ``hold`` stays low. A run of words of one
+context in the buffer is at most five words long (the whole word, the three
+1-byte words and the next start word), so the table above bounds every word, and
+the budget's worst byte still waits 7 cycles. A source that answers later or
+sends start words some edges after their last credit only spreads the words out.
 
 The burst is longer when further packets of one or two short words follow at
 once in both contexts of one lane. Each context can then add two more packets
@@ -649,7 +653,7 @@ case, and no run of the bench builds it.
 Collector and hold
 ------------------
 
-The collector has one buffer of 10 words (``COLLECTOR_DEPTH``) for each lane and
+The collector has one buffer of 8 words (``COLLECTOR_DEPTH``) for each lane and
 merges them round-robin into the egress register, one word a cycle. With full
 words the lanes produce about 0.5 words a cycle together (4 bytes a cycle), so
 with an egress that is always ready the buffers stay nearly empty. Words with few
@@ -675,7 +679,7 @@ slow corner in top-8 with the egress registers clocked 0.7 ns late.
 
 The word that leaves a buffer next is held in a head register, so that the
 egress register is fed from registers through the 4-lane multiplexer alone, and
-the other words in a pool of 9 entries. Each entry keeps its context and its rank
+the other words in a pool of 7 entries. Each entry keeps its context and its rank
 among the entries of that context, 0 for the oldest. A word is written into the
 lowest free entry whenever the buffer is not empty, and it stays there unless the
 only word leaves in the same cycle. When a word leaves, its entry is freed and
@@ -701,29 +705,32 @@ on paths of 15 buffers and gates from the pointer to ``head``. The top's design
 asserts that ``load_select`` is one-hot and names a used entry of rank 0 and that
 ``direct`` is set exactly when the buffer is empty or holds one word.
 
-``hold`` is a register in the top on an ungated branch. It is set while any
-buffer holds more than COLLECTOR_DEPTH - HOLD_THRESHOLD = 7 words, with
-``HOLD_THRESHOLD`` = 3. It drives the enable of a clock gate on the traffic branch
-of every lane and of the top's lane-side logic (feed registers, slot counter,
-request FIFOs, store read pipeline, ``rp_`` registers), so all of it freezes at
-the same edge. The SRAM reads in flight freeze with their read registers.
+``hold`` is a register in the top on an ungated branch. It is set at every edge
+after which a buffer would hold more than COLLECTOR_DEPTH - HOLD_THRESHOLD =
+7 words if no word left it, with ``HOLD_THRESHOLD`` = 1, and stays set until no
+buffer holds more than 7. Leaving the departing word out of the count keeps the
+late ``eg_ready`` off the path into ``hold``. ``hold`` drives the enable of a clock
+gate on the traffic branch of every lane and of the top's lane-side logic (feed
+registers, slot counter, request FIFOs, store read pipeline, ``rp_`` registers),
+so all of it freezes at the next edge. The SRAM reads in flight freeze with their
+read registers.
 
-The rule for the headroom is that HOLD_THRESHOLD must be at least the number of
-words that can reach a buffer from the one that takes its occupancy past the
-limit on: at most one a cycle from its lane, for the cycles from that change
-through the ``hold`` register to the closing of the gate. Words inside frozen
-registers do not count, because they move on only when the gate opens again.
-With one edge to set ``hold`` and one to close the gate, a lane can deliver the
-word that passes the limit and 2 more, so a buffer holds at most 10 words against
-its depth of 10. The top's design asserts that no buffer holds more than 10 words
-and that none overflows.
+The collector takes a lane's output word at an edge only while ``hold`` is low,
+that is at an edge at which the lane's gate is open and the lane replaces the
+word. A word that the lane presents while ``hold`` is high waits in the lane's
+frozen output register (the feedthrough register for an outer lane) and is taken
+at the edge that opens the gate again. So no word reaches a buffer after the edge
+that sets ``hold``, and a buffer holds at most 8 words against its depth of 8.
+The top's design asserts that no buffer holds more than 8 words and that none
+overflows.
 
 The register bus and counters of the lanes, and the top's credit output,
 collector buffers, egress register, counters and control stay on ungated
-branches. A valid that leaves frozen logic for ungated logic is taken only in a
-cycle when its producing register was clocked at the edge before, so no credit,
-event or word is taken twice. While ``hold`` is asserted no lane traffic port
-transfers anything and ``ig_ready`` is low, while the register bus keeps working.
+branches. A credit or an event that leaves frozen logic for ungated logic is
+taken only in a cycle when its producing register was clocked at the edge before,
+and an output word at the edge that replaces it, so none is taken twice. While
+``hold`` is asserted no lane traffic port transfers anything and ``ig_ready`` is
+low, while the register bus keeps working.
 
 The ingress judges a word in the cycle after its transfer whether or not ``hold``
 rose at that edge. The context choice, the stream checks, the context map, the

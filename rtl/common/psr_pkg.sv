@@ -27,8 +27,8 @@ package psr_pkg;
   localparam int LANE_ADDRESS_BITS = 13;
 
   // collector
-  localparam int COLLECTOR_DEPTH = 10;
-  localparam int HOLD_THRESHOLD = 3;
+  localparam int COLLECTOR_DEPTH = 8;
+  localparam int HOLD_THRESHOLD = 1;
 
   localparam logic [31:0] DEVICE_ID = 32'h5053_5201;
 

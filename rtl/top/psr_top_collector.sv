@@ -64,7 +64,10 @@ module psr_top_collector
 
   // buffer each lane
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign push[lane] = ot_valid[lane] & ~hold_delayed;
+    // Take a word only at an edge where its lane's gate is open. A word presented while hold
+    // is up stays in the lane's frozen output register and is taken at the edge that reopens
+    // the gate, so no word reaches a buffer after the edge that raises hold.
+    assign push[lane] = ot_valid[lane] & ~hold;
     assign entry_in[lane] = {
       ot_sop[lane],
       ot_eop[lane],
@@ -92,7 +95,9 @@ module psr_top_collector
     );
 
     assign not_empty[lane] = count[lane] != '0;
-    assign nearly_full[lane] = count[lane] > HOLD_LEVEL;
+    // Judge the count with this cycle's push and without its pop, so that hold sets at the
+    // edge that takes a buffer past the level and keeps eg_ready out of the path.
+    assign nearly_full[lane] = count[lane] + COUNT_BITS'(push[lane]) > HOLD_LEVEL;
   end
 
   // Judge only once reset has acted, because a simulation from random register values
@@ -111,7 +116,7 @@ module psr_top_collector
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       for (int lane = 0; lane < 4; lane++) begin
-        assert (count[lane] <= HOLD_LEVEL + COUNT_BITS'(3));
+        assert (count[lane] <= HOLD_LEVEL + COUNT_BITS'(1));
       end
     end
   end
