@@ -691,8 +691,9 @@ buffer's pop or a write into an empty buffer, because ``pop`` follows
 instead of 114 multiplexers. The top's design keeps a reference copy of each
 context's words for its checks alone and asserts that the head register holds
 the oldest word of its context and that the head comes from the other context
-whenever one of its words waited. The region starts at 51.2% of its rows
-(top-16).
+whenever one of its words waited. With buffers of 8 words the region starts at
+53.7% of its rows (``make top-floorplan`` at 6cfd49a), inside the window of the
+52% target.
 
 The head's multiplexer takes its selects from registers: the entry to load is
 kept one-hot (``load_select``), worked out each cycle from the pool's next state,
