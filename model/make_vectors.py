@@ -547,6 +547,54 @@ def make_short_words(pattern_bytes):
     return case
 
 
+# whole words of the long packets, copies of each length (one for each context) and 2-byte packets
+COLLECTOR_HOLD_WORDS = range(2, 13)
+COLLECTOR_HOLD_COPIES = 8
+COLLECTOR_HOLD_TWO_BYTE = 16
+
+
+def make_collector_hold(pattern_bytes):
+    case = CaseBuilder("collector_hold", standard_identifiers(), 13, pattern_bytes)
+    rng = case.rng
+    snippets = all_snippets(case.identifiers)
+    text_snippets = [snippet for snippet in snippets if snippet[0] == TEXT]
+    binary_snippets = [snippet for snippet in snippets if snippet[0] == BINARY]
+
+    # Every long packet has 8m + 1 payload bytes at a whole-word offset, so its end word carries
+    # 1 byte, and keeps exactly one text and one binary identifier. The bench can then send any
+    # packet any number of times and count the matches from the packets it sent.
+    for words in COLLECTOR_HOLD_WORDS:
+        length = 8 * words + 1
+        for _ in range(COLLECTOR_HOLD_COPIES):
+            while True:
+                chosen = [render(rng, case.identifiers, *rng.choice(text_snippets)),
+                          render(rng, case.identifiers, *rng.choice(binary_snippets))]
+                if sum(len(data) for data in chosen) + 4 > length:
+                    continue
+                payload = place(rng, text_filler(rng, length), chosen, gap=2)
+                if string_reference(case.identifiers, payload)[1:] == ([1, 1], 0):
+                    break
+            case.packet(payload, 8 * rng.randrange(2, 6))
+
+    # Each 2-byte packet starts at offset 8k + 7, so each of its two words carries 1 byte.
+    for _ in range(COLLECTOR_HOLD_TWO_BYTE):
+        case.packet(text_filler(rng, 2), 8 * rng.randrange(2, 8) + 7)
+
+    # refuse a packet of another shape
+    longs = len(COLLECTOR_HOLD_WORDS) * COLLECTOR_HOLD_COPIES
+    for index, packet in enumerate(case.packets):
+        if index < longs:
+            fits = packet.offset % 8 == 0 and packet.end_bytes == 1 and len(packet.words) >= 3
+        else:
+            fits = packet.offset % 8 == 7 and packet.end_bytes == 1 and len(packet.words) == 2
+        if not fits:
+            case.problems.append(f"packet {index} does not have the shape of its kind")
+    case.notes.append(f"{longs} long packets of "
+                      f"{8 * COLLECTOR_HOLD_WORDS[0] + 1} to {8 * COLLECTOR_HOLD_WORDS[-1] + 1} bytes, "
+                      f"one text and one binary match each, and {COLLECTOR_HOLD_TWO_BYTE} packets of 2 bytes")
+    return case
+
+
 def make_tables(pattern_bytes):
     case = CaseBuilder("tables", second_identifiers(), 8, pattern_bytes)
     rng = case.rng
@@ -634,7 +682,8 @@ def backlog_schedule(case, short_spans):
 
 
 BUILDERS = (make_workload, make_random, make_hostnames, make_repeat, make_overlap, make_short,
-            make_counters, make_parity, make_tables, make_backlog, make_latency, make_short_words)
+            make_counters, make_parity, make_tables, make_backlog, make_latency, make_short_words,
+            make_collector_hold)
 
 
 def main():
