@@ -292,4 +292,5 @@ names the testbench run or the check that covers the case.
      - exceeds the latency bound with the egress never stalled
      - None yet. The buffers would have to absorb such bursts without ``hold``,
        which takes a derivation of the largest burst and deeper buffers.
-     - not covered; the bench has no run that raises ``hold`` this way
+     - ``+test=workload``, collector hold rounds, which fail until the case is
+       fixed

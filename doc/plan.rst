@@ -1637,7 +1637,22 @@ runs, all together within 40 seconds, are:
        so that its last byte is scanned 9 to 11 cycles after the first packet's,
        which brings three 1-byte words to the collector just ahead of the long
        packet's first word, every lane's worst byte held to the bound and the
-       round failed if in no lane those four words left within 16 cycles
+       round failed if in no lane those four words left within 16 cycles; then
+       the collector hold rounds (next row)
+   * - ``+test=workload``, collector hold rounds (``+phase=collector_hold``
+       runs them alone)
+     - ten rounds from an idle block with ``eg_ready`` high and eight packets
+       open, in which every context carries four pairs of a packet of 8m + 1
+       payload bytes at a whole-word offset and a packet of 1 byte in each of
+       two words (*Rasalgethi-PSR design review*, case 3.10). Pair j has the
+       same m in every context, 7 in round 0 and drawn from 2 to 12 after it.
+       Every credit of a round is answered at the same edge, at once in round 0
+       and at each of 0 to 8 edges once in the others, and each start word goes
+       0 to 3 edges after the last credit that frees its context unless the
+       port is full, as at least three quarters of them must. Every byte is
+       held to the latency bound, and the phase
+       fails if the pairs, the answers or the start edges were not built as
+       drawn.
    * - ``+test=random``
      - interleaved packets of random length and offset, random credit delays;
        every lane idle once all packets have left

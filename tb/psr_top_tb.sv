@@ -342,6 +342,75 @@ module psr_top_tb;
   longint short_seen_last[LANES];
   int short_seen_words[LANES];
 
+  // Pairs of packets in every context: one of 8m + 1 payload bytes at a whole-word offset, whose
+  // end word carries 1 byte, then one of 2 payload bytes at offset 8k + 7, 1 byte in each of its
+  // two words. Pair j of every context has the same m and every credit of a round the same
+  // answer, so the eight contexts keep in step and their 1-byte words reach the collector close
+  // together. Round 0 has m = 7, answers at once and start words 0 or 1 edge after the freeing
+  // credit. The later rounds draw m, take each answer of 0 to 8 edges once, and send start words
+  // at one of two neighbouring edges from 0 to 3 after the freeing credit. The port takes one word
+  // an edge, so the source reserves an edge for each word it owes, and a word that cannot have its
+  // edge goes later and is counted as moved.
+  localparam int KIND_LONG = 0;
+  localparam int KIND_TWO_BYTE = 1;
+  localparam int HOLD_PAIRS = 4;
+  localparam int HOLD_PAIRS_MIN = 2;
+  localparam int HOLD_WORDS_MIN = 2;
+  localparam int HOLD_WORDS_MAX = 12;
+  localparam int HOLD_FIRST_WORDS = 7;
+  localparam int HOLD_DELAY_MAX = 3;
+  localparam int HOLD_ROUNDS = ANSWER_ALLOWANCE + 2;
+  bit hold_source = 1'b0;
+  bit hold_watching = 1'b0;
+  bit hold_round_open = 1'b0;
+  int hold_answer = 0;
+  int hold_delay_low = 0;
+  int hold_delay_high = 0;
+  int hold_kind[int];
+  int hold_pool[int][$];
+  int hold_two_byte[$];
+  int hold_two_byte_next = 0;
+  int hold_round_words[HOLD_PAIRS];
+  int hold_pairs_started[CONTEXTS];
+  longint hold_longs_sent = 0;
+  int hold_next_kind[CONTEXTS];
+  longint hold_freed[CONTEXTS];
+  longint hold_wanted[CONTEXTS];
+  int hold_drawn[CONTEXTS];
+  bit hold_opening[CONTEXTS];
+  bit hold_waited[CONTEXTS];
+  bit hold_moved[CONTEXTS];
+  longint hold_word_due[int];
+  longint hold_word_credit[int];
+  bit hold_word_waited[int];
+  bit hold_word_moved[int];
+
+  // reserved edges: a further word's owner is its flight and a start word's is -1 - context
+  int hold_edge_owner[longint];
+  bit hold_presented = 1'b0;
+
+  // what each start word and further word met, by flight or by word index
+  int hold_aimed_context[int];
+  int hold_drawn_delay[int];
+  bit hold_opening_start[int];
+  bit hold_start_waited[int];
+  bit hold_start_moved[int];
+  bit hold_answer_waited[int];
+  bit hold_answer_moved[int];
+  longint hold_retired[int];
+
+  // hold as seen at the ports: ig_ready low with eg_ready high in a running session
+  bit hold_was_low = 1'b0;
+  longint hold_rises[$];
+  longint hold_low_cycles = 0;
+  longint hold_lane_worst[LANES];
+  longint hold_round_worst[LANES];
+  longint hold_worst = 0;
+  int hold_worst_flight = -1;
+  int hold_worst_word = 0;
+  int hold_worst_rises = 0;
+  longint hold_over = 0;
+
   // Words timed against the edge where hold rises. The edge is found at the ports, from the
   // first ig_ready after a session start and the last ig_ready before it falls, and a repeat of
   // the same traffic after a core reset meets it again.
@@ -1360,6 +1429,8 @@ module psr_top_tb;
       flight_retired[flight] = 1'b1;
       last_credit_cycle = core_cycle;
       retired_flight = flight;
+      if (hold_watching)
+        hold_retired[flight] = core_cycle;
       check_early_credit(flight);
       contexts_to_free.push_back(flight);
       open_count--;
@@ -1585,6 +1656,8 @@ module psr_top_tb;
       align_egress(flight, word, net);
     if (short_watching)
       short_egress(flight, word, net);
+    if (hold_watching)
+      hold_egress(flight, word, net);
 
     flight_received[flight]++;
     finish_flight(flight);
@@ -1637,6 +1710,10 @@ module psr_top_tb;
     chosen = -1;
     chosen_time = 0;
     candidates = 0;
+    if (hold_source) begin
+      choose_hold_word();
+      return;
+    end
     if (credit_paced) begin
       choose_paced_word();
       return;
@@ -1891,6 +1968,8 @@ module psr_top_tb;
       error("ig_ready high while the session is stopped");
     if (!ig_ready && ingress_allowed)
       hold_cycles++;
+    if (hold_watching)
+      hold_follow();
 
     // find the edge where hold rises and the edge where it ends
     if (watch_hold) begin
@@ -1942,6 +2021,9 @@ module psr_top_tb;
   endfunction
 
   function automatic void drive_core();
+    if (hold_source && core_rst_n)
+      hold_note_credit();
+
     // drive the ingress port
     if (!core_rst_n || probe_ingress) begin
       if (!port_busy || port_kind != PORT_PROBE)
@@ -2104,30 +2186,43 @@ module psr_top_tb;
 
   // tests
 
-  // Keep all eight contexts busy with back-to-back packets and measure the payload rate.
+  // Keep all eight contexts busy with back-to-back packets and measure the payload rate. With
+  // +phase=collector_hold only that phase runs, on the workload's tables.
   task automatic test_workload();
     real rate;
     int answer;
+    string phase;
     answer = ANSWER_ALLOWANCE;
+    phase = "";
     void'($value$plusargs("answer=%d", answer));
-    bring_up(case_override != "" ? case_override : "workload", 40);
-    set_source(answer, answer, 0, 0, 1'b0);
-    sink_ready_percent = 100;
-    start_session();
-    run_passes(passes > 0 ? passes : 2, "workload");
-    if (window_start_cycle < 0 || window_end_cycle <= window_start_cycle + 1000) begin
-      error("the workload is too short for a steady window");
-    end else begin
-      rate = real'(window_end_bytes - window_start_bytes) / real'(window_end_cycle - window_start_cycle) * CORE_MHZ;
-      note($sformatf("steady window %0d cycles, %0d payload bytes", window_end_cycle - window_start_cycle,
-                     window_end_bytes - window_start_bytes));
-      $display("FIGURE throughput_mbyte_s %0.2f", rate);
+    void'($value$plusargs("phase=%s", phase));
+    if (phase != "" && (phase != "collector_hold" || case_override != "")) begin
+      error($sformatf("unknown phase %s, or a phase with +case", phase));
+      return;
     end
-    finish_session(0, 0);
+    bring_up(case_override != "" ? case_override : "workload", 40);
+    sink_ready_percent = 100;
+    if (phase == "") begin
+      set_source(answer, answer, 0, 0, 1'b0);
+      start_session();
+      run_passes(passes > 0 ? passes : 2, "workload");
+      if (window_start_cycle < 0 || window_end_cycle <= window_start_cycle + 1000) begin
+        error("the workload is too short for a steady window");
+      end else begin
+        rate = real'(window_end_bytes - window_start_bytes) / real'(window_end_cycle - window_start_cycle) * CORE_MHZ;
+        note($sformatf("steady window %0d cycles, %0d payload bytes", window_end_cycle - window_start_cycle,
+                       window_end_bytes - window_start_bytes));
+        $display("FIGURE throughput_mbyte_s %0.2f", rate);
+      end
+      finish_session(0, 0);
+    end
     if (case_override == "") begin
-      run_paced_latency();
-      run_aligned_latency();
-      run_short_word_latency();
+      if (phase == "") begin
+        run_paced_latency();
+        run_aligned_latency();
+        run_short_word_latency();
+      end
+      run_collector_hold();
     end
     report_latency();
   endtask
@@ -2534,6 +2629,575 @@ module psr_top_tb;
     note($sformatf("short-word latency: hold asserted for %0d cycles", hold_cycles - hold_before));
     finish_session(0, 0);
     judge_paced("short-word latency");
+  endtask
+
+  // Find the free edge nearest to base + offset within low to high, the earlier one on a tie.
+  function automatic longint hold_free_cycle(input longint base, input int offset, input longint low, input longint high);
+    for (int step = 0; step <= 2 * ANSWER_ALLOWANCE + 2; step++) begin
+      longint cycle;
+      cycle = base + offset + ((step % 2 == 0) ? step / 2 : -(step + 1) / 2);
+      if (cycle >= low && cycle <= high && !hold_edge_owner.exists(cycle))
+        return cycle;
+    end
+    return -1;
+  endfunction
+
+  // Reserve a further word at the round's answer, or at the nearest free edge within 8 of its
+  // credit when a start word holds that one.
+  function automatic void hold_reserve_word(input int flight, input longint credit);
+    longint cycle;
+    cycle = hold_free_cycle(credit, hold_answer, credit, credit + ANSWER_ALLOWANCE);
+    hold_word_credit[flight] = credit;
+    hold_word_waited[flight] = 1'b0;
+    hold_word_moved[flight] = cycle != credit + hold_answer;
+    if (cycle < 0)
+      cycle = credit + hold_answer;
+    else
+      hold_edge_owner[cycle] = flight;
+    hold_word_due[flight] = cycle;
+  endfunction
+
+  // Reserve a start word at a drawn edge of the round's two. When further words hold both, one of
+  // them moves to another free edge within 8 of its own credit, because a start word has no
+  // other edge to go to.
+  function automatic void hold_reserve_start(input int index, input longint freed);
+    int first;
+    int span;
+    longint cycle;
+    first = $urandom_range(hold_delay_high, hold_delay_low);
+    span = hold_delay_high - hold_delay_low + 1;
+    cycle = -1;
+    for (int step = 0; step < span && cycle < 0; step++) begin
+      longint wanted;
+      wanted = freed + hold_delay_low + (first - hold_delay_low + step) % span;
+      if (!hold_edge_owner.exists(wanted))
+        cycle = wanted;
+    end
+    for (int step = 0; step < span && cycle < 0; step++) begin
+      longint wanted;
+      longint moved;
+      int flight;
+      wanted = freed + hold_delay_low + (first - hold_delay_low + step) % span;
+      flight = hold_edge_owner[wanted];
+      if (flight < 0)
+        continue;
+      moved = hold_free_cycle(wanted, 0, (hold_word_credit[flight] > freed) ? hold_word_credit[flight] : freed,
+                              hold_word_credit[flight] + ANSWER_ALLOWANCE);
+      if (moved < 0)
+        continue;
+      hold_edge_owner[moved] = flight;
+      hold_word_due[flight] = moved;
+      hold_word_moved[flight] = 1'b1;
+      cycle = wanted;
+    end
+    hold_freed[index] = freed;
+    hold_opening[index] = 1'b0;
+    hold_waited[index] = 1'b0;
+    hold_moved[index] = 1'b0;
+    hold_drawn[index] = first;
+    if (cycle < 0) begin
+      cycle = freed + first;
+    end else begin
+      hold_edge_owner[cycle] = -1 - index;
+    end
+    hold_wanted[index] = cycle;
+  endfunction
+
+  // Note the credit that the next edge samples, so that its word can transfer at that edge.
+  function automatic void hold_note_credit();
+    int flight;
+    if (hold_presented && port_busy)
+      error($sformatf("collector hold: tag %h word %0d was presented with ig_ready high and not taken", ig_tag, port_word));
+    hold_presented = 1'b0;
+    if (!ig_cr_valid || !flight_of_tag.exists(int'(ig_cr_tag)))
+      return;
+    flight = flight_of_tag[int'(ig_cr_tag)];
+    if (!ig_cr_last)
+      hold_reserve_word(flight, core_cycle + 1);
+    else if (hold_round_open && flight_context[flight] >= 0)
+      hold_reserve_start(flight_context[flight], core_cycle + 1);
+  endfunction
+
+  // The context that a start word transferring at the next edge takes: the first free one at or
+  // after the pointer, counting the one that the credit on ig_cr_valid frees at that edge.
+  function automatic int hold_next_context();
+    int freeing;
+    freeing = -1;
+    if (ig_cr_valid && ig_cr_last && flight_of_tag.exists(int'(ig_cr_tag)))
+      freeing = flight_context[flight_of_tag[int'(ig_cr_tag)]];
+    for (int step = 0; step < CONTEXTS; step++) begin
+      int index;
+      index = (context_pointer + step) % CONTEXTS;
+      if (context_flight[index] < 0 || index == freeing)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  // Send the due word whose time runs out first: a further word's at the eighth edge after its
+  // credit, a start word's at the third after its freeing credit, an opening start word's never.
+  // A further word at its eighth edge always goes, because a later one would count as a feed gap.
+  // The top gives a start word the first free context from its pointer, which need not be the
+  // context whose start was due, so the word serves the context that it will take.
+  function automatic void choose_hold_word();
+    longint cycle;
+    longint start_deadline;
+    bit start_due;
+    int flight;
+    cycle = core_cycle + 1;
+
+    // find the due words
+    start_due = 1'b0;
+    start_deadline = -1;
+    foreach (hold_freed[i]) begin
+      longint deadline;
+      if (hold_freed[i] < 0)
+        continue;
+      deadline = hold_opening[i] ? hold_wanted[i] + STALL_TIMEOUT : hold_freed[i] + HOLD_DELAY_MAX;
+      if (hold_wanted[i] <= cycle)
+        start_due = 1'b1;
+      if (start_deadline < 0 || deadline < start_deadline)
+        start_deadline = deadline;
+    end
+    flight = -1;
+    foreach (hold_word_due[f])
+      if (hold_word_due[f] <= cycle && (flight < 0 || hold_word_credit[f] < hold_word_credit[flight]))
+        flight = f;
+
+    // send one while ig_ready is high
+    if (ig_ready) begin
+      if (start_due && (flight < 0 || (start_deadline <= hold_word_credit[flight] + ANSWER_ALLOWANCE &&
+                                       hold_word_credit[flight] + ANSWER_ALLOWANCE > cycle))) begin
+        if (hold_start(hold_next_context()))
+          flight = -1;
+      end
+      if (flight >= 0) begin
+        hold_answer_waited[flight_word_base[flight] + flight_next[flight]] = hold_word_waited[flight];
+        hold_answer_moved[flight_word_base[flight] + flight_next[flight]] = hold_word_moved[flight];
+        if (hold_edge_owner.exists(hold_word_due[flight]) && hold_edge_owner[hold_word_due[flight]] == flight)
+          hold_edge_owner.delete(hold_word_due[flight]);
+        hold_word_due.delete(flight);
+        hold_presented = 1'b1;
+        drive_packet_word(flight);
+      end
+    end
+
+    // mark the due words that stay back, held by hold or moved by another word
+    foreach (hold_freed[i])
+      if (hold_freed[i] >= 0 && hold_wanted[i] <= cycle) begin
+        if (ig_ready)
+          hold_moved[i] = 1'b1;
+        else
+          hold_waited[i] = 1'b1;
+      end
+    foreach (hold_word_due[f])
+      if (hold_word_due[f] <= cycle) begin
+        if (ig_ready)
+          hold_word_moved[f] = 1'b1;
+        else
+          hold_word_waited[f] = 1'b1;
+      end
+  endfunction
+
+  // Start the next packet of a context. Once a context has had its pairs, the round sends no
+  // more start words, since the top would give them to that context first.
+  function automatic bit hold_start(input int index);
+    int kind;
+    int packet;
+    int flight;
+    if (index < 0) begin
+      error("collector hold: a start word is due and no context is free");
+      return 1'b0;
+    end
+    kind = hold_next_kind[index];
+    if (hold_freed[index] < 0 || (kind == KIND_LONG && hold_pairs_started[index] >= HOLD_PAIRS)) begin
+      foreach (hold_freed[i])
+        hold_freed[i] = -1;
+      hold_round_open = 1'b0;
+      return 1'b0;
+    end
+    if (kind == KIND_LONG) begin
+      packet = hold_pool[hold_round_words[hold_pairs_started[index]]][index];
+      hold_pairs_started[index]++;
+      hold_longs_sent++;
+    end else begin
+      packet = hold_two_byte[hold_two_byte_next];
+      hold_two_byte_next = (hold_two_byte_next + 1) % hold_two_byte.size();
+    end
+    flight = new_flight(packet);
+    hold_aimed_context[flight] = index;
+    hold_drawn_delay[flight] = hold_drawn[index];
+    hold_opening_start[flight] = hold_opening[index];
+    hold_start_waited[flight] = hold_waited[index];
+    hold_start_moved[flight] = hold_moved[index];
+    hold_next_kind[index] = (kind == KIND_LONG) ? KIND_TWO_BYTE : KIND_LONG;
+    if (hold_edge_owner.exists(hold_wanted[index]) && hold_edge_owner[hold_wanted[index]] == -1 - index)
+      hold_edge_owner.delete(hold_wanted[index]);
+    hold_freed[index] = -1;
+    hold_presented = 1'b1;
+    drive_packet_word(flight);
+    return 1'b1;
+  endfunction
+
+  function automatic void hold_follow();
+    bit low;
+    low = !ig_ready && eg_ready && ingress_allowed;
+    if (low)
+      hold_low_cycles++;
+    if (low && !hold_was_low)
+      hold_rises.push_back(core_cycle);
+    hold_was_low = low;
+  endfunction
+
+  // Hold every byte of the phase to the bound and keep each lane's worst.
+  function automatic void hold_egress(input int flight, input int word, input longint net);
+    int lane;
+    int rises;
+    longint bound;
+    longint accepted;
+    if (flight_context[flight] < 0)
+      return;
+    lane = flight_context[flight] % LANES;
+    bound = 80 + 2 * case_pattern_bytes;
+    accepted = word_accept[flight_word_base[flight] + word];
+    if (net > hold_lane_worst[lane])
+      hold_lane_worst[lane] = net;
+    if (net > hold_round_worst[lane])
+      hold_round_worst[lane] = net;
+    if (net <= bound && net <= hold_worst)
+      return;
+
+    // count the rises of hold since the word was accepted
+    rises = 0;
+    foreach (hold_rises[i])
+      if (hold_rises[i] > accepted && hold_rises[i] <= core_cycle)
+        rises++;
+    if (net > hold_worst) begin
+      hold_worst = net;
+      hold_worst_flight = flight;
+      hold_worst_word = word;
+      hold_worst_rises = rises;
+    end
+    if (net > bound) begin
+      hold_over++;
+      error($sformatf("collector hold: lane %0d context %0d tag %h word %0d left %0d cycles after its ingress word, over the bound of %0d (hold rose %0d times in between)",
+                      lane, flight_context[flight] / LANES, flight_tag[flight], word, net, bound, rises));
+    end
+  endfunction
+
+  // Sort the case into long packets by whole words and 2-byte packets, and find the match counts
+  // of one long packet, which are the same for all of them.
+  function automatic bit hold_sort_case(output longint per_long[LANE_COUNTER_KINDS]);
+    int longs;
+    longs = 0;
+    hold_kind.delete();
+    hold_pool.delete();
+    hold_two_byte.delete();
+    hold_two_byte_next = 0;
+    foreach (per_long[kind])
+      per_long[kind] = 0;
+    foreach (packet_words[packet]) begin
+      int last;
+      last = packet_first[packet] + packet_words[packet] - 1;
+      if (packet_offset[packet][2:0] == 3'd0 && ingress_bytes[last] == 3'd1 && packet_words[packet] >= 3) begin
+        hold_kind[packet] = KIND_LONG;
+        hold_pool[(packet_payload[packet] - 1) / 8].push_back(packet);
+        longs++;
+      end else if (packet_offset[packet][2:0] == 3'd7 && ingress_bytes[last] == 3'd1 && packet_words[packet] == 2) begin
+        hold_kind[packet] = KIND_TWO_BYTE;
+        hold_two_byte.push_back(packet);
+      end else begin
+        error($sformatf("case %s: packet %0d is neither a long packet with a 1-byte end word nor a 2-byte packet",
+                        case_name, packet));
+        return 1'b0;
+      end
+    end
+    for (int words = HOLD_WORDS_MIN; words <= HOLD_WORDS_MAX; words++)
+      if (!hold_pool.exists(words) || hold_pool[words].size() < CONTEXTS) begin
+        error($sformatf("case %s has fewer than %0d long packets of %0d payload bytes", case_name, CONTEXTS,
+                        8 * words + 1));
+        return 1'b0;
+      end
+    if (hold_two_byte.size() == 0 || expected_text % longs != 0 || expected_binary % longs != 0 ||
+        expected_overlap % longs != 0 || expected_parity % longs != 0) begin
+      error($sformatf("case %s: %0d 2-byte packets, and counts %0d/%0d/%0d/%0d that %0d long packets do not share evenly",
+                      case_name, hold_two_byte.size(), expected_text, expected_binary, expected_overlap,
+                      expected_parity, longs));
+      return 1'b0;
+    end
+    per_long[COUNT_TEXT] = expected_text / longs;
+    per_long[COUNT_BINARY] = expected_binary / longs;
+    per_long[COUNT_OVERLAP] = expected_overlap / longs;
+    per_long[COUNT_PARITY] = expected_parity / longs;
+    return 1'b1;
+  endfunction
+
+  // Run the pairs of every context in rounds from an idle block, with eight packets open and
+  // eg_ready high, and hold every byte to the latency bound.
+  task automatic run_collector_hold();
+    longint per_long[LANE_COUNTER_KINDS];
+    int answers[HOLD_ROUNDS];
+    int answer_seen[ANSWER_ALLOWANCE + 1];
+    int delay_seen[HOLD_DELAY_MAX + 1];
+    int phase_starts;
+    int phase_in_time;
+    longint bound;
+    longint opening;
+    longint waited_for;
+
+    // sort the case
+    switch_case("collector_hold");
+    if (!hold_sort_case(per_long))
+      return;
+    bound = 80 + 2 * case_pattern_bytes;
+
+    // round 0 answers at once, the others take each answer once in an order drawn from the seed
+    answers[0] = 0;
+    for (int round = 1; round < HOLD_ROUNDS; round++)
+      answers[round] = round - 1;
+    for (int i = HOLD_ROUNDS - 1; i > 1; i--) begin
+      int j;
+      int swap;
+      j = 1 + $urandom_range(i - 1);
+      swap = answers[i];
+      answers[i] = answers[j];
+      answers[j] = swap;
+    end
+    note($sformatf("collector hold: %0d rounds of %0d pairs in every context, %0d long packets of %0d to %0d bytes and %0d 2-byte packets to pick from",
+                   HOLD_ROUNDS, HOLD_PAIRS, packet_words.size() - hold_two_byte.size(), 8 * HOLD_WORDS_MIN + 1,
+                   8 * HOLD_WORDS_MAX + 1, hold_two_byte.size()));
+
+    // run the rounds in one session
+    clear_counters();
+    max_open = CONTEXTS;
+    start_session();
+    foreach (answer_seen[a])
+      answer_seen[a] = 0;
+    foreach (delay_seen[d])
+      delay_seen[d] = 0;
+    foreach (hold_lane_worst[lane])
+      hold_lane_worst[lane] = 0;
+    hold_rises.delete();
+    hold_low_cycles = 0;
+    hold_was_low = 1'b0;
+    hold_worst = 0;
+    hold_worst_flight = -1;
+    hold_over = 0;
+    hold_longs_sent = 0;
+    phase_starts = 0;
+    phase_in_time = 0;
+    hold_watching = 1'b1;
+    for (int round = 0; round < HOLD_ROUNDS; round++) begin
+      int first_flight;
+      int rises_before;
+      longint low_before;
+      int longs;
+      int two_bytes;
+      int delays[HOLD_DELAY_MAX + 1];
+      int starts_late;
+      int starts_in_time;
+      int aimed;
+      int starts_held;
+      int answers_held;
+      int answers_moved;
+      int answer_low;
+      int answer_high;
+      int pairs[CONTEXTS];
+      string words;
+      string worst;
+      string delay_counts;
+      string pair_counts;
+
+      // draw the round
+      hold_answer = answers[round];
+      hold_delay_low = (round == 0) ? 0 : $urandom_range(HOLD_DELAY_MAX - 1);
+      hold_delay_high = hold_delay_low + 1;
+      words = "";
+      foreach (hold_round_words[j]) begin
+        hold_round_words[j] = (round == 0) ? HOLD_FIRST_WORDS : $urandom_range(HOLD_WORDS_MAX, HOLD_WORDS_MIN);
+        words = {words, $sformatf(" %0d", 8 * hold_round_words[j] + 1)};
+      end
+      first_flight = flight_packet.size();
+      rises_before = hold_rises.size();
+      low_before = hold_low_cycles;
+      foreach (hold_round_worst[lane])
+        hold_round_worst[lane] = 0;
+      hold_edge_owner.delete();
+      hold_word_due.delete();
+      hold_word_credit.delete();
+      hold_word_waited.delete();
+      hold_word_moved.delete();
+
+      // open with a long packet in every context, on consecutive edges from the pointer
+      opening = core_cycle + 4;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        int index;
+        index = (context_pointer + k) % CONTEXTS;
+        hold_freed[index] = opening;
+        hold_wanted[index] = opening + k;
+        hold_opening[index] = 1'b1;
+        hold_waited[index] = 1'b0;
+        hold_moved[index] = 1'b0;
+        hold_next_kind[index] = KIND_LONG;
+        hold_pairs_started[index] = 0;
+        hold_edge_owner[opening + k] = -1 - index;
+      end
+      note($sformatf("collector hold round %0d: pairs of%s payload bytes, answers %0d edges after the credit, start words %0d or %0d edges after the freeing credit, from lane %0d context %0d",
+                     round, words, hold_answer, hold_delay_low, hold_delay_high, context_pointer % LANES,
+                     context_pointer / LANES));
+      hold_round_open = 1'b1;
+      hold_source = 1'b1;
+      source_enable = 1'b1;
+      waited_for = 0;
+      while (hold_round_open && waited_for < STALL_TIMEOUT) begin
+        @(posedge core_clk);
+        waited_for++;
+      end
+      if (hold_round_open) begin
+        report_stuck($sformatf("collector hold round %0d", round));
+        fatal($sformatf("collector hold round %0d: start words still due after %0d cycles", round, STALL_TIMEOUT));
+        return;
+      end
+      wait_traffic($sformatf("collector hold round %0d", round));
+
+      // check the shape of the round
+      longs = 0;
+      two_bytes = 0;
+      starts_late = 0;
+      starts_in_time = 0;
+      aimed = 0;
+      starts_held = 0;
+      answers_held = 0;
+      answers_moved = 0;
+      answer_low = 1 << 20;
+      answer_high = -1;
+      foreach (delays[d])
+        delays[d] = 0;
+      foreach (pairs[index])
+        pairs[index] = 0;
+      for (int flight = first_flight; flight < flight_packet.size(); flight++) begin
+        int kind;
+        int index;
+        int previous;
+        int base;
+        longint delay;
+        kind = hold_kind[flight_packet[flight]];
+        index = flight_context[flight];
+        base = flight_word_base[flight];
+        if (kind == KIND_LONG)
+          longs++;
+        else
+          two_bytes++;
+        if (index != hold_aimed_context[flight])
+          error($sformatf("collector hold round %0d: tag %h took lane %0d context %0d, the source aimed at lane %0d context %0d",
+                          round, flight_tag[flight], index % LANES, index / LANES, hold_aimed_context[flight] % LANES,
+                          hold_aimed_context[flight] / LANES));
+
+        // each further word at the round's answer, unless hold or another word kept it back
+        for (int k = 1; k < packet_words[flight_packet[flight]]; k++) begin
+          longint answer;
+          answer = word_accept[base + k] - word_credit[base + k];
+          if (hold_answer_waited.exists(base + k) && hold_answer_waited[base + k]) begin
+            answers_held++;
+          end else if (answer < 0 || answer > ANSWER_ALLOWANCE) begin
+            error($sformatf("collector hold round %0d: tag %h word %0d transferred %0d edges after its credit",
+                            round, flight_tag[flight], k, answer));
+          end else begin
+            if (hold_answer_moved.exists(base + k) && hold_answer_moved[base + k])
+              answers_moved++;
+            else if (answer != hold_answer)
+              error($sformatf("collector hold round %0d: tag %h word %0d transferred %0d edges after its credit, not %0d",
+                              round, flight_tag[flight], k, answer, hold_answer));
+            answer_seen[answer]++;
+            if (answer < answer_low)
+              answer_low = int'(answer);
+            if (answer > answer_high)
+              answer_high = int'(answer);
+          end
+        end
+
+        // each later start word in a context that the other kind left, 0 to 3 edges after its last credit
+        previous = flight_previous[flight];
+        if (hold_opening_start[flight]) begin
+          if (previous >= first_flight)
+            error($sformatf("collector hold round %0d: opening tag %h found a packet of the round in its context",
+                            round, flight_tag[flight]));
+          continue;
+        end
+        if (previous < first_flight || hold_kind[flight_packet[previous]] == kind || !hold_retired.exists(previous)) begin
+          error($sformatf("collector hold round %0d: tag %h in lane %0d context %0d does not follow a %s packet of the round",
+                          round, flight_tag[flight], index % LANES, index / LANES,
+                          (kind == KIND_LONG) ? "2-byte" : "long"));
+          continue;
+        end
+        if (kind == KIND_TWO_BYTE)
+          pairs[index]++;
+        delay = word_accept[base] - hold_retired[previous];
+        if (hold_start_waited[flight]) begin
+          starts_held++;
+        end else if (delay < 0 || (delay > HOLD_DELAY_MAX && !hold_start_moved[flight])) begin
+          error($sformatf("collector hold round %0d: tag %h started %0d edges after the last credit that freed lane %0d context %0d, 0 to %0d wanted",
+                          round, flight_tag[flight], delay, index % LANES, index / LANES, HOLD_DELAY_MAX));
+        end else if (delay > HOLD_DELAY_MAX) begin
+          starts_late++;
+        end else begin
+          delays[delay]++;
+          delay_seen[delay]++;
+          starts_in_time++;
+          if (delay == hold_drawn_delay[flight])
+            aimed++;
+        end
+      end
+      phase_starts += longs + two_bytes - CONTEXTS;
+      phase_in_time += starts_in_time;
+      foreach (pairs[index])
+        if (pairs[index] < HOLD_PAIRS_MIN)
+          error($sformatf("collector hold round %0d: lane %0d context %0d carried %0d pairs, %0d wanted", round,
+                          index % LANES, index / LANES, pairs[index], HOLD_PAIRS_MIN));
+
+      // report the round
+      worst = "";
+      foreach (hold_round_worst[lane])
+        worst = {worst, $sformatf(" %0d", hold_round_worst[lane])};
+      delay_counts = "";
+      foreach (delays[d])
+        delay_counts = {delay_counts, $sformatf(" %0d", delays[d])};
+      pair_counts = "";
+      foreach (pairs[index])
+        pair_counts = {pair_counts, $sformatf(" %0d", pairs[index])};
+      note($sformatf("collector hold round %0d: %0d long and %0d 2-byte packets, pairs by context%s; start words 0 to %0d edges after the freeing credit%s, %0d at the drawn edge, %0d later because another word or context went first, %0d held back by hold; answers %0d to %0d edges, %0d moved for a start word, %0d held back by hold",
+                     round, longs, two_bytes, pair_counts, HOLD_DELAY_MAX, delay_counts, aimed, starts_late,
+                     starts_held, answer_low, answer_high, answers_moved, answers_held));
+      note($sformatf("collector hold round %0d: worst byte by lane%s, hold raised %0d times for %0d cycles",
+                     round, worst, hold_rises.size() - rises_before, hold_low_cycles - low_before));
+    end
+    hold_source = 1'b0;
+    hold_watching = 1'b0;
+
+    // every long packet adds the same matches
+    foreach (per_long[kind])
+      expected_count[kind] += hold_longs_sent * per_long[kind];
+    finish_session(0, 0);
+
+    // report the phase
+    note($sformatf("collector hold: %0d of %0d start words went 0 to %0d edges after their freeing credit",
+                   phase_in_time, phase_starts, HOLD_DELAY_MAX));
+    if (4 * phase_in_time < 3 * phase_starts)
+      error("collector hold: fewer than three quarters of the start words went in time, so the rounds did not build the case");
+    if (answer_seen[0] == 0 || answer_seen[ANSWER_ALLOWANCE] == 0 || delay_seen[0] == 0 || delay_seen[1] == 0)
+      error($sformatf("collector hold: answers at 0 and %0d edges %0d and %0d times, start words 0 and 1 edge after the freeing credit %0d and %0d times, all wanted",
+                      ANSWER_ALLOWANCE, answer_seen[0], answer_seen[ANSWER_ALLOWANCE], delay_seen[0], delay_seen[1]));
+    for (int lane = 0; lane < LANES; lane++)
+      note($sformatf("collector hold: lane %0d worst byte %0d cycles", lane, hold_lane_worst[lane]));
+    if (hold_worst_flight < 0) begin
+      error("collector hold: no word left the block");
+      return;
+    end
+    note($sformatf("collector hold: worst byte %0d cycles, tag %h word %0d in lane %0d context %0d, hold raised %0d times between its ingress and egress",
+                   hold_worst, flight_tag[hold_worst_flight], hold_worst_word, flight_context[hold_worst_flight] % LANES,
+                   flight_context[hold_worst_flight] / LANES, hold_worst_rises));
+    note($sformatf("collector hold: hold raised %0d times for %0d cycles with eg_ready high, %0d words over the bound of %0d",
+                   hold_rises.size(), hold_low_cycles, hold_over, bound));
   endtask
 
   // Interleave packets in random order with random credit answers.
