@@ -298,7 +298,7 @@ names the testbench run or the check that covers the case.
        lane's buffer holds at most 7 words with the egress never stalled, and
        ``hold`` stays low (*Rasalgethi-PSR specification*, Bursts into a lane
        buffer).
-     - ``+test=workload``, hold rounds
+     - ``+test=workload``, collector hold rounds
    * - 3.11
      - As in case 3.10, but both contexts of one lane follow the 2-byte packet at
        once with two more packets of 1 or 2 payload bytes each while the other
