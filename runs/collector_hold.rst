@@ -7,7 +7,7 @@ contexts' short words can reach the collector close together, a lane's buffer
 passes 4 words, and ``hold`` stops every lane for a few cycles at a time. A byte
 whose word waits through two such stops leaves a few cycles past the bound of
 160 (*Rasalgethi-PSR design review*, case 3.10). This record covers the test of
-that case. The collector is not changed here.
+that case and the collector's fix.
 
 Test
 ----
@@ -121,13 +121,89 @@ went from 3.50 s to 3.81 s, the best of five runs each. The twelve runs took 101
 together in the sign-off run, against 80 s for the same command before the
 change on the same machine, which was busy with other jobs at both times.
 
+Fix
+---
+
+A context passes at most four words two cycles apart (a whole word, an end word,
+the start word of a packet of one or two words and that packet's end word), so a
+lane whose two contexts run together delivers 8 words in 8 cycles, and the
+collector's first turn for the lane can come in the fourth of them. The buffer
+then holds 7 words (*Rasalgethi-PSR specification*, Bursts into a lane buffer).
+Each lane's buffer was deepened so that 7 words raise no ``hold``, and the
+headroom above the level was cut to one word:
+
+- ``hold`` is judged on the count with the cycle's push and without its pop, so
+  it rises at the edge that takes a buffer past 7 words, and ``eg_ready`` stays
+  off its path.
+- The collector takes a lane's word only at an edge where the lane's gate is
+  open. A word presented while ``hold`` is high waits in the lane's frozen output
+  register and is taken at the edge that reopens the gate, so no word reaches a
+  buffer after the edge that raises ``hold``.
+- ``COLLECTOR_DEPTH`` is 8 and ``HOLD_THRESHOLD`` 1.
+
+Two deeper buffers were tried first, with the old rule that takes the word of
+the edge after ``hold`` rises and its headroom of three words. The top's region
+did not place with either (``make top-place`` on the lane's placed views, in a
+scratch checkout)::
+
+   [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.134884, HPWL increase: 28.848%.
+   [WARNING GPL-0999] Revert to iter: 1004 overflow: 0.250 HPWL: 1466342351
+   [ERROR DPL-0036] Detailed placement failed.
+
+======================================== ======== ================= ==========================
+buffer, rule                             commit   region at the     placement
+                                                  floorplan
+======================================== ======== ================= ==========================
+7 words, level 4 (before)                7e437b6  49.2%             placed
+10 words, level 7, headroom 3            0719488  64.7%             diverged, legalization failed
+9 words, level 7, headroom 2             trial    58.6%             diverged at densities 0.7 and 0.8, legalization failed
+8 words, level 7, headroom 1             6cfd49a  53.7%             placed
+======================================== ======== ================= ==========================
+
+Result after the fix
+--------------------
+
+The same command on the RTL of 7eed530 passes the workload run, and every byte
+of the phase leaves within the bound with no rise of ``hold``::
+
+   [111362] workload: collector hold round 0: worst byte by lane 155 155 153 156, hold raised 0 times for 0 cycles
+   [119265] workload: collector hold: worst byte 156 cycles, tag 99f2 word 6 in lane 3 context 0, hold raised 0 times between its ingress and egress
+   [119265] workload: collector hold: hold raised 0 times for 0 cycles with eg_ready high, 0 words over the bound of 160
+   FIGURE latency_cycles 159
+   BENCH PASS
+
+===== ====== ==================== =========== ======================== ==========
+round answer payload bytes of the start edges worst byte, lanes 0 to 3 hold rises
+             long packets
+===== ====== ==================== =========== ======================== ==========
+0     0      57, 57, 57, 57       0 or 1      155, 155, 153, 156       0
+1     1      57, 89, 41, 49       2 or 3      154, 155, 153, 155       0
+2     7      41, 65, 65, 89       1 or 2      148, 144, 144, 149       0
+3     6      89, 33, 89, 73       1 or 2      149, 145, 145, 148       0
+4     2      17, 57, 65, 81       0 or 1      153, 154, 153, 152       0
+5     5      97, 89, 97, 33       1 or 2      150, 150, 147, 151       0
+6     3      41, 33, 97, 33       0 or 1      151, 150, 151, 151       0
+7     8      33, 73, 49, 17       0 or 1      145, 143, 143, 145       0
+8     0      89, 65, 81, 97       2 or 3      155, 153, 154, 155       0
+9     4      57, 97, 81, 57       2 or 3      151, 146, 150, 149       0
+===== ====== ==================== =========== ======================== ==========
+
+The rounds draw other lengths than on 7e437b6 because the earlier phases of the
+run take a different number of draws. The phase alone with seeds 1 to 20, from
+sign-off's build of the bench, passed every time with a worst byte of 156
+(19 seeds) or 155 (seed 11) and no rise of ``hold``. The backpressure run fails
+its case e) on this RTL, whose search for a credit just after ``hold`` rises was
+tuned to the old rule.
+
 Not checked
 -----------
 
-- The test has not run on a mended collector, since none exists yet. That it
-  passes once ``hold`` no longer rises in this case rests on the two figures
-  above: no byte went over the bound without a rise of ``hold`` in between, and
-  rounds without ``hold`` stayed at 150 cycles or less.
+- The largest fill of a lane's buffer in these runs is not recorded. The bench
+  has no view of the counts, and that no run raised ``hold`` shows only that no
+  buffer passed 7 words.
+- Further short packets that follow at once in both contexts of one lane
+  (design review case 3.11) can still pass 7 words in a buffer. No run builds
+  that case.
 - With the contexts in step the port is full around the packet ends, so not
   every word goes at its drawn edge. In the sign-off run 44 of the 560 start
   words waited for the port past the third edge after their freeing credit and
