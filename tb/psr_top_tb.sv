@@ -2712,6 +2712,20 @@ module psr_top_tb;
     end
   endtask
 
+  // Sweep stalls run from 6 to 61 cycles. This traffic takes a lane's buffer past 7 words some 35
+  // to 50 cycles into a stall, so the shorter stalls end before hold rises and the longer ones raise it.
+  localparam int SWEEP_OFFSETS = 12;
+  localparam int SWEEP_STALL_SHORTEST = 6;
+  localparam int SWEEP_STALL_STEP = 5;
+
+  function automatic string sweep_trigger_name(input int trigger);
+    case (trigger)
+      0: return "a credit";
+      1: return "an egress end word";
+      default: return "an egress word";
+    endcase
+  endfunction
+
   // Random egress backpressure, one long stall with control accesses, and a sweep of short stalls.
   task automatic test_backpressure();
     logic [31:0] data;
@@ -2768,17 +2782,31 @@ module psr_top_tb;
     source_enable = 1'b1;
     sink_ready_percent = 100;
     for (int trigger = 0; trigger < 3; trigger++) begin
-      for (int offset = 0; offset < 12 && flights_pending(); offset++) begin
+      int held;
+      int stalls;
+      held = 0;
+      stalls = 0;
+      for (int offset = 0; offset < SWEEP_OFFSETS && flights_pending(); offset++) begin
+        longint held_before;
+        held_before = hold_cycles;
         stall_trigger = trigger;
         stall_offset = offset;
-        stall_length = 6 + 3 * offset;
+        stall_length = SWEEP_STALL_SHORTEST + SWEEP_STALL_STEP * offset;
         stall_armed = 1'b1;
         while (stall_armed && flights_pending())
           @(posedge core_clk);
         while ((stall_countdown >= 0 || stall_left > 0) && flights_pending())
           @(posedge core_clk);
         repeat ($urandom_range(30, 5)) @(posedge core_clk);
+        stalls += int'(!stall_armed);
+        held += int'(hold_cycles != held_before);
       end
+      note($sformatf("stall sweep after %s: %0d stalls, %0d of them raised hold", sweep_trigger_name(trigger), stalls, held));
+      if (stalls != SWEEP_OFFSETS)
+        error($sformatf("stall sweep after %s: the traffic ran out after %0d of %0d stalls", sweep_trigger_name(trigger), stalls, SWEEP_OFFSETS));
+      if (held == 0)
+        error($sformatf("stall sweep after %s: no stall of up to %0d cycles raised hold", sweep_trigger_name(trigger),
+                        SWEEP_STALL_SHORTEST + SWEEP_STALL_STEP * (SWEEP_OFFSETS - 1)));
     end
     stall_armed = 1'b0;
     sink_ready_percent = 70;
@@ -2795,7 +2823,13 @@ module psr_top_tb;
   localparam int HOLD_CASES = 5;
   localparam int HOLD_ATTEMPTS = 4;
   localparam int QUIET_AFTER = 160;
-  localparam int QUIET_LENGTH = 150;
+  localparam int STRAY_SHIFTS = 16;
+
+  // The stall must outlast a control access made inside the hold. With four packets open, as in
+  // b), hold rises about 120 cycles into it.
+  localparam int QUIET_LENGTH = 200;
+
+  int quiet_shift = 0;
 
   function automatic string hold_case_name(input int kind);
     case (kind)
@@ -2842,11 +2876,22 @@ module psr_top_tb;
       longint found;
       int errors;
       bit done;
+      int attempts;
       errors = error_count;
       known_edge = -1;
+      found = -1;
       done = 1'b0;
+      attempts = HOLD_ATTEMPTS;
+      quiet_shift = 0;
       note($sformatf("hold edge case %s", hold_case_name(kind)));
-      for (int attempt = 0; attempt < HOLD_ATTEMPTS && !done; attempt++) begin
+
+      // find the stall for e)
+      if (kind == 4) begin
+        find_stray_stall(known_edge);
+        if (known_edge < 0)
+          attempts = 0;
+      end
+      for (int attempt = 0; attempt < attempts && !done; attempt++) begin
         hold_try(kind, known_edge, found, done);
         if (found < 0) begin
           error($sformatf("hold edge case %s: hold never rose in an egress stall of %0d cycles", hold_case_name(kind), QUIET_LENGTH));
@@ -2944,7 +2989,7 @@ module psr_top_tb;
         while (core_cycle < anchor_cycle - 1)
           @(posedge core_clk);
         source_enable = 1'b1;
-        quiet_from = anchor_cycle + QUIET_AFTER;
+        quiet_from = anchor_cycle + QUIET_AFTER + quiet_shift;
         quiet_to = quiet_from + QUIET_LENGTH - 1;
         if (known_edge >= 0)
           queue_case_words(kind, anchor_cycle + known_edge, first_flight, lone[0]);
@@ -3104,6 +3149,32 @@ module psr_top_tb;
         stray_position = flight - first_flight;
     end
   endfunction
+
+  // Where hold rises against the credits depends on the collector's depth, so e) starts its stall
+  // one cycle later in each run until hold rises with a packet's next credit still on its way.
+  task automatic find_stray_stall(output longint known_edge);
+    longint found;
+    bit done;
+    known_edge = -1;
+    for (int shift = 0; shift < STRAY_SHIFTS; shift++) begin
+      quiet_shift = shift;
+      hold_try(4, -1, found, done);
+      if (found < 0) begin
+        error($sformatf("hold edge case %s: hold never rose in an egress stall of %0d cycles", hold_case_name(4), QUIET_LENGTH));
+        return;
+      end
+      if (stray_position >= 0) begin
+        note($sformatf("e) stall from %0d cycles after the first ingress edge: hold rose at %0d with a next credit on its way",
+                       QUIET_AFTER + shift, found));
+        known_edge = found;
+        return;
+      end
+      note($sformatf("e) stall from %0d cycles after the first ingress edge: hold rose at %0d with no next credit in the six edges after it",
+                     QUIET_AFTER + shift, found));
+    end
+    error($sformatf("e) no packet had its next credit in the six edges after hold rose, in stalls from %0d to %0d cycles after the first ingress edge",
+                    QUIET_AFTER, QUIET_AFTER + STRAY_SHIFTS - 1));
+  endtask
 
   // Let the traffic finish, stop, and check the counters and the lane of every packet.
   task automatic hold_finish(input int kind, input longint refused, input longint protocol, input int watched,
