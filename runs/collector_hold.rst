@@ -191,9 +191,14 @@ round answer payload bytes of the start edges worst byte, lanes 0 to 3 hold rise
 The rounds draw other lengths than on 7e437b6 because the earlier phases of the
 run take a different number of draws. The phase alone with seeds 1 to 20, from
 sign-off's build of the bench, passed every time with a worst byte of 156
-(19 seeds) or 155 (seed 11) and no rise of ``hold``. The backpressure run fails
-its case e) on this RTL, whose search for a credit just after ``hold`` rises was
-tuned to the old rule.
+(19 seeds) or 155 (seed 11) and no rise of ``hold``. The backpressure run
+failed its hold edge case e) at the deeper buffers, because ``hold`` then rose
+in a gap between the credits that the case needs just after the rise. The case
+now starts its egress stall one cycle later in each finding run until ``hold``
+rises with a credit on its way (ca7358a), the hold cases' stall is 200 cycles,
+and the stall sweep runs to 61 cycles, so that 15 of its 36 stalls raise
+``hold``. With these changes all twelve runs pass on 9e0387f (``signoff run
+signoff/psr_top.toml --only bench``: 16 of 16 items, 99 s of simulation).
 
 Not checked
 -----------
