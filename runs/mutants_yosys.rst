@@ -170,5 +170,13 @@ The survivors, and why no stimulus at the ports tells them apart:
   packet only after its previous packet has ended, so the flag is already
   clear at every start word.
 
+With the collector's 8-word buffers (``signoff run signoff/psr_top.toml --only
+bench,coverage,mutants`` on 0e4d2f3's RTL), 27 of the top's 30 drawn mutants are
+caught and all 20 control mutants. Top 22 and 25 survive as above, and one more:
+
+- Top 7 (bit 3 of a pool count stuck at 0, in lane 3's buffer). A buffer's pool
+  holds 7 entries, so the count of one context's entries never reaches 8 and its
+  bit 3 is always 0.
+
 These reasons were worked out from the RTL; none of them was proved with a
 formal tool in this project.
