@@ -946,7 +946,10 @@ so that an antenna diode still fits under the kit's fanout limit of 8. This
 removed 3,953 tie cells (28,700 um2) in the trials of release 1.1. Ties on the
 lanes' and the stores' pins keep their own cells beside the pins. In top-37, the
 release run of release 1.1 (11fbc7b), the region holds 69.0% of its rows after
-routing (621,710 of 901,013 um2).
+routing (621,710 of 901,013 um2). The collector's 8-word buffers add about 42,000 um2 of cells to the
+region, which starts at 53.7% of its rows and holds 72.2% after routing in top-47
+(650,533 um2), over the check's 70%. That run routed with no violation and met
+setup and hold.
 
 The lane's outline follows from its cell area at the floorplan. The frozen RTL,
 with 8-entry span queues, gives 720,050 um2 of cells there, which need 1,384,712 um2

@@ -93,6 +93,10 @@ lane-c18 12-30 20:58  1ec02ad   lane  GDS           0.030    0.000     0.031    
 top-45   12-30 22:22  1ec02ad   top   GDS           0.431    0.000     0.069     0          clean      625,068
 lane-c19 12-31 03:31  d14e10e   lane  GDS           0.044    0.000     0.069     0          clean      915,690
 top-46   12-31 05:23  a96f4ec   top   GDS           0.562    0.000     0.040     0          clean      613,006
+lane-c20 12-31 22:28  7e437b6   lane  GDS           0.044    0.000     0.069     0          clean      915,690
+top-t10  12-31 22:45  0719488   top   placement     --       --        --        --         --         --
+top-t9   12-31 23:09  trial     top   placement     --       --        --        --         --         --
+top-47   01-01 00:00  642c838   top   GDS           0.274    0.000     0.056     0          clean      662,782
 ======== ============ ========= ===== ============= ======== ========= ========= ========== ========== ==========
 
 Notes on the table:
@@ -352,8 +356,7 @@ Notes on the table:
   (30 checks, ``runs/signoff_psr_top_45.txt``), release run PASS (31); the
   project's own checks all pass, the stricter antenna deck with no gate over
   200 in the top's own area (``runs/own_checks_top45.txt``; run record *Top:
-  antennas behind the lanes' outputs*). The pictures in runs/ are drawn from
-  lane-c18 and top-45.
+  antennas behind the lanes' outputs*).
 - lane-c19 and top-46 are the layout run of the collector's turn rule, in a
   fresh clone whose build folder was empty at 12-31 03:31 UTC: ``make handoff``
   at d14e10e built the lane (its inputs are the same at f9c32cc and a96f4ec);
@@ -370,6 +373,25 @@ Notes on the table:
   sign-offs; the build folder was lost with the machine before report excerpts
   were committed, so runs/ holds none of them. Both levels have buffers of
   7 words in the collector, which the next RTL deepened.
+- top-t10 and top-t9 are placement trials of deeper collector buffers, on
+  lane-c20's placed views in a scratch checkout (run record *Collector: hold with
+  the egress never stalled*): 10 words with the old hold rule at 0719488 (the
+  region at 64.7% of its rows at the floorplan) and 9 words with ``hold`` judged
+  on the count with the cycle's push (58.6%, not committed). In both the global
+  placement diverged and was reverted to a snapshot with 0.16 to 0.25 overflow,
+  and legalization failed (DPL-0036).
+- lane-c20 and top-47 are the layout run of 0e4d2f3, in a fresh clone whose
+  build folder was empty. ``make lane`` at 7e437b6 built the lane in a checkout of
+  its own (its stage inputs are those of 0e4d2f3, and the synthesized netlist with
+  0e4d2f3's package was byte for byte the same), and its build folder was copied
+  in; ``make top`` ran at 642c838, whose stage inputs are those of 0e4d2f3.
+  ``make lane-signoff RECORD=--record`` ran at 0e4d2f3 beside the top's build, and
+  the top's steps of ``make signoff`` then ran by hand in its order, with the
+  top's release run beside the own checks (``runs/make_signoff_0e4d2f3.txt``). A
+  first sign-off of the top, started before the lane's had ended, failed its LVS
+  item for want of a signed-off lane and was stopped. Lane-c20's figures are
+  lane-c19's to the last digit. The pictures in runs/ are drawn from lane-c20
+  and top-47.
 - top-25 ran the top flow of 41b66ae (three settings changed from 9a32a90) from
   top-23's placement in a copy of its build folder, on lane-c3's layout; its
   figures are those of a sign-off run without the bench, DRC and LVS checks, its
@@ -558,6 +580,7 @@ Records
 - *Top: the replacement stores' clock*
 - *Top: antennas behind the lanes' outputs*
 - *Collector: short words ahead of a start word*
+- *Collector: hold with the egress never stalled*
 
 The pictures psr_top_place.png and psr_lane_place.png are made by
 ``make pictures`` (flow/picture.py) from the placed databases of top-2 and

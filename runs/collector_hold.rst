@@ -200,6 +200,30 @@ and the stall sweep runs to 61 cycles, so that 15 of its 36 stalls raise
 ``hold``. With these changes all twelve runs pass on 9e0387f (``signoff run
 signoff/psr_top.toml --only bench``: 16 of 16 items, 99 s of simulation).
 
+Layout run
+----------
+
+The layout run of 0e4d2f3 (lane-c20, top-47) placed the region at 53.7% of its
+rows at the floorplan, inside the window of the 52% target, routed the top with
+no violation and signed off both levels (``runs/make_signoff_0e4d2f3.txt``). The
+top's worst setup path now runs from ``eg_ready`` into a buffer's ``direct``
+register, through the pop of the grant:
+
+========================== ======================== ========================
+figure                     top-46 (7 words, a96f4ec) top-47 (8 words, 0e4d2f3)
+========================== ======================== ========================
+setup, slow corner         +0.562 ns                +0.274 ns
+hold, fast corner          +0.040 ns                +0.056 ns
+cell area in sign-off      613,006 um2              662,782 um2
+logic cells                16,211                   17,208
+region after routing       66.7%                    72.2%
+========================== ======================== ========================
+
+The region after routing is over the project's limit of 70%, and the floorplan
+check of ``checks/run_all.sh`` fails on that item alone::
+
+   FAIL utilization/region: 72.2% (33475 cells, 650,533 of 901,013 um2 of rows), at most 70%
+
 Not checked
 -----------
 
