@@ -12,44 +12,50 @@ lane output into the egress stream and owns the control port.
 
 ![Routed top level](runs/psr_top_final.png)
 
-*Routed strip, metal layers (top-45 on lane-c18, the layout run of 1ec02ad):
+*Routed strip, metal layers (top-47 on lane-c20, the layout run of 0e4d2f3):
 lanes 0 and 1, the top's region with its two replacement stores, lanes 2 and 3
 (mirrored).*
 
-**Status: the present design is signed off at both levels in one `make signoff RECORD=--record` of 1ec02ad (lane-c18, top-45): SIGNOFF PASS and release run PASS at each level, every own check passes (the stricter antenna deck included), and the scan shift runs and the four-state check pass. No release has been cut from it; release 1.1 (11fbc7b) stays the current release.**
-The present design mends four faults of release 1.1 (*Rasalgethi-PSR design
-review*, cases 3.1 to 3.4): an ingress word that transferred at the edge where
-`hold` rises was judged by a later state, a core reset could split a broadcast
-table write between the lanes, bytes could leave up to 164 cycles after their
-word in lanes 1 and 2 (run record *Ingress under hold, broadcast writes under
-reset, inner-lane latency*), and up to 163 cycles when the eight contexts
-complete their output words together (run record *Collector wait of 7 words*).
-Each has a bench case that fails on the RTL before its mend and passes now.
-The RTL is that of f3363a2; the commits since change the top's flow and the documents only.
+**Status: the present design (the RTL of 6cfd49a, the bench of 0e4d2f3) gives SIGNOFF PASS at both levels in its layout run of 0e4d2f3 (lane-c20, top-47), with release runs PASS at both levels. One of the project's own checks fails one item: the top region holds 72.2% of its rows after routing, against the project's limit of 70%, because the collector's fix of design review case 3.10 takes one more word in each lane's buffer (`signoff/pending`). The design is therefore not signed off by the project's definition. The run was not one `make signoff` (below). No release has been cut; release 1.1 (11fbc7b) stays the current release.**
+The RTL last changed in 6cfd49a; the commits since change the bench, the records and the documents. It mends design review case 3.10: with
+the egress never stalled, runs of 1-byte words in every context filled a lane's
+buffer in the collector past its `hold` level, and `hold` then stopped every
+lane, so bytes left up to 167 cycles after their word (run record *Collector:
+hold with the egress never stalled*). Each lane's buffer now holds 8 words,
+`hold` rises only when a buffer would pass 7, and a lane's word is taken only at
+an edge where the lane's gate is open. The bench's collector hold rounds fail on
+7e437b6 (163 cycles) and pass now (156 cycles, no `hold`). Two earlier mends of
+the collector are in the same RTL: a lane's two contexts take turns in its
+buffer (design review case 3.9, run record *Collector: short words ahead of a
+start word*), and each lane's output word carries its context in
+`ot_offset[13]`. Against release 1.1 the design also mends design review cases
+3.1 to 3.4 (run records *Ingress under hold, broadcast writes under reset,
+inner-lane latency* and *Collector wait of 7 words*), each with a bench case
+that fails on the RTL before its mend.
 
-The layout run of 1ec02ad is `make signoff RECORD=--record` in a checkout whose
-build folder was empty at 12-30 20:58 UTC; it ended at 00:49 on 12-31 with 8 of
-8 steps passed (`runs/make_signoff_1ec02ad.txt`). The lane and the top up to
-its tree stage had been built there by `make` at the parent commit, whose
-stage inputs differ only in two procs that the top's global route stage calls;
-the tree stage's new key was written and the tree kept by hand.
+The layout run of 0e4d2f3 (lane-c20, top-47) was made in a fresh clone whose
+build folder was empty: `make lane` at the lane inputs of 7e437b6, which are
+the lane inputs of 0e4d2f3 (the collector's depth in the package leaves the
+lane's netlist byte for byte the same), and `make top` at 642c838, whose stage
+inputs are those of 0e4d2f3. `make lane-signoff RECORD=--record` then ran at
+0e4d2f3 beside the top's build, and the top's steps of `make signoff` ran by
+hand in its order, the release run beside the own checks
+(`runs/make_signoff_0e4d2f3.txt`). It was not one `make signoff`.
 
-- lane-c18: **SIGNOFF PASS, 29 checks**, lane-c17's figures to the last digit
-  (setup +0.030 ns at `u_back.g_line[1].u_line.assembly[5]`, hold +0.031 ns at
-  `fto_fd_data[10]`, bench latency 159 cycles and 469.61 MB/s); release run
-  PASS, 30 checks.
-- top-45: **SIGNOFF PASS, 30 checks** (`runs/signoff_psr_top_45.txt`): setup
-  +0.431 ns (slow corner, the west store's `A_DOUT[41]` to
-  `u_store.read_data[41]`), hold +0.069 ns (fast corner), clock-pin slew
-  83.4 ps, port-register skew 0.222 ns, IR drop 0.22%; release run PASS,
-  31 checks. The top's flow clocks the two replacement stores ahead of their
-  read data registers (run record *Top: the replacement stores' clock*), places
-  the stores' diodes in the global route stage, and puts a diode at each lane
-  output that reaches the top's own cells (run record *Top: antennas behind the
-  lanes' outputs*).
-- Own checks (`runs/own_checks_top45.txt`): all pass; the stricter antenna
-  deck finds no gate over 220 in either GDS and none over 200 in the top's own
-  area (worst 207.2, inside a lane's class map SRAM).
+- lane-c20: **SIGNOFF PASS, 28 checks** (the lock check run on its own in the
+  repository: PASS), lane-c19's figures to the last digit (setup +0.044 ns at
+  `u_back.g_line[0].u_line.assembly[40]`, hold +0.069 ns at the fast corner,
+  bench latency 159 cycles and 469.61 MB/s); release run PASS, 29 checks.
+- top-47: **SIGNOFF PASS, 29 checks** (`runs/signoff_psr_top_47.txt`; the lock
+  check run on its own: PASS): setup +0.274 ns (slow corner, `eg_ready` to
+  `u_collector.g_lane[3].u_buffer.direct`), hold +0.056 ns (fast corner),
+  clock-pin slew 108.5 ps, port-register skew 0.232 ns, IR drop 0.16%; release
+  run PASS, 30 checks.
+- Own checks (`runs/own_checks_top47.txt`): flat timing 20 of 20 (setup +0.044 ns inside
+  `u_lane2`, hold +0.025 ns at `eg_data[32]`), port budgets 508 of 508,
+  TopMetal2 spacing, DC current density and the flat clock-pin slew pass; the
+  floorplan check fails 1 of 88 items, the region's 72.2% after routing
+  against 70%. The scan shift runs and the four-state check pass. The stricter antenna deck passed the lane's GDS (worst 206.5, inside a class map SRAM) and had not ended on the top's GDS when this was written.
 
 Every ECO of the layout is a stage of the flow (`flow/eco.tcl` with each level's
 hook in `flow/psr_lane/eco.tcl` and `flow/psr_top/eco.tcl`) and runs in every
@@ -64,7 +70,9 @@ hook in `flow/psr_lane/eco.tcl` and `flow/psr_top/eco.tcl`) and runs in every
 | none | f518fb7 | lane-c15, top-41 | SIGNOFF PASS and release runs pass at both levels; the stricter antenna deck fails at three lane inputs; carries design review case 3.4; not one `make signoff` from an empty build folder |
 | none | f3363a2 | lane-c16, top-42 | the present RTL, its first layout run (`make signoff` from an empty build folder): lane SIGNOFF PASS and release PASS; top SIGNOFF FAIL, setup -0.056 ns on one store read path |
 | none | 14769e6 | lane-c17, top-43 | the top's flow clocks the stores ahead of their read data registers; its layout run: lane SIGNOFF PASS and release PASS; top stopped in its detailed route (the store diodes' reroute did not converge) |
-| none | 1ec02ad | lane-c18, top-45 | the present design's layout run (`make signoff RECORD=--record`): SIGNOFF PASS and release PASS at both levels, every own check passes; no release cut |
+| none | 1ec02ad | lane-c18, top-45 | the layout run (`make signoff RECORD=--record`) of the RTL of f3363a2, before the collector's turn rule: SIGNOFF PASS and release PASS at both levels, every own check passes; carries design review cases 3.9 and 3.10; no release cut |
+| none | a96f4ec | lane-c19, top-46 | the collector's turn rule with 7-word buffers: SIGNOFF PASS and release PASS at both levels and every own check passes, the top's steps of `make signoff` run by hand; carries design review case 3.10; its build and reports were lost; no release cut |
+| none | 0e4d2f3 | lane-c20, top-47 | the present design (the collector's 8-word buffers, design review case 3.10 mended): SIGNOFF PASS and release PASS at both levels; the own floorplan check fails on the region's utilization after routing (72.2% against 70%); not one `make signoff`; no release cut |
 
 8a49cc0 (lane-c10, top-34) was signed off from a clean clone but not released:
 its layout has shapes beyond the strip's north and south edges.
@@ -109,49 +117,50 @@ lanes' places inside it moved, and the SDC files have new names
 
 Figures are from the runs named in [runs/README.rst](runs/README.rst), on the
 commit given. Rows that name 11fbc7b are release 1.1's; every other row is the
-present design's layout run of 1ec02ad (lane-c18, top-45). Sign-off figures are
-on wires extracted from the final layout.
+present design's layout run of 0e4d2f3 (lane-c20, top-47) or its CI. Sign-off
+figures are on wires extracted from the final layout.
 "Release run" is the clean-clone run of 11fbc7b (lane-c12, top-37).
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| lane setup, 117.5 MHz, slow corner | no negative slack | +0.030 ns (func, `u_back.g_line[1].u_line.release_position[1]` to `assembly[5]`, under the budget split), +17.68 ns (shift) | lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | met |
+| lane setup, 117.5 MHz, slow corner | no negative slack | +0.044 ns (func, `u_back.g_line[0].u_line.release_position[1]` to `assembly[40]`, under the budget split), +17.57 ns (shift) | lane sign-off, layout run of 0e4d2f3 (lane-c20) | met |
 | lane setup, release 1.1 | no negative slack | +0.053 ns (func, under the budget split), +18.38 ns (shift) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane hold, fast corner | no negative slack | +0.031 ns (`fti_fd_data[10]` to `fto_fd_data[10]`) | lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | met |
-| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within (worst SRAM pin slew 0.424 ns against 0.595 at `u_binary.u_table.u_macro/A_BM[16]`), clean | lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | met |
-| lane clock-pin slew, typical corner | at most 150 ps | 59.1 ps | lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | met |
-| lane static IR drop | at most 1.5% | 0.16% (VSS), 0.12% (VDD) at 77.62 mW | lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | met |
-| lane sign-off, present design | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | met |
+| lane hold, fast corner | no negative slack | +0.069 ns (`u_back.binary_length[0]` to `u_registers.binary_lengths[52][3]`) | lane sign-off, layout run of 0e4d2f3 (lane-c20) | met |
+| lane electrical, DRC, LVS, routing, antenna | Liberty limits, no marker | within (worst SRAM pin slew 0.420 ns against 0.595 at `u_binary.u_table.u_macro/A_BM[16]`), clean | lane sign-off, layout run of 0e4d2f3 (lane-c20) | met |
+| lane clock-pin slew, typical corner | at most 150 ps | 78.6 ps | lane sign-off, layout run of 0e4d2f3 (lane-c20) | met |
+| lane static IR drop | at most 1.5% | 0.19% at 78.54 mW | lane sign-off, layout run of 0e4d2f3 (lane-c20) | met |
+| lane sign-off, present design | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and the lock check run on its own: PASS; release run PASS, 29 checks | lane sign-off, layout run of 0e4d2f3 (lane-c20) | met |
 | lane sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock included; record not applicable in a run that records) | lane sign-off, release run of 11fbc7b (lane-c12) | met |
-| lane cells | 32,000 (size check 1.5 times, buffers aside) | 35,021 logic cells (45,842 synthesized) | lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | within the size bar |
+| lane cells | 32,000 (size check 1.5 times, buffers aside) | 34,909 logic cells (45,891 synthesized) | lane sign-off, layout run of 0e4d2f3 (lane-c20) | within the size bar |
 | lane outline at the freeze | 52% at the floorplan | 1373.76 x 1285.20 um, 51.9% | lane-3, f631659 | met |
+| top region utilization at the floorplan | 52% within 2 points | 53.7% of the region's rows (483,474 um2 of cells) | `make check-top` in CI of 1f5d12a; `make top` of 642c838 | met |
 | strip outline | 5:1, gaps at most 40 um | 6560.64 x 1307.88 um (5.02:1), gaps 30.24 um | top floorplan, f631659; die read again in the release run | met |
-| strip shapes inside the die | every GDS layer and the abstract inside the outline (own floorplan check after routing) | every layer of the final GDS, lanes included, and every abstract obstruction inside the die; nearest: signal wires on Metal2 0.275 um inside the south edge, pins on Metal4 at the edge | `checks/run_all.sh` floorplan items, release run of 11fbc7b (top-37); failed on top-34 (runs/floorplan_outline_top34.txt) | met |
-| release runs in `make signoff` | `signoff run --release` passes at both levels | lane PASS (30 checks), top PASS (31 checks) | layout run of 1ec02ad | met |
-| throughput | at least 469.5 MB/s | 469.61 MB/s | bench in lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | met |
-| latency at 40-byte patterns | at most 160 cycles | 159 (workload run, its lined-up rounds with the eight contexts' words together: lanes 0 to 3 158, 158, 159, 157; its credit-paced phase 154); derived worst 160 with a collector wait of 7 words; longer collector waits from words of few bytes are not derived | bench in lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | met |
-| bench | every run passes | every run, 23 named reset tests, the hold-edge cases, the credit-paced latency phase and the lined-up rounds | lane sign-off, layout run of 1ec02ad (lane-c18; lane-c17 of 14769e6 the same) | met |
-| coverage | 90% of lines and branches | lane 100% and 99.09% (lane-c18); top 100% and 99.32% (top-45) | lane and top sign-off, layout run of 1ec02ad | met |
-| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90% (lane-c18); top 93.3% and 100% (top-45) | lane and top sign-off, layout run of 1ec02ad | met |
-| top setup, slow corner | no negative slack | +0.431 ns (func, west store `A_DOUT[41]` to `u_store.read_data[41]`), +6.84 ns (shift) | top sign-off, layout run of 1ec02ad (top-45) | met |
-| top hold | no negative slack | +0.069 ns (fast), +0.092 ns (typical), +0.139 ns (slow) | top sign-off, layout run of 1ec02ad (top-45) | met |
-| top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations | top sign-off, layout run of 1ec02ad (top-45) | met |
-| top clock-pin slew, typical corner | at most 150 ps | 83.4 ps | top sign-off, layout run of 1ec02ad (top-45) | met |
-| top port-register skew | at most 0.5 ns from the mean | 0.222 ns | top sign-off, layout run of 1ec02ad (top-45) | met |
-| top static IR drop | at most 1.5% | 0.22% at 327 mW with the four lanes | top sign-off, layout run of 1ec02ad (top-45) | met |
-| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, layout run of 1ec02ad (top-45) | met |
-| top cells of its own | 24,000 (size check 1.5 times) | 15,034 logic cells (16,366 synthesized, lanes and stores counted as 6) | top sign-off, layout run of 1ec02ad (top-45) | within the size bar |
-| top sign-off, present design | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; record not applicable in a run that records); release run PASS, 31 checks | top sign-off, layout run of 1ec02ad (top-45) | met |
+| strip shapes inside the die | every GDS layer and the abstract inside the outline (own floorplan check after routing) | every layer of the final GDS, lanes included, and every abstract obstruction inside the die (38 layer and 9 abstract items) | `checks/run_all.sh`, layout run of 0e4d2f3 | met |
+| release runs in `make signoff` | `signoff run --release` passes at both levels | lane PASS (29 checks), top PASS (30 checks) | layout run of 0e4d2f3 | met |
+| throughput | at least 469.5 MB/s | 469.61 MB/s | bench in lane and top sign-off, layout run of 0e4d2f3 | met |
+| latency at 40-byte patterns | at most 160 cycles | 159 in the bench (workload run: lined-up rounds 158, short-word rounds 159, collector hold rounds 156 with no `hold`, credit-paced phase 154); collector hold rounds with seeds 1 to 20: 155 and 156; derived 160 for the budget's worst byte and for runs of up to five words of one context in a collector buffer, and no `hold` for the runs of design review case 3.10; not derived for longer runs or for case 3.11 | bench in lane and top sign-off, layout run of 0e4d2f3; seeds by hand on the RTL of 7eed530 | met in every run; not derived for every packet shape |
+| bench | every run passes | every run, 23 named reset tests, the hold-edge cases, the credit-paced latency phase, the lined-up, short-word and collector hold rounds | lane and top sign-off, layout run of 0e4d2f3 | met |
+| coverage | 90% of lines and branches | lane 100% and 99.09% (lane-c20); top 100% and 99.33% (top-47) | lane and top sign-off, layout run of 0e4d2f3 | met |
+| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 90% (lane-c20); top 90% and 100% (top-47) | lane and top sign-off, layout run of 0e4d2f3 | met |
+| top setup, slow corner | no negative slack | +0.274 ns (func, `eg_ready` to `u_collector.g_lane[3].u_buffer.direct`), +7.00 ns (shift) | top sign-off, layout run of 0e4d2f3 (top-47) | met |
+| top hold | no negative slack | +0.056 ns (fast), +0.092 ns (typical), +0.150 ns (slow) | top sign-off, layout run of 0e4d2f3 (top-47) | met |
+| top DRC, LVS, routing, antenna, electrical | no marker, Liberty limits | 0 DRC markers, 0 router violations, within the Liberty limits (worst SRAM pin slew 0.281 ns against 0.476 at the typical corner, west store `A_BM[4]`) | top sign-off, layout run of 0e4d2f3 (top-47) | met |
+| top clock-pin slew, typical corner | at most 150 ps | 108.5 ps (a collector entry register of lane 3) | top sign-off, layout run of 0e4d2f3 (top-47) | met |
+| top port-register skew | at most 0.5 ns from the mean | 0.232 ns | top sign-off, layout run of 0e4d2f3 (top-47) | met |
+| top static IR drop | at most 1.5% | 0.16% (VDD), 0.11% (VSS) at 331.9 mW with the four lanes | top sign-off, layout run of 0e4d2f3 (top-47) | met |
+| top gate simulation, equivalence, RTL match, crossings | as `signoff help checks` | pass | top sign-off, layout run of 0e4d2f3 (top-47) | met |
+| top cells of its own | 24,000 (size check 1.5 times) | 17,208 logic cells (18,748 synthesized, lanes and stores counted as 6) | top sign-off, layout run of 0e4d2f3 (top-47) | within the size bar |
+| top sign-off, present design | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and the lock check run on its own: PASS; release run PASS, 30 checks | top sign-off, layout run of 0e4d2f3 (top-47) | met |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; the record check is not applicable in a run that records) | top sign-off, release run of 11fbc7b (top-37) | met |
-| flat timing of top and four lanes | clean setup and hold, both corners and modes | PASS, 20 of 20 items: setup +0.030 ns (slow, inside `u_lane0`), hold +0.039 ns (fast, `ig_cr_tag[9]`) | `checks/run_all.sh`, layout run of 1ec02ad | met |
-| lane port budgets per instance | each lane port within its budget | PASS, 508 of 508: the closest, lane 1's `fto_fd_bytes[2]`, takes 5.260 ns outside against 5.5 | `checks/run_all.sh`, layout run of 1ec02ad | met |
-| top region utilization and floorplan after routing | at most 70%; outline, pins and lane slots as planned | PASS, 88 of 88 items: 68.0% of the region's rows (612,741 of 901,013 um2) | `checks/run_all.sh`, layout run of 1ec02ad | met |
-| TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, layout run of 1ec02ad | met |
-| DC current density | own check | PASS, 40 of 40 items | `checks/run_all.sh`, layout run of 1ec02ad | met |
-| clock-pin slew, flat | own check | PASS, 6 of 6 items: worst 167 ps against 595 ps at the slow corner, at lane 1's class map SRAM clock pin | `checks/run_all.sh`, layout run of 1ec02ad | met |
-| stricter antenna deck | no gate over the ratio of 220 | PASS, 2 of 2 items: no gate over 220; in the strip 207.2 and 200.1 (over the kit's 200) inside SRAMs of `u_lane2`, as in lane-c18 alone; none over 200 in the top's own logic | `checks/run_all.sh`, layout run of 1ec02ad | met |
-| scan shift through every chain | own check | every chain of both levels passes; a chain broken on purpose fails as it must (877 of 1,752 bits wrong) | `make scan-shift` and `make scan-shift-broken` in `make signoff`, layout run of 1ec02ad | met |
-| four-state check | no control output unknown after reset | pass | `tests/xcheck.sh` in `make signoff`, layout run of 1ec02ad | met |
+| flat timing of top and four lanes | clean setup and hold, both corners and modes | PASS, 20 of 20 items: setup +0.044 ns (slow, inside `u_lane2`), hold +0.025 ns (fast, `eg_data[32]`) | `checks/run_all.sh`, layout run of 0e4d2f3 | met |
+| lane port budgets per instance | each lane port within its budget | PASS, 508 of 508: the closest, lane 2's `fto_fd_bytes[2]`, takes 5.254 ns outside against 5.5 | `checks/run_all.sh`, layout run of 0e4d2f3 | met |
+| top region utilization and floorplan after routing | at most 70%; outline, pins and lane slots as planned | FAIL, 87 of 88 items: 72.2% of the region's rows (650,533 of 901,013 um2); outline, pins and lane slots pass | `checks/run_all.sh`, layout run of 0e4d2f3 | not met (`signoff/pending`) |
+| TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, layout run of 0e4d2f3 | met |
+| DC current density | own check | PASS, 40 of 40 items | `checks/run_all.sh`, layout run of 0e4d2f3 | met |
+| clock-pin slew, flat | own check | PASS, 6 of 6 items: worst 266 ps against 1,000 ps at the slow corner, at the top's clock gate of its lane-side logic (`u_lane_gate`) | `checks/run_all.sh`, layout run of 0e4d2f3 | met |
+| stricter antenna deck | no gate over the ratio of 220 | lane's GDS: no gate over 220 (worst 206.5, inside `u_binary.u_table.u_macro`); the top's GDS had not ended when this was written | `checks/run_all.sh`, layout run of 0e4d2f3 | open |
+| scan shift through every chain | own check | every chain of both levels passes; a chain broken on purpose fails as it must (877 of 1,752 bits wrong) | `make scan-shift` and `make scan-shift-broken`, layout run of 0e4d2f3 | met |
+| four-state check | no control output unknown after reset | pass | `tests/xcheck.sh`, layout run of 0e4d2f3 | met |
 
 ## Size
 
@@ -163,15 +172,15 @@ because its two 64-byte rings with their record-write and release logic (about
 unit's pattern lengths and counters (3,881 cells) and the feed buffers (2,427
 cells) are larger than the plan's estimate. The counter fix after release 1.0 took
 65 logic cells out of each lane. The top's collector holds four
-8-word buffers of 114 bits (3,840 flops of its 4,992 at the first synthesis).
+8-word buffers of 114 bits (3,648 flops).
 The size check of `signoff` allows 1.5 times the planned count that the limits
 give (32,000 a lane, 24,000 for the top), buffers and ties aside.
 
 | level | planned cells | logic cells (buffers and ties aside) | synthesized cells | run, commit |
 |---|---|---|---|---|
-| lane | 16,000 | 34,969 | 45,798 | lane sign-off, release run of 11fbc7b (lane-c12) |
-| top, own logic | 12,000 | 14,770 | 16,096 (5,036 registers) | top sign-off, release run of 11fbc7b (top-37) |
-| strip | 76,000 | about 154,646 (4 x 34,969 + 14,770) | | |
+| lane | 16,000 | 34,909 | 45,891 | lane sign-off, layout run of 0e4d2f3 (lane-c20) |
+| top, own logic | 12,000 | 17,208 | 18,748 (5,211 registers) | top sign-off, layout run of 0e4d2f3 (top-47) |
+| strip | 76,000 | about 156,844 (4 x 34,909 + 17,208) | | |
 
 ## Documents
 
@@ -211,7 +220,7 @@ want the results to outlive the checkout.
 | `make pictures` | the layout pictures in runs/ |
 | `make vectors` | regenerates tests/cases/ from the reference model |
 
-`bash .ci/run` passed on 155be08 in a fresh clone with an empty HOME (8 passed, 0 failed, 857 s), on 724811c (567 s), and earlier on 35e158a and on 2ad3fbd in 558 s; in CI it passed on 11fbc7b (release 1.1) in 620 s, on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s.
+`bash .ci/run` passed on 1f5d12a in a fresh clone with an empty HOME (8 passed, 0 failed, 1,720 s, beside the layout run's sign-off), on 155be08 (857 s), on 724811c (567 s), and earlier on 35e158a and on 2ad3fbd in 558 s; in CI it passed on 11fbc7b (release 1.1) in 620 s, on 61c9b10 in 864 s and on 7508cf0 (release 1.0) in 1,003 s.
 
 Each stage keeps its database under `build/<level>/` and runs again only when
 the content of its inputs or the thread count changes. The Makefile pins one
@@ -224,9 +233,11 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 
 ## Open items
 
-`signoff/pending` is empty, and nothing failed in the layout run of 1ec02ad. The open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
+`signoff/pending` holds one row: the top region's utilization after routing (72.2% against 70%) in the layout run of 0e4d2f3. The other open items are the weaknesses found, the checks that do not exist, and the history of the last misses.
 
-- No release has been cut from the layout run of 1ec02ad, and the integration notes (`doc/integration.rst`) are still release 1.1's.
+- No release has been cut from the layout run of 0e4d2f3, and the integration notes (`doc/integration.rst`) are still release 1.1's apart from the `hold` level: the lane's `ot_offset[13]` now carries the word's context, and the tables were not generated again from this run.
+- The layout run of 0e4d2f3 was not one `make signoff` from an empty build folder: the lane was built in a checkout of 7e437b6 and its build folder copied in, the top was built at 642c838, and the top's steps of `make signoff` ran by hand, with the top's release run beside the own checks. A first sign-off of the top, started before the lane's had ended, failed its LVS item for want of a signed-off lane and was stopped.
+- The top region's utilization after routing (72.2%, limit 70%) is not met. The fix of case 3.10 needs 7 words in a lane's buffer without `hold` and one word of headroom; buffers of 10 and 9 words did not place at all (run record *Collector: hold with the egress never stalled*). No area was recovered elsewhere in the region, and the limit was left as it stands.
 - The stricter antenna deck is the only check that sees a lane's wiring behind its pins together with the top's. The top's flow puts diodes beside the gates that the lanes drive, at the lanes' outputs that reach the top, on the nets between neighbouring lanes and at the stores' inputs, but the router decides where each diode is joined, so a new route can put another gate over 220 with nothing in the flow to show it (run record *Top: antennas behind the lanes' outputs*). The lanes' inputs that the top drives have no diode of the top's; each has the lane's own diode beside its first gate.
 
 - In lane-c15 the global route stage's hold repair put delay cells between three inputs' pins and the gates that carried their diodes, which the router then joined only through Metal5; at the top (top-41) the stricter antenna deck reads 260.3, 238.1 and 228.6 on them. The lane's flow now gives every input its diode again after that repair (lane-c16: 584 diodes taken off and placed again). The lane's ECO can still add a hold buffer at an input without moving its diode.
@@ -236,10 +247,10 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 - The clock tree stage still repairs hold on placement estimates, which put the lane's gated branch 0.3 ns later against the input reference than the routed lane does; the lane's ECO takes the surplus delay cells back (205 of 265 in lane-c15), and 60 stay, where the hold slack would fall under the ECO's floor plus 0.10 ns or the path met the margin once a cell before it was swapped.
 - In OpenROAD the port budgets' reference procedure picks a register 0.083 ns before the mean of the lane's registers at the slow corner (sign-off picks one at its mean), so the flow reads every input path of the lane about 0.08 ns better than sign-off; the lane's ECO adds that lag to its setup margin, the stages before it do not, and the cause was not traced. The top's ECO does not add it.
 - The ECO's macro input repair skips the lanes' inputs at the top, whose slews reach 0.683 ns (`u_lane0/cf_addr[2]`) against the lanes' Liberty limits, which sign-off passes.
-- The latency budget counts a collector wait of one word of each other context (7 cycles), the largest with full words. Words with few payload bytes, at packet ends and in short packets, come sooner than every 16 cycles and can make that wait longer for a while; no derivation bounds that case, and only the short-packet runs measure it. The lined-up rounds reach 159 cycles, one under the bound.
+- The specification derives the collector wait for runs of up to five words of one context in a lane's buffer, and the fill of a lane's buffer for runs of 1-byte words such as those of design review case 3.10, where a buffer holds at most 7 words and `hold` stays low (*Rasalgethi-PSR specification*, Collector wait and Bursts into a lane buffer). Two cases are not derived and no run of the bench builds them: runs of six or more words of one context, and further short packets at once in both contexts of one lane (design review case 3.11, found by counting), which can pass 7 words in a buffer and raise `hold` with the egress never stalled. A bound for case 3.11 would take about 13 words a buffer, which the top's region has no room for: 8 words already take it past the limit of its utilization (below).
 - A lane credit decided at the edge where `hold` rises shortens the loop by one edge (design review case 3.5), which would put one byte more ahead of a start word if `hold` can rise with the egress never stalled. It has no fix.
 - The lane's global route stage no longer takes chained buffers out inside the incremental route, because `remove_buffers` there crashed OpenROAD (`GlobalRouter::removeNet`, run record *Ingress under hold, broadcast writes under reset, inner-lane latency*); placement and the clock tree stage still do.
-- The bench's 12 runs took 80 to 111 s of simulation in the runs of this work, against the 40 s above which `signoff` notes that gate simulation and mutants slow down; the `short` run alone takes 28 to 69 s, depending on the machine's load.
+- The bench's 12 runs took 84 to 101 s of simulation in the runs of this work, against the 40 s above which `signoff` notes that gate simulation and mutants slow down; the `short` run alone takes about 55 s, and the collector hold rounds add about 2 s to the workload run.
 
 - Top-37 gives away margin against top-34, each target still met (run record *Top: the strip inside its outline*, section The release run of 11fbc7b). Setup: +0.015 ns at `u_store.read_data[33]` (+0.055 ns in top-34). The west store's pins face west and its read-data registers stand east of both stores, so each read path crosses both stores, from an SRAM clocked 0.49 ns after its capture register, and top-37's first repeater on that net is a `sg13g2_buf_2` about 130 um from the pin edge (0.240 ns; top-34's was a `sg13g2_buf_8`). The ECO found no setup miss at its 0.05 ns margin before its hold repair and reroute, and it repairs setup by sizing only. No fix was tried; placing those registers on the store's pin side is the next step. Flat hold: +0.007 ns at `eg_data[9]` (+0.013 ns at `ig_cr_tag[6]`): the flat run takes the ports' reference register among the lanes' registers too, here one in `u_lane2` clocked 0.062 ns after the top alone's reference, and the top's own sign-off holds the port by 0.068 ns. The clock-pin slew (124.5 ps against 109.6) and the IR drop (0.31% against 0.23%, at a clock delay buffer above the stores' north ends) were not traced further. Better: the closest lane budget (0.186 ns against 0.136), the region (69.0% against 69.3%) and the port-register skew (0.203 ns against 0.322).
 - The top's ECO ends its incremental global route with two congested GCells that `-allow_congestion` lets through. In the release run OpenROAD wrote that congestion report, during the antenna round, to a file with an unreadable name in the checkout's root (not committed): the router keeps the report's name as a pointer into a string that the Tcl call frees. Since 2bb512f the ECO keeps the name in a global variable and gives it to the antenna rounds too; run again on a copy of the release run's build, the lane's and the top's ECO databases came out byte for byte those of the release run, the report landed in `reports/5_3_congestion.rpt`, and no other file was written. Release 1.1 (11fbc7b) does not carry this change.
@@ -251,7 +262,7 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 - Lane-c7 (efade61) failed its sign-off on setup, -0.094 ns from `rp_valid` into the busy flag, and on the slew at a class map SRAM's data pin, 0.626 ns against 0.595. Both pins were driven by hold delay cells that the global route's hold repair put far from their loads. The flow still closes the lane with the functional budgets and only the ECO reads the budget split, so a hold delay cell can again be placed on such a path before the ECO. Of the lane's 579 delay cells, 155 drive more than 60 um of wire.
 - The stricter antenna deck (ratio 220) marked one gate in the clean-clone run of 41b66ae: 256.8 from Metal4 on, at the east replacement store's `A_ADDR[4]`. It passes since the top puts a diode beside each store input after detailed routing and routes those nets again. The rows beside the stores' pin edges are 85 to 91% full, so those diodes stand up to 200.7 um from their places beside the pins (top-34): the router decides where each joins its net, and only the stricter deck, not the flow, shows that the gate is protected. In lane-c12 (as in lane-c8 and lane-c10) one gate inside the class map SRAM reads 212.7 under this deck, over the kit's 200 and under the 220 that may stand (lane-c6 had none over 200). In top-34 one gate 6.81 um inside the west store's west edge read 200.7; in top-37 no gate of the top's own logic reads over 200 (nor in top-31).
 - The flat hold passes by 0.007 ns on `eg_data[9]` in top-37 (0.013 ns on `ig_cr_tag[6]` in top-34, 0.009 ns in top-31, 4 ps in top-30), which the flow's extra output hold did not move. The three flow settings that closed flat timing, the lane port budgets and the region's utilization after the clean-clone run of 9a32a90 are in the run record *Top: the project's own checks after sign-off*.
-- The top region started at 49.9% of its rows at the floorplan in top-34, against 52% within 2 points, and the floorplan check of `make ci` listed this target as waived. With the edge rows gone it starts at 50.3% (top-36), within the window, and the waiver is dropped.
+- The top region started at 49.2% of its rows at the floorplan with the 7-word collector buffers of 7e437b6, and the floorplan check waived the target there. With 8-word buffers it starts at 53.7%, inside the window of 52% within 2 points, and no waiver stands.
 - `signoff run --release` is a step of `make signoff` after each level's sign-off; it passed on lane-c12 (30 checks, runs/release_psr_lane.txt) and top-37 (31 checks, runs/release_psr_top.txt) in the release run of 11fbc7b, and earlier, run by hand, on top-34 (30) and lane-c10 (29).
 - The design has no capture mode, so the switch of `scan_en` between shifting and capture is not timed, and no test patterns were generated.
 - The lane's timing views carry no derate (written with and without the lane constraints' 5% derates they were byte for byte the same on lane-c3), so the top derates the lane's arcs once. The top's setup and hold checks at the lane's inputs, which are the views' check arcs, are not derated at all, which leaves about 0.15 ns of a lane's inside input path underated in the top's own sign-off; the flat timing check times those paths derated through the lane.
@@ -259,7 +270,7 @@ the sign-off runs' parallel jobs; in `make signoff` the lane's sign-off runs wit
 - The kit deck's TM2.bR rule found nothing on a fixture that breaks it, so the project's own TopMetal2 check measures without the deck's shielding.
 - The lane still estimates its wires with the platform's figures, which give Metal5 less than half the capacitance that extraction gives; only the top has a fitted wire model.
 - The collector's head gates are clocked 0.5 ns late on purpose (their enables follow `eg_ready`); the hold buffers that this brings sit on the paths into the head registers.
-- Two of the top's 30 drawn mutants survive (22 and 25; all 20 control mutants are caught), and one of the lane's 30 and two of its control mutants (7, control 95 and 108). Each is argued from the RTL to be invisible at the ports under the specification; none of these arguments was proved with a formal tool. The reasons, and the checks written for the survivors of the clean-clone run of e214072, are in the run record *Mutants: the RTL as Yosys reads it*, section Third round.
+- Three of the top's 30 drawn mutants survive (7, 22 and 25; all 20 control mutants are caught; 7 is bit 3 of a buffer's pool count, which never reaches 8), and one of the lane's 30 and two of its control mutants (7, control 95 and 108). Each is argued from the RTL to be invisible at the ports under the specification; none of these arguments was proved with a formal tool. The reasons, and the checks written for the survivors of the clean-clone run of e214072, are in the run record *Mutants: the RTL as Yosys reads it*, section Third round.
 - Release 1.0 (7508cf0) counted overlap and late matches through a 6-bit pending count in each lane, which lost 64 events at a time under more than 63 cycles of double drops (egress was correct). The late-rule case of the backlog run found it, and the lane now adds each cycle's events at once (run record *Lane: overlap events lost in long runs of double drops*).
 - The bench does not check the kept counters where a span queue fills, because the replay cannot tell a full queue from a late record word. The late-rule case therefore uses lengths above `MAX_PATTERN_BYTES` and the length of 4 only; lengths of 2 and 3 are not in the runs.
 - The bench's 12 runs took 26.2 s of simulation at the top in the clean-clone run of 8a49cc0, under the 40 s above which `signoff` notes that gate simulation and mutants slow down, and 46.2 s in the run of 4768230, when the top's sign-off ran beside other work; the time follows the machine's load.
