@@ -130,7 +130,8 @@ scanned at the edge that writes the word, and both stay within 38. The reader
 also found that short packets in every context can raise ``hold`` with
 ``eg_ready`` high, with bytes up to 165 cycles after their word on the RTL before
 and after this change alike (*Rasalgethi-PSR design review*, case 3.10). That
-case is not in the bench and has no fix.
+case had no test and no fix here; both came later (run record *Collector: hold
+with the egress never stalled*).
 
 Not derived and not run
 -----------------------
