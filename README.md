@@ -55,7 +55,7 @@ hand in its order, the release run beside the own checks
   `u_lane2`, hold +0.025 ns at `eg_data[32]`), port budgets 508 of 508,
   TopMetal2 spacing, DC current density and the flat clock-pin slew pass; the
   floorplan check fails 1 of 88 items, the region's 72.2% after routing
-  against 70%. The scan shift runs and the four-state check pass. The stricter antenna deck passed the lane's GDS (worst 206.5, inside a class map SRAM) and had not ended on the top's GDS when this was written.
+  against 70%. The scan shift runs and the four-state check pass. The stricter antenna deck passed the lane's GDS (worst 208.3, inside the binary table SRAM) and had not ended on the top's GDS when this was written.
 
 Every ECO of the layout is a stage of the flow (`flow/eco.tcl` with each level's
 hook in `flow/psr_lane/eco.tcl` and `flow/psr_top/eco.tcl`) and runs in every
@@ -158,7 +158,7 @@ figures are on wires extracted from the final layout.
 | TopMetal2 spacing | own check | PASS, 2 of 2 items | `checks/run_all.sh`, layout run of 0e4d2f3 | met |
 | DC current density | own check | PASS, 40 of 40 items | `checks/run_all.sh`, layout run of 0e4d2f3 | met |
 | clock-pin slew, flat | own check | PASS, 6 of 6 items: worst 266 ps against 1,000 ps at the slow corner, at the top's clock gate of its lane-side logic (`u_lane_gate`) | `checks/run_all.sh`, layout run of 0e4d2f3 | met |
-| stricter antenna deck | no gate over the ratio of 220 | lane's GDS: no gate over 220 (worst 206.5, inside `u_binary.u_table.u_macro`); the top's GDS had not ended when this was written | `checks/run_all.sh`, layout run of 0e4d2f3 | open |
+| stricter antenna deck | no gate over the ratio of 220 | lane's GDS: no gate over 220 (worst 208.3, inside `u_binary.u_table.u_macro`); the top's GDS had not ended when this was written | `checks/run_all.sh`, layout run of 0e4d2f3 | open |
 | scan shift through every chain | own check | every chain of both levels passes; a chain broken on purpose fails as it must (877 of 1,752 bits wrong) | `make scan-shift` and `make scan-shift-broken`, layout run of 0e4d2f3 | met |
 | four-state check | no control output unknown after reset | pass | `tests/xcheck.sh`, layout run of 0e4d2f3 | met |
 
